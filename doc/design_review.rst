@@ -1,0 +1,146 @@
+==========================
+Codroipo-DSC design review
+==========================
+
+Before any design work, the architecture was given, with the requirements
+alone, to reviewers who had no part in it. They worked concrete cases through
+it, recomputed its budgets and reported only faults they could show with a
+failing case. Each fault below was fixed in the architecture as stated, and the
+last column names the test or run meant to check the fix. Later changes to the
+architecture get the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Between two groups with hits, a group whose prisms are all culled at
+       the root never reaches the tiles. The tiles do not swap, test the third
+       group's prisms against the first group's rays, and the loader waits
+       for ever.
+     - high
+     - The walker emits an end-of-group token when the group's last triangle
+       retires, survivors or not. It travels as a swap on the tile bus and pops
+       no prism ID.
+     - bench run groups, compared with the model
+   * - R2
+     - A 10-ray group loaded into a bank that held 64 rays leaves slots 10 to
+       63 with old rays that set mask bits. After reset a zeroed slot hits
+       every box and an unset one makes ``cand_valid`` unknown.
+     - medium
+     - Each tile slot has a valid bit, set by the load and cleared when its
+       bank is released. An invalid slot never hits.
+     - bench run groups (groups of 1 and 64 rays after a 64-ray group),
+       four-state reset check
+   * - R3
+     - With ``cand_ready`` low for 10 cycles and rays always valid, a held
+       ``ray_ready`` accepts ten rays into frozen registers. Credit pulses
+       returned while the gates are closed are lost, and a held valid at the
+       end of the spine is taken on every edge.
+     - high
+     - ``ray_ready`` and ``tri_ready`` are driven low by the register that
+       closes the gates. The output buffer and its credits run ungated, with
+       credits as a running count, and each valid leaving the held region
+       is qualified by the run enable.
+     - bench runs stall_toggle and stall_phase, with the stall hold check on
+       their waveforms
+   * - R4
+     - The candidate FIFO reads entry k just before the gates close. The SRAM
+       still clocks the next held read, its output changes and entry k is lost.
+       A pyramid read can lose a height word the same way.
+     - high
+     - Each SRAM is clocked through a gate enabled by its access and its
+       unit's run enable, so its read data holds through a stall.
+     - bench run stall_phase, compared with the model
+   * - R5
+     - Counters and flags on ``axi_clk`` see ``clk`` events only on alternate
+       edges. Half the prisms are counted and a bad ``tri_last`` is flagged
+       about half the time.
+     - medium
+     - Counters and sticky flags are on ``clk``. The slave only reads them,
+       and a clear is a one-cycle ``clk`` pulse.
+     - bench runs counters and errors
+   * - R6
+     - ``rst_n`` stops ``axi_clk``, so ``s_axi_aresetn`` is never sampled and
+       the AXI outputs and control registers stay unknown after both resets.
+     - high
+     - ``rst_n`` also resets the register interface and the control
+       registers. ``s_axi_aresetn`` alone clears only the AXI channel state.
+     - four-state reset check, bench runs reset_core, reset_axi and
+       reset_both
+   * - R7
+     - In shift mode the divider's clear comes from scan flops, so shifted
+       data starts and stops ``axi_clk`` and the AXI chains shift by a
+       data-dependent count.
+     - high
+     - ``axi_clk`` is a clock gate on ``clk`` whose test enable is
+       ``scan_en``, so it runs with ``clk`` in shift mode.
+     - scan shift simulation
+   * - R8
+     - Separate broadcast, ray, mask and candidate buses need about 490 wires
+       in the west half of the spine against about 273 tracks, so the top's
+       global route overflows.
+     - high
+     - One 128-bit tile bus carries prisms, rays and the swap from a register
+       bank at the spine's west end, and the candidate bus runs in the south
+       margin. The spine holds about 211 wires.
+     - top global route, no overflow (run record)
+   * - R9
+     - ``axi_clk`` taken from a divider register arrives about 170 ps after
+       ``clk``, over the 100 ps skew target and at the expense of the AXI
+       master's budget.
+     - medium
+     - ``axi_clk`` is the output of a clock gate at the depth of the unit
+       gates, so the tree balances it.
+     - flat skew script
+   * - R10
+     - A tile side sized from synthesized area at 58% ends at 67 to 77%
+       utilization after scan, tree, repair and taps.
+     - medium
+     - The side is sized from the expected routed area, about 75 um, and
+       re-derived from the first placement with scan flops.
+     - floorplan check script in CI
+   * - R11
+     - A 64-bit ray-load bus takes 128 cycles a group, so short groups leave
+       the tiles waiting and candidates come every 16 cycles instead of 8.
+     - medium
+     - Rays travel on the 128-bit tile bus, one in each cycle that the
+       broadcast leaves free.
+     - bench run workload
+   * - R12
+     - The end-of-group token overtakes an older triangle of its group. While
+       the 256 leaves of triangle A are still walked, triangle B closes the
+       group and retires first, so A's last leaves are tested against the
+       next group's rays.
+     - high
+     - The token is emitted only after all triangles of the group have
+       retired, behind the group's last leaf, and no triangle of the next
+       group starts before it.
+     - bench run groups (an all-culled last triangle after a fully surviving
+       one), compared with the model
+   * - R13
+     - A receiver that waits for ``cand_valid`` before raising ``cand_ready``
+       hangs the block, because a low ``cand_ready`` holds every pipeline
+       register and no new candidate can arrive.
+     - medium
+     - The interface requires ``cand_ready`` to be driven independently of
+       ``cand_valid``. It may fall to stall, but never waits for a candidate.
+       The integration notes repeat this for the intersection units.
+     - bench runs stall_toggle and stall_phase, which drive ``cand_ready``
+       independently of ``cand_valid``
+   * - R14
+     - After a core reset the AXI port could accept a write that the
+       stretched reset then discards, because ``axi_clk`` stops during
+       ``rst_n`` with the AXI ready registers frozen high.
+     - high
+     - The register interface is reset from the reset tree while the divider
+       still runs, so at least two ``axi_clk`` edges clear it before
+       ``axi_clk`` stops. After release it stays in reset for two more
+       ``axi_clk`` edges.
+     - bench run reset_core (a master holds ``s_axi_awvalid`` and
+       ``s_axi_wvalid`` through the reset), four-state reset check

@@ -1,0 +1,453 @@
+======================
+Codroipo-DSC interface
+======================
+
+``dsc_top`` takes groups of rays and displaced triangles on two 128-bit
+valid/ready inputs and returns candidates, each a prism ID and a 64-bit ray
+mask, on a valid/ready output. A 32-bit AXI4-Lite slave gives access to
+control, status, error flags and performance counters. This document gives
+what is seen at these ports, fully enough to verify the block from. The record
+formats are those of the section Data formats of the Codroipo-DSC
+specification, and each number that the testbench needs is given once, here
+or there.
+
+
+Ports
+=====
+
+Budgets are input and output delays, the part of the cycle taken outside the
+block. They count from the mean clock arrival at the block's registers, and
+the minimum delay is 0 for all ports. The AXI budgets are against
+``axi_clk`` (1882 ps), all others against ``clk`` (941 ps). Ports marked
+shift are used in the shift mode only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 9 9 47
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - 
+     - core clock, 941 ps (10 ns in shift)
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - 470 ps
+     - core reset, synchronous, active low
+   * - ``axi_phase``
+     - out
+     - 1
+     - ``clk``
+     - 423 ps
+     - 1 in each ``clk`` cycle that ends on an ``axi_clk`` rising edge
+   * - ``ray_valid``, ``ray_last``
+     - in
+     - 1
+     - ``clk``
+     - 376 ps
+     - ray offered, last ray of its group
+   * - ``ray_data``
+     - in
+     - 128
+     - ``clk``
+     - 376 ps
+     - ray record
+   * - ``ray_ready``
+     - out
+     - 1
+     - ``clk``
+     - 376 ps
+     - ray accepted
+   * - ``tri_valid``, ``tri_last``
+     - in
+     - 1
+     - ``clk``
+     - 470 ps
+     - beat offered, last beat of its record
+   * - ``tri_data``
+     - in
+     - 128
+     - ``clk``
+     - 470 ps
+     - triangle record beat
+   * - ``tri_ready``
+     - out
+     - 1
+     - ``clk``
+     - 470 ps
+     - beat accepted
+   * - ``cand_valid``
+     - out
+     - 1
+     - ``clk``
+     - 423 ps
+     - candidate offered
+   * - ``cand_ready``
+     - in
+     - 1
+     - ``clk``
+     - 423 ps
+     - candidate accepted, and stall when low
+   * - ``cand_id``
+     - out
+     - 32
+     - ``clk``
+     - 423 ps
+     - prism ID
+   * - ``cand_mask``
+     - out
+     - 64
+     - ``clk``
+     - 423 ps
+     - bit i set if ray i of the group may hit the prism
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - ``axi_clk``
+     - 941 ps
+     - AXI reset, synchronous, active low
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``
+     - in, out, in
+     - 
+     - ``axi_clk``
+     - 941 ps
+     - write address channel
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - in, out, in, in
+     - 
+     - ``axi_clk``
+     - 941 ps
+     - write data channel
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - out, in, out
+     - 
+     - ``axi_clk``
+     - 941 ps
+     - write response channel, always OKAY
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[11:0]``
+     - in, out, in
+     - 
+     - ``axi_clk``
+     - 941 ps
+     - read address channel
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - out, in, out, out
+     - 
+     - ``axi_clk``
+     - 941 ps
+     - read data channel, always OKAY
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - shift
+     - 1 in the shift mode, 0 in the functional mode
+   * - ``scan_in``
+     - in
+     - 20
+     - ``clk``
+     - shift
+     - chain inputs, bit 2t+c for chain c of tile t, bits 19:16 for the top's own
+   * - ``scan_out``
+     - out
+     - 20
+     - ``clk``
+     - shift
+     - chain outputs, numbered as ``scan_in``
+
+The AXI interface has no AxPROT ports. All AXI responses are OKAY.
+
+
+Clocks
+======
+
+``axi_clk`` is made inside the block from ``clk`` and is high for the high
+phase of every second ``clk`` cycle. It is not a port. ``axi_phase`` tells
+the AXI master which ``clk`` edges are ``axi_clk`` edges, and is low while
+``rst_n`` holds the divider. A master on ``clk`` drives its AXI outputs from
+registers enabled by ``axi_phase`` and samples the slave's outputs on the same
+edges. With the 941 ps budgets this is an ordinary single-cycle design on
+``clk`` for the master, and no multicycle exception is needed on either side.
+
+
+Rays and groups
+===============
+
+A ray transfers on a ``clk`` edge at which ``ray_valid`` and ``ray_ready`` are
+both 1. Rays form groups of 1 to 64 in arrival order. The ray with ``ray_last``
+set ends its group, and the next ray starts a new one. Ray i of a group (from
+0) owns bit i of the candidate masks of that group. The rays of a group must
+have matching direction signs per axis for the culler to be effective, though
+a group with mixed signs is still processed correctly.
+
+``ray_ready`` can be low for these reasons: the block is in reset, the stall
+holds the pipeline, the ray staging memory is full, or the group loader reads
+the staging memory in that cycle. The last can take single cycles in the middle
+of a group.
+
+
+Triangles
+=========
+
+A triangle record is 45 beats, beat 0 to beat 44, with ``tri_last`` on beat 44
+and on no other. A beat transfers on a ``clk`` edge at which ``tri_valid`` and
+``tri_ready`` are both 1. Triangles belong to groups in order. The first
+triangle after reset belongs to group 0, and the triangle whose header has
+last_of_group set closes its group's list. The next triangle belongs to the
+next group.
+
+A record with skip set is not walked. A skip record with last_of_group set is
+how a group with no triangles is closed. Its other fields are ignored, but it
+must still be 45 beats long.
+
+``tri_ready`` can be low when the block is in reset, the stall holds the
+pipeline, no pyramid slot is free, or the walker reads the pyramid store in
+that cycle.
+
+The two inputs are independent. Triangles of group g wait in the pyramid
+store until the last ray of group g has arrived, and rays wait for staging
+space that older groups free. A sender must therefore offer each stream
+without waiting for transfers on the other port, or the block can hang.
+
+
+Candidates
+==========
+
+A candidate transfers on a ``clk`` edge at which ``cand_valid`` and
+``cand_ready`` are both 1. Each surviving leaf prism whose mask is not empty
+gives exactly one candidate. All candidates of group g leave before any
+candidate of group g+1. Within a group the order is free, so a testbench
+compares each group as a set. A group whose prisms are all culled, or whose
+masks are all empty, gives no candidate, and a group closed by a skip record
+gives none.
+
+Once ``cand_valid`` is 1, the candidate stays on ``cand_id`` and ``cand_mask``
+with ``cand_valid`` high until it is accepted, except when ``rst_n`` clears
+it.
+
+
+Stall
+=====
+
+``cand_ready`` is also the block's stall. When it falls, every pipeline
+register in the block holds within four cycles, and no candidate is lost. The
+block keeps offering the candidates in its output buffer while held. From the
+cycle before the pipeline holds until the cycle before it runs again,
+``ray_ready`` and ``tri_ready`` are 0. The pipeline runs again four cycles
+after ``cand_ready`` is sampled high.
+
+The receiver must drive ``cand_ready`` independently of ``cand_valid``. It
+may lower ``cand_ready`` to stall the block, but it must not wait for a
+candidate before raising it. Because a low ``cand_ready`` holds the whole
+pipeline, a receiver that waits for ``cand_valid`` can wait for ever once the
+output buffer is empty.
+
+
+Register map
+============
+
+Offsets are byte addresses on the 12-bit AXI address. Reads of unmapped
+offsets return 0, and writes to them or to read-only registers are ignored.
+All fields lie in byte 0 of their register, and a write changes them only if
+``s_axi_wstrb[0]`` is 1. Unused bits read 0.
+
+=======  ================  ======  ============  ===================================
+Offset   Name              Access  Reset         Content
+=======  ================  ======  ============  ===================================
+0x000    CTRL              rw      0x00000000    bit 0 cull_bypass
+0x004    STATUS            ro      live          bit 0 idle, bit 1 stalled
+0x008    ERROR             rw1c    0x00000000    bit 0 tri_framing, bit 1 group_overflow
+0x00C    COUNTER_CLEAR     wo      reads 0       bit k clears counter k
+0x010    PRISMS            ro      0x00000000    counter 0
+0x014    OFFERED_CYCLES    ro      0x00000000    counter 1
+0x018    SURVIVORS         ro      0x00000000    counter 2
+0x01C    CANDIDATES        ro      0x00000000    counter 3
+0x020    DROPPED           ro      0x00000000    counter 4
+0x024    STALL_CYCLES      ro      0x00000000    counter 5
+0x028    ID                ro      0x44534301    constant
+=======  ================  ======  ============  ===================================
+
+cull_bypass makes all prisms survive the frustum culler, so each leaf is
+tested exactly by the tiles. It should be changed only while STATUS.idle is 1.
+
+STATUS.idle is 1 when nothing is stored or in flight in the block.
+STATUS.stalled is 1 while the root clock gates are closed by the stall.
+
+The counters are 32 bits wide, count on ``clk``, and wrap at 2^32. Each event
+is counted once. Apart from STALL_CYCLES, no counter counts while the pipeline
+is held, so an event that the stall holds is counted once it completes.
+
+=========  ================  ==================================================
+Counter    Name              Event
+=========  ================  ==================================================
+0          PRISMS            a prism enters the frustum culler
+1          OFFERED_CYCLES    a cycle in which the culler is offered a prism
+2          SURVIVORS         a prism survives the culler, leaf or interior
+3          CANDIDATES        a candidate is written into the candidate FIFO
+4          DROPPED           a leaf is dropped because its mask is empty
+5          STALL_CYCLES      a cycle whose clock edge the stall suppresses
+=========  ================  ==================================================
+
+Over a whole case the leaves among SURVIVORS equal CANDIDATES plus DROPPED.
+CANDIDATES equals the number of candidates that leave on the port once the
+block is idle.
+
+
+Errors
+======
+
+The two ERROR flags are sticky. They are set on ``clk``, so each event is
+seen, and are cleared by writing 1 to them or by ``rst_n``.
+
+Early ``tri_last``
+  A record whose ``tri_last`` comes before beat 44 ends at that beat. It is
+  not walked and sets tri_framing. If its header has last_of_group set, it
+  still closes the group.
+
+Missing ``tri_last``
+  A record that reaches beat 44 without ``tri_last`` is taken as complete and
+  walked, and sets tri_framing. The following beats are discarded up to and
+  including the next beat with ``tri_last``.
+
+A 65th ray
+  A group that reaches 64 rays without ``ray_last`` is closed after its 64th
+  ray and sets group_overflow. The next ray starts a new group, which takes
+  the next triangle list.
+
+A group with no triangles
+  A skip record with last_of_group set closes the group without any prism. The
+  group gives no candidate, and the tiles pass on to the next group. This is
+  not an error and sets no flag.
+
+
+Resets
+======
+
+``rst_n`` and ``s_axi_aresetn`` are each synchronous to their clock and
+active low. No port accepts a transfer while the logic behind it is in reset.
+The minimum lengths are given in the reset table. A reset that meets its
+minimum length leaves the block in the same state from any start state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - Reset
+     - Clears
+     - Keeps
+     - Minimum length and release
+   * - ``rst_n`` alone
+     - all core state, rays, triangles and candidates in flight, the divider,
+       CTRL, ERROR, the counters, and the register interface with its AXI
+       channel state
+     - the contents of the memories, which are not visible because all
+       FIFO pointers and slots are cleared
+     - long enough for the reset tree to reach every unit and tile, and for
+       two ``axi_clk`` edges to clear the register interface before
+       ``axi_clk`` stops. After release the register interface stays in reset
+       for two more ``axi_clk`` edges.
+   * - ``s_axi_aresetn`` alone
+     - the AXI channel state, so a transfer in progress is dropped without a
+       response
+     - CTRL, ERROR, the counters and all core state. Rays, triangles and
+       candidates keep flowing.
+     - long enough to pass the interface's reset register and reach each AXI
+       channel register, counted in ``axi_clk`` edges
+   * - both together
+     - as ``rst_n``
+     - as ``rst_n``
+     - the longer rule of the two. The interface leaves reset when both have
+       ended.
+
+During ``rst_n`` the ports behave as follows:
+
+* ``ray_ready``, ``tri_ready`` and ``cand_valid`` are 0 from the cycle in
+  which the reset reaches their unit until the unit leaves reset. A transfer
+  completed before that cycle is discarded by the reset.
+* ``axi_phase`` is 0 while the divider is held.
+* The AXI ready and valid outputs are 0 from the first ``axi_clk`` edge of
+  the interface's reset until two ``axi_clk`` edges after the divider
+  restarts. A master that holds ``s_axi_awvalid`` and ``s_axi_wvalid`` high
+  through the reset sees no handshake until then.
+* ``s_axi_aresetn`` is not sampled while ``axi_clk`` is stopped, which does no
+  harm because ``rst_n`` resets the interface anyway.
+
+A sender may offer a transfer in the first cycle after a reset ends. It
+completes when the block raises the matching ready. After ``rst_n`` the first
+ray starts group 0 and the first triangle belongs to it.
+
+
+Shared resources
+================
+
+The table lists each place where two requests can meet on one address or
+resource, and the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Ray staging memory
+     - ray input write and ray load read in one cycle
+     - The read wins. ``ray_ready`` is 0 in that cycle and the ray is taken
+       in a later cycle. A record is read only after it has been written.
+   * - Pyramid store
+     - triangle beat write and walker read in one cycle
+     - The walker's read wins and ``tri_ready`` is 0 in that cycle. The walker
+       reads a slot only after all 45 beats of its record are written, and a
+       slot is written again only after its triangle has retired.
+   * - Group bounds memory
+     - descriptor write at the end of a group and descriptor read for the
+       culler
+     - One waits a cycle, and which one is free. A descriptor is read only
+       after it has been written. Nothing is seen at the ports except timing.
+   * - Candidate FIFO
+     - mask merge write and candidate output read in one cycle
+     - The write wins and the read waits a cycle. Writes come at most once
+       every 8/T cycles. An entry is read only after it has been written.
+   * - A counter
+     - COUNTER_CLEAR for it and an event in the same ``clk`` cycle
+     - The clear wins. The event of that cycle is not counted and the counter
+       reads 0 afterwards.
+   * - An ERROR flag
+     - write-one-to-clear and a new error in the same ``clk`` cycle
+     - The event wins and the flag stays set.
+   * - CTRL
+     - a write and a read at the same time, or a write while prisms are in
+       flight
+     - The order between an AXI read and an AXI write is free, and the read
+       returns the old or the new value. A cull_bypass change applies from
+       some prism on, each prism being tested under one setting. The model
+       matches only if it is changed while STATUS.idle is 1.
+   * - A register write
+     - ``s_axi_aresetn`` or ``rst_n`` during the write, in any cycle of its
+       handshake or of its transfer into ``clk``
+     - The write takes full effect or none, and the order is free. A write
+       dropped by the reset gets no response.
+   * - STATUS and the counters
+     - a read and an event in the same cycle
+     - The read returns the value before or after the event, whichever it
+       samples. Each read returns one consistent 32-bit value.
+
+
+Scan
+====
+
+In the shift mode ``scan_en`` is 1 and ``clk`` runs at 100 MHz. Each clock
+gate passes the clock, ``axi_clk`` runs with ``clk``, and each chain shifts
+from ``scan_in`` to ``scan_out`` by one bit per ``clk`` cycle. Chain 2t+c is
+chain c of tile t (t from 0 to 7, c 0 or 1), and chains 16 to 19 are the top's
+own. The divider register is on no chain. In the functional mode ``scan_en``
+must be 0.

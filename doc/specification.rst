@@ -1,0 +1,831 @@
+==========================
+Codroipo-DSC specification
+==========================
+
+Codroipo-DSC is the displaced-shell culler of one ray-tracing unit. It sits
+between the ray scheduler and the intersection units. The scheduler sends it a
+group of up to 64 rays whose direction signs agree, followed by the displaced
+base triangles that the group is to be tested against. For each triangle the
+culler walks the min-max displacement pyramid, tests each subtriangle prism
+against the group's interval frustum, and tests each leaf prism that survives
+exactly against every ray of the group. The output is a stream of candidates.
+Each candidate is a 32-bit prism ID with a 64-bit mask of the rays that may hit
+that prism. Every test rounds outward, so a ray that hits the displaced surface
+is never dropped, and the block is bit-exact against the reference model.
+
+The GPU has 48 cullers, one per ray-tracing unit. The block is hardened on
+ASAP7 at 1.0625 GHz (941 ps) at the slow corner (SS, 0.63 V, 100 C) as two
+levels. ``dsc_tile`` holds eight rays and their slab testers and is placed
+eight times. ``dsc_top`` contains the feeder units, the six SRAMs and the eight
+tiles. The estimates are 21,000 cells for a tile and 17,000 for the top, about
+185,000 placed cells in all.
+
+What is seen at the ports and registers is specified in the Codroipo-DSC
+interface document. This document describes how the block works inside.
+
+
+Operation
+=========
+
+A group starts with its first ray and ends with the ray that has ``ray_last``
+set. The group loader writes each ray into the ray staging memory and keeps a
+running minimum and maximum of the origins, inverse directions and t range.
+When the group ends, these bounds form the group descriptor, which is pushed
+into the group bounds memory.
+
+Triangles arrive as 45 beats each and are written into a free slot of the
+pyramid store. The pyramid walker takes a stored triangle once its group's
+descriptor is available. It sends the root prism to the frustum culler, then
+the four children of each node that survives, down to level 4. A triangle
+therefore yields at most 1 + 4 + 16 + 64 + 256 = 341 prisms, of which 256 are
+leaves. Surviving interior nodes go back to the walker and surviving leaves go
+to the broadcast queue.
+
+The tile bus sends each surviving leaf to all eight tiles at once. Each tile
+tests it against its own eight rays and returns an 8-bit mask after a fixed
+latency. Mask merge joins the eight masks into the 64-bit mask, drops the leaf
+if the mask is empty, and otherwise writes the mask and the prism ID into the
+candidate FIFO. The candidate output carries the FIFO's entries to the east
+edge, where they leave on the candidate port.
+
+While the tiles test group g, the group loader fills the tiles' shadow banks
+with the rays of group g+1, using the bus cycles that the broadcast leaves
+free. When the last triangle of group g has retired, the walker emits an
+end-of-group token. The token follows the last leaf of the group through the
+broadcast queue and becomes a swap on the tile bus, after which the tiles test
+group g+1.
+
+As an example, take a group of 20 rays and one triangle whose root and two
+level-1 nodes survive the culler, with 12 of the resulting leaves surviving.
+The culler sees 1 + 4 + 8 + 32 + 128 prisms at most along the way, one per
+cycle. The 12 leaves are broadcast 8/T cycles apart, and mask merge writes one
+candidate for each leaf whose mask has at least one of bits 0 to 19 set. Bits
+20 to 63 are always zero, because the tile slots for rays 20 to 63 hold no
+valid ray.
+
+
+Data formats
+============
+
+Coordinates are 16-bit two's complement fixed point in the group frame. The
+unit of origins, vertices, box bounds and of t is the same (the origin unit).
+Heights are 8-bit unsigned.
+
+Ray record
+----------
+
+A ray record is one 128-bit beat on ``ray_data``.
+
+==========  =================  ================================================
+Bits        Field              Format
+==========  =================  ================================================
+15:0        origin x           two's complement
+31:16       origin y           two's complement
+47:32       origin z           two's complement
+59:48       mantissa x         12-bit two's complement
+63:60       shift x            unsigned, 0 to 15
+75:64       mantissa y         12-bit two's complement
+79:76       shift y            unsigned, 0 to 15
+91:80       mantissa z         12-bit two's complement
+95:92       shift z            unsigned, 0 to 15
+111:96      t_min              unsigned
+127:112     t_max              unsigned
+==========  =================  ================================================
+
+The inverse direction on an axis has the value mantissa x 2^shift x 2^-11.
+A mantissa of 1024 with a shift of 1, for example, is an inverse direction of
+1.0.
+
+Triangle record
+---------------
+
+A triangle record is exactly 45 beats of 128 bits on ``tri_data``, numbered 0
+to 44, with ``tri_last`` on beat 44.
+
+Beat 0 is the header.
+
+==========  =====================  ============================================
+Bits        Field                  Meaning
+==========  =====================  ============================================
+23:0        tag                    triangle tag, returned in the prism ID
+24          last_of_group          this triangle closes its group
+25          skip                   the record is not walked
+31:26       reserved               0
+39:32       root min height
+47:40       root max height
+79:48       level-1 min heights    node k at bits 48+8k+7 to 48+8k
+111:80      level-1 max heights    node k at bits 80+8k+7 to 80+8k
+127:112     reserved               0
+==========  =====================  ============================================
+
+Beats 1 and 2 hold the vertices and the displacement direction.
+
+======  ==========  ==========================================================
+Beat    Bits        Field
+======  ==========  ==========================================================
+1       15:0        v0.x
+1       31:16       v0.y
+1       47:32       v0.z
+1       63:48       v1.x
+1       79:64       v1.y
+1       95:80       v1.z
+1       111:96      v2.x
+1       127:112     v2.y
+2       15:0        v2.z
+2       31:16       disp.x
+2       47:32       disp.y
+2       63:48       disp.z
+2       127:64      reserved, 0
+======  ==========  ==========================================================
+
+Beats 3 to 44 hold pyramid levels 2 to 4, eight nodes per beat. Node n of
+level L is in beat base(L) + (n >> 3), lane j = n & 7. Its minimum height is
+at bits 8j+7 to 8j and its maximum height at bits 64+8j+7 to 64+8j.
+
+=======  =======  =========  ===========
+Level    Nodes    base(L)    Beats
+=======  =======  =========  ===========
+2        16       3          3 and 4
+3        64       5          5 to 12
+4        256      13         13 to 44
+=======  =======  =========  ===========
+
+Because the four children 4n to 4n+3 of a node always lie in the same beat, one
+read of the pyramid store gives the heights of all four children.
+
+Prism box
+---------
+
+The exact prism box is 96 bits. It is what the tile bus carries to the tiles.
+
+==========  ==========
+Bits        Field
+==========  ==========
+15:0        lo.x
+31:16       lo.y
+47:32       lo.z
+63:48       hi.x
+79:64       hi.y
+95:80       hi.z
+==========  ==========
+
+All six bounds are two's complement.
+
+Prism ID and candidate
+----------------------
+
+==========  ===================================================================
+Bits        Prism ID field
+==========  ===================================================================
+31:8        triangle tag
+7:0         leaf index at level 4 (level-1 digit in bits 7:6)
+==========  ===================================================================
+
+A candidate is a prism ID on ``cand_id`` and a 64-bit mask on ``cand_mask``.
+Mask bit i belongs to ray i of the group, counted from 0 in arrival order.
+
+Group descriptor
+----------------
+
+The group descriptor is one 256-bit word of the group bounds memory.
+
+==========  =========  ========================================================
+Bits        Field      Content
+==========  =========  ========================================================
+15:0        omin.x     least origin x
+31:16       omin.y     least origin y
+47:32       omin.z     least origin z
+63:48       omax.x     greatest origin x
+79:64       omax.y     greatest origin y
+95:80       omax.z     greatest origin z
+111:96      imin.x     least inverse direction x (mantissa 11:0, shift 15:12)
+127:112     imin.y     least inverse direction y
+143:128     imin.z     least inverse direction z
+159:144     imax.x     greatest inverse direction x
+175:160     imax.y     greatest inverse direction y
+191:176     imax.z     greatest inverse direction z
+207:192     tmin       least t_min
+223:208     tmax       greatest t_max
+230:224     count      number of rays, 1 to 64
+255:231     reserved   0
+==========  =========  ========================================================
+
+The inverse directions are compared by their value, mantissa <<< shift as a
+signed 28-bit integer, and the field keeps the mantissa and shift of the ray
+that holds the extreme. On a tie the earlier ray is kept.
+
+
+Pyramid geometry
+================
+
+The root is node 0 of level 0. Child c (0 to 3) of node n at level L is node
+4n+c at level L+1, so a leaf index is the path of child digits from the root,
+with the level-1 digit in bits 7:6.
+
+Each node is a subtriangle whose corners (A, B, C) are barycentric weights
+scaled by 16, three integers that sum to 16. The root has A = (16,0,0),
+B = (0,16,0) and C = (0,0,16). With the edge midpoints AB = (A+B)/2,
+BC = (B+C)/2 and CA = (C+A)/2, the children are:
+
+* child 0: (A, AB, CA)
+* child 1: (AB, B, BC)
+* child 2: (CA, BC, C)
+* child 3: (BC, CA, AB)
+
+At level 4 the weights are still integers, so all corners are exact.
+
+
+Arithmetic
+==========
+
+All products are exact and all rounding is outward. The model and the RTL
+follow the rules below bit for bit.
+
+Prism bounds
+------------
+
+A corner's position, scaled by 16, is P = w0*v0 + w1*v1 + w2*v2 on each axis.
+It fits in 21 signed bits. For each axis a, with the node's heights hmin and
+hmax and the displacement component d = disp.a::
+
+   vmin  = min(P_A, P_B, P_C)          vmax  = max(P_A, P_B, P_C)
+   hlo   = min(hmin*d, hmax*d)         hhi   = max(hmin*d, hmax*d)
+   lo256 = 16*vmin + hlo               hi256 = 16*vmax + hhi
+   lo    = floor(lo256 / 256)          hi    = ceil(hi256 / 256)
+
+lo256 and hi256 are coordinates times 256, because a displaced point is the
+surface point plus h*disp/256. lo and hi are saturated to -32768 and 32767.
+
+Example. Take v0 = (100, 200, -50), v1 = (300, 220, -40),
+v2 = (180, 400, -60), disp = (30, -20, 200), and level-1 node 1, whose corners
+are AB = (8,8,0), B = (0,16,0) and BC = (0,8,8), with hmin = 10 and hmax = 40.
+
+======  ==================  ===========  ===========  ===========  ===========
+Axis    P_AB, P_B, P_BC     hlo, hhi     lo256        hi256        lo, hi
+======  ==================  ===========  ===========  ===========  ===========
+x       3200, 4800, 3840    300, 1200    51500        78000        201, 305
+y       3360, 3520, 4960    -800, -200   52960        79160        206, 310
+z       -720, -640, -800    2000, 8000   -10800       -2240        -43, -8
+======  ==================  ===========  ===========  ===========  ===========
+
+On y the displacement is negative, so the larger height gives the lower bound.
+On z, lo256 / 256 is -42.19, which rounds down to -43.
+
+Frustum culler test
+-------------------
+
+The culler tests a prism on bounds rounded outward to units of 64::
+
+   lo10   = floor(lo / 64)       hi10   = ceil(hi / 64)
+   omin10 = floor(omin / 64)     omax10 = ceil(omax / 64)
+   dlow   = lo10 - omax10        dhigh  = hi10 - omin10
+
+The rounded bounds lie in -512 to 512, and dlow and dhigh fit in 12 signed
+bits. Each axis is classed from the descriptor. It is positive if value(imin)
+is at least 0, negative if value(imax) is below 0, and straddling otherwise.
+On a positive axis d_e = dlow and d_x = dhigh, and on a negative axis
+d_e = dhigh and d_x = dlow. Then::
+
+   (m_e, s_e) = imin if d_e >= 0, else imax
+   (m_x, s_x) = imax if d_x >= 0, else imin
+   E_a = (d_e * m_e) <<< s_e
+   X_a = (d_x * m_x) <<< s_x
+
+A straddling axis does not constrain the prism. The prism survives if
+max(E_x, E_y, E_z, tmin << 5) <= min(X_x, X_y, X_z, tmax << 5). Both sides are
+t scaled by 32, and 40 signed bits hold all terms. With ``CTRL.cull_bypass``
+set, all prisms survive.
+
+The test is conservative. Any ray of the group that hits the exact box makes
+the prism survive, because each rounding widens the box or the group.
+
+Example. A group of two rays, ray 0 with origin (0, 0, -100) and inverse
+directions (1024, 1), (2007, 0), (1707, 2), and ray 1 with origin
+(40, 30, -60) and inverse directions (1536, 1), (1229, 1), (1400, 2), both
+with t from 0 to 1000. The descriptor has omin = (0, 0, -100),
+omax = (40, 30, -60), imin = ((1024,1), (2007,0), (1400,2)) and
+imax = ((1536,1), (1229,1), (1707,2)). All three axes are positive. Against the
+box of the previous example:
+
+======  ===========  ===============  ============  ============  ============
+Axis    lo10, hi10   omin10, omax10   d_e, d_x      E_a           X_a
+======  ===========  ===============  ============  ============  ============
+x       3, 5         0, 1             2, 5          4096          15360
+y       3, 5         0, 1             2, 5          4014          12290
+z       -1, 0        -2, 0            -1, 2         -6828         13656
+======  ===========  ===============  ============  ============  ============
+
+The largest entry is max(4096, 4014, -6828, 0) = 4096 and the smallest exit
+is min(15360, 12290, 13656, 32000) = 12290, so the prism survives. In t these
+are 128 and 384. Had the group's tmax been 100, its term would be 3200 and the
+prism would be culled. On z, d_e is negative, so the entry uses imax.
+
+Tile slab test
+--------------
+
+Each tile tests the exact box against each of its rays. For each axis a, with
+the ray's mantissa m_a, shift s_a and origin o_a::
+
+   near_a  = lo_a if m_a >= 0, else hi_a
+   far_a   = hi_a if m_a >= 0, else lo_a
+   enter_a = ((near_a - o_a) * m_a) <<< s_a
+   exit_a  = ((far_a - o_a) * m_a) <<< s_a
+
+The differences are 17 bits and the products 17 by 12 bits, shifted by up to
+15 into 44 signed bits. The ray hits if its slot is valid and
+max(enter_x, enter_y, enter_z, t_min << 11) <= min(exit_x, exit_y, exit_z,
+t_max << 11). Both sides are t scaled by 2048.
+
+Example. The two rays above against the same box:
+
+=====  ======  ================  ================  ================  ======
+Ray    Axis    near-o, far-o     enter_a           exit_a            Result
+=====  ======  ================  ================  ================  ======
+0      x       201, 305          411648            624640
+0      y       206, 310          413442            622170
+0      z       57, 92            389196            628176            hit
+1      x       161, 265          494592            814080
+1      y       176, 280          432608            688240
+1      z       17, 52            95200             291200            miss
+=====  ======  ================  ================  ================  ======
+
+Ray 0 enters at 413442 and leaves at 622170 (t of 201.9 to 303.8), so it may
+hit. Ray 1 leaves the z slab (291200) before it enters the x slab (494592),
+so it misses. The mask of this prism is 0x1. Note that ray 0's interval lies
+inside the culler's interval of 128 to 384, as the conservative bound
+requires.
+
+
+Units and pipeline
+==================
+
+The units below are all at the top, except the slab testers, which are in the
+tiles. Each unit in the held region runs on a root clock gate of its own (see
+Stall).
+
+Group loader
+------------
+
+The group loader writes each accepted ray into the ray staging memory and
+updates the group's bounds in registers. When the group's last ray arrives
+(``ray_last``, or the 64th ray), the descriptor is written into the group
+bounds memory. Once the tiles' shadow banks are free, the loader reads the next
+group's rays from the staging memory and places them on the tile bus with
+their slot index, one ray in each cycle that the broadcast leaves free. The
+staging memory's single port is shared by the input writes and these reads.
+The read takes the cycle, and ``ray_ready`` is low in that cycle.
+
+Triangle loader and pyramid store
+---------------------------------
+
+The triangle loader writes each beat as one word into both pyramid memories,
+bits 63:0 into the low half and bits 127:64 into the high half, at the same
+address. The store holds five triangle slots of 45 words. A slot is handed to
+the walker only after its beat 44 has been written. The loader yields to the
+walker's reads, and ``tri_ready`` is low in a cycle in which the walker reads
+or no slot is free.
+
+Pyramid walker
+--------------
+
+The walker is the one control-heavy unit. It reads a slot's header and vertex
+words once per triangle, then for each node to expand reads the one word that
+holds the heights of its four children. It forms each child's prism box with
+the exact arithmetic above and offers one prism per cycle to the culler.
+
+To keep the culler busy despite the round trip of a surviving node, the walker
+keeps a queue of surviving interior nodes from up to two triangles in flight.
+Both must belong to the same group. A triangle of group g+1 starts only after
+every triangle of group g has retired and the end-of-group token has entered
+the broadcast queue. A slot is freed when its triangle's last node retires.
+
+When all triangles of a group have retired, the walker emits the end-of-group
+token behind the group's last leaf. It does so also when all the group's
+prisms were culled, and for a group closed by a skip record. A skip record and
+a record with an early ``tri_last`` retire without any prism, but the
+last_of_group flag in their header still closes the group.
+
+Frustum culler
+--------------
+
+The culler accepts one prism per cycle and tests it once on the rounded bounds.
+It holds the frustums of the active and the next group, and each prism carries
+a group parity bit that selects one of them. Surviving interior nodes return to
+the walker, and surviving leaves and the end-of-group token enter the broadcast
+queue. Its latency is fixed by the RTL and is not visible at the ports.
+
+Tile bus
+--------
+
+The tile bus is one 128-bit bus from a register bank at the west end of the
+spine, tapped by all eight tiles. Each bus word has a kind (idle, prism, ray,
+swap), a 6-bit ray slot and 128 data bits. A prism word carries the 96-bit
+exact box. Consecutive prisms are at least 8/T cycles apart, and a swap comes
+at least 8/T cycles after the last prism of the group. Ray words use the other
+cycles. A swap is sent once the shadow banks hold the whole next group and the
+active group has drained. Prism IDs do not travel to the tiles. They wait in
+an in-order FIFO at the top, and the swap pops none.
+
+Tile
+----
+
+A tile holds the rays of slots 8t to 8t+7 (t = ``tile_id``) in an active bank
+and a shadow bank, each ray with a valid bit. A ray word whose slot bits 5:3
+equal the tile's index loads shadow slot bits 2:0 and sets its valid bit. A
+swap makes the shadow bank active and releases the old active bank, which
+clears its valid bits. After reset both banks are empty. A slot whose valid bit
+is 0 never hits.
+
+The tile registers all bus inputs on entry. Each of its T slab testers
+finishes one ray per cycle, so the tile tests its eight rays in 8/T cycles and
+returns an 8-bit mask with a one-cycle ``mask_valid``. The latency from the bus
+cycle at the tile's inputs to ``mask_valid`` is fixed for a given T and is
+given by ``TILE_MASK_LATENCY`` in the design package, 7 + 8/T cycles (15 at
+T = 1).
+The tiles have no ready signal, because they run in lockstep with the bus.
+
+Mask merge and compaction
+-------------------------
+
+All eight tile masks of a prism arrive in the same cycle at one register bank
+at the west end of the spine. Mask merge joins them into the 64-bit mask, pops
+the prism's ID from the ID FIFO, drops the prism if the mask is empty, and
+otherwise writes mask and ID into the candidate FIFO. It writes at most once
+every 8/T cycles.
+
+Candidate output
+----------------
+
+The candidate FIFO is read in the cycles without a write. Its entries travel
+along the margin south of the tile array, through one register bank midway,
+to a credit-controlled output buffer at the east edge, which drives the
+candidate port. The output buffer, its credit counter and the credit return
+run on the ungated clock. Credits travel as a running count, so none is lost
+while the gates are closed. The buffer holds four candidates. The transport
+latency is fixed by the RTL, and the credits cover what can be in flight
+during the stall window.
+
+Register interface and control
+------------------------------
+
+The register interface is an AXI4-Lite slave on ``axi_clk``. The counters and
+the sticky error flags are on ``clk``, where each one-cycle event is seen, and
+the slave only reads them. A write-one-to-clear and a counter clear become a
+one-cycle pulse on ``clk``. The control unit contains the reset entry register
+and the first level of the reset tree, the stall tree up to its second level,
+the ``axi_clk`` divider and gate, and ``axi_phase``.
+
+
+Latencies
+---------
+
+Only the latencies below are fixed by rule. The walker's loop, the culler,
+mask merge and the candidate transport have fixed latencies set in the RTL,
+which are seen at the ports as timing only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Path
+     - Latency
+   * - SRAM access to read data
+     - read data valid in the next cycle, held until the next access
+   * - prism to prism on the tile bus
+     - at least 8/T cycles
+   * - last prism of a group to swap
+     - at least 8/T cycles
+   * - tile bus input to ``mask_valid``
+     - ``TILE_MASK_LATENCY`` = 7 + 8/T cycles, the same in all tiles
+   * - ``cand_ready`` sampled low to gates closed
+     - closed on edge 4 after the sampling edge (r0 to r3)
+   * - ``cand_ready`` sampled high to gates open
+     - open on edge 4 after the sampling edge
+   * - ``rst_n`` to a unit's reset
+     - entry register, tree level 1 in the control unit, level 2 in each
+       unit or tile
+
+
+Sizing parameter
+================
+
+``TESTERS_PER_TILE`` (T) is the number of slab testers in each tile. It is
+planned as 1 and may be 1 or 2. A tile tests its eight rays in 8/T cycles, so
+the group is tested against one surviving leaf every 8/T cycles. T is set after
+the first synthesis to bring the tile nearest 21,000 cells. It is 1 until that
+measurement.
+
+
+Throughput
+==========
+
+The culler accepts one prism per cycle while the walker has work, and one
+surviving leaf is tested against the whole group every 8/T cycles. Both are
+measured by the workload run of the testbench, the prism interval from the
+register counters over a steady window and the survivor interval at the
+candidate port.
+
+The next group's rays must be in the shadow banks before the active group
+drains, or the tiles wait. With T = 1 a group of N surviving leaves leaves 7N
+free bus cycles, and a full group of 64 rays needs 64 of them, so groups with
+at least 10 surviving leaves hide the load. With T = 2 the free cycles are 3N,
+and the bound is 22 leaves.
+
+
+Memories
+========
+
+The six SRAMs are kit macros at the top. Each is single-port, with one access
+per cycle, and sits behind a wrapper that holds its own clock gate. The macro
+is clocked only in a cycle with an access while its unit runs, so its read data
+holds until the next access and through a stall. Read data is valid in the
+cycle after the access. A single-port macro cannot read and write in one
+cycle, so each shared port has an arbitration rule, given in the table. The
+kit's views are typical-only, with 218 ps clock to output and 50 ps setup
+and hold, so timing that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 16 22 18 21
+
+   * - Use
+     - Size
+     - Macro
+     - Organisation
+     - Writer and reader
+     - Sharing of the port
+   * - Pyramid store, low half
+     - 256x64
+     - fakeram_256x64
+     - five triangle slots of 45 words, bits 63:0 of each beat
+     - triangle loader writes, walker reads
+     - the walker's read wins and the loader waits
+   * - Pyramid store, high half
+     - 256x64
+     - fakeram_256x64
+     - same addresses, bits 127:64 of each beat
+     - triangle loader writes, walker reads
+     - as the low half, on the same cycles
+   * - Group bounds
+     - 64x256
+     - fakeram7_64x256
+     - FIFO of group descriptors, one word a group
+     - group loader writes and reads for the culler
+     - one access a cycle, the other waits a cycle
+   * - Ray staging
+     - 256x128
+     - fakeram_256x128
+     - FIFO of ray records, four full groups
+     - group loader writes from the ray port and reads for the tile bus
+     - the read wins and ``ray_ready`` is low
+   * - Candidate masks
+     - 256x64
+     - fakeram_256x64
+     - candidate FIFO, mask field
+     - mask merge writes, candidate output reads
+     - the write wins, at most one every 8/T cycles
+   * - Candidate IDs
+     - 256x32
+     - fakeram7_256x32
+     - candidate FIFO, ID field, same addresses as the masks
+     - mask merge writes, candidate output reads
+     - as the masks, on the same cycles
+
+The kit ships no simulation model for fakeram7_64x256, so the project has its
+own behavioural model of it, which is used in simulation only.
+
+
+Clocks, resets and modes
+========================
+
+``clk`` is the core clock, 941 ps in the functional mode and 10 ns in shift.
+``axi_clk`` is ``clk`` divided by two. A divider register on ``clk`` toggles
+every cycle and drives the enable of a clock gate on ``clk``, and the gate's
+output is ``axi_clk``. It is declared as a generated clock on the gate's
+output with edges 1, 2 and 5 of ``clk``, so it is high for the high phase of
+every second ``clk`` cycle. The two clocks are synchronous, nothing crosses
+asynchronously, and no synchronizer is needed. The gate sits at the same tree
+depth as the units' clock gates, so the tree balances ``axi_clk`` with
+``clk``. ``axi_phase`` is the divider register itself, so the AXI master can
+tell which ``clk`` edge is an ``axi_clk`` edge.
+
+Both resets are synchronous and active low. Each enters through one register
+and spreads through a pipelined tree. ``rst_n`` passes an entry register and
+tree level 1 in the control unit, and each unit and each tile registers it once
+more. While a unit is in reset its root clock gate is open. No flop has an
+asynchronous reset, because the kit's scan flops have none.
+
+``rst_n`` resets all core state, the divider and the control registers. The
+register interface takes its reset from the tree while the divider still runs,
+so at least two ``axi_clk`` edges clear the AXI registers before ``axi_clk``
+stops. After ``rst_n`` rises the divider restarts, and the interface stays in
+reset for two more ``axi_clk`` edges. ``s_axi_aresetn`` resets only the AXI
+channel state. The divider register is not on a scan chain.
+
+The modes are ``func`` and ``shift``. In shift mode ``scan_en`` is 1, ``clk``
+runs at 100 MHz, and each clock gate passes the clock through its test enable,
+which is ``scan_en``. ``axi_clk`` then runs with ``clk`` whatever the divider
+holds, and the AXI registers shift on the same chains as the rest. Each tile
+has two chains and the top has four of its own.
+
+
+Stall
+=====
+
+When ``cand_ready`` falls, every pipeline register in the top and the tiles
+holds within four cycles and no candidate is lost. ``cand_ready`` is
+registered at the east edge (r0) and travels through a register tree of equal
+depth to each unit and into each tile (r1, r2, r3). All root clock gates
+close on the same edge, edge 4 after ``cand_ready`` is sampled low, and reopen
+together four edges after it is sampled high. Because the gates of the tiles
+and the bus close on one edge, the lockstep between them is kept.
+
+Pipeline banks are held by their clock gates and the few ungated registers by
+their enables. Each valid that leaves the held region is qualified by r3, so
+it is not taken again while held. ``ray_ready`` and ``tri_ready`` are driven
+low by the r3 register of their unit, from the cycle before the gates close
+until the cycle before they reopen, so no input transfer completes into a held
+register. The SRAMs hold their read data because their clocks are gated with
+their units. The candidate FIFO and the output buffer's credits absorb what is
+in flight during the four cycles.
+
+The held region is all top units except the output buffer, its credit counter,
+the counters and flags, the register interface, and the reset, stall and clock
+logic. The output buffer follows the valid/ready rule on ``cand_ready`` itself
+and never withdraws a presented candidate.
+
+
+Floorplan
+=========
+
+The top is about 2:1. The eight tiles stand in two rows of four on the east,
+with plain channels of at most 10 um between them. The SRAMs and the feeder
+units are on the west side. Rays and triangles enter on the west edge, the
+AXI ports are on the north edge above the feeders, and candidates leave on the
+east edge at the end of the south margin. The clock enters on the north edge
+above the centre of the tile array. The sizes below are estimates, to be
+replaced by the first placement with scan flops.
+
+Tile size
+---------
+
+A tile of 21,000 cells at about 0.12 um2 each is about 2,520 um2 of
+synthesized cells. The scan swap adds about 7%, and the clock tree, repair
+and taps add another 8 to 24% on ASAP7. The 58% utilization is judged on the
+routed tile, so we size the side from the expected routed area.
+
+=====================================  ==============================
+Growth after synthesis                 Side at 58% utilization
+=====================================  ==============================
+scan only (x1.07)                      68 um
+scan and middle of range (x1.07x1.16)  73 um
+scan and top of range (x1.07x1.24)     76 um
+=====================================  ==============================
+
+We take 75 um, which holds up to 21% growth beyond the scan swap. Sizing from
+the synthesized area alone would give 66 um, which ends at 62% after the scan
+swap and at 67 to 77% once routed.
+
+Tile signal pins are on the tile's north edge on M3 and M5. The north-row
+tiles are mirrored (MX), so the pins of all tiles face the spine. A tile has about
+160 signal pins (136 bus wires, mask and valid, control, tile index and scan),
+a pitch of about 0.48 um along its 75 um edge against track pitches of 36 nm
+(M3) and 48 nm (M5).
+
+Array and spine
+---------------
+
+The array is 4 x 75 + 3 x 10 = 330 um wide and 2 x 75 + 10 = 160 um tall. The
+horizontal channel between the rows is the spine. The top has no horizontal
+signal layer over the tiles (M7 is vertical), so all east-west wires inside
+the array must fit in the spine.
+
+==========================================  ================  ==============
+Wires in the spine                          Direction         Count
+==========================================  ================  ==============
+tile bus (128 data, 2 kind, 6 slot)         east              136
+run and reset to the tiles                  east              2
+tile masks (8 x 8) and their valids (8)     west              72
+stall from the east edge                    west              1
+total                                                         211
+==========================================  ================  ==============
+
+The 10 um spine has 208 M4 tracks (48 nm pitch) and 156 M6 tracks (64 nm
+pitch). With the router's 0.25 adjustment that leaves about 273 tracks, so the
+spine is about 77% full. We do not count M2, which is left to the cells and
+repeaters in the channel. The candidate bus (64 mask, 32 ID and a valid, 97
+wires) runs in the margin south of the array instead.
+
+SRAM columns and outline
+------------------------
+
+The SRAMs stand in two columns, mirrored (MY) so that their M4 pins face east,
+toward the feeders between them and the tiles. The macros block M1 to M4 only,
+so wires from the first column can cross the second on M5 to M7. The two
+candidate memories share a column, which puts them next to mask merge at the
+west end of the spine.
+
+=====================  ======================================  ========  ========
+Column                 Macros                                  Width     Height
+=====================  ======================================  ========  ========
+loaders' column        ray staging, two pyramid halves         16.7 um   168 um
+candidates' column     group bounds, candidate masks and IDs   33.3 um   131 um
+=====================  ======================================  ========  ========
+
+The heights are 84 + 42 + 42 um and 46.8 + 42 + 42 um from the kit's abstracts.
+The west strip is about 90 um wide, 50 um of macros, about 5 um of halos and
+about 35 um of feeder rows. The top's 17,000 cells need about 4,400 um2 at
+58% after the same growth as a tile, and the strip has about 12,000 um2
+outside the macros.
+
+=============================================  ========
+Outline                                        Size
+=============================================  ========
+west strip                                     90 um
+tile array                                     330 um
+east edge, output buffer and candidate pins    10 um
+width                                          430 um
+tile array                                     160 um
+south margin, candidate bus and its registers  18 um
+north margin, clock entry and AXI feed         18 um
+height                                         196 um
+=============================================  ========
+
+The outline is 430 by 196 um, a ratio of 2.2 to 1. The taller SRAM column
+(168 um) fits the height with room for feeder rows above and below.
+
+
+Layers and power grid
+=====================
+
+Tiles route on M1 to M6 and have their supply pins on M6. The top routes
+signals on M1 to M7 and crosses the tiles on M7 only, vertically. Power is on
+M8 and M9 at the top, fed from bump locations that are given to sign-off as
+power sources.
+
+The static IR drop limit of 3% per rail (18.9 mV at 0.63 V) is shared between
+the levels, because their drops add. A tile may lose 1% (6.3 mV) from its M6
+pins to its cells, and the top 2% (12.6 mV) from the bumps to the tile pins,
+the SRAMs and its own cells. The tile gets the smaller share because its grid
+ends at M6 and cannot use the thick upper layers. Each SRAM is assumed to draw
+4 mW (24 mW for the six, about 38 mA at 0.63 V) in the IR-drop analysis, so
+the top's figure is an estimate.
+
+
+Clock tree and skew
+===================
+
+The clock enters above the centre of the tile array, so the paths to the two
+tile rows and to the west strip are short and similar. Each tile has a clock
+gate at its root, enabled by its r3 register, and each top unit has its own
+root gate. The ``axi_clk`` gate is at the same depth. The top's tree takes the
+tiles' internal insertion delay from their timing views and balances its own
+sinks against it.
+
+Skew across the hierarchy must stay within 100 ps. It is measured in flat
+timing over both levels, with ``clk`` and ``axi_clk`` registers in one figure.
+The top's tree is built with an explicit skew bound, so that it does not trade
+skew for slack on the top-to-tile paths.
+
+
+Threshold voltages
+==================
+
+At most 25% of the cells at each level may be SLVT. The paths that need them
+are the top-to-tile paths behind the root gates, the broadcast fan-out and the
+mask merge. Each level's share is measured on its final netlist.
+
+
+Idle power
+==========
+
+With no group loaded and the clocks running, the standard-cell power must be
+at most 15% of full load, and at least 90% of the flops must be behind clock
+gates. Clock gates at the unit roots close when a unit has no work, and the
+tile roots close on a stall. Inside the tiles the ray banks and the tester
+stages load only on an enable, and synthesis turns those enables into clock
+gates, so an idle tile clocks only its entry bank and the tree up to those
+gates.
+
+The ungated flops are the output buffer, its credit counter, the counters and
+flags (about 200), the AXI channel state and the control logic, a few hundred
+in all. The ray banks alone hold 8 x 16 x 128 = 16,384 flops, so the share of
+gated flops is well above 90%. The share is measured on the netlist and the
+idle power on the testbench's idle run.
+
+
+Risks
+=====
+
+* The broadcast and the stall reach thousands of pins across eight tiles every
+  cycle, and the four-cycle stall bound stops retiming from hiding them.
+* The 64 mask bits converge on one compaction point next to the candidate
+  SRAMs, which drives timing and congestion at the west end of the spine.
+* The root clock gates add insertion delay to the top-to-tile paths, and SLVT
+  is capped at 25%.
+* The candidate path runs the length of the die, about 360 um from the west
+  SRAMs to the east port, with one register bank midway.
+* The spine is about 77% full, so any wire added to it must be counted first.
+* The tile roots are gated by the stall only, so the idle figure depends on the
+  gates that synthesis infers inside the tiles.
+* SRAM timing and power rest on typical-only views and an assumed 4 mW each.
