@@ -29,20 +29,30 @@ module prism_path_tb;
   dsc_prism_path dut (.*);
 
   // scenario
-  localparam int GROUPS = 12;
-  localparam int MAX_BEATS = 4000;
+  localparam int MAX_GROUPS = 64;
+  localparam int MAX_BEATS = 32768;
+  localparam int MAX_RAYS = 1024;
+  localparam int RANDOM_GROUPS = 12;
 
   logic [128:0] beats [MAX_BEATS];
   int           beat_count = 0;
-  logic [255:0] descs [GROUPS];
-  int           group_bypass [GROUPS];
-  logic [95:0]  expect_box [GROUPS][int];
+  int           group_total = 0;
+  logic [255:0] descs [MAX_GROUPS];
+  int           group_bypass [MAX_GROUPS];
+  int           errors = 0;
+  int           bypass_run = 0;
+
+  // Expected leaves are keyed by {group, prism ID} in one associative array.
+  // We avoid an unpacked array of associative arrays, because delete(key) on
+  // one element of it clears the whole element in Verilator 5.046 when the
+  // outer size is not a power of two.
+  logic [95:0]  expect_box [longint];
+  int           expect_left [MAX_GROUPS];
   int           expect_prisms = 0;
   int           expect_survivors = 0;
   int           expect_framing = 0;
-  int           errors = 0;
 
-  // current triangle under construction
+  // current triangle
   logic signed [15:0] vert [3][3];
   logic signed [15:0] disp [3];
   logic [7:0]   hmin [5][256];
@@ -156,11 +166,13 @@ module prism_path_tb;
     if (!keep)
       return;
     expect_survivors++;
-    if (level == 4)
-      expect_box[group][{tag, 8'(index)}] = box;
-    else
+    if (level == 4) begin
+      expect_box[{32'(group), tag, 8'(index)}] = box;
+      expect_left[group]++;
+    end else begin
       for (int c = 0; c < 4; c++)
         walk(group, tag, level + 1, 4 * index + c);
+    end
   endfunction
 
   function automatic void add_beat(logic last, logic [127:0] data);
@@ -168,10 +180,8 @@ module prism_path_tb;
     beat_count++;
   endfunction
 
-  // kinds: 0 normal, 1 skip, 2 early tri_last, 3 missing tri_last
-  function automatic void add_triangle(int group, logic [23:0] tag, bit last_of_group, int kind, int spread);
-    logic [127:0] record [45];
-    int cut;
+  // geometry of the current triangle
+  function automatic void random_geometry(int spread);
     for (int i = 0; i < 3; i++)
       for (int a = 0; a < 3; a++)
         vert[i][a] = 16'($urandom_range(2 * spread) - spread);
@@ -187,6 +197,44 @@ module prism_path_tb;
         hmin[l][n] = 8'($urandom_range(120));
         hmax[l][n] = 8'($urandom_range(255));
       end
+  endfunction
+
+  function automatic void fixed_geometry(int x0, int y0, int z0, int x1, int y1, int z1,
+                                         int x2, int y2, int z2, int dx, int dy, int dz,
+                                         int low, int high);
+    vert[0][0] = 16'(x0); vert[0][1] = 16'(y0); vert[0][2] = 16'(z0);
+    vert[1][0] = 16'(x1); vert[1][1] = 16'(y1); vert[1][2] = 16'(z1);
+    vert[2][0] = 16'(x2); vert[2][1] = 16'(y2); vert[2][2] = 16'(z2);
+    disp[0] = 16'(dx); disp[1] = 16'(dy); disp[2] = 16'(dz);
+    for (int l = 0; l <= 4; l++)
+      for (int n = 0; n < (1 << (2 * l)); n++) begin
+        hmin[l][n] = 8'(low);
+        hmax[l][n] = 8'(high);
+      end
+  endfunction
+
+  function automatic void decode_record(logic [127:0] record [45]);
+    {vert[2][1], vert[2][0], vert[1][2], vert[1][1], vert[1][0], vert[0][2], vert[0][1], vert[0][0]} = record[1];
+    {disp[2], disp[1], disp[0], vert[2][2]} = record[2][63:0];
+    hmin[0][0] = record[0][39:32];
+    hmax[0][0] = record[0][47:40];
+    for (int k = 0; k < 4; k++) begin
+      hmin[1][k] = record[0][48 + 8*k +: 8];
+      hmax[1][k] = record[0][80 + 8*k +: 8];
+    end
+    for (int l = 2; l <= 4; l++) begin
+      int base = (l == 2) ? 3 : (l == 3) ? 5 : 13;
+      for (int n = 0; n < (1 << (2 * l)); n++) begin
+        hmin[l][n] = record[base + n / 8][8 * (n % 8) +: 8];
+        hmax[l][n] = record[base + n / 8][64 + 8 * (n % 8) +: 8];
+      end
+    end
+  endfunction
+
+  // kinds: 0 normal, 1 skip, 2 early tri_last, 3 missing tri_last
+  function automatic void add_triangle(int group, logic [23:0] tag, bit last_of_group, int kind);
+    logic [127:0] record [45];
+    int cut;
     foreach (record[i])
       record[i] = '0;
     record[0][23:0] = tag;
@@ -254,40 +302,242 @@ module prism_path_tb;
     return d;
   endfunction
 
-  int bypass_run = 0;
+  // one descriptor with the same origin box and direction range on every axis but x
+  function automatic logic [255:0] axis_desc(int omin, int omax, logic [15:0] x_low, logic [15:0] x_high,
+                                             int t_low, int t_high);
+    logic [255:0] d = '0;
+    for (int a = 0; a < 3; a++) begin
+      d[16*a +: 16] = 16'(omin);
+      d[48 + 16*a +: 16] = 16'(omax);
+      d[96 + 16*a +: 16] = (a == 0) ? x_low : {4'd0, -12'sd1};
+      d[144 + 16*a +: 16] = (a == 0) ? x_high : {4'd0, 12'sd1};
+    end
+    d[207:192] = 16'(t_low);
+    d[223:208] = 16'(t_high);
+    d[230:224] = 7'd64;
+    return d;
+  endfunction
 
-  initial begin
+  function automatic void random_scenario();
     int tag = 1;
-    if (!$value$plusargs("bypass=%d", bypass_run))
-      bypass_run = 0;
-    for (int g = 0; g < GROUPS; g++) begin
-      int triangles = $urandom_range(4) + 1;
+    for (int g = 0; g < RANDOM_GROUPS; g++) begin
+      int triangles;
       group_bypass[g] = bypass_run;
       descs[g] = make_desc($urandom_range(4000) - 2000, $urandom_range(3000) + 10, $urandom_range(63));
       if (g == 5) begin
-        add_triangle(g, 24'(tag), 1'b1, 1, 1000);
+        random_geometry(1000);
+        add_triangle(g, 24'(tag), 1'b1, 1);
         tag++;
         continue;
       end
+      triangles = $urandom_range(4) + 1;
       for (int t = 0; t < triangles; t++) begin
-        int kind = 0;
-        int roll = $urandom_range(19);
+        int kind;
+        int roll;
+        kind = 0;
+        roll = $urandom_range(19);
         if (roll == 0) kind = 1;
         if (roll == 1) kind = 2;
         if (roll == 2) kind = 3;
-        add_triangle(g, 24'(tag), t == triangles - 1, kind, (g == 7) ? 30000 : 3000);
+        random_geometry((g == 7) ? 30000 : 3000);
+        add_triangle(g, 24'(tag), t == triangles - 1, kind);
         tag++;
       end
     end
-    $display("scenario: %0d beats, %0d prisms, %0d survivors, %0d framing errors",
-             beat_count, expect_prisms, expect_survivors, expect_framing);
+    group_total = RANDOM_GROUPS;
+  endfunction
+
+  // Directed groups. Every axis but x straddles, so x and the t range
+  // alone decide, and the edge cases can be placed exactly.
+  function automatic void directed_scenario();
+    logic [15:0] plus_one = {4'd0, 12'sd1};
+    logic [15:0] minus_one = {4'd0, -12'sd1};
+    int g = 0;
+
+    // hi at 256k + 1 and lo at 256k - 1, both triangles walked in full
+    descs[g] = axis_desc(-32768, 32767, minus_one, plus_one, 0, 65535);
+    fixed_geometry(16, 32, 48, 1600, 320, -160, 480, 1920, 800, 1, 1, 1, 0, 1);
+    add_triangle(g, 24'h10, 1'b0, 0);
+    fixed_geometry(-160, 48, 16, 320, -1600, 480, 1920, 800, 32, -1, -1, -1, 0, 1);
+    add_triangle(g, 24'h11, 1'b1, 0);
+    g++;
+
+    // a point exactly on the x exit bound and on t_max
+    descs[g] = axis_desc(0, 0, plus_one, plus_one, 0, 1);
+    fixed_geometry(2048, 0, 0, 2048, 0, 0, 2048, 0, 0, 0, 0, 0, 0, 0);
+    add_triangle(g, 24'h20, 1'b1, 0);
+    g++;
+
+    // negative x: entry bound from hi, exactly on t_max at the root
+    descs[g] = axis_desc(0, 0, minus_one, minus_one, 0, 1);
+    fixed_geometry(-4096, 0, 0, -2048, 64, 0, -2048, 0, 64, 0, 0, 0, 0, 0);
+    add_triangle(g, 24'h30, 1'b1, 0);
+    g++;
+
+    // narrow negative frustum with spread directions
+    descs[g] = axis_desc(-100, 100, {4'd3, -12'sd700}, {4'd1, -12'sd90}, 0, 2000);
+    fixed_geometry(-3000, -50, 20, -900, 40, -60, -2000, 10, 90, -40, 7, 3, 0, 200);
+    add_triangle(g, 24'h40, 1'b1, 0);
+    g++;
+
+    // t_min above t_max culls everything, equal t bounds keep everything
+    descs[g] = axis_desc(-32768, 32767, minus_one, plus_one, 100, 50);
+    random_geometry(3000);
+    add_triangle(g, 24'h50, 1'b1, 0);
+    g++;
+    descs[g] = axis_desc(-32768, 32767, minus_one, plus_one, 77, 77);
+    fixed_geometry(100, 200, 300, 900, 250, 320, 120, 1100, 310, 5, -5, 5, 10, 20);
+    add_triangle(g, 24'h51, 1'b1, 0);
+    g++;
+
+    // second triangle retires first: a long walk, then one culled at the root
+    descs[g] = axis_desc(0, 0, plus_one, plus_one, 0, 65535);
+    fixed_geometry(64, 0, 0, 1024, 64, 0, 512, 0, 64, 0, 0, 0, 0, 0);
+    add_triangle(g, 24'h60, 1'b0, 0);
+    fixed_geometry(-4096, 0, 0, -4000, 64, 0, -4050, 0, 64, 0, 0, 0, 0, 0);
+    add_triangle(g, 24'h61, 1'b1, 0);
+    g++;
+
+    // first triangle retires first: one culled only at level 3, then a long walk
+    descs[g] = axis_desc(0, 0, plus_one, plus_one, 0, 65535);
+    fixed_geometry(-1024, 0, 0, 1024, 64, 0, -1024, 0, 64, 0, 0, 0, 0, 0);
+    add_triangle(g, 24'h70, 1'b0, 0);
+    fixed_geometry(64, 0, 0, 1024, 64, 0, 512, 0, 64, 0, 0, 0, 0, 0);
+    add_triangle(g, 24'h71, 1'b1, 0);
+    g++;
+
+    group_total = g;
+    for (int i = 0; i < g; i++)
+      group_bypass[i] = bypass_run;
+  endfunction
+
+  // case files written by the model: descriptors from the rays, expectations
+  // from this bench's own reference, counts checked against the model's
+  logic [128:0] case_rays [MAX_RAYS];
+  logic [31:0]  case_meta [16];
+  logic [111:0] case_expect [4096];
+
+  function automatic logic [255:0] ray_desc(int first, int count);
+    logic [255:0] d = '0;
+    logic [15:0] low_dir [3];
+    logic [15:0] high_dir [3];
+    longint omin [3], omax [3];
+    longint tmin, tmax;
+    for (int r = first; r < first + count; r++) begin
+      logic [127:0] ray = case_rays[r][127:0];
+      for (int a = 0; a < 3; a++) begin
+        longint origin = longint'($signed(ray[16*a +: 16]));
+        logic [15:0] dir = ray[48 + 16*a +: 16];
+        if (r == first || origin < omin[a]) omin[a] = origin;
+        if (r == first || origin > omax[a]) omax[a] = origin;
+        if (r == first || dir_value(dir) < dir_value(low_dir[a])) low_dir[a] = dir;
+        if (r == first || dir_value(dir) > dir_value(high_dir[a])) high_dir[a] = dir;
+      end
+      if (r == first || longint'(ray[111:96]) < tmin) tmin = ray[111:96];
+      if (r == first || longint'(ray[127:112]) > tmax) tmax = ray[127:112];
+    end
+    for (int a = 0; a < 3; a++) begin
+      d[16*a +: 16] = omin[a][15:0];
+      d[48 + 16*a +: 16] = omax[a][15:0];
+      d[96 + 16*a +: 16] = low_dir[a];
+      d[144 + 16*a +: 16] = high_dir[a];
+    end
+    d[207:192] = tmin[15:0];
+    d[223:208] = tmax[15:0];
+    d[230:224] = 7'(count);
+    return d;
+  endfunction
+
+  function automatic void case_scenario(string dir);
+    int ray_beats, group, first, length, discarding;
+    logic [127:0] record [45];
+    $readmemh({dir, "/meta.hex"}, case_meta);
+    $readmemh({dir, "/rays.hex"}, case_rays);
+    $readmemh({dir, "/tris.hex"}, beats);
+    if ($isunknown(case_meta[0]) || $isunknown(case_meta[1])) begin
+      $error("case %s: meta.hex not read", dir);
+      errors++;
+      return;
+    end
+    ray_beats = case_meta[0];
+    beat_count = case_meta[1];
+
+    // ray groups close on ray_last or at 64 rays
+    first = 0;
+    for (int r = 0; r < ray_beats; r++) begin
+      if (case_rays[r][128] || r - first == 63) begin
+        descs[group_total] = ray_desc(first, r - first + 1);
+        group_bypass[group_total] = case_meta[9][0];
+        group_total++;
+        first = r + 1;
+      end
+    end
+
+    // triangle records, framing as the loader sees it
+    group = 0;
+    length = 0;
+    discarding = 0;
+    for (int i = 0; i < beat_count; i++) begin
+      logic last = beats[i][128];
+      if (discarding != 0) begin
+        discarding = !last;
+        continue;
+      end
+      record[length] = beats[i][127:0];
+      length++;
+      if (length == 45 || last) begin
+        if (length < 45 || !last)
+          expect_framing++;
+        if (length == 45 && !record[0][25] && group < group_total) begin
+          decode_record(record);
+          walk(group, record[0][23:0], 0, 0);
+        end
+        discarding = (length == 45) && !last;
+        if (record[0][24])
+          group++;
+        length = 0;
+      end
+    end
+
+    // the model's counts and candidates
+    if (group_total != case_meta[3] || group != case_meta[3]) begin
+      $error("case %s: %0d ray groups and %0d triangle groups, model has %0d", dir, group_total, group, case_meta[3]);
+      errors++;
+    end
+    if (expect_prisms != case_meta[4] || expect_survivors != case_meta[5]) begin
+      $error("case %s: reference prisms %0d survivors %0d, model %0d %0d", dir,
+             expect_prisms, expect_survivors, case_meta[4], case_meta[5]);
+      errors++;
+    end
+    $readmemh({dir, "/expect.hex"}, case_expect);
+    for (int i = 0; i < case_meta[2]; i++)
+      if (!expect_box.exists({32'(case_expect[i][111:96]), case_expect[i][95:64]})) begin
+        $error("case %s: candidate %h of group %0d is not a surviving leaf", dir, case_expect[i][95:64], case_expect[i][111:96]);
+        errors++;
+      end
+  endfunction
+
+  string case_dir;
+
+  initial begin
+    if (!$value$plusargs("bypass=%d", bypass_run))
+      bypass_run = 0;
+    if ($value$plusargs("case=%s", case_dir))
+      case_scenario(case_dir);
+    else if ($test$plusargs("directed"))
+      directed_scenario();
+    else
+      random_scenario();
+    $display("scenario: %0d groups, %0d beats, %0d prisms, %0d survivors, %0d leaves, %0d framing errors",
+             group_total, beat_count, expect_prisms, expect_survivors, expect_box.num(), expect_framing);
   end
 
   // reset and stall
   int stall_percent = 0;
   initial begin
     repeat (4) @(posedge clk);
-    core_rst <= 1'b0;
+    @(negedge clk);
+    core_rst = 1'b0;
   end
 
   always @(posedge clk)
@@ -296,6 +546,7 @@ module prism_path_tb;
 
   // triangle driver
   int beat_sent = 0;
+  int tri_percent = 80;
   always @(posedge clk) begin
     if (tri_valid && tri_ready)
       beat_sent <= beat_sent + 1;
@@ -303,7 +554,7 @@ module prism_path_tb;
 
   always @(negedge clk) begin
     if (!(tri_valid && !tri_ready) || beat_sent >= beat_count) begin
-      if (beat_sent < beat_count && $urandom_range(9) < 8) begin
+      if (beat_sent < beat_count && $urandom_range(99) < tri_percent) begin
         tri_valid = 1'b1;
         {tri_last, tri_data} = beats[beat_sent];
       end else
@@ -319,8 +570,8 @@ module prism_path_tb;
   end
 
   always @(negedge clk) begin
-    desc_valid = (desc_sent < GROUPS) && ($urandom_range(3) == 0 || desc_valid);
-    if (desc_sent < GROUPS)
+    desc_valid = (desc_sent < group_total) && ($urandom_range(3) == 0 || desc_valid);
+    if (desc_sent < group_total)
       desc = descs[desc_sent];
   end
 
@@ -328,6 +579,8 @@ module prism_path_tb;
   int group_now = 0;
   int seen_in_group = 0;
   int bq_percent = 40;
+  int dump_file = 0;
+  longint leaf_key;
   always @(negedge clk)
     bq_ready = ($urandom_range(99) < bq_percent);
 
@@ -336,25 +589,33 @@ module prism_path_tb;
 
   always @(posedge clk) begin
     if (bq_valid && bq_ready) begin
-      if (group_now >= GROUPS) begin
+      leaf_key = {32'(group_now), bq_id};
+      if (dump_file != 0) begin
+        if (bq_token)
+          $fdisplay(dump_file, "T %0d", group_now);
+        else
+          $fdisplay(dump_file, "L %0d %h %h", group_now, bq_id, bq_box);
+      end
+      if (group_now >= group_total) begin
         $error("output after the last group");
         errors++;
       end else if (bq_token) begin
-        if (expect_box[group_now].num() != 0) begin
-          $error("group %0d closed after %0d leaves with %0d missing", group_now, seen_in_group, expect_box[group_now].num());
+        if (expect_left[group_now] != 0) begin
+          $error("group %0d closed after %0d leaves with %0d missing", group_now, seen_in_group, expect_left[group_now]);
           errors++;
         end
         group_now <= group_now + 1;
         seen_in_group <= 0;
-      end else if (!expect_box[group_now].exists(bq_id)) begin
+      end else if (!expect_box.exists(leaf_key)) begin
         $error("group %0d: unexpected leaf %h", group_now, bq_id);
         errors++;
       end else begin
-        if (expect_box[group_now][bq_id] !== bq_box) begin
-          $error("group %0d leaf %h: box %h, expected %h", group_now, bq_id, bq_box, expect_box[group_now][bq_id]);
+        if (expect_box[leaf_key] !== bq_box) begin
+          $error("group %0d leaf %h: box %h, expected %h", group_now, bq_id, bq_box, expect_box[leaf_key]);
           errors++;
         end
-        expect_box[group_now].delete(bq_id);
+        expect_box.delete(leaf_key);
+        expect_left[group_now]--;
         seen_in_group <= seen_in_group + 1;
       end
     end
@@ -376,33 +637,51 @@ module prism_path_tb;
     end
   end
 
-  // first emission to first decision
+  // first emission to first decision, and the prism rate
   int first_item = -1;
   int first_decision = -1;
   int cycle = 0;
+  int prism_cycle [$];
+  int walking = 0;
+  int walking_prisms = 0;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (first_item < 0 && dut.u_walker.item_valid && dut.run_q)
       first_item <= cycle;
     if (first_decision < 0 && dut.u_culler.decide_valid && dut.run_q)
       first_decision <= cycle;
+    if (ev_prism)
+      prism_cycle.push_back(cycle);
+    if (dut.u_walker.ctx_valid != 2'b00 && dut.run_q) begin
+      walking <= walking + 1;
+      walking_prisms <= walking_prisms + int'(ev_prism);
+    end
   end
 
   initial begin
     int limit;
+    string dump_name;
     if (!$value$plusargs("stall=%d", stall_percent))
       stall_percent = 0;
     if (!$value$plusargs("bq=%d", bq_percent))
       bq_percent = 40;
-    limit = 400000;
+    if (!$value$plusargs("tri=%d", tri_percent))
+      tri_percent = 80;
+    if ($value$plusargs("dump=%s", dump_name))
+      dump_file = $fopen(dump_name, "w");
+    limit = 2000000;
     wait (!core_rst);
-    while (group_now < GROUPS && limit > 0) begin
+    while (group_now < group_total && limit > 0) begin
       @(posedge clk);
       limit--;
     end
     repeat (20) @(posedge clk);
-    if (group_now != GROUPS) begin
-      $error("only %0d of %0d groups closed", group_now, GROUPS);
+    if (group_total == 0) begin
+      $error("no groups in the scenario");
+      errors++;
+    end
+    if (group_now != group_total) begin
+      $error("only %0d of %0d groups closed", group_now, group_total);
       errors++;
     end
     if (prisms != expect_prisms || survivors != expect_survivors || framing != expect_framing) begin
@@ -418,8 +697,22 @@ module prism_path_tb;
       $error("not idle at the end");
       errors++;
     end
+    if (dump_file != 0) begin
+      $fdisplay(dump_file, "C %0d %0d", prisms, survivors);
+      $fclose(dump_file);
+    end
     $display("prisms %0d offered %0d survivors %0d framing %0d cycles %0d emission-to-decision %0d",
              prisms, offered, survivors, framing, cycle, first_decision - first_item);
+    if (prism_cycle.size() >= 10) begin
+      int low;
+      int high;
+      low = prism_cycle.size() / 10;
+      high = prism_cycle.size() - 1 - low;
+      $display("prism rate: %0d prisms in %0d cycles between the 10%% and 90%% points, first to last %0d in %0d",
+               high - low, prism_cycle[high] - prism_cycle[low],
+               prism_cycle.size(), prism_cycle[prism_cycle.size() - 1] - prism_cycle[0] + 1);
+    end
+    $display("prism rate: %0d prisms in %0d cycles with a triangle in flight", walking_prisms, walking);
     if (errors == 0)
       $display("PASS");
     else
