@@ -1,0 +1,57 @@
+# Simulator commands for the testbench: Verilator for the runs and the stall dump, Poppy for four-state runs.
+# Use from the project root: make -f tools/sim.mk bench
+
+BENCH_BUILD ?= build/bench
+PERIOD_NS ?= 0.941
+SEED ?= 1
+TEST ?= basic
+THREADS ?= 3
+
+RTL_FILES := rtl/dsc_pkg.sv $(filter-out rtl/dsc_pkg.sv,$(sort $(wildcard rtl/*.sv))) rtl/models/fakeram7_64x256.sv
+MODEL_FILES := $(sort $(wildcard tb/models/*.sv))
+BENCH_FILES := tb/dsc_tb_source.sv tb/dsc_tb_candidates.sv tb/dsc_tb_axi.sv tb/dsc_tb.sv
+BENCH_TESTS := workload survivors idle stall_toggle stall_phase reset_core reset_axi reset_both errors groups counters basic
+
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -j $(THREADS)
+
+.PHONY: bench bench-run stall-dump bench-poppy
+
+$(BENCH_BUILD)/obj/dsc_tb: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+	rm -rf $(BENCH_BUILD)/obj
+	verilator $(VERILATOR_FLAGS) --Mdir $(BENCH_BUILD)/obj --top-module dsc_tb -o dsc_tb \
+	  $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 || (tail -20 $(BENCH_BUILD)/build.log; exit 1)
+
+# every run; fails unless each ends with BENCH PASS
+bench: $(BENCH_BUILD)/obj/dsc_tb
+	@status=0; for test in $(BENCH_TESTS); do \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BUILD)/obj/dsc_tb +test=$$test +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(BENCH_BUILD)/$$test.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)$$' $(BENCH_BUILD)/$$test.log | tail -1); \
+	  [ "$$result" = "BENCH PASS" ] && ! grep -q '%Error' $(BENCH_BUILD)/$$test.log || status=1; \
+	  printf '%-14s %6.2f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$${result:-no result}"; \
+	  grep -m1 '%Error' $(BENCH_BUILD)/$$test.log || true; \
+	done; exit $$status
+
+bench-run: $(BENCH_BUILD)/obj/dsc_tb
+	$(BENCH_BUILD)/obj/dsc_tb +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) $(PLUSARGS)
+
+# stall_toggle run with every signal of dsc_top dumped, for scripts/stall_hold_check.py
+STALL_DUMP ?= build/stall_hold/stall_toggle.vcd
+STALL_BUILD := $(dir $(STALL_DUMP))obj
+
+stall-dump: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) scripts/stall_hold_check.sv
+	mkdir -p $(dir $(STALL_DUMP))
+	rm -rf $(STALL_BUILD)
+	verilator $(VERILATOR_FLAGS) --trace --Mdir $(STALL_BUILD) --top-module stall_hold_dump -o dump \
+	  $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) scripts/stall_hold_check.sv > $(dir $(STALL_DUMP))build.log 2>&1 \
+	  || (tail -20 $(dir $(STALL_DUMP))build.log; exit 1)
+	$(STALL_BUILD)/dump +test=stall_toggle +seed=$(SEED) +period_ns=$(PERIOD_NS) +dump=$(STALL_DUMP) > $(dir $(STALL_DUMP))run.log 2>&1
+	grep -q '^BENCH PASS$$' $(dir $(STALL_DUMP))run.log
+
+# four-state run of one test, X at the start
+bench-poppy:
+	mkdir -p $(BENCH_BUILD)/poppy
+	poppy sim --top dsc_tb --timescale 1ns/1ps --seed $(SEED) --threads $(THREADS) --build-threads $(THREADS) \
+	  $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) $(PLUSARGS) \
+	  2>&1 | tee $(BENCH_BUILD)/poppy/$(TEST).log
