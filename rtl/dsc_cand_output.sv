@@ -1,0 +1,170 @@
+// Candidate output. Candidates read from the candidate FIFO are registered at the west end, pass one
+// register bank midway along the south margin and enter the output buffer at the east edge, which drives
+// the candidate port from registers. The buffer and the credit return run on the ungated clock, and the
+// west side reads only while the running count of returned credits shows room for every candidate in flight.
+module dsc_cand_output
+  import dsc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        core_rst,
+  input  logic        run,
+  input  logic        scan_en,
+
+  input  logic        cand_pending,
+  output logic        read_enable,
+  input  logic        read_fire,
+  input  logic [31:0] read_id,
+  input  logic [63:0] read_mask,
+
+  output logic        cand_valid,
+  input  logic        cand_ready,
+  output logic [31:0] cand_id,
+  output logic [63:0] cand_mask,
+
+  output logic        idle
+);
+
+  // The buffer holds the output register and BUFFER_WORDS more. A credit comes back seven cycles after
+  // its read (read, west, midway, buffer, port, and two credit registers), so five credits keep the
+  // port busy in five cycles of seven.
+  localparam int BUFFER_WORDS = 4;
+  localparam int CREDITS = BUFFER_WORDS + 1;
+  localparam int COUNT_BITS = 4;
+
+  typedef struct packed {
+    logic [31:0] id;
+    logic [63:0] mask;
+  } candidate_t;
+
+  // reset and stall levels
+  logic rst2;
+  logic run3;
+
+  always_ff @(posedge clk) begin
+    rst2 <= core_rst;
+    if (core_rst) begin
+      run3 <= 1'b1;
+    end else begin
+      run3 <= run;
+    end
+  end
+
+  // unit clock
+  logic work;
+  logic gclk;
+
+  dsc_clock_gate u_gate (
+    .clk(clk),
+    .enable((run3 & work) | rst2),
+    .test_enable(scan_en),
+    .gclk(gclk)
+  );
+
+  // credits
+  logic [COUNT_BITS-1:0] sent;
+  logic [COUNT_BITS-1:0] popped;
+  logic [COUNT_BITS-1:0] credit_mid;
+  logic [COUNT_BITS-1:0] credit_west;
+  logic [COUNT_BITS-1:0] outstanding;
+
+  assign outstanding = sent - credit_west;
+  assign read_enable = (outstanding < COUNT_BITS'(CREDITS));
+
+  // west and midway banks, held region
+  logic       pending;
+  logic       west_valid;
+  candidate_t west;
+  logic       mid_valid;
+  candidate_t mid;
+
+  always_ff @(posedge gclk) begin
+    if (pending) begin
+      west <= '{id: read_id, mask: read_mask};
+    end
+    if (west_valid) begin
+      mid <= west;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst2) begin
+      pending <= 1'b0;
+      west_valid <= 1'b0;
+      mid_valid <= 1'b0;
+      sent <= '0;
+    end else begin
+      pending <= read_fire;
+      west_valid <= pending;
+      mid_valid <= west_valid;
+      if (read_fire) begin
+        sent <= sent + 1'b1;
+      end
+    end
+  end
+
+  assign work = pending | west_valid | mid_valid | (cand_pending & read_enable);
+
+  // Output buffer on the ungated clock. The midway bank holds its valid through a stall, so an arrival
+  // counts only while run3 is high; the bank then moves on at the same edge that the buffer takes it.
+  logic       arrive;
+  logic       pop;
+  logic       out_free;
+  candidate_t out_q;
+  candidate_t buffer [BUFFER_WORDS];
+  logic [1:0] buf_wptr;
+  logic [1:0] buf_rptr;
+  logic [2:0] buf_used;
+  logic       buf_push;
+  logic       buf_pop;
+
+  assign arrive = mid_valid & run3;
+  assign pop = cand_valid & cand_ready;
+  assign out_free = ~cand_valid | cand_ready;
+  assign buf_pop = out_free & (buf_used != 3'd0);
+  assign buf_push = arrive & ~(out_free & (buf_used == 3'd0));
+
+  always_ff @(posedge clk) begin
+    if (buf_push) begin
+      buffer[buf_wptr] <= mid;
+    end
+    if (buf_pop) begin
+      out_q <= buffer[buf_rptr];
+    end else if (out_free && arrive) begin
+      out_q <= mid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst2) begin
+      cand_valid <= 1'b0;
+      buf_wptr <= '0;
+      buf_rptr <= '0;
+      buf_used <= '0;
+      popped <= '0;
+      credit_mid <= '0;
+      credit_west <= '0;
+    end else begin
+      if (out_free) begin
+        cand_valid <= buf_pop | arrive;
+      end
+      if (buf_push) begin
+        buf_wptr <= buf_wptr + 2'd1;
+      end
+      if (buf_pop) begin
+        buf_rptr <= buf_rptr + 2'd1;
+      end
+      buf_used <= buf_used + {2'd0, buf_push} - {2'd0, buf_pop};
+      if (pop) begin
+        popped <= popped + 1'b1;
+      end
+      credit_mid <= popped;
+      credit_west <= credit_mid;
+    end
+  end
+
+  assign cand_id = out_q.id;
+  assign cand_mask = out_q.mask;
+
+  assign idle = ~pending & ~west_valid & ~mid_valid & ~cand_valid & (buf_used == 3'd0);
+
+endmodule
