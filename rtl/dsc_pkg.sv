@@ -7,7 +7,7 @@ package dsc_pkg;
   localparam int RAYS_PER_TILE = 8;
   localparam int GROUP_RAYS = TILES * RAYS_PER_TILE;
   localparam int PRISM_INTERVAL = RAYS_PER_TILE / TESTERS_PER_TILE;
-  localparam int TILE_MASK_LATENCY = 7 + PRISM_INTERVAL;
+  localparam int TILE_MASK_LATENCY = 8 + PRISM_INTERVAL;
 
   // record widths
   localparam int RAY_BITS = 128;

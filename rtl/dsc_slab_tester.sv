@@ -172,40 +172,62 @@ module dsc_slab_tester (
 
   // enter and exit compares
   // The largest enter is at most the smallest exit exactly when every enter
-  // is at most every exit, so all sixteen pairs are compared side by side.
+  // is at most every exit, so all sixteen pairs are compared side by side and
+  // registered before they are joined, since one stage of 44-bit compares and
+  // the join missed the period after placement.
   logic signed [43:0] t_min_scaled;
   logic signed [43:0] t_max_scaled;
-  logic               overlap;
+  logic [16:0]        pair_ok;
+  logic               compare_valid;
+  logic               compare_last;
+  logic [16:0]        compare_ok;
 
   assign t_min_scaled = {17'd0, scaled_t_min, 11'd0};
   assign t_max_scaled = {17'd0, scaled_t_max, 11'd0};
 
   always_comb begin
-    overlap = scaled_t_min <= scaled_t_max;
+    pair_ok[16] = scaled_ray_valid;
+    pair_ok[15] = scaled_t_min <= scaled_t_max;
     for (int i = 0; i < 3; i++) begin
-      overlap &= scaled_enter[i] <= t_max_scaled;
-      overlap &= t_min_scaled <= scaled_exit[i];
+      pair_ok[i] = scaled_enter[i] <= t_max_scaled;
+      pair_ok[3 + i] = t_min_scaled <= scaled_exit[i];
       for (int j = 0; j < 3; j++) begin
-        overlap &= scaled_enter[i] <= scaled_exit[j];
+        pair_ok[6 + 3 * i + j] = scaled_enter[i] <= scaled_exit[j];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
+      compare_valid <= 1'b0;
     end else begin
-      out_valid <= scaled_valid;
+      compare_valid <= scaled_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (scaled_valid) begin
-      out_last <= scaled_last;
-      out_hit <= scaled_ray_valid & overlap;
+      compare_last <= scaled_last;
+      compare_ok <= pair_ok;
     end
   end
 
-  assign busy = capture_valid | delta_valid | partial_valid | scaled_valid | out_valid;
+  // hit
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= compare_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (compare_valid) begin
+      out_last <= compare_last;
+      out_hit <= &compare_ok;
+    end
+  end
+
+  assign busy = capture_valid | delta_valid | partial_valid | scaled_valid | compare_valid | out_valid;
 
 endmodule

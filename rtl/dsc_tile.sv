@@ -28,7 +28,7 @@ module dsc_tile #(
   // Bus cycle to mask_valid: entry register, box register, one read per ray
   // and the five tester stages.
   /* verilator lint_off UNUSEDPARAM */
-  localparam int TILE_MASK_LATENCY = 7 + RAYS_PER_TESTER;
+  localparam int TILE_MASK_LATENCY = 8 + RAYS_PER_TESTER;
   /* verilator lint_on UNUSEDPARAM */
 
   // reset and stall levels

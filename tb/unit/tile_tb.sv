@@ -6,7 +6,7 @@ module tile_tb #(
 );
 
   localparam int RAYS_PER_TESTER = 8 / TESTERS;
-  localparam int LATENCY = 7 + RAYS_PER_TESTER;
+  localparam int LATENCY = 8 + RAYS_PER_TESTER;
 
   localparam logic [1:0] KIND_IDLE = 2'd0;
   localparam logic [1:0] KIND_PRISM = 2'd1;
