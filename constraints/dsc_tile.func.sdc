@@ -1,0 +1,31 @@
+# dsc_tile, functional mode (times in ps, loads in fF)
+
+# core clock
+create_clock -name clk -period 941 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# port budgets
+# Every input comes from the register bank at the west end of the spine and
+# every output goes back to it, across up to 330 um of the top's wiring. The
+# top's side of each path gets half the period.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 470 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+
+# scan_en comes from one port of the top across the whole die and holds
+# still in this mode, so the top's side gets 600 ps of it.
+set_input_delay {*}$outside -max 600 [get_ports scan_en]
+set_output_delay {*}$outside -max 470 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,50 @@
+# dsc_tile, hardened block placed eight times at the top
+
+export PLATFORM = asap7
+export DESIGN_NAME = dsc_tile
+export DESIGN_NICKNAME = dsc_tile
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# inputs
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/dsc_tile/synth/dsc_tile.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/dsc_tile.func.sdc
+
+# libraries
+# RVT is the primary flavour (flops, ties, taps, fill); LVT serves repair.
+# SLVT is not loaded, so its share is zero.
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# floorplan
+export TILE_UTILIZATION = 0.58
+export TILE_LATE_GROWTH = 1.16
+export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dsc_tile/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/dsc_tile/pdn.tcl
+
+# pins
+export IO_PLACER_H = M4
+export IO_PLACER_V = M3 M5
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/dsc_tile/pins.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# scan
+export SCAN_CHAINS = 2
+export SCAN_FIRST_PORT = 0
+export SCAN_BAND_UM = 5.4
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY_LB_ADDON = 0.10
+export TNS_END_PERCENT = 100

@@ -1,0 +1,64 @@
+# dsc_top, with the eight tiles as hardened blocks and six SRAMs
+
+export PLATFORM = asap7
+export DESIGN_NAME = dsc_top
+export DESIGN_NICKNAME = dsc_top
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+TILE_VIEWS := $(PROJECT_DIR)/build/flow/dsc_tile/views
+SRAMS := fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_256x32
+
+# inputs
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/dsc_top/synth/dsc_top.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/dsc_top.func.sdc
+
+# libraries and views
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAMS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib) $(TILE_VIEWS)/dsc_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAMS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib) $(TILE_VIEWS)/dsc_tile_fast.lib
+export ADDITIONAL_LEFS = $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef) $(TILE_VIEWS)/dsc_tile.lef
+
+# floorplan
+export TOP_MARGIN_UM = 2.16
+export TILE_CHANNEL_UM = 5.4
+export SPINE_UM = 10
+export SOUTH_MARGIN_UM = 12.96
+export NORTH_MARGIN_UM = 8.1
+export EAST_MARGIN_UM = 8.1
+export SRAM_CHANNEL_UM = 15
+export SRAM_GAP_UM = 2.16
+export FEEDER_UM = 25
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dsc_top/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/dsc_top/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_DIR)/dsc_top/pdn.tcl
+
+# pins
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/dsc_top/pins.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# scan
+export SCAN_CHAINS = 4
+export SCAN_FIRST_PORT = 16
+export SCAN_BAND_UM = 5.4
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+# At the flow's usual density over the lower bound (0.40) the logic spread
+# into the margins and overflowed the candidate bus's tracks there, so the
+# top is placed denser, next to its SRAMs and feeders.
+export PLACE_DENSITY = 0.60
+export TNS_END_PERCENT = 100

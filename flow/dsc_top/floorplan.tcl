@@ -1,0 +1,28 @@
+# Top size from the tile and SRAM views
+
+# The tiles stand in two rows of four on the east, with the spine between the
+# rows and the candidate margin south of them. The SRAMs stand in two columns
+# on the west, with the feeders between the columns and the tiles.
+source [file dirname [info script]]/columns.tcl
+
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster dsc_tile]
+set tile_width [ord::dbu_to_microns [$master getWidth]]
+set tile_height [ord::dbu_to_microns [$master getHeight]]
+lassign [sram_columns $block] outer inner
+
+set margin $::env(TOP_MARGIN_UM)
+set array_width [expr {4 * $tile_width + 3 * $::env(TILE_CHANNEL_UM)}]
+set array_height [expr {2 * $tile_height + $::env(SPINE_UM)}]
+set west_width [expr {[column_width $outer] + $::env(SRAM_CHANNEL_UM) + [column_width $inner] + $::env(FEEDER_UM)}]
+set width [expr {$margin + $west_width + $array_width + $::env(EAST_MARGIN_UM)}]
+set height [expr {$::env(SOUTH_MARGIN_UM) + $array_height + $::env(NORTH_MARGIN_UM)}]
+
+# whole sites and row pairs
+set width [expr {ceil($width / 0.054) * 0.054}]
+set height [expr {ceil($height / 0.54) * 0.54}]
+set ::env(DIE_AREA) [list 0 0 $width $height]
+set ::env(CORE_AREA) [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+
+puts [format "Top size: %.2f x %.2f um, tile array %.2f x %.2f um, west strip %.2f um" \
+  $width $height $array_width $array_height $west_width]

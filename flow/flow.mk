@@ -1,0 +1,175 @@
+# Synthesis and layout targets of both levels
+#
+# Every stage has a stamp named by the hash of the content that it reads,
+# chained through the stages before it, so a stage runs again exactly when the
+# content of an input changes, whatever the file dates say.
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(PROJECT_DIR)/tools/tools.mk
+
+FLOW_DIR := $(PROJECT_DIR)/flow
+FLOW_BUILD := $(PROJECT_DIR)/build/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB := $(PLATFORM_DIR)/lib/NLDM
+ASAP7_LEF := $(PLATFORM_DIR)/lef
+export PLATFORM_DIR
+
+# cells
+# Synthesis maps to RVT and LVT at the slow corner. SLVT is never loaded.
+cell_libs = $(foreach vt,R L,\
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+SLOW_CELL_LIBS := $(call cell_libs,SS)
+FAST_CELL_LIBS := $(call cell_libs,FF)
+TYPICAL_CELL_LIBS := $(call cell_libs,TT)
+SYNTH_CELL_LIBS := $(SLOW_CELL_LIBS)
+SYNTH_CELL_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+  $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+
+# Flops without a scan twin stay out: DFFHQx4 (the only one with Q), the
+# falling-edge and asynchronous-reset flops and the latches. Scan flops come
+# in by the swap after the floorplan.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQNx1* DHLx* DLLx*
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQNx1* DHLx* DLLx*
+
+# SRAMs of the top
+SRAM_MACROS := fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_256x32
+SRAM_LIBS := $(SRAM_MACROS:%=$(ASAP7_LIB)/%.lib)
+
+# sources
+TILE_MODULES := dsc_tile dsc_tile_ray_bank dsc_slab_tester
+SHARED_RTL := $(PROJECT_DIR)/rtl/dsc_pkg.sv $(PROJECT_DIR)/rtl/dsc_clock_gate.sv
+TILE_RTL := $(SHARED_RTL) $(TILE_MODULES:%=$(PROJECT_DIR)/rtl/%.sv)
+# The top reads the tile's RTL for its ports and parameter only: the tile
+# stays a black box, timed by the view of the placed tile.
+TOP_RTL := $(SHARED_RTL) $(sort $(filter-out $(SHARED_RTL),$(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+
+# content stamps
+# $(call content_hash,FILES,TEXT) is the hash of the files and a text, which
+# carries the hashes of the stages before and the settings of this one.
+content_hash = $(firstword $(shell { printf '%s\n' '$(2)'; cat $(sort $(1)); } | sha256sum))
+FLOW_SCRIPTS := $(PROJECT_DIR)/tools/tools.mk $(FLOW_DIR)/flow.mk
+
+TILE_BUILD := $(FLOW_BUILD)/dsc_tile
+TOP_BUILD := $(FLOW_BUILD)/dsc_top
+TILE_RESULTS := $(TILE_BUILD)/orfs/results/asap7/dsc_tile/base
+TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/dsc_top/base
+
+TILE_SYNTH_HASH := $(call content_hash,$(TILE_RTL) $(PROJECT_DIR)/constraints/dsc_tile.func.sdc $(PROJECT_DIR)/tools/synth.tcl $(FLOW_SCRIPTS),synth $(SYNTH_DONT_USE))
+TILE_PLACE_HASH := $(call content_hash,$(wildcard $(FLOW_DIR)/dsc_tile/* $(FLOW_DIR)/common/*),$(TILE_SYNTH_HASH) $(LAYOUT_DONT_USE))
+TILE_ABSTRACT_HASH := $(call content_hash,$(FLOW_DIR)/common/abstract.tcl,$(TILE_PLACE_HASH))
+TOP_SYNTH_HASH := $(call content_hash,$(TOP_RTL) $(PROJECT_DIR)/constraints/dsc_top.func.sdc $(PROJECT_DIR)/tools/synth.tcl,$(TILE_ABSTRACT_HASH) $(SYNTH_DONT_USE))
+TOP_PLACE_HASH := $(call content_hash,$(wildcard $(FLOW_DIR)/dsc_top/* $(FLOW_DIR)/common/*),$(TOP_SYNTH_HASH) $(TILE_PLACE_HASH))
+
+TILE_EQUIVALENCE_HASH := $(call content_hash,$(PROJECT_DIR)/tools/eqcheck.yaml.in,$(TILE_PLACE_HASH))
+TILE_EARLY_HASH := $(call content_hash,$(wildcard $(PROJECT_DIR)/signoff/dsc_tile*.toml $(PROJECT_DIR)/designs/dsc_tile.json) $(PROJECT_DIR)/constraints/dsc_tile.shift.sdc,$(TILE_PLACE_HASH))
+TOP_EARLY_HASH := $(call content_hash,$(wildcard $(PROJECT_DIR)/signoff/dsc_top*.toml $(PROJECT_DIR)/design.json) $(PROJECT_DIR)/constraints/dsc_top.shift.sdc,$(TOP_PLACE_HASH))
+TILE_CHECK_HASH := $(call content_hash,$(PROJECT_DIR)/scripts/check_floorplan.tcl $(PROJECT_DIR)/signoff/dsc_tile.limits.toml,$(TILE_PLACE_HASH))
+TOP_CHECK_HASH := $(call content_hash,$(PROJECT_DIR)/scripts/check_floorplan.tcl $(PROJECT_DIR)/signoff/dsc_top.limits.toml,$(TOP_PLACE_HASH))
+
+TILE_SYNTH_STAMP := $(TILE_BUILD)/stamps/synth.$(TILE_SYNTH_HASH)
+TILE_PLACE_STAMP := $(TILE_BUILD)/stamps/place.$(TILE_PLACE_HASH)
+TILE_ABSTRACT_STAMP := $(TILE_BUILD)/stamps/abstract.$(TILE_ABSTRACT_HASH)
+TOP_SYNTH_STAMP := $(TOP_BUILD)/stamps/synth.$(TOP_SYNTH_HASH)
+TOP_PLACE_STAMP := $(TOP_BUILD)/stamps/place.$(TOP_PLACE_HASH)
+TILE_EQUIVALENCE_STAMP := $(TILE_BUILD)/stamps/equivalence.$(TILE_EQUIVALENCE_HASH)
+TILE_EARLY_STAMP := $(TILE_BUILD)/stamps/early.$(TILE_EARLY_HASH)
+TOP_EARLY_STAMP := $(TOP_BUILD)/stamps/early.$(TOP_EARLY_HASH)
+TILE_CHECK_STAMP := $(TILE_BUILD)/stamps/check.$(TILE_CHECK_HASH)
+TOP_CHECK_STAMP := $(TOP_BUILD)/stamps/check.$(TOP_CHECK_HASH)
+
+.PHONY: synth-tile place-tile abstract-tile synth-top place-top eqcheck-tile early-tile early-top \
+  check-floorplan check-floorplan-tile check-floorplan-top
+
+synth-tile: $(TILE_SYNTH_STAMP)
+place-tile: $(TILE_PLACE_STAMP)
+abstract-tile: $(TILE_ABSTRACT_STAMP)
+synth-top: $(TOP_SYNTH_STAMP)
+place-top: $(TOP_PLACE_STAMP)
+eqcheck-tile: $(TILE_EQUIVALENCE_STAMP)
+early-tile: $(TILE_EARLY_STAMP)
+early-top: $(TOP_EARLY_STAMP)
+check-floorplan-tile: $(TILE_CHECK_STAMP)
+check-floorplan-top: $(TOP_CHECK_STAMP)
+check-floorplan: check-floorplan-tile check-floorplan-top
+
+# tile
+$(TILE_SYNTH_STAMP):
+	$(call synthesize,dsc_tile,$(TILE_BUILD)/synth,$(PROJECT_DIR)/constraints/dsc_tile.func.sdc,$(TILE_RTL))
+	mkdir -p $(@D) && rm -f $(@D)/synth.* && touch $@
+
+$(TILE_PLACE_STAMP): | $(TILE_SYNTH_STAMP)
+	rm -rf $(TILE_BUILD)/orfs
+	$(call layout_flow,$(FLOW_DIR)/dsc_tile/config.mk,$(TILE_BUILD)/orfs,place) > $(TILE_BUILD)/place.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/place.log; exit 1; }
+	$(call place_outputs,dsc_tile,$(TILE_BUILD),$(TILE_RESULTS),constraints/dsc_tile.func.sdc)
+	rm -f $(@D)/place.* && touch $@
+
+$(TILE_ABSTRACT_STAMP): | $(TILE_PLACE_STAMP)
+	rm -rf $(TILE_BUILD)/views && mkdir -p $(TILE_BUILD)/views
+	ABSTRACT_NAME=dsc_tile ABSTRACT_CORNER=slow ABSTRACT_LIBS="$(SLOW_CELL_LIBS)" \
+	  ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(PROJECT_DIR)/constraints/dsc_tile.func.sdc \
+	  ABSTRACT_LIB=$(TILE_BUILD)/views/dsc_tile_slow.lib ABSTRACT_LEF=$(TILE_BUILD)/views/dsc_tile.lef \
+	  $(call layout_session,$(FLOW_DIR)/common/abstract.tcl,$(TILE_BUILD)/views/slow.log)
+	ABSTRACT_NAME=dsc_tile ABSTRACT_CORNER=fast ABSTRACT_LIBS="$(FAST_CELL_LIBS)" \
+	  ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(PROJECT_DIR)/constraints/dsc_tile.func.sdc \
+	  ABSTRACT_LIB=$(TILE_BUILD)/views/dsc_tile_fast.lib \
+	  $(call layout_session,$(FLOW_DIR)/common/abstract.tcl,$(TILE_BUILD)/views/fast.log)
+	ABSTRACT_NAME=dsc_tile ABSTRACT_CORNER=typical ABSTRACT_LIBS="$(TYPICAL_CELL_LIBS)" \
+	  ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(PROJECT_DIR)/constraints/dsc_tile.func.sdc \
+	  ABSTRACT_LIB=$(TILE_BUILD)/views/dsc_tile_typical.lib \
+	  $(call layout_session,$(FLOW_DIR)/common/abstract.tcl,$(TILE_BUILD)/views/typical.log)
+	rm -f $(@D)/abstract.* && touch $@
+
+# After a placement: DEF and netlists for sign-off and the equivalence check,
+# and the figures at the slow corner.
+# $(call place_outputs,NAME,BUILD,RESULTS,SDC,MACRO_LIBS)
+place_outputs = EXPORT_ODB=$(3)/3_place.odb EXPORT_DEF=$(2)/$(1).place.def \
+	  EXPORT_NETLIST=$(2)/$(1).place.v EXPORT_EQUIVALENCE_NETLIST=$(2)/$(1).place.equivalence.v \
+	  EXPORT_REMOVE_CELLS="TAPCELL* FILLER*" \
+	  $(call layout_session,$(FLOW_DIR)/common/export.tcl,$(2)/export.log) && \
+	REPORT_LIBS="$(SLOW_CELL_LIBS) $(5)" REPORT_ODB=$(3)/3_place.odb REPORT_SDC=$(PROJECT_DIR)/$(4) \
+	  $(call layout_session,$(FLOW_DIR)/common/report.tcl,$(2)/place.report)
+
+# A check's stamp is laid only when it passes, so a failed check runs again.
+$(TILE_EQUIVALENCE_STAMP): | $(TILE_PLACE_STAMP)
+	$(call equivalence,dsc_tile,$(realpath $(TILE_BUILD))/equivalence,$(TILE_RTL),$(TILE_BUILD)/dsc_tile.place.equivalence.v,$(TILE_BUILD)/synth/stages,$(SLOW_CELL_LIBS))
+	rm -f $(@D)/equivalence.* && touch $@
+
+$(TILE_EARLY_STAMP): | $(TILE_PLACE_STAMP)
+	cd $(PROJECT_DIR) && signoff run signoff/dsc_tile.toml --early $(TILE_BUILD)/dsc_tile.place.def
+	rm -f $(@D)/early.* && touch $@
+
+$(TILE_CHECK_STAMP): | $(TILE_PLACE_STAMP)
+	$(call layout_check,dsc_tile,$(TILE_BUILD),$(TILE_RESULTS))
+	rm -f $(@D)/check.* && touch $@
+
+# top
+$(TOP_SYNTH_STAMP): | $(TILE_ABSTRACT_STAMP)
+	$(call synthesize,dsc_top,$(TOP_BUILD)/synth,$(PROJECT_DIR)/constraints/dsc_top.func.sdc,$(TOP_RTL),$(SRAM_LIBS) $(TILE_BUILD)/views/dsc_tile_slow.lib,dsc_tile)
+	mkdir -p $(@D) && rm -f $(@D)/synth.* && touch $@
+
+$(TOP_PLACE_STAMP): | $(TOP_SYNTH_STAMP)
+	rm -rf $(TOP_BUILD)/orfs
+	$(call layout_flow,$(FLOW_DIR)/dsc_top/config.mk,$(TOP_BUILD)/orfs,place) > $(TOP_BUILD)/place.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/place.log; exit 1; }
+	$(call place_outputs,dsc_top,$(TOP_BUILD),$(TOP_RESULTS),constraints/dsc_top.func.sdc,$(SRAM_LIBS) $(TILE_BUILD)/views/dsc_tile_slow.lib)
+	rm -f $(@D)/place.* && touch $@
+
+$(TOP_EARLY_STAMP): | $(TOP_PLACE_STAMP)
+	cd $(PROJECT_DIR) && signoff run signoff/dsc_top.toml --early $(TOP_BUILD)/dsc_top.place.def
+	rm -f $(@D)/early.* && touch $@
+
+$(TOP_CHECK_STAMP): | $(TOP_PLACE_STAMP)
+	$(call layout_check,dsc_top,$(TOP_BUILD),$(TOP_RESULTS))
+	rm -f $(@D)/check.* && touch $@
+
+# floorplan and scan rules: $(call layout_check,NAME,BUILD,RESULTS)
+layout_check = CHECK_ODB=$(3)/3_place.odb CHECK_LEVEL=$(1) CHECK_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+	$(LAYOUT) -exit -no_splash $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(2)/check_floorplan.log 2>&1; \
+	status=$$?; grep -E '^(MISS|PASS|FAIL)' $(2)/check_floorplan.log; \
+	[ $$status -eq 0 ] || echo "FAIL check_floorplan $(1): exit $$status ($(2)/check_floorplan.log)"; exit $$status

@@ -1,0 +1,365 @@
+# Floorplan and scan rules of a placed level; exits 1 on any miss
+
+set level $::env(CHECK_LEVEL)
+set project [file normalize [file dirname [info script]]/..]
+read_db $::env(CHECK_ODB)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc check {condition text} {
+  global failures
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "ok    $text"
+  } else {
+    puts "MISS  $text"
+    incr failures
+  }
+}
+
+proc microns {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# Settings of the flow and of the specification's limits, read as text so
+# that a missing key fails here.
+proc setting {file name} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^\\s*(?:export\\s+)?$name\\s*=\\s*\"?(\[^\"#\]*?)\"?\\s*(?:#.*)?$" $text -> value]} {
+    error "no $name in $file"
+  }
+  return [string trim $value]
+}
+
+set config $::env(CHECK_CONFIG)
+set limits $project/signoff/$level.limits.toml
+
+# placement
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+check {$unplaced == 0} "every instance is placed ($unplaced unplaced)"
+
+# routing layers
+set top_layer [setting $limits top_layer]
+set supply_layer [setting $limits top_supply_layer]
+check {[setting $config MAX_ROUTING_LAYER] eq $top_layer} \
+  "the flow routes signals up to $top_layer (MAX_ROUTING_LAYER [setting $config MAX_ROUTING_LAYER])"
+set tech [[ord::get_db] getTech]
+set highest_level [[$tech findLayer $top_layer] getRoutingLevel]
+set supply_level [[$tech findLayer $supply_layer] getRoutingLevel]
+foreach port [$block getBTerms] {
+  set layers {}
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend layers [[$box getTechLayer] getName]
+    }
+  }
+  set layers [lsort -unique $layers]
+  if {[[$port getNet] getSigType] in {POWER GROUND}} {
+    if {$level eq "dsc_tile"} {
+      check {$layers eq [list $supply_layer]} "supply pin [$port getName] on $supply_layer ($layers)"
+    }
+    continue
+  }
+  set high 0
+  foreach layer $layers {
+    if {[[$tech findLayer $layer] getRoutingLevel] > $highest_level} {
+      set high 1
+    }
+  }
+  if {$high} {
+    check 0 "signal pin [$port getName] at or below $top_layer ($layers)"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] && [$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        if {[[$box getTechLayer] getRoutingLevel] > $supply_level} {
+          check 0 "supply net [$net getName] at or below $supply_layer"
+          break
+        }
+      }
+    }
+  }
+}
+
+# pin sides
+# Each pin is given the edge that it lies on, by the edge nearest to its centre.
+set die [$block getDieArea]
+proc pin_side {port} {
+  global die
+  if {[llength [$port getBPins]] == 0} {
+    return none
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list \
+    west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+    south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+  set side ""
+  set nearest ""
+  foreach {name distance} $distances {
+    if {$nearest eq "" || $distance < $nearest} {
+      set side $name
+      set nearest $distance
+    }
+  }
+  return $side
+}
+
+proc pin_layers {port} {
+  set layers {}
+  if {[llength [$port getBPins]] == 0} {
+    return none
+  }
+  foreach box [[lindex [$port getBPins] 0] getBoxes] {
+    lappend layers [[$box getTechLayer] getName]
+  }
+  return [lsort -unique $layers]
+}
+
+# pattern, side and layers of every signal port
+if {$level eq "dsc_tile"} {
+  set pin_rules {{* north {M3 M5}}}
+} else {
+  set pin_rules {
+    {ray_* west {M4}}
+    {tri_* west {M4}}
+    {cand_* east {M4}}
+    {s_axi_* north {M5}}
+    {clk north {M5}}
+  }
+}
+foreach rule $pin_rules {
+  lassign $rule pattern side layers
+  set misses {}
+  set count 0
+  foreach port [$block getBTerms] {
+    if {[[$port getNet] getSigType] in {POWER GROUND} || ![string match $pattern [$port getName]]} {
+      continue
+    }
+    incr count
+    set found_side [pin_side $port]
+    set found_layers [pin_layers $port]
+    if {$found_side ne $side || [llength [lsearch -all -inline -not -exact $layers $found_layers]] == [llength $layers]} {
+      lappend misses "[$port getName] $found_side $found_layers"
+    }
+  }
+  check {$count > 0 && [llength $misses] == 0} \
+    "$count pins $pattern on the $side edge on [join $layers { or }] [lrange $misses 0 4]"
+}
+
+# utilization
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {$level eq "dsc_tile"} {
+  # The routed tile is to be 58% full. The tree, repair and taps add 8 to
+  # 24% after placement on ASAP7, so the placed tile lies between 58 / 1.24
+  # and 58 / 1.08 of its core.
+  set goal [setting $config TILE_UTILIZATION]
+  set utilization [expr {$cell_area / $core_area}]
+  check {$utilization >= $goal / 1.24 && $utilization <= $goal / 1.08} \
+    [format "placed utilization %.1f%% within %.1f to %.1f%%" \
+      [expr {100 * $utilization}] [expr {100 * $goal / 1.24}] [expr {100 * $goal / 1.08}]]
+  set aspect [expr {double([$core dx]) / [$core dy]}]
+  check {$aspect > 0.9 && $aspect < 1.1} [format "near-square core (%.2f x %.2f um)" \
+    [microns [$core dx]] [microns [$core dy]]]
+} else {
+  set free_area [expr {$core_area - $macro_area}]
+  set utilization [expr {$cell_area / $free_area}]
+  check {$utilization <= 0.70} [format "placed utilization of the free core %.1f%% at most 70%%" \
+    [expr {100 * $utilization}]]
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  check {$aspect > 1.8 && $aspect < 2.4} [format "die about 2:1 (%.1f x %.1f um)" \
+    [microns [$die dx]] [microns [$die dy]]]
+}
+
+# macros
+if {$level eq "dsc_top"} {
+  set tiles {}
+  set srams {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "dsc_tile"} {
+      lappend tiles $inst
+    } elseif {[string match fakeram* $master]} {
+      lappend srams $inst
+    }
+  }
+  check {[llength $tiles] == 8} "eight tiles ([llength $tiles])"
+  check {[llength $srams] == 6} "six SRAMs ([llength $srams])"
+
+  # Tiles stand in two rows of four on the east, with the north row
+  # mirrored so that every tile's pins face the spine between the rows.
+  set rows {}
+  foreach tile $tiles {
+    set box [$tile getBBox]
+    dict lappend rows [$box yMin] $tile
+  }
+  check {[dict size $rows] == 2} "tiles in two rows ([dict size $rows])"
+  set row_bottoms [lsort -integer [dict keys $rows]]
+  set west_tiles [$die xMax]
+  foreach bottom $row_bottoms orient {R0 MX} {
+    set row [dict get $rows $bottom]
+    check {[llength $row] == 4} "four tiles in the row at [microns $bottom] um"
+    foreach tile $row {
+      check {[$tile getOrient] eq $orient} "[$tile getName] is $orient ([$tile getOrient])"
+      set west_tiles [expr {min($west_tiles, [[$tile getBBox] xMin])}]
+    }
+    set edges {}
+    foreach tile $row {
+      lappend edges [list [[$tile getBBox] xMin] [[$tile getBBox] xMax]]
+    }
+    set edges [lsort -integer -index 0 $edges]
+    for {set i 1} {$i < [llength $edges]} {incr i} {
+      set gap [microns [expr {[lindex $edges $i 0] - [lindex $edges [expr {$i - 1}] 1]}]]
+      check {$gap >= 0 && $gap <= 10.0} [format "channel %.2f um between tiles at most 10 um" $gap]
+    }
+  }
+  if {[llength $row_bottoms] == 2} {
+    set south_top 0
+    foreach tile [dict get $rows [lindex $row_bottoms 0]] {
+      set south_top [expr {max($south_top, [[$tile getBBox] yMax])}]
+    }
+    set spine [microns [expr {[lindex $row_bottoms 1] - $south_top}]]
+    check {$spine > 0 && $spine <= 10.0} [format "spine %.2f um at most 10 um" $spine]
+  }
+
+  # SRAMs stand west of the tiles, mirrored so that their pins face east.
+  foreach sram $srams {
+    set box [$sram getBBox]
+    check {[$sram getOrient] eq "MY"} "[$sram getName] is MY ([$sram getOrient])"
+    check {[$box xMax] <= $west_tiles} "[$sram getName] west of the tiles"
+  }
+
+  # keep-outs
+  # No standard cell lies within the halo of a macro.
+  set halo [ord::microns_to_dbu [lindex [setting $config MACRO_PLACE_HALO] 0]]
+  foreach macro [concat $tiles $srams] {
+    set box [$macro getBBox]
+    set intruders 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo
+          && [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
+        incr intruders
+      }
+    }
+    check {$intruders == 0} "keep-out of [microns $halo] um round [$macro getName] ($intruders cells)"
+  }
+}
+
+# scan chains
+# Each chain runs from scan_in[i] to scan_out[i] through scan flops, with
+# buffers and inverters of the repair between them, and every scan flop lies
+# on exactly one chain.
+proc drivers_through {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          set found [concat $found [drivers_through [$input getNet]]]
+        }
+      }
+    } else {
+      lappend found $iterm
+    }
+  }
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "INPUT"} {
+      lappend found $port
+    }
+  }
+  return $found
+}
+
+set chains [setting $config SCAN_CHAINS]
+set first_port [setting $config SCAN_FIRST_PORT]
+set scan_flops {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    lappend scan_flops $inst
+  } elseif {[string match DFF* $master]} {
+    lappend plain_flops [$inst getName]
+  }
+}
+check {[llength $plain_flops] <= 1} "flops left out of the scan swap: [llength $plain_flops] ($plain_flops)"
+
+set on_chain {}
+set lengths {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set index [expr {$first_port + $chain}]
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set length 0
+  set complete 0
+  set net [$port getNet]
+  while {$net ne "NULL"} {
+    set drivers [drivers_through $net]
+    if {[llength $drivers] != 1} {
+      break
+    }
+    set driver [lindex $drivers 0]
+    if {[string match *dbBTerm* $driver]} {
+      set complete [expr {[$driver getName] eq "scan_in\[$index\]"}]
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match SDF* [[$inst getMaster] getName]] || [$driver getMTerm] eq "NULL"
+        || [[$driver getMTerm] getName] ne "QN" || [dict exists $on_chain [$inst getName]]} {
+      break
+    }
+    dict set on_chain [$inst getName] $chain
+    incr length
+    set net [[$inst findITerm SI] getNet]
+  }
+  lappend lengths $length
+  check {$complete && $length > 0} "chain $index from scan_in\[$index\] to scan_out\[$index\] ($length flops)"
+}
+check {[dict size $on_chain] == [llength $scan_flops]} \
+  "every scan flop on a chain ([dict size $on_chain] of [llength $scan_flops])"
+if {[llength $lengths] > 0} {
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  check {$spread <= 1} "chains balanced within one flop ($lengths)"
+}
+
+if {$failures > 0} {
+  puts "FAIL check_floorplan $level: $failures misses"
+  exit 1
+}
+puts "PASS check_floorplan $level"
+exit 0
