@@ -333,57 +333,82 @@ Resets
 ======
 
 ``rst_n`` and ``s_axi_aresetn`` are each synchronous to their clock and
-active low. No port accepts a transfer while the logic behind it is in reset.
-The minimum lengths are given in the reset table. A reset that meets its
-minimum length leaves the block in the same state from any start state.
+active low. ``rst_n`` resets the whole block, and ``s_axi_aresetn`` resets
+only the AXI channels of the register interface. No port accepts a transfer
+while the logic behind it is in reset, and a reset that meets its minimum
+length leaves the block in the same state from any start state.
+
+Edges are counted on ``clk``. On entry, edge 0 is the first edge that samples
+``rst_n`` low. On release, edge 0 is the first edge that samples the reset
+high again, and the table gives the first edge on which each port can
+complete a transfer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 26 30
+   :widths: 14 10 16 30 30
 
    * - Reset
+     - Clock
+     - Minimum length
      - Clears
-     - Keeps
-     - Minimum length and release
-   * - ``rst_n`` alone
-     - all core state, rays, triangles and candidates in flight, the divider,
-       CTRL, ERROR, the counters, and the register interface with its AXI
-       channel state
-     - the contents of the memories, which are not visible because all
-       FIFO pointers and slots are cleared
-     - long enough for the reset tree to reach every unit and tile, and for
-       two ``axi_clk`` edges to clear the register interface before
-       ``axi_clk`` stops. After release the register interface stays in reset
-       for two more ``axi_clk`` edges.
-   * - ``s_axi_aresetn`` alone
+     - Ports accept again
+   * - ``rst_n``
+     - ``clk``
+     - 2 ``clk`` cycles
+     - all core state, rays, triangles and candidates in flight, the
+       divider, CTRL, ERROR, the counters and the register interface with
+       its AXI channel state. The memory contents are kept, but no FIFO
+       pointer or slot survives, so they are never seen.
+     - ``tri_ready`` at edge 10, ``ray_ready`` at edge 11, the AXI channels at
+       edge 12. ``cand_valid`` rises once a new candidate is ready.
+   * - ``s_axi_aresetn``
+     - ``axi_clk``
+     - 1 ``axi_clk`` cycle (low at one ``axi_clk`` edge)
      - the AXI channel state, so a transfer in progress is dropped without a
-       response
-     - CTRL, ERROR, the counters and all core state. Rays, triangles and
-       candidates keep flowing.
-     - long enough to pass the interface's reset register and reach each AXI
-       channel register, counted in ``axi_clk`` edges
+       response. CTRL, ERROR, the counters and the core keep their values,
+       and rays, triangles and candidates keep flowing.
+     - the AXI channels at edge 2, the next ``axi_clk`` edge
    * - both together
+     - both
+     - both minimum lengths
      - as ``rst_n``
-     - as ``rst_n``
-     - the longer rule of the two. The interface leaves reset when both have
-       ended.
+     - as ``rst_n``, or edge 2 after ``s_axi_aresetn`` rises if it rises
+       later
 
-During ``rst_n`` the ports behave as follows:
+Inside the block ``rst_n`` passes an entry register and is stretched, so the
+core stays in reset for 7 cycles more than ``rst_n`` is low. The unit
+registers are reset from edge 3 on. The divider is held from edge 7 for as
+many edges as ``rst_n`` was low, which stops ``axi_clk``, and ``axi_phase`` is
+0 meanwhile.
+After the release ``axi_clk`` restarts with an edge at edge 8, and the
+register interface stays in reset through that edge and the next one.
+``s_axi_aresetn`` is not sampled while ``axi_clk`` is stopped, which does no
+harm because ``rst_n`` resets the interface anyway.
 
-* ``ray_ready``, ``tri_ready`` and ``cand_valid`` are 0 from the cycle in
-  which the reset reaches their unit until the unit leaves reset. A transfer
-  completed before that cycle is discarded by the reset.
-* ``axi_phase`` is 0 while the divider is held.
-* The AXI ready and valid outputs are 0 from the first ``axi_clk`` edge of
-  the interface's reset until two ``axi_clk`` edges after the divider
-  restarts. A master that holds ``s_axi_awvalid`` and ``s_axi_wvalid`` high
-  through the reset sees no handshake until then.
-* ``s_axi_aresetn`` is not sampled while ``axi_clk`` is stopped, which does no
-  harm because ``rst_n`` resets the interface anyway.
+The ports close on entry as follows:
+
+* ``ray_ready`` and ``tri_ready`` are 0 in every cycle after edge 0, so a
+  transfer can complete at edge 0 at the latest. The reset discards it.
+* The AXI ready and valid outputs are 0 from the first ``axi_clk`` edge that
+  samples ``rst_n`` low, which is edge 0 or edge 1. A transfer that completes
+  on that ``axi_clk`` edge is discarded without a response. The minimum of 2
+  cycles is set by this rule, because a 1-cycle pulse can fall between two
+  ``axi_clk`` edges, and a ``clk`` register cannot drive the AXI outputs in
+  the half ``axi_clk`` period that is left.
+* ``cand_valid`` is 0 in every cycle after edge 3, when the reset reaches
+  the output buffer. A candidate taken up to edge 3 is complete and leaves
+  the block.
+
+For example, with ``rst_n`` low for 2 cycles and ``s_axi_awvalid`` held high
+throughout, the slave gives no ``s_axi_awready`` until the ``axi_clk`` edge at
+release edge 12.
 
 A sender may offer a transfer in the first cycle after a reset ends. It
 completes when the block raises the matching ready. After ``rst_n`` the first
 ray starts group 0 and the first triangle belongs to it.
+
+The testbench runs reset_core and reset_both with ``+core_reset_cycles=2``,
+and reset_axi with ``+axi_reset_edges=1``.
 
 
 Shared resources

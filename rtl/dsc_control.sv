@@ -2,14 +2,16 @@
 // rst_n enters through one register and is stretched in a short shift chain, so that the core reset
 // and the register-interface reset stay asserted until axi_clk has restarted and given two more edges.
 // axi_clk is clk through a clock gate enabled on alternate cycles by the divider, which the chain
-// holds low in the middle of a reset. cand_ready passes three registers (east, midway, run) on its way
-// to the units, which add the last one themselves.
+// holds low in the middle of a reset. The input ports close from the cycle after rst_n is sampled low,
+// ahead of the tree. cand_ready passes three registers (east, midway, run) on its way to the units, which
+// add the last one themselves.
 module dsc_control (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
   input  logic cand_ready,
   output logic core_rst,
+  output logic port_reset,
   output logic run,
   output logic stalled,
   output logic axi_clk,
@@ -31,6 +33,10 @@ module dsc_control (
     core_rst <= reset_entry | (|reset_delay);
   end
 
+  // The units see core_rst two edges after rst_n is sampled low, so ray_ready and tri_ready are closed
+  // by the entry register itself. Otherwise a port takes a transfer that the reset then drops.
+  assign port_reset = reset_entry | core_rst;
+
   // The divider is held only from the sixth cycle of a reset on. By then axi_rst has reached the
   // register interface and been sampled on two axi_clk edges.
   assign divider_hold = reset_delay[5];
@@ -50,9 +56,11 @@ module dsc_control (
   );
 
   // Register-interface reset, launched on axi_clk so that the slave can mask its ready and valid
-  // outputs with it without a path from a clk-only edge to the AXI ports.
+  // outputs with it without a path from a clk-only edge to the AXI ports. It samples rst_n itself,
+  // because core_rst reaches an axi_clk edge up to three edges late and a handshake could complete
+  // in between. A reset of two clk cycles always covers one axi_clk edge.
   always_ff @(posedge axi_clk) begin
-    axi_rst <= core_rst;
+    axi_rst <= ~rst_n | core_rst;
   end
 
   // stall tree

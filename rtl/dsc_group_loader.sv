@@ -8,6 +8,7 @@ module dsc_group_loader
 (
   input  logic         clk,
   input  logic         core_rst,
+  input  logic         port_reset,
   input  logic         run,
   input  logic         scan_en,
 
@@ -77,8 +78,9 @@ module dsc_group_loader
   logic signed [27:0] in_value [3];
   logic               accept;
 
-  // The port register may keep a stale ready through the first reset cycle when the gate was closed.
-  assign ray_ready = ready_q & run3 & ~rst2;
+  // The port register may keep a stale ready into the reset when the gate was closed, and the unit
+  // reset comes two edges after rst_n is sampled low, so the port is closed by port_reset.
+  assign ray_ready = ready_q & run3 & ~port_reset;
   assign accept = ray_valid & ray_ready;
 
   // The inverse-direction values are shifted here, where the port leaves time, so that the descriptor
@@ -92,6 +94,13 @@ module dsc_group_loader
       end
     end
   end
+
+  // closed groups waiting to stream
+  logic [6:0] group_size [GROUP_SLOTS];
+  logic [2:0] gq_wptr;
+  logic [2:0] gq_rptr;
+  logic [3:0] gq_used;
+  logic [3:0] gq_used_next;
 
   // staging port arbitration
   logic read_plan;
@@ -228,12 +237,7 @@ module dsc_group_loader
 
   assign desc = {25'd0, desc_q};
 
-  // closed groups waiting to stream
-  logic [6:0] group_size [GROUP_SLOTS];
-  logic [2:0] gq_wptr;
-  logic [2:0] gq_rptr;
-  logic [3:0] gq_used;
-  logic [3:0] gq_used_next;
+  // streaming order
   logic [5:0] stream_index;
   logic       stream_last;
   logic       gq_pop;

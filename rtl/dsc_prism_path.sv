@@ -2,6 +2,7 @@
 module dsc_prism_path (
   input  logic         clk,
   input  logic         core_rst,
+  input  logic         port_reset,
   input  logic         run,
   input  logic         scan_en,
   input  logic         tri_valid,
@@ -100,6 +101,7 @@ module dsc_prism_path (
     .run(run_q),
     .reset_next(core_rst),
     .run_next(run | core_rst),
+    .port_reset(port_reset),
     .scan_en(scan_en),
     .tri_valid(tri_valid),
     .tri_ready(tri_ready),

@@ -47,6 +47,7 @@ module dsc_top
 
   // reset, stall and register clock
   logic core_rst;
+  logic port_reset;
   logic run;
   logic stalled;
   logic axi_clk;
@@ -58,6 +59,7 @@ module dsc_top
     .scan_en(scan_en),
     .cand_ready(cand_ready),
     .core_rst(core_rst),
+    .port_reset(port_reset),
     .run(run),
     .stalled(stalled),
     .axi_clk(axi_clk),
@@ -80,6 +82,7 @@ module dsc_top
   dsc_group_loader u_group_loader (
     .clk(clk),
     .core_rst(core_rst),
+    .port_reset(port_reset),
     .run(run),
     .scan_en(scan_en),
     .ray_valid(ray_valid),
@@ -114,6 +117,7 @@ module dsc_top
   dsc_prism_path u_prism_path (
     .clk(clk),
     .core_rst(core_rst),
+    .port_reset(port_reset),
     .run(run),
     .scan_en(scan_en),
     .tri_valid(tri_valid),

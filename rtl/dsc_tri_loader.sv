@@ -8,6 +8,7 @@ module dsc_tri_loader (
   input  logic         run,
   input  logic         reset_next,
   input  logic         run_next,
+  input  logic         port_reset,
   input  logic         scan_en,
   input  logic         tri_valid,
   output logic         tri_ready,
@@ -64,14 +65,15 @@ module dsc_tri_loader (
   );
 
   assign work = tri_valid | (queue_count != 2'd0) | (|slot_release);
-  // tri_ready leaves straight from a flop on the root clock, because the
-  // port budget leaves no room for logic. It tracks run and reset one
-  // level early, so it equals run_q & ~reset_q & room.
+  // tri_ready comes from a flop on the root clock and one gate, because the
+  // port budget leaves little room for logic. The flop tracks run and reset
+  // one level early, so it equals run_q & ~reset_q & room, and port_reset
+  // closes the port in the two cycles before the reset reaches the flop.
   always_ff @(posedge clk) begin
     ready_q <= run_next & ~reset_next & (queue_count_next != 2'd2);
   end
 
-  assign tri_ready = ready_q;
+  assign tri_ready = ready_q & ~port_reset;
   assign push = tri_valid & tri_ready;
 
   assign queue_count_next = queue_count + 2'(push) - 2'(drain);

@@ -54,6 +54,7 @@ module control_regs_tb;
     .scan_en(scan_en),
     .cand_ready(cand_ready),
     .core_rst(core_rst),
+    .port_reset(),
     .run(run),
     .stalled(stalled),
     .axi_clk(axi_clk),
@@ -180,7 +181,7 @@ module control_regs_tb;
     if (axi_edge) begin
       axi_edges_expected++;
       if (channel_in_reset()) axi_reset_edges++;
-      model_axi_rst = prior_core_rst;
+      model_axi_rst = prior_core_rst | rst_low[cycle];
       model_aresetn = s_axi_aresetn;
     end
 
@@ -522,7 +523,7 @@ module control_regs_tb;
         repeat (offset) @(negedge clk);
         if (kind == 0 || kind == 2) begin
           fork
-            core_reset(1 + $urandom_range(3));
+            core_reset(2 + $urandom_range(2));
           join_none
         end
         if (kind == 1 || kind == 2) interface_reset(1 + $urandom_range(1));
@@ -547,7 +548,7 @@ module control_regs_tb;
 
     // power-up with the shortest core reset
     rst_n = 1'b0;
-    @(negedge clk);
+    repeat (2) @(negedge clk);
     rst_n = 1'b1;
     repeat (14) @(negedge clk);
     checks_on = 1;
@@ -639,7 +640,7 @@ module control_regs_tb;
     cand_ready = 1'b1;
 
     // core reset sequence, shortest and longer, with a master holding its valids
-    for (int length = 1; length < 12; length++) begin
+    for (int length = 2; length < 12; length++) begin
       check_core_reset_timing(length);
       read_all();
     end
@@ -691,7 +692,7 @@ module control_regs_tb;
     // both resets together at the shortest length
     phase_name = "both resets";
     fork
-      core_reset(1);
+      core_reset(2);
       interface_reset(1);
     join
     wait_interface();

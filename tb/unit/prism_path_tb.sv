@@ -3,6 +3,7 @@ module prism_path_tb;
 
   logic         clk = 1'b0;
   logic         core_rst = 1'b1;
+  logic         port_reset;
   logic         run = 1'b1;
   logic         scan_en = 1'b0;
   logic         tri_valid = 1'b0;
@@ -25,6 +26,8 @@ module prism_path_tb;
   logic         idle;
 
   always #5 clk = ~clk;
+
+  assign port_reset = core_rst;
 
   dsc_prism_path dut (.*);
 

@@ -17,7 +17,14 @@ module top_datapath_tb;
 
   // Reset and stall tree, as the top builds it. In one phase the bench keeps run high while cand_ready
   // is low, so that the candidate FIFO fills and only the credits and the FIFO room check protect it.
+  logic reset_entry = 1'b1;
   logic core_rst = 1'b1;
+  logic port_reset;
+
+  always @(posedge clk) core_rst <= reset_entry;
+
+  assign port_reset = reset_entry | core_rst;
+
   logic cand_ready = 1'b1;
   logic run_forced = 1'b0;
   logic run_east;
@@ -91,7 +98,7 @@ module top_datapath_tb;
   logic         output_idle;
 
   dsc_group_loader u_group_loader (
-    .clk(clk), .core_rst(core_rst), .run(run), .scan_en(1'b0),
+    .clk(clk), .core_rst(core_rst), .port_reset(port_reset), .run(run), .scan_en(1'b0),
     .ray_valid(ray_valid), .ray_ready(ray_ready), .ray_data(ray_data), .ray_last(ray_last),
     .desc_valid(desc_valid), .desc_ready(desc_ready), .desc(desc),
     .load_valid(load_valid), .load_ready(load_ready), .load_slot(load_slot), .load_last(load_last),
@@ -142,6 +149,10 @@ module top_datapath_tb;
   int           tail_candidates = 0;
   int           swaps = 0;
   int           swap_cycle = 0;
+  int           most_staged = 0;
+  int           most_groups = 0;
+  int           hold_group = -1;
+  int           hold_wait = 0;
   int           expect_overflows = 0;
 
   function automatic logic signed [27:0] inv_value(input logic [11:0] mant, input logic [3:0] shift);
@@ -213,9 +224,14 @@ module top_datapath_tb;
 
   // Ray counts of the ray stream; 65 and 130 run past 64 rays without ray_last.
   int stream_sizes [] = '{64, 1, 64, 10, 5, 65, 33, 8, 130, 2, 64, 17, 3, 64, 1, 40, 64, 9, 22, 64, 6, 1, 50, 64,
+                          64, 64, 64, 64, 64, 64,
                           64, 64, 1, 1, 64, 12, 64, 7, 64, 64, 3, 64, 28, 64, 1, 64, 64, 45, 64, 2, 64, 64,
                           1, 2};
   localparam int TAIL_GROUPS = 2;
+
+  // The leaves of the group at this stream entry wait until the ray staging memory has filled behind it.
+  localparam int FILL_ENTRY = 23;
+  int fill_first = -1;
 
   task automatic build_stimulus();
     int open_first;
@@ -224,6 +240,7 @@ module top_datapath_tb;
     ray_t r;
     logic last;
     for (int s = 0; s < stream_sizes.size(); s++) begin
+      if (s == FILL_ENTRY) fill_first = ray_stream.size();
       for (int i = 0; i < stream_sizes[s]; i++) begin
         style = (s == 3) ? 1 + (i % 2) : 0;
         r = random_ray(style);
@@ -246,6 +263,10 @@ module top_datapath_tb;
         open_first = i + 1;
         open_size = 0;
       end
+    end
+
+    for (int g = 0; g < group_first.size(); g++) begin
+      if (group_first[g] == fill_first) hold_group = g;
     end
 
     for (int g = 0; g < group_first.size(); g++) begin
@@ -330,7 +351,7 @@ module top_datapath_tb;
       $error("ray_ready high while held, cycle %0d", cycle);
       errors++;
     end
-    if (u_group_loader.rst2 && ray_ready) begin
+    if ((port_reset || u_group_loader.rst2) && ray_ready) begin
       $error("ray_ready high in reset, cycle %0d", cycle);
       errors++;
     end
@@ -389,6 +410,7 @@ module top_datapath_tb;
       end
       // Some descriptors, the last one among them, wait a while before they are taken.
       desc_waited <= (desc_valid && !desc_ready) ? desc_waited + 1 : 0;
+      hold_wait <= (have_desc && desc_taken - 1 == hold_group) ? hold_wait + 1 : 0;
       desc_ready <= !have_desc && !(desc_valid && desc_ready) && $urandom_range(0, 3) != 0 &&
                     (desc_waited > 12 || !(desc_taken % 4 == 3 || desc_taken == group_first.size() - 1));
 
@@ -410,7 +432,8 @@ module top_datapath_tb;
         p = (moved && !bq_token) ? group_leaf + 1 : group_leaf;
         // Every fifth group's leaves come only well after its swap, when the tile bus may be idle.
         if (have_desc && !(moved && bq_token) && $urandom_range(0, 2) != 0 &&
-            !((g % 5 == 2 || g == group_first.size() - 1) && (swaps <= g || cycle - swap_cycle < 40))) begin
+            !((g % 5 == 2 || g == group_first.size() - 1) && (swaps <= g || cycle - swap_cycle < 40)) &&
+            !(g == hold_group && most_staged < 254 && hold_wait < 3000)) begin
           bq_valid <= 1'b1;
           if (p < prism_count[g]) begin
             bq_token <= 1'b0;
@@ -601,8 +624,6 @@ module top_datapath_tb;
   // fill levels reached
   int least_free = 256;
   int most_buffered = 0;
-  int most_staged = 0;
-  int most_groups = 0;
 
   always @(posedge clk) begin
     if (!core_rst) begin
@@ -636,16 +657,16 @@ module top_datapath_tb;
     $display("stimulus: %0d rays, %0d groups, %0d prisms, %0d candidates, %0d empty masks",
              ray_stream.size(), group_first.size(), prism_box.size(), expect_cand.size(), expect_dropped);
     repeat (RESET_CYCLES) @(posedge clk);
-    core_rst <= 1'b0;
+    reset_entry <= 1'b0;
 
     // reset in mid-traffic, then the whole stimulus again from its start
     while (run_cycle < MID_RESET_CYCLE) @(posedge clk);
     $display("reset at cycle %0d with %0d rays, %0d candidates and %0d swaps done", cycle, ray_sent, cand_seen,
              swaps);
-    core_rst <= 1'b1;
+    reset_entry <= 1'b1;
     offer_in_reset <= 1'b1;
     repeat (RESET_CYCLES) @(posedge clk);
-    core_rst <= 1'b0;
+    reset_entry <= 1'b0;
 
     while ((cand_seen < expect_cand.size() || token_sent < group_first.size()) && cycle < MAX_CYCLES) begin
       @(posedge clk);
