@@ -395,9 +395,10 @@ The ports close on entry as follows:
   cycles is set by this rule, because a 1-cycle pulse can fall between two
   ``axi_clk`` edges, and a ``clk`` register cannot drive the AXI outputs in
   the half ``axi_clk`` period that is left.
-* ``cand_valid`` is 0 in every cycle after edge 3, when the reset reaches
-  the output buffer. A candidate taken up to edge 3 is complete and leaves
-  the block.
+* ``cand_valid`` is 0 in every cycle after edge 0, like the input readies.
+  A candidate taken at edge 0 is complete and leaves the block. One that was
+  offered and not taken is withdrawn and lost with the rest of the
+  candidates in flight.
 
 For example, with ``rst_n`` low for 2 cycles and ``s_axi_awvalid`` held high
 throughout, the slave gives no ``s_axi_awready`` until the ``axi_clk`` edge at

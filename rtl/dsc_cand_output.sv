@@ -9,6 +9,7 @@ module dsc_cand_output
   input  logic        core_rst,
   input  logic        run,
   input  logic        scan_en,
+  input  logic        port_reset,
 
   input  logic        cand_pending,
   output logic        read_enable,
@@ -110,6 +111,7 @@ module dsc_cand_output
   logic       pop;
   logic       out_free;
   candidate_t out_q;
+  logic       out_valid;
   candidate_t buffer [BUFFER_WORDS];
   logic [1:0] buf_wptr;
   logic [1:0] buf_rptr;
@@ -118,8 +120,10 @@ module dsc_cand_output
   logic       buf_pop;
 
   assign arrive = mid_valid & run3;
+  // The port offers nothing from the first reset register on, before the reset reaches this unit.
+  assign cand_valid = out_valid & ~port_reset;
   assign pop = cand_valid & cand_ready;
-  assign out_free = ~cand_valid | cand_ready;
+  assign out_free = ~out_valid | pop;
   assign buf_pop = out_free & (buf_used != 3'd0);
   assign buf_push = arrive & ~(out_free & (buf_used == 3'd0));
 
@@ -136,7 +140,7 @@ module dsc_cand_output
 
   always_ff @(posedge clk) begin
     if (rst2) begin
-      cand_valid <= 1'b0;
+      out_valid <= 1'b0;
       buf_wptr <= '0;
       buf_rptr <= '0;
       buf_used <= '0;
@@ -145,7 +149,7 @@ module dsc_cand_output
       credit_west <= '0;
     end else begin
       if (out_free) begin
-        cand_valid <= buf_pop | arrive;
+        out_valid <= buf_pop | arrive;
       end
       if (buf_push) begin
         buf_wptr <= buf_wptr + 2'd1;
@@ -165,6 +169,6 @@ module dsc_cand_output
   assign cand_id = out_q.id;
   assign cand_mask = out_q.mask;
 
-  assign idle = ~pending & ~west_valid & ~mid_valid & ~cand_valid & (buf_used == 3'd0);
+  assign idle = ~pending & ~west_valid & ~mid_valid & ~out_valid & (buf_used == 3'd0);
 
 endmodule

@@ -244,6 +244,7 @@ module dsc_top
     .core_rst(core_rst),
     .run(run),
     .scan_en(scan_en),
+    .port_reset(port_reset),
     .cand_pending(cand_pending),
     .read_enable(read_enable),
     .read_fire(read_fire),

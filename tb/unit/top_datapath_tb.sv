@@ -124,7 +124,7 @@ module top_datapath_tb;
   );
 
   dsc_cand_output u_cand_output (
-    .clk(clk), .core_rst(core_rst), .run(run), .scan_en(1'b0),
+    .clk(clk), .core_rst(core_rst), .run(run), .scan_en(1'b0), .port_reset(port_reset),
     .cand_pending(cand_pending), .read_enable(read_enable), .read_fire(read_fire),
     .read_id(read_id), .read_mask(read_mask),
     .cand_valid(cand_valid), .cand_ready(cand_ready), .cand_id(cand_id), .cand_mask(cand_mask),
@@ -563,8 +563,9 @@ module top_datapath_tb;
   logic        held_valid = 1'b0;
   logic [95:0] held_data;
 
+  // A reset may withdraw an offered candidate from its first register on.
   always @(posedge clk) begin
-    if (core_rst) begin
+    if (port_reset) begin
       cand_seen <= 0;
       held_valid <= 1'b0;
     end else begin
