@@ -17,7 +17,7 @@ OUTSIDE_HELD_REGION = [
     ("u_control.*", "reset entry, stall tree r0 to r2, axi_clk divider"),
     ("u_cand_output.buf_*", "output buffer"),
     ("u_cand_output.out_q", "output buffer"),
-    ("u_cand_output.cand_valid", "output buffer"),
+    ("u_cand_output.out_valid", "output buffer"),
     ("u_cand_output.credit_*", "credit return"),
     ("u_cand_output.popped", "credit counter"),
     ("*.run3", "stall tree r3"),
