@@ -354,7 +354,7 @@ complete a transfer.
      - Ports accept again
    * - ``rst_n``
      - ``clk``
-     - 2 ``clk`` cycles
+     - 8 ``clk`` cycles
      - all core state, rays, triangles and candidates in flight, the
        divider, CTRL, ERROR, the counters and the register interface with
        its AXI channel state. The memory contents are kept, but no FIFO
@@ -391,16 +391,16 @@ The ports close on entry as follows:
   transfer can complete at edge 0 at the latest. The reset discards it.
 * The AXI ready and valid outputs are 0 from the first ``axi_clk`` edge that
   samples ``rst_n`` low, which is edge 0 or edge 1. A transfer that completes
-  on that ``axi_clk`` edge is discarded without a response. The minimum of 2
-  cycles is set by this rule, because a 1-cycle pulse can fall between two
-  ``axi_clk`` edges, and a ``clk`` register cannot drive the AXI outputs in
-  the half ``axi_clk`` period that is left.
+  on that ``axi_clk`` edge is discarded without a response. A 1-cycle pulse
+  can fall between two ``axi_clk`` edges, so this rule alone needs 2 cycles,
+  because a ``clk`` register cannot drive the AXI outputs in the half
+  ``axi_clk`` period that is left.
 * ``cand_valid`` is 0 in every cycle after edge 0, like the input readies.
   A candidate taken at edge 0 is complete and leaves the block. One that was
   offered and not taken is withdrawn and lost with the rest of the
   candidates in flight.
 
-For example, with ``rst_n`` low for 2 cycles and ``s_axi_awvalid`` held high
+For example, with ``rst_n`` low for 8 cycles and ``s_axi_awvalid`` held high
 throughout, the slave gives no ``s_axi_awready`` until the ``axi_clk`` edge at
 release edge 12.
 
@@ -408,8 +408,13 @@ A sender may offer a transfer in the first cycle after a reset ends. It
 completes when the block raises the matching ready. After ``rst_n`` the first
 ray starts group 0 and the first triangle belongs to it.
 
-The testbench runs reset_core and reset_both with ``+core_reset_cycles=2``,
-and reset_axi with ``+axi_reset_edges=1``.
+The minimum of 8 cycles comes from the divider. From an unknown start state
+(power-up) the divider only becomes known when the reset holds it, which
+begins at edge 7, so ``axi_phase`` is known after the release only if
+``rst_n`` stays low for at least 8 cycles. The testbench runs reset_core and
+reset_both at 8 cycles, the four-state reset check uses 8 cycles, and the
+AXI and port rules above were also seen to hold down to 2 cycles in
+reset_core.
 
 
 Shared resources

@@ -15,7 +15,7 @@ require = @test -n "$($(1))" || { echo "FAIL: $(1) is not set"; exit 1; }
 .PHONY: check-four-state check-slvt check-clock-gates check-idle-power check-scan
 
 # four-state reset
-RESET_CYCLES ?= 32
+RESET_CYCLES ?= 8
 FOUR_STATE_SOURCES ?= rtl/dsc_pkg.sv $(filter-out rtl/dsc_pkg.sv,$(wildcard rtl/*.sv)) \
   $(wildcard rtl/models/*.sv) $(wildcard tb/models/*.sv) tb/four_state_tb.sv
 
