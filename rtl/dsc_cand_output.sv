@@ -121,9 +121,11 @@ module dsc_cand_output
 
   assign arrive = mid_valid & run3;
   // The port offers nothing from the first reset register on, before the reset reaches this unit.
+  // The buffer itself still follows cand_ready in those cycles, so the reset flag from the far
+  // corner drives one gate and not every enable of the buffer. What it moves is lost to the reset anyway.
   assign cand_valid = out_valid & ~port_reset;
   assign pop = cand_valid & cand_ready;
-  assign out_free = ~out_valid | pop;
+  assign out_free = ~out_valid | cand_ready;
   assign buf_pop = out_free & (buf_used != 3'd0);
   assign buf_push = arrive & ~(out_free & (buf_used == 3'd0));
 
@@ -169,6 +171,9 @@ module dsc_cand_output
   assign cand_id = out_q.id;
   assign cand_mask = out_q.mask;
 
-  assign idle = ~pending & ~west_valid & ~mid_valid & ~out_valid & (buf_used == 3'd0);
+  // idle is registered here, since STATUS reads it across the die
+  always_ff @(posedge clk) begin
+    idle <= ~pending & ~west_valid & ~mid_valid & ~out_valid & (buf_used == 3'd0);
+  end
 
 endmodule

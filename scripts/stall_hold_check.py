@@ -18,6 +18,7 @@ OUTSIDE_HELD_REGION = [
     ("u_cand_output.buf_*", "output buffer"),
     ("u_cand_output.out_q", "output buffer"),
     ("u_cand_output.out_valid", "output buffer"),
+    ("u_cand_output.idle", "status of the output buffer"),
     ("u_cand_output.credit_*", "credit return"),
     ("u_cand_output.popped", "credit counter"),
     ("*.run3", "stall tree r3"),
