@@ -58,12 +58,13 @@ budget $core 470 rst_n
 budget $core 423 axi_phase
 
 # scan ports
-# scan_en is low in this mode but is timed like an input, so that the shift
-# paths into the scan flops are timed and repaired for hold here too. It
-# stays still through functional operation and reaches every flop of the die,
-# so it gets the whole period inside. The tiles' chains pass through the top
-# with half a period inside each tile, so the top's chain ports keep a fifth
-# of the period outside.
-budget $core 0 scan_en
+# The tiles' chains pass through the top with half a period inside each
+# tile, so the top's chain ports keep a fifth of the period outside.
 budget $core 188 scan_in*
 budget $core 188 scan_out*
+
+# scan enable
+# scan_en is held low through functional operation and high through a shift,
+# where the shift mode times its paths. It reaches every flop of the die from
+# one port, so its buffer tree is built by the layout flow, not by timing here.
+set_case_analysis 0 [get_ports scan_en]

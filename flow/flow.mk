@@ -36,6 +36,11 @@ CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQNx1* DHLx* DLLx*
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQNx1* DHLx* DLLx*
 
+# The tile's subtractions came out as ripple chains of full adder cells,
+# about 53 ps a bit at the slow corner, and missed the period by 92 ps once
+# placed. Without the cell, synthesis builds them from gates on a carry network.
+TILE_SYNTH_DONT_USE := $(SYNTH_DONT_USE) FAx1*
+
 # SRAMs of the top
 SRAM_MACROS := fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_256x32
 SRAM_LIBS := $(SRAM_MACROS:%=$(ASAP7_LIB)/%.lib)
@@ -59,7 +64,7 @@ TOP_BUILD := $(FLOW_BUILD)/dsc_top
 TILE_RESULTS := $(TILE_BUILD)/orfs/results/asap7/dsc_tile/base
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/dsc_top/base
 
-TILE_SYNTH_HASH := $(call content_hash,$(TILE_RTL) $(PROJECT_DIR)/constraints/dsc_tile.func.sdc $(PROJECT_DIR)/tools/synth.tcl $(FLOW_SCRIPTS),synth $(SYNTH_DONT_USE))
+TILE_SYNTH_HASH := $(call content_hash,$(TILE_RTL) $(PROJECT_DIR)/constraints/dsc_tile.func.sdc $(PROJECT_DIR)/tools/synth.tcl $(FLOW_SCRIPTS),synth $(TILE_SYNTH_DONT_USE))
 TILE_PLACE_HASH := $(call content_hash,$(wildcard $(FLOW_DIR)/dsc_tile/* $(FLOW_DIR)/common/*),$(TILE_SYNTH_HASH) $(LAYOUT_DONT_USE))
 TILE_ABSTRACT_HASH := $(call content_hash,$(FLOW_DIR)/common/abstract.tcl,$(TILE_PLACE_HASH))
 TOP_SYNTH_HASH := $(call content_hash,$(TOP_RTL) $(PROJECT_DIR)/constraints/dsc_top.func.sdc $(PROJECT_DIR)/tools/synth.tcl,$(TILE_ABSTRACT_HASH) $(SYNTH_DONT_USE))
@@ -68,6 +73,7 @@ TOP_PLACE_HASH := $(call content_hash,$(wildcard $(FLOW_DIR)/dsc_top/* $(FLOW_DI
 TILE_EQUIVALENCE_HASH := $(call content_hash,$(PROJECT_DIR)/tools/eqcheck.yaml.in,$(TILE_PLACE_HASH))
 TILE_EARLY_HASH := $(call content_hash,$(wildcard $(PROJECT_DIR)/signoff/dsc_tile*.toml $(PROJECT_DIR)/designs/dsc_tile.json) $(PROJECT_DIR)/constraints/dsc_tile.shift.sdc,$(TILE_PLACE_HASH))
 TOP_EARLY_HASH := $(call content_hash,$(wildcard $(PROJECT_DIR)/signoff/dsc_top*.toml $(PROJECT_DIR)/design.json) $(PROJECT_DIR)/constraints/dsc_top.shift.sdc,$(TOP_PLACE_HASH))
+TOP_ROUTE_HASH := $(call content_hash,$(FLOW_DIR)/common/congestion.tcl,$(TOP_PLACE_HASH))
 TILE_CHECK_HASH := $(call content_hash,$(PROJECT_DIR)/scripts/check_floorplan.tcl $(PROJECT_DIR)/signoff/dsc_tile.limits.toml,$(TILE_PLACE_HASH))
 TOP_CHECK_HASH := $(call content_hash,$(PROJECT_DIR)/scripts/check_floorplan.tcl $(PROJECT_DIR)/signoff/dsc_top.limits.toml,$(TOP_PLACE_HASH))
 
@@ -76,13 +82,14 @@ TILE_PLACE_STAMP := $(TILE_BUILD)/stamps/place.$(TILE_PLACE_HASH)
 TILE_ABSTRACT_STAMP := $(TILE_BUILD)/stamps/abstract.$(TILE_ABSTRACT_HASH)
 TOP_SYNTH_STAMP := $(TOP_BUILD)/stamps/synth.$(TOP_SYNTH_HASH)
 TOP_PLACE_STAMP := $(TOP_BUILD)/stamps/place.$(TOP_PLACE_HASH)
+TOP_ROUTE_STAMP := $(TOP_BUILD)/stamps/route.$(TOP_ROUTE_HASH)
 TILE_EQUIVALENCE_STAMP := $(TILE_BUILD)/stamps/equivalence.$(TILE_EQUIVALENCE_HASH)
 TILE_EARLY_STAMP := $(TILE_BUILD)/stamps/early.$(TILE_EARLY_HASH)
 TOP_EARLY_STAMP := $(TOP_BUILD)/stamps/early.$(TOP_EARLY_HASH)
 TILE_CHECK_STAMP := $(TILE_BUILD)/stamps/check.$(TILE_CHECK_HASH)
 TOP_CHECK_STAMP := $(TOP_BUILD)/stamps/check.$(TOP_CHECK_HASH)
 
-.PHONY: synth-tile place-tile abstract-tile synth-top place-top eqcheck-tile early-tile early-top \
+.PHONY: synth-tile place-tile abstract-tile synth-top place-top route-top pictures eqcheck-tile early-tile early-top \
   check-floorplan check-floorplan-tile check-floorplan-top
 
 synth-tile: $(TILE_SYNTH_STAMP)
@@ -90,6 +97,7 @@ place-tile: $(TILE_PLACE_STAMP)
 abstract-tile: $(TILE_ABSTRACT_STAMP)
 synth-top: $(TOP_SYNTH_STAMP)
 place-top: $(TOP_PLACE_STAMP)
+route-top: $(TOP_ROUTE_STAMP)
 eqcheck-tile: $(TILE_EQUIVALENCE_STAMP)
 early-tile: $(TILE_EARLY_STAMP)
 early-top: $(TOP_EARLY_STAMP)
@@ -98,6 +106,7 @@ check-floorplan-top: $(TOP_CHECK_STAMP)
 check-floorplan: check-floorplan-tile check-floorplan-top
 
 # tile
+$(TILE_SYNTH_STAMP): SYNTH_DONT_USE := $(TILE_SYNTH_DONT_USE)
 $(TILE_SYNTH_STAMP):
 	$(call synthesize,dsc_tile,$(TILE_BUILD)/synth,$(PROJECT_DIR)/constraints/dsc_tile.func.sdc,$(TILE_RTL))
 	mkdir -p $(@D) && rm -f $(@D)/synth.* && touch $@
@@ -160,6 +169,16 @@ $(TOP_PLACE_STAMP): | $(TOP_SYNTH_STAMP)
 	$(call place_outputs,dsc_top,$(TOP_BUILD),$(TOP_RESULTS),constraints/dsc_top.func.sdc,$(SRAM_LIBS) $(TILE_BUILD)/views/dsc_tile_slow.lib)
 	rm -f $(@D)/place.* && touch $@
 
+# global route of the placed top, for its congestion
+$(TOP_ROUTE_STAMP): | $(TOP_PLACE_STAMP)
+	rm -rf $(TOP_BUILD)/route && mkdir -p $(TOP_BUILD)/route
+	ROUTE_ODB=$(TOP_RESULTS)/3_place.odb ROUTE_REPORT=$(TOP_BUILD)/route/congestion.rpt \
+	  ROUTE_RESULT=$(TOP_BUILD)/route/dsc_top.grt.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M2 \
+	  $(call layout_session,$(FLOW_DIR)/common/congestion.tcl,$(TOP_BUILD)/route/grt.log)
+	grep -E 'GRT-9010|GRT-9011|^Total' $(TOP_BUILD)/route/grt.log
+	rm -f $(@D)/route.* && touch $@
+
 $(TOP_EARLY_STAMP): | $(TOP_PLACE_STAMP)
 	cd $(PROJECT_DIR) && signoff run signoff/dsc_top.toml --early $(TOP_BUILD)/dsc_top.place.def
 	rm -f $(@D)/early.* && touch $@
@@ -173,3 +192,16 @@ layout_check = CHECK_ODB=$(3)/3_place.odb CHECK_LEVEL=$(1) CHECK_CONFIG=$(FLOW_D
 	$(LAYOUT) -exit -no_splash $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(2)/check_floorplan.log 2>&1; \
 	status=$$?; grep -E '^(MISS|PASS|FAIL)' $(2)/check_floorplan.log; \
 	[ $$status -eq 0 ] || echo "FAIL check_floorplan $(1): exit $$status ($(2)/check_floorplan.log)"; exit $$status
+
+# pictures of the placed levels and of the top's congestion
+CELL_LEFS := $(SYNTH_CELL_LEFS:%=--lef %)
+TOP_LEFS := $(CELL_LEFS) $(SRAM_MACROS:%=--lef $(ASAP7_LEF)/%.lef) --lef $(TILE_BUILD)/views/dsc_tile.lef
+picture = python3 $(FLOW_DIR)/picture.py --def $(1) --png $(2) $(3) > $(2:.png=.log) 2>&1 \
+	|| { tail -5 $(2:.png=.log); exit 1; }
+
+pictures: | $(TILE_PLACE_STAMP) $(TOP_ROUTE_STAMP)
+	$(call picture,$(TILE_BUILD)/dsc_tile.place.def,$(TILE_BUILD)/dsc_tile.place.png,$(CELL_LEFS) --width 900)
+	$(call picture,$(TOP_BUILD)/dsc_top.place.def,$(TOP_BUILD)/dsc_top.place.png,$(TOP_LEFS) \
+	  --highlight 'u_cand_output\.(out_q|buffer|buf_)' --highlight 'u_tile_bus\.data_q')
+	$(call picture,$(TOP_BUILD)/route/dsc_top.grt.def,$(TOP_BUILD)/route/dsc_top.congestion.png,$(TOP_LEFS) \
+	  --congestion $(TOP_BUILD)/route/congestion.rpt)

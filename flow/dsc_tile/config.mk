@@ -48,3 +48,6 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.10
 export TNS_END_PERCENT = 100
+
+# repair
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_repair.tcl

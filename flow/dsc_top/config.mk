@@ -25,7 +25,10 @@ export ADDITIONAL_LEFS = $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef) $(TILE_VIEWS)/dsc_
 export TOP_MARGIN_UM = 2.16
 export TILE_CHANNEL_UM = 5.4
 export SPINE_UM = 10
-export SOUTH_MARGIN_UM = 12.96
+# The south margin holds the candidate bus and, at its east end, the output
+# buffer, whose words and output wires need more horizontal tracks than a
+# 13 um margin gives.
+export SOUTH_MARGIN_UM = 18.36
 export NORTH_MARGIN_UM = 8.1
 export EAST_MARGIN_UM = 8.1
 export SRAM_CHANNEL_UM = 15
@@ -34,6 +37,14 @@ export FEEDER_UM = 25
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dsc_top/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/dsc_top/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/dsc_top/regions.tcl
+# The buffer words gather at the region's west end, next to the midway bank
+# that feeds them. The region is kept short so that this end stays under the
+# last tile, clear of the channel between the last two tiles, and away from
+# the corner by the cand_* pins, which the port buffers need.
+export OUTPUT_BUFFER_UTILIZATION = 0.35
+export OUTPUT_PORT_ROOM_UM = 12
+export BUS_BANK_UTILIZATION = 0.35
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
@@ -62,3 +73,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # top is placed denser, next to its SRAMs and feeders.
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
+
+# repair
+export PRE_RESIZE_TCL = $(FLOW_DIR)/dsc_top/repeaters.tcl
+# Timing repair took out nearly all repeaters that a limit of 100 um had put
+# in, and 180 um is where a repeater starts to pay on these layers.
+export MAX_WIRE_LENGTH_UM = 180
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_repair.tcl
