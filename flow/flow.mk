@@ -70,7 +70,7 @@ TILE_ABSTRACT_HASH := $(call content_hash,$(FLOW_DIR)/common/abstract.tcl,$(TILE
 TOP_SYNTH_HASH := $(call content_hash,$(TOP_RTL) $(PROJECT_DIR)/constraints/dsc_top.func.sdc $(PROJECT_DIR)/tools/synth.tcl,$(TILE_ABSTRACT_HASH) $(SYNTH_DONT_USE))
 TOP_PLACE_HASH := $(call content_hash,$(wildcard $(FLOW_DIR)/dsc_top/* $(FLOW_DIR)/common/*),$(TOP_SYNTH_HASH) $(TILE_PLACE_HASH))
 
-TILE_EQUIVALENCE_HASH := $(call content_hash,$(PROJECT_DIR)/tools/eqcheck.yaml.in,$(TILE_PLACE_HASH))
+TILE_EQUIVALENCE_HASH := $(call content_hash,$(PROJECT_DIR)/tools/equivalence_job.yaml.in,$(TILE_PLACE_HASH))
 TILE_EARLY_HASH := $(call content_hash,$(wildcard $(PROJECT_DIR)/signoff/dsc_tile*.toml $(PROJECT_DIR)/designs/dsc_tile.json) $(PROJECT_DIR)/constraints/dsc_tile.shift.sdc,$(TILE_PLACE_HASH))
 TOP_EARLY_HASH := $(call content_hash,$(wildcard $(PROJECT_DIR)/signoff/dsc_top*.toml $(PROJECT_DIR)/design.json) $(PROJECT_DIR)/constraints/dsc_top.shift.sdc,$(TOP_PLACE_HASH))
 TOP_ROUTE_HASH := $(call content_hash,$(FLOW_DIR)/common/congestion.tcl,$(TOP_PLACE_HASH))
@@ -89,7 +89,7 @@ TOP_EARLY_STAMP := $(TOP_BUILD)/stamps/early.$(TOP_EARLY_HASH)
 TILE_CHECK_STAMP := $(TILE_BUILD)/stamps/check.$(TILE_CHECK_HASH)
 TOP_CHECK_STAMP := $(TOP_BUILD)/stamps/check.$(TOP_CHECK_HASH)
 
-.PHONY: synth-tile place-tile abstract-tile synth-top place-top route-top pictures eqcheck-tile early-tile early-top \
+.PHONY: synth-tile place-tile abstract-tile synth-top place-top route-top pictures equivalence-tile early-tile early-top \
   check-floorplan check-floorplan-tile check-floorplan-top
 
 synth-tile: $(TILE_SYNTH_STAMP)
@@ -98,7 +98,7 @@ abstract-tile: $(TILE_ABSTRACT_STAMP)
 synth-top: $(TOP_SYNTH_STAMP)
 place-top: $(TOP_PLACE_STAMP)
 route-top: $(TOP_ROUTE_STAMP)
-eqcheck-tile: $(TILE_EQUIVALENCE_STAMP)
+equivalence-tile: $(TILE_EQUIVALENCE_STAMP)
 early-tile: $(TILE_EARLY_STAMP)
 early-top: $(TOP_EARLY_STAMP)
 check-floorplan-tile: $(TILE_CHECK_STAMP)
