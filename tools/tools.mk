@@ -32,6 +32,6 @@ equivalence = rm -rf $(2) && mkdir -p $(2)/inputs && \
     -o $(2)/inputs/reference.v $(3) > $(2)/reference.log 2>&1 && \
   cp $(4) $(2)/inputs/netlist.v && cp -r $(5) $(2)/inputs/stages && \
   sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|$(foreach lib,$(6),'$(lib)',)|" -e 's|,]|]|' -e 's|@THREADS@|$(THREADS)|g' \
-    $(TOOLS_DIR)/eqcheck.yaml.in > $(2)/job.yaml && \
+    $(TOOLS_DIR)/equivalence_job.yaml.in > $(2)/job.yaml && \
   cd $$(realpath $(2)) && $(EQUIVALENCE) --config job.yaml > check.log 2>&1; \
   status=$$?; tail -5 $(2)/check.log 2>/dev/null || tail -5 $(2)/reference.log; exit $$status
