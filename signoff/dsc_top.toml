@@ -32,7 +32,7 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "dsc_tile"
 lef = "build/flow/dsc_tile/views/dsc_tile.lef"
 gds = "build/flow/dsc_tile/final/dsc_tile.gds"
-lib = { slow = "build/flow/dsc_tile/views/dsc_tile_slow.lib", fast = "build/flow/dsc_tile/views/dsc_tile_fast.lib" }
+lib = { slow = "build/flow/dsc_tile/views/dsc_tile_slow.lib", typical = "build/flow/dsc_tile/views/dsc_tile_typical.lib", fast = "build/flow/dsc_tile/views/dsc_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -44,3 +44,33 @@ reason = "scan flops are swapped in and the chains stitched after the floorplan"
 what = "unread_input"
 names = ["s_axi_wdata[31:6]", "s_axi_wstrb[3:1]"]
 reason = "the register map defines no write bits above bit 5 and writes only whole low bytes"
+
+# project budgets: the reset and the AXI phase follow the triangle and
+# candidate ports; the scan ports pass the tiles' chains through the top
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["axi_phase"]
+modes = ["func"]
+output_ns = [0.0, 0.423]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.188]
+output_ns = [0.0, 0.188]
+
+# In shift mode only the scan ports move, with a quarter of the 10 ns period outside.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
