@@ -1,0 +1,157 @@
+Run table
+=========
+
+Each row is one run of the layout flow that decided something. Figures are at
+the slow corner (SS, 0.63 V, 100 C) with ideal clocks unless the stage says
+otherwise. WNS and TNS are setup slack, hold is the worst hold slack, overflow
+is the global router's total, and area is the standard-cell area. A dash means
+the run did not reach that figure. The record named in the last column gives
+the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 12 9 10 7 8 6 16 10
+
+   * - Run
+     - Level
+     - Change
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells / area (um2)
+     - Record
+   * - 1
+     - tile
+     - one slab tester (T=1)
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10,554
+     - Tile sizing
+   * - 2
+     - tile
+     - two slab testers (T=2)
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 17,046
+     - Tile sizing
+   * - 3
+     - tile
+     - T=1, first floorplan
+     - placement
+     - -39
+     - -39
+     - -
+     - -
+     - -
+     - 11,493 / 2,210
+     - Tile sizing
+   * - 4
+     - tile
+     - T=2
+     - placement
+     - -54
+     - -107
+     - -
+     - -
+     - -
+     - 18,331 / 3,281
+     - Tile sizing
+   * - 5
+     - tile
+     - compares in one stage, before repair
+     - placement
+     - -80.5
+     - -336
+     - +9
+     - -
+     - -
+     - 18,367 / 3,292
+     - Tile compare stage
+   * - 6
+     - tile
+     - compares registered, before repair
+     - placement
+     - -92
+     - -3,083
+     - +10
+     - -
+     - -
+     - 18,175 / 3,285
+     - Tile compare stage
+   * - 7
+     - tile
+     - compares registered, full adders kept out, repair after placement
+     - placement
+     - -9.1
+     - -65
+     - +5.7
+     - -
+     - -
+     - 20,468 / 3,534
+     - Tile compare stage
+   * - 8
+     - top
+     - placement density 0.398
+     - global route
+     - -523
+     - -151,812
+     - -
+     - 1,542
+     - -
+     - 35,849
+     - Top spine
+   * - 9
+     - top
+     - soft blockages on spine and channels
+     - global route
+     - -687
+     - -206,073
+     - -
+     - 3,121
+     - -
+     - 36,576
+     - Top spine
+   * - 10
+     - top
+     - placement density 0.60
+     - global route
+     - -86
+     - -8,466
+     - -
+     - 5
+     - -
+     - 32,898
+     - Top spine
+   * - 11
+     - top
+     - scan_en held at 0, output-buffer region at the east corner, repeaters
+     - global route
+     - +46.7
+     - 0
+     - -
+     - 1,907
+     - -
+     - 32,624
+     - Top regions
+   * - 12
+     - top
+     - south margin 18.36 um, regions at 0.35, bus-bank region
+     - global route
+     - +57.9
+     - 0
+     - +23.3
+     - 13
+     - -
+     - 32,616 / 5,667
+     - Top regions
