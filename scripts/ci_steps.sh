@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Landing checks. Every step runs and is counted, and the last line gives the totals.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- $name: PASS ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# function
+step lock signoff lock
+step model-selftest make -s model-check
+step cases-current make -s cases-check
+step function-top make -s function
+step four-state-reset make -s check-four-state
+
+# tile through placement
+step place-tile make -s place-tile
+step equivalence-tile make -s equivalence-tile
+step early-tile make -s early-tile
+step floorplan-tile make -s check-floorplan-tile
+
+# top constraints on its synthesized netlist
+step synth-top make -s synth-top
+step early-top signoff run signoff/dsc_top.toml --early build/flow/dsc_top/synth/dsc_top.v --out build/signoff/dsc_top.early
+
+# cell mix of both levels
+step slvt-share make -s check-slvt TILE_NETLIST=build/flow/dsc_tile/dsc_tile.place.v TOP_NETLIST=build/flow/dsc_top/synth/dsc_top.v
+step gated-flops make -s check-clock-gates TILE_NETLIST=build/flow/dsc_tile/dsc_tile.place.v TOP_NETLIST=build/flow/dsc_top/synth/dsc_top.v
+
+if [ $failed -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
