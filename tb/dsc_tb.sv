@@ -31,6 +31,7 @@ module dsc_tb;
   localparam int READY_TOGGLE = 2;
   localparam int READY_LOW = 3;
   localparam int READY_PHASE = 4;
+  localparam int READY_SWAP = 5;
 
   // clock
   realtime period_ns;
@@ -506,6 +507,12 @@ module dsc_tb;
     check_error(label);
   endtask
 
+  // A further case on the same block, its counters cleared first
+  task automatic run_next_case(input string name, input int ready_mode, input string label);
+    u_axi.write_ok(COUNTER_CLEAR, 32'h3f, 4'b1111);
+    run_case(name, ready_mode, label);
+  endtask
+
   task automatic run_basic();
     logic [31:0] value;
     power_on();
@@ -694,6 +701,15 @@ module dsc_tb;
     end
     check_case_counters("stall_phase");
     check_error("stall_phase");
+
+    // stalls between the last candidate of one group and the first of the next, around the bank swap
+    set_gaps(0, 0);
+    run_next_case(case_for("groups"), READY_SWAP, "stalls at group swaps");
+    run_next_case(case_for("stall"), READY_SWAP, "stalls at stall case swaps");
+    $display("stall_phase: %0d stalls at group swaps", u_cands.swap_stalls);
+    if (u_cands.swap_stalls < 8) begin
+      fail($sformatf("only %0d stalls at group swaps", u_cands.swap_stalls));
+    end
   endtask
 
   // Reset the core in mid-traffic with the inputs offered and an AXI write held through it
@@ -769,6 +785,13 @@ module dsc_tb;
     u_axi.forget();
     u_axi.read_expect(ID, ID_VALUE, "ID read from the first cycle after a core reset");
     u_axi.read_expect(CTRL, 32'h0, "CTRL after a core reset");
+
+    // no candidate after a reset without input
+    idle_value = {cand_id, cand_mask};
+    idle_watch = 1'b1;
+    tick(64);
+    idle_watch = 1'b0;
+    u_axi.read_expect(STATUS, 32'h1, "STATUS after a core reset without input");
   endtask
 
   // Assert s_axi_aresetn a given number of clk cycles into a request
@@ -903,6 +926,12 @@ module dsc_tb;
     power_on();
     set_gaps(25, 4);
     run_case(case_for("groups"), READY_RANDOM, "groups");
+
+    // Triangle beats one at a time with gaps, so that the walker waits on a slot being written
+    set_gaps(0, 0);
+    u_tris.gap_percent = 100;
+    u_tris.gap_max = 6;
+    run_next_case(case_for("basic"), READY_HIGH, "basic with slow triangles");
   endtask
 
   // Triangle header beat of a record that is never walked

@@ -16,6 +16,7 @@ module dsc_tb_candidates (
   localparam int READY_TOGGLE = 2;
   localparam int READY_LOW = 3;
   localparam int READY_PHASE = 4;
+  localparam int READY_SWAP = 5;
 
   logic [111:0] expected [0:DEPTH-1];
   bit taken [0:DEPTH-1];
@@ -43,6 +44,12 @@ module dsc_tb_candidates (
   int phase_low = 0;
   int phase_lengths [0:8] = '{1, 2, 3, 4, 5, 6, 8, 13, 40};
   int phase_stalls = 0;
+
+  // stalls between the last candidate of a group and the first of the next
+  bit group_closed = 1'b0;
+  int swap_wait = -1;
+  int swap_low = 0;
+  int swap_stalls = 0;
 
   // valid/ready rule
   bit held = 1'b0;
@@ -115,6 +122,9 @@ module dsc_tb_candidates (
     current_group = 0;
     received = 0;
     held = 1'b0;
+    group_closed = 1'b0;
+    swap_wait = -1;
+    swap_low = 0;
   endtask
 
   // After a reset the port may drop a presented candidate.
@@ -167,6 +177,7 @@ module dsc_tb_candidates (
     if (found >= 0) begin
       taken[found] = 1'b1;
       group_left[current_group]--;
+      group_closed = group_left[current_group] == 0;
       arrival_cycle[received] = cycle;
       received++;
       return;
@@ -219,8 +230,28 @@ module dsc_tb_candidates (
         phase_wait = phase_offset;
         phase_offset = (phase_offset + 1) % 16;
       end
+      if (mode == READY_SWAP && group_closed && swap_wait < 0 && swap_low == 0) begin
+        group_closed = 1'b0;
+        swap_wait = swap_stalls % 12;
+      end
       case (mode)
         READY_HIGH: cand_ready = 1'b1;
+        READY_SWAP: begin
+          if (swap_low > 0) begin
+            cand_ready = 1'b0;
+            swap_low--;
+          end else if (swap_wait == 0) begin
+            cand_ready = 1'b0;
+            swap_wait = -1;
+            swap_low = swap_stalls % 7;
+            swap_stalls++;
+          end else begin
+            if (swap_wait > 0) begin
+              swap_wait--;
+            end
+            cand_ready = 1'b1;
+          end
+        end
         READY_LOW: cand_ready = 1'b0;
         READY_TOGGLE: cand_ready = !cand_ready;
         READY_RANDOM: cand_ready = (next_random() % 100) < random_percent;

@@ -54,6 +54,8 @@ module dsc_tb_source (
     count = beat_count;
     next = 0;
     accepted = 0;
+    // a new case waits for restart, or the stream would start during the test's set-up
+    running = 1'b0;
   endtask
 
   // beats given by the test itself
