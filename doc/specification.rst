@@ -412,7 +412,8 @@ The culler accepts one prism per cycle and tests it once on the rounded bounds.
 It holds the frustums of the active and the next group, and each prism carries
 a group parity bit that selects one of them. Surviving interior nodes return to
 the walker, and surviving leaves and the end-of-group token enter the broadcast
-queue. Its latency is fixed by the RTL and is not visible at the ports.
+queue. A prism's decision is registered 9 cycles after the walker emits it,
+and a surviving interior node is back in the walker's queue one cycle later.
 
 Tile bus
 --------
@@ -440,8 +441,9 @@ The tile registers all bus inputs on entry. Each of its T slab testers
 finishes one ray per cycle, so the tile tests its eight rays in 8/T cycles and
 returns an 8-bit mask with a one-cycle ``mask_valid``. The latency from the bus
 cycle at the tile's inputs to ``mask_valid`` is fixed for a given T and is
-given by ``TILE_MASK_LATENCY`` in the design package, 7 + 8/T cycles (15 at
-T = 1).
+given by ``TILE_MASK_LATENCY`` in the design package, 8 + 8/T cycles (12 at
+T = 2). The tester has six stages: ray capture, subtract, partial products,
+sum and shift, the sixteen compares, and their join into the hit.
 The tiles have no ready signal, because they run in lockstep with the bus.
 
 Mask merge and compaction
@@ -461,9 +463,12 @@ along the margin south of the tile array, through one register bank midway,
 to a credit-controlled output buffer at the east edge, which drives the
 candidate port. The output buffer, its credit counter and the credit return
 run on the ungated clock. Credits travel as a running count, so none is lost
-while the gates are closed. The buffer holds four candidates. The transport
-latency is fixed by the RTL, and the credits cover what can be in flight
-during the stall window.
+while the gates are closed. The buffer holds four candidates behind its output
+register, so the sender has five credits, and a credit comes back 7 cycles
+after its read. A tile mask reaches ``cand_valid`` 6 cycles after
+``mask_valid`` (mask bank, FIFO write, FIFO read, west bank, midway bank,
+output register), so a prism on the tile bus appears at the port
+``TILE_MASK_LATENCY`` + 6 = 18 cycles later when nothing waits.
 
 Register interface and control
 ------------------------------
@@ -479,9 +484,9 @@ the ``axi_clk`` divider and gate, and ``axi_phase``.
 Latencies
 ---------
 
-Only the latencies below are fixed by rule. The walker's loop, the culler,
-mask merge and the candidate transport have fixed latencies set in the RTL,
-which are seen at the ports as timing only.
+The latencies below are those of the RTL with T = 2. Only the tile bus
+spacing, the tile latency and the stall and reset trees are fixed by rule.
+The others are seen at the ports as timing only.
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +501,11 @@ which are seen at the ports as timing only.
    * - last prism of a group to swap
      - at least 8/T cycles
    * - tile bus input to ``mask_valid``
-     - ``TILE_MASK_LATENCY`` = 7 + 8/T cycles, the same in all tiles
+     - ``TILE_MASK_LATENCY`` = 8 + 8/T cycles (12), the same in all tiles
+   * - walker emission to culler decision
+     - 9 cycles
+   * - ``mask_valid`` to ``cand_valid``
+     - 6 cycles when the candidate FIFO and the output buffer are empty
    * - ``cand_ready`` sampled low to gates closed
      - closed on edge 4 after the sampling edge (r0 to r3)
    * - ``cand_ready`` sampled high to gates open
@@ -511,9 +520,10 @@ Sizing parameter
 
 ``TESTERS_PER_TILE`` (T) is the number of slab testers in each tile. It is
 planned as 1 and may be 1 or 2. A tile tests its eight rays in 8/T cycles, so
-the group is tested against one surviving leaf every 8/T cycles. T is set after
-the first synthesis to bring the tile nearest 21,000 cells. It is 1 until that
-measurement.
+the group is tested against one surviving leaf every 8/T cycles. T was set
+after the first synthesis to bring the tile nearest 21,000 cells. The tile
+synthesized to 10,554 cells with one tester and 17,046 with two, so T is 2
+and a surviving leaf is tested every 4 cycles.
 
 
 Throughput
@@ -753,6 +763,31 @@ height                                         196 um
 
 The outline is 430 by 196 um, a ratio of 2.2 to 1. The taller SRAM column
 (168 um) fits the height with room for feeder rows above and below.
+
+Sizes from the first placement
+------------------------------
+
+The floorplan script sizes the tile from its synthesized netlist in the same
+way: it adds the scan swap from each flop's scan twin, multiplies by 1.16 for
+the tree, repair and taps, and divides by 0.58. The tile synthesized larger
+than the estimate, mostly because its 17-bit subtracts are kept out of the
+full-adder cells for speed, so the core came out at 82.51 by 83.16 um.
+
+=======================================  ==============  ==================
+Figure                                   Estimate        First placement
+=======================================  ==============  ==================
+tile cells                               21,000          20,468
+tile core                                75 x 75 um      82.51 x 83.16 um
+tile utilization (placed, before tree)   about 50%       52%
+top cells, tiles excluded                17,000          32,616
+top die                                  430 x 196 um    455.17 x 207.36 um
+south margin                             18 um           18.36 um
+=======================================  ==============  ==================
+
+The top's die grew with the tile and with the south margin, which needed
+18.36 um of horizontal tracks for the candidate bus and the output buffer. Its
+ratio stays about 2.2 to 1. The placements are recorded in the run table
+(runs 7 and 12).
 
 
 Layers and power grid
