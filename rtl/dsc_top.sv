@@ -180,9 +180,7 @@ module dsc_top
   logic [7:0]  tile_mask_valid;
 
   for (genvar k = 0; k < TILES; k++) begin : gen_tile
-    dsc_tile #(
-      .TESTERS_PER_TILE(TESTERS_PER_TILE)
-    ) u_tile (
+    dsc_tile u_tile (
       .clk(clk),
       .rst_n(~core_rst),
       .run(run),
