@@ -23,17 +23,17 @@ in the west strip and the wire length fell from 670,000 to 418,000 um.
      - Overflow
      - WNS (ps)
      - TNS (ps)
-   * - 7
+   * - 8
      - density 0.398
      - 1,542
      - -523
      - -151,812
-   * - 8
+   * - 9
      - soft blockages on spine and channels
      - 3,121
      - -687
      - -206,073
-   * - 9
+   * - 10
      - density 0.60
      - 5
      - -86
