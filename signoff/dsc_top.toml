@@ -42,8 +42,13 @@ reason = "scan flops are swapped in and the chains stitched after the floorplan"
 
 [[allow]]
 what = "unread_input"
-names = ["s_axi_wdata[31:6]", "s_axi_wstrb[3:1]"]
-reason = "the register map defines no write bits above bit 5 and writes only whole low bytes"
+names = ["s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the register map defines no writable bit above bit 5, so only the low byte and its strobe are read"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
+reason = "every access gets an OKAY response; unmapped reads return 0 and unmapped writes are ignored"
 
 # project budgets: the reset and the AXI phase follow the triangle and
 # candidate ports; the scan ports pass the tiles' chains through the top
