@@ -19,6 +19,7 @@ SEEDS = {
     "errors": 505,
     "stall": 606,
     "reset": 707,
+    "shell": 808,
 }
 
 TILE_INTERVAL = 8
@@ -36,6 +37,13 @@ SIZE = (30.0, 100.0)
 
 # Leaf height ranges in the survivors case are widened, so that every leaf box reaches a ray.
 SURVIVOR_WIDEN = 128
+
+# Shell case: flat triangles in z = 0 under vertical rays. With a displacement of 2048 one height step
+# is 8 units and the culler's 64-unit step is 8 heights, so bit 3 of a node's maximum decides it.
+SHELL_DISPLACEMENT = 2048
+SHELL_ORIGIN_Z = 4096
+SHELL_REACH_Z = 864
+SHELL_LOW_HEIGHTS = range(97, 104)
 
 
 # vector helpers
@@ -266,6 +274,54 @@ def mixed_group(rng, stream, ray_count, triangles, visible_share, hidden_share=0
     return scene, rays
 
 
+def shell_group(rng, stream, triangles):
+    """Vertical rays that stop just above a thin shell, over triangles whose level-1 nodes 0 to 2 stay below them.
+
+    Nodes 0 to 2 of every triangle have a maximum height with bit 3 clear, so their prisms are culled
+    and would survive with that bit set. Node 3 rises through the rays' reach and gives the candidates.
+    """
+    rays = []
+    for k in range(64):
+        x = -240 + 60 * (k % 9) + rng.randint(-20, 20)
+        y = -240 + 60 * (k // 9) + rng.randint(-20, 20)
+        # x and y straddle, so that only z and t_max bound the group's frustum
+        mant = (2047 if k % 2 else -2048, 2047 if (k // 2) % 2 else -2048, -2048)
+        rays.append(model.Ray((x, y, SHELL_ORIGIN_Z), mant, (15, 15, 0), 0, SHELL_ORIGIN_Z - SHELL_REACH_Z))
+    stream.add_rays(rays)
+    desc = model.build_descriptor(rays)
+
+    for number in range(triangles):
+        vertices = ((rng.randint(-320, -200), rng.randint(-320, -200), 0),
+                    (rng.randint(200, 320), rng.randint(-320, -200), 0),
+                    (rng.randint(-60, 60), rng.randint(200, 320), 0))
+        caps = [rng.choice(SHELL_LOW_HEIGHTS) for _ in range(3)]
+        leaves = []
+        for leaf in range(256):
+            node = leaf >> 6
+            if node < 3:
+                top = caps[node] if leaf % 64 == 0 else rng.randint(40, caps[node])
+                leaves.append((rng.randint(0, 30), top))
+            else:
+                leaves.append((rng.randint(60, 100), rng.randint(90, 150)))
+        pyramid = model.pyramid_from_leaves(leaves)
+        beats = model.build_triangle(stream.next_tag, vertices, (0, 0, SHELL_DISPLACEMENT), pyramid,
+                                     number == triangles - 1)
+
+        # nodes 0 to 2 culled, and kept once bit 3 of their maximum is set
+        for node in range(3):
+            raised = dict(pyramid)
+            raised[1] = list(pyramid[1])
+            raised[1][node] = (pyramid[1][node][0], pyramid[1][node][1] | 8)
+            raised_beats = model.build_triangle(stream.next_tag, vertices, (0, 0, SHELL_DISPLACEMENT), raised)
+            if pyramid[1][node][1] & 8 or model.cull(desc, model.prism_box(beats, 1, node)) \
+                    or not model.cull(desc, model.prism_box(raised_beats, 1, node)):
+                raise RuntimeError(f"shell triangle {number} node {node} does not sit just below the rays")
+        if not model.cull(desc, model.prism_box(beats, 1, 3)):
+            raise RuntimeError(f"shell triangle {number} node 3 does not reach the rays")
+        stream.tag()
+        stream.add_triangle(beats)
+
+
 # scenarios
 
 def scenario_basic(rng, stream):
@@ -357,6 +413,12 @@ def scenario_reset(rng, stream):
     return 0
 
 
+def scenario_shell(rng, stream):
+    for triangles in (5, 3):
+        shell_group(rng, stream, triangles)
+    return 0
+
+
 SCENARIOS = {
     "basic": scenario_basic,
     "workload": scenario_workload,
@@ -365,6 +427,7 @@ SCENARIOS = {
     "errors": scenario_errors,
     "stall": scenario_stall,
     "reset": scenario_reset,
+    "shell": scenario_shell,
 }
 
 

@@ -932,6 +932,10 @@ module dsc_tb;
     u_tris.gap_percent = 100;
     u_tris.gap_max = 6;
     run_next_case(case_for("basic"), READY_HIGH, "basic with slow triangles");
+
+    // Back-to-back triangles keep both walker contexts busy over the thin shell
+    set_gaps(0, 0);
+    run_next_case("shell", READY_RANDOM, "shell");
   endtask
 
   // Triangle header beat of a record that is never walked
