@@ -93,8 +93,7 @@ run), each listed because no better test has caught it yet:
 |---|---|
 | tile 3, tester 0, `out_valid` stuck at 1; tile 3 `partial_valid` reset value and stuck value; tile 2 `compare_valid` reset value; tile 5 `hit_valid[0]` in `mask_valid` | every tile is the same hardened block, and the top reads the mask valid of tile 0 only, so the valid logic of tiles 1 to 7 drives nothing outside its tile |
 | walker, `loaded_padded[read_slot]` stuck at 1 in the root clock gate's enable | changes only when the walker's clock runs, which the function does not depend on; the proof of this was not decided in sign-off's time |
-| walker, bit 3 of a level-1 maximum height in the second triangle context | needs a triangle in the second context whose culling depends on that bit; a directed case is being written |
-| output, bit 1 of the returned credit count | changes only how many candidates travel to the output buffer at once, which the interface did not specify |
+| output, bit 1 of the returned credit count | blocks a read only with three or more candidates in flight toward the output buffer; a probe in a copy of the testbench saw at most two in every run, because mask merge and the transport are held together with the output by a stall |
 
 The pending list in `signoff/pending` holds what fails with its reason. Beyond
 it, clock trees, routing, GDS, abstracts from routed tiles and the whole
