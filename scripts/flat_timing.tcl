@@ -1,0 +1,262 @@
+# Flat timing of dsc_top with its eight tiles, one mode and one corner a session
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set mode [setting FLAT_MODE func]
+set corner [setting FLAT_CORNER slow]
+set report_file [setting FLAT_REPORT build/flat/$mode.$corner.rpt]
+set paths_file [file rootname $report_file].paths
+set top_final [setting FLAT_TOP_FINAL build/flow/dsc_top/final]
+set tile_final [setting FLAT_TILE_FINAL build/flow/dsc_tile/final]
+set lib_dir [setting FLAT_LIB_DIR $::env(FLOW_HOME)/platforms/asap7/lib/NLDM]
+file mkdir [file dirname $report_file]
+file delete -force $report_file $paths_file
+
+# cells of one corner
+# Cell Liberty goes first so that its picosecond unit holds, and the 250407
+# copy of the simple cells is left out because it repeats the 211120 one.
+switch $corner {
+  slow { set process SS }
+  fast { set process FF }
+  default {
+    puts "ERROR: unknown corner $corner"
+    exit 1
+  }
+}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*]
+    set found [lsearch -all -inline -not $found *250407*]
+    if {[llength $found] != 1} {
+      puts "ERROR: expected one $group $vt $process library in $lib_dir, found [llength $found]"
+      exit 1
+    }
+    read_liberty [lindex $found 0]
+  }
+}
+
+# SRAMs, typical view only
+foreach ram {fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_256x32} {
+  read_liberty $lib_dir/$ram.lib
+}
+
+# both levels, linked flat
+read_verilog $tile_final/dsc_tile.v
+read_verilog $top_final/dsc_top.v
+link_design dsc_top
+set tiles [get_cells -filter "ref_name == dsc_tile" *]
+if {[llength $tiles] != 8} {
+  puts "ERROR: dsc_top holds [llength $tiles] dsc_tile instances, not 8"
+  exit 1
+}
+
+# parasitics of the top and of each tile instance
+read_spef $top_final/dsc_top.spef
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] $tile_final/dsc_tile.spef
+}
+
+# constraints behind the built tree
+set ::clock_tree_built 1
+set sdc [setting FLAT_SDC constraints/dsc_top.$mode.sdc]
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# The SDC sets port loads after the top's parasitics are in, and a load set
+# later is only timed once the SPEF is read again.
+read_spef $top_final/dsc_top.spef
+
+set_cmd_units -time ps
+set report [open $report_file w]
+puts $report "FLAT mode=$mode corner=$corner sdc=$sdc"
+puts $report "INPUT top=$top_final/dsc_top.v tile=$tile_final/dsc_tile.v tiles=[llength $tiles]"
+
+# annotation
+# Tie cells and pins that drive nothing have no net in the SPEF, so only
+# unannotated drivers with loads count against the run.
+with_output_to_variable parasitics {
+  report_parasitic_annotation -report_unannotated
+}
+set counts {}
+set unannotated_loaded {}
+set harmless 0
+foreach line [split $parasitics "\n"] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
+    dict set counts $kind $count
+  } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      lappend unannotated_loaded $name
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set loads {}
+    if {$net ne ""} {
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    }
+    if {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]] || [llength $loads] == 0} {
+      incr harmless
+    } else {
+      lappend unannotated_loaded $name
+    }
+  }
+}
+if {[dict size $counts] == 2} {
+  puts $report [format "PARASITICS unannotated=%d partial=%d ties_or_unloaded=%d loaded_unannotated=%d%s" \
+    [dict get $counts unannotated] [dict get $counts "partially unannotated"] $harmless \
+    [llength $unannotated_loaded] [expr {[llength $unannotated_loaded] ? " first=[lindex $unannotated_loaded 0]" : ""}]]
+} else {
+  puts $report "PARASITICS unparsed"
+}
+
+# worst slack over the whole die
+proc slack_line {kind path_group} {
+  set paths [find_timing_paths -path_delay $path_group -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return "$kind slack_ps=none"
+  }
+  set path [lindex $paths 0]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  return [format "%s slack_ps=%.1f from=%s to=%s" $kind [get_property $path slack] $start $end]
+}
+puts $report [slack_line SETUP max]
+puts $report [slack_line HOLD min]
+
+# paths across the tile boundary
+set into_tiles {}
+set out_of_tiles {}
+foreach tile $tiles {
+  foreach pin [get_pins -of_objects $tile] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend into_tiles $pin
+    } elseif {[get_property $pin direction] eq "output"} {
+      lappend out_of_tiles $pin
+    }
+  }
+}
+
+# The scan ports reach the tiles' chains in every mode, so the functional
+# paths across the boundary are also reported without them.
+set functional_starts {}
+foreach start [concat [all_registers -clock_pins] [all_inputs -no_clocks]] {
+  if {![string match scan_in* [get_full_name $start]]} {
+    lappend functional_starts $start
+  }
+}
+set functional_ends {}
+foreach end [concat [all_registers -data_pins] [all_outputs]] {
+  if {![string match scan_out* [get_full_name $end]]} {
+    lappend functional_ends $end
+  }
+}
+set crossings [list \
+  into_tiles [list -through $into_tiles] \
+  out_of_tiles [list -through $out_of_tiles] \
+  into_tiles_functional [list -from $functional_starts -through $into_tiles] \
+  out_of_tiles_functional [list -through $out_of_tiles -to $functional_ends]]
+foreach {direction selection} $crossings {
+  foreach {kind path_group} {setup max hold min} {
+    set paths [find_timing_paths {*}$selection -path_delay $path_group -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      puts $report "BOUNDARY $kind $direction slack_ps=none"
+      continue
+    }
+    set path [lindex $paths 0]
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    puts $report [format "BOUNDARY %s %s slack_ps=%.1f from=%s to=%s" $kind $direction \
+      [get_property $path slack] $start $end]
+  }
+}
+
+# paths in full, for reading
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $paths_file
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $paths_file
+foreach {direction selection} $crossings {
+  report_checks {*}$selection -path_delay max -format full_clock_expanded -digits 1 >> $paths_file
+  report_checks {*}$selection -path_delay min -format full_clock_expanded -digits 1 >> $paths_file
+}
+
+# clock arrival at every register of the top and the tiles
+# Both clocks are timed from the rising edge of clk at time zero, so their
+# rise arrivals compare directly. Each pin's own arrival is used because
+# report_clock_latency traces the source latency of axi_clk differently from
+# the paths that are checked.
+proc clock_arrivals {property} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[llength [get_property $pin clocks]] == 0} {
+      continue
+    }
+    lappend arrivals [list [get_property $pin $property] [get_full_name $pin]]
+  }
+  return [lsort -real -index 0 $arrivals]
+}
+
+proc level_of {pin} {
+  if {[regexp {^(gen_tile\[\d+\]\.u_tile)/} $pin -> tile]} {
+    return $tile
+  }
+  return top
+}
+
+set flops 0
+set macros 0
+set unclocked 0
+set counted [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0} {
+    incr unclocked
+    continue
+  }
+  foreach clock $clocks {
+    dict incr counted [get_property $clock name]
+  }
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    incr macros
+  } else {
+    incr flops
+  }
+}
+set by_clock {}
+foreach clock [lsort [dict keys $counted]] {
+  lappend by_clock "$clock=[dict get $counted $clock]"
+}
+puts $report "REGISTERS flops=$flops macros=$macros unclocked=$unclocked [join $by_clock { }]"
+
+set late [clock_arrivals arrival_max_rise]
+set early [clock_arrivals arrival_min_rise]
+if {[llength $late] > 0} {
+  puts $report [format "SKEW_OCV late_spread_ps=%.1f late_minus_early_ps=%.1f" \
+    [expr {[lindex $late end 0] - [lindex $late 0 0]}] [expr {[lindex $late end 0] - [lindex $early 0 0]}]]
+}
+
+# The skew target is judged on nominal arrivals, so the derates go last.
+unset_timing_derate
+set nominal [clock_arrivals arrival_max_rise]
+if {[llength $nominal] > 0} {
+  set levels [dict create]
+  foreach arrival $nominal {
+    dict lappend levels [level_of [lindex $arrival 1]] [lindex $arrival 0]
+  }
+  foreach level [lsort [dict keys $levels]] {
+    set values [dict get $levels $level]
+    puts $report [format "LEVEL %s registers=%d earliest_ps=%.1f latest_ps=%.1f spread_ps=%.1f" \
+      $level [llength $values] [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+  }
+  puts $report [format "SKEW spread_ps=%.1f earliest_ps=%.1f latest_ps=%.1f earliest=%s latest=%s" \
+    [expr {[lindex $nominal end 0] - [lindex $nominal 0 0]}] [lindex $nominal 0 0] [lindex $nominal end 0] \
+    [lindex $nominal 0 1] [lindex $nominal end 1]]
+} else {
+  puts $report "SKEW spread_ps=none"
+}
+puts $report "END"
+close $report
+exit 0

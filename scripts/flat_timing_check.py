@@ -1,0 +1,123 @@
+#!/usr/bin/env python3
+"""Judge the flat timing reports of dsc_top with its tiles."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+NUMBER = r"(-?\d+(?:\.\d+)?)"
+LINES = {
+    "FLAT": re.compile(r"^FLAT mode=(\w+) corner=(\w+) sdc=\S+$"),
+    "INPUT": re.compile(r"^INPUT top=\S+ tile=\S+ tiles=(\d+)$"),
+    "PARASITICS": re.compile(r"^PARASITICS unannotated=(\d+) partial=(\d+) ties_or_unloaded=(\d+) "
+                             r"loaded_unannotated=(\d+)( first=\S+)?$"),
+    "SETUP": re.compile(rf"^SETUP slack_ps={NUMBER} from=\S+ to=\S+$"),
+    "HOLD": re.compile(rf"^HOLD slack_ps={NUMBER} from=\S+ to=\S+$"),
+    "BOUNDARY": re.compile(rf"^BOUNDARY (setup|hold) ((?:into|out_of)_tiles(?:_functional)?) slack_ps={NUMBER} from=\S+ to=\S+$"),
+    "REGISTERS": re.compile(r"^REGISTERS flops=(\d+) macros=(\d+) unclocked=(\d+)((?: \w+=\d+)+)$"),
+    "SKEW_OCV": re.compile(rf"^SKEW_OCV late_spread_ps={NUMBER} late_minus_early_ps={NUMBER}$"),
+    "LEVEL": re.compile(rf"^LEVEL (\S+) registers=(\d+) earliest_ps={NUMBER} latest_ps={NUMBER} spread_ps={NUMBER}$"),
+    "SKEW": re.compile(rf"^SKEW spread_ps={NUMBER} earliest_ps={NUMBER} latest_ps={NUMBER} earliest=\S+ latest=\S+$"),
+    "END": re.compile(r"^END$"),
+}
+BOUNDARIES = {(kind, direction) for kind in ("setup", "hold")
+              for direction in ("into_tiles", "out_of_tiles", "into_tiles_functional", "out_of_tiles_functional")}
+LEVELS = {"top"} | {f"gen_tile[{tile}].u_tile" for tile in range(8)}
+CLOCKS = ("clk", "axi_clk")
+
+
+def judge(path, skew_limit):
+    """Return (session, figures, faults) for one report."""
+    faults = []
+    seen = {}
+    boundaries = {}
+    levels = {}
+    figures = {}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        return None, figures, [f"{path}: {error}"]
+    for number, line in enumerate(lines, 1):
+        key = line.split(" ", 1)[0]
+        match = LINES[key].match(line) if key in LINES else None
+        if not match:
+            faults.append(f"{path}:{number}: unparsed line: {line}")
+            continue
+        seen[key] = seen.get(key, 0) + 1
+        if key == "FLAT":
+            figures["session"] = f"{match.group(1)}.{match.group(2)}"
+        elif key == "INPUT" and int(match.group(1)) != 8:
+            faults.append(f"{path}: {match.group(1)} tile instances, not 8")
+        elif key == "PARASITICS" and int(match.group(4)):
+            faults.append(f"{path}: {match.group(4)} loaded drivers without parasitics")
+        elif key in ("SETUP", "HOLD"):
+            figures[key.lower()] = float(match.group(1))
+        elif key == "BOUNDARY":
+            boundaries[(match.group(1), match.group(2))] = float(match.group(3))
+        elif key == "REGISTERS":
+            counts = dict(item.split("=") for item in match.group(4).split())
+            if int(match.group(3)):
+                faults.append(f"{path}: {match.group(3)} register clock pins without a clock")
+            for clock in CLOCKS:
+                if int(counts.get(clock, 0)) == 0:
+                    faults.append(f"{path}: no register on {clock}")
+            figures["registers"] = int(match.group(1)) + int(match.group(2))
+        elif key == "LEVEL":
+            levels[match.group(1)] = int(match.group(2))
+        elif key == "SKEW":
+            figures["skew"] = float(match.group(1))
+    for key in LINES:
+        expected = {"BOUNDARY": len(BOUNDARIES), "LEVEL": len(LEVELS)}.get(key, 1)
+        if seen.get(key, 0) != expected:
+            faults.append(f"{path}: {seen.get(key, 0)} {key} lines, expected {expected}")
+    if lines and lines[-1] != "END":
+        faults.append(f"{path}: the report does not end with END")
+    if set(boundaries) != BOUNDARIES:
+        faults.append(f"{path}: boundary paths missing: {sorted(BOUNDARIES - set(boundaries))}")
+    if set(levels) != LEVELS:
+        faults.append(f"{path}: levels missing from the skew: {sorted(LEVELS - set(levels))}")
+    if "registers" in figures and sum(levels.values()) != figures["registers"]:
+        faults.append(f"{path}: the levels hold {sum(levels.values())} of {figures['registers']} registers")
+
+    for name in ("setup", "hold"):
+        if figures.get(name, 0.0) < 0:
+            faults.append(f"{path}: {name} slack {figures[name]} ps")
+    for (kind, direction), slack in sorted(boundaries.items()):
+        figures[f"{kind} {direction}"] = slack
+        if slack < 0:
+            faults.append(f"{path}: {kind} slack {slack} ps on a path {direction.replace('_', ' ')}")
+    if figures.get("skew", 0.0) > skew_limit:
+        faults.append(f"{path}: clock skew {figures['skew']} ps over {skew_limit} ps")
+    return figures.get("session"), figures, faults
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("reports", nargs="+")
+    parser.add_argument("--require", action="append", default=[], help="MODE.CORNER that must be among the reports")
+    parser.add_argument("--skew-limit", type=float, default=100.0, help="ps")
+    arguments = parser.parse_args()
+
+    faults = []
+    sessions = set()
+    for path in arguments.reports:
+        session, figures, found = judge(path, arguments.skew_limit)
+        faults += found
+        if session:
+            sessions.add(session)
+        shown = " ".join(f"{name}={value}" for name, value in figures.items() if name != "session")
+        print(f"{session or path}: {shown}")
+    for session in arguments.require:
+        if session not in sessions:
+            faults.append(f"no report of {session}")
+
+    for fault in faults:
+        print(f"FAIL: {fault}")
+    if faults:
+        sys.exit(1)
+    print(f"PASS: {len(sessions)} sessions, slack and skew within {arguments.skew_limit} ps")
+
+
+if __name__ == "__main__":
+    main()
