@@ -6,6 +6,7 @@ import math
 import os
 import random
 import sys
+from dataclasses import replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -20,6 +21,7 @@ SEEDS = {
     "stall": 606,
     "reset": 707,
     "shell": 808,
+    "tmin": 909,
 }
 
 TILE_INTERVAL = 8
@@ -44,6 +46,22 @@ SHELL_DISPLACEMENT = 2048
 SHELL_ORIGIN_Z = 4096
 SHELL_REACH_Z = 864
 SHELL_LOW_HEIGHTS = range(97, 104)
+
+# t_min case: every leaf box of a flat triangle spans the same 64 units in x, and each ray of tile 0
+# stops or starts exactly at the far plane. Entries are (t_min bits, hit, exit distance) for slots 0 to 7.
+# A hit ray has t_min equal to the exit distance and a missing one starts one unit beyond it.
+TMIN_PLAN = [
+    ((0,), True, 1500),
+    ((0,), False, 3000),
+    ((10,), False, 1101),
+    ((11,), False, 2101),
+    ((10,), True, 2999),
+    ((11,), True, 1999),
+    ((10, 11), False, 3999),
+    ((0,), True, 3500),
+]
+TMIN_HEIGHTS = (64, 128)
+TMIN_SPOTS = [(-97, -203), (-33, -141), (29, -187), (93, -229), (-61, -59), (7, -11), (71, -83), (-3, 77)]
 
 
 # vector helpers
@@ -322,6 +340,46 @@ def shell_group(rng, stream, triangles):
         stream.add_triangle(beats)
 
 
+def tmin_group(stream, plane, direction, plan):
+    """Eight rays along x (`direction` 1 or -1) whose hits against a flat triangle in x = `plane` are decided by t_min.
+
+    Stops when a ray does not hit as planned in every leaf that it reaches, when flipping a planned
+    bit of its t_min does not flip the hit there, or when the culler removes such a leaf.
+    """
+    far = plane + (TMIN_HEIGHTS[1] if direction > 0 else TMIN_HEIGHTS[0])
+    rays = []
+    for (bits, hit, distance), (y, z) in zip(plan, TMIN_SPOTS):
+        origin = (far - direction * distance, y, z)
+        t_min = distance if hit else distance + 1
+        rays.append(model.Ray(origin, (1024 * direction, 2047 * direction, 2047 * direction), (1, 15, 15),
+                              t_min, 60000))
+    stream.add_rays(rays)
+    desc = model.build_descriptor(rays)
+
+    vertices = ((plane, -320, -320), (plane, 320, -320), (plane, 0, 320))
+    pyramid = model.pyramid_from_leaves([TMIN_HEIGHTS] * 4 ** model.LEAF_LEVEL)
+    beats = model.build_triangle(stream.next_tag, vertices, (256, 0, 0), pyramid, True)
+    record = model.TriRecord(beats)
+    kept = {leaf for leaf, _ in model.walk(record, desc).leaves}
+    boxes = [model.prism_box(record, model.LEAF_LEVEL, leaf) for leaf in range(4 ** model.LEAF_LEVEL)]
+
+    for slot, (ray, (bits, hit, _)) in enumerate(zip(rays, plan)):
+        reached = [leaf for leaf, box in enumerate(boxes) if model.slab_test(replace(ray, t_min=0), box)]
+        if not reached:
+            raise RuntimeError(f"t_min ray {slot} reaches no leaf")
+        for leaf in reached:
+            if leaf not in kept:
+                raise RuntimeError(f"t_min ray {slot}: the culler removes leaf {leaf}")
+            if model.slab_test(ray, boxes[leaf]) != hit:
+                raise RuntimeError(f"t_min ray {slot}: leaf {leaf} is not decided as planned")
+            for bit in bits:
+                flipped = replace(ray, t_min=ray.t_min ^ (1 << bit))
+                if model.slab_test(flipped, boxes[leaf]) == hit:
+                    raise RuntimeError(f"t_min ray {slot}: bit {bit} does not decide leaf {leaf}")
+    stream.tag()
+    stream.add_triangle(beats)
+
+
 # scenarios
 
 def scenario_basic(rng, stream):
@@ -419,6 +477,13 @@ def scenario_shell(rng, stream):
     return 0
 
 
+def scenario_tmin(rng, stream):
+    # The second group swaps the halves, so that each tester sees both sides of every decision.
+    tmin_group(stream, 1000, 1, TMIN_PLAN)
+    tmin_group(stream, -1500, -1, TMIN_PLAN[4:] + TMIN_PLAN[:4])
+    return 0
+
+
 SCENARIOS = {
     "basic": scenario_basic,
     "workload": scenario_workload,
@@ -428,6 +493,7 @@ SCENARIOS = {
     "stall": scenario_stall,
     "reset": scenario_reset,
     "shell": scenario_shell,
+    "tmin": scenario_tmin,
 }
 
 

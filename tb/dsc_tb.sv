@@ -596,6 +596,9 @@ module dsc_tb;
     drain("workload");
     check_error("workload");
     $display("FIGURE cycles %0d", cycle);
+
+    // Rays whose hits turn on single t_min bits, after the measured window
+    run_next_case("tmin", READY_RANDOM, "t_min decisions");
   endtask
 
   task automatic run_survivors();
