@@ -66,9 +66,13 @@ TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/dsc_top/base
 
 TILE_SYNTH_HASH := $(call content_hash,$(TILE_RTL) $(PROJECT_DIR)/constraints/dsc_tile.func.sdc $(PROJECT_DIR)/tools/synth.tcl $(FLOW_SCRIPTS),synth $(TILE_SYNTH_DONT_USE))
 TILE_PLACE_HASH := $(call content_hash,$(wildcard $(FLOW_DIR)/dsc_tile/* $(FLOW_DIR)/common/*),$(TILE_SYNTH_HASH) $(LAYOUT_DONT_USE))
-TILE_ABSTRACT_HASH := $(call content_hash,$(FLOW_DIR)/common/abstract.tcl,$(TILE_PLACE_HASH))
-TOP_SYNTH_HASH := $(call content_hash,$(TOP_RTL) $(PROJECT_DIR)/constraints/dsc_top.func.sdc $(PROJECT_DIR)/tools/synth.tcl,$(TILE_ABSTRACT_HASH) $(SYNTH_DONT_USE))
-TOP_PLACE_HASH := $(call content_hash,$(wildcard $(FLOW_DIR)/dsc_top/* $(FLOW_DIR)/common/*),$(TOP_SYNTH_HASH) $(TILE_PLACE_HASH))
+TILE_PLACE_VIEWS_HASH := $(call content_hash,$(FLOW_DIR)/common/abstract.tcl,$(TILE_PLACE_HASH))
+TILE_ROUTE_HASH := $(call content_hash,,$(TILE_PLACE_HASH) route)
+TILE_FINAL_HASH := $(call content_hash,$(FLOW_DIR)/common/report.tcl,$(TILE_ROUTE_HASH) final)
+TILE_ABSTRACT_HASH := $(call content_hash,$(FLOW_DIR)/common/abstract.tcl,$(TILE_FINAL_HASH))
+TOP_SYNTH_HASH := $(call content_hash,$(TOP_RTL) $(PROJECT_DIR)/constraints/dsc_top.func.sdc $(PROJECT_DIR)/tools/synth.tcl,$(TILE_PLACE_VIEWS_HASH) $(SYNTH_DONT_USE))
+TOP_PLACE_HASH := $(call content_hash,$(wildcard $(FLOW_DIR)/dsc_top/* $(FLOW_DIR)/common/*),$(TOP_SYNTH_HASH) $(TILE_ABSTRACT_HASH))
+TOP_FINAL_HASH := $(call content_hash,$(FLOW_DIR)/common/report.tcl,$(TOP_PLACE_HASH) final)
 
 TILE_EQUIVALENCE_HASH := $(call content_hash,$(PROJECT_DIR)/tools/equivalence_job.yaml.in,$(TILE_PLACE_HASH))
 TILE_EARLY_HASH := $(call content_hash,$(wildcard $(PROJECT_DIR)/signoff/dsc_tile*.toml $(PROJECT_DIR)/designs/dsc_tile.json) $(PROJECT_DIR)/constraints/dsc_tile.shift.sdc,$(TILE_PLACE_HASH))
@@ -79,7 +83,11 @@ TOP_CHECK_HASH := $(call content_hash,$(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 TILE_SYNTH_STAMP := $(TILE_BUILD)/stamps/synth.$(TILE_SYNTH_HASH)
 TILE_PLACE_STAMP := $(TILE_BUILD)/stamps/place.$(TILE_PLACE_HASH)
+TILE_PLACE_VIEWS_STAMP := $(TILE_BUILD)/stamps/place_views.$(TILE_PLACE_VIEWS_HASH)
+TILE_ROUTE_STAMP := $(TILE_BUILD)/stamps/route.$(TILE_ROUTE_HASH)
+TILE_FINAL_STAMP := $(TILE_BUILD)/stamps/final.$(TILE_FINAL_HASH)
 TILE_ABSTRACT_STAMP := $(TILE_BUILD)/stamps/abstract.$(TILE_ABSTRACT_HASH)
+TOP_FINAL_STAMP := $(TOP_BUILD)/stamps/final.$(TOP_FINAL_HASH)
 TOP_SYNTH_STAMP := $(TOP_BUILD)/stamps/synth.$(TOP_SYNTH_HASH)
 TOP_PLACE_STAMP := $(TOP_BUILD)/stamps/place.$(TOP_PLACE_HASH)
 TOP_ROUTE_STAMP := $(TOP_BUILD)/stamps/route.$(TOP_ROUTE_HASH)
@@ -89,15 +97,19 @@ TOP_EARLY_STAMP := $(TOP_BUILD)/stamps/early.$(TOP_EARLY_HASH)
 TILE_CHECK_STAMP := $(TILE_BUILD)/stamps/check.$(TILE_CHECK_HASH)
 TOP_CHECK_STAMP := $(TOP_BUILD)/stamps/check.$(TOP_CHECK_HASH)
 
-.PHONY: synth-tile place-tile abstract-tile synth-top place-top route-top pictures equivalence-tile early-tile early-top \
-  check-floorplan check-floorplan-tile check-floorplan-top
+.PHONY: synth-tile place-tile place-views-tile route-tile final-tile abstract-tile synth-top place-top route-top final-top \
+  pictures final-pictures equivalence-tile early-tile early-top check-floorplan check-floorplan-tile check-floorplan-top
 
 synth-tile: $(TILE_SYNTH_STAMP)
 place-tile: $(TILE_PLACE_STAMP)
+place-views-tile: $(TILE_PLACE_VIEWS_STAMP)
+route-tile: $(TILE_ROUTE_STAMP)
+final-tile: $(TILE_FINAL_STAMP)
 abstract-tile: $(TILE_ABSTRACT_STAMP)
 synth-top: $(TOP_SYNTH_STAMP)
 place-top: $(TOP_PLACE_STAMP)
 route-top: $(TOP_ROUTE_STAMP)
+final-top: $(TOP_FINAL_STAMP)
 equivalence-tile: $(TILE_EQUIVALENCE_STAMP)
 early-tile: $(TILE_EARLY_STAMP)
 early-top: $(TOP_EARLY_STAMP)
@@ -118,21 +130,49 @@ $(TILE_PLACE_STAMP): | $(TILE_SYNTH_STAMP)
 	$(call place_outputs,dsc_tile,$(TILE_BUILD),$(TILE_RESULTS),constraints/dsc_tile.func.sdc)
 	rm -f $(@D)/place.* && touch $@
 
-$(TILE_ABSTRACT_STAMP): | $(TILE_PLACE_STAMP)
-	rm -rf $(TILE_BUILD)/views && mkdir -p $(TILE_BUILD)/views
-	ABSTRACT_NAME=dsc_tile ABSTRACT_CORNER=slow ABSTRACT_LIBS="$(SLOW_CELL_LIBS)" \
-	  ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(PROJECT_DIR)/constraints/dsc_tile.func.sdc \
-	  ABSTRACT_LIB=$(TILE_BUILD)/views/dsc_tile_slow.lib ABSTRACT_LEF=$(TILE_BUILD)/views/dsc_tile.lef \
-	  $(call layout_session,$(FLOW_DIR)/common/abstract.tcl,$(TILE_BUILD)/views/slow.log)
-	ABSTRACT_NAME=dsc_tile ABSTRACT_CORNER=fast ABSTRACT_LIBS="$(FAST_CELL_LIBS)" \
-	  ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(PROJECT_DIR)/constraints/dsc_tile.func.sdc \
-	  ABSTRACT_LIB=$(TILE_BUILD)/views/dsc_tile_fast.lib \
-	  $(call layout_session,$(FLOW_DIR)/common/abstract.tcl,$(TILE_BUILD)/views/fast.log)
-	ABSTRACT_NAME=dsc_tile ABSTRACT_CORNER=typical ABSTRACT_LIBS="$(TYPICAL_CELL_LIBS)" \
-	  ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(PROJECT_DIR)/constraints/dsc_tile.func.sdc \
-	  ABSTRACT_LIB=$(TILE_BUILD)/views/dsc_tile_typical.lib \
-	  $(call layout_session,$(FLOW_DIR)/common/abstract.tcl,$(TILE_BUILD)/views/typical.log)
+# Timing views of one level at each corner, one session a corner:
+# $(call write_views,NAME,ODB,SDC,OUT,PARASITICS)
+write_views = rm -rf $(4) && mkdir -p $(4) && \
+	$(foreach corner,slow fast typical,\
+	ABSTRACT_NAME=$(1) ABSTRACT_CORNER=$(corner) ABSTRACT_ODB=$(2) ABSTRACT_SDC=$(3) \
+	  ABSTRACT_LIBS="$($(call corner_libs,$(corner)))" ABSTRACT_PARASITICS=$(5) \
+	  ABSTRACT_LIB=$(4)/$(1)_$(corner).lib $(if $(filter slow,$(corner)),ABSTRACT_LEF=$(4)/$(1).lef) \
+	  $(call layout_session,$(FLOW_DIR)/common/abstract.tcl,$(4)/$(corner).log) &&) true
+corner_libs = $(if $(filter slow,$(1)),SLOW_CELL_LIBS,$(if $(filter fast,$(1)),FAST_CELL_LIBS,TYPICAL_CELL_LIBS))
+
+# The top's synthesis reads the placed tile's view, so the landing checks
+# need no routed tile. The top's layout reads the routed tile's views.
+$(TILE_PLACE_VIEWS_STAMP): | $(TILE_PLACE_STAMP)
+	$(call write_views,dsc_tile,$(TILE_RESULTS)/3_place.odb,$(PROJECT_DIR)/constraints/dsc_tile.func.sdc,$(TILE_BUILD)/place_views,placement)
+	rm -f $(@D)/place_views.* && touch $@
+
+# Clock tree, repair, global and detailed route. The stock flow is told that
+# the synthesized netlist is old, so it goes on from the placement.
+keep_synthesis = -o $(1)/1_2_yosys.v -o $(1)/1_2_yosys.sdc
+
+$(TILE_ROUTE_STAMP): | $(TILE_PLACE_STAMP)
+	$(call layout_flow,$(FLOW_DIR)/dsc_tile/config.mk,$(TILE_BUILD)/orfs,route $(call keep_synthesis,$(TILE_RESULTS))) \
+	  > $(TILE_BUILD)/route.log 2>&1 || { tail -20 $(TILE_BUILD)/route.log; exit 1; }
+	rm -f $(@D)/route.* && touch $@
+
+# Fill, final report and GDS, then the files that sign-off reads.
+$(TILE_FINAL_STAMP): | $(TILE_ROUTE_STAMP)
+	$(call layout_flow,$(FLOW_DIR)/dsc_tile/config.mk,$(TILE_BUILD)/orfs,finish $(call keep_synthesis,$(TILE_RESULTS))) \
+	  > $(TILE_BUILD)/final.log 2>&1 || { tail -20 $(TILE_BUILD)/final.log; exit 1; }
+	$(call final_outputs,dsc_tile,$(TILE_BUILD),$(TILE_RESULTS),constraints/dsc_tile.func.sdc)
+	rm -f $(@D)/final.* && touch $@
+
+$(TILE_ABSTRACT_STAMP): | $(TILE_FINAL_STAMP)
+	$(call write_views,dsc_tile,$(TILE_BUILD)/final/dsc_tile.odb,$(PROJECT_DIR)/constraints/dsc_tile.func.sdc,$(TILE_BUILD)/views,extraction)
 	rm -f $(@D)/abstract.* && touch $@
+
+# $(call final_outputs,NAME,BUILD,RESULTS,SDC,MACRO_LIBS)
+final_outputs = rm -rf $(2)/final && mkdir -p $(2)/final && \
+	cp $(3)/6_final.odb $(2)/final/$(1).odb && cp $(3)/6_final.def $(2)/final/$(1).def && \
+	cp $(3)/6_final.gds $(2)/final/$(1).gds && cp $(3)/6_final.v $(2)/final/$(1).v && \
+	REPORT_LIBS="$(SLOW_CELL_LIBS) $(5)" REPORT_ODB=$(3)/6_final.odb REPORT_SDC=$(PROJECT_DIR)/$(4) \
+	  REPORT_PARASITICS=extraction REPORT_SPEF=$(2)/final/$(1).spef \
+	  $(call layout_session,$(FLOW_DIR)/common/report.tcl,$(2)/final.report)
 
 # After a placement: DEF and netlists for sign-off and the equivalence check,
 # and the figures at the slow corner.
@@ -158,11 +198,11 @@ $(TILE_CHECK_STAMP): | $(TILE_PLACE_STAMP)
 	rm -f $(@D)/check.* && touch $@
 
 # top
-$(TOP_SYNTH_STAMP): | $(TILE_ABSTRACT_STAMP)
-	$(call synthesize,dsc_top,$(TOP_BUILD)/synth,$(PROJECT_DIR)/constraints/dsc_top.func.sdc,$(TOP_RTL),$(SRAM_LIBS) $(TILE_BUILD)/views/dsc_tile_slow.lib,dsc_tile)
+$(TOP_SYNTH_STAMP): | $(TILE_PLACE_VIEWS_STAMP)
+	$(call synthesize,dsc_top,$(TOP_BUILD)/synth,$(PROJECT_DIR)/constraints/dsc_top.func.sdc,$(TOP_RTL),$(SRAM_LIBS) $(TILE_BUILD)/place_views/dsc_tile_slow.lib,dsc_tile)
 	mkdir -p $(@D) && rm -f $(@D)/synth.* && touch $@
 
-$(TOP_PLACE_STAMP): | $(TOP_SYNTH_STAMP)
+$(TOP_PLACE_STAMP): | $(TOP_SYNTH_STAMP) $(TILE_ABSTRACT_STAMP)
 	rm -rf $(TOP_BUILD)/orfs
 	$(call layout_flow,$(FLOW_DIR)/dsc_top/config.mk,$(TOP_BUILD)/orfs,place) > $(TOP_BUILD)/place.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/place.log; exit 1; }
@@ -178,6 +218,13 @@ $(TOP_ROUTE_STAMP): | $(TOP_PLACE_STAMP)
 	  $(call layout_session,$(FLOW_DIR)/common/congestion.tcl,$(TOP_BUILD)/route/grt.log)
 	grep -E 'GRT-9010|GRT-9011|^Total' $(TOP_BUILD)/route/grt.log
 	rm -f $(@D)/route.* && touch $@
+
+# Clock tree to GDS on the placement, with the routed tile's views.
+$(TOP_FINAL_STAMP): | $(TOP_PLACE_STAMP)
+	$(call layout_flow,$(FLOW_DIR)/dsc_top/config.mk,$(TOP_BUILD)/orfs,finish $(call keep_synthesis,$(TOP_RESULTS))) \
+	  > $(TOP_BUILD)/final.log 2>&1 || { tail -20 $(TOP_BUILD)/final.log; exit 1; }
+	$(call final_outputs,dsc_top,$(TOP_BUILD),$(TOP_RESULTS),constraints/dsc_top.func.sdc,$(SRAM_LIBS) $(TILE_BUILD)/views/dsc_tile_slow.lib)
+	rm -f $(@D)/final.* && touch $@
 
 $(TOP_EARLY_STAMP): | $(TOP_PLACE_STAMP)
 	cd $(PROJECT_DIR) && signoff run signoff/dsc_top.toml --early $(TOP_BUILD)/dsc_top.place.def
@@ -205,3 +252,8 @@ pictures: | $(TILE_PLACE_STAMP) $(TOP_ROUTE_STAMP)
 	  --highlight 'u_cand_output\.(out_q|buffer|buf_)' --highlight 'u_tile_bus\.data_q')
 	$(call picture,$(TOP_BUILD)/route/dsc_top.grt.def,$(TOP_BUILD)/route/dsc_top.congestion.png,$(TOP_LEFS) \
 	  --congestion $(TOP_BUILD)/route/congestion.rpt)
+
+# pictures of the routed levels
+final-pictures: | $(TILE_FINAL_STAMP) $(TOP_FINAL_STAMP)
+	python3 $(FLOW_DIR)/picture_layout.py --gds $(TILE_BUILD)/final/dsc_tile.gds --png $(TILE_BUILD)/dsc_tile.final.png --width 900
+	python3 $(FLOW_DIR)/picture_layout.py --gds $(TOP_BUILD)/final/dsc_top.gds --png $(TOP_BUILD)/dsc_top.final.png --width 1800

@@ -1,12 +1,21 @@
-# Placed-design figures at the slow corner
+# Figures of a placed or routed design at the slow corner
 
 foreach lib $::env(REPORT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(REPORT_ODB)
-read_sdc $::env(REPORT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(REPORT_PARASITICS)] && $::env(REPORT_PARASITICS) eq "extraction"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(REPORT_SDC)
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(REPORT_SPEF)
+  read_spef $::env(REPORT_SPEF)
+} else {
+  read_sdc $::env(REPORT_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set cells 0
@@ -17,7 +26,7 @@ set gates 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master isBlock] || [string match TAPCELL* $name] || [string match FILLER* $name]} {
+  if {[$master isBlock] || [string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
     continue
   }
   incr cells
@@ -41,5 +50,8 @@ report_design_area
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+if {[info exists ::env(REPORT_PARASITICS)]} {
+  report_clock_skew -digits 1
+}
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {fanout cap slew} -digits 1

@@ -51,3 +51,23 @@ export TNS_END_PERCENT = 100
 
 # repair
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_repair.tcl
+
+# clock tree
+# The root clock gates stay where synthesis put them, and the tree is built
+# below them. Repair waits for the tree, since the port budgets count from the
+# registers' mean clock arrival.
+export PRE_CTS_TCL = $(FLOW_DIR)/dsc_tile/clock_tree.tcl
+# Leaves aim at a 60 ps slew, the kit's limit at a register clock pin, and
+# the tree is built from the large LVT buffers. The tile's clock gates leave
+# groups of about six registers, so the library's own slew aim gave nine
+# levels and 360 ps of insertion delay.
+export CTS_ARGS = -repair_clock_nets -max_skew 25 -max_slew 60 \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/clock_repair.tcl
+export CLOCKED_SDC = $(SDC_FILE)
+# A tile's hold slack reads a few ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 15
+
+# routing and finish
+export SKIP_REPORT_METRICS = 1

@@ -80,3 +80,28 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/dsc_top/repeaters.tcl
 # in, and 180 um is where a repeater starts to pay on these layers.
 export MAX_WIRE_LENGTH_UM = 180
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_repair.tcl
+
+# clock tree
+# The tree balances the tiles' own insertion delay, which their views give,
+# and hangs the SRAM clock pins and the register interface's gate (axi_clk)
+# on the register tree like any other sink. Repair waits for the tree, since
+# the port budgets count from the registers' mean clock arrival.
+export PRE_CTS_TCL = $(FLOW_DIR)/common/clock_wires.tcl
+export CTS_ARGS = -repair_clock_nets -max_skew 30 -max_slew 60 \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/clock_repair.tcl
+export CLOCKED_SDC = $(SDC_FILE)
+# The SRAMs' data pins need about 50 ps of hold, and the tiles' views leave
+# out the few ps that flat timing adds inside a tile.
+export HOLD_SLACK_MARGIN = 20
+
+# finish
+# The SRAMs have no layout in the kit, so they stay empty cells in the GDS.
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/dsc_tile/final/dsc_tile.gds
+export GDS_ALLOW_EMPTY = fakeram.*
+# Static IR drop is judged at sign-off. The flow's own analysis is left out
+# because it stops on M8 and M9, which the platform gives no resistance.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export SKIP_REPORT_METRICS = 1
