@@ -155,3 +155,58 @@ the cause and the fix.
      - -
      - 32,616 / 5,667
      - Top regions
+   * - 13
+     - tile
+     - first clock tree, library slew aim
+     - clock tree, after repair
+     - -98.6
+     - -37,020
+     - -
+     - -
+     - -
+     - -
+     - Clock tree to GDS on both levels
+   * - 14
+     - tile
+     - 60 ps slew aim, RVT root gate
+     - sign-off
+     - -34.4
+     - -46
+     - +13.9
+     - -
+     - 0
+     - 23,459 / 3,875
+     - Clock tree to GDS on both levels
+   * - 15
+     - tile
+     - LVT root gate
+     - sign-off
+     - +4.9
+     - 0
+     - +12.0
+     - -
+     - 0
+     - 23,129 / 3,851
+     - Clock tree to GDS on both levels
+   * - 16
+     - top
+     - first routed tile
+     - sign-off
+     - +26.6
+     - 0
+     - +14.2
+     - -
+     - 0
+     - 51,280
+     - Clock tree to GDS on both levels
+   * - 17
+     - top
+     - routed tile with LVT root gate
+     - sign-off
+     - +34.3
+     - 0
+     - +14.6
+     - -
+     - 0
+     - 51,817
+     - Clock tree to GDS on both levels
