@@ -35,6 +35,10 @@ early: early-tile
 ci:
 	@bash scripts/ci_steps.sh
 
+# every level to GDS, the sign-off of each level and the project's own checks
+signoff:
+	@bash scripts/signoff_steps.sh
+
 docs:
 	mkdir -p build/docs
 	for doc in doc/*.rst; do $(PYTHON) -m docutils --halt=2 $$doc build/docs/$$(basename $$doc .rst).html || exit 1; done

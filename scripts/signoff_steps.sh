@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Sign-off of every level from the sources: layout to GDS, the sign-off command
+# on the tile and then the top, and the project's own checks. Every step runs
+# and is counted, and the last line gives the totals.
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-8}
+tile_netlist=build/flow/dsc_tile/final/dsc_tile.v
+top_netlist=build/flow/dsc_top/final/dsc_top.v
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- $name: PASS ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# layout of both levels
+step layout make -s final-tile abstract-tile final-top final-pictures
+
+# sign-off, the tile first since the top's levels check reads its report
+step signoff-tile signoff run signoff/dsc_tile.toml -j "$jobs"
+step signoff-top signoff run signoff/dsc_top.toml -j "$jobs"
+
+# project checks on the final netlists
+step four-state-reset make -s check-four-state
+step stall-hold bash -c 'make -s -f tools/sim.mk stall-dump && rm -f build/stall_hold/registers.txt && python3 scripts/stall_hold_check.py --dump build/stall_hold/stall_toggle.vcd'
+step slvt-share make -s check-slvt TILE_NETLIST=$tile_netlist TOP_NETLIST=$top_netlist
+step gated-flops make -s check-clock-gates TILE_NETLIST=$tile_netlist TOP_NETLIST=$top_netlist
+step scan-shift make -s check-scan SCAN_NETLISTS="$top_netlist $tile_netlist"
+step flat-timing make -s check-flat-timing
+step idle-power make -s check-idle-power
+step floorplan make -s check-floorplan
+
+if [ $failed -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
