@@ -12,7 +12,7 @@ TOP_NETLIST ?=
 
 require = @test -n "$($(1))" || { echo "FAIL: $(1) is not set"; exit 1; }
 
-.PHONY: check-four-state check-slvt check-clock-gates check-idle-power check-scan
+.PHONY: check-four-state check-slvt check-clock-gates check-idle-power check-scan check-flat-timing
 
 # four-state reset
 RESET_CYCLES ?= 8
@@ -36,32 +36,35 @@ check-clock-gates:
 	$(PYTHON) scripts/clock_gate_share.py $(TILE_NETLIST)
 	$(PYTHON) scripts/clock_gate_share.py --top dsc_top --partition dsc_tile $(TOP_NETLIST)
 
-# idle power of the whole block, both activities on the same netlists
-POWER_NETLISTS ?= $(TOP_NETLIST) $(TILE_NETLIST)
+# idle power of the whole block, both activities simulated on the same final netlists
+POWER_DIR ?= build/power
+POWER_TOP_NETLIST ?= $(or $(TOP_NETLIST),build/flow/dsc_top/final/dsc_top.v)
+POWER_TILE_NETLIST ?= $(or $(TILE_NETLIST),build/flow/dsc_tile/final/dsc_tile.v)
+POWER_NETLISTS ?= $(POWER_TOP_NETLIST) $(POWER_TILE_NETLIST)
 POWER_TOP ?= dsc_top
 POWER_SDC ?= constraints/dsc_top.func.sdc
-POWER_SCOPE ?= dsc_tb/dut
-POWER_LOAD_ACTIVITY ?=
-POWER_IDLE_ACTIVITY ?=
+POWER_SCOPE ?= power_dump/bench/dut
+POWER_LOAD_ACTIVITY ?= $(POWER_DIR)/workload.vcd
+POWER_IDLE_ACTIVITY ?= $(POWER_DIR)/idle.vcd
 POWER_LEFS ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,R L SL SRAM,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(foreach ram,fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(ram).lef)
 POWER_LIBS ?= $(filter-out %FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_*.lib*)) \
   $(foreach ram,fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 
+include tools/power.mk
+
 power_report = POWER_LEFS="$(POWER_LEFS)" POWER_LIBS="$(POWER_LIBS)" POWER_NETLISTS="$(POWER_NETLISTS)" \
   POWER_TOP=$(POWER_TOP) POWER_SDC=$(POWER_SDC) POWER_SCOPE=$(POWER_SCOPE) POWER_ACTIVITY=$(1) \
-  POWER_REPORT=$(CHECKS_DIR)/power/$(2).rpt $(OPENROAD) -exit -no_init -threads 2 scripts/power_report.tcl \
-  > $(CHECKS_DIR)/power/$(2).log 2>&1 || { tail -5 $(CHECKS_DIR)/power/$(2).log; exit 1; }
+  POWER_REPORT=$(POWER_DIR)/$(2).rpt POWER_GROUPS=$(POWER_DIR)/$(2).groups $(OPENROAD) -exit -no_init -threads 2 scripts/power_report.tcl \
+  > $(POWER_DIR)/$(2).report.log 2>&1 || { tail -5 $(POWER_DIR)/$(2).report.log; exit 1; }
 
-check-idle-power:
-	$(call require,POWER_LOAD_ACTIVITY)
-	$(call require,POWER_IDLE_ACTIVITY)
-	@mkdir -p $(CHECKS_DIR)/power
-	rm -f $(CHECKS_DIR)/power/load.rpt $(CHECKS_DIR)/power/idle.rpt
+check-idle-power: $(POWER_NETLISTS) $(POWER_LOAD_ACTIVITY) $(POWER_IDLE_ACTIVITY)
+	@mkdir -p $(POWER_DIR)
+	rm -f $(POWER_DIR)/load.rpt $(POWER_DIR)/idle.rpt
 	$(call power_report,$(POWER_LOAD_ACTIVITY),load)
 	$(call power_report,$(POWER_IDLE_ACTIVITY),idle)
-	$(PYTHON) scripts/idle_power.py --load $(CHECKS_DIR)/power/load.rpt --idle $(CHECKS_DIR)/power/idle.rpt
+	$(PYTHON) scripts/idle_power.py --load $(POWER_DIR)/load.rpt --idle $(POWER_DIR)/idle.rpt
 
 # scan shift through every chain of the stitched netlists
 SCAN_NETLISTS ?= $(TOP_NETLIST) $(TILE_NETLIST)
@@ -76,3 +79,20 @@ check-scan: $(CELL_MODELS)
 	$(call require,SCAN_NETLISTS)
 	$(PYTHON) scripts/scan_shift_check.py --top $(SCAN_TOP) --simulate $(SIMULATE) --cells $(CELL_MODELS) \
 	  $(addprefix --model ,$(SCAN_MODELS)) --folder $(CHECKS_DIR)/scan/$(SCAN_TOP) $(SCAN_NETLISTS)
+
+# flat timing of the top with its eight tiles, one session for each mode and corner
+# The sessions run one after another because each holds the whole die.
+FLAT_DIR ?= build/flat
+FLAT_TIMER ?= tools/timing_session.sh
+FLAT_SESSIONS ?= func.slow func.fast shift.slow shift.fast
+FLAT_REPORTS = $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).rpt)
+
+check-flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_REPORTS)
+	@status=0; for session in $(FLAT_SESSIONS); do \
+	  echo "flat timing $$session"; \
+	  FLAT_MODE=$${session%.*} FLAT_CORNER=$${session#*.} FLAT_REPORT=$(FLAT_DIR)/$$session.rpt \
+	    $(FLAT_TIMER) scripts/flat_timing.tcl $(FLAT_DIR)/$$session.log || status=1; \
+	done; \
+	$(PYTHON) scripts/flat_timing_check.py $(addprefix --require ,$(FLAT_SESSIONS)) $(FLAT_REPORTS) && exit $$status
