@@ -128,4 +128,10 @@ The flat timing check on these final files gave a clock skew of 45 ps over
 every register of the top and the tiles (nominal arrivals at the slow corner),
 setup +7.4 ps and hold +12.3 ps at the worst corners, all inside tiles.
 
-Not checked here: IR drop with real bump positions.
+The recorded runs (rows 18 and 19 of the run table, excerpts in
+``runs/signoff_dsc_tile.txt`` and ``runs/signoff_dsc_top.txt``) gave SIGNOFF
+PASS for the tile and SIGNOFF OPEN for the top, whose only open item is the
+prism interval goal.
+
+Not checked here: IR drop with real bump positions, and idle power, whose
+gate-level activity could not be read.

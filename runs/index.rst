@@ -8,6 +8,10 @@ is the global router's total, and area is the standard-cell area. A dash means
 the run did not reach that figure. The record named in the last column gives
 the cause and the fix.
 
+The RTL is frozen at commit 060442c, after the first whole sign-off of both
+levels. A later change to ``rtl/`` needs a reason from a sign-off report, a
+review or a failing test, given in its commit.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 7 30 12 9 10 7 8 6 16 10
@@ -209,4 +213,26 @@ the cause and the fix.
      - -
      - 0
      - 51,817
+     - Clock tree to GDS on both levels
+   * - 18
+     - tile
+     - t_min case in the bench, recorded sign-off (SIGNOFF PASS)
+     - sign-off
+     - +4.9
+     - 0
+     - +12.0
+     - -
+     - 0
+     - 23,129 / 3,851
+     - Clock tree to GDS on both levels
+   * - 19
+     - top
+     - recorded sign-off (SIGNOFF OPEN: prism interval goal)
+     - sign-off
+     - +34.3
+     - 0
+     - +14.6
+     - -
+     - 0
+     - 51,817 / 7,438
      - Clock tree to GDS on both levels

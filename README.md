@@ -12,36 +12,43 @@ It is hardened on ASAP7 at 1.0625 GHz (941 ps, SS, 0.63 V, 100 C) as two levels:
 `dsc_tile`, placed eight times, and `dsc_top`, which holds the feeders, the six
 SRAMs and the tiles.
 
-![Placed top: SRAM columns and feeders on the west, tiles in two rows of four, output buffer (red, east) and tile-bus bank (red, spine's west end)](doc/images/dsc_top_placed.png)
+![Routed top: SRAM columns and feeders on the west, eight tiles in two rows of four, the spine between them](doc/images/dsc_top_routed.png)
 
-The picture is the placed top of run 12 in the run table, drawn by
-`flow/picture.py` (`make pictures`).
+The picture is the routed top's GDS, drawn by `flow/picture_layout.py`
+(`make final-pictures`); `doc/images/dsc_tile_routed.png` shows one tile.
 
-**Not signed off.** Both levels are placed at the real clock. Clock trees,
-routing, GDS and the whole sign-off are not done yet.
+**Status.** Both levels are routed to GDS and signed off whole. The tile gives
+SIGNOFF PASS. The top gives SIGNOFF OPEN: every check passes but the prism
+interval goal (1.009 cycles against at most 1.0), which stands in
+`signoff/pending` with its cause. The design is therefore not signed off.
+The RTL is frozen at commit 060442c.
 
 ## Targets and results
 
-The placement figures come from the RTL of commit e8c9064 with the flow
-settings committed in cda0b38, and the testbench figures from commit 025970c.
+The sign-off figures come from `signoff run --record` on the RTL of commit
+060442c with the flow of commit 89b0d3f (`runs/signoff.csv`, and the excerpts
+`runs/signoff_dsc_tile.txt` and `runs/signoff_dsc_top.txt`). The project's own
+checks ran on the same final netlists.
 
-| Target | Specification | Measured | From |
-|---|---|---|---|
-| Clock, setup at SS | 941 ps, 28 ps uncertainty, 5% OCV | tile -9.1 ps, top +57.9 ps (placed, ideal clocks, after setup repair) | run table, runs 7 and 12 |
-| Prism rate into the culler | one prism per cycle | `prism_interval_cycles` 1.009 (offered cycles per accepted prism), but the culler was offered a prism in only 65% of the cycles of that window | bench workload run |
-| Survivor interval | at most 8 cycles | `survivor_interval_cycles` 4.066 (two testers per tile) | bench survivors run |
-| Tile size | about 21,000 cells (limit 42,000) | 19,383 synthesized, 20,468 placed | run 7 |
-| Top size | about 17,000 cells (limit 34,000) | 27,786 synthesized, 32,616 placed | run 12 |
-| Tile utilization | 58% on the routed tile | 52% placed | run 7 |
-| Spine routing | no overflow | 0 in the spine, 13 in total | run 12 |
-| SLVT cells | at most 25% per level | 0% (no SLVT cell is used) | `make check-slvt` |
-| Flops behind clock gates | at least 90% | tile 99.9% | `make check-clock-gates` |
-| Stall hold | every pipeline register holds within 4 cycles | passes on the stall_toggle run | `scripts/stall_hold_check.py` |
-| Four-state reset | no control output unknown after reset | passes at the minimum reset length | `make check-four-state` |
-| Idle power | at most 15% of full load | not measured on the final netlist | open |
-| Clock skew | 100 ps across the hierarchy | not measured (no clock tree yet) | open |
-| Static IR drop | 3% per rail (1% tile, 2% top) | not measured | open |
-| Timing at the fast corner, hold, extracted parasitics | no negative slack | not measured | open |
+| Target | Specification | Tile | Top | From |
+|---|---|---|---|---|
+| Setup slack, SS, extracted, 5% OCV | at least 0 at 941 ps | +4.9 ps | +34.3 ps | sign-off |
+| Hold slack, worst corner | at least 0 | +12.0 ps (FF) | +14.6 ps (FF, shift mode) | sign-off |
+| Scan shift at 100 MHz | met | setup +7.0 ns | met | sign-off, shift mode |
+| Clock skew across the hierarchy | at most 100 ps | 14 ps in the tile | 45 ps over every register of both levels | flat timing check |
+| Flat timing (both levels together) | no negative slack | | setup +7.4 ps, hold +12.3 ps | flat timing check |
+| Static IR drop | 1% tile, 2% top | 0.18% | 1.12% | sign-off (top fed over its M9 pins: see open items) |
+| Cells (limit) | 21,000 (42,000) and 17,000 (34,000) | 19,383 synthesized, 23,129 placed | 27,741 synthesized, 51,817 placed (182,771 with the tiles) | sign-off |
+| Utilization | tile 58% | 56.6% | 77.5% (die 455 x 207 um) | sign-off |
+| SLVT cells | at most 25% per level | 0% | 0% | SLVT check |
+| Flops behind clock gates | at least 90% | 99.95% (4,409 of 4,411) | 99.37% (8,241 of 8,293) | gated-flop check |
+| Idle power | at most 15% of full load | | not measured (open) | idle-power check |
+| Prism rate into the culler | one per cycle (figure at most 1.0) | | 1.009 (open) | testbench workload run |
+| Survivor interval | at most 8 cycles | | 4.066 | testbench survivors run |
+| Stall hold | every pipeline register holds within 4 cycles | | passes | stall-hold check |
+| Four-state reset | no control output unknown after reset | | passes | four-state reset check |
+| Scan chains | every chain shifts | 2 chains of 2,205 or 2,206 | 4 own chains of 2,073 | scan shift check |
+| DRC, LVS | clean | 0, pass | 0, pass | sign-off |
 
 ## Building and testing
 
@@ -57,8 +64,14 @@ proof, the early sign-off of both levels, the floorplan rules, the top's
 synthesis, and the SLVT and clock-gate shares. The last line counts the steps
 that passed and failed.
 
-Other targets: `make cases` (regenerate `tests/cases/`), `make place-tile`,
-`make place-top`, `make route-top` (global route), `make pictures`,
+`make signoff` rebuilds both levels from the sources to GDS, runs the
+sign-off command on the tile and then on the top, and runs the project's own
+checks on the final netlists (four-state reset, stall hold, SLVT share, gated
+flops, scan shift, flat timing and skew, idle power, floorplan rules). It runs
+outside CI. `make handoff` collects the hand-off views in `build/handoff/`:
+the GDS, netlist and parasitics of both levels, the tile's LEF and Liberty for
+each corner, and the SDC by level and mode. Other targets: `make cases` (regenerate `tests/cases/`),
+`make place-tile`, `make final-tile`, `make final-top`, `make final-pictures`,
 `make -f tools/sim.mk bench` (all testbench runs in the simulator),
 `make docs`.
 
@@ -86,16 +99,37 @@ ASAP7 platform. `build/` holds every result and may be a link to another disk.
 
 ## Open items
 
-Mutants that the testbench does not catch (sign-off's draw, the last function
-run), each listed because no better test has caught it yet:
+The top's prism interval goal is open (`signoff/pending`): the culler
+refuses about 0.9% of the prisms offered to it in the workload run, while
+leaves survive faster than the tiles take them and its output queue and the
+broadcast queue are full. In the same window the culler was offered a prism
+in only 65% of the cycles, so the walker, not the culler, sets the prism rate
+on that workload.
 
-| Mutant | Why no port test sees it |
-|---|---|
-| tile 3, tester 0, `out_valid` stuck at 1; tile 3 `partial_valid` reset value and stuck value; tile 2 `compare_valid` reset value; tile 5 `hit_valid[0]` in `mask_valid` | every tile is the same hardened block, and the top reads the mask valid of tile 0 only, so the valid logic of tiles 1 to 7 drives nothing outside its tile |
-| walker, `loaded_padded[read_slot]` stuck at 1 in the root clock gate's enable | changes only when the walker's clock runs, which the function does not depend on; the proof of this was not decided in sign-off's time |
-| output, bit 1 of the returned credit count | blocks a read only with three or more candidates in flight toward the output buffer; a probe in a copy of the testbench saw at most two in every run, because mask merge and the transport are held together with the output by a stall |
+Idle power is not measured: the gate-level simulation of the final netlists
+wrote no activity that the power report could read (a flat build did not get
+through the simulator's front end in 27 minutes, and the hierarchical build's
+VCD and SAIF writers fail). The check is wired (`make check-idle-power`) and
+fails, and it stands in `signoff/pending`.
 
-The pending list in `signoff/pending` holds what fails with its reason. Beyond
-it, clock trees, routing, GDS, abstracts from routed tiles and the whole
-sign-off of both levels are still to be done, and with them skew, IR drop,
-idle power, DRC and LVS.
+The top's static IR drop is fed over every M9 pin shape of its grid, since
+the configuration names no bump positions, so that figure is optimistic.
+
+Mutants that the testbench does not catch, each listed because no test at the
+ports can reach it, as far as we could find:
+
+| Level | Mutant | Why no port test sees it |
+|---|---|---|
+| top | tile 3, tester 0, `out_valid` stuck at 1; tile 3 `partial_valid` reset value and stuck value; tile 2 `compare_valid` reset value; tile 5 `hit_valid[0]` in `mask_valid` | every tile is the same hardened block, and the top reads the mask valid of tile 0 only, so the valid logic of tiles 1 to 7 drives nothing outside its tile |
+| top | walker, `loaded_padded[read_slot]` stuck at 1 in the root clock gate's enable | changes only when the walker's clock runs, which the function does not depend on; sign-off's proof of this did not finish in its time |
+| top | output, bit 1 of the returned credit count | blocks a read only with three or more candidates in flight toward the output buffer; a probe in a copy of the testbench saw at most two in every run |
+| tile | the root gate's clock inverted; `compare_valid` in the gate enable and its reset value; `capture_valid`'s reset | clocking and a valid in the first cycle after reset that the next prism pushes out of the mask; only timing or a four-state run could show them |
+
+The top's own LEF and Liberty are not written yet, so the hand-off holds the
+top's GDS, netlist, parasitics and SDC only.
+
+Weaknesses that remain: the tile's setup margin is 4.9 ps, on the root clock
+gate's test enable, whose budget in the functional mode is the common 600 ps
+of `scan_en`; the top's hold repair added about 10,000 buffers, mostly on scan
+links; and the output buffer's four words are never used beyond one in the
+testbench's runs.
