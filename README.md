@@ -128,6 +128,10 @@ ports can reach it, as far as we could find:
 The top's own LEF and Liberty are not written yet, so the hand-off holds the
 top's GDS, netlist, parasitics and SDC only.
 
+The top's placed count (51,817 cells) is over its planned 34,000, which the
+limits hold the synthesized netlist to (27,741 cells): the clock tree and
+about 10,000 hold buffers came after synthesis.
+
 Weaknesses that remain: the tile's setup margin is 4.9 ps, on the root clock
 gate's test enable, whose budget in the functional mode is the common 600 ps
 of `scan_en`; the top's hold repair added about 10,000 buffers, mostly on scan
