@@ -22,7 +22,7 @@ def read_log(path):
         fail(f"simulation log {path} does not exist")
     lines = log.read_text(errors="replace").splitlines()
     for line in lines:
-        if line.startswith("BENCH FAIL") or line.startswith("%Error") or line.startswith("%Fatal"):
+        if line.startswith(("BENCH FAIL", "%Error", "%Fatal", "ERROR", "FATAL")):
             fail(f"{path}: {line}")
     return lines
 
@@ -42,8 +42,12 @@ def window(arguments):
     start, end = (figures[name] for name in names)
     if end <= start:
         fail(f"{arguments.log}: window from {start} ns to {end} ns is empty")
+    if arguments.offset_ns:
+        if start + arguments.offset_ns >= end:
+            fail(f"{arguments.log}: offset {arguments.offset_ns} ns is past the window from {start} ns to {end} ns")
+        start += arguments.offset_ns
     if arguments.longest_ns and end - start > arguments.longest_ns:
-        print(f"{arguments.log}: window from {start} ns to {end} ns cut to {arguments.longest_ns} ns", file=sys.stderr)
+        print(f"{arguments.log}: window cut to {arguments.longest_ns} ns from {start} ns", file=sys.stderr)
         end = start + arguments.longest_ns
     print(f"+power_from_ns={start:.1f} +power_to_ns={end:.1f}")
 
@@ -118,6 +122,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     parse_window = commands.add_parser("window", help="print the window of a passed run as plusargs")
     parse_window.add_argument("--test", required=True)
+    parse_window.add_argument("--offset-ns", type=float, default=0.0, help="start this far into the window")
     parse_window.add_argument("--longest-ns", type=float, default=0.0, help="cut the window to this length")
     parse_window.add_argument("log")
     parse_activity = commands.add_parser("activity", help="check a windowed run and keep its activity file")
