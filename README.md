@@ -42,7 +42,7 @@ checks ran on the same final netlists.
 | Utilization | tile 58% | 56.6% | 77.5% (die 455 x 207 um) | sign-off |
 | SLVT cells | at most 25% per level | 0% | 0% | SLVT check |
 | Flops behind clock gates | at least 90% | 99.95% (4,409 of 4,411) | 99.37% (8,241 of 8,293) | gated-flop check |
-| Idle power | at most 15% of full load | | not measured (open) | idle-power check |
+| Idle power | at most 15% of full load | | 5.58% (2.72 mW against 48.7 mW of standard cells) | idle-power check (record in `runs/idle_power.rst`) |
 | Prism rate into the culler | one per cycle (figure at most 1.0) | | 1.009 (open) | testbench workload run |
 | Survivor interval | at most 8 cycles | | 4.066 | testbench survivors run |
 | Stall hold | every pipeline register holds within 4 cycles | | passes | stall-hold check |
@@ -106,11 +106,11 @@ broadcast queue are full. In the same window the culler was offered a prism
 in only 65% of the cycles, so the walker, not the culler, sets the prism rate
 on that workload.
 
-Idle power is not measured: the gate-level simulation of the final netlists
-wrote no activity that the power report could read (a flat build did not get
-through the simulator's front end in 27 minutes, and the hierarchical build's
-VCD and SAIF writers fail). The check is wired (`make check-idle-power`) and
-fails, and it stands in `signoff/pending`.
+Idle power was measured on the final netlists from the idle run and a
+1,000 ns window in the middle of the workload run's steady part, not the whole
+29 us window, so the full-load figure is a sample. The gate-level runs start
+every flop and latch from a random value (one seed), because the clock-gate
+latches would otherwise stay unknown.
 
 The top's static IR drop is fed over every M9 pin shape of its grid, since
 the configuration names no bump positions, so that figure is optimistic.
