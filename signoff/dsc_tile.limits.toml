@@ -21,3 +21,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                  # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.028]
+
+# outline at RTL freeze: the near-square tile sized for 58% utilization
+# (84.67 x 85.32 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 7225.0
