@@ -127,10 +127,11 @@ the constraints. ``scan_en`` must be held at 0 in functional operation, and
 Power
 =====
 
-The block has one supply, VDD and VSS, on M8 and M9. The chip's grid connects
-to the block's M9 straps at the bump locations that the block's sign-off uses
-as power sources. The static IR drop inside the block is at most 3% per rail,
-1% inside a tile and 2% at the top. Any drop outside the block comes on top of
+The block has one supply, VDD and VSS, on M8 and M9. The chip's grid must
+connect to every M9 pin shape of the block, because the block's sign-off feeds
+each supply net over all of them. The static IR drop inside the block is at
+most 3% per rail, 1% inside a tile and 2% at the top, counted from the M9 pins.
+The drop from the bumps through the chip's grid to those pins comes on top of
 these and is the chip's to budget.
 
 The IR-drop analysis assumes 4 mW for each of the six SRAMs. If the memories

@@ -795,12 +795,14 @@ Layers and power grid
 
 Tiles route on M1 to M6 and have their supply pins on M6. The top routes
 signals on M1 to M7 and crosses the tiles on M7 only, vertically. Power is on
-M8 and M9 at the top, fed from bump locations that are given to sign-off as
-power sources.
+M8 and M9 at the top. The GPU's grid feeds the block over every M9 pin shape,
+so sign-off feeds each supply net over all of its M9 pins. The drop from the
+bumps through the GPU's grid to those pins lies outside the block's 3% and is
+the chip's to budget.
 
 The static IR drop limit of 3% per rail (18.9 mV at 0.63 V) is shared between
 the levels, because their drops add. A tile may lose 1% (6.3 mV) from its M6
-pins to its cells, and the top 2% (12.6 mV) from the bumps to the tile pins,
+pins to its cells, and the top 2% (12.6 mV) from its M9 pins to the tile pins,
 the SRAMs and its own cells. The tile gets the smaller share because its grid
 ends at M6 and cannot use the thick upper layers. Each SRAM is assumed to draw
 4 mW (24 mW for the six, about 38 mA at 0.63 V) in the IR-drop analysis, so
