@@ -2,13 +2,14 @@
 # Tool commands and their options live in tools/ (see tools/README.rst).
 
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/checks.mk
 include tools/sim.mk
 
 SIGNOFF_JOBS ?= 12
 PYTHON ?= python3
 
-.PHONY: cases cases-check model-check function ci signoff handoff docs
+.PHONY: cases cases-check model-check function ci signoff docs
 
 # model and cases
 cases:
@@ -38,16 +39,6 @@ ci:
 # every level to GDS, the sign-off of each level and the project's own checks
 signoff:
 	@bash scripts/signoff_steps.sh
-
-# hand-off views: GDS, netlists and parasitics of both levels, the tile's LEF and Liberty, the SDC by mode
-HANDOFF := build/handoff
-
-handoff: final-tile abstract-tile final-top
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp build/flow/dsc_tile/final/dsc_tile.gds build/flow/dsc_tile/final/dsc_tile.v build/flow/dsc_tile/final/dsc_tile.spef $(HANDOFF)/
-	cp build/flow/dsc_tile/views/dsc_tile.lef build/flow/dsc_tile/views/dsc_tile_*.lib $(HANDOFF)/
-	cp build/flow/dsc_top/final/dsc_top.gds build/flow/dsc_top/final/dsc_top.v build/flow/dsc_top/final/dsc_top.spef $(HANDOFF)/
-	cp constraints/*.sdc $(HANDOFF)/
 
 docs:
 	mkdir -p build/docs

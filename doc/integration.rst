@@ -7,7 +7,7 @@ times in the GPU, between the ray scheduler and the intersection units. It is
 delivered as one hard macro, ``dsc_top``, which contains eight instances of
 the hardened ``dsc_tile`` and six kit SRAMs. The block runs at 1.0625 GHz on
 ASAP7. Its timing is closed at the slow corner (SS, 0.63 V, 100 C) and checked
-for hold at the fast corner (FF, 0.77 V, 25 C) as well. The ports and registers are specified in the
+for hold at the fast corner (FF, 0.77 V, 0 C) as well. The ports and registers are specified in the
 Codroipo-DSC interface document. These notes cover what the chip needs around
 the block.
 
@@ -15,7 +15,9 @@ the block.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout.
+The Makefile builds every view from a clean checkout (``make handoff``), from
+the routed databases of both levels. ``MANIFEST`` in the same folder lists each
+file with its size, SHA-256 checksum and the commit that it was built from.
 
 .. list-table::
    :header-rows: 1
@@ -26,19 +28,25 @@ The Makefile builds every view from a clean checkout.
    * - GDS
      - ``dsc_top`` with the eight tiles merged in
    * - LEF
-     - abstract of ``dsc_top`` with its signal pins, power pins and
-       obstructions
+     - abstract of ``dsc_top`` and of ``dsc_tile``, with signal pins, supply
+       pins (M9 at the top, M6 in the tile) and obstructions by layer
    * - Liberty
-     - timing view of ``dsc_top``, one per corner (slow and fast). The SRAM
-       views of the kit are typical-only, so the figures that rest on them
-       are estimates.
+     - timing view of each level at the slow, typical and fast corners. The
+       kit's SRAM views are typical only, so an arc that passes through an
+       SRAM is an estimate at the slow and fast corners. The header of each
+       view lists such ports.
    * - Netlist
      - final Verilog netlist of ``dsc_top`` and ``dsc_tile`` with scan
        stitched
    * - SPEF
-     - extracted parasitics of both levels, per corner
+     - extracted parasitics of both levels at the slow, typical and fast
+       corners. The kit has one set of extraction rules, so the three files
+       carry the same values.
    * - SDC
-     - one set per mode, ``func`` and ``shift``
+     - one file per level and mode, ``func`` and ``shift``, written from the
+       routed database. It sources no other file. Port delays are numbers,
+       counted from the clock arrival at the register that ``-reference_pin``
+       names, and the file's header gives that arrival at each corner.
 
 The ``func`` constraints define ``clk`` at 941 ps and ``axi_clk`` as a clock
 generated on the output of the divider's clock gate, with the port budgets of

@@ -68,9 +68,12 @@ that passed and failed.
 sign-off command on the tile and then on the top, and runs the project's own
 checks on the final netlists (four-state reset, stall hold, SLVT share, gated
 flops, scan shift, flat timing and skew, idle power, floorplan rules). It runs
-outside CI. `make handoff` collects the hand-off views in `build/handoff/`:
-the GDS, netlist and parasitics of both levels, the tile's LEF and Liberty for
-each corner, and the SDC by level and mode. Other targets: `make cases` (regenerate `tests/cases/`),
+outside CI. `make handoff` writes the hand-off views of both levels into
+`build/handoff/` from the routed databases: GDS, LEF, netlist, Liberty and
+SPEF at the slow, typical and fast corners, and an SDC for each mode with the
+port budgets as numbers. It reads each LEF back and checks its pin edges and
+supply layer, and writes a manifest of every file with its size, checksum and
+commit. It fails when a view is missing or empty. Other targets: `make cases` (regenerate `tests/cases/`),
 `make place-tile`, `make final-tile`, `make final-top`, `make final-pictures`,
 `make -f tools/sim.mk bench` (all testbench runs in the simulator),
 `make docs`.
@@ -125,8 +128,8 @@ ports can reach it, as far as we could find:
 | top | output, bit 1 of the returned credit count | blocks a read only with three or more candidates in flight toward the output buffer; a probe in a copy of the testbench saw at most two in every run |
 | tile | the root gate's clock inverted; `compare_valid` in the gate enable and its reset value; `capture_valid`'s reset | clocking and a valid in the first cycle after reset that the next prism pushes out of the mask; only timing or a four-state run could show them |
 
-The top's own LEF and Liberty are not written yet, so the hand-off holds the
-top's GDS, netlist, parasitics and SDC only.
+The SRAM cells in the top's GDS are empty, because the kit has no layout for
+its SRAMs.
 
 The top's placed count (51,817 cells) is over its planned 34,000, which the
 limits hold the synthesized netlist to (27,741 cells): the clock tree and
