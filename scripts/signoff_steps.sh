@@ -35,6 +35,9 @@ step layout make -s final-tile abstract-tile final-top final-pictures
 step signoff-tile signoff run signoff/dsc_tile.toml -j "$jobs"
 step signoff-top signoff run signoff/dsc_top.toml -j "$jobs"
 
+# worst paths of each level and mode, for the run record
+step worst-paths bash -c 'for level in dsc_tile dsc_top; do python3 scripts/path_excerpt.py build/signoff/$level > build/signoff/$level.paths.txt || exit 1; cat build/signoff/$level.paths.txt; done'
+
 # project checks on the final netlists
 step four-state-reset make -s check-four-state
 step stall-hold bash -c 'make -s -f tools/sim.mk stall-dump && rm -f build/stall_hold/registers.txt && python3 scripts/stall_hold_check.py --dump build/stall_hold/stall_toggle.vcd'
