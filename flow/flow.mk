@@ -253,7 +253,10 @@ pictures: | $(TILE_PLACE_STAMP) $(TOP_ROUTE_STAMP)
 	$(call picture,$(TOP_BUILD)/route/dsc_top.grt.def,$(TOP_BUILD)/route/dsc_top.congestion.png,$(TOP_LEFS) \
 	  --congestion $(TOP_BUILD)/route/congestion.rpt)
 
-# pictures of the routed levels
+# pictures of the routed levels and the top's floorplan
 final-pictures: | $(TILE_FINAL_STAMP) $(TOP_FINAL_STAMP)
 	python3 $(FLOW_DIR)/picture_layout.py --gds $(TILE_BUILD)/final/dsc_tile.gds --png $(TILE_BUILD)/dsc_tile.final.png --width 900
 	python3 $(FLOW_DIR)/picture_layout.py --gds $(TOP_BUILD)/final/dsc_top.gds --png $(TOP_BUILD)/dsc_top.final.png --width 1800
+	python3 $(FLOW_DIR)/picture_floorplan.py --def $(TOP_BUILD)/final/dsc_top.def $(TOP_LEFS) \
+	  --png $(TOP_BUILD)/dsc_top.floorplan.png --width 900 > $(TOP_BUILD)/dsc_top.floorplan.log 2>&1 \
+	  || { tail -5 $(TOP_BUILD)/dsc_top.floorplan.log; exit 1; }
