@@ -9,6 +9,14 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# scan enable
+# scan_en is 0 through functional operation and 1 through a shift. It is held
+# at 0 here as in the top's functional constraints, since it never changes
+# while the core clock runs at speed. Its path from the top's port to the
+# gates and flops of the tile is timed at the shift clock, in the flat timing
+# of both levels.
+set_case_analysis 0 [get_ports scan_en]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -23,9 +31,5 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 470 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-
-# scan_en comes from one port of the top across the whole die and holds
-# still in this mode, so the top's side gets 600 ps of it.
-set_input_delay {*}$outside -max 600 [get_ports scan_en]
 set_output_delay {*}$outside -max 470 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

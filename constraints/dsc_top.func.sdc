@@ -17,6 +17,15 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# scan enable
+# scan_en is 0 through functional operation and 1 through a shift. It is held
+# at 0 here and in the tile's functional constraints alike, since it never
+# changes while the core clock runs at speed. Its path to the gates and flops
+# of the top and the tiles is timed at the shift clock, in the flat timing of
+# both levels. It reaches every flop of the die from one port, so its buffer
+# tree is built by the layout flow, not by timing here.
+set_case_analysis 0 [get_ports scan_en]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -62,9 +71,3 @@ budget $core 423 axi_phase
 # tile, so the top's chain ports keep a fifth of the period outside.
 budget $core 188 scan_in*
 budget $core 188 scan_out*
-
-# scan enable
-# scan_en is held low through functional operation and high through a shift,
-# where the shift mode times its paths. It reaches every flop of the die from
-# one port, so its buffer tree is built by the layout flow, not by timing here.
-set_case_analysis 0 [get_ports scan_en]

@@ -40,7 +40,6 @@ export MAX_ROUTING_LAYER = M6
 # scan
 export SCAN_CHAINS = 2
 export SCAN_FIRST_PORT = 0
-export SCAN_BAND_UM = 5.4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 
 # placement
@@ -50,6 +49,7 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export TNS_END_PERCENT = 100
 
 # repair
+export PRE_RESIZE_TCL = $(FLOW_DIR)/dsc_tile/scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 
 # clock tree
@@ -66,8 +66,10 @@ export CTS_ARGS = -repair_clock_nets -max_skew 25 -max_slew 60 \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/clock_repair.tcl
 export CLOCKED_SDC = $(SDC_FILE)
-# A tile's hold slack reads a few ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN = 15
+# Hold slack at sign-off came out up to 4.8 ps under the repair's own
+# reading of the same endpoints, so the repair keeps 5 ps on top of the
+# SDC's hold uncertainty.
+export HOLD_SLACK_MARGIN = 5
 
 # routing and finish
 export SKIP_REPORT_METRICS = 1

@@ -62,7 +62,6 @@ export MAX_ROUTING_LAYER = M7
 # scan
 export SCAN_CHAINS = 4
 export SCAN_FIRST_PORT = 16
-export SCAN_BAND_UM = 5.4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 
 # placement
@@ -92,9 +91,10 @@ export CTS_ARGS = -repair_clock_nets -max_skew 30 -max_slew 60 \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/clock_repair.tcl
 export CLOCKED_SDC = $(SDC_FILE)
-# The SRAMs' data pins need about 50 ps of hold, and the tiles' views leave
-# out the few ps that flat timing adds inside a tile.
-export HOLD_SLACK_MARGIN = 20
+# Hold slack at sign-off came out up to 8.4 ps under the repair's own
+# reading of the same endpoints, so the repair keeps 9 ps on top of the
+# SDC's hold uncertainty. The SRAMs' own hold is in their Liberty arcs.
+export HOLD_SLACK_MARGIN = 9
 
 # finish
 # The SRAMs have no layout in the kit, so they stay empty cells in the GDS.

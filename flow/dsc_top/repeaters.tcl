@@ -13,3 +13,16 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM)
 set_case_analysis 0 [get_ports scan_en]
+
+# scan enable delay
+# scan_en may change at a clock edge in the shift mode, whose hold budget is
+# 0 ps, and repair hangs the flops nearest the port on the port's own net,
+# up to 71 ps short of hold. Two delay cells at the port put 90 ps at the
+# fast corner ahead of every scan enable, where the shift leaves over 6 ns of
+# setup slack.
+foreach stage {1 2} {
+  set port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+  set delay [insert_buffer -net [get_nets [$port_net getName]] -buffer_cell HB4xp67_ASAP7_75t_R \
+    -buffer_name scan_en_delay -net_name scan_en_delayed]
+  set_dont_touch $delay
+}
