@@ -183,6 +183,28 @@ foreach {direction selection} $crossings {
   report_checks {*}$selection -path_delay min -format full_clock_expanded -digits 1 >> $paths_file
 }
 
+# scan enable
+# Both levels hold scan_en by case analysis in each mode. It changes only
+# between shifts, so in the shift mode the case is lifted here and its path
+# from the top's port to every gate and flop of both levels is timed with the
+# mode's port budget, then the case is set again.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  foreach {kind path_group} {setup max hold min} {
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay $path_group -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      puts $report "SCAN_ENABLE $kind slack_ps=none"
+      continue
+    }
+    set path [lindex $paths 0]
+    puts $report [format "SCAN_ENABLE %s slack_ps=%.1f to=%s" $kind [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  report_checks -from [get_ports scan_en] -path_delay max -format full_clock_expanded -digits 1 >> $paths_file
+  report_checks -from [get_ports scan_en] -path_delay min -format full_clock_expanded -digits 1 >> $paths_file
+  set_case_analysis 1 [get_ports scan_en]
+}
+
 # clock arrival at every register of the top and the tiles
 # Both clocks are timed from the rising edge of clk at time zero, so their
 # rise arrivals compare directly. Each pin's own arrival is used because

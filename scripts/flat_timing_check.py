@@ -15,6 +15,7 @@ LINES = {
     "SETUP": re.compile(rf"^SETUP slack_ps={NUMBER} from=\S+ to=\S+$"),
     "HOLD": re.compile(rf"^HOLD slack_ps={NUMBER} from=\S+ to=\S+$"),
     "BOUNDARY": re.compile(rf"^BOUNDARY (setup|hold) ((?:into|out_of)_tiles(?:_functional)?) slack_ps={NUMBER} from=\S+ to=\S+$"),
+    "SCAN_ENABLE": re.compile(rf"^SCAN_ENABLE (setup|hold) slack_ps={NUMBER} to=\S+$"),
     "REGISTERS": re.compile(r"^REGISTERS flops=(\d+) macros=(\d+) unclocked=(\d+)((?: \w+=\d+)+)$"),
     "SKEW_OCV": re.compile(rf"^SKEW_OCV late_spread_ps={NUMBER} late_minus_early_ps={NUMBER}$"),
     "LEVEL": re.compile(rf"^LEVEL (\S+) registers=(\d+) earliest_ps={NUMBER} latest_ps={NUMBER} spread_ps={NUMBER}$"),
@@ -55,6 +56,8 @@ def judge(path, skew_limit):
             figures[key.lower()] = float(match.group(1))
         elif key == "BOUNDARY":
             boundaries[(match.group(1), match.group(2))] = float(match.group(3))
+        elif key == "SCAN_ENABLE":
+            figures[f"scan_en {match.group(1)}"] = float(match.group(2))
         elif key == "REGISTERS":
             counts = dict(item.split("=") for item in match.group(4).split())
             if int(match.group(3)):
@@ -67,8 +70,9 @@ def judge(path, skew_limit):
             levels[match.group(1)] = int(match.group(2))
         elif key == "SKEW":
             figures["skew"] = float(match.group(1))
+    shift = figures.get("session", "").startswith("shift.")
     for key in LINES:
-        expected = {"BOUNDARY": len(BOUNDARIES), "LEVEL": len(LEVELS)}.get(key, 1)
+        expected = {"BOUNDARY": len(BOUNDARIES), "LEVEL": len(LEVELS), "SCAN_ENABLE": 2 if shift else 0}.get(key, 1)
         if seen.get(key, 0) != expected:
             faults.append(f"{path}: {seen.get(key, 0)} {key} lines, expected {expected}")
     if lines and lines[-1] != "END":
@@ -80,7 +84,7 @@ def judge(path, skew_limit):
     if "registers" in figures and sum(levels.values()) != figures["registers"]:
         faults.append(f"{path}: the levels hold {sum(levels.values())} of {figures['registers']} registers")
 
-    for name in ("setup", "hold"):
+    for name in ("setup", "hold", "scan_en setup", "scan_en hold"):
         if figures.get(name, 0.0) < 0:
             faults.append(f"{path}: {name} slack {figures[name]} ps")
     for (kind, direction), slack in sorted(boundaries.items()):
