@@ -236,3 +236,25 @@ review or a failing test, given in its commit.
      - 0
      - 51,817 / 7,438
      - Clock tree to GDS on both levels
+   * - 20
+     - tile
+     - scan_en held at 0, chains stitched along the clock tree, HB cells in hold repair, 5 ps hold margin
+     - sign-off timing
+     - +25.0
+     - 0
+     - +7.6
+     - -
+     - -
+     - 21,545 / 3,695
+     - Hold repair on both levels
+   * - 21
+     - top
+     - chains stitched along the clock tree, HB cells in hold repair, 9 ps hold margin, scan_en delay at the port
+     - sign-off timing
+     - +29.8
+     - 0
+     - +2.0
+     - -
+     - -
+     - 44,235 / 6,839
+     - Hold repair on both levels
