@@ -2,49 +2,203 @@ Idle power
 ==========
 
 The idle-power check compares the standard-cell power of the bench's idle run
-with that of its workload run, both simulated on the final netlists of the top
-and the tiles at the SS corner, with every pin's activity from the dump.
+with that of its workload run. Both are simulated at gate level on the final
+netlists of the top and the tiles, and the power is reported at the SS corner
+with the extracted parasitics of both levels. It runs with
+``make check-idle-power``, and ``make signoff`` runs it as its idle-power step.
 
-A first attempt in Verilator gave no usable activity. A flat build of the
-final netlists had not finished the simulator's front end after 27 minutes,
-and a build with the tile compiled once wrote dumps without the tile scopes,
-which the power report could not read. The four-state simulator ran both tests
-on the final netlists. Started purely from X it failed the bench, since the
-clock-gate latches stayed unknown, so every flop and latch starts from a random
-value (seed 1).
+The netlists and parasitics default to ``build/flow/dsc_{tile,top}/final`` and
+can be given as ``POWER_TILE_NETLIST``, ``POWER_TOP_NETLIST``,
+``POWER_TILE_SPEF`` and ``POWER_TOP_SPEF``. The figures below come from the
+final netlists and SPEF that the other project checks used (SHA-256 prefixes:
+tile netlist e89f468f5840, top netlist 3e9bfdeb1e50, tile SPEF 427f927bbe57,
+top SPEF 76a60170f3df).
 
-The idle window is the bench's whole idle window (29.7 to 1929.4 ns). Dumping
-the whole workload window (about 29 us) would have taken about 29 GB, so the
-full-load figure comes from 1,000 ns in the middle of the steady window
-(17,950.5 to 18,950.5 ns).
+Whole windows
+-------------
 
-.. list-table::
+The previous version of this check took full load from 1,000 ns in the middle
+of the workload run (17,950.5 to 18,950.5 ns), because a value-change dump of
+every cell pin cost about 1 GB and 8 minutes a microsecond. The simulator now
+counts toggles instead (SAIF) from the window's start to its end, so each
+activity file covers the bench's whole window: 3,958.9 to 33,274.0 ns of the
+workload run and 29.8 to 1,933.5 ns of the idle run. The whole workload window
+takes 4.4 minutes on 4 threads, and its file is 13 MB (52 MB once put onto
+the pins).
+
+The simulator writes each net once, at the scope that declares it, and leaves
+out the cells whose ports are all nets. Read as it is, the file annotated 512
+of the 924,809 pins. ``scripts/pin_activity.py`` therefore puts each net's
+counts onto the pins of the cells on it, taking a macro's or tie cell's own
+scope where the file has one, and fails on any instance or net of the netlists
+that the file lacks. Both runs then annotate all 924,809 pins, and the check
+now fails on a single pin without activity. It used to allow 5%.
+
+Two faults in the runs turned up on the way and are fixed:
+
+* The kit's cell models set a 10 ps precision, and it carried into the bench
+  files listed after them, so the earlier gate-level runs clocked at 0.94 ns
+  rather than 0.941 ns. The bench is now listed first. The SAIF time unit is
+  1 ps, and its clock net shows 4,033 toggles in the 1,899.7 ns idle window of
+  a trial run.
+* The idle test ends exactly at the end of its window, which the bench prints
+  to 0.1 ns. When the printed value rounded up, the bench finished before the
+  wrapper did, and the windowed run was refused (it was seen with the bench's
+  traffic seed 2). The wrapper now prints the run's real end, and the check
+  takes the duration from it, to 1 ps.
+
+Parasitics and axi_clk
+----------------------
+
+The power report now reads the top's SPEF and the tile SPEF once for each of
+the eight tile instances (``read_spef -path``). It links the netlists from
+Liberty alone, as the flat timing check does. With LEF read first the link is
+flat, the tile pins that the top's SPEF names do not exist, and a trial left
+185,047 drivers without parasitics. Now 104 drivers have none, and every one
+of them is a tie cell or drives nothing::
+
+   CLOCK clk_period=941.0 axi_clk_period=1882.0
+   PARASITICS unannotated=104 partial=0 ties_or_unloaded=104 loaded_unannotated=0
+
+The warning in the previous record (``clock axi_clk vcd period 1879.699
+differs from SDC clock period 0.000``) came from the order of the session. A
+generated clock's period was only worked out at the first timing update, and
+the activity was read before any, so the reader compared it with 0. The same
+session gave 1,882 ps once the clocks were reported. Every pin took its
+activity from the dump, so the old figures did not depend on that period. The
+session now checks that axi_clk has twice the period of clk right after the
+constraints are read, before parasitics and activity, and stops if it has not.
+
+Results
+-------
+
+Each level's power is the sum over its cells (the top's own cells, and the
+eight tiles together). Macros are left out, as in the specification's limit.
+
+.. list-table:: Standard-cell power, SS, extracted parasitics (check of
+   2026-12-23, ``make check-idle-power``)
    :header-rows: 1
 
-   * - Power (mW)
-     - Full load
-     - Idle
-   * - standard cells
+   * - Seed
+     - Level
+     - Full load (mW)
+     - Idle (mW)
+     - Idle share
+   * - 1
+     - tiles
+     - 36.88
+     - 1.747
+     - 4.74%
+   * - 1
+     - top
+     - 12.41
+     - 1.215
+     - 9.79%
+   * - 1
+     - whole
+     - 49.30
+     - 2.962
+     - 6.01%
+   * - 2
+     - tiles
+     - 36.88
+     - 1.747
+     - 4.74%
+   * - 2
+     - top
+     - 12.41
+     - 1.217
+     - 9.81%
+   * - 2
+     - whole
+     - 49.30
+     - 2.964
+     - 6.01%
+
+The seed sets the random start value of every flop and latch, and the bench
+keeps its own seed (1), so both seeds run the same traffic. The spread of the
+idle share is 0.003 points for the whole (6.009% and 6.012%), 0.019 points for
+the top and 0.002 points for the tiles. Full load is the same to 0.01 mW, and
+what moves is the idle leakage, which depends on the values held by flops that
+no reset clears. One further run with the bench's traffic seed set to 2 as well
+(other input gaps and ready pattern, window 3,989.1 to 33,313.5 ns) gave
+49.27 mW full load, 2.964 mW idle and 6.02%.
+
+Leakage is 1.77 mW of the 2.96 mW idle power. Most of the rest is switching
+in the clock tree up to the gates (0.73 mW in the top, 0.29 mW in the tiles).
+The share of flops behind clock gates, from ``scripts/clock_gate_share.py`` on
+the same netlists, is 99.95% in a tile (4,409 of 4,411), 99.37% in the top
+(8,241 of 8,293) and 99.84% for the whole (43,513 of 43,581). The limit is at
+most 15% idle and at least 90% gated, so both are met at every level and for
+both seeds::
+
+   spread of the whole idle share over 2 seeds: 6.009% to 6.012% (0.003 points)
+   gated flops, whole: 43513 of 43581 (99.84%)
+   PASS: idle standard-cell power at most 6.01% of full load over 2 seeds (limit 15%), every level's flops at least 90% gated
+
+Before and after
+----------------
+
+The middle row is a trial of the new activity files in a copy of the report
+script without the parasitics step, to separate the two changes.
+
+.. list-table:: Whole-die standard-cell power, seed 1
+   :header-rows: 1
+
+   * - Run
+     - Full load (mW)
+     - Idle (mW)
+     - Idle share
+   * - previous record: 1,000 ns sample, no parasitics, 0.94 ns clock
      - 48.70
      - 2.716
-   * - clock network
-     - 20.7
-     - 1.33
-   * - sequential
-     - 15.5
-     - 0.386
-   * - combinational
-     - 12.5
-     - 1.00
-   * - macros (not counted)
-     - 6.93
-     - 0.773
+     - 5.58%
+   * - whole windows, no parasitics (trial)
+     - 44.84
+     - 2.746
+     - 6.12%
+   * - whole windows, extracted parasitics (the check)
+     - 49.30
+     - 2.962
+     - 6.01%
 
-Idle is 5.58% of full load, against the limit of 15%. All 924,821 pins were
-annotated in both reports. Leakage is 65% of the idle power, and the eight
-tiles take 63% of it. The top's clock root still toggles (0.53 mW).
+Without parasitics in either, the 1,000 ns sample ran 9% above the average of
+the whole window. The parasitics add 4.46 mW at full load and 0.22 mW at idle.
 
-Not checked here: other seeds of the start state, the whole workload window,
-and extracted parasitics, which the power reports do not read. The power session warns that the generated clock ``axi_clk`` has
-no period in it, so the register interface's clock power rests on the dump's
-toggles alone.
+Run time
+--------
+
+On 4 threads the whole check took 9 minutes 38 seconds for two seeds. Each
+seed runs the workload test to its end (about 7 s), counts its window (about
+4.5 minutes), runs the idle test twice (a few seconds each), puts both files
+onto the pins (10 s each) and reports each one (8 s each). In a trial of the
+previous session's set-up (LEF read, flat link), the power report alone took
+5.4 minutes, against 3.6 s now.
+
+Failing inputs
+--------------
+
+Each of these was given to the check once and failed it:
+
+* a simulator file without one tile's scope, or without one net, or with the
+  wrong top scope, which the pin expansion refuses and writes nothing for
+* a pin file without one cell (9 pins), which the report reads and the check
+  refuses for its unannotated pins
+* a tile SPEF cut after half its nets (91,848 loaded drivers without
+  parasitics), and a tile SPEF that does not exist
+* constraints in which axi_clk runs at the clk rate, or has no clock at all
+* a SAIF duration 1 ns short, a windowed log without its end line, and one that
+  ended 133.5 ns early
+* idle reports equal to the full-load ones (100%), a gated-flop log of 88%, a
+  missing gated-flop log and a group report cut short
+* a top netlist that does not exist
+
+Not checked
+-----------
+
+Only the SS corner is reported. The simulation runs without delays, so
+glitches are not counted. They would add to full load more than to idle, so
+the share is on the high side. SRAM power rests on typical-only views and is
+not in the figure (7.22 mW at full load, 0.77 mW idle). A start from reset
+alone, without the random start state, is not run, because the clock-gate
+latches would stay unknown.

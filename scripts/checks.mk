@@ -2,7 +2,6 @@
 # Netlists are named per level, for example TILE_NETLIST=build/flow/dsc_tile/results/asap7/dsc_tile/base/6_final.v
 
 PYTHON ?= python3
-OPENROAD ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECKS_DIR ?= build/checks
 SIMULATE ?= tools/sim_four_state.sh
@@ -36,35 +35,49 @@ check-clock-gates:
 	$(PYTHON) scripts/clock_gate_share.py $(TILE_NETLIST)
 	$(PYTHON) scripts/clock_gate_share.py --top dsc_top --partition dsc_tile $(TOP_NETLIST)
 
-# idle power of the whole block, both activities simulated on the same final netlists
+# idle power of the top and its tiles, both activities simulated on the same final netlists
+# The netlists and parasitics default to the last layout run of each level.
 POWER_DIR ?= build/power
 POWER_TOP_NETLIST ?= $(or $(TOP_NETLIST),build/flow/dsc_top/final/dsc_top.v)
 POWER_TILE_NETLIST ?= $(or $(TILE_NETLIST),build/flow/dsc_tile/final/dsc_tile.v)
+POWER_TOP_SPEF ?= build/flow/dsc_top/final/dsc_top.spef
+POWER_TILE_SPEF ?= build/flow/dsc_tile/final/dsc_tile.spef
 POWER_NETLISTS ?= $(POWER_TOP_NETLIST) $(POWER_TILE_NETLIST)
 POWER_TOP ?= dsc_top
 POWER_SDC ?= constraints/dsc_top.func.sdc
 POWER_SCOPE ?= power_dump/bench/dut
-POWER_LOAD_ACTIVITY ?= $(POWER_DIR)/workload.vcd
-POWER_IDLE_ACTIVITY ?= $(POWER_DIR)/idle.vcd
-POWER_LEFS ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach flavour,R L SL SRAM,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-  $(foreach ram,fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(ram).lef)
+POWER_SEEDS ?= 1 2
+POWER_SESSION ?= tools/timing_session.sh
+POWER_SESSION_THREADS ?= 4
 POWER_LIBS ?= $(filter-out %FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_*.lib*)) \
   $(foreach ram,fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 
 include tools/power.mk
 
-power_report = POWER_LEFS="$(POWER_LEFS)" POWER_LIBS="$(POWER_LIBS)" POWER_NETLISTS="$(POWER_NETLISTS)" \
-  POWER_TOP=$(POWER_TOP) POWER_SDC=$(POWER_SDC) POWER_SCOPE=$(POWER_SCOPE) POWER_ACTIVITY=$(1) \
-  POWER_REPORT=$(POWER_DIR)/$(2).rpt POWER_GROUPS=$(POWER_DIR)/$(2).groups $(OPENROAD) -exit -no_init -threads 2 scripts/power_report.tcl \
-  > $(POWER_DIR)/$(2).report.log 2>&1 || { tail -5 $(POWER_DIR)/$(2).report.log; exit 1; }
+POWER_REPORTS = $(foreach seed,$(POWER_SEEDS),$(foreach test,workload idle,$(POWER_DIR)/seed$(seed)/$(test).rpt))
 
-check-idle-power: $(POWER_NETLISTS) $(POWER_LOAD_ACTIVITY) $(POWER_IDLE_ACTIVITY)
+# power of one test and seed, such as build/power/seed2/workload.rpt
+.PRECIOUS: $(POWER_DIR)/%.saif
+
+$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif $(POWER_TOP_SPEF) $(POWER_TILE_SPEF) $(POWER_SDC) scripts/power_report.tcl
+	rm -f $@ $(@:.rpt=.groups)
+	POWER_LIBS="$(POWER_LIBS)" POWER_TOP_NETLIST=$(POWER_TOP_NETLIST) POWER_TILE_NETLIST=$(POWER_TILE_NETLIST) \
+	  POWER_TOP_SPEF=$(POWER_TOP_SPEF) POWER_TILE_SPEF=$(POWER_TILE_SPEF) POWER_TOP=$(POWER_TOP) POWER_SDC=$(POWER_SDC) \
+	  POWER_SCOPE=$(POWER_SCOPE) POWER_ACTIVITY=$< POWER_REPORT=$@ POWER_GROUPS=$(@:.rpt=.groups) \
+	  THREADS=$(POWER_SESSION_THREADS) $(POWER_SESSION) scripts/power_report.tcl $(@:.rpt=.report.log)
+
+check-idle-power:
 	@mkdir -p $(POWER_DIR)
-	rm -f $(POWER_DIR)/load.rpt $(POWER_DIR)/idle.rpt
-	$(call power_report,$(POWER_LOAD_ACTIVITY),load)
-	$(call power_report,$(POWER_IDLE_ACTIVITY),idle)
-	$(PYTHON) scripts/idle_power.py --load $(POWER_DIR)/load.rpt --idle $(POWER_DIR)/idle.rpt
+	rm -f $(POWER_REPORTS) $(POWER_DIR)/gated.*.log
+	$(MAKE) --no-print-directory $(POWER_REPORTS)
+	$(PYTHON) scripts/clock_gate_share.py $(POWER_TILE_NETLIST) > $(POWER_DIR)/gated.tile.log \
+	  || { cat $(POWER_DIR)/gated.tile.log; exit 1; }
+	$(PYTHON) scripts/clock_gate_share.py --top dsc_top --partition dsc_tile $(POWER_TOP_NETLIST) > $(POWER_DIR)/gated.top.log \
+	  || { cat $(POWER_DIR)/gated.top.log; exit 1; }
+	$(PYTHON) scripts/clock_gate_share.py --top dsc_top $(POWER_NETLISTS) > $(POWER_DIR)/gated.whole.log \
+	  || { cat $(POWER_DIR)/gated.whole.log; exit 1; }
+	$(PYTHON) scripts/idle_power.py $(foreach seed,$(POWER_SEEDS),--seed $(seed)=$(POWER_DIR)/seed$(seed)) \
+	  $(foreach level,tile top whole,--gated $(level)=$(POWER_DIR)/gated.$(level).log)
 
 # scan shift through every chain of the stitched netlists
 SCAN_NETLISTS ?= $(TOP_NETLIST) $(TILE_NETLIST)

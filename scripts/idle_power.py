@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Idle standard-cell power against full-load standard-cell power, from two power reports."""
+"""Idle standard-cell power against full load, per level and for the whole, over start-state seeds."""
 
 import argparse
 import re
@@ -7,12 +7,17 @@ import sys
 from pathlib import Path
 
 LIMIT = 0.15
+GATED_LIMIT = 0.90
 NUMBER = r"([-+0-9.eE]+)"
 ROW = re.compile(rf"^(\w+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}%$")
+GROUP_ROW = re.compile(rf"^(\S+)\s+(\w+)\s+(\d+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}$")
 ANNOTATION = re.compile(r"^(\w+)\s+(\d+)$")
-UNANNOTATED_LIMIT = 0.05
+CLOCK = re.compile(r"^CLOCK clk_period=([0-9.]+) axi_clk_period=([0-9.]+)$")
+PARASITICS = re.compile(r"^PARASITICS unannotated=(\d+) partial=(\d+) ties_or_unloaded=(\d+) loaded_unannotated=(\d+)")
+GATED = re.compile(r"^(\S+): (\d+) of (\d+) flip-flops behind a clock gate")
 STANDARD = {"Sequential", "Combinational", "Clock"}
 EXCLUDED = {"Macro", "Pad"}
+LEVELS = {"tile": "tiles", "top": "top"}
 
 
 def fail(message):
@@ -20,16 +25,37 @@ def fail(message):
     sys.exit(1)
 
 
-def standard_cell_power(path):
-    report = Path(path)
-    if not report.is_file():
-        fail(f"power report {path} does not exist")
-    lines = report.read_text(errors="replace").splitlines()
+def read_lines(path, what):
+    source = Path(path)
+    if not source.is_file():
+        fail(f"{what} {path} does not exist")
+    return source.read_text(errors="replace").splitlines()
+
+
+def power_report(path):
+    """Standard-cell power of one report, after checking its inputs, clocks, parasitics and activity."""
+    lines = read_lines(path, "power report")
+    inputs = next((line for line in lines if line.startswith("INPUT ")), None)
+    if inputs is None:
+        fail(f"{path}: no INPUT line")
+
+    clock = next((match for line in lines if (match := CLOCK.match(line))), None)
+    if clock is None:
+        fail(f"{path}: no CLOCK line")
+    core, axi = float(clock.group(1)), float(clock.group(2))
+    if core <= 0 or abs(axi - 2 * core) > 0.001 * core:
+        fail(f"{path}: axi_clk period {axi} is not twice the clk period {core}")
+
+    parasitics = next((match for line in lines if (match := PARASITICS.match(line))), None)
+    if parasitics is None:
+        fail(f"{path}: no PARASITICS line")
+    if int(parasitics.group(2)) or int(parasitics.group(4)):
+        fail(f"{path}: parasitics missing on loaded drivers: {parasitics.group(0)}")
+
     try:
         start = next(i for i, line in enumerate(lines) if line.split()[:1] == ["Group"])
     except StopIteration:
         fail(f"{path}: no power table")
-
     groups = {}
     end = None
     for number, line in enumerate(lines[start + 2:], start + 3):
@@ -37,63 +63,124 @@ def standard_cell_power(path):
             continue
         match = ROW.match(line.strip())
         if not match:
-            if groups.get("Total") is not None:
-                break
             fail(f"{path}:{number}: unparsed line: {line}")
         name = match.group(1)
-        try:
-            groups[name] = float(match.group(5))
-        except ValueError:
-            fail(f"{path}:{number}: unparsed number in: {line}")
+        groups[name] = float(match.group(5))
         if name == "Total":
             end = number
             break
         if name not in STANDARD | EXCLUDED:
             fail(f"{path}:{number}: unknown power group {name}")
-
     missing = (STANDARD | EXCLUDED | {"Total"}) - set(groups)
     if missing:
         fail(f"{path}: power table lacks {', '.join(sorted(missing))}")
-    # Pins that the activity file does not reach would get default activity and hide an idle fault.
+
+    # A pin that the activity file misses would take the reader's default rate and hide an idle fault.
     annotation = {}
     for line in lines[end:]:
         if match := ANNOTATION.match(line.strip()):
             annotation[match.group(1)] = int(match.group(2))
-    if "unannotated" not in annotation:
-        fail(f"{path}: no activity annotation report")
-    annotated = sum(count for source, count in annotation.items() if source in ("vcd", "saif"))
+    if "unannotated" not in annotation or "saif" not in annotation:
+        fail(f"{path}: no activity annotation report for a SAIF file")
     pins = sum(annotation.values())
-    if annotated == 0 or annotation["unannotated"] > UNANNOTATED_LIMIT * pins:
-        fail(f"{path}: the activity file annotates {annotated} of {pins} pins")
-    print(f"{path}: activity annotated on {annotated} of {pins} pins")
+    if annotation["saif"] == 0 or annotation["unannotated"] != 0:
+        fail(f"{path}: the activity file annotates {annotation['saif']} of {pins} pins")
 
     standard = sum(groups[name] for name in STANDARD)
     remainder = groups["Total"] - sum(groups[name] for name in EXCLUDED)
     if abs(standard - remainder) > 0.01 * max(abs(groups["Total"]), 1e-15):
         fail(f"{path}: groups add up to {standard:.3e} W, the total without macros to {remainder:.3e} W")
-    return standard, groups
+    return {"inputs": inputs, "standard": standard, "pins": pins, "groups": groups}
+
+
+def level_power(path, standard):
+    """Standard-cell power of the top's own cells and of the tiles, from the per-cell groups."""
+    lines = read_lines(path, "group report")
+    if not lines or lines[0].split()[:3] != ["group", "kind", "cells"]:
+        fail(f"{path}: no group header")
+    levels = {name: 0.0 for name in LEVELS}
+    for number, line in enumerate(lines[1:], 2):
+        match = GROUP_ROW.match(line.strip())
+        if not match:
+            fail(f"{path}:{number}: unparsed line: {line}")
+        group, kind = match.group(1), match.group(2)
+        if group in levels and kind != "macro":
+            levels[group] += float(match.group(7))
+    if not all(levels.values()):
+        fail(f"{path}: no standard cells counted for {[name for name, value in levels.items() if not value]}")
+    whole = sum(levels.values())
+    if abs(whole - standard) > 0.01 * standard:
+        fail(f"{path}: levels add up to {whole:.3e} W, the report's standard cells to {standard:.3e} W")
+    levels["whole"] = whole
+    return levels
+
+
+def gated_share(level, path, limit):
+    lines = read_lines(path, f"gated-flop log of {level}")
+    match = next((match for line in lines if (match := GATED.match(line))), None)
+    if match is None:
+        fail(f"{path}: no gated-flop count")
+    gated, total = int(match.group(2)), int(match.group(3))
+    if total == 0:
+        fail(f"{path}: no flip-flops counted")
+    if gated / total < limit:
+        fail(f"{level}: {gated} of {total} flip-flops gated ({100 * gated / total:.2f}%), below {100 * limit:.0f}%")
+    return gated, total
+
+
+def pair(text, what):
+    name, separator, path = text.partition("=")
+    if not separator or not name or not path:
+        fail(f"unparsed {what} argument {text}: give NAME=PATH")
+    return name, path
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--load", required=True, help="report_power under the full-load activity")
-    parser.add_argument("--idle", required=True, help="report_power under the idle activity")
+    parser.add_argument("--seed", action="append", required=True,
+                        help="SEED=FOLDER holding workload.rpt, idle.rpt, workload.groups and idle.groups")
+    parser.add_argument("--gated", action="append", required=True, help="LEVEL=LOG of the gated-flop script")
     parser.add_argument("--limit", type=float, default=LIMIT)
+    parser.add_argument("--gated-limit", type=float, default=GATED_LIMIT)
     arguments = parser.parse_args()
 
-    load, load_groups = standard_cell_power(arguments.load)
-    idle, idle_groups = standard_cell_power(arguments.idle)
-    if load <= 0.0:
-        fail(f"{arguments.load}: full-load standard-cell power is {load:.3e} W")
+    shares = {}
+    inputs = set()
+    print(f"{'seed':>4s} {'level':6s} {'full load (mW)':>15s} {'idle (mW)':>10s} {'idle share':>11s}")
+    for text in arguments.seed:
+        seed, folder = pair(text, "--seed")
+        folder = Path(folder)
+        load = power_report(folder / "workload.rpt")
+        idle = power_report(folder / "idle.rpt")
+        inputs.update({load["inputs"].split(" activity=")[0], idle["inputs"].split(" activity=")[0]})
+        load_levels = level_power(folder / "workload.groups", load["standard"])
+        idle_levels = level_power(folder / "idle.groups", idle["standard"])
+        for level in ("tile", "top", "whole"):
+            share = idle_levels[level] / load_levels[level]
+            shares.setdefault(level, []).append(share)
+            print(f"{seed:>4s} {LEVELS.get(level, level):6s} {1e3 * load_levels[level]:15.2f} "
+                  f"{1e3 * idle_levels[level]:10.3f} {100 * share:10.2f}%")
+        print(f"     seed {seed}: {load['pins']} pins annotated in both runs")
+    if len(inputs) != 1:
+        fail(f"the reports were made from different netlists or parasitics: {sorted(inputs)}")
 
-    print(f"{'group':14s} {'full load (W)':>14s} {'idle (W)':>12s}")
-    for name in ("Sequential", "Combinational", "Clock", "Macro"):
-        print(f"{name:14s} {load_groups[name]:14.3e} {idle_groups[name]:12.3e}")
-    share = idle / load
-    print(f"standard cells: full load {load:.3e} W, idle {idle:.3e} W, idle share {100 * share:.2f}%")
-    if share > arguments.limit:
-        fail(f"idle standard-cell power is {100 * share:.2f}% of full load, above {100 * arguments.limit:.0f}%")
-    print(f"PASS: idle standard-cell power {100 * share:.2f}% of full load (limit {100 * arguments.limit:.0f}%)")
+    if len(arguments.seed) > 1:
+        for level, values in shares.items():
+            print(f"spread of the {LEVELS.get(level, level)} idle share over {len(values)} seeds: "
+                  f"{100 * min(values):.3f}% to {100 * max(values):.3f}% ({100 * (max(values) - min(values)):.3f} points)")
+
+    for text in arguments.gated:
+        level, path = pair(text, "--gated")
+        gated, total = gated_share(level, path, arguments.gated_limit)
+        print(f"gated flops, {level}: {gated} of {total} ({100 * gated / total:.2f}%)")
+
+    worst = max(shares["whole"])
+    if worst > arguments.limit:
+        fail(f"idle standard-cell power is up to {100 * worst:.2f}% of full load, above {100 * arguments.limit:.0f}%")
+    seeds = f"{len(arguments.seed)} seed" + ("s" if len(arguments.seed) > 1 else "")
+    print(f"PASS: idle standard-cell power at most {100 * worst:.2f}% of full load over {seeds} "
+          f"(limit {100 * arguments.limit:.0f}%), every level's flops at least "
+          f"{100 * arguments.gated_limit:.0f}% gated")
 
 
 if __name__ == "__main__":

@@ -47,7 +47,7 @@ checks ran on the same final netlists.
 | Utilization | tile 58% | 56.6% | 77.5% (die 455 x 207 um) | sign-off |
 | SLVT cells | at most 25% per level | 0% | 0% | SLVT check |
 | Flops behind clock gates | at least 90% | 99.95% (4,409 of 4,411) | 99.37% (8,241 of 8,293) | gated-flop check |
-| Idle power | at most 15% of full load | | 5.58% (2.72 mW against 48.7 mW of standard cells) | idle-power check (record in `runs/idle_power.rst`) |
+| Idle power | at most 15% of full load | 4.74% (1.75 mW against 36.9 mW in the eight tiles) | 9.79% (1.21 mW against 12.4 mW in the top's own cells), 6.01% for the whole (2.96 mW against 49.3 mW of standard cells) | idle-power check, extracted parasitics, two start-state seeds (record in `runs/idle_power.rst`) |
 | Prism rate into the culler | one per cycle (figure at most 1.0) | | 1.009 (open) | testbench workload run |
 | Survivor interval | at most 8 cycles | | 4.066 | testbench survivors run |
 | Stall hold | every pipeline register holds within 4 cycles | | passes | stall-hold check |
@@ -114,11 +114,11 @@ broadcast queue are full. In the same window the culler was offered a prism
 in only 65% of the cycles, so the walker, not the culler, sets the prism rate
 on that workload.
 
-Idle power was measured on the final netlists from the idle run and a
-1,000 ns window in the middle of the workload run's steady part, not the whole
-29 us window, so the full-load figure is a sample. The gate-level runs start
-every flop and latch from a random value (one seed), because the clock-gate
-latches would otherwise stay unknown.
+Idle power is taken over the whole idle window and the whole 29 us steady
+window of the workload run, with the extracted parasitics of both levels. The
+gate-level runs start every flop and latch from a random value, because the
+clock-gate latches would otherwise stay unknown, so the figure is given for two
+start-state seeds, which agree within 0.02 points at each level.
 
 The top's static IR drop is fed over every M9 pin shape of its grid, since
 the configuration names no bump positions, so that figure is optimistic.
