@@ -11,7 +11,8 @@ TOP_NETLIST ?=
 
 require = @test -n "$($(1))" || { echo "FAIL: $(1) is not set"; exit 1; }
 
-.PHONY: check-four-state check-slvt check-clock-gates check-idle-power check-scan check-flat-timing
+.PHONY: check-four-state check-slvt check-clock-gates check-idle-power check-scan check-flat-timing \
+  check-stall-hold check-stall-hold-ungated
 
 # four-state reset
 RESET_CYCLES ?= 8
@@ -92,6 +93,47 @@ check-scan: $(CELL_MODELS)
 	$(call require,SCAN_NETLISTS)
 	$(PYTHON) scripts/scan_shift_check.py --top $(SCAN_TOP) --simulate $(SIMULATE) --cells $(CELL_MODELS) \
 	  $(addprefix --model ,$(SCAN_MODELS)) --folder $(CHECKS_DIR)/scan/$(SCAN_TOP) $(SCAN_NETLISTS)
+
+# stall hold of the final netlists, in the stall runs and in the idle run with cand_ready falling
+HOLD_DIR ?= build/stall_hold/final
+HOLD_TOP_NETLIST ?= $(or $(TOP_NETLIST),build/flow/dsc_top/final/dsc_top.v)
+HOLD_TILE_NETLIST ?= $(or $(TILE_NETLIST),build/flow/dsc_tile/final/dsc_tile.v)
+HOLD_NETLISTS = $(HOLD_TOP_NETLIST) $(HOLD_TILE_NETLIST)
+HOLD_RUNS ?= stall_toggle stall_phase idle_stall
+HOLD_MODULE ?= stall_hold_gates
+HOLD_WRAPPER = $(HOLD_DIR)/$(HOLD_MODULE).sv
+HOLD_MAP = $(HOLD_DIR)/nets.map
+HOLD_DUMPS = $(foreach run,$(HOLD_RUNS),$(HOLD_DIR)/$(run).vcd)
+
+include tools/stall.mk
+
+$(HOLD_WRAPPER) $(HOLD_MAP) &: $(HOLD_NETLISTS) scripts/stall_hold_check.py scripts/gate_netlist.py
+	mkdir -p $(HOLD_DIR)
+	$(PYTHON) scripts/stall_hold_check.py nets $(HOLD_NETLISTS) --module $(HOLD_MODULE) --sv $(HOLD_WRAPPER) --map $(HOLD_MAP)
+
+check-stall-hold: $(HOLD_MAP) $(HOLD_DUMPS)
+	$(PYTHON) scripts/stall_hold_check.py check --map $(HOLD_MAP) --scope $(HOLD_MODULE).bench.dut $(HOLD_DUMPS)
+
+# The check on a copy of the top in which one register takes the ungated clock. This target passes
+# only when the check fails and names that register.
+HOLD_UNGATED ?= u_cand_output.west
+HOLD_UNGATED_DIR ?= build/stall_hold/ungated
+
+check-stall-hold-ungated:
+	mkdir -p $(HOLD_UNGATED_DIR)
+	$(PYTHON) scripts/stall_hold_check.py ungate $(HOLD_TOP_NETLIST) --register $(HOLD_UNGATED) \
+	  --output $(HOLD_UNGATED_DIR)/dsc_top.v
+	$(MAKE) -s check-stall-hold HOLD_DIR=$(HOLD_UNGATED_DIR) HOLD_TOP_NETLIST=$(HOLD_UNGATED_DIR)/dsc_top.v \
+	  HOLD_TILE_NETLIST=$(HOLD_TILE_NETLIST) HOLD_RUNS=stall_toggle HOLD_KEEP_FAILED_BENCH=1 \
+	  > $(HOLD_UNGATED_DIR)/check.log 2>&1; status=$$?; \
+	cat $(HOLD_UNGATED_DIR)/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^STALL HOLD FAIL$$' $(HOLD_UNGATED_DIR)/check.log \
+	  && grep '^stall_toggle: registers that moved while held:' $(HOLD_UNGATED_DIR)/check.log \
+	    | cut -d: -f3 | tr ' ' '\n' | grep -qxF '$(HOLD_UNGATED)'; then \
+	  echo "PASS: the stall-hold check fails on $(HOLD_UNGATED) clocked from the ungated clock"; \
+	else \
+	  echo "FAIL: the stall-hold check did not name $(HOLD_UNGATED) on the ungated copy"; exit 1; \
+	fi
 
 # flat timing of the top with its eight tiles, one session for each mode and corner
 # The sessions run one after another because each holds the whole die.

@@ -40,7 +40,7 @@ step worst-paths bash -c 'for level in dsc_tile dsc_top; do python3 scripts/path
 
 # project checks on the final netlists
 step four-state-reset make -s check-four-state
-step stall-hold bash -c 'make -s -f tools/sim.mk stall-dump && rm -f build/stall_hold/registers.txt && python3 scripts/stall_hold_check.py --dump build/stall_hold/stall_toggle.vcd'
+step stall-hold make -s check-stall-hold TILE_NETLIST=$tile_netlist TOP_NETLIST=$top_netlist
 step slvt-share make -s check-slvt TILE_NETLIST=$tile_netlist TOP_NETLIST=$top_netlist
 step gated-flops make -s check-clock-gates TILE_NETLIST=$tile_netlist TOP_NETLIST=$top_netlist
 step scan-shift make -s check-scan SCAN_NETLISTS="$top_netlist $tile_netlist"

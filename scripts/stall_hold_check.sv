@@ -11,4 +11,8 @@ module stall_hold_dump;
     $dumpvars(0, bench.dut);
   end
 
+  final begin
+    $display("STALL DUMP END %0.3f ns", $realtime / 1ns);
+  end
+
 endmodule

@@ -631,20 +631,34 @@ module dsc_tb;
   task automatic run_idle();
     logic [31:0] value;
     realtime start_time;
+    int low_start;
+    bit stall;
+    stall = $test$plusargs("idle_stall");
     power_on();
     u_cands.mode = READY_HIGH;
     tick(20);
     idle_value = {cand_id, cand_mask};
     idle_watch = 1'b1;
     start_time = $realtime;
+    low_start = cand_ready_low_samples;
     for (int round = 0; round < 8; round++) begin
       u_axi.read_expect(STATUS, 32'h1, "STATUS while idle");
-      for (int k = 0; k < 6; k++) begin
+      for (int k = 0; k < 5; k++) begin
         u_axi.read_expect(PRISMS + 12'(4 * k), 32'h0, $sformatf("counter %0d while idle", k));
       end
+      u_axi.read_expect(STALL_CYCLES, cand_ready_low_samples - low_start, "counter 5 while idle");
       u_axi.read_expect(ERROR, 32'h0, "ERROR while idle");
       u_axi.read_expect(ID, ID_VALUE, "ID while idle");
-      tick(200);
+
+      // With +idle_stall, cand_ready is low for the first half of each gap between the reads.
+      if (stall) begin
+        u_cands.mode = READY_LOW;
+        tick(100);
+        u_cands.mode = READY_HIGH;
+        tick(100);
+      end else begin
+        tick(200);
+      end
     end
     idle_watch = 1'b0;
     $display("FIGURE idle_window_start_ns %0.1f", start_time / 1ns);

@@ -50,7 +50,7 @@ checks ran on the same final netlists.
 | Idle power | at most 15% of full load | 4.74% (1.75 mW against 36.9 mW in the eight tiles) | 9.79% (1.21 mW against 12.4 mW in the top's own cells), 6.01% for the whole (2.96 mW against 49.3 mW of standard cells) | idle-power check, extracted parasitics, two start-state seeds (record in `runs/idle_power.rst`) |
 | Prism rate into the culler | one per cycle (figure at most 1.0) | | 1.009 (open) | testbench workload run |
 | Survivor interval | at most 8 cycles | | 4.066 | testbench survivors run |
-| Stall hold | every pipeline register holds within 4 cycles | | passes | stall-hold check |
+| Stall hold | every pipeline register holds within 4 cycles | held from edge 4 (107 registers in each of the 8 tiles) | held from edge 4 (224 registers), nothing moved while held in the idle run | stall-hold check on the final netlists (record in `runs/stall_hold.rst`) |
 | Four-state reset | no control output unknown after reset | | passes | four-state reset check |
 | Scan chains | every chain shifts | 2 chains of 2,205 or 2,206 | 4 own chains of 2,073 | scan shift check |
 | DRC, LVS | clean | 0, pass | 0, pass | sign-off |
@@ -81,6 +81,7 @@ supply layer, and writes a manifest of every file with its size, checksum and
 commit. It fails when a view is missing or empty. Other targets: `make cases` (regenerate `tests/cases/`),
 `make place-tile`, `make final-tile`, `make final-top`, `make final-pictures`,
 `make -f tools/sim.mk bench` (all testbench runs in the simulator),
+`make check-stall-hold-ungated` (the stall-hold check on a copy of the top with one register off its clock gate, which must fail),
 `make docs`.
 
 Required tools: the `signoff` command is the project's sign-off and must be
