@@ -22,6 +22,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # floorplan
 export TILE_UTILIZATION = 0.58
+export TILE_CORE_UM = 82.512 83.16
 export TILE_LATE_GROWTH = 1.16
 export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dsc_tile/floorplan.tcl

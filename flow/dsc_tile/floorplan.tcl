@@ -18,16 +18,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set routed_area [expr {($area + $scan_growth) * $::env(TILE_LATE_GROWTH)}]
-set core_area [expr {$routed_area / $::env(TILE_UTILIZATION)}]
-
-# Near-square core on whole row pairs and sites, with a margin of whole rows.
-set row [expr {2 * 0.27}]
-set site 0.054
-set height [expr {ceil(sqrt($core_area) / $row) * $row}]
-set width [expr {ceil($core_area / $height / $site) * $site}]
+# The outline was frozen with the RTL (core 82.512 x 83.16 um, 1,528 sites
+# by 154 rows), so it no longer follows small changes of the netlist. The
+# estimate above is printed beside it.
+lassign $::env(TILE_CORE_UM) width height
 set margin $::env(CORE_MARGIN)
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
 
-puts [format "Tile size: cells %.1f um2, scan %+.1f um2, core %.2f x %.2f um" \
-  $area $scan_growth $width $height]
+puts [format "Tile size: cells %.1f um2, scan %+.1f um2, core %.3f x %.2f um, %.1f%% of it for the estimate" \
+  $area $scan_growth $width $height [expr {100.0 * $routed_area / ($width * $height)}]]
