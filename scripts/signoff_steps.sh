@@ -31,9 +31,10 @@ step() {
 # layout of both levels
 step layout make -s final-tile abstract-tile final-top final-pictures
 
-# sign-off, the tile first since the top's levels check reads its report
-step signoff-tile signoff run signoff/dsc_tile.toml -j "$jobs"
-step signoff-top signoff run signoff/dsc_top.toml -j "$jobs"
+# sign-off, the tile first since the top's levels check reads its report; each
+# run writes its figures into runs/signoff.csv, which is committed with the results
+step signoff-tile signoff run signoff/dsc_tile.toml --record -j "$jobs"
+step signoff-top signoff run signoff/dsc_top.toml --record -j "$jobs"
 
 # worst paths of each level and mode, for the run record
 step worst-paths bash -c 'for level in dsc_tile dsc_top; do python3 scripts/path_excerpt.py build/signoff/$level > build/signoff/$level.paths.txt || exit 1; cat build/signoff/$level.paths.txt; done'
