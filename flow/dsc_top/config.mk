@@ -91,10 +91,11 @@ export CTS_ARGS = -repair_clock_nets -max_skew 30 -max_slew 60 \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/clock_repair.tcl
 export CLOCKED_SDC = $(SDC_FILE)
-# Hold slack at sign-off came out up to 8.4 ps under the repair's own
-# reading of the same endpoints, so the repair keeps 9 ps on top of the
-# SDC's hold uncertainty. The SRAMs' own hold is in their Liberty arcs.
-export HOLD_SLACK_MARGIN = 9
+# Hold slack at sign-off came out up to 12.0 ps under the repair's own
+# reading of the same endpoints (AXI registers in the shift mode, runs 19
+# and 21), so the repair keeps 12 ps on top of the SDC's hold uncertainty.
+# The SRAMs' own hold is in their Liberty arcs.
+export HOLD_SLACK_MARGIN = 12
 
 # finish
 # The SRAMs have no layout in the kit, so they stay empty cells in the GDS.
