@@ -470,6 +470,37 @@ after its read. A tile mask reaches ``cand_valid`` 6 cycles after
 output register), so a prism on the tile bus appears at the port
 ``TILE_MASK_LATENCY`` + 6 = 18 cycles later when nothing waits.
 
+Although the sender has five credits, at most two candidates are ever in
+flight between a FIFO read and the return of its credit. A credit therefore
+never holds up a read, the FIFO holds at most one entry, and the buffer holds
+at most one word behind its output register. We count running edges, the edges
+that the root gates pass. Mask merge writes at most once every 8/T = 4 running
+edges. While credits are at hand each entry is read at the running edge after
+its write, so reads are also at least 4 running edges apart. A candidate read
+at running edge n reaches the output register or the buffer at running edge
+n+3. Outside a reset, every running edge comes 4 edges after a sample of
+``cand_ready`` high, at which the port hands over its oldest candidate if it
+offers one. The fifth running edge after n+3 is at least 5 edges later, so the
+sample of running edge n+8 comes after the candidate's arrival. Candidates
+arrive in order and at least 4 running edges apart, so the one before has left
+by an earlier sample, and each candidate leaves by the sample of running edge
+n+8. Its credit is back 3 edges after that sample, before running edge n+8. A
+read at running edge m thus finds at most one read, from edges m-7 to m-4,
+still outstanding, and with its own read at most two are in flight. While the
+pipeline is held nothing is read and credits keep returning, so the count only
+falls. With T = 1 the bound is one.
+
+For example, with ``cand_ready`` high and a candidate read every 4 cycles, a
+receiver that lowers ``cand_ready`` just as candidate A appears at the port
+keeps A in the output register. The pipeline runs 4 more edges, in which the
+next candidate B, read 4 cycles after A, reaches the buffer. Once the pipeline
+is held, single-cycle releases of ``cand_ready`` 2 cycles apart take A and
+then B. A third release 2 cycles later finds the port empty, since the first
+release lets the pipeline run only on that same edge. The stall_phase run of
+the testbench stalls the port with B at each stage from the read to the
+buffer, and near the end of each group, and fails if such releases ever take
+more than two candidates.
+
 Register interface and control
 ------------------------------
 

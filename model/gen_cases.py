@@ -22,6 +22,7 @@ SEEDS = {
     "reset": 707,
     "shell": 808,
     "tmin": 909,
+    "swaps": 1010,
 }
 
 TILE_INTERVAL = 8
@@ -484,6 +485,13 @@ def scenario_tmin(rng, stream):
     return 0
 
 
+def scenario_swaps(rng, stream):
+    # Every leaf of one triangle survives in each group, so candidates come at the tile interval up to each swap.
+    for _ in range(25):
+        covered_group(rng, stream, 1)
+    return 0
+
+
 SCENARIOS = {
     "basic": scenario_basic,
     "workload": scenario_workload,
@@ -494,6 +502,7 @@ SCENARIOS = {
     "reset": scenario_reset,
     "shell": scenario_shell,
     "tmin": scenario_tmin,
+    "swaps": scenario_swaps,
 }
 
 

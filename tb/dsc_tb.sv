@@ -32,6 +32,8 @@ module dsc_tb;
   localparam int READY_LOW = 3;
   localparam int READY_PHASE = 4;
   localparam int READY_SWAP = 5;
+  localparam int READY_FILL = 6;
+  localparam int READY_FILL_SWAP = 7;
 
   // clock
   realtime period_ns;
@@ -161,6 +163,7 @@ module dsc_tb;
 
   dsc_tb_candidates u_cands (
     .clk(clk),
+    .axi_phase(axi_phase),
     .cand_valid(cand_valid),
     .cand_ready(receiver_ready),
     .cand_id(cand_id),
@@ -726,6 +729,21 @@ module dsc_tb;
     $display("stall_phase: %0d stalls at group swaps", u_cands.swap_stalls);
     if (u_cands.swap_stalls < 8) begin
       fail($sformatf("only %0d stalls at group swaps", u_cands.swap_stalls));
+    end
+
+    // Two candidates in flight when the pipeline holds, then released one cycle at a time
+    run_next_case(case_for("survivors"), READY_FILL, "single-cycle releases");
+    $display("stall_phase: %0d stalls released one cycle at a time, %0d and %0d took two candidates on axi_phase 0 and 1",
+             u_cands.fill_stalls, u_cands.fill_doubles[0], u_cands.fill_doubles[1]);
+    if (u_cands.fill_doubles[0] < 8 || u_cands.fill_doubles[1] < 8) begin
+      fail("too few releases took two candidates from the held output");
+    end
+
+    // the same near the end of each group, up to 5 candidates before its last
+    run_next_case(case_for("swaps"), READY_FILL_SWAP, "single-cycle releases at group swaps");
+    $display("stall_phase: %0d stalls released one cycle at a time near group swaps", u_cands.fill_swaps);
+    if (u_cands.fill_swaps < 24) begin
+      fail($sformatf("only %0d released stalls near group swaps", u_cands.fill_swaps));
     end
   endtask
 

@@ -1,6 +1,7 @@
 // Candidate receiver and checker against the expected candidates of a case
 module dsc_tb_candidates (
   input  logic        clk,
+  input  logic        axi_phase,
   input  logic        cand_valid,
   output logic        cand_ready,
   input  logic [31:0] cand_id,
@@ -17,6 +18,22 @@ module dsc_tb_candidates (
   localparam int READY_LOW = 3;
   localparam int READY_PHASE = 4;
   localparam int READY_SWAP = 5;
+  localparam int READY_FILL = 6;
+  localparam int READY_FILL_SWAP = 7;
+
+  // steps of a stall with single-cycle releases
+  localparam int FILL_RUN = 0;
+  localparam int FILL_DROP = 1;
+  localparam int FILL_HOLD = 2;
+  localparam int FILL_RELEASE = 3;
+
+  // The gates close 4 edges after cand_ready is sampled low, so after 5 low samples nothing reaches the
+  // output from the edge before a release until 4 edges after it, and releases 2 edges apart see only
+  // what was held there.
+  localparam int FILL_HOLD_CYCLES = 5;
+  localparam int FILL_RELEASE_EDGES = 5;
+  localparam int FILL_SWAP_OFFSETS = 24;
+  localparam int HELD_CANDIDATES = 2;
 
   logic [111:0] expected [0:DEPTH-1];
   bit taken [0:DEPTH-1];
@@ -50,6 +67,19 @@ module dsc_tb_candidates (
   int swap_wait = -1;
   int swap_low = 0;
   int swap_stalls = 0;
+
+  // stalls released one cycle at a time
+  int fill_step = FILL_RUN;
+  int fill_settle = 0;
+  int fill_wait = 0;
+  int fill_held = 0;
+  int fill_release = 0;
+  int fill_taken = 0;
+  bit fill_phase = 1'b0;
+  int fill_group = -1;
+  int fill_stalls = 0;
+  int fill_swaps = 0;
+  int fill_doubles [0:1] = '{0, 0};
 
   // valid/ready rule
   bit held = 1'b0;
@@ -125,6 +155,9 @@ module dsc_tb_candidates (
     group_closed = 1'b0;
     swap_wait = -1;
     swap_low = 0;
+    fill_step = FILL_RUN;
+    fill_settle = 2;
+    fill_group = -1;
   endtask
 
   // After a reset the port may drop a presented candidate.
@@ -201,6 +234,22 @@ module dsc_tb_candidates (
     fail($sformatf("unexpected or repeated candidate id %h mask %h in group %0d", id, mask, current_group));
   endfunction
 
+  // Start a stall whose first low sample comes a given number of edges after a transfer
+  task automatic start_fill(input int index);
+    fill_wait = index % 4;
+    fill_phase = 1'((index + index / 4) % 2);
+    fill_step = FILL_DROP;
+  endtask
+
+  task automatic end_release();
+    if (fill_taken > HELD_CANDIDATES) begin
+      fail($sformatf("%0d candidates left the output while the pipeline was held, at most %0d may be in flight", fill_taken, HELD_CANDIDATES));
+    end
+    if (fill_taken == HELD_CANDIDATES) begin
+      fill_doubles[fill_phase]++;
+    end
+  endtask
+
   // receive and check
   initial begin
     bit fire;
@@ -234,6 +283,22 @@ module dsc_tb_candidates (
         group_closed = 1'b0;
         swap_wait = swap_stalls % 12;
       end
+
+      // fill stalls: after settling, or at a set distance from the end of each group
+      if (fire && mode == READY_FILL && fill_step == FILL_RUN) begin
+        if (fill_settle > 0) begin
+          fill_settle--;
+        end else begin
+          start_fill(fill_stalls);
+          fill_stalls++;
+        end
+      end
+      if (fire && mode == READY_FILL_SWAP && fill_step == FILL_RUN && current_group != fill_group
+          && group_left[current_group] == (fill_swaps % FILL_SWAP_OFFSETS) / 4) begin
+        fill_group = current_group;
+        start_fill(fill_swaps);
+        fill_swaps++;
+      end
       case (mode)
         READY_HIGH: cand_ready = 1'b1;
         READY_SWAP: begin
@@ -251,6 +316,44 @@ module dsc_tb_candidates (
             end
             cand_ready = 1'b1;
           end
+        end
+        READY_FILL, READY_FILL_SWAP: begin
+          case (fill_step)
+            FILL_DROP: begin
+              cand_ready = fill_wait > 0;
+              if (fill_wait > 0) begin
+                fill_wait--;
+              end else begin
+                fill_held = 1;
+                fill_step = FILL_HOLD;
+              end
+            end
+            FILL_HOLD: begin
+              // axi_phase now tells whether the next edge is an axi_clk edge
+              if (fill_held >= FILL_HOLD_CYCLES && axi_phase === fill_phase) begin
+                cand_ready = 1'b1;
+                fill_release = 0;
+                fill_taken = 0;
+                fill_step = FILL_RELEASE;
+              end else begin
+                cand_ready = 1'b0;
+                fill_held++;
+              end
+            end
+            FILL_RELEASE: begin
+              if (fill_release % 2 == 0) begin
+                fill_taken += int'(fire);
+              end
+              fill_release++;
+              cand_ready = fill_release % 2 == 0 && fill_release < FILL_RELEASE_EDGES;
+              if (fill_release == FILL_RELEASE_EDGES) begin
+                end_release();
+                fill_settle = 2;
+                fill_step = FILL_RUN;
+              end
+            end
+            default: cand_ready = 1'b1;
+          endcase
         end
         READY_LOW: cand_ready = 1'b0;
         READY_TOGGLE: cand_ready = !cand_ready;
