@@ -822,6 +822,8 @@ module dsc_tb;
     u_axi.read_expect(CTRL, 32'h0, "CTRL after a core reset");
 
     // no candidate after a reset without input
+    // The receiver stays ready here, since STATUS shows a stall while it is not.
+    u_cands.mode = READY_HIGH;
     idle_value = {cand_id, cand_mask};
     idle_watch = 1'b1;
     tick(64);
