@@ -144,3 +144,77 @@ architecture get the same review.
        ``axi_clk`` edges.
      - bench run reset_core (a master holds ``s_axi_awvalid`` and
        ``s_axi_wvalid`` through the reset), four-state reset check
+
+Walker change
+=============
+
+The change of the pyramid walker for the prism rate (three triangle contexts,
+reuse of each store word for the sibling node, a fetch that moves on at
+capture, an early end-of-group token and the new OFFERED_CYCLES) was given,
+with the requirements and the specification, to a reviewer who had no part in
+it. The reviewer worked the token order, the stall, the two descriptors, slot
+release and the node reservations through the RTL cycle by cycle and found no
+functional fault. R17 to R20 are the faults that the review showed. R15 and
+R16 were found in the frozen walker by the prism-path unit testbench's random
+runs while the change was built. Both could be reached at the frozen design,
+though no run there failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R15
+     - A group made of one skip record lets a triangle of the group after it
+       start on the old descriptor of its parity, because the culler frees a
+       descriptor only when it decides that group's token. Its prisms are
+       then culled against the wrong frustum.
+     - high
+     - The walker marks a parity's descriptor stale when it emits the token
+       and starts no triangle on it until the culler has freed it.
+     - prism-path unit testbench, random runs (seeds 1 to 60 at three stall
+       and queue rates)
+   * - R16
+     - After skip or error records, the walker's read pointer comes back to a
+       slot that is still walked, or was released one cycle earlier, and
+       starts that triangle again.
+     - high
+     - A slot is started only once the loader has seen it free.
+     - prism-path unit testbench, random runs
+   * - R17
+     - A triangle that waits for the descriptor of the group before last to be
+       freed is not counted in OFFERED_CYCLES, so a walker rule could hold work
+       back without a count.
+     - low
+     - The wait counts while a descriptor of that parity is held, also when
+       the new descriptor has not yet arrived.
+     - prism accounting of the workload run (the counter equals the probe's
+       offered and waiting classes)
+   * - R18
+     - A skip or error record takes a free context before it is dropped, so a
+       group closed by such a record while all three contexts are live sends
+       its token up to 14 cycles late.
+     - low
+     - None. The frozen walker had the same wait, and it costs cycles only in
+       that case. The specification states it.
+     - bench run groups, compared with the model
+   * - R19
+     - The interface's definition of OFFERED_CYCLES left out that no node is
+       popped in a counted cycle, and its rule that the counter never falls
+       below PRISMS fails after a clear of one counter alone.
+     - low
+     - The interface states both.
+     - bench run counters
+   * - R20
+     - The specification said that group g+1 starts after the token has left
+       the walker and that the token goes as soon as the last leaf has left,
+       while the RTL starts g+1 with the token in the walker's output pipeline
+       and counts a leaf one cycle late.
+     - low
+     - The specification describes the RTL's order. Nothing of it is seen at
+       the ports.
+     - none needed

@@ -290,12 +290,23 @@ is held, so an event that the stall holds is counted once it completes.
 Counter    Name              Event
 =========  ================  ==================================================
 0          PRISMS            a prism enters the frustum culler
-1          OFFERED_CYCLES    a cycle in which the culler is offered a prism
+1          OFFERED_CYCLES    a cycle in which the walker has work (below)
 2          SURVIVORS         a prism survives the culler, leaf or interior
 3          CANDIDATES        a candidate is written into the candidate FIFO
 4          DROPPED           a leaf is dropped because its mask is empty
 5          STALL_CYCLES      a cycle whose clock edge the stall suppresses
 =========  ================  ==================================================
+
+OFFERED_CYCLES counts a cycle in which the culler is offered a prism that is
+not an end-of-group token, taken or not. It also counts a cycle in which the
+culler is offered nothing while the walker holds a decided node in a node
+queue with its fetch stage free and pops nothing, or holds a loaded triangle
+while a descriptor of that parity is held and the triangle waits for a
+context, for the previous group's token or for the descriptor of the group
+before last to be freed. The walker marks such a cycle when it enters its
+five-stage output pipeline, and the counter counts the mark when it reaches
+the culler. Between two writes of COUNTER_CLEAR that clear both counters,
+OFFERED_CYCLES is never below PRISMS.
 
 Over a whole case the leaves among SURVIVORS equal CANDIDATES plus DROPPED.
 CANDIDATES equals the number of candidates that leave on the port once the

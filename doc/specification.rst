@@ -50,8 +50,8 @@ edge, where they leave on the candidate port.
 
 While the tiles test group g, the group loader fills the tiles' shadow banks
 with the rays of group g+1, using the bus cycles that the broadcast leaves
-free. When the last triangle of group g has retired, the walker emits an
-end-of-group token. The token follows the last leaf of the group through the
+free. Once the triangles of group g can emit no more prisms, the walker emits
+an end-of-group token. The token follows the last leaf of the group through the
 broadcast queue and becomes a swap on the tile bus, after which the tiles test
 group g+1.
 
@@ -390,20 +390,33 @@ Pyramid walker
 
 The walker is the one control-heavy unit. It reads a slot's header and vertex
 words once per triangle, then for each node to expand reads the one word that
-holds the heights of its four children. It forms each child's prism box with
-the exact arithmetic above and offers one prism per cycle to the culler.
+holds the heights of its four children. The children of sibling nodes 2k and
+2k+1 share that word, so the walker keeps the half that it did not use, and
+the sibling's expansion needs no read when it comes next. It forms each
+child's prism box with the exact arithmetic above and offers one prism per
+cycle to the culler.
 
 To keep the culler busy despite the round trip of a surviving node, the walker
-keeps a queue of surviving interior nodes from up to two triangles in flight.
-Both must belong to the same group. A triangle of group g+1 starts only after
-every triangle of group g has retired and the end-of-group token has entered
-the broadcast queue. A slot is freed when its triangle's last node retires.
+keeps a queue of surviving interior nodes from up to three triangles in
+flight. The triangles that still emit prisms belong to one group. A triangle
+of group g+1 starts only after the walker has emitted the end-of-group token of
+group g into its own output pipeline, and a triangle of group g+2 only after
+the culler has decided that token and freed the descriptor of group g. A slot is freed when its triangle's
+last node is decided, and it is not started again until the loader has seen
+it free.
 
-When all triangles of a group have retired, the walker emits the end-of-group
-token behind the group's last leaf. It does so also when all the group's
-prisms were culled, and for a group closed by a skip record. A skip record and
-a record with an early ``tri_last`` retire without any prism, but the
-last_of_group flag in their header still closes the group.
+The walker emits the end-of-group token once no triangle of the group can
+emit another prism, which is when every undecided node of the group is a leaf
+that has left the walker's emit stage. A leaf is counted as gone one cycle
+after it leaves that stage, so the token can come a cycle later than it
+could, never earlier. A skip or error record still takes a free context
+before it is dropped, so a group closed by such a record while every context
+is live waits for a context before its token goes. The walker's output pipeline and the
+culler's output queue keep their order, so the token still follows the group's
+last leaf. It does so also when all the group's prisms were culled, and for a
+group closed by a skip record. A skip record and a record with an early
+``tri_last`` retire without any prism, but the last_of_group flag in their
+header still closes the group.
 
 Frustum culler
 --------------
@@ -565,6 +578,29 @@ surviving leaf is tested against the whole group every 8/T cycles. Both are
 measured by the workload run of the testbench, the prism interval from the
 register counters over a steady window and the survivor interval at the
 candidate port.
+
+The walker has work in a cycle in which it offers the culler a prism other than
+a token, whether the culler takes it or not. It also has work in a cycle in
+which it offers nothing although it holds work that only its own rules keep
+back. That is the case when a decided node waits in a node queue while the
+fetch stage is free and nothing is popped, and when a loaded triangle waits
+for a free context, for the previous group's token or for the descriptor of
+the group before last to be freed, while a descriptor of its parity is held.
+The last case counts even when the triangle's own descriptor has not yet
+arrived, because the walker cannot tell the two apart. OFFERED_CYCLES counts these cycles and PRISMS the prisms that the
+culler takes, and the prism interval is OFFERED_CYCLES over PRISMS, at best
+1.0. Because a refused prism, a node held in its queue and a triangle that is
+not started count in every cycle in which they wait, holding work back can
+never lower the interval.
+
+The fixed latency of work already under way is not counted when nothing else
+waits. Such latency is the store read of a popped node, the header read of a
+new triangle, the walker's box stages and the culler's decision of a node whose
+children are needed next. Cycles without a loaded triangle or without its
+group's descriptor are not counted either, because the input sets them. The
+walker marks an empty cycle when it enters the output pipeline, and the mark
+travels with the pipeline's valid bits, so the count lines up with PRISMS
+cycle for cycle.
 
 The next group's rays must be in the shadow banks before the active group
 drains, or the tiles wait. With T = 1 a group of N surviving leaves leaves 7N

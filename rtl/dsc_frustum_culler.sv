@@ -20,9 +20,10 @@ module dsc_frustum_culler (
   // prisms and tokens from the walker
   input  logic         prism_valid,
   output logic         prism_ready,
+  input  logic         prism_withheld,
   input  logic         prism_token,
   input  logic         prism_parity,
-  input  logic         prism_ctx,
+  input  logic [dsc_pkg::CONTEXT_BITS-1:0] prism_ctx,
   input  logic [2:0]   prism_level,
   input  logic [7:0]   prism_index,
   input  logic [95:0]  prism_box,
@@ -31,7 +32,7 @@ module dsc_frustum_culler (
   // decisions to the walker
   output logic         ret_valid,
   output logic         ret_survive,
-  output logic         ret_ctx,
+  output logic [dsc_pkg::CONTEXT_BITS-1:0] ret_ctx,
   output logic [2:0]   ret_level,
   output logic [5:0]   ret_index,
 
@@ -65,7 +66,7 @@ module dsc_frustum_culler (
   typedef struct packed {
     logic       token;
     logic       parity;
-    logic       ctx;
+    logic [dsc_pkg::CONTEXT_BITS-1:0] ctx;
     logic [2:0] level;
     logic [7:0] index;
     logic [2:0] slot;
@@ -372,7 +373,7 @@ module dsc_frustum_culler (
   end
 
   assign ev_prism = run & accept & ~prism_token;
-  assign ev_offered = run & prism_valid & ~prism_token;
+  assign ev_offered = run & (prism_valid ? ~prism_token : prism_withheld);
   assign ev_survivor = run & decide_valid & ~decide_meta.token & decide_survive;
 
   assign idle = ~valid1 & ~valid2 & ~valid3 & ~valid4 & ~decide_valid

@@ -18,8 +18,10 @@ package dsc_pkg;
   localparam int DESC_BITS = 256;
   localparam int TRI_BEATS = 45;
 
-  // pyramid
+  // pyramid and walker
   localparam int LEAF_LEVEL = 4;
+  localparam int CONTEXTS = 3;
+  localparam int CONTEXT_BITS = 2;
   localparam int LEVEL2_BEAT = 3;
   localparam int LEVEL3_BEAT = 5;
   localparam int LEVEL4_BEAT = 13;

@@ -9,21 +9,23 @@ module dsc_prism_box (
   input  logic                       reset,
   input  logic                       advance,
   input  logic                       in_valid,
+  input  logic                       in_withheld,
   input  logic                       in_token,
   input  logic                       in_parity,
-  input  logic                       in_ctx,
+  input  logic [dsc_pkg::CONTEXT_BITS-1:0] in_ctx,
   input  logic [2:0]                 in_level,
   input  logic [7:0]                 in_index,
   input  logic [7:0]                 in_hmin,
   input  logic [7:0]                 in_hmax,
-  input  logic [1:0][2:0][2:0][15:0] ctx_vertex,
-  input  logic [1:0][2:0][15:0]      ctx_disp,
-  input  logic [1:0][2:0][15:0]      ctx_vmin,
-  input  logic [1:0][2:0][15:0]      ctx_vmax,
+  input  logic [dsc_pkg::CONTEXTS-1:0][2:0][2:0][15:0] ctx_vertex,
+  input  logic [dsc_pkg::CONTEXTS-1:0][2:0][15:0]      ctx_disp,
+  input  logic [dsc_pkg::CONTEXTS-1:0][2:0][15:0]      ctx_vmin,
+  input  logic [dsc_pkg::CONTEXTS-1:0][2:0][15:0]      ctx_vmax,
   output logic                       out_valid,
+  output logic                       out_withheld,
   output logic                       out_token,
   output logic                       out_parity,
-  output logic                       out_ctx,
+  output logic [dsc_pkg::CONTEXT_BITS-1:0] out_ctx,
   output logic [2:0]                 out_level,
   output logic [7:0]                 out_index,
   output logic [95:0]                out_box,
@@ -33,7 +35,7 @@ module dsc_prism_box (
   typedef struct packed {
     logic       token;
     logic       parity;
-    logic       ctx;
+    logic [dsc_pkg::CONTEXT_BITS-1:0] ctx;
     logic [2:0] level;
     logic [7:0] index;
   } meta_t;
@@ -47,6 +49,10 @@ module dsc_prism_box (
   logic  valid2;
   logic  valid3;
   logic  valid4;
+  logic  withheld1;
+  logic  withheld2;
+  logic  withheld3;
+  logic  withheld4;
 
   assign in_meta = '{token: in_token, parity: in_parity, ctx: in_ctx, level: in_level, index: in_index};
 
@@ -56,11 +62,19 @@ module dsc_prism_box (
       valid2 <= 1'b0;
       valid3 <= 1'b0;
       valid4 <= 1'b0;
+      withheld1 <= 1'b0;
+      withheld2 <= 1'b0;
+      withheld3 <= 1'b0;
+      withheld4 <= 1'b0;
     end else if (advance) begin
       valid1 <= in_valid;
       valid2 <= valid1;
       valid3 <= valid2;
       valid4 <= valid3;
+      withheld1 <= in_withheld;
+      withheld2 <= withheld1;
+      withheld3 <= withheld2;
+      withheld4 <= withheld3;
     end
   end
 
@@ -240,8 +254,9 @@ module dsc_prism_box (
       out_box <= {high_sat[2], high_sat[1], high_sat[0], low_sat[2], low_sat[1], low_sat[0]};
   end
 
-  assign busy = valid1 | valid2 | valid3 | valid4;
+  assign busy = valid1 | valid2 | valid3 | valid4 | withheld1 | withheld2 | withheld3 | withheld4;
   assign out_valid = valid4;
+  assign out_withheld = withheld4;
   assign out_token = meta4.token;
   assign out_parity = meta4.parity;
   assign out_ctx = meta4.ctx;

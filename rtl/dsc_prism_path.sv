@@ -78,16 +78,17 @@ module dsc_prism_path (
   logic [4:0]  slot_release;
   logic        prism_valid;
   logic        prism_ready;
+  logic        prism_withheld;
   logic        prism_token;
   logic        prism_parity;
-  logic        prism_ctx;
+  logic [dsc_pkg::CONTEXT_BITS-1:0] prism_ctx;
   logic [2:0]  prism_level;
   logic [7:0]  prism_index;
   logic [95:0] prism_box;
   logic [31:0] prism_id;
   logic        ret_valid;
   logic        ret_survive;
-  logic        ret_ctx;
+  logic [dsc_pkg::CONTEXT_BITS-1:0] ret_ctx;
   logic [2:0]  ret_level;
   logic [5:0]  ret_index;
   logic [1:0]  desc_held;
@@ -131,6 +132,7 @@ module dsc_prism_path (
     .mem_rdata(mem_rdata),
     .prism_valid(prism_valid),
     .prism_ready(prism_ready),
+    .prism_withheld(prism_withheld),
     .prism_token(prism_token),
     .prism_parity(prism_parity),
     .prism_ctx(prism_ctx),
@@ -159,6 +161,7 @@ module dsc_prism_path (
     .desc_held(desc_held),
     .prism_valid(prism_valid),
     .prism_ready(prism_ready),
+    .prism_withheld(prism_withheld),
     .prism_token(prism_token),
     .prism_parity(prism_parity),
     .prism_ctx(prism_ctx),

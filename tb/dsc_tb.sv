@@ -591,6 +591,7 @@ module dsc_tb;
     if (prisms == 0 || $isunknown({prisms, offered})) begin
       fail("no prisms counted in the steady window");
     end else begin
+      // prism interval: cycles offered or held back by the walker, per prism taken
       $display("FIGURE prism_interval_cycles %0.3f", real'(offered) / real'(prisms));
     end
     $display("FIGURE workload_window_start_ns %0.1f", start_time / 1ns);
