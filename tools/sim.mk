@@ -14,7 +14,7 @@ BENCH_TESTS := workload survivors idle stall_toggle stall_phase reset_core reset
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -j $(THREADS)
 
-.PHONY: bench bench-run stall-dump bench-poppy
+.PHONY: bench bench-run stall-dump bench-poppy prism-accounting unit
 
 $(BENCH_BUILD)/obj/dsc_tb: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 	rm -rf $(BENCH_BUILD)/obj
@@ -35,6 +35,34 @@ bench: $(BENCH_BUILD)/obj/dsc_tb
 
 bench-run: $(BENCH_BUILD)/obj/dsc_tb
 	$(BENCH_BUILD)/obj/dsc_tb +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) $(PLUSARGS)
+
+# workload run with the culler input's cycle accounting over the steady window
+ACCOUNTING_BUILD ?= build/prism_accounting
+
+prism-accounting: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) tb/prism_accounting.sv
+	mkdir -p $(ACCOUNTING_BUILD)
+	rm -rf $(ACCOUNTING_BUILD)/obj
+	verilator $(VERILATOR_FLAGS) --Mdir $(ACCOUNTING_BUILD)/obj --top-module prism_accounting_top -o accounting \
+	  $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) tb/prism_accounting.sv > $(ACCOUNTING_BUILD)/build.log 2>&1 \
+	  || (tail -20 $(ACCOUNTING_BUILD)/build.log; exit 1)
+	$(ACCOUNTING_BUILD)/obj/accounting +test=workload +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(ACCOUNTING_BUILD)/workload.log 2>&1
+	sed -n '/^prism accounting over/,$$p' $(ACCOUNTING_BUILD)/workload.log
+	grep -q '^BENCH PASS$$' $(ACCOUNTING_BUILD)/workload.log
+	grep -q '^PRISM ACCOUNTING PASS$$' $(ACCOUNTING_BUILD)/workload.log
+
+# one unit testbench from tb/unit, for example UNIT=prism_path PLUSARGS=+directed
+UNIT ?= prism_path
+UNIT_BUILD ?= build/unit/$(UNIT)
+
+unit: $(RTL_FILES) $(MODEL_FILES) tb/unit/$(UNIT)_tb.sv
+	mkdir -p $(UNIT_BUILD)
+	rm -rf $(UNIT_BUILD)/obj
+	verilator $(VERILATOR_FLAGS) --Mdir $(UNIT_BUILD)/obj --top-module $(UNIT)_tb -o $(UNIT)_tb \
+	  $(RTL_FILES) $(MODEL_FILES) tb/unit/$(UNIT)_tb.sv > $(UNIT_BUILD)/build.log 2>&1 \
+	  || (tail -20 $(UNIT_BUILD)/build.log; exit 1)
+	$(UNIT_BUILD)/obj/$(UNIT)_tb +verilator+seed+$(SEED) $(PLUSARGS) > $(UNIT_BUILD)/run.log 2>&1
+	grep -E '^(prisms|PASS|FAIL)' $(UNIT_BUILD)/run.log || true
+	grep -q '^PASS$$' $(UNIT_BUILD)/run.log
 
 # stall_toggle run with every signal of dsc_top dumped, for scripts/stall_hold_check.py
 STALL_DUMP ?= build/stall_hold/stall_toggle.vcd
