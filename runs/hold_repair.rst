@@ -233,3 +233,14 @@ rebuild the comparators with them. The list is left as it was.
 Not run: the whole sign-off (DRC, LVS, clocks and port skew, levels, power and
 the rest), ``--early`` on either placement, the equivalence check of the top,
 and idle power.
+
+Margin after run 21
+-------------------
+
+The top's margin was then set to 12 ps, the largest difference seen in runs
+19 and 21, so that it covers those eight endpoints as well. On the same RTL
+that layout took 2,338 hold buffers, and ``signoff run --only
+slack,electrical`` read setup +26.0 ps at SS and hold +11.3 ps (func) and
++9.3 ps (shift) at FF. With the changed walker (commit 39c86f5) it read setup
++12.3 ps and hold +5.0 ps, with 2,458 hold buffers. The release run's figures
+are in the run table.
