@@ -33,10 +33,22 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # port budgets
 # The tester drives and samples every port with a quarter of the shift
-# period outside. Only the scan ports move during a shift.
+# period outside. Only the scan ports move during a shift. The register
+# interface's ports count from axi_clk, as in the functional mode, because
+# its registers sit behind the divider's gate and are clocked about 50 ps
+# after the mean of clk.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 2500 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 2500 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set core [at_mean_arrival clk]
+set register_interface [at_mean_arrival axi_clk]
+set core_inputs [get_ports -filter "direction == input" {ray_* tri_* cand_ready rst_n scan_*}]
+set core_outputs [get_ports -filter "direction == output" {ray_* tri_* cand_* axi_phase scan_*}]
+set register_inputs [get_ports -filter "direction == input" s_axi_*]
+set register_outputs [get_ports -filter "direction == output" s_axi_*]
+set_input_delay {*}$core -max 2500 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 2500 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$register_interface -max 2500 $register_inputs
+set_input_delay {*}$register_interface -min 0 $register_inputs
+set_output_delay {*}$register_interface -max 2500 $register_outputs
+set_output_delay {*}$register_interface -min 0 $register_outputs
