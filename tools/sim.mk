@@ -14,7 +14,7 @@ BENCH_TESTS := workload survivors idle stall_toggle stall_phase reset_core reset
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -j $(THREADS)
 
-.PHONY: bench bench-run stall-dump bench-poppy prism-accounting unit
+.PHONY: bench bench-run stall-dump bench-poppy prism-accounting unit unit-check
 
 $(BENCH_BUILD)/obj/dsc_tb: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 	rm -rf $(BENCH_BUILD)/obj
@@ -61,8 +61,37 @@ unit: $(RTL_FILES) $(MODEL_FILES) tb/unit/$(UNIT)_tb.sv
 	  $(RTL_FILES) $(MODEL_FILES) tb/unit/$(UNIT)_tb.sv > $(UNIT_BUILD)/build.log 2>&1 \
 	  || (tail -20 $(UNIT_BUILD)/build.log; exit 1)
 	$(UNIT_BUILD)/obj/$(UNIT)_tb +verilator+seed+$(SEED) $(PLUSARGS) > $(UNIT_BUILD)/run.log 2>&1
-	grep -E '^(prisms|PASS|FAIL)' $(UNIT_BUILD)/run.log || true
-	grep -q '^PASS$$' $(UNIT_BUILD)/run.log
+	grep -E '^(prisms|PASS|FAIL|$(UNIT)_tb)' $(UNIT_BUILD)/run.log || true
+	grep -qE '^(PASS|$(UNIT)_tb PASSED)$$' $(UNIT_BUILD)/run.log
+
+# Every unit testbench, built once each, for the landing checks. The prism
+# path runs its random scenario, every directed case with and without core
+# stalls, and each committed case. A run passes on its own pass line and no
+# simulator error.
+UNIT_BENCHES := $(patsubst tb/unit/%_tb.sv,%,$(sort $(wildcard tb/unit/*_tb.sv)))
+UNIT_CHECK_BUILD ?= build/unit_check
+PRISM_PATH_RUNS := random:+verilator+seed+1 directed:+directed,+verilator+seed+1 \
+  directed_stall:+directed,+stall=20,+verilator+seed+2 \
+  $(foreach case,$(notdir $(wildcard tests/cases/*)),case_$(case):+case=tests/cases/$(case))
+
+unit-check: $(RTL_FILES) $(MODEL_FILES) $(wildcard tb/unit/*_tb.sv)
+	@status=0; for bench in $(UNIT_BENCHES); do \
+	  mkdir -p $(UNIT_CHECK_BUILD)/$$bench; rm -rf $(UNIT_CHECK_BUILD)/$$bench/obj; \
+	  if ! verilator $(VERILATOR_FLAGS) --Mdir $(UNIT_CHECK_BUILD)/$$bench/obj --top-module $${bench}_tb -o $${bench}_tb \
+	       $(RTL_FILES) $(MODEL_FILES) tb/unit/$${bench}_tb.sv > $(UNIT_CHECK_BUILD)/$$bench/build.log 2>&1; then \
+	    tail -20 $(UNIT_CHECK_BUILD)/$$bench/build.log; printf '%-34s build failed\n' $$bench; status=1; continue; \
+	  fi; \
+	  runs="default:+verilator+seed+1"; [ $$bench = prism_path ] && runs="$(PRISM_PATH_RUNS)"; \
+	  for run in $$runs; do \
+	    name=$${run%%:*}; log=$(UNIT_CHECK_BUILD)/$$bench/$$name.log; \
+	    start=$$(date +%s.%N); \
+	    $(UNIT_CHECK_BUILD)/$$bench/obj/$${bench}_tb $$(echo $${run#*:} | tr , " ") > $$log 2>&1; \
+	    end=$$(date +%s.%N); \
+	    if grep -qE "^(PASS|$${bench}_tb PASSED)$$" $$log && ! grep -q '%Error' $$log; then result=PASS; else result=FAIL; status=1; fi; \
+	    printf '%-34s %6.2f s  %s\n' $$bench/$$name $$(echo "$$end - $$start" | bc) $$result; \
+	    [ $$result = PASS ] || grep -m1 -E '%Error|ERROR|FAIL' $$log || true; \
+	  done; \
+	done; exit $$status
 
 # stall_toggle run with every signal of dsc_top dumped, for scripts/stall_hold_check.py
 STALL_DUMP ?= build/stall_hold/stall_toggle.vcd
