@@ -26,6 +26,7 @@ step() {
 step lock signoff lock
 step model-selftest make -s model-check
 step cases-current make -s cases-check
+step unit-benches make -s unit-check
 step function-top make -s function
 step four-state-reset make -s check-four-state
 

@@ -34,7 +34,7 @@ module prism_path_tb;
   // scenario
   localparam int MAX_GROUPS = 64;
   localparam int MAX_BEATS = 32768;
-  localparam int MAX_RAYS = 1024;
+  localparam int MAX_RAYS = 4096;
   localparam int RANDOM_GROUPS = 12;
 
   logic [128:0] beats [MAX_BEATS];
@@ -44,6 +44,37 @@ module prism_path_tb;
   int           group_bypass [MAX_GROUPS];
   int           errors = 0;
   int           bypass_run = 0;
+
+  // Directed groups set their own driver events, and the walker conditions
+  // that they are built to reach are checked at the end.
+  localparam int CONDITIONS = 8;
+  localparam int EARLY_TOKEN = 1;
+  localparam int OVERLAP = 2;
+  localparam int CORE_STALL = 4;
+  localparam int HELD_LEAF = 8;
+  localparam int STALE_DESC = 16;
+  localparam int SLOT_RELEASE = 32;
+  localparam int RETIRED_SPARE = 64;
+  localparam int ALL_CONTEXTS = 128;
+
+  int           desc_delay [MAX_GROUPS];
+  int           stall_after [MAX_GROUPS] = '{default: -1};
+  int           stall_length [MAX_GROUPS];
+  int           hold_after [MAX_GROUPS] = '{default: -1};
+  int           hold_length [MAX_GROUPS];
+  int           needs [MAX_GROUPS];
+  int           reached [MAX_GROUPS];
+  string        condition_name [CONDITIONS] = '{
+    "token with leaves of its group undecided",
+    "start beside a live context of the previous group",
+    "core stall while leaves were deferred and the token waited",
+    "leaf held in the emitter by a full output queue",
+    "start held only by the descriptor that the last token frees",
+    "read pointer at a slot whose release is on its way",
+    "pop of a node whose heights a retired context left behind",
+    "every context live with a triangle of the group"
+  };
+  int           tag_group [int];
 
   // Expected leaves are keyed by {group, prism ID} in one associative array.
   // We avoid an unpacked array of associative arrays, because delete(key) on
@@ -178,6 +209,14 @@ module prism_path_tb;
     end
   endfunction
 
+  function automatic void note_tag(int group, logic [23:0] tag);
+    if (tag_group.exists(int'(tag)) && tag_group[int'(tag)] != group) begin
+      $error("tag %h walked in groups %0d and %0d", tag, tag_group[int'(tag)], group);
+      errors++;
+    end
+    tag_group[int'(tag)] = group;
+  endfunction
+
   function automatic void add_beat(logic last, logic [127:0] data);
     beats[beat_count] = {last, data};
     beat_count++;
@@ -268,8 +307,10 @@ module prism_path_tb;
     end
     if (kind >= 2)
       expect_framing++;
-    if (kind == 0 || kind == 3)
+    if (kind == 0 || kind == 3) begin
+      note_tag(group, tag);
       walk(group, tag, 0, 0);
+    end
   endfunction
 
   function automatic logic [255:0] make_desc(int center, int size, int sign_mode);
@@ -321,6 +362,42 @@ module prism_path_tb;
     return d;
   endfunction
 
+  // Flat triangles: the vertices coincide and only x is displaced, by 64 units
+  // per height step, so a node's 10-bit x bounds are its two heights, and
+  // flat_desc keeps exactly the nodes whose low height is at most 128.
+  function automatic void set_node(int level, int index, bit keep);
+    if (keep) begin
+      hmin[level][index] = 8'((7 * index + 3 * level) % 120);
+      hmax[level][index] = 8'((7 * index + 3 * level) % 120 + 10 + level);
+    end else begin
+      hmin[level][index] = 8'(200 + index % 50);
+      hmax[level][index] = 8'd255;
+    end
+  endfunction
+
+  function automatic void flat_triangle(bit keep_all);
+    for (int i = 0; i < 3; i++)
+      for (int a = 0; a < 3; a++)
+        vert[i][a] = 16'sd0;
+    disp[0] = 16'sd16384;
+    disp[1] = 16'sd0;
+    disp[2] = 16'sd0;
+    for (int l = 0; l <= 4; l++)
+      for (int n = 0; n < (1 << (2 * l)); n++)
+        set_node(l, n, keep_all);
+  endfunction
+
+  // keep a node and its ancestors
+  function automatic void keep_path(int level, int index);
+    for (int l = 0; l <= level; l++)
+      set_node(l, index >> (2 * (level - l)), 1'b1);
+  endfunction
+
+  function automatic void keep_leaves(int parent, int first, int count);
+    for (int k = first; k < first + count; k++)
+      keep_path(4, 4 * parent + k);
+  endfunction
+
   function automatic void random_scenario();
     int tag = 1;
     for (int g = 0; g < RANDOM_GROUPS; g++) begin
@@ -350,65 +427,233 @@ module prism_path_tb;
     group_total = RANDOM_GROUPS;
   endfunction
 
-  // Directed groups. Every axis but x straddles, so x and the t range
-  // alone decide, and the edge cases can be placed exactly.
-  function automatic void directed_scenario();
+  function automatic bit chosen(string only, string name);
+    return (only == "") || (only == name);
+  endfunction
+
+  // Directed groups, all of them or the one case named by +directed=NAME.
+  // Every axis but x straddles, so x and the t range alone decide, and the
+  // edge cases can be placed exactly.
+  function automatic void directed_scenario(string only);
     logic [15:0] plus_one = {4'd0, 12'sd1};
     logic [15:0] minus_one = {4'd0, -12'sd1};
+    logic [255:0] flat_desc = axis_desc(0, 0, plus_one, plus_one, 0, 4);
+    logic [255:0] cull_desc = axis_desc(0, 0, plus_one, plus_one, 100, 50);
     int g = 0;
 
-    // hi at 256k + 1 and lo at 256k - 1, both triangles walked in full
-    descs[g] = axis_desc(-32768, 32767, minus_one, plus_one, 0, 65535);
-    fixed_geometry(16, 32, 48, 1600, 320, -160, 480, 1920, 800, 1, 1, 1, 0, 1);
-    add_triangle(g, 24'h10, 1'b0, 0);
-    fixed_geometry(-160, 48, 16, 320, -1600, 480, 1920, 800, 32, -1, -1, -1, 0, 1);
-    add_triangle(g, 24'h11, 1'b1, 0);
-    g++;
+    // A context freed with the other half of its last store word still kept.
+    // The next triangle takes the same context and pops the same node first,
+    // so it must read its own heights. This case goes first, because the
+    // second triangle must land in the context of the first.
+    if (chosen(only, "spare_retire")) begin
+      descs[g] = flat_desc;
+      flat_triangle(1'b0);
+      keep_path(1, 1);
+      add_triangle(g, 24'h150, 1'b1, 0);
+      g++;
+      descs[g] = flat_desc;
+      flat_triangle(1'b0);
+      keep_leaves(0, 0, 4);
+      keep_leaves(2, 1, 2);
+      add_triangle(g, 24'h151, 1'b1, 0);
+      needs[g] = RETIRED_SPARE;
+      g++;
+    end
 
-    // a point exactly on the x exit bound and on t_max
-    descs[g] = axis_desc(0, 0, plus_one, plus_one, 0, 1);
-    fixed_geometry(2048, 0, 0, 2048, 0, 0, 2048, 0, 0, 0, 0, 0, 0, 0);
-    add_triangle(g, 24'h20, 1'b1, 0);
-    g++;
+    // frustum edges and retire orders
+    if (chosen(only, "culling")) begin
+      // hi at 256k + 1 and lo at 256k - 1, both triangles walked in full
+      descs[g] = axis_desc(-32768, 32767, minus_one, plus_one, 0, 65535);
+      fixed_geometry(16, 32, 48, 1600, 320, -160, 480, 1920, 800, 1, 1, 1, 0, 1);
+      add_triangle(g, 24'h10, 1'b0, 0);
+      fixed_geometry(-160, 48, 16, 320, -1600, 480, 1920, 800, 32, -1, -1, -1, 0, 1);
+      add_triangle(g, 24'h11, 1'b1, 0);
+      g++;
 
-    // negative x: entry bound from hi, exactly on t_max at the root
-    descs[g] = axis_desc(0, 0, minus_one, minus_one, 0, 1);
-    fixed_geometry(-4096, 0, 0, -2048, 64, 0, -2048, 0, 64, 0, 0, 0, 0, 0);
-    add_triangle(g, 24'h30, 1'b1, 0);
-    g++;
+      // a point exactly on the x exit bound and on t_max
+      descs[g] = axis_desc(0, 0, plus_one, plus_one, 0, 1);
+      fixed_geometry(2048, 0, 0, 2048, 0, 0, 2048, 0, 0, 0, 0, 0, 0, 0);
+      add_triangle(g, 24'h20, 1'b1, 0);
+      g++;
 
-    // narrow negative frustum with spread directions
-    descs[g] = axis_desc(-100, 100, {4'd3, -12'sd700}, {4'd1, -12'sd90}, 0, 2000);
-    fixed_geometry(-3000, -50, 20, -900, 40, -60, -2000, 10, 90, -40, 7, 3, 0, 200);
-    add_triangle(g, 24'h40, 1'b1, 0);
-    g++;
+      // negative x: entry bound from hi, exactly on t_max at the root
+      descs[g] = axis_desc(0, 0, minus_one, minus_one, 0, 1);
+      fixed_geometry(-4096, 0, 0, -2048, 64, 0, -2048, 0, 64, 0, 0, 0, 0, 0);
+      add_triangle(g, 24'h30, 1'b1, 0);
+      g++;
 
-    // t_min above t_max culls everything, equal t bounds keep everything
-    descs[g] = axis_desc(-32768, 32767, minus_one, plus_one, 100, 50);
-    random_geometry(3000);
-    add_triangle(g, 24'h50, 1'b1, 0);
-    g++;
-    descs[g] = axis_desc(-32768, 32767, minus_one, plus_one, 77, 77);
-    fixed_geometry(100, 200, 300, 900, 250, 320, 120, 1100, 310, 5, -5, 5, 10, 20);
-    add_triangle(g, 24'h51, 1'b1, 0);
-    g++;
+      // narrow negative frustum with spread directions
+      descs[g] = axis_desc(-100, 100, {4'd3, -12'sd700}, {4'd1, -12'sd90}, 0, 2000);
+      fixed_geometry(-3000, -50, 20, -900, 40, -60, -2000, 10, 90, -40, 7, 3, 0, 200);
+      add_triangle(g, 24'h40, 1'b1, 0);
+      g++;
 
-    // second triangle retires first: a long walk, then one culled at the root
-    descs[g] = axis_desc(0, 0, plus_one, plus_one, 0, 65535);
-    fixed_geometry(64, 0, 0, 1024, 64, 0, 512, 0, 64, 0, 0, 0, 0, 0);
-    add_triangle(g, 24'h60, 1'b0, 0);
-    fixed_geometry(-4096, 0, 0, -4000, 64, 0, -4050, 0, 64, 0, 0, 0, 0, 0);
-    add_triangle(g, 24'h61, 1'b1, 0);
-    g++;
+      // t_min above t_max culls everything, equal t bounds keep everything
+      descs[g] = axis_desc(-32768, 32767, minus_one, plus_one, 100, 50);
+      random_geometry(3000);
+      add_triangle(g, 24'h50, 1'b1, 0);
+      g++;
+      descs[g] = axis_desc(-32768, 32767, minus_one, plus_one, 77, 77);
+      fixed_geometry(100, 200, 300, 900, 250, 320, 120, 1100, 310, 5, -5, 5, 10, 20);
+      add_triangle(g, 24'h51, 1'b1, 0);
+      g++;
 
-    // first triangle retires first: one culled only at level 3, then a long walk
-    descs[g] = axis_desc(0, 0, plus_one, plus_one, 0, 65535);
-    fixed_geometry(-1024, 0, 0, 1024, 64, 0, -1024, 0, 64, 0, 0, 0, 0, 0);
-    add_triangle(g, 24'h70, 1'b0, 0);
-    fixed_geometry(64, 0, 0, 1024, 64, 0, 512, 0, 64, 0, 0, 0, 0, 0);
-    add_triangle(g, 24'h71, 1'b1, 0);
-    g++;
+      // second triangle retires first: a long walk, then one culled at the root
+      descs[g] = axis_desc(0, 0, plus_one, plus_one, 0, 65535);
+      fixed_geometry(64, 0, 0, 1024, 64, 0, 512, 0, 64, 0, 0, 0, 0, 0);
+      add_triangle(g, 24'h60, 1'b0, 0);
+      fixed_geometry(-4096, 0, 0, -4000, 64, 0, -4050, 0, 64, 0, 0, 0, 0, 0);
+      add_triangle(g, 24'h61, 1'b1, 0);
+      g++;
 
+      // first triangle retires first: one culled only at level 3, then a long walk
+      descs[g] = axis_desc(0, 0, plus_one, plus_one, 0, 65535);
+      fixed_geometry(-1024, 0, 0, 1024, 64, 0, -1024, 0, 64, 0, 0, 0, 0, 0);
+      add_triangle(g, 24'h70, 1'b0, 0);
+      fixed_geometry(64, 0, 0, 1024, 64, 0, 512, 0, 64, 0, 0, 0, 0, 0);
+      add_triangle(g, 24'h71, 1'b1, 0);
+      g++;
+    end
+
+    // Deferred leaves around a token. The last triangle of a group still has
+    // leaves in the culler when the token may go, and the next group's
+    // triangle is loaded behind it.
+    if (chosen(only, "token_deferral")) begin
+      descs[g] = flat_desc;
+      flat_triangle(1'b0);
+      keep_leaves(1, 1, 3);
+      add_triangle(g, 24'h100, 1'b0, 0);
+      flat_triangle(1'b0);
+      keep_leaves(2, 0, 1);
+      keep_leaves(2, 3, 1);
+      keep_leaves(50, 0, 4);
+      add_triangle(g, 24'h101, 1'b1, 0);
+      needs[g] = EARLY_TOKEN;
+      g++;
+      descs[g] = flat_desc;
+      flat_triangle(1'b0);
+      keep_leaves(19, 1, 1);
+      add_triangle(g, 24'h102, 1'b1, 0);
+      needs[g] = EARLY_TOKEN | OVERLAP;
+      g++;
+      for (int k = 0; k < 2; k++) begin
+        descs[g] = flat_desc;
+        flat_triangle(1'b1);
+        add_triangle(g, 24'(24'h103 + k), 1'b1, 0);
+        needs[g] = EARLY_TOKEN | OVERLAP;
+        g++;
+      end
+    end
+
+    // Groups whose undecided nodes end as leaves alone: narrow paths with
+    // every other prism culled, and triangles kept whole. The whole triangle
+    // starts last in the first group and first in the second, where the last
+    // one is culled at the root, so the third context and then the first
+    // drains last. The first descriptor waits until the group's records are
+    // loaded, so that its triangles start together.
+    if (chosen(only, "leaf_only")) begin
+      descs[g] = flat_desc;
+      desc_delay[g] = 200;
+      flat_triangle(1'b0);
+      keep_leaves(4, 1, 1);
+      add_triangle(g, 24'h110, 1'b0, 0);
+      flat_triangle(1'b0);
+      keep_leaves(32, 2, 2);
+      add_triangle(g, 24'h111, 1'b0, 0);
+      flat_triangle(1'b1);
+      add_triangle(g, 24'h112, 1'b1, 0);
+      needs[g] = EARLY_TOKEN | ALL_CONTEXTS;
+      g++;
+      descs[g] = flat_desc;
+      flat_triangle(1'b1);
+      add_triangle(g, 24'h113, 1'b0, 0);
+      flat_triangle(1'b0);
+      keep_leaves(62, 2, 1);
+      add_triangle(g, 24'h114, 1'b0, 0);
+      flat_triangle(1'b0);
+      add_triangle(g, 24'h115, 1'b1, 0);
+      needs[g] = EARLY_TOKEN | ALL_CONTEXTS;
+      g++;
+      descs[g] = flat_desc;
+      flat_triangle(1'b0);
+      keep_leaves(45, 0, 4);
+      add_triangle(g, 24'h116, 1'b1, 0);
+      needs[g] = EARLY_TOKEN;
+      g++;
+    end
+
+    // Deferrals that span a stall. Once leaves are deferred and the token
+    // waits, the core run enable drops for a few cycles, or the broadcast
+    // queue stops until the culler's output queue fills. The offsets sweep the
+    // window from the first deferred leaf to the token.
+    if (chosen(only, "stall_deferral")) begin
+      for (int s = 0; s < 10; s++) begin
+        descs[g] = flat_desc;
+        flat_triangle(1'b0);
+        keep_leaves(1, 0, 4);
+        keep_leaves(30, 1, 2);
+        keep_leaves(50, 0, 3);
+        if (s >= 8)
+          keep_leaves(61, 0, 4);
+        add_triangle(g, 24'(24'h120 + s), 1'b1, 0);
+        if (s < 8) begin
+          stall_after[g] = s;
+          stall_length[g] = 1 + (3 * s) % 7;
+          needs[g] = EARLY_TOKEN | CORE_STALL;
+        end else begin
+          hold_after[g] = 3 * (s - 8);
+          hold_length[g] = 30;
+          needs[g] = EARLY_TOKEN | HELD_LEAF;
+        end
+        g++;
+      end
+    end
+
+    // A group closed by a skip record right behind a group whose token is
+    // still in the culler. The descriptor of the group after it comes late, and
+    // its triangle must not start on the descriptor that the token will free.
+    // The first descriptor waits until all three records are loaded.
+    if (chosen(only, "stale_descriptor")) begin
+      descs[g] = cull_desc;
+      flat_triangle(1'b1);
+      add_triangle(g, 24'h130, 1'b1, 0);
+      desc_delay[g] = 200;
+      g++;
+      descs[g] = flat_desc;
+      flat_triangle(1'b1);
+      add_triangle(g, 24'h131, 1'b1, 1);
+      g++;
+      descs[g] = flat_desc;
+      flat_triangle(1'b0);
+      keep_leaves(9, 0, 4);
+      add_triangle(g, 24'h132, 1'b1, 0);
+      desc_delay[g] = 40;
+      needs[g] = STALE_DESC;
+      g++;
+    end
+
+    // The read pointer comes round to a slot that is still walked, past four
+    // dropped records, and waits there while the slot's release goes to the
+    // loader.
+    if (chosen(only, "slot_restart")) begin
+      descs[g] = flat_desc;
+      flat_triangle(1'b1);
+      add_triangle(g, 24'h140, 1'b0, 0);
+      for (int k = 0; k < 4; k++) begin
+        flat_triangle(1'b0);
+        add_triangle(g, 24'(24'h141 + k), 1'b0, 1);
+      end
+      flat_triangle(1'b0);
+      keep_leaves(30, 3, 1);
+      add_triangle(g, 24'h145, 1'b1, 0);
+      needs[g] = SLOT_RELEASE;
+      g++;
+    end
+
+    if (g == 0) begin
+      $error("no directed case named %s", only);
+      errors++;
+    end
     group_total = g;
     for (int i = 0; i < g; i++)
       group_bypass[i] = bypass_run;
@@ -418,7 +663,7 @@ module prism_path_tb;
   // from this bench's own reference, counts checked against the model's
   logic [128:0] case_rays [MAX_RAYS];
   logic [31:0]  case_meta [16];
-  logic [111:0] case_expect [4096];
+  logic [111:0] case_expect [16384];
 
   function automatic logic [255:0] ray_desc(int first, int count);
     logic [255:0] d = '0;
@@ -493,6 +738,7 @@ module prism_path_tb;
           expect_framing++;
         if (length == 45 && !record[0][25] && group < group_total) begin
           decode_record(record);
+          note_tag(group, record[0][23:0]);
           walk(group, record[0][23:0], 0, 0);
         end
         discarding = (length == 45) && !last;
@@ -521,14 +767,17 @@ module prism_path_tb;
   endfunction
 
   string case_dir;
+  string directed_case;
 
   initial begin
     if (!$value$plusargs("bypass=%d", bypass_run))
       bypass_run = 0;
     if ($value$plusargs("case=%s", case_dir))
       case_scenario(case_dir);
+    else if ($value$plusargs("directed=%s", directed_case))
+      directed_scenario(directed_case);
     else if ($test$plusargs("directed"))
-      directed_scenario();
+      directed_scenario("");
     else
       random_scenario();
     $display("scenario: %0d groups, %0d beats, %0d prisms, %0d survivors, %0d leaves, %0d framing errors",
@@ -543,9 +792,11 @@ module prism_path_tb;
     core_rst = 1'b0;
   end
 
+  int stall_left = 0;
+  int hold_left = 0;
   always @(posedge clk)
     if (!core_rst)
-      run <= ($urandom_range(99) >= stall_percent);
+      run <= ($urandom_range(99) >= stall_percent) && (stall_left == 0);
 
   // triangle driver
   int beat_sent = 0;
@@ -565,15 +816,21 @@ module prism_path_tb;
     end
   end
 
-  // descriptor driver
+  // descriptor driver, each descriptor held desc_delay cycles once it could go
   int desc_sent = 0;
+  int desc_waited = 0;
   always @(posedge clk) begin
-    if (desc_valid && desc_ready)
+    if (desc_valid && desc_ready) begin
       desc_sent <= desc_sent + 1;
+      desc_waited <= 0;
+    end else if (desc_ready && desc_sent < group_total) begin
+      desc_waited <= desc_waited + 1;
+    end
   end
 
   always @(negedge clk) begin
-    desc_valid = (desc_sent < group_total) && ($urandom_range(3) == 0 || desc_valid);
+    desc_valid = (desc_sent < group_total) && (desc_waited >= desc_delay[desc_sent])
+                 && ($urandom_range(3) == 0 || desc_valid);
     if (desc_sent < group_total)
       desc = descs[desc_sent];
   end
@@ -585,7 +842,7 @@ module prism_path_tb;
   int dump_file = 0;
   longint leaf_key;
   always @(negedge clk)
-    bq_ready = ($urandom_range(99) < bq_percent);
+    bq_ready = ($urandom_range(99) < bq_percent) && (hold_left == 0);
 
   always @(negedge clk)
     cull_bypass = (bypass_run != 0);
@@ -640,6 +897,127 @@ module prism_path_tb;
     end
   end
 
+  // Order at the culler input. Every prism of a group must enter before the
+  // group's token, and none of the next group.
+  int culler_group = 0;
+  always @(posedge clk) begin
+    if (!core_rst && dut.run_q && dut.prism_valid && dut.prism_ready) begin
+      if (dut.prism_token) begin
+        culler_group <= culler_group + 1;
+      end else if (!tag_group.exists(int'(dut.prism_id[31:8]))) begin
+        $error("prism %h of no walked triangle entered the culler", dut.prism_id);
+        errors++;
+      end else if (tag_group[int'(dut.prism_id[31:8])] != culler_group) begin
+        $error("prism %h of group %0d entered the culler after %0d tokens", dut.prism_id,
+               tag_group[int'(dut.prism_id[31:8])], culler_group);
+        errors++;
+      end
+    end
+  end
+
+  // Walker conditions of the directed groups, and their stall and hold events,
+  // which count from the first cycle in which the group's leaves are deferred
+  // while its token waits.
+  int walker_group = 0;
+  int context_group [dsc_pkg::CONTEXTS];
+  int trigger_group = -1;
+  int trigger_age = 0;
+  bit [1:0] forced_low;
+  bit leaves_pending;
+  bit older_context;
+  bit mixed_contexts;
+  bit deferring;
+  bit stall_start;
+  bit hold_start;
+  always @(posedge clk) begin
+    stall_start = 1'b0;
+    hold_start = 1'b0;
+    leaves_pending = 1'b0;
+    for (int c = 0; c < dsc_pkg::CONTEXTS; c++)
+      if (dut.u_walker.ctx_valid[c] && dut.u_walker.ctx_leaves_in_flight[c] != 4'd0 && context_group[c] == walker_group)
+        leaves_pending = 1'b1;
+    deferring = dut.u_walker.closing && leaves_pending;
+
+    // run reaches the core two edges after the stall is set
+    forced_low <= {forced_low[0], stall_left > 0};
+
+    if (!core_rst && walker_group < group_total) begin
+      if (dut.run_q) begin
+
+        // token ahead of undecided leaves
+        if (dut.u_walker.token_now) begin
+          if (leaves_pending)
+            reached[walker_group] |= EARLY_TOKEN;
+          walker_group <= walker_group + 1;
+        end
+
+        // start beside an older group
+        if (dut.u_walker.start_done && !dut.u_walker.start_dropped) begin
+          older_context = 1'b0;
+          for (int c = 0; c < dsc_pkg::CONTEXTS; c++)
+            if (dut.u_walker.ctx_valid[c] && c != int'(dut.u_walker.start_ctx) && context_group[c] < walker_group)
+              older_context = 1'b1;
+          if (older_context)
+            reached[walker_group] |= OVERLAP;
+          context_group[dut.u_walker.start_ctx] <= walker_group;
+        end
+
+        // all contexts in one group
+        if (&dut.u_walker.ctx_valid) begin
+          mixed_contexts = 1'b0;
+          for (int c = 0; c < dsc_pkg::CONTEXTS; c++)
+            if (context_group[c] != walker_group)
+              mixed_contexts = 1'b1;
+          if (!mixed_contexts)
+            reached[walker_group] |= ALL_CONTEXTS;
+        end
+
+        // leaf held by back-pressure
+        if (dut.u_walker.emit_valid && dut.u_walker.emit_level == 2'd3 && !dut.u_walker.advance)
+          reached[walker_group] |= HELD_LEAF;
+
+        // start held by a stale descriptor
+        if (dut.u_walker.start_state == 3'd0 && dut.u_walker.loaded_padded[dut.u_walker.read_slot]
+            && !dut.u_walker.closing && !(&dut.u_walker.ctx_valid)
+            && dut.u_walker.desc_held[dut.u_walker.parity] && dut.u_walker.desc_stale[dut.u_walker.parity])
+          reached[walker_group] |= STALE_DESC;
+
+        // read pointer at a releasing slot
+        if (dut.u_walker.start_state == 3'd0 && dut.u_walker.slot_release[dut.u_walker.read_slot]
+            && dut.slot_loaded[dut.u_walker.read_slot])
+          reached[walker_group] |= SLOT_RELEASE;
+
+        // pop matching a retired spare
+        if (dut.u_walker.pop_any && dut.u_walker.pop_level != 2'd0 && !dut.u_walker.spare_valid
+            && dut.u_walker.spare_ctx == dut.u_walker.pop_ctx && dut.u_walker.spare_level == dut.u_walker.pop_level
+            && dut.u_walker.spare_index == dut.u_walker.pop_index)
+          reached[walker_group] |= RETIRED_SPARE;
+      end else if (forced_low[1] && trigger_group == walker_group && deferring) begin
+        reached[walker_group] |= CORE_STALL;
+      end
+
+      // stall and hold triggers
+      if (trigger_group != walker_group && deferring && dut.run_q
+          && (stall_after[walker_group] >= 0 || hold_after[walker_group] >= 0)) begin
+        trigger_group <= walker_group;
+        trigger_age <= 0;
+      end else if (trigger_group == walker_group) begin
+        trigger_age <= trigger_age + 1;
+        stall_start = (trigger_age == stall_after[walker_group]);
+        hold_start = (trigger_age == hold_after[walker_group]);
+      end
+    end
+
+    if (stall_start)
+      stall_left <= stall_length[walker_group];
+    else if (stall_left > 0)
+      stall_left <= stall_left - 1;
+    if (hold_start)
+      hold_left <= hold_length[walker_group];
+    else if (hold_left > 0)
+      hold_left <= hold_left - 1;
+  end
+
   // first emission to first decision, and the prism rate
   int first_item = -1;
   int first_decision = -1;
@@ -655,7 +1033,7 @@ module prism_path_tb;
       first_decision <= cycle;
     if (ev_prism)
       prism_cycle.push_back(cycle);
-    if (dut.u_walker.ctx_valid != 2'b00 && dut.run_q) begin
+    if (dut.u_walker.ctx_valid != '0 && dut.run_q) begin
       walking <= walking + 1;
       walking_prisms <= walking_prisms + int'(ev_prism);
     end
@@ -700,6 +1078,12 @@ module prism_path_tb;
       $error("not idle at the end");
       errors++;
     end
+    for (int g = 0; g < group_total; g++)
+      for (int k = 0; k < CONDITIONS; k++)
+        if ((needs[g] & (1 << k)) != 0 && (reached[g] & (1 << k)) == 0) begin
+          $error("group %0d never reached: %s", g, condition_name[k]);
+          errors++;
+        end
     if (dump_file != 0) begin
       $fdisplay(dump_file, "C %0d %0d", prisms, survivors);
       $fclose(dump_file);

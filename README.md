@@ -62,8 +62,10 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the sign-off lock check, the model's self-check, a check that the
-committed cases are what the generator writes, the testbench with coverage and
-mutants (`signoff run signoff/dsc_top.toml --only lock,design,bench,coverage,mutants`),
+committed cases are what the generator writes, the unit testbenches in
+`tb/unit/` (`make unit-check`, 65 s with three build threads), the testbench
+with coverage and mutants
+(`signoff run signoff/dsc_top.toml --only lock,design,bench,coverage,mutants`),
 the four-state reset check, the tile through placement with its equivalence
 proof, the early sign-off of both levels, the floorplan rules, the top's
 synthesis, and the SLVT and clock-gate shares. The last line counts the steps
