@@ -66,6 +66,11 @@ group.
    * - ``culling``
      - The earlier frustum-edge and retire-order groups, unchanged
      - none
+   * - ``split_siblings``
+     - One narrow triangle whose level-2 nodes 1 to 5 survive, so the children
+       of node 1 are popped between siblings 4 and 5, with the high heights of
+       leaves 240 to 255 set to zero. It runs last
+     - store word read again for the second of two siblings
 
 Mutants
 -------
@@ -120,6 +125,23 @@ seed). The message is the first error of the first case that kills it.
    * - Spare half kept when its context retires
      - ``spare_retire``
      - group 1 closed after 0 leaves with 6 missing
+   * - High half of the pyramid store written on every access
+       (``dsc_prism_path.sv`` line 69, ``we`` of ``u_store_high`` at 1)
+     - ``split_siblings``, random scenario
+     - events: prisms 97/93 survivors 39/38 framing 0/0
+
+The store mutant survived the top-level testbench's mutation run. A read with
+the write enable stuck high still returns the old word but leaves the loader's
+queue head in the high half, and the walker normally never reads that word
+again, because the second sibling takes the kept half. The word is read again
+when a deeper node is popped between two surviving siblings, which the random
+scenario reaches at seed 1 (level-2 nodes 4 and 5 of tag 000003). In
+``split_siblings`` the second read returns zero maxima, so the culled level-3
+node 22 passes as a survivor. The case fails on the mutant and passes without it
+at seeds 1 to 3 (RTL of commit ``65175ad``, mutant in a scratch copy), and it
+also passes alone with ``+stall=20``, ``+bq=10`` and ``+bq=90 +tri=100``. No
+top-level case reaches the condition yet, so the top-level mutation run still
+sees this mutant survive.
 
 Three mutants survive every case, and we hold them to be equivalent:
 
@@ -175,6 +197,9 @@ the testbench with one edit:
      - ``spare_retire`` with the second triangle's first pop at node 2
    * - all contexts in one group
      - ``leaf_only`` without the first descriptor's hold
+   * - store word read again for the second sibling
+     - ``split_siblings`` with every culled node's high height at zero, so
+       that every node survives
    * - unknown case name
      - ``+directed=nonexistent``
 

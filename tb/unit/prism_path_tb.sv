@@ -47,7 +47,7 @@ module prism_path_tb;
 
   // Directed groups set their own driver events, and the walker conditions
   // that they are built to reach are checked at the end.
-  localparam int CONDITIONS = 8;
+  localparam int CONDITIONS = 9;
   localparam int EARLY_TOKEN = 1;
   localparam int OVERLAP = 2;
   localparam int CORE_STALL = 4;
@@ -56,6 +56,7 @@ module prism_path_tb;
   localparam int SLOT_RELEASE = 32;
   localparam int RETIRED_SPARE = 64;
   localparam int ALL_CONTEXTS = 128;
+  localparam int SPLIT_SIBLINGS = 256;
 
   int           desc_delay [MAX_GROUPS];
   int           stall_after [MAX_GROUPS] = '{default: -1};
@@ -72,7 +73,8 @@ module prism_path_tb;
     "start held only by the descriptor that the last token frees",
     "read pointer at a slot whose release is on its way",
     "pop of a node whose heights a retired context left behind",
-    "every context live with a triangle of the group"
+    "every context live with a triangle of the group",
+    "store word read again for the second sibling"
   };
   int           tag_group [int];
 
@@ -650,6 +652,26 @@ module prism_path_tb;
       g++;
     end
 
+    // Siblings expanded apart. Level-2 node 1 pops first and its children
+    // reach queue 3 while level-2 nodes 4 and 5 wait, so the deeper pops come
+    // between the two siblings and the second one reads their store word
+    // again. The high heights of leaves 240 to 255, under culled parents, are
+    // zero. The loader's two-entry queue ends up holding the record's last two
+    // words, so a high half written over a store read lets the culled
+    // level-3 node 22 through. This case goes last to keep those words there.
+    if (chosen(only, "split_siblings")) begin
+      descs[g] = flat_desc;
+      flat_triangle(1'b0);
+      for (int p = 4; p < 24; p++)
+        if (p != 8 && p != 11 && p != 13 && p != 17 && p != 22)
+          keep_leaves(p, p % 4, 1);
+      for (int n = 240; n < 256; n++)
+        hmax[4][n] = 8'd0;
+      add_triangle(g, 24'h160, 1'b1, 0);
+      needs[g] = SPLIT_SIBLINGS;
+      g++;
+    end
+
     if (g == 0) begin
       $error("no directed case named %s", only);
       errors++;
@@ -929,6 +951,7 @@ module prism_path_tb;
   bit deferring;
   bit stall_start;
   bit hold_start;
+  bit [dsc_pkg::CONTEXTS-1:0][3:0][63:0] popped_node;
   always @(posedge clk) begin
     stall_start = 1'b0;
     hold_start = 1'b0;
@@ -986,6 +1009,16 @@ module prism_path_tb;
         if (dut.u_walker.start_state == 3'd0 && dut.u_walker.slot_release[dut.u_walker.read_slot]
             && dut.slot_loaded[dut.u_walker.read_slot])
           reached[walker_group] |= SLOT_RELEASE;
+
+        // second read of a sibling pair's word
+        if (dut.u_walker.start_done)
+          popped_node[dut.u_walker.start_ctx] <= '0;
+        if (dut.u_walker.pop_any && dut.u_walker.pop_level != 2'd0) begin
+          if (!dut.u_walker.spare_hit
+              && popped_node[dut.u_walker.pop_ctx][dut.u_walker.pop_level][dut.u_walker.pop_index ^ 6'd1])
+            reached[walker_group] |= SPLIT_SIBLINGS;
+          popped_node[dut.u_walker.pop_ctx][dut.u_walker.pop_level][dut.u_walker.pop_index] <= 1'b1;
+        end
 
         // pop matching a retired spare
         if (dut.u_walker.pop_any && dut.u_walker.pop_level != 2'd0 && !dut.u_walker.spare_valid
