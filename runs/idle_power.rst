@@ -9,10 +9,11 @@ with the extracted parasitics of both levels. It runs with
 
 The netlists and parasitics default to ``build/flow/dsc_{tile,top}/final`` and
 can be given as ``POWER_TILE_NETLIST``, ``POWER_TOP_NETLIST``,
-``POWER_TILE_SPEF`` and ``POWER_TOP_SPEF``. The figures below come from the
-final netlists and SPEF that the other project checks used (SHA-256 prefixes:
-tile netlist e89f468f5840, top netlist 3e9bfdeb1e50, tile SPEF 427f927bbe57,
-top SPEF 76a60170f3df).
+``POWER_TILE_SPEF`` and ``POWER_TOP_SPEF``. The results table comes from the
+release run's final netlists. The sections on the method and the comparison
+with the old sample were made on the earlier netlists of the frozen walker
+(SHA-256 prefixes: tile netlist e89f468f5840, top netlist 3e9bfdeb1e50, tile
+SPEF 427f927bbe57, top SPEF 76a60170f3df).
 
 Whole windows
 -------------
@@ -75,8 +76,8 @@ Results
 Each level's power is the sum over its cells (the top's own cells, and the
 eight tiles together). Macros are left out, as in the specification's limit.
 
-.. list-table:: Standard-cell power, SS, extracted parasitics (check of
-   2026-12-23, ``make check-idle-power``)
+.. list-table:: Standard-cell power, SS, extracted parasitics (release run,
+   commit 65175ad, ``make check-idle-power`` within ``make signoff``)
    :header-rows: 1
 
    * - Seed
@@ -86,55 +87,56 @@ eight tiles together). Macros are left out, as in the specification's limit.
      - Idle share
    * - 1
      - tiles
-     - 36.88
-     - 1.747
-     - 4.74%
+     - 36.89
+     - 1.448
+     - 3.93%
    * - 1
      - top
-     - 12.41
-     - 1.215
-     - 9.79%
+     - 12.67
+     - 1.250
+     - 9.86%
    * - 1
      - whole
-     - 49.30
-     - 2.962
-     - 6.01%
+     - 49.56
+     - 2.697
+     - 5.44%
    * - 2
      - tiles
-     - 36.88
-     - 1.747
-     - 4.74%
+     - 36.89
+     - 1.448
+     - 3.93%
    * - 2
      - top
-     - 12.41
-     - 1.217
-     - 9.81%
+     - 12.67
+     - 1.240
+     - 9.79%
    * - 2
      - whole
-     - 49.30
-     - 2.964
-     - 6.01%
+     - 49.56
+     - 2.688
+     - 5.42%
 
 The seed sets the random start value of every flop and latch, and the bench
 keeps its own seed (1), so both seeds run the same traffic. The spread of the
-idle share is 0.003 points for the whole (6.009% and 6.012%), 0.019 points for
-the top and 0.002 points for the tiles. Full load is the same to 0.01 mW, and
+idle share is 0.018 points for the whole (5.425% and 5.443%), 0.073 points for
+the top and 0.001 points for the tiles. Full load is the same in both, and
 what moves is the idle leakage, which depends on the values held by flops that
-no reset clears. One further run with the bench's traffic seed set to 2 as well
-(other input gaps and ready pattern, window 3,989.1 to 33,313.5 ns) gave
-49.27 mW full load, 2.964 mW idle and 6.02%.
+no reset clears. All 890,655 pins were annotated in both runs of each seed.
 
-Leakage is 1.77 mW of the 2.96 mW idle power. Most of the rest is switching
-in the clock tree up to the gates (0.73 mW in the top, 0.29 mW in the tiles).
 The share of flops behind clock gates, from ``scripts/clock_gate_share.py`` on
-the same netlists, is 99.95% in a tile (4,409 of 4,411), 99.37% in the top
-(8,241 of 8,293) and 99.84% for the whole (43,513 of 43,581). The limit is at
+the same netlists, is 99.95% in a tile (4,409 of 4,411), 99.41% in the top
+(8,813 of 8,865) and 99.85% for the whole (44,085 of 44,153). The limit is at
 most 15% idle and at least 90% gated, so both are met at every level and for
 both seeds::
 
-   spread of the whole idle share over 2 seeds: 6.009% to 6.012% (0.003 points)
-   gated flops, whole: 43513 of 43581 (99.84%)
-   PASS: idle standard-cell power at most 6.01% of full load over 2 seeds (limit 15%), every level's flops at least 90% gated
+   spread of the whole idle share over 2 seeds: 5.425% to 5.443% (0.018 points)
+   gated flops, whole: 44085 of 44153 (99.85%)
+   PASS: idle standard-cell power at most 5.44% of full load over 2 seeds (limit 15%), every level's flops at least 90% gated
+
+The step took 509 s in the release run. The figures of the earlier netlists,
+with the frozen walker and the first hold repair, were 6.01% for the whole
+(49.30 mW full load, 2.96 mW idle), and the comparisons below were made on
+those netlists.
 
 Before and after
 ----------------

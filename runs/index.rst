@@ -10,7 +10,9 @@ the cause and the fix.
 
 The RTL is frozen at commit 060442c, after the first whole sign-off of both
 levels. A later change to ``rtl/`` needs a reason from a sign-off report, a
-review or a failing test, given in its commit.
+review or a failing test, given in its commit. The walker change of commit
+39c86f5 is the one such change, with the prism interval goal and its cycle
+accounting as the reason (record "Prism interval of the workload run").
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +260,47 @@ review or a failing test, given in its commit.
      - -
      - 44,235 / 6,839
      - Hold repair on both levels
+   * - 22
+     - tile
+     - hold repair of run 20, tile outline not yet fixed
+     - sign-off
+     - +25.0
+     - 0
+     - +7.6
+     - -
+     - 0
+     - 21,545 / 3,695
+     - Hold repair on both levels (goal die_area_um2 7,228.8 over 7,225: the outline then fixed at its frozen core)
+   * - 23
+     - top
+     - walker change (commit 39c86f5), 12 ps hold margin
+     - sign-off timing
+     - +12.3
+     - 0
+     - +5.0
+     - -
+     - -
+     - 29,367 synthesized
+     - Prism interval of the workload run
+   * - 24
+     - both
+     - release candidate (commit 3784a49), make signoff from a clean checkout
+     - sign-off
+     - +36.6
+     - 0
+     - -4.3
+     - -
+     - 0
+     - 44,921 / 7,122 (top)
+     - Release 1.0 run (top hold -4.3 ps in the shift mode at an AXI port, flat timing -1.7 ps: the shift mode's AXI budgets then counted from axi_clk)
+   * - 25
+     - both
+     - release 1.0 (commit 65175ad), make signoff from a clean checkout
+     - sign-off
+     - +9.8 tile, +36.6 top
+     - 0
+     - +8.5 tile, +11.5 top
+     - -
+     - 0
+     - 21,574 / 3,700 (tile), 44,921 / 7,122 (top)
+     - Release 1.0 run (tile SIGNOFF PASS, top SIGNOFF OPEN on the prism interval goal)

@@ -45,31 +45,12 @@ before.
 Results
 -------
 
-Both levels were taken from ``build/flow/dsc_tile/final/dsc_tile.v`` (MD5
-8f2ac7a2) and ``build/flow/dsc_top/final/dsc_top.v`` (MD5 a18639b4). A run
-on the tile netlist before its last rebuild (MD5 e69aa3bf) with the same top
-passed as well, with 1,031 and 1,026 registers in place of 1,029 and 1,024
-in stall_toggle.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Registers followed
-     - Flops followed
-     - Outside the held region
-   * - top
-     - 218 and 6 SRAM read ports
-     - 7,500 and 608 read data bits
-     - 793 flops
-   * - each tile
-     - 107
-     - 4,410
-     - 1 flop (``run3``)
-   * - eight tiles
-     - 856
-     - 35,280
-     - 8 flops
+The figures are from the release run (``make signoff`` on a clean checkout
+of commit 65175ad), on its final netlists ``dsc_tile.v`` (MD5 604cd3d2) and
+``dsc_top.v`` (MD5 dbdfc408). The check followed 239 registers of the top
+(8,680 flops, the SRAM read data included) and 107 registers (4,410 flops) in
+each of the eight tiles. An earlier run of the check on the netlists of the
+frozen walker (tile MD5 8f2ac7a2, top a18639b4) passed as well.
 
 .. list-table::
    :header-rows: 1
@@ -81,16 +62,16 @@ in stall_toggle.
      - Latest hold edge
      - Changes at held edges
    * - stall_toggle
-     - 2,036
-     - 3,770 of 7,479
-     - 1,029 of 1,080
-     - 4 (1,024 registers)
+     - 1,900
+     - 3,585 of 7,097
+     - 1,045 of 1,095
+     - 4 (1,039 registers)
      - 0
    * - stall_phase
-     - 137
-     - 1,182 of 11,691
-     - 858 of 1,080
-     - 4 (808 registers)
+     - 1,681
+     - 4,380 of 47,931
+     - 944 of 1,095
+     - 4 (918 registers)
      - 0
    * - idle with ``+idle_stall``
      - 8
@@ -101,10 +82,14 @@ in stall_toggle.
 
 ::
 
-  stall_toggle: 2036 falls of cand_ready, 3770 held edges of 7479, the latest held from edge 4 (1024 registers, such as u_cand_output.mid), limit 4
-  stall_phase: 137 falls of cand_ready, 1182 held edges of 11691, the latest held from edge 4 (808 registers, such as u_cand_output.mid), limit 4
+  stall_toggle: 1900 falls of cand_ready, 3585 held edges of 7097, the latest held from edge 4 (1039 registers, such as u_cand_output.mid), limit 4
+  stall_phase: 1681 falls of cand_ready, 4380 held edges of 47931, the latest held from edge 4 (918 registers, such as u_cand_output.mid), limit 4
   idle_stall: 8 falls of cand_ready, 800 held edges of 2053, no register moved in the edges before a hold, limit 4
   STALL HOLD PASS
+
+The stall_phase run now holds more stalls than before, because it also runs
+the output buffer's directed stall case. The step took 400 s in the release
+run.
 
 Every register that moves near a stall holds from edge 4, and none moved at
 a held edge, so the netlists meet the four-cycle limit in these runs. All
