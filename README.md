@@ -22,38 +22,46 @@ is given the unit of the nearest named cell on its nets. The routed metal of
 the top and of one tile is in `doc/images/dsc_top_routed.png` and
 `doc/images/dsc_tile_routed.png` (`flow/picture_layout.py`).
 
-**Status.** Both levels are routed to GDS and signed off whole. The tile gives
-SIGNOFF PASS. The top gives SIGNOFF OPEN: every check passes but the prism
-interval goal (1.009 cycles against at most 1.0), which stands in
-`signoff/pending` with its cause. The design is therefore not signed off.
-The RTL is frozen at commit 060442c.
+**Status.** Release 1.0 is commit 65175ad (`doc/release.rst`). One
+`make signoff` from a clean checkout with `build/` empty gave SIGNOFF PASS for
+`dsc_tile` and SIGNOFF OPEN for `dsc_top`, whose one open item is the prism
+interval goal (1.015 cycles against at most 1.0), listed in `signoff/pending`
+with its causes after three changes aimed at it. Every project check passed,
+and `make handoff` built every view from the same run (its manifest is in
+`doc/release.rst`). The design is therefore not signed off.
 
 ## Targets and results
 
-The sign-off figures come from `signoff run --record` on the RTL of commit
-060442c with the flow of commit 89b0d3f (`runs/signoff.csv`, and the excerpts
-`runs/signoff_dsc_tile.txt` and `runs/signoff_dsc_top.txt`). The project's own
-checks ran on the same final netlists.
+Every figure below comes from the release run, `make signoff` on a clean
+checkout of commit 65175ad, which recorded the sign-off figures in
+`runs/signoff.csv`. Excerpts of its report are in `runs/signoff_dsc_tile.txt`,
+`runs/signoff_dsc_top.txt` and `runs/release_1_0.rst`.
 
 | Target | Specification | Tile | Top | From |
 |---|---|---|---|---|
-| Setup slack, SS, extracted, 5% OCV | at least 0 at 941 ps | +4.9 ps | +34.3 ps | sign-off |
-| Hold slack, worst corner | at least 0 | +12.0 ps (FF) | +14.6 ps (FF, shift mode) | sign-off |
-| Scan shift at 100 MHz | met | setup +7.0 ns | met | sign-off, shift mode |
-| Clock skew across the hierarchy | at most 100 ps | 14 ps in the tile | 45 ps over every register of both levels | flat timing check |
-| Flat timing (both levels together) | no negative slack | | setup +7.4 ps, hold +12.3 ps | flat timing check |
-| Static IR drop | 1% tile, 2% top | 0.18% | 1.12% | sign-off (top fed over its M9 pins: see open items) |
-| Cells (limit) | 21,000 (42,000) and 17,000 (34,000) | 19,383 synthesized, 23,129 placed | 27,741 synthesized, 51,817 placed (182,771 with the tiles) | sign-off |
-| Utilization | tile 58% | 56.6% | 77.5% (die 455 x 207 um) | sign-off |
+| Setup slack, SS, extracted, 5% OCV | at least 0 at 941 ps | +9.8 ps | +36.6 ps | sign-off |
+| Hold slack, worst corner and mode | at least 0 | +8.5 ps (FF) | +11.5 ps (FF, both modes) | sign-off |
+| Scan shift at 100 MHz | met | setup +7.04 ns | setup +6.80 ns | sign-off, shift mode |
+| Clock skew across the hierarchy | at most 100 ps | 15 ps in the tile | 40 ps over every register of both levels | flat timing check |
+| Flat timing (both levels together) | no negative slack | | setup +6.8 ps (SS), hold +8.7 ps (FF), `scan_en` hold +44.3 ps in the shift mode | flat timing check |
+| Static IR drop, fed over the M9 pins | 1% tile, 2% top | 0.20% | 1.10% (7.7 mV) | sign-off |
+| Cells (limit) | 21,000 (42,000) and 17,000 (34,000) | 19,410 synthesized, 21,574 placed | 29,620 synthesized, 44,921 placed (184,866 with the tiles) | sign-off |
+| Die (frozen outline) | tile at most 7,225 um2, top at most 94,400 um2 | 7,224 um2 (84.67 x 85.32 um) | 94,383 um2 (455.17 x 207.36 um) | sign-off |
+| Utilization | tile 58% | 54.4% | 77.1% | sign-off |
 | SLVT cells | at most 25% per level | 0% | 0% | SLVT check |
-| Flops behind clock gates | at least 90% | 99.95% (4,409 of 4,411) | 99.37% (8,241 of 8,293) | gated-flop check |
-| Idle power | at most 15% of full load | 4.74% (1.75 mW against 36.9 mW in the eight tiles) | 9.79% (1.21 mW against 12.4 mW in the top's own cells), 6.01% for the whole (2.96 mW against 49.3 mW of standard cells) | idle-power check, extracted parasitics, two start-state seeds (record in `runs/idle_power.rst`) |
-| Prism rate into the culler | one per cycle (figure at most 1.0) | | 1.009 (open) | testbench workload run |
-| Survivor interval | at most 8 cycles | | 4.066 | testbench survivors run |
-| Stall hold | every pipeline register holds within 4 cycles | held from edge 4 (107 registers in each of the 8 tiles) | held from edge 4 (224 registers), nothing moved while held in the idle run | stall-hold check on the final netlists (record in `runs/stall_hold.rst`) |
+| Flops behind clock gates | at least 90% | 99.95% (4,409 of 4,411) | 99.41% (8,813 of 8,865) | gated-flop check |
+| Idle power | at most 15% of full load | 3.93% (1.45 mW against 36.9 mW in the eight tiles) | 9.86% (1.25 mW against 12.7 mW in the top's own cells), 5.44% for the whole (2.70 mW against 49.6 mW of standard cells) | idle-power check over the whole windows, extracted parasitics, two start-state seeds (`runs/idle_power.rst`) |
+| Prism rate into the culler | one per cycle (figure at most 1.0) | | 1.015 (open) | testbench workload run (`runs/prism_interval.rst`) |
+| Survivor interval | at most 8 cycles | | 4.041 | testbench survivors run |
+| Stall hold | every pipeline register holds within 4 cycles | held from edge 4 (107 registers in each of the 8 tiles) | held from edge 4 in stall_toggle and stall_phase (239 registers of the top followed), nothing moved in the idle run with `cand_ready` falling | stall-hold check on the final netlists (`runs/stall_hold.rst`) |
 | Four-state reset | no control output unknown after reset | | passes | four-state reset check |
-| Scan chains | every chain shifts | 2 chains of 2,205 or 2,206 | 4 own chains of 2,073 | scan shift check |
+| Scan chains | every chain shifts | 2 chains of 2,205 or 2,206 | 4 own chains of 2,216, and the 16 tile chains through the top | scan shift check |
 | DRC, LVS | clean | 0, pass | 0, pass | sign-off |
+
+The static IR drop is fed over every M9 pin shape, as the GPU's grid feeds the
+block. The drop from the bumps through that grid lies outside these figures
+and is the chip's to budget (specification, Layers and power grid). Figures
+that rest on the SRAMs' typical-only views are estimates.
 
 ## Building and testing
 
@@ -72,10 +80,13 @@ synthesis, and the SLVT and clock-gate shares. The last line counts the steps
 that passed and failed.
 
 `make signoff` rebuilds both levels from the sources to GDS, runs the
-sign-off command on the tile and then on the top, and runs the project's own
-checks on the final netlists (four-state reset, stall hold, SLVT share, gated
-flops, scan shift, flat timing and skew, idle power, floorplan rules). It runs
-outside CI. `make handoff` writes the hand-off views of both levels into
+sign-off command on the tile and then on the top, each recording its figures
+in `runs/signoff.csv`, lists the three worst setup and hold paths of each
+level and mode, and runs the project's own checks on the final netlists
+(four-state reset, stall hold, SLVT share, gated flops, scan shift, flat
+timing and skew, idle power, floorplan rules). A level whose verdict is
+SIGNOFF OPEN, with its misses in `signoff/pending`, is counted as open. It
+runs outside CI and took 61 minutes on 8 threads in the release run. `make handoff` writes the hand-off views of both levels into
 `build/handoff/` from the routed databases: GDS, LEF, netlist, Liberty and
 SPEF at the slow, typical and fast corners, and an SDC for each mode with the
 port budgets as numbers. It reads each LEF back and checks its pin edges and
@@ -110,41 +121,51 @@ ASAP7 platform. `build/` holds every result and may be a link to another disk.
 
 ## Open items
 
-The top's prism interval goal is open (`signoff/pending`): the culler
-refuses about 0.9% of the prisms offered to it in the workload run, while
-leaves survive faster than the tiles take them and its output queue and the
-broadcast queue are full. In the same window the culler was offered a prism
-in only 65% of the cycles, so the walker, not the culler, sets the prism rate
-on that workload.
+The prism interval goal of the top is open (`signoff/pending`). The figure
+counts every cycle in which the walker offers the culler a prism or holds work
+back by its own rules, per prism that the culler takes (specification,
+Throughput). The walker was changed after the RTL freeze for it (three
+contexts, reuse of each store word for the sibling node, an early end-of-group
+token), which shortened the workload run by 3.2% and took the figure from
+1.069 to 1.015 under this definition. What remains is the culler refusing
+0.94% of the prisms while leaves survive faster than the tiles take them, and
+the next group's triangle waiting for the end-of-group token (0.55%). An
+8-entry broadcast queue would bring the figure to 1.007 for 519 flops and 24
+cycles of 40,041, so it was not built (`runs/prism_interval.rst`). The rate
+at which triangles arrive is set by the pyramid store's single port, which was
+busy in 96% of the window.
 
-Idle power is taken over the whole idle window and the whole 29 us steady
-window of the workload run, with the extracted parasitics of both levels. The
-gate-level runs start every flop and latch from a random value, because the
-clock-gate latches would otherwise stay unknown, so the figure is given for two
-start-state seeds, which agree within 0.02 points at each level.
+Mutants that the top-level testbench does not catch, each with the reason
+that no test at the ports reaches it, as far as we could find:
 
-The top's static IR drop is fed over every M9 pin shape of its grid, since
-the configuration names no bump positions, so that figure is optimistic.
-
-Mutants that the testbench does not catch, each listed because no test at the
-ports can reach it, as far as we could find:
-
-| Level | Mutant | Why no port test sees it |
+| Level | Mutant | Why the top-level testbench does not see it |
 |---|---|---|
-| top | tile 3, tester 0, `out_valid` stuck at 1; tile 3 `partial_valid` reset value and stuck value; tile 2 `compare_valid` reset value; tile 5 `hit_valid[0]` in `mask_valid` | every tile is the same hardened block, and the top reads the mask valid of tile 0 only, so the valid logic of tiles 1 to 7 drives nothing outside its tile |
-| top | walker, `loaded_padded[read_slot]` stuck at 1 in the root clock gate's enable | changes only when the walker's clock runs, which the function does not depend on; sign-off's proof of this did not finish in its time |
-| top | output, bit 1 of the returned credit count | blocks a read only with three or more candidates in flight toward the output buffer; a probe in a copy of the testbench saw at most two in every run |
-| tile | the root gate's clock inverted; `compare_valid` in the gate enable and its reset value; `capture_valid`'s reset | clocking and a valid in the first cycle after reset that the next prism pushes out of the mask; only timing or a four-state run could show them |
+| top | tile 3, tester 0, `out_valid` stuck at 1; tile 3 `partial_valid` reset value and its constant; tile 2 `compare_valid` reset value; tile 5 `hit_valid[0]` in `mask_valid` | every tile is the same hardened block, and the top reads the mask valid of tile 0 only, so the valid logic of tiles 1 to 7 drives nothing outside its tile |
+| top | output, bit 1 of the returned credit count | it holds up a read only with three or more candidates in flight toward the output buffer, and the design keeps at most two in flight (specification, Candidate output). The stall_phase run holds two in flight, with a word in the buffer behind the output register, on both axi_clk phases and near each group swap |
+| top | pyramid store, high half written on every access | a walker read still returns the old word and only overwrites that address, which the bench's runs never read again within the triangle's life, since each store word is read once when the sibling node follows at once. The prism-path unit testbench's `split_siblings` case expands two sibling nodes apart and catches it |
+| tile | the root gate's clock inverted; `compare_valid` in a tester's busy term and its reset value; `capture_valid`'s reset | clocking, and a valid in the first cycle after reset that the next prism pushes out of the mask; only timing or a four-state run could show them |
 
-The SRAM cells in the top's GDS are empty, because the kit has no layout for
-its SRAMs.
+Other weaknesses that we know of:
 
-The top's placed count (51,817 cells) is over its planned 34,000, which the
-limits hold the synthesized netlist to (27,741 cells): the clock tree and
-about 10,000 hold buffers came after synthesis.
-
-Weaknesses that remain: the tile's setup margin is 4.9 ps, on the root clock
-gate's test enable, whose budget in the functional mode is the common 600 ps
-of `scan_en`; the top's hold repair added about 10,000 buffers, mostly on scan
-links; and the output buffer's four words are never used beyond one in the
-testbench's runs.
+- The tile's setup margin is +9.8 ps at SS, on a slab tester's partial
+  product, and its hold margin +8.5 ps at FF. Flat timing across both levels
+  reads hold inside a tile a few ps worse than the tile alone.
+- Only one of the output buffer's four words can ever be used, because at
+  most two candidates are in flight toward it. The stall_phase run fills that
+  word on purpose.
+- The placement repair and the top's repeater step run before the flow sets
+  its don't-use list, so cells of the platform's `*xp*` pattern enter there
+  (runs/hold_repair.rst). Sign-off's DRC and routing checks pass with them.
+- The stall-hold check could not time the hold edge of a few registers that
+  never changed within three edges of a stall in either run
+  (`runs/stall_hold.rst`).
+- The idle-power limit is held on the whole design. The per-level shares are
+  reported and lie below it as well.
+- The hand-off SPEF comes from the router's extraction, and the kit has one
+  set of extraction rules, so the three corner files carry the same values.
+  The SRAM cells in the top's GDS are empty, because the kit has no layout for
+  its SRAMs.
+- The walker's mutants `leaf_emitted` on the ungated clock, the token without
+  `~emit_valid` and the sibling match without its context compare survive the
+  prism-path unit testbench (`runs/prism_path_unit.rst`), for the reasons
+  given there.
