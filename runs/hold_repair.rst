@@ -244,3 +244,13 @@ slack,electrical`` read setup +26.0 ps at SS and hold +11.3 ps (func) and
 +9.3 ps (shift) at FF. With the changed walker (commit 39c86f5) it read setup
 +12.3 ps and hold +5.0 ps, with 2,458 hold buffers. The release run's figures
 are in the run table.
+
+In the release run (commit 65175ad) the top had 2,394 hold buffers, 1,554 of
+them HB cells, and the tile 290. The tile's worst functional setup path was
+then ``gen_tester[0].u_tester.delta_mant[1][8]`` to
+``partial_far_high[1][21]`` at +9.8 ps (SS), and its worst path from a port
+``tile_id[0]`` to the root gate's enable at +12.8 ps. Idle power was 5.58% of
+full load in run 19 (a 1,000 ns sample without parasitics), 6.01% on the
+netlists of run 19 over the whole windows with parasitics, and 5.44% in the
+release run, which also holds the walker change, so the hold repair's own
+share of that change was not measured apart.
