@@ -2,175 +2,397 @@
 Codroipo-DSC integration notes
 ===============================
 
-Codroipo-DSC is the displaced-shell culler of one ray-tracing unit, placed 48
-times in the GPU, between the ray scheduler and the intersection units. It is
-delivered as one hard macro, ``dsc_top``, which contains eight instances of
-the hardened ``dsc_tile`` and six kit SRAMs. The block runs at 1.0625 GHz on
-ASAP7. Its timing is closed at the slow corner (SS, 0.63 V, 100 C) and checked
-for hold at the fast corner (FF, 0.77 V, 0 C) as well. The ports and registers are specified in the
-Codroipo-DSC interface document. These notes cover what the chip needs around
-the block.
+Codroipo-DSC is the displaced-shell culler of one ray-tracing unit. It sits
+between the ray scheduler and the intersection units and is placed 48 times
+in the GPU. It is delivered as one hard macro, ``dsc_top``, which contains
+eight instances of the hardened ``dsc_tile`` and six kit SRAMs. It runs at
+1.0625 GHz (941 ps) on ASAP7, and sign-off times it at the slow (SS, 0.63 V,
+100 C), typical and fast corners. The ports and registers are specified in
+the Codroipo-DSC interface document. These notes cover what the chip needs
+around the block.
+
+Every figure here comes from the release run (commit 65175ad). That run
+rebuilt both levels from a clean checkout with ``make signoff`` and then wrote
+the hand-off views with ``make handoff``, whose checks of the written
+constraints and abstracts passed. What the run left open is listed at the end.
 
 
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout (``make handoff``), from
-the routed databases of both levels. ``MANIFEST`` in the same folder lists each
-file with its size, SHA-256 checksum and the commit that it was built from.
+``make handoff`` copies or writes these files into ``build/handoff`` from the
+routed databases of both levels. ``MANIFEST`` in the same folder gives each
+file's size and SHA-256 checksum, the commit and any uncommitted change in the
+work tree. In the release run that change was ``runs/signoff.csv``, which
+``make signoff`` rewrites with the run's figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 34 66
 
-   * - View
+   * - Files
      - Content
-   * - GDS
-     - ``dsc_top`` with the eight tiles merged in
-   * - LEF
-     - abstract of ``dsc_top`` and of ``dsc_tile``, with signal pins, supply
-       pins (M9 at the top, M6 in the tile) and obstructions by layer
-   * - Liberty
-     - timing view of each level at the slow, typical and fast corners. The
-       kit's SRAM views are typical only, so an arc that passes through an
-       SRAM is an estimate at the slow and fast corners. The header of each
-       view lists such ports.
-   * - Netlist
-     - final Verilog netlist of ``dsc_top`` and ``dsc_tile`` with scan
-       stitched
-   * - SPEF
-     - extracted parasitics of both levels at the slow, typical and fast
-       corners. The kit has one set of extraction rules, so the three files
-       carry the same values.
-   * - SDC
-     - one file per level and mode, ``func`` and ``shift``, written from the
-       routed database. It sources no other file. Port delays are numbers,
-       counted from the clock arrival at the register that ``-reference_pin``
-       names, and the file's header gives that arrival at each corner.
-
-The ``func`` constraints define ``clk`` at 941 ps and ``axi_clk`` as a clock
-generated on the output of the divider's clock gate, with the port budgets of
-the interface document. The ``shift`` constraints define ``clk`` at 10 ns
-with ``scan_en`` at 1.
-
-
-Clocks
-======
-
-The chip supplies only ``clk``. ``axi_clk`` is divided from it inside the
-block and is not a port. The clock pin is on the north edge above the centre of
-the tile array. The Liberty view gives the block's insertion delay, and the
-chip's tree should balance the block's ``clk`` pin against the registers that
-talk to it. Inside the block the skew across both levels is at most 100 ps,
-and the port budgets count from the mean clock arrival at the block's
-registers.
-
-The AXI master must be on ``clk`` and use ``axi_phase`` as its enable. It
-launches its AXI outputs and samples the block's AXI outputs only at the
-``clk`` edges that end a cycle in which ``axi_phase`` is 1. The AXI ports have
-941 ps budgets against ``axi_clk``, which is one ``clk`` cycle, so the master's
-paths are ordinary single-cycle paths on ``clk``. ``axi_phase`` is 0 while
-``rst_n`` holds the divider, and the master must not advance its AXI state
-then. ``s_axi_aresetn`` is synchronous to ``axi_clk``, so the chip must drive
-it from a ``clk`` register that changes only at those same edges.
-
-
-Reset sequencing
-================
-
-``rst_n`` is synchronous to ``clk``, so the chip must synchronize its reset to
-``clk`` before the block's pin, with a 470 ps budget. ``clk`` must run while
-``rst_n`` is low, because the block's reset is clocked through a tree of
-registers and because the register interface needs ``axi_clk`` edges before
-the divider is held. The minimum length of each reset is in the reset table of
-the interface document.
-
-A typical power-up holds ``rst_n`` and ``s_axi_aresetn`` low together for at
-least the longer minimum length, then releases both. The two resets can be
-released in either order. The AXI interface answers once both have ended and
-two further ``axi_clk`` edges have passed. A master that is already driving
-requests simply waits for the ready signals, and no transfer is lost or half
-taken. Resetting ``s_axi_aresetn`` alone, for example after a bus error in the
-AXI fabric, leaves the culler and its counters running.
-
-After ``rst_n`` the scheduler starts a new group. Rays, triangles and
-candidates that were in flight are discarded, and the counters and error flags
-read 0.
-
-
-Candidate receiver
-==================
-
-``cand_ready`` is also the stall of the whole block. The intersection units
-must drive it independently of ``cand_valid``. They may lower it to stall the
-block, but must not wait for a candidate before raising it, because a low
-``cand_ready`` holds the pipeline and the block can then offer nothing more.
-A receiver built as ``cand_ready = cand_valid & space`` hangs the block, while
-``cand_ready = space`` is correct.
-
-The ray and triangle senders must likewise offer each stream without waiting
-for the other port.
-
-
-Scan
-====
-
-The block has 20 scan chains, shifted at 100 MHz with ``scan_en`` at 1.
-
-==========  ===============================  ==================
-Bits        Chain                            Level
-==========  ===============================  ==================
-2t+c        chain c (0, 1) of tile t (0-7)   ``dsc_tile``
-19:16       the top's own four chains        ``dsc_top``
-==========  ===============================  ==================
-
-Each clock gate passes the clock in the shift mode, and ``axi_clk`` runs
-with ``clk``, so the AXI registers shift on the same chains as the rest. The
-divider register is on no chain. The chain lengths follow from the stitched
-netlist. Only the shift is a timed mode. There is no separate capture mode in
-the constraints. ``scan_en`` must be held at 0 in functional operation, and
-``rst_n`` should be applied after a scan test before functional use.
-
-
-Power
-=====
-
-The block has one supply, VDD and VSS, on M8 and M9. The chip's grid must
-connect to every M9 pin shape of the block, because the block's sign-off feeds
-each supply net over all of them. The static IR drop inside the block is at
-most 3% per rail, 1% inside a tile and 2% at the top, counted from the M9 pins.
-The drop from the bumps through the chip's grid to those pins comes on top of
-these and is the chip's to budget.
-
-The IR-drop analysis assumes 4 mW for each of the six SRAMs. If the memories
-that the chip finally uses draw more, the top's drop has to be checked again.
+   * - ``dsc_top.gds``, ``dsc_tile.gds``
+     - layout, the top with the eight tiles merged in. The six SRAM cells
+       of the top are empty, because the kit has no SRAM layout.
+   * - ``dsc_top.lef``, ``dsc_tile.lef``
+     - abstract with signal pins, supply pins and obstructions by layer
+   * - ``dsc_top.v``, ``dsc_tile.v``
+     - final netlists with the scan chains stitched. ``dsc_top.v`` holds only
+       the top module, so the chip needs ``dsc_tile.v`` with it.
+   * - ``dsc_top_slow.lib``, ``dsc_top_typical.lib``, ``dsc_top_fast.lib``
+       and the same three for ``dsc_tile``
+     - timing view at each corner, with the clock insertion delay on ``clk``
+   * - ``dsc_top_slow.spef``, ``dsc_top_typical.spef``,
+       ``dsc_top_fast.spef`` and the same three for ``dsc_tile``
+     - extracted parasitics. The kit has one set of extraction rules, so the
+       three corners carry the same values.
+   * - ``dsc_top.func.sdc``, ``dsc_top.shift.sdc`` and the same two for
+       ``dsc_tile``
+     - constraints of each mode, written from the routed database with the
+       port budgets as numbers. The header of each file gives the clock
+       arrival that the budgets count from.
 
 
 Floorplan and pins
 ==================
 
-The outline is about 430 by 196 um (2.2 to 1). The final size is in the LEF.
-The SRAMs and feeders are on the west side and the tiles in two rows of four on
-the east.
+The top's LEF outline is 455.166 by 207.36 um, with its origin at the
+south-west corner. The SRAMs and feeder units are on the west side and the
+tiles stand in two rows of four from x = 92.2 um to x = 447.1 um. The block
+routes signals on M1 to M7 and its supply on M8 and M9, and the LEF obstructs
+M1 to M9 over the whole outline, so the chip cannot route over the block.
 
-=================================  ===============================
-Ports                              Edge
-=================================  ===============================
-``ray_*``, ``tri_*``               west
-``cand_*``                         east, at the south end
-``s_axi_*``                        north, above the feeders
-``clk``                            north, above the tile array
-=================================  ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 10 44
 
-The LEF gives the exact position and layer of every pin, including ``rst_n``,
-``axi_phase`` and the scan ports. The block uses M1 to M7 for signals and M8
-and M9 for power, so the chip cannot route over it.
+   * - Ports
+     - Edge
+     - Layer
+     - Position along the edge (um)
+   * - ``ray_*`` (131 pins)
+     - west
+     - M4
+     - y = 162.9 to 206.5
+   * - ``tri_*`` (131 pins)
+     - west
+     - M4
+     - y = 19.9 to 111.1
+   * - ``cand_*`` (98 pins)
+     - east
+     - M4
+     - y = 0.8 to 15.2, the south end
+   * - ``s_axi_*`` (107 pins)
+     - north
+     - M5
+     - x = 0.8 to 91.9
+   * - ``scan_en``, ``scan_in``, ``scan_out`` (41 pins)
+     - north
+     - M5
+     - x = 20.9 to 84.4, among the AXI pins
+   * - ``rst_n``, ``axi_phase``
+     - north
+     - M5
+     - x = 92.0 and 92.1
+   * - ``clk``
+     - north
+     - M5
+     - x = 272.6, above the middle of the tile array
+   * - ``VDD``, ``VSS``
+     - 
+     - M9
+     - vertical straps, described under Power
+
+The tile's LEF (84.672 by 85.32 um) has every signal pin on its north edge on
+M3 and M5, and its supply on 16 M6 straps for each net. The chip needs the
+tile's views only for the netlist and for flat timing, since the tiles lie
+inside the top's outline.
 
 
-What is not yet delivered
-=========================
+Clocks
+======
 
-These notes give no layout or sign-off figures. Those results, with what has
-passed and what has not, are in the results table of the README, which also
-says whether the block is signed off. Views built from a database that is not
-signed off are marked so there.
+The chip supplies only ``clk``. ``axi_clk`` is ``clk`` divided by two inside
+the block and is not a port. The top's Liberty view carries the insertion
+delay from the ``clk`` pin to the block's registers as its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, as tables over the
+transition at the pin. The chip's tree should balance the block's ``clk`` pin
+against the registers that talk to the block, using these values.
+
+.. list-table:: Insertion delay of a rising ``clk`` with a 20 ps transition at the pin (``dsc_top_*.lib``)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Corner
+     - Shortest (ps)
+     - Longest (ps)
+   * - slow
+     - 352.1
+     - 415.5
+   * - typical
+     - 265.7
+     - 318.9
+   * - fast
+     - 215.9
+     - 267.5
+
+Inside the block the skew across both levels is at most 100 ps. The flat
+timing check over the 44,159 registers of both levels gave 38.5 ps at the
+slow corner and 40.3 ps at the fast corner.
+
+The AXI master must be on ``clk`` and use ``axi_phase`` as its enable. It
+launches its AXI outputs and samples the block's AXI outputs only at the
+``clk`` edges that end a cycle in which ``axi_phase`` is 1. With the AXI
+budgets below, the master's paths are ordinary single-cycle paths on ``clk``.
+``axi_phase`` is 0 while ``rst_n`` holds the divider, and the master must not
+advance its AXI state then.
+
+
+Port budgets
+============
+
+A budget is the part of the cycle taken outside the block, given as the
+``-max`` input or output delay. The ``-min`` delay is 0 for every port, so the
+chip must not change an input before the reference arrival below. Budgets
+count from the clock arrival at one register, which the hand-off SDC names
+with ``-reference_pin``. It is the register nearest the mean arrival over all
+registers of that clock, and it lies within 1.4 ps of that mean at every
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Ports
+     - Clock
+     - Functional mode (ps)
+     - Shift mode (ps)
+   * - ``ray_*``
+     - ``clk``
+     - 376
+     - 2,500
+   * - ``tri_*``
+     - ``clk``
+     - 470
+     - 2,500
+   * - ``cand_*``
+     - ``clk``
+     - 423
+     - 2,500
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 941
+     - 2,500
+   * - ``rst_n``
+     - ``clk``
+     - 470
+     - 2,500
+   * - ``axi_phase``
+     - ``clk``
+     - 423
+     - 2,500
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 188
+     - 2,500
+   * - ``scan_en``
+     - ``clk``
+     - held at 0
+     - 2,500, held at 1
+
+.. list-table:: Reference registers and their clock arrival (header of ``dsc_top.func.sdc`` and ``dsc_top.shift.sdc``)
+   :header-rows: 1
+   :widths: 12 46 14 14 14
+
+   * - Clock
+     - Reference register
+     - Slow (ps)
+     - Typical (ps)
+     - Fast (ps)
+   * - ``clk``
+     - ``u_prism_path.u_walker.u_queue1.entries[31]$_DFFE_PP_/CLK``
+     - 387.4
+     - 291.3
+     - 237.4
+   * - ``axi_clk``
+     - ``u_regs.write_address[9]$_DFFE_PP_/CLK``
+     - 397.4
+     - 303.7
+     - 251.1
+
+
+Resets
+======
+
+Both resets are synchronous and active low, so the chip must synchronize its
+reset to ``clk`` before the ``rst_n`` pin. ``clk`` must run while ``rst_n`` is
+low, because the block's reset is clocked through a tree of registers.
+``s_axi_aresetn`` is synchronous to ``axi_clk``, so the chip must drive it
+from a ``clk`` register that changes only at the edges that ``axi_phase``
+marks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 26 38
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles
+     - the whole block, with its counters and its AXI channel state
+   * - ``s_axi_aresetn``
+     - ``axi_clk``
+     - 1 ``axi_clk`` cycle
+     - the AXI channel state only. The culler and its counters keep running.
+
+A typical power-up holds both resets low together for at least the
+``rst_n`` minimum and then releases them in either order. A master that drives requests
+early simply waits for the ready signals, and no transfer is lost or half
+taken. The edge on which each port accepts again after a reset is given in
+the reset table of the interface document. After ``rst_n`` the scheduler
+starts a new group, because rays, triangles and candidates in flight are
+discarded.
+
+
+Candidate receiver
+==================
+
+``cand_ready`` is also the stall of the whole block, so the intersection units
+must drive it independently of ``cand_valid``. They may lower it to stall the
+block, but must not wait for a candidate before raising it. A low
+``cand_ready`` holds the pipeline, and the block can then offer nothing more.
+A receiver built as ``cand_ready = cand_valid & space`` hangs the block, while
+``cand_ready = space`` is correct. The ray and triangle senders must likewise
+offer each stream without waiting for the other port.
+
+
+Scan
+====
+
+The block has 20 scan chains, which shift at 100 MHz with ``scan_en`` at 1.
+Chain k enters on ``scan_in[k]`` and leaves on ``scan_out[k]``. The tiles'
+chains pass through the top's ports with no top flop on them. The lengths
+below come from the scan shift check of the release run, which traced every
+chain in the final netlists of both levels and shifted a random pattern
+through all 20 in the simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 16 24
+
+   * - Chains
+     - Contents
+     - Flops each
+     - ``scan_out``
+   * - 2t (t = 0 to 7)
+     - chain 0 of tile t
+     - 2,205
+     - inverted
+   * - 2t+1
+     - chain 1 of tile t
+     - 2,206
+     - not inverted
+   * - 16 to 19
+     - the top's own chains
+     - 2,216
+     - not inverted
+
+The 44,152 scan flops are all on chains. The divider register is the one flop
+without scan. A full load takes as many shift cycles as the longest chain,
+22.2 us at 100 MHz. Each
+clock gate passes the clock in the shift mode and ``axi_clk`` runs with
+``clk``, so the AXI registers shift on the same chains as the rest. The shift
+is the only timed test mode, and there is no separate capture mode in the
+constraints. ``scan_en`` must be 0 in functional operation, and ``rst_n``
+should be applied after a scan test before functional use.
+
+
+Power
+=====
+
+The block has one supply, ``VDD`` and ``VSS``. Each net has 21 vertical
+straps on M9, 1.6 um wide at a pitch of 21.6 um, running from y = 2.15 um to
+y = 205.21 um. The ``VSS`` straps lie 3.2 um west of the ``VDD`` straps. The
+chip's grid must connect to every one of these shapes, because sign-off feeds
+each net over all 21 of them.
+
+The static IR drop limit is 3% per rail, shared between the levels because
+their drops add. A tile may lose 1% from its M6 pins to its cells and the top
+2% from its M9 pins to the tile pins, the SRAMs and its own cells. Sign-off
+computes the drop at the typical corner (0.7 V) with the power of the
+testbench's workload run, 89.2 mW for the whole block. That is about 127 mA,
+an estimate because it includes the SRAMs' assumed power.
+
+.. list-table:: Static IR drop (sign-off reports of ``dsc_tile`` and ``dsc_top``)
+   :header-rows: 1
+   :widths: 14 12 22 22 30
+
+   * - Level
+     - Limit
+     - ``VDD``
+     - ``VSS``
+     - Fed over
+   * - tile
+     - 1%
+     - 1.37 mV (0.20%)
+     - 1.28 mV (0.18%)
+     - every M6 pin shape
+   * - top (estimate)
+     - 2%
+     - 7.71 mV (1.10%)
+     - 6.26 mV (0.89%)
+     - every M9 pin shape
+
+The top's worst point is at the low half of the pyramid store, an SRAM on the
+west side. The drop from the bumps through the GPU's grid to the M9 pins comes
+on top of these figures and is the chip's to budget. The analysis assumes
+4 mW for each of the six SRAMs. If the memories that the chip finally uses
+draw more, the top's drop must be checked again.
+
+
+Typical-only SRAM views
+=======================
+
+The kit's SRAMs have typical views only (TT, 0.7 V, 25 C), so every figure
+that rests on them is an estimate. The header of each top Liberty view states
+that no port arc passes through an SRAM, because registers stand between
+every port and every SRAM. The clock tree path arcs do include the SRAM clock
+pins' typical capacitance. The constraints widen the SRAMs' typical delays
+by 10% early and late at every corner, and sign-off marks each path that
+touches an SRAM as an estimate. The top's power and IR drop rest on the SRAM
+power assumed under Power. DRC and LVS took the SRAMs as their LEF pins, and
+their cells in the GDS are empty. The chip must merge the layout of the
+memories that it uses and check the top's timing and IR drop again with their
+views.
+
+
+Open items
+==========
+
+The block is not signed off. In the release run the tile gave SIGNOFF PASS
+and the top gave SIGNOFF OPEN, with every check passed except the prism
+interval goal. The workload run took 1.015 cycles per prism into the culler
+against at most 1.0. It concerns the block's throughput only and changes no
+port rule or figure in these notes. The cause is recorded with the item in
+``signoff/pending``.
+
+These were not run or rest on assumptions:
+
+* The IR drop holds every M9 strap at an ideal supply, as the GPU's grid is
+  taken to feed each of them. The drop up to the straps is not in the
+  block's figures.
+* The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
+  the cells' pins and extracted no device, and at the top it checked the
+  tiles only as far as their pins.
+* DRC ran on a sample of windows (194 of the top's 966 and 36 of the
+  tile's 81).
+* The equivalence checks compare the functional mode only (``scan_en`` at 0),
+  and the scan paths are covered by the shift simulation above. The check of
+  the netlists against the RTL is not a full proof at either level. At the
+  top 220 of 28,574 compare points, and in the tile 445 of 13,242, rest on
+  20,000 random cycles.
+* No timing of the chip around the block was run with the hand-off views.
