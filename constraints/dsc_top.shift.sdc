@@ -35,8 +35,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 # The tester drives and samples every port with a quarter of the shift
 # period outside. Only the scan ports move during a shift. The register
 # interface's ports count from axi_clk, as in the functional mode, because
-# its registers sit behind the divider's gate and are clocked about 50 ps
-# after the mean of clk.
+# its registers sit behind the divider's gate. Their mean arrival is 10 to
+# 14 ps after that of clk, and one of them read 50 ps after the early
+# arrival of clk's reference register.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register_interface [at_mean_arrival axi_clk]

@@ -9,7 +9,8 @@ every project check. It took 61 minutes on 8 threads. The README's results,
 ``runs/signoff.csv`` and the excerpts in ``runs/`` come from that run, and
 ``runs/release_1_0.rst`` holds a short excerpt of its log. Later commits add
 the documents of the run and a case of the prism-path unit testbench, and
-change no source of the layout or of the top-level testbench.
+change no source of the layout or of the top-level testbench. One comment
+of the shift constraints was corrected after the run.
 
 Verdicts
 ========
