@@ -254,3 +254,18 @@ full load in run 19 (a 1,000 ns sample without parasitics), 6.01% on the
 netlists of run 19 over the whole windows with parasitics, and 5.44% in the
 release run, which also holds the walker change, so the hold repair's own
 share of that change was not measured apart.
+
+Tile outline (run 22)
+---------------------
+
+The whole sign-off of the tile after run 20 failed its die-area goal::
+
+   FAIL  goals        0 of 1 items passed, 0 s
+           fail die_area_um2: 7228.8 (at most 7225)
+
+The floorplan sized the tile's core from each synthesized netlist, and the
+functional SDC with ``scan_en`` held at 0 moved the netlist's area enough to
+add one site column (core 82.57 um wide against the frozen 82.512 um). That
+would also have widened the top by four columns. The floorplan now takes the
+frozen core, 82.512 by 83.16 um, and prints the estimate beside it, which
+fills 58.0% of it. The release run's tile was 7,224.2 um2.

@@ -52,3 +52,25 @@ The top's one open item is the prism interval goal, listed in
    PASS check_abstract dsc_top
    PASS check_abstract dsc_tile
    PASS handoff_manifest build/handoff: 22 views, 0 other files, commit 65175ad51f01 with uncommitted changes
+
+Release candidate (run 24)
+--------------------------
+
+The first ``make signoff`` on a clean checkout, of commit 3784a49, ended with
+10 steps passed and 2 failed. Sign-off of the top failed one slack item::
+
+   FAIL  slack        35 of 36 items passed, 147 s
+           fail hold/shift/FF: -0.004285 ns (at least 0), s_axi_awaddr[4] to u_regs.write_address[4]$_DFFE_PP_/D; 2 of 20953 endpoints miss, by 0.007128 ns in all
+
+and the flat timing check read ``shift.fast: ... hold=-1.7``. The shift
+constraints counted every port from the mean arrival of ``clk``, while the
+AXI registers sit behind the divider's clock gate. The path report showed the
+capturing register's clock at 276.5 ps against 226.7 ps at the reference
+register, and the flow repairs hold in the functional mode only, where these
+ports count from ``axi_clk``. A port on a divided clock gets that clock at the
+boundary, so the shift constraints now count the register interface's ports
+from ``axi_clk`` as the functional ones do (commit acb78e9). On the same
+layout, whose netlists had the same checksums, ``signoff run --only
+slack,sdc,constrained,clocks,exceptions`` then passed with the worst hold at
++11.5 ps in both modes, and the flat check passed with +8.7 ps. Every other
+step of the candidate passed, with the figures that the release run repeated.
