@@ -12,7 +12,7 @@ TOP_NETLIST ?=
 require = @test -n "$($(1))" || { echo "FAIL: $(1) is not set"; exit 1; }
 
 .PHONY: check-four-state check-slvt check-clock-gates check-idle-power check-scan check-flat-timing \
-  check-stall-hold check-stall-hold-ungated
+  check-stall-hold check-stall-hold-ungated check-dont-use check-dont-use-placed
 
 # four-state reset
 RESET_CYCLES ?= 8
@@ -35,6 +35,20 @@ check-clock-gates:
 	$(call require,TOP_NETLIST)
 	$(PYTHON) scripts/clock_gate_share.py $(TILE_NETLIST)
 	$(PYTHON) scripts/clock_gate_share.py --top dsc_top --partition dsc_tile $(TOP_NETLIST)
+
+# cells of the layout's don't-use list in the final netlists, and in the placed ones
+DONT_USE_COUNT = $(PYTHON) scripts/dont_use_count.py --patterns "$(LAYOUT_DONT_USE)"
+
+check-dont-use: | $(TILE_FINAL_STAMP) $(TOP_FINAL_STAMP)
+	$(DONT_USE_COUNT) --netlist dsc_tile=build/flow/dsc_tile/final/dsc_tile.v \
+	  --netlist dsc_top=build/flow/dsc_top/final/dsc_top.v
+
+# The landing checks place the tile alone, so the top's placed netlist is
+# counted only where its placement is current.
+check-dont-use-placed: | $(TILE_PLACE_STAMP)
+	$(if $(wildcard $(TOP_PLACE_STAMP)),,@echo "dsc_top: no current placement, its placed netlist is not counted")
+	$(DONT_USE_COUNT) --netlist dsc_tile=build/flow/dsc_tile/dsc_tile.place.v \
+	  $(if $(wildcard $(TOP_PLACE_STAMP)),--netlist dsc_top=build/flow/dsc_top/dsc_top.place.v)
 
 # idle power of the top and its tiles, both activities simulated on the same final netlists
 # The netlists and parasitics default to the last layout run of each level.

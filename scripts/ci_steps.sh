@@ -35,6 +35,7 @@ step place-tile make -s place-tile
 step equivalence-tile make -s equivalence-tile
 step early-tile make -s early-tile
 step floorplan-tile make -s check-floorplan-tile
+step dont-use-placed make -s check-dont-use-placed
 
 # top constraints on its synthesized netlist
 step synth-top make -s synth-top

@@ -1,5 +1,7 @@
 # Setup repair on the legalized placement
 
+# The flow's placement step sets no don't-use list of its own.
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 puts "Placed timing before repair"
@@ -7,7 +9,7 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 write_db $::env(RESULTS_DIR)/3_5_place_dp_unrepaired.odb
 
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+repair_timing_helper -setup
 detailed_placement
 check_placement
 

@@ -5,6 +5,9 @@
 # on the west, with the feeders between the columns and the tiles.
 source [file dirname [info script]]/columns.tcl
 
+# The flow's floorplan step repairs setup without a don't-use list.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster dsc_tile]
 set tile_width [ord::dbu_to_microns [$master getWidth]]
