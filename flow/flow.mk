@@ -80,6 +80,7 @@ TOP_EARLY_HASH := $(call content_hash,$(wildcard $(PROJECT_DIR)/signoff/dsc_top*
 TOP_ROUTE_HASH := $(call content_hash,$(FLOW_DIR)/common/congestion.tcl,$(TOP_PLACE_HASH))
 TILE_CHECK_HASH := $(call content_hash,$(PROJECT_DIR)/scripts/check_floorplan.tcl $(PROJECT_DIR)/signoff/dsc_tile.limits.toml,$(TILE_PLACE_HASH))
 TOP_CHECK_HASH := $(call content_hash,$(PROJECT_DIR)/scripts/check_floorplan.tcl $(PROJECT_DIR)/signoff/dsc_top.limits.toml,$(TOP_PLACE_HASH))
+TILE_ROUTED_CHECK_HASH := $(call content_hash,$(PROJECT_DIR)/scripts/check_floorplan.tcl $(PROJECT_DIR)/signoff/dsc_tile.limits.toml,$(TILE_FINAL_HASH) routed)
 
 TILE_SYNTH_STAMP := $(TILE_BUILD)/stamps/synth.$(TILE_SYNTH_HASH)
 TILE_PLACE_STAMP := $(TILE_BUILD)/stamps/place.$(TILE_PLACE_HASH)
@@ -96,9 +97,11 @@ TILE_EARLY_STAMP := $(TILE_BUILD)/stamps/early.$(TILE_EARLY_HASH)
 TOP_EARLY_STAMP := $(TOP_BUILD)/stamps/early.$(TOP_EARLY_HASH)
 TILE_CHECK_STAMP := $(TILE_BUILD)/stamps/check.$(TILE_CHECK_HASH)
 TOP_CHECK_STAMP := $(TOP_BUILD)/stamps/check.$(TOP_CHECK_HASH)
+TILE_ROUTED_CHECK_STAMP := $(TILE_BUILD)/stamps/check_routed.$(TILE_ROUTED_CHECK_HASH)
 
 .PHONY: synth-tile place-tile place-views-tile route-tile final-tile abstract-tile synth-top place-top route-top final-top \
-  pictures final-pictures equivalence-tile early-tile early-top check-floorplan check-floorplan-tile check-floorplan-top
+  pictures final-pictures equivalence-tile early-tile early-top check-floorplan check-floorplan-tile check-floorplan-top \
+  check-floorplan-routed
 
 synth-tile: $(TILE_SYNTH_STAMP)
 place-tile: $(TILE_PLACE_STAMP)
@@ -116,6 +119,7 @@ early-top: $(TOP_EARLY_STAMP)
 check-floorplan-tile: $(TILE_CHECK_STAMP)
 check-floorplan-top: $(TOP_CHECK_STAMP)
 check-floorplan: check-floorplan-tile check-floorplan-top
+check-floorplan-routed: $(TILE_ROUTED_CHECK_STAMP)
 
 # tile
 $(TILE_SYNTH_STAMP): SYNTH_DONT_USE := $(TILE_SYNTH_DONT_USE)
@@ -194,8 +198,13 @@ $(TILE_EARLY_STAMP): | $(TILE_PLACE_STAMP)
 	rm -f $(@D)/early.* && touch $@
 
 $(TILE_CHECK_STAMP): | $(TILE_PLACE_STAMP)
-	$(call layout_check,dsc_tile,$(TILE_BUILD),$(TILE_RESULTS))
+	$(call layout_check,dsc_tile,$(TILE_RESULTS)/3_place.odb,placed,$(TILE_BUILD)/check_floorplan.log)
 	rm -f $(@D)/check.* && touch $@
+
+# the same rules on the routed tile, with its utilization against the band
+$(TILE_ROUTED_CHECK_STAMP): | $(TILE_FINAL_STAMP)
+	$(call layout_check,dsc_tile,$(TILE_BUILD)/final/dsc_tile.odb,routed,$(TILE_BUILD)/check_floorplan_routed.log)
+	rm -f $(@D)/check_routed.* && touch $@
 
 # top
 $(TOP_SYNTH_STAMP): | $(TILE_PLACE_VIEWS_STAMP)
@@ -231,14 +240,14 @@ $(TOP_EARLY_STAMP): | $(TOP_PLACE_STAMP)
 	rm -f $(@D)/early.* && touch $@
 
 $(TOP_CHECK_STAMP): | $(TOP_PLACE_STAMP)
-	$(call layout_check,dsc_top,$(TOP_BUILD),$(TOP_RESULTS))
+	$(call layout_check,dsc_top,$(TOP_RESULTS)/3_place.odb,placed,$(TOP_BUILD)/check_floorplan.log)
 	rm -f $(@D)/check.* && touch $@
 
-# floorplan and scan rules: $(call layout_check,NAME,BUILD,RESULTS)
-layout_check = CHECK_ODB=$(3)/3_place.odb CHECK_LEVEL=$(1) CHECK_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
-	$(LAYOUT) -exit -no_splash $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(2)/check_floorplan.log 2>&1; \
-	status=$$?; grep -E '^(MISS|PASS|FAIL)' $(2)/check_floorplan.log; \
-	[ $$status -eq 0 ] || echo "FAIL check_floorplan $(1): exit $$status ($(2)/check_floorplan.log)"; exit $$status
+# floorplan and scan rules: $(call layout_check,NAME,ODB,STAGE,LOG)
+layout_check = CHECK_ODB=$(2) CHECK_LEVEL=$(1) CHECK_STAGE=$(3) CHECK_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+	$(LAYOUT) -exit -no_splash $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(4) 2>&1; \
+	status=$$?; grep -E '^(MISS|PASS|FAIL)' $(4); \
+	[ $$status -eq 0 ] || echo "FAIL check_floorplan $(1) $(3): exit $$status ($(4))"; exit $$status
 
 # pictures of the placed levels and of the top's congestion
 CELL_LEFS := $(SYNTH_CELL_LEFS:%=--lef %)

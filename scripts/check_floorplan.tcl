@@ -1,6 +1,16 @@
-# Floorplan and scan rules of a placed level; exits 1 on any miss
+# Floorplan and scan rules of a placed level, or of the routed tile; exits 1 on any miss
 
 set level $::env(CHECK_LEVEL)
+set stage placed
+if {[info exists ::env(CHECK_STAGE)]} {
+  set stage $::env(CHECK_STAGE)
+}
+if {$stage ni {placed routed}} {
+  error "CHECK_STAGE is placed or routed, not $stage"
+}
+if {$stage eq "routed" && $level ne "dsc_tile"} {
+  error "the routed stage is checked on the tile alone, not on $level"
+}
 set project [file normalize [file dirname [info script]]/..]
 read_db $::env(CHECK_ODB)
 
@@ -163,6 +173,8 @@ foreach rule $pin_rules {
 }
 
 # utilization
+# Cell area is counted as sign-off's utilization counts it, with the tap cells
+# and without fill, decap and macros.
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set cell_area 0.0
@@ -172,19 +184,30 @@ foreach inst [$block getInsts] {
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } else {
+  } elseif {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
 if {$level eq "dsc_tile"} {
-  # The routed tile is to be 58% full. The tree, repair and taps add 8 to
-  # 24% after placement on ASAP7, so the placed tile lies between 58 / 1.24
-  # and 58 / 1.08 of its core.
-  set goal [setting $config TILE_UTILIZATION]
+  set band [setting $config TILE_UTILIZATION_BAND]
+  if {[llength $band] != 2 || ![string is double -strict [lindex $band 0]]
+      || ![string is double -strict [lindex $band 1]] || [lindex $band 0] >= [lindex $band 1]} {
+    error "TILE_UTILIZATION_BAND is two fractions, low and high, not $band"
+  }
+  lassign $band low high
   set utilization [expr {$cell_area / $core_area}]
-  check {$utilization >= $goal / 1.24 && $utilization <= $goal / 1.08} \
-    [format "placed utilization %.1f%% within %.1f to %.1f%%" \
-      [expr {100 * $utilization}] [expr {100 * $goal / 1.24}] [expr {100 * $goal / 1.08}]]
+  if {$stage eq "routed"} {
+    check {$utilization >= $low && $utilization <= $high} \
+      [format "routed utilization %.1f%% within %.1f to %.1f%% (%.1f of %.1f um2)" \
+        [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}] $cell_area $core_area]
+  } else {
+    # The clock tree and hold repair added 5 to 9% to the tile's placed cell
+    # area (5.1% in release 1.0), so the placed tile lies between the band's
+    # low end over 1.10 and its high end over 1.04.
+    check {$utilization >= $low / 1.10 && $utilization <= $high / 1.04} \
+      [format "placed utilization %.1f%% within %.1f to %.1f%% (%.1f of %.1f um2)" \
+        [expr {100 * $utilization}] [expr {100 * $low / 1.10}] [expr {100 * $high / 1.04}] $cell_area $core_area]
+  }
   set aspect [expr {double([$core dx]) / [$core dy]}]
   check {$aspect > 0.9 && $aspect < 1.1} [format "near-square core (%.2f x %.2f um)" \
     [microns [$core dx]] [microns [$core dy]]]

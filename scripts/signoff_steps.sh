@@ -78,6 +78,8 @@ step scan-shift make -s check-scan SCAN_NETLISTS="$top_netlist $tile_netlist"
 step flat-timing make -s check-flat-timing
 step idle-power make -s check-idle-power
 step floorplan make -s check-floorplan
+step floorplan-routed make -s check-floorplan-routed
+step dont-use make -s check-dont-use
 
 if [ $open -ne 0 ]; then
   echo "open steps: ${open_steps[*]}"

@@ -21,8 +21,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # floorplan
-export TILE_UTILIZATION = 0.58
-export TILE_CORE_UM = 82.512 83.16
+# The core is sized so that the routed tile is 58% full, 1,486 sites by 298
+# rows. The band of the routed utilization covers one row pair of the core and
+# the change of routed cell area between runs.
+export TILE_UTILIZATION_BAND = 0.57 0.59
+export TILE_CORE_UM = 80.244 80.46
 export TILE_LATE_GROWTH = 1.16
 export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dsc_tile/floorplan.tcl
@@ -67,10 +70,15 @@ export CTS_ARGS = -repair_clock_nets -max_skew 25 -max_slew 60 \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/clock_repair.tcl
 export CLOCKED_SDC = $(SDC_FILE)
+# Repair stops as soon as a path meets the SDC, which left the slab testers'
+# comparator chains in RVT with 6 to 17 ps of setup slack from one placement
+# to the next. It aims at 20 ps instead.
+export SETUP_SLACK_MARGIN = 20
 # Hold slack at sign-off came out up to 4.8 ps under the repair's own
-# reading of the same endpoints, so the repair keeps 5 ps on top of the
-# SDC's hold uncertainty.
-export HOLD_SLACK_MARGIN = 5
+# reading of the same endpoints, and the flat timing of both levels reads
+# hold inside a tile a few ps worse than the tile alone, so the repair keeps
+# 8 ps on top of the SDC's hold uncertainty.
+export HOLD_SLACK_MARGIN = 8
 
 # routing and finish
 export SKIP_REPORT_METRICS = 1

@@ -1,5 +1,8 @@
 # Tile size from the synthesized netlist
 
+# The flow's floorplan step repairs setup without a don't-use list.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # The scan swap comes later in this step, so its growth is counted here from
 # the scan twin of each flop. The clock tree, repair and taps then add about
 # 16% on ASAP7, and the routed tile is to be 58% full.
@@ -18,8 +21,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set routed_area [expr {($area + $scan_growth) * $::env(TILE_LATE_GROWTH)}]
-# The outline was frozen with the RTL (core 82.512 x 83.16 um, 1,528 sites
-# by 154 rows), so it no longer follows small changes of the netlist. The
+# The core is set in the flow's settings from the routed cell area of an
+# earlier layout, so it does not follow small changes of the netlist. The
 # estimate above is printed beside it.
 lassign $::env(TILE_CORE_UM) width height
 set margin $::env(CORE_MARGIN)
