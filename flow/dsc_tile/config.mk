@@ -77,8 +77,8 @@ export SETUP_SLACK_MARGIN = 20
 # Hold slack at sign-off came out up to 4.8 ps under the repair's own
 # reading of the same endpoints, and the flat timing of both levels reads
 # hold inside a tile a few ps worse than the tile alone, so the repair keeps
-# 8 ps on top of the SDC's hold uncertainty.
-export HOLD_SLACK_MARGIN = 8
+# 12 ps on top of the SDC's hold uncertainty.
+export HOLD_SLACK_MARGIN = 12
 
 # routing and finish
 export SKIP_REPORT_METRICS = 1
