@@ -91,6 +91,10 @@ export CTS_ARGS = -repair_clock_nets -max_skew 30 -max_slew 60 \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/clock_repair.tcl
 export CLOCKED_SDC = $(SDC_FILE)
+# Sign-off read the candidate port paths up to 12 ps under the flow's final
+# report (cand_ready into the output register at -6.4 ps, where the report
+# had every path at +6.0 ps or more), so repair aims at 20 ps of setup slack.
+export SETUP_SLACK_MARGIN = 20
 # Hold slack at sign-off came out up to 12.0 ps under the repair's own
 # reading of the same endpoints (AXI registers in the shift mode, runs 19
 # and 21), so the repair keeps 12 ps on top of the SDC's hold uncertainty.

@@ -15,7 +15,12 @@ add_pdn_stripe -layer M2 -width 0.018 -followpins
 add_pdn_stripe -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
-add_pdn_stripe -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+# The M8 pairs are centred on the core's height, so that neither edge of the
+# core lies more than half a pitch from a pair, whatever the tile's size.
+set core_height [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] dy]]
+set m8_pairs [expr {int(($core_height - 4.8) / 21.6) + 1}]
+set m8_offset [expr {0.004 * round(($core_height - ($m8_pairs - 1) * 21.6 - 4.8) / 2 / 0.004)}]
+add_pdn_stripe -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset $m8_offset
 add_pdn_stripe -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 
 # Vias from M6 to M7 and from M8 to M9 get a wider cut pitch than pdngen's
