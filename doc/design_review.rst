@@ -218,3 +218,39 @@ though no run there failed.
      - The specification describes the RTL's order. Nothing of it is seen at
        the ports.
      - none needed
+   * - R21
+     - The smaller die fits only nine M8 pairs at the grid's 2 um offset and
+       21.6 um pitch. The last pair ends at 181.76 um of a 199.8 um core, so
+       the core's northmost 18 um, with the clock entry, the AXI feed and the
+       tops of the north tiles, is fed from M9 through M7 alone.
+     - medium
+     - The top's grid script centres the M8 pairs on the core's height, about
+       10.8 um from each edge.
+     - sign-off grid and IR drop of the release 1.1 run
+   * - R22
+     - The tile's M5 and M6 straps step from the core's lower-left corner, so
+       the smaller core leaves about 4 um at the east and north edges beyond
+       the last pair (0.9 to 1.4 um before). A rail stub fed from one side
+       over 4.2 um drops up to 2.4 times as much as an interior span.
+     - low
+     - None. The tile's drop is 0.18% against its 1% share (sign-off of the
+       release 1.1 run), and the edge strips are shorter than one strap
+       pitch. Centring the straps would change the tile's placement and its
+       timing for no measured gain.
+     - sign-off IR drop of the tile
+   * - R23
+     - The specification's outline section ended in an unfinished sentence,
+       so the SRAM columns were not checked against the lower die.
+     - medium
+     - The specification gives the columns' extents in the new die (outer
+       column 18.90 to 191.46 um, inner column to 197.46 um plus its halo,
+       under the core's top at 199.8 um).
+     - floorplan check, placed top
+   * - R24
+     - The specification still said that the floorplan script sizes the tile
+       from its synthesized netlist, gave the tile pin pitch along a 75 um
+       edge and the west-to-east distance for the old die.
+     - low
+     - The specification gives the present outline and marks the estimates
+       as such.
+     - none needed

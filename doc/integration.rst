@@ -11,7 +11,7 @@ eight instances of the hardened ``dsc_tile`` and six kit SRAMs. It runs at
 the Codroipo-DSC interface document. These notes cover what the chip needs
 around the block.
 
-Every figure here comes from the release run (commit 65175ad). That run
+Every figure here comes from the release 1.1 run (commit fb2f346). That run
 rebuilt both levels from a clean checkout with ``make signoff`` and then wrote
 the hand-off views with ``make handoff``, whose checks of the written
 constraints and abstracts passed. What the run left open is listed at the end.
@@ -57,9 +57,9 @@ work tree. In the release run that change was ``runs/signoff.csv``, which
 Floorplan and pins
 ==================
 
-The top's LEF outline is 455.166 by 207.36 um, with its origin at the
+The top's LEF outline is 446.094 by 201.96 um, with its origin at the
 south-west corner. The SRAMs and feeder units are on the west side and the
-tiles stand in two rows of four from x = 92.2 um to x = 447.1 um. The block
+tiles stand in two rows of four from x = 92.2 um to x = 438.1 um. The block
 routes signals on M1 to M7 and its supply on M8 and M9, and the LEF obstructs
 M1 to M9 over the whole outline, so the chip cannot route over the block.
 
@@ -74,15 +74,15 @@ M1 to M9 over the whole outline, so the chip cannot route over the block.
    * - ``ray_*`` (131 pins)
      - west
      - M4
-     - y = 162.9 to 206.5
+     - y = 127.2 to 201.1
    * - ``tri_*`` (131 pins)
      - west
      - M4
-     - y = 19.9 to 111.1
+     - y = 12.0 to 108.4
    * - ``cand_*`` (98 pins)
      - east
      - M4
-     - y = 0.8 to 15.2, the south end
+     - y = 0.8 to 13.3, the south end
    * - ``s_axi_*`` (107 pins)
      - north
      - M5
@@ -90,7 +90,7 @@ M1 to M9 over the whole outline, so the chip cannot route over the block.
    * - ``scan_en``, ``scan_in``, ``scan_out`` (41 pins)
      - north
      - M5
-     - x = 20.9 to 84.4, among the AXI pins
+     - x = 20.7 to 84.4, among the AXI pins
    * - ``rst_n``, ``axi_phase``
      - north
      - M5
@@ -98,14 +98,14 @@ M1 to M9 over the whole outline, so the chip cannot route over the block.
    * - ``clk``
      - north
      - M5
-     - x = 272.6, above the middle of the tile array
+     - x = 269.5, above the middle of the tile array
    * - ``VDD``, ``VSS``
      - 
      - M9
      - vertical straps, described under Power
 
-The tile's LEF (84.672 by 85.32 um) has every signal pin on its north edge on
-M3 and M5, and its supply on 16 M6 straps for each net. The chip needs the
+The tile's LEF (82.404 by 82.62 um) has every signal pin on its north edge on
+M3 and M5, and its supply on 15 M6 straps for each net. The chip needs the
 tile's views only for the netlist and for flat timing, since the tiles lie
 inside the top's outline.
 
@@ -128,18 +128,18 @@ against the registers that talk to the block, using these values.
      - Shortest (ps)
      - Longest (ps)
    * - slow
-     - 352.1
-     - 415.5
+     - 356.2
+     - 432.1
    * - typical
-     - 265.7
-     - 318.9
+     - 268.0
+     - 329.4
    * - fast
-     - 215.9
-     - 267.5
+     - 217.3
+     - 271.5
 
 Inside the block the skew across both levels is at most 100 ps. The flat
-timing check over the 44,159 registers of both levels gave 38.5 ps at the
-slow corner and 40.3 ps at the fast corner.
+timing check over the 44,159 registers of both levels gave 62.2 ps at the
+slow corner and 43.4 ps at the fast corner.
 
 The AXI master must be on ``clk`` and use ``axi_phase`` as its enable. It
 launches its AXI outputs and samples the block's AXI outputs only at the
@@ -157,7 +157,7 @@ A budget is the part of the cycle taken outside the block, given as the
 chip must not change an input before the reference arrival below. Budgets
 count from the clock arrival at one register, which the hand-off SDC names
 with ``-reference_pin``. It is the register nearest the mean arrival over all
-registers of that clock, and it lies within 1.4 ps of that mean at every
+registers of that clock, and it lies within 0.8 ps of that mean at every
 corner.
 
 .. list-table::
@@ -211,15 +211,15 @@ corner.
      - Typical (ps)
      - Fast (ps)
    * - ``clk``
-     - ``u_prism_path.u_walker.u_queue1.entries[31]$_DFFE_PP_/CLK``
-     - 387.4
-     - 291.3
-     - 237.4
+     - ``u_prism_path.u_culler.out_box[384]$_DFFE_PP_/CLK``
+     - 389.7
+     - 292.2
+     - 237.1
    * - ``axi_clk``
-     - ``u_regs.write_address[9]$_DFFE_PP_/CLK``
-     - 397.4
-     - 303.7
-     - 251.1
+     - ``u_regs.write_address[2]$_DFFE_PP_/CLK``
+     - 378.7
+     - 284.8
+     - 231.8
 
 
 Resets
@@ -316,7 +316,7 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``. Each net has 21 vertical
 straps on M9, 1.6 um wide at a pitch of 21.6 um, running from y = 2.15 um to
-y = 205.21 um. The ``VSS`` straps lie 3.2 um west of the ``VDD`` straps. The
+y = 199.81 um. The ``VSS`` straps lie 3.2 um west of the ``VDD`` straps. The
 chip's grid must connect to every one of these shapes, because sign-off feeds
 each net over all 21 of them.
 
@@ -324,8 +324,8 @@ The static IR drop limit is 3% per rail, shared between the levels because
 their drops add. A tile may lose 1% from its M6 pins to its cells and the top
 2% from its M9 pins to the tile pins, the SRAMs and its own cells. Sign-off
 computes the drop at the typical corner (0.7 V) with the power of the
-testbench's workload run, 89.2 mW for the whole block. That is about 127 mA,
-an estimate because it includes the SRAMs' assumed power.
+testbench's workload run, 90.7 mW for the whole block. That is about
+144 mA, an estimate because it includes the SRAMs' assumed power.
 
 .. list-table:: Static IR drop (sign-off reports of ``dsc_tile`` and ``dsc_top``)
    :header-rows: 1
@@ -338,20 +338,20 @@ an estimate because it includes the SRAMs' assumed power.
      - Fed over
    * - tile
      - 1%
-     - 1.37 mV (0.20%)
-     - 1.28 mV (0.18%)
+     - 1.06 mV (0.15%)
+     - 1.26 mV (0.18%)
      - every M6 pin shape
    * - top (estimate)
      - 2%
-     - 7.71 mV (1.10%)
-     - 6.26 mV (0.89%)
+     - 8.03 mV (1.15%)
+     - 6.27 mV (0.90%)
      - every M9 pin shape
 
 The top's worst point is at the low half of the pyramid store, an SRAM on the
-west side. The drop from the bumps through the GPU's grid to the M9 pins comes
-on top of these figures and is the chip's to budget. The analysis assumes
-4 mW for each of the six SRAMs. If the memories that the chip finally uses
-draw more, the top's drop must be checked again.
+west side. The drop from the bumps through the GPU's grid to the M9
+pins comes on top of these figures and is the chip's to budget. The analysis
+assumes 4 mW for each of the six SRAMs. If the memories that the chip finally
+uses draw more, the top's drop must be checked again.
 
 
 Typical-only SRAM views
@@ -388,11 +388,11 @@ These were not run or rest on assumptions:
 * The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
   the cells' pins and extracted no device, and at the top it checked the
   tiles only as far as their pins.
-* DRC ran on a sample of windows (194 of the top's 966 and 36 of the
+* DRC ran on a sample of windows (189 of the top's 945 and 36 of the
   tile's 81).
 * The equivalence checks compare the functional mode only (``scan_en`` at 0),
   and the scan paths are covered by the shift simulation above. The check of
   the netlists against the RTL is not a full proof at either level. At the
-  top 220 of 28,574 compare points, and in the tile 445 of 13,242, rest on
+  top 220 of 28,574 compare points, and in the tile 444 of 13,242, rest on
   20,000 random cycles.
 * No timing of the chip around the block was run with the hand-off views.

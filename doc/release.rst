@@ -1,19 +1,85 @@
-===========================
-Codroipo-DSC release 1.0
-===========================
+=====================
+Codroipo-DSC releases
+=====================
+
+Release 1.1
+===========
+
+Release 1.1 is commit fb2f346e209d (tag ``v1.1``). It takes area out of
+release 1.0: the tile's core is sized so that the routed tile is 58% full
+(57.9%), the top's die follows from the smaller tile, and the layout's
+don't-use list is set before every step that sizes or inserts cells. One
+``make signoff`` from a clean checkout with ``build/`` empty took 52 minutes
+on 8 threads. The README's results, ``runs/signoff.csv`` and the excerpts in
+``runs/`` come from that run, and ``runs/release_1_1.rst`` holds its step
+lines. Later commits add only documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Level
+     - Verdict
+     - Open items
+   * - ``dsc_tile``
+     - SIGNOFF PASS
+     - none
+   * - ``dsc_top``
+     - SIGNOFF OPEN
+     - the prism interval goal, 1.015 against at most 1.0, listed in
+       ``signoff/pending`` with its causes
+
+Every project check passed (13 steps), among them the routed tile's
+utilization band and the count of don't-use cells. The tile's die is
+6,808.2 um2 (82.404 x 82.62 um, 7,224.2 in release 1.0) and the top's
+90,093 um2 (446.094 x 201.96 um, 94,383 in release 1.0). The figures of both
+releases are in ``runs/area_recovery.rst``. ``make handoff`` on the same run
+built all 22 views and passed its read-back checks. Its manifest::
+
+   commit fb2f346e209da001d92186ed5c11a17cb6594c22
+   work tree with 1 uncommitted changes:
+      M runs/signoff.csv
+   written 2026-12-23T14:41:52+00:00
+   
+   sha256                                                                  bytes  file
+   02797b489750fa9f1c87f11e0c0e6537a9b54ed07d536ccdb3ab76eabe52a1e1        78190  dsc_tile.func.sdc
+   d8208bb97c03ca7256b86de1dfc74c553fbcdfd40f0f7578412161bffbcad64d     27109316  dsc_tile.gds
+   c743bb087b93bce2a6aba510994bfd49d081932a05949854d11bd30b090462e0        25892  dsc_tile.lef
+   476d4b3eb59e93c0899c1fbc11833096fa13fef5f296cc4107db9d374a8666c2        78348  dsc_tile.shift.sdc
+   f1ea8bf798da453fe866cade9db3041dc5ff73f3a87ca8f3adc1f70ace39726c      2739742  dsc_tile.v
+   33448cf8e2d6f375180b6fe418665e68b51a369454940737a6b25fc892f14166       415822  dsc_tile_fast.lib
+   12e65530b7f3df2825ffce3de17be68bc1235fefd3ee474a07c20e351259df06     19578953  dsc_tile_fast.spef
+   0c3fcfc24624780ad77e995297b09103a42969841e1454a61a1c67b033c83a2f       415692  dsc_tile_slow.lib
+   5cd0d466d4005b64222ee15e8107d584e99bb2344b0d85237e52b10f45203b97     19578913  dsc_tile_slow.spef
+   3928036a5aae8677066cab8ac3969e9147569cf480c3017451d73f055b87ed08       414820  dsc_tile_typical.lib
+   8d10764ba3cdd5b1c484895b4f74b682157a6a70f75fe1f52384c3f03433497c     19578909  dsc_tile_typical.spef
+   8a75c38d0f0e4892388d695ee1e99a75b284d065fce11e109e6173d6098769f3       231857  dsc_top.func.sdc
+   635731f2d19a6817800e424849504bea078da0a458aaa62553a21eab3d4f7791     97414320  dsc_top.gds  (the six SRAM cells are empty, since the kit has no SRAM layout)
+   4b8684cf059c110bd7a1c9444ab0003fb029e87774e8ad06de9995737c71c4dd        81206  dsc_top.lef
+   9daa640cddd19f59d1f466d5a59053893618777e9d96e59e82cde7cf9965eca5       232694  dsc_top.shift.sdc
+   72df28b7fbf6ca9a1c0253f7783b1bfda4a5fb391196eff2bd7ccb7006b4ea8a      5649169  dsc_top.v
+   bb261a071a15513338e2985753baf876229c7ae3d8da8e002facfa79a64713f6      1307234  dsc_top_fast.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
+   053841c557c3f54daf18c5110f23bbd93e0910f8e59da8b12cd89903069ebf34     63940409  dsc_top_fast.spef
+   ee7d7f853b9b41311b8d8244ffead048a2716e6a2bbdf5411b4880f9a9157e07      1322783  dsc_top_slow.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
+   653713dc04050ebbf12676f78a021b09b48c08e2926aa024b4fc59293be048d7     63940412  dsc_top_slow.spef
+   6965c4c59d5876a250199f0e828017156d6158244c2998ff0e151b3b8caf271b      1303984  dsc_top_typical.lib
+   f5bac85c6b7cca68412c13933bac568754e814097aa2df6c09de1a2ac01d789e     63940409  dsc_top_typical.spef
+
+Release 1.0
+===========
 
 Release 1.0 is commit 65175ad51f01763d7e9c0c8df77f2b32d0cfb4ca (tag ``v1.0``). At that commit one
 ``make signoff`` from a clean checkout with ``build/`` empty rebuilt both
 levels from the sources to GDS, ran the sign-off command on each level and ran
 every project check. It took 61 minutes on 8 threads. The README's results,
-``runs/signoff.csv`` and the excerpts in ``runs/`` come from that run, and
-``runs/release_1_0.rst`` holds a short excerpt of its log. Later commits add
+``runs/signoff.csv`` and the excerpts in ``runs/`` came from that run until
+release 1.1, and ``runs/release_1_0.rst`` holds a short excerpt of its log. Later commits add
 the documents of the run and a case of the prism-path unit testbench, and
 change no source of the layout or of the top-level testbench. One comment
 of the shift constraints was corrected after the run.
 
 Verdicts
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +103,7 @@ open after three changes aimed at it (``runs/prism_interval.rst``). The
 README lists the other weaknesses that we know of.
 
 Hand-off views
-==============
+--------------
 
 ``make handoff`` built the views from the run's routed databases. The manifest
 that it wrote lists each file with its size and SHA-256 checksum.

@@ -767,7 +767,7 @@ Tile signal pins are on the tile's north edge on M3 and M5. The north-row
 tiles are mirrored (MX), so the pins of all tiles face the spine. A tile has about
 160 signal pins (136 bus wires, mask and valid, control, tile index and scan),
 a pitch of about 0.48 um along its 75 um edge against track pitches of 36 nm
-(M3) and 48 nm (M5).
+(M3) and 48 nm (M5). On the present tile's 82.4 um edge the pitch is 0.52 um.
 
 Array and spine
 ---------------
@@ -834,9 +834,10 @@ The outline is 430 by 196 um, a ratio of 2.2 to 1. The taller SRAM column
 Sizes from the first placement
 ------------------------------
 
-The floorplan script sizes the tile from its synthesized netlist in the same
-way: it adds the scan swap from each flop's scan twin, multiplies by 1.16 for
-the tree, repair and taps, and divides by 0.58. The tile synthesized larger
+At the first placement the floorplan script sized the tile from its
+synthesized netlist in the same way: it added the scan swap from each flop's scan twin, multiplied by 1.16 for
+the tree, repair and taps, and divided by 0.58. It still prints that
+estimate, but the core is now fixed from the routed tile (below). The tile synthesized larger
 than the estimate, mostly because its 17-bit subtracts are kept out of the
 full-adder cells for speed, so the core came out at 82.51 by 83.16 um.
 
@@ -855,6 +856,56 @@ The top's die grew with the tile and with the south margin, which needed
 18.36 um of horizontal tracks for the candidate bus and the output buffer. Its
 ratio stays about 2.2 to 1. The placements are recorded in the run table
 (runs 7 and 12).
+
+Outlines from the routed tile
+-----------------------------
+
+Utilization is the area of every standard cell, tap cells included and
+filler and decap cells left out, over the core area. It is the figure that
+sign-off reports for the placement. The 58% is held on the routed tile,
+within 57 to 59%.
+
+The first outline was sized from the synthesized netlist and its estimated
+growth. The tree, repair and taps then added less than estimated, and release
+1.0's routed tile held 3,731.3 um2 of cells in a core of 6,861.7 um2, which
+is 54.4%. For 58% those cells need a core of 6,433 um2. A near-square core on
+the site grid (0.054 um) and on whole row pairs (0.54 um) is 1,486 sites by
+149 row pairs, 80.244 by 80.46 um (6,456.4 um2), which would put release
+1.0's cells at 57.8%. The core is now fixed at that size, and the die adds
+1.08 um on each side.
+
+The band allows for two effects. One row pair more or less changes the core
+by 43 um2, or 0.4 points. The routed cell area of the same netlist also moves
+with the outline and the repair margins, by up to 19 um2 (0.5%) between
+release 1.0 and the layouts of runs 26 to 35, which is 0.3 points. One point
+each way holds both.
+
+The top's outline is derived from the tile as before (floorplan script), and
+only the tile's size changes in it.
+
+=============================================  ==============  ==============
+Part of the top's outline                      Release 1.0     Release 1.1
+=============================================  ==============  ==============
+tile die                                       84.67 x 85.32   82.40 x 82.62
+west margin                                    2.16            2.16
+west strip (SRAM columns, channel, feeders)    89.97           89.97
+tile array (four tiles, three channels)        354.89          345.82
+east margin                                    8.10            8.10
+width (whole sites)                            455.17          446.09
+south margin (candidate bus, output buffer)    18.36           18.36
+tile array (two tiles, spine)                  180.64          175.24
+north margin                                   8.10            8.10
+height (whole row pairs)                       207.36          201.96
+die area                                       94,383 um2      90,092 um2
+ratio                                          2.20 to 1       2.21 to 1
+=============================================  ==============  ==============
+
+The spine keeps its 10 um and its wires, so its tracks are as full as before
+and it is 9 um shorter. The west strip keeps its width and loses 5.4 um of
+height. Its columns still fit: the outer one stands from 18.90 to 191.46 um,
+and the inner one from 62.10 to 197.46 um, with its halo under the core's top
+at 199.8 um. The strip still has about 12,400 um2 outside the macros, and the
+top's own cells take 23.5% of the core outside the macros once placed.
 
 
 Layers and power grid
@@ -927,7 +978,7 @@ Risks
   SRAMs, which drives timing and congestion at the west end of the spine.
 * The root clock gates add insertion delay to the top-to-tile paths, and SLVT
   is capped at 25%.
-* The candidate path runs the length of the die, about 360 um from the west
+* The candidate path runs the length of the die, about 380 um from the west
   SRAMs to the east port, with one register bank midway.
 * The spine is about 77% full, so any wire added to it must be counted first.
 * The tile roots are gated by the stall only, so the idle figure depends on the

@@ -304,3 +304,135 @@ accounting as the reason (record "Prism interval of the workload run").
      - 0
      - 21,574 / 3,700 (tile), 44,921 / 7,122 (top)
      - Release 1.0 run (tile SIGNOFF PASS, top SIGNOFF OPEN on the prism interval goal)
+   * - 26
+     - tile
+     - don't-use list set before every sizing step, release 1.0 outline
+     - final report
+     - +6.8
+     - 0
+     - +30.0 (SS)
+     - -
+     - -
+     - 21,412 / 3,712.5
+     - Area recovery for release 1.1
+   * - 27
+     - tile
+     - core 79.866 x 79.92 um, sized from the cells without taps
+     - sign-off
+     - +20.7
+     - 0
+     - +10.1
+     - -
+     - 0
+     - 21,404 / 3,718.5
+     - Area recovery for release 1.1
+   * - 28
+     - top
+     - top on run 27's tile, SRAM columns sorted by object handle
+     - final report
+     - +8.6
+     - 0
+     - +34.7 (SS)
+     - -
+     - -
+     - 47,410 / 7,438.8
+     - Area recovery for release 1.1
+   * - 29
+     - top
+     - SRAM columns sorted by instance name
+     - final report
+     - +24.0
+     - 0
+     - +32.6 (SS)
+     - -
+     - -
+     - 45,651 / 7,268.5
+     - Area recovery for release 1.1
+   * - 30
+     - tile
+     - core 80.244 x 80.46 um, sized from the cells with taps
+     - final report
+     - +5.8
+     - 0
+     - +27.7 (SS)
+     - -
+     - -
+     - - / 3,713.2
+     - Area recovery for release 1.1
+   * - 31
+     - both
+     - tile repair aims at 20 ps of setup slack; top on that tile
+     - sign-off (tile), final report (top)
+     - +8.1 tile, +39.1 top
+     - 0
+     - +7.9 tile
+     - -
+     - 0 (tile)
+     - - / 3,709.5 (tile), 44,727 / 7,101.0 (top)
+     - Area recovery for release 1.1
+   * - 32
+     - top
+     - release 1.0 outline with the don't-use list and the columns by name
+     - final report
+     - +7.3
+     - 0
+     - +35.6 (SS)
+     - -
+     - -
+     - 45,263 / 7,236.1
+     - Area recovery for release 1.1
+   * - 33
+     - both
+     - tile hold margin 8 ps; top on that tile
+     - sign-off (tile), final report (top)
+     - +7.9 tile, +23.6 top
+     - 0
+     - +7.7 tile
+     - -
+     - 0 (tile)
+     - - / 3,708.4 (tile), 44,816 / 7,205.9 (top)
+     - Area recovery for release 1.1
+   * - 34
+     - tile
+     - tile hold margin 12 ps
+     - sign-off slack
+     - +6.2
+     - 0
+     - +10.7
+     - -
+     - -
+     - 21,426 / 3,707.4
+     - Area recovery for release 1.1
+   * - 35
+     - tile
+     - run 34's settings at release 1.0's outline
+     - sign-off slack
+     - +15.6
+     - 0
+     - +11.3
+     - -
+     - -
+     - 21,405 / 3,709.7
+     - Area recovery for release 1.1
+   * - 36
+     - both
+     - release candidate (commit 10cbaf6), make signoff from a clean checkout
+     - sign-off
+     - +6.2 tile, -6.4 top
+     - -0.007 (top)
+     - +10.7 tile, +10.9 top
+     - -
+     - 0
+     - 21,426 / 3,707.4 (tile), 45,257 / 7,225.8 (top)
+     - Area recovery for release 1.1 (tile SIGNOFF PASS; top SIGNOFF FAIL on cand_ready into the output register, flat timing -5.7 ps)
+   * - 37
+     - both
+     - release 1.1 (commit fb2f346), make signoff from a clean checkout
+     - sign-off
+     - +6.2 tile, +32.2 top
+     - 0
+     - +10.7 tile, +10.0 top
+     - -
+     - 0
+     - 21,426 / 3,707.4 (tile), 47,655 / 7,484.7 (top)
+     - Area recovery for release 1.1 (tile SIGNOFF PASS, top SIGNOFF OPEN on the prism interval goal)

@@ -22,35 +22,38 @@ is given the unit of the nearest named cell on its nets. The routed metal of
 the top and of one tile is in `doc/images/dsc_top_routed.png` and
 `doc/images/dsc_tile_routed.png` (`flow/picture_layout.py`).
 
-**Status.** Release 1.0 is commit 65175ad (`doc/release.rst`). One
-`make signoff` from a clean checkout with `build/` empty gave SIGNOFF PASS for
-`dsc_tile` and SIGNOFF OPEN for `dsc_top`, whose one open item is the prism
-interval goal (1.015 cycles against at most 1.0), listed in `signoff/pending`
-with its causes after three changes aimed at it. Every project check passed,
-and `make handoff` built every view from the same run (its manifest is in
+**Status.** Release 1.1 is commit fb2f346 (`doc/release.rst`), which took
+area out of release 1.0 (commit 65175ad). One `make signoff` from a clean
+checkout with `build/` empty gave SIGNOFF PASS for `dsc_tile` and SIGNOFF
+OPEN for `dsc_top`, whose one open item is the prism interval goal (1.015
+cycles against at most 1.0), listed in `signoff/pending` with its causes
+after three changes aimed at it. Every project check passed, and
+`make handoff` built every view from the same run (its manifest is in
 `doc/release.rst`). The design is therefore not signed off.
 
 ## Targets and results
 
-Every figure below comes from the release run, `make signoff` on a clean
-checkout of commit 65175ad, which recorded the sign-off figures in
+Every figure below comes from the release 1.1 run, `make signoff` on a clean
+checkout of commit fb2f346, which recorded the sign-off figures in
 `runs/signoff.csv`. Excerpts of its report are in `runs/signoff_dsc_tile.txt`,
-`runs/signoff_dsc_top.txt` and `runs/release_1_0.rst`.
+`runs/signoff_dsc_top.txt` and `runs/release_1_1.rst`. The figures of both
+releases side by side are in `runs/area_recovery.rst`.
 
 | Target | Specification | Tile | Top | From |
 |---|---|---|---|---|
-| Setup slack, SS, extracted, 5% OCV | at least 0 at 941 ps | +9.8 ps | +36.6 ps | sign-off |
-| Hold slack, worst corner and mode | at least 0 | +8.5 ps (FF) | +11.5 ps (FF, both modes) | sign-off |
-| Scan shift at 100 MHz | met | setup +7.04 ns | setup +6.80 ns | sign-off, shift mode |
-| Clock skew across the hierarchy | at most 100 ps | 15 ps in the tile | 40 ps over every register of both levels | flat timing check |
-| Flat timing (both levels together) | no negative slack | | setup +6.8 ps (SS), hold +8.7 ps (FF), `scan_en` hold +44.3 ps in the shift mode | flat timing check |
-| Static IR drop, fed over the M9 pins | 1% tile, 2% top | 0.20% | 1.10% (7.7 mV) | sign-off |
-| Cells (limit) | 21,000 (42,000) and 17,000 (34,000) | 19,410 synthesized, 21,574 placed | 29,620 synthesized, 44,921 placed (184,866 with the tiles) | sign-off |
-| Die (frozen outline) | tile at most 7,225 um2, top at most 94,400 um2 | 7,224 um2 (84.67 x 85.32 um) | 94,383 um2 (455.17 x 207.36 um) | sign-off |
-| Utilization | tile 58% | 54.4% | 77.1% | sign-off |
+| Setup slack, SS, extracted, 5% OCV | at least 0 at 941 ps | +6.2 ps | +32.2 ps | sign-off |
+| Hold slack, worst corner and mode | at least 0 | +10.7 ps (FF) | +10.0 ps (FF, both modes) | sign-off |
+| Scan shift at 100 MHz | met | setup +7.04 ns | setup +6.83 ns | sign-off, shift mode |
+| Clock skew across the hierarchy | at most 100 ps | | 62.2 ps over every register of both levels | flat timing check |
+| Flat timing (both levels together) | no negative slack | | setup +25.0 ps (SS), hold +9.4 ps (FF) | flat timing check |
+| Static IR drop, fed over the M9 pins | 1% tile, 2% top | 0.18% | 1.15% (8.0 mV) | sign-off |
+| Cells (limit) | 21,000 (42,000) and 17,000 (34,000) | 19,410 synthesized, 21,426 placed | 29,455 synthesized, 47,655 placed (219,063 with the tiles) | sign-off |
+| Die (limit of the frozen outline) | tile at most 7,225 um2, top at most 94,400 um2 | 6,808 um2 (82.40 x 82.62 um), 5.8% under release 1.0 | 90,093 um2 (446.09 x 201.96 um), 4.5% under release 1.0 | sign-off |
+| Utilization (cells with taps over the core) | tile 58%, held within 57 to 59% | 57.9%, met | 77.4% (tiles and SRAMs counted) | sign-off, routed floorplan check |
 | SLVT cells | at most 25% per level | 0% | 0% | SLVT check |
+| Cells of the don't-use list | none but the listed exceptions | 0 refused | 0 refused | don't-use count on the final netlists |
 | Flops behind clock gates | at least 90% | 99.95% (4,409 of 4,411) | 99.41% (8,813 of 8,865) | gated-flop check |
-| Idle power | at most 15% of full load | 3.93% (1.45 mW against 36.9 mW in the eight tiles) | 9.86% (1.25 mW against 12.7 mW in the top's own cells), 5.44% for the whole (2.70 mW against 49.6 mW of standard cells) | idle-power check over the whole windows, extracted parasitics, two start-state seeds (`runs/idle_power.rst`) |
+| Idle power | at most 15% of full load | 4.44% in the eight tiles | 9.44% in the top's own cells, 5.78% for the whole | idle-power check over the whole windows, extracted parasitics, two start-state seeds (`runs/idle_power.rst`) |
 | Prism rate into the culler | one per cycle (figure at most 1.0) | | 1.015 (open) | testbench workload run (`runs/prism_interval.rst`) |
 | Survivor interval | at most 8 cycles | | 4.041 | testbench survivors run |
 | Stall hold | every pipeline register holds within 4 cycles | held from edge 4 (107 registers in each of the 8 tiles) | held from edge 4 in stall_toggle and stall_phase (239 registers of the top followed), nothing moved in the idle run with `cand_ready` falling | stall-hold check on the final netlists (`runs/stall_hold.rst`) |
@@ -65,7 +68,8 @@ that rest on the SRAMs' typical-only views are estimates.
 
 ## Building and testing
 
-The test command, which CI runs on every landing:
+The testbench in `tb/` is held by the sign-off lock, and the lock step fails
+if a locked file changes. The test command, which CI runs on every landing:
 
     make ci
 
@@ -75,7 +79,8 @@ committed cases are what the generator writes, the unit testbenches in
 with coverage and mutants
 (`signoff run signoff/dsc_top.toml --only lock,design,bench,coverage,mutants`),
 the four-state reset check, the tile through placement with its equivalence
-proof, the early sign-off of both levels, the floorplan rules, the top's
+proof, the early sign-off of both levels, the floorplan rules, the count of
+don't-use cells in the placed tile, the top's
 synthesis, and the SLVT and clock-gate shares. The last line counts the steps
 that passed and failed.
 
@@ -84,9 +89,10 @@ sign-off command on the tile and then on the top, each recording its figures
 in `runs/signoff.csv`, lists the three worst setup and hold paths of each
 level and mode, and runs the project's own checks on the final netlists
 (four-state reset, stall hold, SLVT share, gated flops, scan shift, flat
-timing and skew, idle power, floorplan rules). A level whose verdict is
+timing and skew, idle power, floorplan rules on the placed levels and on
+the routed tile, and the count of don't-use cells). A level whose verdict is
 SIGNOFF OPEN, with its misses in `signoff/pending`, is counted as open. It
-runs outside CI and took 61 minutes on 8 threads in the release run. `make handoff` writes the hand-off views of both levels into
+runs outside CI and took 52 minutes on 8 threads in the release 1.1 run. `make handoff` writes the hand-off views of both levels into
 `build/handoff/` from the routed databases: GDS, LEF, netlist, Liberty and
 SPEF at the slow, typical and fast corners, and an SDC for each mode with the
 port budgets as numbers. It reads each LEF back and checks its pin edges and
@@ -147,15 +153,25 @@ that no test at the ports reaches it, as far as we could find:
 
 Other weaknesses that we know of:
 
-- The tile's setup margin is +9.8 ps at SS, on a slab tester's partial
-  product, and its hold margin +8.5 ps at FF. Flat timing across both levels
-  reads hold inside a tile a few ps worse than the tile alone.
+- The tile's setup margin is +6.2 ps at SS, on the root clock gate's enable
+  from the port budget. The slab testers' paths, the worst in release 1.0
+  at +9.8 ps, now read +30 ps or more. The enable's slack moved between +6
+  and +16 ps from layout to layout, with the edge that ends the path (the
+  gate's setup is 54 ps for a rising enable and 39 ps for a falling one), and
+  read +15.6 ps with the same settings on release 1.0's outline
+  (`runs/area_recovery.rst`). The top's margins cost 259 um2 of its cells.
+- The placer spread part of the feeder logic along the south margin of the
+  smaller top, so the global route of the placed top has 208 overflowing
+  gcell edges (all with free tracks) against 24 in release 1.0, and 23%
+  more wire. Detailed routing and DRC are clean.
+- The tile's M5 and M6 straps step from the core's corner, so about 4 um of
+  its east and north edges lie beyond the last pair (design review R22).
 - Only one of the output buffer's four words can ever be used, because at
   most two candidates are in flight toward it. The stall_phase run fills that
   word on purpose.
-- The placement repair and the top's repeater step run before the flow sets
-  its don't-use list, so cells of the platform's `*xp*` pattern enter there
-  (runs/hold_repair.rst). Sign-off's DRC and routing checks pass with them.
+- The don't-use list lets in the HB hold buffers (hold repair only), the
+  synthesized clock gates and the tile's LVT root gate, each with its reason
+  in `scripts/dont_use_count.py`.
 - The stall-hold check could not time the hold edge of a few registers that
   never changed within three edges of a stall in either run
   (`runs/stall_hold.rst`).
