@@ -22,8 +22,8 @@ modes = ["shift"]
 period_ns = 10.0                  # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.028]
 
-# outline at RTL freeze: the near-square tile sized for 58% utilization
-# (84.67 x 85.32 um die)
+# outline of the near-square tile at 58% routed utilization
+# (82.40 x 82.62 um die)
 [[goal]]
 figure = "die_area_um2"
-max = 7225.0
+max = 6810.0

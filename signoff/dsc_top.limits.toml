@@ -73,8 +73,8 @@ max = 1.0
 figure = "bench_survivor_interval_cycles" # one surviving prism against the group every 8 cycles
 max = 8.0
 
-# outline at RTL freeze: two rows of four tiles with the SRAM columns and
-# feeders on the west (455.17 x 207.36 um die)
+# outline from the 58% tile: two rows of four tiles with the SRAM columns
+# and feeders on the west (446.09 x 201.96 um die)
 [[goal]]
 figure = "die_area_um2"
-max = 94400.0
+max = 90100.0
