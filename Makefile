@@ -2,6 +2,7 @@
 # Tool commands and their options live in tools/ (see tools/README.rst).
 
 include flow/flow.mk
+include flow/eco.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include tools/sim.mk
