@@ -266,14 +266,15 @@ Offset   Name              Access  Reset         Content
 0x000    CTRL              rw      0x00000000    bit 0 cull_bypass
 0x004    STATUS            ro      live          bit 0 idle, bit 1 stalled
 0x008    ERROR             rw1c    0x00000000    bit 0 tri_framing, bit 1 group_overflow
-0x00C    COUNTER_CLEAR     wo      reads 0       bit k clears counter k
+0x00C    COUNTER_CLEAR     wo      reads 0       bits 6:0, bit k clears counter k
 0x010    PRISMS            ro      0x00000000    counter 0
 0x014    OFFERED_CYCLES    ro      0x00000000    counter 1
 0x018    SURVIVORS         ro      0x00000000    counter 2
 0x01C    CANDIDATES        ro      0x00000000    counter 3
 0x020    DROPPED           ro      0x00000000    counter 4
 0x024    STALL_CYCLES      ro      0x00000000    counter 5
-0x028    ID                ro      0x44534301    constant
+0x028    ID                ro      0x44534302    constant
+0x02C    REFUSED_CYCLES    ro      0x00000000    counter 6
 =======  ================  ======  ============  ===================================
 
 cull_bypass makes all prisms survive the frustum culler, so each leaf is
@@ -285,6 +286,8 @@ STATUS.stalled is 1 while the root clock gates are closed by the stall.
 The counters are 32 bits wide, count on ``clk``, and wrap at 2^32. Each event
 is counted once. Apart from STALL_CYCLES, no counter counts while the pipeline
 is held, so an event that the stall holds is counted once it completes.
+Writing 1 to bit k of COUNTER_CLEAR clears counter k, and ``rst_n`` clears
+them all (see Resets).
 
 =========  ================  ==================================================
 Counter    Name              Event
@@ -295,22 +298,47 @@ Counter    Name              Event
 3          CANDIDATES        a candidate is written into the candidate FIFO
 4          DROPPED           a leaf is dropped because its mask is empty
 5          STALL_CYCLES      a cycle whose clock edge the stall suppresses
+6          REFUSED_CYCLES    a prism is offered and not taken (below)
 =========  ================  ==================================================
 
 OFFERED_CYCLES counts a cycle in which the culler is offered a prism that is
-not an end-of-group token, taken or not. It also counts a cycle in which the
-culler is offered nothing while the walker holds a decided node in a node
+not an end-of-group token, taken or not. It also counts a withheld cycle, in
+which the culler is offered nothing while the walker holds a decided node in a node
 queue with its fetch stage free and pops nothing, or holds a loaded triangle
 while a descriptor of that parity is held and the triangle waits for a
 context, for the previous group's token or for the descriptor of the group
 before last to be freed. The walker marks such a cycle when it enters its
 five-stage output pipeline, and the counter counts the mark when it reaches
-the culler. Between two writes of COUNTER_CLEAR that clear both counters,
-OFFERED_CYCLES is never below PRISMS.
+the culler.
+
+REFUSED_CYCLES counts a cycle in which the culler is offered a prism that is
+not an end-of-group token and does not take it. Only a leaf can be refused,
+when the culler's output queue to the tiles is full because leaves survive
+faster than the tiles test them.
+
+In a cycle in which OFFERED_CYCLES counts an offered prism, exactly one of
+PRISMS and REFUSED_CYCLES counts as well, and neither counts in a cycle in
+which the walker withholds work. After ``rst_n``, or after one write of
+COUNTER_CLEAR that clears all three counters (bits 0, 1 and 6), OFFERED_CYCLES
+therefore equals PRISMS plus REFUSED_CYCLES plus the withheld cycles, modulo
+2^32. The three reads are separate AXI transfers, so the relation holds for
+the values read only if no counter moves between them, for example while the
+block is idle or held by the stall. OFFERED_CYCLES minus PRISMS minus
+REFUSED_CYCLES, taken modulo 2^32, is then the number of withheld
+cycles, as long as fewer than 2^32 cycles were offered since the clear.
+OFFERED_CYCLES wraps after 2^32 offered cycles, about 4.04 s of sustained work
+at 1.0625 GHz, and can then read below PRISMS. A plain comparison such as
+OFFERED_CYCLES >= PRISMS therefore holds only before the first wrap.
 
 Over a whole case the leaves among SURVIVORS equal CANDIDATES plus DROPPED.
 CANDIDATES equals the number of candidates that leave on the port once the
 block is idle.
+
+ID gives the revision of the block. This document describes revision
+0x44534302 (release 1.2), which added REFUSED_CYCLES. In revision 0x44534301
+(release 1.1) offset 0x02C is unmapped and reads 0, and bit 6 of
+COUNTER_CLEAR is ignored. The bits of COUNTER_CLEAR above bit 6 are ignored
+in both.
 
 
 Errors
@@ -459,7 +487,7 @@ resource, and the outcome.
      - mask merge write and candidate output read in one cycle
      - The write wins and the read waits a cycle. Writes come at most once
        every 8/T cycles. An entry is read only after it has been written.
-   * - A counter
+   * - A counter (0 to 6)
      - COUNTER_CLEAR for it and an event in the same ``clk`` cycle
      - The clear wins. The event of that cycle is not counted and the counter
        reads 0 afterwards.

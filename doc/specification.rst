@@ -580,18 +580,25 @@ register counters over a steady window and the survivor interval at the
 candidate port.
 
 The walker has work in a cycle in which it offers the culler a prism other than
-a token, whether the culler takes it or not. It also has work in a cycle in
-which it offers nothing although it holds work that only its own rules keep
-back. That is the case when a decided node waits in a node queue while the
-fetch stage is free and nothing is popped, and when a loaded triangle waits
-for a free context, for the previous group's token or for the descriptor of
-the group before last to be freed, while a descriptor of its parity is held.
+a token, whether the culler takes it or not. It also has work in a withheld
+cycle, in which it offers nothing although it holds work that only its own
+rules keep back. That is the case when a decided node waits in a node queue
+while the fetch stage is free and nothing is popped, and when a loaded triangle
+waits for a free context, for the previous group's token or for the descriptor
+of the group before last to be freed, while a descriptor of its parity is held.
 The last case counts even when the triangle's own descriptor has not yet
-arrived, because the walker cannot tell the two apart. OFFERED_CYCLES counts these cycles and PRISMS the prisms that the
-culler takes, and the prism interval is OFFERED_CYCLES over PRISMS, at best
-1.0. Because a refused prism, a node held in its queue and a triangle that is
-not started count in every cycle in which they wait, holding work back can
-never lower the interval.
+arrived, because the walker cannot tell the two apart. OFFERED_CYCLES counts
+these cycles and PRISMS the prisms that the culler takes, and the prism
+interval is OFFERED_CYCLES over PRISMS, at best 1.0. Because a refused prism, a
+node held in its queue and a triangle that is not started count in every cycle
+in which they wait, holding work back can never lower the interval.
+
+REFUSED_CYCLES counts the offered cycles in which the culler does not take the
+prism. The refused share is REFUSED_CYCLES over PRISMS, the refused cycles per
+accepted prism. With all three counters cleared together and fewer than 2^32
+cycles offered since, the prism interval is 1.0 plus the refused share plus
+the withheld cycles per accepted prism. The section Register map of the
+Codroipo-DSC interface gives the exact relation between the counters.
 
 The fixed latency of work already under way is not counted when nothing else
 waits. Such latency is the store read of a popped node, the header read of a
