@@ -55,3 +55,46 @@ eco-unit-regs: $(ECO_SRC_STAMP)
 
 eco-unit-check: $(ECO_SRC_STAMP)
 	$(ECO_SIM) unit-check UNIT_CHECK_BUILD=$(ECO_BUILD)/unit_check
+
+# the changed cones, from the released and the patched synthesis
+ECO_CONES_HASH := $(call content_hash,$(PROJECT_DIR)/scripts/eco_cones.py,$(ECO_SYNTH_HASH) $(TOP_SYNTH_HASH))
+ECO_CONES_STAMP := $(ECO_BUILD)/stamps/cones.$(ECO_CONES_HASH)
+
+# The ECO on release 1.1's routed top, then the flow's final report and GDS
+# on its result, as a flow variant of its own.
+ECO_ORFS := $(ECO_BUILD)/orfs
+ECO_RESULTS := $(ECO_ORFS)/results/asap7/dsc_top/base
+# the flow's fill and decap cells, primary flavour first
+ECO_FILL_CELLS := $(foreach vt,R L,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+  DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+ECO_LAYOUT_HASH := $(call content_hash,$(FLOW_DIR)/eco/eco.tcl $(FLOW_DIR)/common/report.tcl,$(ECO_CONES_HASH) $(TOP_FINAL_HASH) $(LAYOUT_DONT_USE))
+ECO_LAYOUT_STAMP := $(ECO_BUILD)/stamps/layout.$(ECO_LAYOUT_HASH)
+
+.PHONY: eco-cones eco-layout
+
+eco-cones: $(ECO_CONES_STAMP)
+eco-layout: $(ECO_LAYOUT_STAMP)
+
+$(ECO_CONES_STAMP): | $(ECO_SYNTH_STAMP) $(TOP_SYNTH_STAMP)
+	rm -rf $(ECO_BUILD)/patch && mkdir -p $(ECO_BUILD)/patch
+	python3 $(PROJECT_DIR)/scripts/eco_cones.py --old $(TOP_BUILD)/synth/dsc_top.v --new $(ECO_BUILD)/synth/dsc_top.v \
+	  $(addprefix --lib ,$(SLOW_CELL_LIBS)) --out $(ECO_BUILD)/patch/patch.json --tcl $(ECO_BUILD)/patch/patch.tcl \
+	  | tee $(ECO_BUILD)/patch/cones.log
+	mkdir -p $(@D) && rm -f $(@D)/cones.* && touch $@
+
+$(ECO_LAYOUT_STAMP): | $(ECO_CONES_STAMP) $(TOP_FINAL_STAMP)
+	rm -rf $(ECO_ORFS) && mkdir -p $(ECO_RESULTS)
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	ECO_ODB=$(TOP_BUILD)/final/dsc_top.odb ECO_PATCH=$(ECO_BUILD)/patch/patch.tcl ECO_OUT=$(ECO_BUILD)/steps \
+	  ECO_RESULT=$(ECO_RESULTS)/6_1_fill.odb ECO_SDC=$(PROJECT_DIR)/constraints/dsc_top.func.sdc \
+	  ECO_SLOW_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS) $(TILE_BUILD)/views/dsc_tile_slow.lib" \
+	  ECO_FAST_LIBS="$(FAST_CELL_LIBS) $(SRAM_LIBS) $(TILE_BUILD)/views/dsc_tile_fast.lib" \
+	  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M2 \
+	  SETUP_SLACK_MARGIN=20 HOLD_SLACK_MARGIN=12 \
+	  $(call layout_session,$(FLOW_DIR)/eco/eco.tcl,$(ECO_BUILD)/eco.log)
+	$(call layout_flow,$(FLOW_DIR)/dsc_top/config.mk,$(ECO_ORFS),do-6_final.sdc do-6_report do-gds) \
+	  > $(ECO_BUILD)/final.log 2>&1 || { tail -20 $(ECO_BUILD)/final.log; exit 1; }
+	$(call final_outputs,dsc_top,$(ECO_BUILD),$(ECO_RESULTS),constraints/dsc_top.func.sdc,$(SRAM_LIBS) $(TILE_BUILD)/views/dsc_tile_slow.lib)
+	mkdir -p $(@D) && rm -f $(@D)/layout.* && touch $@
