@@ -375,7 +375,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 check {[dict size $on_chain] == [llength $scan_flops]} \
   "every scan flop on a chain ([dict size $on_chain] of [llength $scan_flops])"
-if {[llength $lengths] > 0} {
+# A layout changed by an ECO keeps the chain lengths that its integration
+# notes give, in place of the balance of a fresh stitch.
+if {[info exists ::env(CHECK_CHAIN_LENGTHS)]} {
+  check {$lengths eq $::env(CHECK_CHAIN_LENGTHS)} "chain lengths $lengths as stated ($::env(CHECK_CHAIN_LENGTHS))"
+} elseif {[llength $lengths] > 0} {
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   check {$spread <= 1} "chains balanced within one flop ($lengths)"
 }

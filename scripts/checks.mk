@@ -165,3 +165,55 @@ check-flat-timing:
 	    $(FLAT_TIMER) scripts/flat_timing.tcl $(FLAT_DIR)/$$session.log || status=1; \
 	done; \
 	$(PYTHON) scripts/flat_timing_check.py $(addprefix --require ,$(FLAT_SESSIONS)) $(FLAT_REPORTS) && exit $$status
+
+# The same checks on the delivered top of release 1.2, the ECO's routed top,
+# with the unchanged tile. The simulations read the patched RTL and
+# testbench from the ECO's copy.
+ECO_TOP_NETLIST := build/eco/final/dsc_top.v
+ECO_TILE_NETLIST := build/flow/dsc_tile/final/dsc_tile.v
+ECO_COPY_DIR := build/eco/src
+ECO_BENCH_FILES = $(addprefix $(ECO_COPY_DIR)/,tb/dsc_tb_source.sv tb/dsc_tb_candidates.sv tb/dsc_tb_axi.sv tb/dsc_tb.sv)
+ECO_SIM_MODELS = $(wildcard $(ECO_COPY_DIR)/rtl/models/*.sv) $(filter-out %/ICGx1_ASAP7_75t_R.sv,$(wildcard $(ECO_COPY_DIR)/tb/models/*.sv))
+ECO_CHECK = $(MAKE) --no-print-directory
+
+.PHONY: eco-check-four-state eco-check-stall-hold eco-check-slvt eco-check-clock-gates eco-check-scan \
+  eco-check-flat-timing eco-check-idle-power eco-check-floorplan eco-check-dont-use
+
+eco-check-four-state: | $(ECO_SRC_STAMP)
+	$(ECO_CHECK) check-four-state CHECKS_DIR=build/checks/eco \
+	  FOUR_STATE_SOURCES="$(ECO_COPY_DIR)/rtl/dsc_pkg.sv $(filter-out %/dsc_pkg.sv,$(wildcard $(ECO_COPY_DIR)/rtl/*.sv)) \
+	  $(wildcard $(ECO_COPY_DIR)/rtl/models/*.sv) $(wildcard $(ECO_COPY_DIR)/tb/models/*.sv) $(ECO_COPY_DIR)/tb/four_state_tb.sv"
+
+eco-check-stall-hold: | $(ECO_LAYOUT_STAMP)
+	$(ECO_CHECK) check-stall-hold HOLD_DIR=build/stall_hold/eco HOLD_TOP_NETLIST=$(ECO_TOP_NETLIST) \
+	  HOLD_TILE_NETLIST=$(ECO_TILE_NETLIST) HOLD_BENCH_FILES="$(ECO_BENCH_FILES)" HOLD_SIM_MODELS="$(ECO_SIM_MODELS)"
+
+eco-check-slvt: | $(ECO_LAYOUT_STAMP)
+	$(ECO_CHECK) check-slvt TOP_NETLIST=$(ECO_TOP_NETLIST) TILE_NETLIST=$(ECO_TILE_NETLIST)
+
+eco-check-clock-gates: | $(ECO_LAYOUT_STAMP)
+	$(ECO_CHECK) check-clock-gates TOP_NETLIST=$(ECO_TOP_NETLIST) TILE_NETLIST=$(ECO_TILE_NETLIST)
+
+eco-check-scan: | $(ECO_LAYOUT_STAMP)
+	$(ECO_CHECK) check-scan CHECKS_DIR=build/checks/eco SCAN_NETLISTS="$(ECO_TOP_NETLIST) $(ECO_TILE_NETLIST)" \
+	  SCAN_MODELS="$(ECO_SIM_MODELS)"
+
+eco-check-flat-timing: | $(ECO_LAYOUT_STAMP)
+	$(ECO_CHECK) check-flat-timing FLAT_DIR=build/flat/eco FLAT_TOP_FINAL=build/eco/final
+
+eco-check-idle-power: | $(ECO_LAYOUT_STAMP)
+	$(ECO_CHECK) check-idle-power POWER_DIR=build/power/eco POWER_TOP_NETLIST=$(ECO_TOP_NETLIST) \
+	  POWER_TILE_NETLIST=$(ECO_TILE_NETLIST) POWER_TOP_SPEF=build/eco/final/dsc_top.spef \
+	  POWER_BENCH_FILES="$(ECO_BENCH_FILES) scripts/power_dump.sv" POWER_SIM_MODELS="$(ECO_SIM_MODELS)"
+
+# The top's floorplan and scan rules are the same before and after routing.
+# The new registers lengthen the chain of scan_in[19], as the integration
+# notes state.
+ECO_CHAIN_LENGTHS ?= 2216 2216 2216 2251
+
+eco-check-floorplan: | $(ECO_LAYOUT_STAMP)
+	CHECK_CHAIN_LENGTHS="$(ECO_CHAIN_LENGTHS)" \
+	  $(call layout_check,dsc_top,$(ECO_BUILD)/final/dsc_top.odb,placed,$(ECO_BUILD)/check_floorplan.log)
+
+eco-check-dont-use: | $(TILE_FINAL_STAMP) $(ECO_LAYOUT_STAMP)
+	$(DONT_USE_COUNT) --netlist dsc_tile=$(ECO_TILE_NETLIST) --netlist dsc_top=$(ECO_TOP_NETLIST)
