@@ -30,6 +30,13 @@ step unit-benches make -s unit-check
 step function-top make -s function
 step four-state-reset make -s check-four-state
 
+# release 1.2's patches on a copy: the testbench with the ECO's configuration,
+# the culler input's accounting and the register unit testbench
+step eco-copy make -s eco-src
+step function-eco signoff run signoff/dsc_top_eco.toml --only lock,design,bench --out build/signoff/function_eco
+step eco-accounting make -s eco-accounting
+step eco-unit-regs make -s eco-unit-regs
+
 # tile through placement
 step place-tile make -s place-tile
 step equivalence-tile make -s equivalence-tile
