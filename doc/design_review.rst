@@ -254,3 +254,77 @@ though no run there failed.
      - The specification gives the present outline and marks the estimates
        as such.
      - none needed
+
+Review of the release 1.2 change
+================================
+
+Release 1.2 adds counter 6, REFUSED_CYCLES, and the ID 0x44534302 by a
+functional ECO on release 1.1's routed top. The plan of the change was read
+against the requirements and the released design by a reviewer who had no
+part in it, looking for failures at limits, resets, the stall, scan shift and
+the sign-off checks. Each finding was checked against the design's files and
+the plan was changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The plan compared REFUSED_CYCLES with a count taken at the culler's
+       input inside the top-level testbench. That testbench may not reach
+       inside the design and already has its twelve runs, and the gate-level
+       runs have no such signal. A clear and a refusal in one cycle cannot be
+       arranged from the ports.
+     - high
+     - The top-level testbench checks only what the ports show, inside its
+       existing runs. The exact count is compared in the culler input's
+       cycle accounting, and the same-cycle clear in the register unit
+       testbench.
+     - patched top-level testbench runs, patched prism accounting, patched
+       register unit testbench
+   * - E2
+     - A share of refused prisms over accepted ones (0.94%) cannot equal the
+       accounting's refused share, which is per window cycle (0.63%), and a
+       workload clear of 0x3F leaves counter 6 counting from reset.
+     - medium
+     - The workload clears all seven counters with 0x7F, and the accounting
+       samples counter 6 at its window's end and requires it to equal its own
+       count of refused cycles. A share is defined per accepted prism.
+     - workload run and prism accounting on the patched copy
+   * - E3
+     - The status clock gate's enable is combinational and lies outside the
+       copied register cones. A clear of bit 6 alone while idle then gets no
+       clock edge and the counter keeps its value. A synthesized gate copied
+       into the layout has its test enable tied low, so in shift mode the new
+       flops would lose bits.
+     - high
+     - The ECO replaces the enable cone of every clock gate whose enable
+       changed (the status gate's), and the new flops take their test enable
+       from the scan_en tree. The change needs no new gate.
+     - register unit testbench and top-level case with a bit-6 clear while
+       idle, equivalence of the ECO netlist with the patched synthesis, scan
+       shift check on the ECO netlist
+   * - E4
+     - The change adds 35 flops. Stitched into one of the top's chains, it
+       makes that chain 2,251 long and, since the kit's scan flop inverts,
+       changes its polarity, so the chain table of the integration notes
+       would be wrong.
+     - medium
+     - The chain change is stated as a change at the scan ports. The
+       integration notes and the release note give the lengths, the
+       polarity, the flop total and the shift time.
+     - scan shift check on the ECO netlist, floorplan check of the chain
+       lengths
+   * - E5
+     - "PRISMS plus REFUSED_CYCLES never exceeds OFFERED_CYCLES" fails once
+       OFFERED_CYCLES wraps and PRISMS has not, and the released rule that
+       OFFERED_CYCLES is never below PRISMS has the same flaw.
+     - low
+     - The interface states the relations modulo 2^32, and the testbench
+       checks them so.
+     - interface specification, counter relations in the patched testbench
