@@ -98,3 +98,13 @@ $(ECO_LAYOUT_STAMP): | $(ECO_CONES_STAMP) $(TOP_FINAL_STAMP)
 	  > $(ECO_BUILD)/final.log 2>&1 || { tail -20 $(ECO_BUILD)/final.log; exit 1; }
 	$(call final_outputs,dsc_top,$(ECO_BUILD),$(ECO_RESULTS),constraints/dsc_top.func.sdc,$(SRAM_LIBS) $(TILE_BUILD)/views/dsc_tile_slow.lib)
 	mkdir -p $(@D) && rm -f $(@D)/layout.* && touch $@
+
+# pictures of the delivered layouts: the ECO's top and the tile
+.PHONY: eco-pictures
+
+eco-pictures: | $(ECO_LAYOUT_STAMP) $(TILE_FINAL_STAMP)
+	python3 $(FLOW_DIR)/picture_layout.py --gds $(TILE_BUILD)/final/dsc_tile.gds --png $(TILE_BUILD)/dsc_tile.final.png --width 900
+	python3 $(FLOW_DIR)/picture_layout.py --gds $(ECO_BUILD)/final/dsc_top.gds --png $(ECO_BUILD)/dsc_top.final.png --width 1800
+	python3 $(FLOW_DIR)/picture_floorplan.py --def $(ECO_BUILD)/final/dsc_top.def $(TOP_LEFS) \
+	  --png $(ECO_BUILD)/dsc_top.floorplan.png --width 900 > $(ECO_BUILD)/dsc_top.floorplan.log 2>&1 \
+	  || { tail -5 $(ECO_BUILD)/dsc_top.floorplan.log; exit 1; }

@@ -57,7 +57,7 @@ signoff_step() {
 }
 
 # layout of both levels, release 1.1's top, and the ECO on it that gives the delivered top
-step layout make -s final-tile abstract-tile final-top eco-layout final-pictures
+step layout make -s final-tile abstract-tile final-top eco-layout eco-pictures
 
 # sign-off, the tile first since the tops' levels check reads its report; each
 # run writes its figures into runs/signoff.csv, which is committed with the
