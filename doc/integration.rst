@@ -296,14 +296,23 @@ through all 20 in the simulator.
      - chain 1 of tile t
      - 2,206
      - not inverted
-   * - 16 to 19
+   * - 16 to 18
      - the top's own chains
      - 2,216
      - not inverted
+   * - 19
+     - the top's own chain with the 35 registers that release 1.2 added
+     - 2,251
+     - inverted
 
-The 44,152 scan flops are all on chains. The divider register is the one flop
+Release 1.2 changed chain 19 only. Its 35 new scan flops sit between two
+flops of the released chain, so the chain grew from 2,216 to 2,251 flops and,
+since every scan flop of the kit inverts, its output is now inverted. Test
+patterns made for release 1.1 do not fit chain 19 of release 1.2.
+
+The 44,187 scan flops are all on chains. The divider register is the one flop
 without scan. A full load takes as many shift cycles as the longest chain,
-22.2 us at 100 MHz. Each
+2,251 cycles or 22.5 us at 100 MHz (2,216 and 22.2 us in release 1.1). Each
 clock gate passes the clock in the shift mode and ``axi_clk`` runs with
 ``clk``, so the AXI registers shift on the same chains as the rest. The shift
 is the only timed test mode, and there is no separate capture mode in the

@@ -200,3 +200,8 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 2600
+
+# A wrong event must be caught: counter 6 counting the prisms that the culler takes.
+[[fault]]
+patch = "eco/faults/refused_counts_taken.patch"
+fails = "bench"
