@@ -436,3 +436,58 @@ accounting as the reason (record "Prism interval of the workload run").
      - 0
      - 21,426 / 3,707.4 (tile), 47,655 / 7,484.7 (top)
      - Area recovery for release 1.1 (tile SIGNOFF PASS, top SIGNOFF OPEN on the prism interval goal)
+   * - 38
+     - top
+     - ECO on release 1.1's routed top, first run: repair free on every net
+     - ECO to GDS
+     - -107.9 (flow report)
+     - -1,773
+     - +32.9 (flow report, SS)
+     - -
+     - 0
+     - -
+     - ECO for release 1.2
+   * - 39
+     - top
+     - ECO: new cells start at the mean of their released neighbours, released nets held
+     - sign-off, layout
+     - +31.3
+     - 0
+     - +4.5
+     - 4
+     - 0
+     - not counted / 7,542.2
+     - ECO for release 1.2 (parasitics failed on unescaped names, port buffer rule on s_axi_wdata[6])
+   * - 40
+     - top
+     - ECO: names escaped, port buffer for s_axi_wdata[6]
+     - sign-off, layout
+     - +33.2
+     - 0
+     - +10.0
+     - -
+     - 0
+     - not counted / 7,543.3
+     - ECO for release 1.2 (name clash, scan_en net slew 348 ps)
+   * - 41
+     - top
+     - ECO: test enables spread, nets with new loads open to repair, scan run by clock net
+     - sign-off, layout
+     - +33.1
+     - 0
+     - +10.0
+     - -
+     - 0
+     - not counted / 7,579.4
+     - ECO for release 1.2 (status clock leaf slew 68.4 ps at TT)
+   * - 42
+     - top
+     - ECO: three new leaf buffers for the counter's flops
+     - sign-off, layout
+     - +14.4
+     - 0
+     - +10.0
+     - 4
+     - 0
+     - 48,620 / 7,589.5
+     - ECO for release 1.2 (every layout check passed)
