@@ -11,10 +11,14 @@ eight instances of the hardened ``dsc_tile`` and six kit SRAMs. It runs at
 the Codroipo-DSC interface document. These notes cover what the chip needs
 around the block.
 
-Every figure here comes from the release 1.1 run (commit fb2f346). That run
-rebuilt both levels from a clean checkout with ``make signoff`` and then wrote
-the hand-off views with ``make handoff``, whose checks of the written
-constraints and abstracts passed. What the run left open is listed at the end.
+Every figure here comes from the release 1.2 run (commit 52a016a). That run
+rebuilt the tile and release 1.1's top from a clean checkout with ``make
+signoff``, applied release 1.2's ECO to the top, and then wrote the hand-off
+views with ``make handoff``, the top's from the ECO's database. Its checks of
+the written constraints and abstracts passed. Release 1.2 adds the register
+REFUSED_CYCLES (interface document, Registers) and lengthens one scan chain
+(Scan, below); the ports, pins, outline and port budgets are those of release
+1.1. What the run left open is listed at the end.
 
 
 Hand-off views
@@ -128,17 +132,17 @@ against the registers that talk to the block, using these values.
      - Shortest (ps)
      - Longest (ps)
    * - slow
-     - 356.2
-     - 432.1
+     - 356.5
+     - 432.4
    * - typical
-     - 268.0
-     - 329.4
+     - 268.3
+     - 329.6
    * - fast
-     - 217.3
-     - 271.5
+     - 217.5
+     - 271.7
 
 Inside the block the skew across both levels is at most 100 ps. The flat
-timing check over the 44,159 registers of both levels gave 62.2 ps at the
+timing check over the 44,194 registers of both levels gave 62.4 ps at the
 slow corner and 43.4 ps at the fast corner.
 
 The AXI master must be on ``clk`` and use ``axi_phase`` as its enable. It
@@ -211,15 +215,15 @@ corner.
      - Typical (ps)
      - Fast (ps)
    * - ``clk``
-     - ``u_prism_path.u_culler.out_box[384]$_DFFE_PP_/CLK``
-     - 389.7
-     - 292.2
-     - 237.1
+     - ``u_prism_path.u_walker.u_box.hhi1[18]$_DFFE_PP_/CLK``
+     - 390.7
+     - 292.6
+     - 237.5
    * - ``axi_clk``
-     - ``u_regs.write_address[2]$_DFFE_PP_/CLK``
-     - 378.7
-     - 284.8
-     - 231.8
+     - ``u_regs.write_data[6]$_DFFE_PP_/CLK``
+     - 380.4
+     - 286.1
+     - 232.8
 
 
 Resets
@@ -333,10 +337,10 @@ The static IR drop limit is 3% per rail, shared between the levels because
 their drops add. A tile may lose 1% from its M6 pins to its cells and the top
 2% from its M9 pins to the tile pins, the SRAMs and its own cells. Sign-off
 computes the drop at the typical corner (0.7 V) with the power of the
-testbench's workload run, 90.7 mW for the whole block. That is about
+testbench's workload run, 90.8 mW for the whole block. That is about
 144 mA, an estimate because it includes the SRAMs' assumed power.
 
-.. list-table:: Static IR drop (sign-off reports of ``dsc_tile`` and ``dsc_top``)
+.. list-table:: Static IR drop (sign-off reports of ``dsc_tile`` and ``dsc_top_eco``)
    :header-rows: 1
    :widths: 14 12 22 22 30
 
@@ -353,7 +357,7 @@ testbench's workload run, 90.7 mW for the whole block. That is about
    * - top (estimate)
      - 2%
      - 8.03 mV (1.15%)
-     - 6.27 mV (0.90%)
+     - 6.26 mV (0.90%)
      - every M9 pin shape
 
 The top's worst point is at the low half of the pyramid store, an SRAM on the
@@ -383,8 +387,8 @@ Open items
 ==========
 
 The block is not signed off. In the release run the tile gave SIGNOFF PASS
-and the top gave SIGNOFF OPEN, with every check passed except the prism
-interval goal. The workload run took 1.015 cycles per prism into the culler
+and the delivered top (release 1.2's ECO) gave SIGNOFF OPEN, with every check
+passed except the prism interval goal, which the ECO did not change. The workload run took 1.015 cycles per prism into the culler
 against at most 1.0. It concerns the block's throughput only and changes no
 port rule or figure in these notes. The cause is recorded with the item in
 ``signoff/pending``.
@@ -402,6 +406,6 @@ These were not run or rest on assumptions:
 * The equivalence checks compare the functional mode only (``scan_en`` at 0),
   and the scan paths are covered by the shift simulation above. The check of
   the netlists against the RTL is not a full proof at either level. At the
-  top 220 of 28,574 compare points, and in the tile 444 of 13,242, rest on
+  top 220 of 28,679 compare points, and in the tile 444 of 13,242, rest on
   20,000 random cycles.
 * No timing of the chip around the block was run with the hand-off views.

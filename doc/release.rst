@@ -2,6 +2,120 @@
 Codroipo-DSC releases
 =====================
 
+Release 1.2
+===========
+
+Release 1.2 is commit 52a016a52abd (tag ``v1.2``). It adds counter 6,
+REFUSED_CYCLES at 0x02C, and reads 0x44534302 at ID (interface
+specification, Registers). The change is a functional ECO on release 1.1's
+routed top: the RTL, model and testbench changes are the patches in
+``eco/``, which make applies to a copy under ``build/``, and the layout
+change is ``flow/eco/eco.tcl`` on release 1.1's routed top database. The
+tile did not change, and make still rebuilds release 1.1's databases. The
+delivered top is the ECO's, signed off as ``dsc_top_eco``. The run record is
+``runs/eco_release_1_2.rst``, with the derivation of the change's size, the
+expected against the measured size, and release 1.1 beside release 1.2.
+
+One ``make signoff`` from a clean checkout with ``build/`` empty took 185
+minutes on 8 threads, of which the first 19 shared the machine with a run
+of the CI steps. It rebuilt the tile and release 1.1's top, whose sign-off
+figures equal those of the release 1.1 run, ran the ECO, signed off all three, and ran the
+project's checks on the delivered netlists. The README's results,
+``runs/signoff.csv`` and the excerpts in ``runs/`` come from that run. Later
+commits add only documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Level
+     - Verdict
+     - Open items
+   * - ``dsc_tile``
+     - SIGNOFF PASS
+     - none
+   * - ``dsc_top_eco`` (delivered)
+     - SIGNOFF OPEN
+     - the prism interval goal, 1.015 against at most 1.0, unchanged from
+       release 1.1, listed in ``signoff/pending`` with its causes. The
+       ``[frozen]`` check against release 1.1's routed top passed.
+   * - ``dsc_top`` (release 1.1)
+     - SIGNOFF OPEN
+     - the same goal
+
+The other 14 steps passed: the layout, the tile's sign-off, the worst-path
+excerpts and the 11 project checks, among them the floorplan rules
+of the ECO's top and the count of don't-use cells on the delivered netlists.
+The size of the change, from sign-off's frozen check: 1,374 cells added
+(goal at most 1,500), 409 removed (450), none moved (0) and 2,433 nets
+rerouted (2,600).
+
+The new flops changed the top's chain 19, which now has 2,251 flops and an
+inverted output (design review E4). The block's 20 chains hold 44,187 flops,
+and a full load takes 2,251 shift cycles, 22.5 us at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Flops each
+     - ``scan_out``
+     - Change from release 1.1
+   * - 2t (t = 0 to 7)
+     - 2,205
+     - inverted
+     - none
+   * - 2t+1
+     - 2,206
+     - not inverted
+     - none
+   * - 16 to 18
+     - 2,216
+     - not inverted
+     - none
+   * - 19
+     - 2,251
+     - inverted
+     - 35 flops added, output inverted (was 2,216, not inverted)
+
+``make handoff`` on the same run built all 22 views, the top's from the ECO
+database, and passed its read-back checks. The tile's views are those of
+release 1.1: ten of its eleven files have the checksums of release 1.1's
+manifest below. ``dsc_tile.gds`` has the size of release 1.1's file but another
+checksum, since the GDS writer dates its library and cell headers. Against
+the tile GDS rebuilt from commit fb2f346 on the same machine (``make
+final-tile``) it differs in 1,192 bytes, all of them in those header
+records, and KLayout's layout comparison found the two equal in content. Its manifest::
+
+   commit 52a016a52abd1553f46e2466fbbab6f6b18036ff
+   work tree clean
+   written 2026-12-24T00:57:04+00:00
+
+   sha256                                                                  bytes  file
+   02797b489750fa9f1c87f11e0c0e6537a9b54ed07d536ccdb3ab76eabe52a1e1        78190  dsc_tile.func.sdc
+   d005b9221f6fdc21092ea59f312012956c9eaa9bc7746d40bf414c196a3d0602     27109316  dsc_tile.gds
+   c743bb087b93bce2a6aba510994bfd49d081932a05949854d11bd30b090462e0        25892  dsc_tile.lef
+   476d4b3eb59e93c0899c1fbc11833096fa13fef5f296cc4107db9d374a8666c2        78348  dsc_tile.shift.sdc
+   f1ea8bf798da453fe866cade9db3041dc5ff73f3a87ca8f3adc1f70ace39726c      2739742  dsc_tile.v
+   33448cf8e2d6f375180b6fe418665e68b51a369454940737a6b25fc892f14166       415822  dsc_tile_fast.lib
+   12e65530b7f3df2825ffce3de17be68bc1235fefd3ee474a07c20e351259df06     19578953  dsc_tile_fast.spef
+   0c3fcfc24624780ad77e995297b09103a42969841e1454a61a1c67b033c83a2f       415692  dsc_tile_slow.lib
+   5cd0d466d4005b64222ee15e8107d584e99bb2344b0d85237e52b10f45203b97     19578913  dsc_tile_slow.spef
+   3928036a5aae8677066cab8ac3969e9147569cf480c3017451d73f055b87ed08       414820  dsc_tile_typical.lib
+   8d10764ba3cdd5b1c484895b4f74b682157a6a70f75fe1f52384c3f03433497c     19578909  dsc_tile_typical.spef
+   bb99849001df6fe38fb6ee9a0aea6ade312f95c16d63d46eadcd25efe08a5be7       232822  dsc_top.func.sdc
+   d22a9b3d155de824dcfbab32ef9e7fc2286d1d6fa5912822129ac8bbfb5178e6     98756502  dsc_top.gds  (the six SRAM cells are empty, since the kit has no SRAM layout)
+   4b8684cf059c110bd7a1c9444ab0003fb029e87774e8ad06de9995737c71c4dd        81206  dsc_top.lef
+   bf8b1dfe3e6e47a2dd890bb351da15f816cf0f45c8b5455ac37b0150d7058982       233663  dsc_top.shift.sdc
+   b532e796182fdf98b093e8bf6c58405836245576332cab9b5d4378484b030c49      5750586  dsc_top.v
+   d9f384e073526f7235fb30f22ec83733057a261cb47b1f0102364eb25dc514d8      1309550  dsc_top_fast.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
+   8934b7e1fd6e17d4cf16e9720dc919f9fda328ca9e694372e16aefa183402ffe     66414695  dsc_top_fast.spef
+   9b95573a9f642959a7aff41d981d43527f182cffef66fe06cf680576b91c1ec0      1323317  dsc_top_slow.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
+   cfd8033445357a972dde62cf623aece59abb94f4d954f2a368afde32060fca0c     66414698  dsc_top_slow.spef
+   0aa553873dc187bd224c0e202724d4a5f30b3a66ea886df3935eae99ae70bb41      1303524  dsc_top_typical.lib
+   3f4167b2999dd77c46180e1da1730c408ba65cbe815db13404af01edbea8e3e8     66414695  dsc_top_typical.spef
+
 Release 1.1
 ===========
 

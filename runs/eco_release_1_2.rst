@@ -109,29 +109,34 @@ session's own timing at global route and from sign-off's layout checks.
 Release 1.2 run
 ---------------
 
-The release run is ``make signoff`` on a clean clone of commit 1b19dcd with
-``build/`` empty (88 minutes on 8 threads). It rebuilt the tile and release
-1.1's top, which came out identical to release 1.1's (same netlist and DEF),
-ran the ECO (run 42 again, the same netlist), signed off all three, and ran
-the project's checks on the delivered netlists, the ECO's top with the
-tile. Its step lines::
+The release run is ``make signoff`` on a clean clone of commit 52a016a with
+``build/`` empty, 185 minutes on 8 threads, of which the first 19 shared the
+machine with a run of the CI steps. Commit 52a016a differs from 1b19dcd only
+in this record, the run table, the sign-off table and excerpts, and the
+pictures. It rebuilt the tile and release 1.1's top, ran the ECO, signed off
+all three, and ran the project's checks on the delivered netlists, the ECO's
+top with the tile. Its sign-off figures of all three levels in
+``runs/signoff.csv`` are those of an earlier run of commit 1b19dcd on another
+machine (88 minutes), and its tile and top rows are those of the release 1.1
+run. The pictures that it drew are the committed ones, byte for byte. Its
+step lines::
 
-   --- layout: PASS (299 s)
-   --- signoff-tile: PASS (576 s)
-   --- signoff-top: OPEN (1739 s)
-   --- signoff-top-eco: OPEN (1971 s)
-   --- worst-paths: PASS (0 s)
+   --- layout: PASS (543 s)
+   --- signoff-tile: PASS (1240 s)
+   --- signoff-top: OPEN (3287 s)
+   --- signoff-top-eco: OPEN (3509 s)
+   --- worst-paths: PASS (1 s)
    --- four-state-reset: PASS (1 s)
-   --- stall-hold: PASS (322 s)
-   --- slvt-share: PASS (3 s)
-   --- gated-flops: PASS (3 s)
-   --- scan-shift: PASS (7 s)
-   --- flat-timing: PASS (20 s)
-   --- idle-power: PASS (326 s)
+   --- stall-hold: PASS (1151 s)
+   --- slvt-share: PASS (8 s)
+   --- gated-flops: PASS (8 s)
+   --- scan-shift: PASS (23 s)
+   --- flat-timing: PASS (69 s)
+   --- idle-power: PASS (1222 s)
    --- floorplan: PASS (1 s)
    --- floorplan-routed: PASS (0 s)
-   --- floorplan-eco: PASS (1 s)
-   --- dont-use: PASS (2 s)
+   --- floorplan-eco: PASS (2 s)
+   --- dont-use: PASS (6 s)
    open steps: signoff-top signoff-top-eco
    14 passed, 2 open, 0 failed
 
@@ -139,11 +144,11 @@ tile. Its step lines::
 (30 checks passed, among them frozen, equiv, mutants, gatesim, drc and the
 planted wrong event under faults)::
 
-   PASS  frozen       7 of 7 items passed, 154 s
-   PASS  equiv        6 of 6 items passed, 139 s
-   PASS  mutants      2 of 2 items passed, 1865 s
+   PASS  frozen       7 of 7 items passed, 313 s
+   PASS  equiv        6 of 6 items passed, 230 s
+   PASS  mutants      2 of 2 items passed, 2787 s
    OPEN  goals        6 of 7 items passed, 0 s
-   PASS  faults       1 of 1 items passed, 85 s
+   PASS  faults       1 of 1 items passed, 137 s
    SIGNOFF OPEN dsc_top_eco (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, record
 
 Expected against measured size of the change (sign-off's figures of the
@@ -176,7 +181,7 @@ frozen check):
      - 2,433
 
 Release 1.1's run (commit fb2f346) against the release 1.2 run (commit
-1b19dcd) for the top. Timing is sign-off's, with extracted parasitics, and
+52a016a) for the top. Timing is sign-off's, with extracted parasitics, and
 the tile's figures did not change.
 
 .. list-table::
