@@ -5,7 +5,7 @@ Codroipo-DSC releases
 Release 1.2
 ===========
 
-Release 1.2 is commit 52a016a52abd (tag ``v1.2``). It adds counter 6,
+Release 1.2 is commit 52a016a52abd. It adds counter 6,
 REFUSED_CYCLES at 0x02C, and reads 0x44534302 at ID (interface
 specification, Registers). The change is a functional ECO on release 1.1's
 routed top: the RTL, model and testbench changes are the patches in
@@ -119,7 +119,7 @@ records, and KLayout's layout comparison found the two equal in content. Its man
 Release 1.1
 ===========
 
-Release 1.1 is commit fb2f346e209d (tag ``v1.1``). It takes area out of
+Release 1.1 is commit fb2f346e209d. It takes area out of
 release 1.0: the tile's core is sized so that the routed tile is 58% full
 (57.9%), the top's die follows from the smaller tile, and the layout's
 don't-use list is set before every step that sizes or inserts cells. One
@@ -182,7 +182,7 @@ built all 22 views and passed its read-back checks. Its manifest::
 Release 1.0
 ===========
 
-Release 1.0 is commit 65175ad51f01763d7e9c0c8df77f2b32d0cfb4ca (tag ``v1.0``). At that commit one
+Release 1.0 is commit 65175ad51f01763d7e9c0c8df77f2b32d0cfb4ca. At that commit one
 ``make signoff`` from a clean checkout with ``build/`` empty rebuilt both
 levels from the sources to GDS, ran the sign-off command on each level and ran
 every project check. It took 61 minutes on 8 threads. The README's results,
