@@ -18,7 +18,7 @@ expected against the measured size, and release 1.1 beside release 1.2.
 
 One ``make signoff`` from a clean checkout with ``build/`` empty took 185
 minutes on 8 threads, of which the first 19 shared the machine with a run
-of the CI steps. It rebuilt the tile and release 1.1's top, whose sign-off
+of the CI steps, with version 1.6d of the sign-off command. It rebuilt the tile and release 1.1's top, whose sign-off
 figures equal those of the release 1.1 run, ran the ECO, signed off all three, and ran the
 project's checks on the delivered netlists. The README's results,
 ``runs/signoff.csv`` and the excerpts in ``runs/`` come from that run. Later

@@ -111,7 +111,8 @@ Release 1.2 run
 
 The release run is ``make signoff`` on a clean clone of commit 52a016a with
 ``build/`` empty, 185 minutes on 8 threads, of which the first 19 shared the
-machine with a run of the CI steps. Commit 52a016a differs from 1b19dcd only
+machine with a run of the CI steps, with version 1.6d of the sign-off
+command. Commit 52a016a differs from 1b19dcd only
 in this record, the run table, the sign-off table and excerpts, and the
 pictures. It rebuilt the tile and release 1.1's top, ran the ECO, signed off
 all three, and ran the project's checks on the delivered netlists, the ECO's
