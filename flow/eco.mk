@@ -1,9 +1,10 @@
-# Release 1.2 as a functional ECO on release 1.1's routed top
+# Functional ECO on the routed top
 #
-# The sources stay as released, so the stages of flow.mk still rebuild
-# release 1.1. The patches in eco/ are applied to a copy of the RTL, the
-# testbench and the model, whose synthesis is the ECO's reference netlist,
-# and the ECO script edits the routed top database towards it.
+# A change that comes as patches in eco/, with its own sign-off configuration,
+# is applied to a copy of the RTL, the testbench and the model. The copy's
+# synthesis is the ECO's reference netlist, and the ECO script edits the top's
+# routed database towards it, while the stages of flow.mk rebuild the top from
+# the sources as they stand. With no patch in eco/ the stage is not called.
 
 ECO_DIR := $(PROJECT_DIR)/eco
 ECO_BUILD := $(PROJECT_DIR)/build/eco

@@ -81,6 +81,7 @@ TOP_ROUTE_HASH := $(call content_hash,$(FLOW_DIR)/common/congestion.tcl,$(TOP_PL
 TILE_CHECK_HASH := $(call content_hash,$(PROJECT_DIR)/scripts/check_floorplan.tcl $(PROJECT_DIR)/signoff/dsc_tile.limits.toml,$(TILE_PLACE_HASH))
 TOP_CHECK_HASH := $(call content_hash,$(PROJECT_DIR)/scripts/check_floorplan.tcl $(PROJECT_DIR)/signoff/dsc_top.limits.toml,$(TOP_PLACE_HASH))
 TILE_ROUTED_CHECK_HASH := $(call content_hash,$(PROJECT_DIR)/scripts/check_floorplan.tcl $(PROJECT_DIR)/signoff/dsc_tile.limits.toml,$(TILE_FINAL_HASH) routed)
+TOP_ROUTED_CHECK_HASH := $(call content_hash,$(PROJECT_DIR)/scripts/check_floorplan.tcl $(PROJECT_DIR)/signoff/dsc_top.limits.toml,$(TOP_FINAL_HASH) routed)
 
 TILE_SYNTH_STAMP := $(TILE_BUILD)/stamps/synth.$(TILE_SYNTH_HASH)
 TILE_PLACE_STAMP := $(TILE_BUILD)/stamps/place.$(TILE_PLACE_HASH)
@@ -98,6 +99,7 @@ TOP_EARLY_STAMP := $(TOP_BUILD)/stamps/early.$(TOP_EARLY_HASH)
 TILE_CHECK_STAMP := $(TILE_BUILD)/stamps/check.$(TILE_CHECK_HASH)
 TOP_CHECK_STAMP := $(TOP_BUILD)/stamps/check.$(TOP_CHECK_HASH)
 TILE_ROUTED_CHECK_STAMP := $(TILE_BUILD)/stamps/check_routed.$(TILE_ROUTED_CHECK_HASH)
+TOP_ROUTED_CHECK_STAMP := $(TOP_BUILD)/stamps/check_routed.$(TOP_ROUTED_CHECK_HASH)
 
 .PHONY: synth-tile place-tile place-views-tile route-tile final-tile abstract-tile synth-top place-top route-top final-top \
   pictures final-pictures equivalence-tile early-tile early-top check-floorplan check-floorplan-tile check-floorplan-top \
@@ -119,7 +121,7 @@ early-top: $(TOP_EARLY_STAMP)
 check-floorplan-tile: $(TILE_CHECK_STAMP)
 check-floorplan-top: $(TOP_CHECK_STAMP)
 check-floorplan: check-floorplan-tile check-floorplan-top
-check-floorplan-routed: $(TILE_ROUTED_CHECK_STAMP)
+check-floorplan-routed: $(TILE_ROUTED_CHECK_STAMP) $(TOP_ROUTED_CHECK_STAMP)
 
 # tile
 $(TILE_SYNTH_STAMP): SYNTH_DONT_USE := $(TILE_SYNTH_DONT_USE)
@@ -242,6 +244,11 @@ $(TOP_EARLY_STAMP): | $(TOP_PLACE_STAMP)
 $(TOP_CHECK_STAMP): | $(TOP_PLACE_STAMP)
 	$(call layout_check,dsc_top,$(TOP_RESULTS)/3_place.odb,placed,$(TOP_BUILD)/check_floorplan.log)
 	rm -f $(@D)/check.* && touch $@
+
+# the same rules on the routed top: feeders in the west strip, margins, chains
+$(TOP_ROUTED_CHECK_STAMP): | $(TOP_FINAL_STAMP)
+	$(call layout_check,dsc_top,$(TOP_BUILD)/final/dsc_top.odb,routed,$(TOP_BUILD)/check_floorplan_routed.log)
+	rm -f $(@D)/check_routed.* && touch $@
 
 # floorplan and scan rules: $(call layout_check,NAME,ODB,STAGE,LOG)
 layout_check = CHECK_ODB=$(2) CHECK_LEVEL=$(1) CHECK_STAGE=$(3) CHECK_CONFIG=$(FLOW_DIR)/$(1)/config.mk \

@@ -21,28 +21,27 @@ HANDOFF_NOTES := \
 level_libs = $($(call corner_libs,$(2))) \
   $(if $(filter dsc_top,$(1)),$(SRAM_LIBS) $(TILE_BUILD)/views/dsc_tile_$(2).lib)
 
-# The delivered top is release 1.2's, the ECO on release 1.1's routed top.
-# $(call level_dir,LEVEL) is the build folder of a level's delivered layout.
-level_dir = $(if $(filter dsc_top,$(1)),$(ECO_BUILD),$(FLOW_BUILD)/$(1))
+# build folder of a level's delivered layout: $(call level_dir,LEVEL)
+level_dir = $(FLOW_BUILD)/$(1)
 
 # top views
 # The top's Liberty, parasitics and LEF come from the same per-corner session
 # as the tile's, with the SRAMs' and the tile's views of that corner.
-TOP_VIEWS_HASH := $(call content_hash,$(FLOW_DIR)/common/abstract.tcl $(HANDOFF_SCRIPTS)/views.tcl,$(ECO_LAYOUT_HASH))
-TOP_VIEWS_STAMP := $(ECO_BUILD)/stamps/views.$(TOP_VIEWS_HASH)
+TOP_VIEWS_HASH := $(call content_hash,$(FLOW_DIR)/common/abstract.tcl $(HANDOFF_SCRIPTS)/views.tcl,$(TOP_FINAL_HASH))
+TOP_VIEWS_STAMP := $(TOP_BUILD)/stamps/views.$(TOP_VIEWS_HASH)
 
 .PHONY: views-top handoff handoff-check handoff-manifest
 
 views-top: $(TOP_VIEWS_STAMP)
 
-$(TOP_VIEWS_STAMP): | $(ECO_LAYOUT_STAMP) $(TILE_ABSTRACT_STAMP)
-	rm -rf $(ECO_BUILD)/views && mkdir -p $(ECO_BUILD)/views
+$(TOP_VIEWS_STAMP): | $(TOP_FINAL_STAMP) $(TILE_ABSTRACT_STAMP)
+	rm -rf $(TOP_BUILD)/views && mkdir -p $(TOP_BUILD)/views
 	$(foreach corner,$(HANDOFF_CORNERS),\
-	  ABSTRACT_NAME=dsc_top ABSTRACT_CORNER=$(corner) ABSTRACT_ODB=$(ECO_BUILD)/final/dsc_top.odb \
+	  ABSTRACT_NAME=dsc_top ABSTRACT_CORNER=$(corner) ABSTRACT_ODB=$(TOP_BUILD)/final/dsc_top.odb \
 	  ABSTRACT_SDC=$(PROJECT_DIR)/constraints/dsc_top.func.sdc ABSTRACT_PARASITICS=extraction \
-	  ABSTRACT_LIBS="$(call level_libs,dsc_top,$(corner))" ABSTRACT_LIB=$(ECO_BUILD)/views/dsc_top_$(corner).lib \
-	  $(if $(filter slow,$(corner)),ABSTRACT_LEF=$(ECO_BUILD)/views/dsc_top.lef) \
-	  $(call layout_session,$(HANDOFF_SCRIPTS)/views.tcl,$(ECO_BUILD)/views/$(corner).log) &&) true
+	  ABSTRACT_LIBS="$(call level_libs,dsc_top,$(corner))" ABSTRACT_LIB=$(TOP_BUILD)/views/dsc_top_$(corner).lib \
+	  $(if $(filter slow,$(corner)),ABSTRACT_LEF=$(TOP_BUILD)/views/dsc_top.lef) \
+	  $(call layout_session,$(HANDOFF_SCRIPTS)/views.tcl,$(TOP_BUILD)/views/$(corner).log) &&) true
 	mkdir -p $(@D) && rm -f $(@D)/views.* && touch $@
 
 # constraints
@@ -73,7 +72,7 @@ $(PYTHON) $(PROJECT_DIR)/scripts/handoff_manifest.py --folder $(HANDOFF) --repos
   --required $(HANDOFF_VIEWS) --note $(HANDOFF_NOTES)
 endef
 
-handoff: | $(TILE_FINAL_STAMP) $(TILE_ABSTRACT_STAMP) $(ECO_LAYOUT_STAMP) $(TOP_VIEWS_STAMP)
+handoff: | $(TILE_FINAL_STAMP) $(TILE_ABSTRACT_STAMP) $(TOP_FINAL_STAMP) $(TOP_VIEWS_STAMP)
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	$(foreach level,$(HANDOFF_LEVELS),\
 	  cp $(call level_dir,$(level))/final/$(level).gds $(call level_dir,$(level))/final/$(level).v \

@@ -46,6 +46,7 @@ module dsc_frustum_culler (
   output logic         ev_prism,
   output logic         ev_offered,
   output logic         ev_survivor,
+  output logic         ev_refused,
   output logic         idle
 );
 
@@ -375,6 +376,7 @@ module dsc_frustum_culler (
   assign ev_prism = run & accept & ~prism_token;
   assign ev_offered = run & (prism_valid ? ~prism_token : prism_withheld);
   assign ev_survivor = run & decide_valid & ~decide_meta.token & decide_survive;
+  assign ev_refused = run & prism_valid & ~prism_token & ~prism_ready;
 
   assign idle = ~valid1 & ~valid2 & ~valid3 & ~valid4 & ~decide_valid
                 & (out_count == 4'd0) & (held == 2'b00);

@@ -97,7 +97,8 @@ package dsc_pkg;
   localparam logic [11:0] REG_DROPPED = 12'h020;
   localparam logic [11:0] REG_STALL_CYCLES = 12'h024;
   localparam logic [11:0] REG_ID = 12'h028;
-  localparam logic [31:0] ID_VALUE = 32'h4453_4301;
-  localparam int COUNTERS = 6;
+  localparam logic [11:0] REG_REFUSED_CYCLES = 12'h02C;
+  localparam logic [31:0] ID_VALUE = 32'h4453_4302;
+  localparam int COUNTERS = 7;
 
 endpackage

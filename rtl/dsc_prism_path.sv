@@ -21,6 +21,7 @@ module dsc_prism_path (
   output logic         ev_prism,
   output logic         ev_offered,
   output logic         ev_survivor,
+  output logic         ev_refused,
   output logic         err_tri_framing,
   output logic         idle
 );
@@ -182,6 +183,7 @@ module dsc_prism_path (
     .ev_prism(ev_prism),
     .ev_offered(ev_offered),
     .ev_survivor(ev_survivor),
+    .ev_refused(ev_refused),
     .idle(culler_idle)
   );
 

@@ -34,6 +34,7 @@ module dsc_regs
   input  logic        ev_prism,
   input  logic        ev_offered,
   input  logic        ev_survivor,
+  input  logic        ev_refused,
   input  logic        ev_candidate,
   input  logic        ev_dropped,
   input  logic        stalled,
@@ -182,6 +183,7 @@ module dsc_regs
       REG_DROPPED: read_value = counter[4];
       REG_STALL_CYCLES: read_value = counter[5];
       REG_ID: read_value = ID_VALUE;
+      REG_REFUSED_CYCLES: read_value = counter[6];
       default: read_value = '0;
     endcase
   end
@@ -203,7 +205,7 @@ module dsc_regs
   end
 
   assign error_event = {err_group_overflow, err_tri_framing};
-  assign counter_event = {stalled, ev_dropped, ev_candidate, ev_survivor, ev_offered, ev_prism};
+  assign counter_event = {ev_refused, stalled, ev_dropped, ev_candidate, ev_survivor, ev_offered, ev_prism};
   assign status_enable = status_reset | ctrl_write | (|error_clear) | (|counter_clear) | (|error_event) | (|counter_event);
 
   dsc_clock_gate u_status_clock_gate (

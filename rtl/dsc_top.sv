@@ -111,6 +111,7 @@ module dsc_top
   logic        ev_prism;
   logic        ev_offered;
   logic        ev_survivor;
+  logic        ev_refused;
   logic        err_tri_framing;
   logic        prism_idle;
 
@@ -136,6 +137,7 @@ module dsc_top
     .ev_prism(ev_prism),
     .ev_offered(ev_offered),
     .ev_survivor(ev_survivor),
+    .ev_refused(ev_refused),
     .err_tri_framing(err_tri_framing),
     .idle(prism_idle)
   );
@@ -287,6 +289,7 @@ module dsc_top
     .ev_prism(ev_prism),
     .ev_offered(ev_offered),
     .ev_survivor(ev_survivor),
+    .ev_refused(ev_refused),
     .ev_candidate(ev_candidate),
     .ev_dropped(ev_dropped),
     .stalled(stalled),

@@ -30,12 +30,7 @@ step unit-benches make -s unit-check
 step function-top make -s function
 step four-state-reset make -s check-four-state
 
-# release 1.2's patches on a copy: the testbench with the ECO's configuration,
-# the culler input's accounting and the register unit testbench
-step eco-copy make -s eco-src
-step function-eco signoff run signoff/dsc_top_eco.toml --only lock,design,bench --out build/signoff/function_eco
-step eco-accounting make -s eco-accounting
-step eco-unit-regs make -s eco-unit-regs
+step prism-accounting make -s prism-accounting
 
 # tile through placement
 step place-tile make -s place-tile
@@ -47,6 +42,10 @@ step dont-use-placed make -s check-dont-use-placed
 # top constraints on its synthesized netlist
 step synth-top make -s synth-top
 step early-top signoff run signoff/dsc_top.toml --early build/flow/dsc_top/synth/dsc_top.v --out build/signoff/dsc_top.early
+
+# the top placed on the routed tile's views, with its floorplan by data flow
+step place-top make -s place-top
+step floorplan-top make -s check-floorplan-top
 
 # cell mix of both levels
 step slvt-share make -s check-slvt TILE_NETLIST=build/flow/dsc_tile/dsc_tile.place.v TOP_NETLIST=build/flow/dsc_top/synth/dsc_top.v

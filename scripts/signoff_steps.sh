@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Sign-off of every level from the sources: layout to GDS with the ECO, the
-# sign-off command on the tile and the tops, and the project's own checks. Every step runs
+# Sign-off of every level from the sources: layout to GDS, the sign-off
+# command on the tile and the top, and the project's own checks. Every step runs
 # and is counted, and the last line gives the totals. A sign-off run whose
 # verdict is SIGNOFF OPEN, with every miss listed in signoff/pending, is
 # counted as open rather than passed or failed.
@@ -8,6 +8,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
+tile_netlist=build/flow/dsc_tile/final/dsc_tile.v
+top_netlist=build/flow/dsc_top/final/dsc_top.v
 
 passed=0
 open=0
@@ -56,31 +58,29 @@ signoff_step() {
   esac
 }
 
-# layout of both levels, release 1.1's top, and the ECO on it that gives the delivered top
-step layout make -s final-tile abstract-tile final-top eco-layout eco-pictures
+# layout of both levels, with the congestion of the placed top and the pictures
+step layout make -s final-tile abstract-tile final-top route-top pictures final-pictures
 
-# sign-off, the tile first since the tops' levels check reads its report; each
+# sign-off, the tile first since the top's levels check reads its report; each
 # run writes its figures into runs/signoff.csv, which is committed with the
-# results. Release 1.1's top keeps its own run.
+# results.
 signoff_step signoff-tile signoff/dsc_tile.toml
 signoff_step signoff-top signoff/dsc_top.toml
-signoff_step signoff-top-eco signoff/dsc_top_eco.toml
 
 # worst paths of each level and mode, for the run record
-step worst-paths bash -c 'for level in dsc_tile dsc_top dsc_top_eco; do python3 scripts/path_excerpt.py build/signoff/$level > build/signoff/$level.paths.txt || exit 1; cat build/signoff/$level.paths.txt; done'
+step worst-paths bash -c 'for level in dsc_tile dsc_top; do python3 scripts/path_excerpt.py build/signoff/$level > build/signoff/$level.paths.txt || exit 1; cat build/signoff/$level.paths.txt; done'
 
-# project checks on the delivered netlists: the tile and the ECO's top
-step four-state-reset make -s eco-check-four-state
-step stall-hold make -s eco-check-stall-hold
-step slvt-share make -s eco-check-slvt
-step gated-flops make -s eco-check-clock-gates
-step scan-shift make -s eco-check-scan
-step flat-timing make -s eco-check-flat-timing
-step idle-power make -s eco-check-idle-power
+# project checks on the final netlists of both levels
+step four-state-reset make -s check-four-state
+step stall-hold make -s check-stall-hold TILE_NETLIST=$tile_netlist TOP_NETLIST=$top_netlist
+step slvt-share make -s check-slvt TILE_NETLIST=$tile_netlist TOP_NETLIST=$top_netlist
+step gated-flops make -s check-clock-gates TILE_NETLIST=$tile_netlist TOP_NETLIST=$top_netlist
+step scan-shift make -s check-scan SCAN_NETLISTS="$top_netlist $tile_netlist"
+step flat-timing make -s check-flat-timing
+step idle-power make -s check-idle-power
 step floorplan make -s check-floorplan
 step floorplan-routed make -s check-floorplan-routed
-step floorplan-eco make -s eco-check-floorplan
-step dont-use make -s eco-check-dont-use
+step dont-use make -s check-dont-use
 
 if [ $open -ne 0 ]; then
   echo "open steps: ${open_steps[*]}"

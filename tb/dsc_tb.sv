@@ -13,7 +13,9 @@ module dsc_tb;
   localparam logic [11:0] DROPPED = 12'h020;
   localparam logic [11:0] STALL_CYCLES = 12'h024;
   localparam logic [11:0] ID = 12'h028;
-  localparam logic [31:0] ID_VALUE = 32'h4453_4301;
+  localparam logic [11:0] REFUSED_CYCLES = 12'h02C;
+  localparam logic [31:0] ID_VALUE = 32'h4453_4302;
+  localparam int COUNTERS = 7;
 
   // Reset lengths and latencies from the specification
   localparam int CORE_RESET_CYCLES = 8;
@@ -407,22 +409,39 @@ module dsc_tb;
   endtask
 
   // registers
-  task automatic read_counters(output logic [31:0] value [0:5]);
-    for (int k = 0; k < 6; k++) begin
-      u_axi.read_ok(PRISMS + 12'(4 * k), value[k]);
+  function automatic logic [11:0] counter_address(input int k);
+    return (k < 6) ? PRISMS + 12'(4 * k) : REFUSED_CYCLES;
+  endfunction
+
+  task automatic read_counters(output logic [31:0] value [0:COUNTERS-1]);
+    for (int k = 0; k < COUNTERS; k++) begin
+      u_axi.read_ok(counter_address(k), value[k]);
     end
   endtask
 
+  // OFFERED_CYCLES is PRISMS plus REFUSED_CYCLES plus the cycles in which the walker withholds work,
+  // modulo 2^32. We take the withheld part modulo 2^32 and bound it by the cycles run so far, which
+  // stays true across a wrap of any of the three counters. Read them while they are frozen.
+  function automatic void check_relation(input string label, input logic [31:0] prisms, input logic [31:0] offered,
+                                         input logic [31:0] refused);
+    logic [31:0] withheld;
+    withheld = offered - prisms - refused;
+    if ($isunknown({prisms, offered, refused}) || withheld > 32'(cycle)) begin
+      fail($sformatf("%s: OFFERED_CYCLES %0d less PRISMS %0d and REFUSED_CYCLES %0d leaves %0d withheld cycles after %0d cycles",
+                     label, offered, prisms, refused, withheld, cycle));
+    end
+  endfunction
+
   task automatic check_case_counters(input string label);
-    logic [31:0] value [0:5];
+    logic [31:0] value [0:COUNTERS-1];
     read_counters(value);
     if (value[0] !== meta[4]) fail($sformatf("%s: PRISMS %0d, expected %0d", label, value[0], meta[4]));
     if (value[2] !== meta[5]) fail($sformatf("%s: SURVIVORS %0d, expected %0d", label, value[2], meta[5]));
     if (value[3] !== meta[6]) fail($sformatf("%s: CANDIDATES %0d, expected %0d", label, value[3], meta[6]));
     if (value[4] !== meta[7]) fail($sformatf("%s: DROPPED %0d, expected %0d", label, value[4], meta[7]));
-    if ($isunknown(value[1]) || value[1] < value[0]) fail($sformatf("%s: OFFERED_CYCLES %0d below PRISMS %0d", label, value[1], value[0]));
-    $display("%s counters: PRISMS %0d OFFERED_CYCLES %0d SURVIVORS %0d CANDIDATES %0d DROPPED %0d STALL_CYCLES %0d",
-             label, value[0], value[1], value[2], value[3], value[4], value[5]);
+    check_relation(label, value[0], value[1], value[6]);
+    $display("%s counters: PRISMS %0d OFFERED_CYCLES %0d SURVIVORS %0d CANDIDATES %0d DROPPED %0d STALL_CYCLES %0d REFUSED_CYCLES %0d",
+             label, value[0], value[1], value[2], value[3], value[4], value[5], value[6]);
   endtask
 
   task automatic check_error(input string label);
@@ -469,7 +488,7 @@ module dsc_tb;
     $finish;
   endtask
 
-  logic [11:0] unmapped [0:5] = '{12'h02C, 12'h030, 12'h07C, 12'h100, 12'h800, 12'hFFC};
+  logic [11:0] unmapped [0:4] = '{12'h030, 12'h07C, 12'h100, 12'h800, 12'hFFC};
 
   // first reset and checks on
   task automatic power_on();
@@ -512,7 +531,7 @@ module dsc_tb;
 
   // A further case on the same block, its counters cleared first
   task automatic run_next_case(input string name, input int ready_mode, input string label);
-    u_axi.write_ok(COUNTER_CLEAR, 32'h3f, 4'b1111);
+    u_axi.write_ok(COUNTER_CLEAR, 32'h7f, 4'b1111);
     run_case(name, ready_mode, label);
   endtask
 
@@ -526,8 +545,8 @@ module dsc_tb;
     u_axi.read_expect(ERROR, 32'h0, "ERROR after reset");
     u_axi.read_expect(COUNTER_CLEAR, 32'h0, "COUNTER_CLEAR");
     u_axi.read_expect(STATUS, 32'h1, "STATUS after reset");
-    for (int k = 0; k < 6; k++) begin
-      u_axi.read_expect(PRISMS + 12'(4 * k), 32'h0, $sformatf("counter %0d after reset", k));
+    for (int k = 0; k < COUNTERS; k++) begin
+      u_axi.read_expect(counter_address(k), 32'h0, $sformatf("counter %0d after reset", k));
     end
 
     // CTRL and its byte strobes
@@ -552,9 +571,11 @@ module dsc_tb;
     u_axi.write_ok(STATUS, 32'hffff_ffff, 4'b1111);
     u_axi.write_ok(PRISMS, 32'hffff_ffff, 4'b1111);
     u_axi.write_ok(STALL_CYCLES, 32'hffff_ffff, 4'b1111);
+    u_axi.write_ok(REFUSED_CYCLES, 32'hffff_ffff, 4'b1111);
     u_axi.read_expect(ID, ID_VALUE, "ID after a write");
     u_axi.read_expect(PRISMS, 32'h0, "PRISMS after a write");
     u_axi.read_expect(STALL_CYCLES, 32'h0, "STALL_CYCLES after a write");
+    u_axi.read_expect(REFUSED_CYCLES, 32'h0, "REFUSED_CYCLES after a write");
     u_axi.read_expect(CTRL, 32'h0, "CTRL after writes elsewhere");
     u_axi.read_expect(ERROR, 32'h0, "ERROR after writes elsewhere");
 
@@ -566,6 +587,7 @@ module dsc_tb;
   task automatic run_workload();
     logic [31:0] offered;
     logic [31:0] prisms;
+    logic [31:0] value [0:COUNTERS-1];
     int start_cycle;
     realtime start_time;
     power_on();
@@ -579,7 +601,7 @@ module dsc_tb;
     while (u_cands.received < meta[2] / 10) begin
       tick(1);
     end
-    u_axi.write_ok(COUNTER_CLEAR, 32'h3f, 4'b1111);
+    u_axi.write_ok(COUNTER_CLEAR, 32'h7f, 4'b1111);
     start_cycle = cycle;
     start_time = $realtime;
     while (u_cands.received < meta[2] * 85 / 100) begin
@@ -600,6 +622,15 @@ module dsc_tb;
     drain("workload");
     check_error("workload");
     $display("FIGURE cycles %0d", cycle);
+
+    // counters from the window start to the end of the case, read while idle
+    read_counters(value);
+    check_relation("workload", value[0], value[1], value[6]);
+    $display("workload from the window start: PRISMS %0d OFFERED_CYCLES %0d REFUSED_CYCLES %0d, %0.4f refused cycles per accepted prism",
+             value[0], value[1], value[6], real'(value[6]) / real'(value[0]));
+    if (value[6] == 0 || $isunknown(value[6])) begin
+      fail($sformatf("REFUSED_CYCLES %0d over the workload, where the queues fill", value[6]));
+    end
 
     // Rays whose hits turn on single t_min bits, after the measured window
     run_next_case("tmin", READY_RANDOM, "t_min decisions");
@@ -667,6 +698,9 @@ module dsc_tb;
     idle_watch = 1'b0;
     $display("FIGURE idle_window_start_ns %0.1f", start_time / 1ns);
     $display("FIGURE idle_window_end_ns %0.1f", $realtime / 1ns);
+
+    // read after the window, to keep its activity as it was
+    u_axi.read_expect(REFUSED_CYCLES, 32'h0, "counter 6 while idle");
   endtask
 
   task automatic run_stall_toggle();
@@ -813,6 +847,10 @@ module dsc_tb;
     drain("reset_core");
     check_case_counters("reset_core");
     check_error("reset_core");
+    u_axi.read_ok(REFUSED_CYCLES, value);
+    if (value == 0 || $isunknown(value)) begin
+      fail($sformatf("REFUSED_CYCLES %0d before the core reset, so its clear is not seen", value));
+    end
 
     // a read in the first cycle after a reset of the idle core
     rst_n = 1'b0;
@@ -820,6 +858,7 @@ module dsc_tb;
     rst_n = 1'b1;
     u_axi.forget();
     u_axi.read_expect(ID, ID_VALUE, "ID read from the first cycle after a core reset");
+    u_axi.read_expect(REFUSED_CYCLES, 32'h0, "REFUSED_CYCLES read first after a core reset");
     u_axi.read_expect(CTRL, 32'h0, "CTRL after a core reset");
 
     // no candidate after a reset without input
@@ -862,6 +901,8 @@ module dsc_tb;
   task automatic run_reset_axi();
     logic [31:0] value;
     logic [31:0] previous;
+    logic [31:0] kept [0:COUNTERS-1];
+    logic [31:0] after [0:COUNTERS-1];
     logic [11:0] address;
     power_on();
     load_case(case_for("reset"));
@@ -889,6 +930,26 @@ module dsc_tb;
     check_case_counters("reset_axi");
     check_error("reset_axi");
 
+    // Counters kept through AXI resets. We hold the pipeline here, so STALL_CYCLES keeps the counter
+    // clock running and a wrong clear would show, while the other counters stay frozen.
+    u_cands.mode = READY_LOW;
+    tick(STALL_EDGES + 4);
+    read_counters(kept);
+    if (kept[6] == 0) begin
+      fail("REFUSED_CYCLES is 0 after the case, so an AXI reset can't be seen to keep it");
+    end
+    for (int offset = 0; offset < 3; offset++) begin
+      axi_reset_during(2 * offset, 1'b0, REFUSED_CYCLES, 32'h0);
+      read_counters(after);
+      for (int k = 0; k < COUNTERS; k++) begin
+        if (k != 5 && after[k] !== kept[k]) begin
+          fail($sformatf("counter %0d reads %0d after an AXI reset, %0d before", k, after[k], kept[k]));
+        end
+      end
+    end
+    u_cands.mode = READY_HIGH;
+    tick(STALL_EDGES + 4);
+
     // CTRL keeps a value that differs from its reset value
     u_axi.write_ok(CTRL, 32'h1, 4'b1111);
     for (int offset = 0; offset < 6; offset++) begin
@@ -913,6 +974,7 @@ module dsc_tb;
   endtask
 
   task automatic run_reset_both();
+    logic [31:0] value;
     int length;
     length = core_reset_cycles > 2 * axi_reset_edges + 2 ? core_reset_cycles : 2 * axi_reset_edges + 2;
     load_case(case_for("reset"));
@@ -933,6 +995,7 @@ module dsc_tb;
     u_axi.checking = 1'b1;
     start_traffic();
     u_axi.read_expect(ID, ID_VALUE, "ID read from the first cycle after both resets");
+    u_axi.read_expect(REFUSED_CYCLES, 32'h0, "REFUSED_CYCLES after both resets from a random state");
     set_ctrl();
 
     // again from mid-traffic with random port values
@@ -953,11 +1016,45 @@ module dsc_tb;
     u_axi.checking = 1'b1;
     u_cands.forget_held();
     start_traffic();
+    u_axi.read_expect(REFUSED_CYCLES, 32'h0, "REFUSED_CYCLES read first after both resets");
     u_axi.read_expect(CTRL, 32'h0, "CTRL after both resets");
     set_ctrl();
     drain("reset_both");
     check_case_counters("reset_both");
     check_error("reset_both");
+
+    // again while cull_bypass makes the culler refuse prisms
+    load_case(case_for("survivors"));
+    if (meta[9][0] !== 1'b1) begin
+      fail("the survivors case must set cull_bypass");
+    end
+    set_ctrl();
+    set_gaps(0, 0);
+    u_cands.mode = READY_HIGH;
+    start_traffic();
+    while (u_cands.received < meta[2] / 5) begin
+      tick(1);
+    end
+    u_axi.read_ok(REFUSED_CYCLES, value);
+    if (value == 0 || $isunknown(value)) begin
+      fail($sformatf("REFUSED_CYCLES %0d before the resets, so their clear is not seen", value));
+    end
+    u_rays.stop(1'b1);
+    u_tris.stop(1'b1);
+    u_cands.checking = 1'b0;
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    tick(length);
+    rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+    u_axi.forget();
+    u_cands.forget_held();
+    u_axi.read_expect(REFUSED_CYCLES, 32'h0, "REFUSED_CYCLES read first after both resets in refusals");
+    set_ctrl();
+    start_traffic();
+    drain("reset_both in refusals");
+    check_case_counters("reset_both in refusals");
+    check_error("reset_both in refusals");
   endtask
 
   task automatic run_groups();
@@ -1099,17 +1196,44 @@ module dsc_tb;
     u_axi.read_expect(STATUS, 32'h1, "STATUS after the error events");
   endtask
 
+  // Two reads of every counter in one long stall. Apart from STALL_CYCLES they must agree, and
+  // with clear_refused set a clear of counter 6 alone between them must leave the rest as they were.
+  task automatic check_held_counters(input string label, input bit clear_refused);
+    logic [31:0] first [0:COUNTERS-1];
+    logic [31:0] second [0:COUNTERS-1];
+    logic [31:0] expected;
+    u_cands.mode = READY_LOW;
+    tick(STALL_EDGES + 4);
+    read_counters(first);
+    check_relation(label, first[0], first[1], first[6]);
+    if (clear_refused) begin
+      u_axi.write_ok(COUNTER_CLEAR, 32'h40, 4'b1111);
+    end
+    tick(100);
+    read_counters(second);
+    for (int k = 0; k < COUNTERS; k++) begin
+      expected = (k == 6 && clear_refused) ? 32'h0 : first[k];
+      if (k != 5 && second[k] !== expected) begin
+        fail($sformatf("%s: counter %0d reads %0d, then %0d in the same stall, expected %0d", label, k, first[k], second[k], expected));
+      end
+    end
+    $display("%s: PRISMS %0d OFFERED_CYCLES %0d REFUSED_CYCLES %0d in a stall", label, first[0], first[1], first[6]);
+    u_cands.mode = READY_HIGH;
+  endtask
+
   task automatic run_counters();
-    logic [31:0] old_value [0:5];
-    logic [31:0] new_value [0:5];
+    logic [31:0] old_value [0:COUNTERS-1];
+    logic [31:0] new_value [0:COUNTERS-1];
     logic [31:0] value;
+    bit [COUNTERS-1:0] cleared;
     int low_samples;
+    int k;
     power_on();
     load_case(case_for("stall"));
     set_ctrl();
     set_gaps(10, 3);
     u_cands.mode = READY_HIGH;
-    u_axi.write_ok(COUNTER_CLEAR, 32'h3f, 4'b1111);
+    u_axi.write_ok(COUNTER_CLEAR, 32'h7f, 4'b1111);
     tick(12);
     low_samples = cand_ready_low_samples;
     u_cands.mode = READY_RANDOM;
@@ -1123,19 +1247,48 @@ module dsc_tb;
     u_axi.read_expect(STALL_CYCLES, low_samples, "STALL_CYCLES against the cycles with cand_ready low");
     check_error("counters");
 
-    // one counter cleared at a time
+    // refusals forced by cull_bypass, which sends every prism to the tiles, with long stalls
+    u_axi.write_ok(COUNTER_CLEAR, 32'h7f, 4'b1111);
+    load_case(case_for("survivors"));
+    if (meta[9][0] !== 1'b1) begin
+      fail("the survivors case must set cull_bypass");
+    end
+    set_ctrl();
+    set_gaps(0, 0);
+    u_cands.mode = READY_HIGH;
+    start_traffic();
+    for (int round = 1; round < 5; round++) begin
+      while (u_cands.received < round * meta[2] / 5) begin
+        tick(1);
+      end
+      check_held_counters($sformatf("stall %0d of the refusals", round), round == 4);
+    end
+    drain("refusals");
+    u_cands.mode = READY_HIGH;
+    tick(STALL_EDGES + 4);
+    check_case_counters("refusals");
+    check_error("refusals");
+    u_axi.read_ok(REFUSED_CYCLES, value);
+    if (value == 0 || $isunknown(value)) begin
+      fail($sformatf("REFUSED_CYCLES %0d after the last stall of the refusals", value));
+    end
+
+    // one counter cleared at a time while idle, counter 6 first
     read_counters(old_value);
-    for (int k = 0; k < 6; k++) begin
+    cleared = '0;
+    for (int step = 0; step < COUNTERS; step++) begin
+      k = (step + COUNTERS - 1) % COUNTERS;
       u_axi.write_ok(COUNTER_CLEAR, 32'h1 << k, 4'b1111);
+      cleared[k] = 1'b1;
       read_counters(new_value);
-      for (int j = 0; j < 6; j++) begin
-        value = (j <= k) ? 32'h0 : old_value[j];
+      for (int j = 0; j < COUNTERS; j++) begin
+        value = cleared[j] ? 32'h0 : old_value[j];
         if (new_value[j] !== value) begin
           fail($sformatf("counter %0d reads %0d after clearing counter %0d, expected %0d", j, new_value[j], k, value));
         end
       end
     end
-    u_axi.write_ok(COUNTER_CLEAR, 32'h3f, 4'b0000);
+    u_axi.write_ok(COUNTER_CLEAR, 32'h7f, 4'b0000);
     u_axi.read_expect(COUNTER_CLEAR, 32'h0, "COUNTER_CLEAR reads 0");
 
     // STALL_CYCLES counts every stalled cycle and a clear restarts it

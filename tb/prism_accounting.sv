@@ -193,6 +193,10 @@ module prism_accounting;
   int          store_histogram [4];
   int          offered_events = 0;
   int          prism_events = 0;
+  int          refused_events = 0;
+  bit          refused_cleared = 1'b0;
+  bit          refused_sampled = 1'b0;
+  logic [31:0] refused_counter = 'x;
   int          mismatches = 0;
   int          shadow_reason [STAGES];
   bit          shadow_valid [STAGES];
@@ -288,6 +292,7 @@ module prism_accounting;
       store_histogram[{bench.dut.u_prism_path.mem_read, bench.dut.u_prism_path.write_request}]++;
       offered_events += int'(bench.dut.ev_offered);
       prism_events += int'(bench.dut.ev_prism);
+      refused_events += int'(bench.dut.ev_refused);
       if (refused)
         burst++;
       else
@@ -305,7 +310,13 @@ module prism_accounting;
     end
 
     // window edges
+    // Counter 6 is sampled one cycle after the window's last cycle, once the edge that ends that
+    // cycle has counted its refusal. The clear that opens the window must also clear counter 6.
     if (bench.test == "workload") begin
+      if (window_done && !refused_sampled) begin
+        refused_counter = bench.dut.u_regs.counter[6];
+        refused_sampled = 1'b1;
+      end
       if (in_window && bench.u_cands.received >= bench.meta[2] * 85 / 100) begin
         in_window = 1'b0;
         window_done = 1'b1;
@@ -314,6 +325,7 @@ module prism_accounting;
       if (!armed && bench.dut.u_regs.counter_clear[1]) begin
         armed = 1'b1;
         in_window = 1'b1;
+        refused_cleared = bench.dut.u_regs.counter_clear[6];
       end
     end
   end
@@ -329,6 +341,7 @@ module prism_accounting;
     int latency;
     int input_limited;
     int round_trip;
+    int refused;
     int failures;
     failures = 0;
     if (bench.test != "workload") begin
@@ -339,7 +352,8 @@ module prism_accounting;
       total = 0;
       for (int k = 0; k < CLASSES; k++)
         total += counts[k];
-      offered = counts[ACCEPTED] + counts[REFUSED_BOTH_FULL] + counts[REFUSED_OUTPUT_FULL] + counts[REFUSED_OTHER];
+      refused = counts[REFUSED_BOTH_FULL] + counts[REFUSED_OUTPUT_FULL] + counts[REFUSED_OTHER];
+      offered = counts[ACCEPTED] + refused;
       waiting = counts[RESERVATION] + counts[HELD_BACK] + counts[ALL_BUSY] + counts[GROUP_CLOSE];
       latency = counts[QUEUED_BEHIND_FETCH] + counts[FETCH] + counts[HEADER];
       round_trip = counts[ROUND_TRIP_ALL] + counts[ROUND_TRIP_PORT] + counts[ROUND_TRIP_SOURCE];
@@ -355,7 +369,8 @@ module prism_accounting;
       $display("  %-56s %8d %s", "round trips with nothing queued", round_trip, share(round_trip, window_cycles));
       $display("  %-56s %8d %s", "input-limited", input_limited, share(input_limited, window_cycles));
       $display("  %-56s %8d", "sum of the classes", total);
-      $display("prism accounting events: ev_prism %0d ev_offered %0d", prism_events, offered_events);
+      $display("prism accounting events: ev_prism %0d ev_offered %0d ev_refused %0d", prism_events, offered_events, refused_events);
+      $display("prism accounting figure, refused cycles per accepted prism: %0.4f", real'(refused) / real'(counts[ACCEPTED]));
       $display("prism accounting figure, offered: %0.4f", real'(offered) / real'(counts[ACCEPTED]));
       $display("prism accounting figure, offered and waiting work: %0.4f",
                real'(offered + waiting) / real'(counts[ACCEPTED]));
@@ -414,6 +429,17 @@ module prism_accounting;
       end
       if (counts[ACCEPTED] != prism_events) begin
         $display("the classes give %0d accepted, ev_prism %0d", counts[ACCEPTED], prism_events);
+        failures++;
+      end
+
+      // REFUSED_CYCLES over the window against the refused classes
+      $display("REFUSED_CYCLES %0d at the window end, the refused classes %0d", refused_counter, refused);
+      if (!refused_cleared) begin
+        $display("the clear that opened the window left counter 6 counting");
+        failures++;
+      end
+      if (!refused_sampled || refused_counter !== 32'(refused)) begin
+        $display("REFUSED_CYCLES differs from the refused classes");
         failures++;
       end
       if (failures == 0)

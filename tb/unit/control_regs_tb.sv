@@ -4,6 +4,7 @@ module control_regs_tb;
   import dsc_pkg::*;
 
   localparam int MAX_EDGES = 40000;
+  localparam logic [31:0] RELEASE_ID = 32'h4453_4302;
 
   // clock and stimulus
   logic        clk = 1'b0;
@@ -25,6 +26,7 @@ module control_regs_tb;
   logic        ev_survivor = 1'b0;
   logic        ev_candidate = 1'b0;
   logic        ev_dropped = 1'b0;
+  logic        ev_refused = 1'b0;
   logic        err_tri_framing = 1'b0;
   logic        err_group_overflow = 1'b0;
   logic        idle = 1'b1;
@@ -89,6 +91,7 @@ module control_regs_tb;
     .ev_prism(ev_prism),
     .ev_offered(ev_offered),
     .ev_survivor(ev_survivor),
+    .ev_refused(ev_refused),
     .ev_candidate(ev_candidate),
     .ev_dropped(ev_dropped),
     .stalled(stalled),
@@ -198,7 +201,7 @@ module control_regs_tb;
     model_core_rst = low_between(cycle - 8, cycle - 1);
     model_divider = ~model_divider & ~low_between(cycle - 7, cycle - 7);
 
-    events = {stalled_sampled, ev_dropped, ev_candidate, ev_survivor, ev_offered, ev_prism};
+    events = {ev_refused, stalled_sampled, ev_dropped, ev_candidate, ev_survivor, ev_offered, ev_prism};
     error_events = {err_group_overflow, err_tri_framing};
     status_clear = low_between(cycle - 10, cycle - 3);
     for (int i = 0; i < COUNTERS; i++) begin
@@ -235,6 +238,7 @@ module control_regs_tb;
       REG_CANDIDATES: return model_counter[3];
       REG_DROPPED: return model_counter[4];
       REG_STALL_CYCLES: return model_counter[5];
+      REG_REFUSED_CYCLES: return model_counter[6];
       REG_ID: return ID_VALUE;
       default: return 32'd0;
     endcase
@@ -284,6 +288,9 @@ module control_regs_tb;
   int cand_rate = 0;
   bit error_pulse = 1'b0;
   bit pulse_with_clear = 1'b0;
+  int refused_pulses = 0;
+  bit refused_with_clear = 1'b0;
+  int refused_clear_edge = -1;
 
   always @(negedge clk) begin
     ev_prism <= ($urandom_range(99) < event_rate);
@@ -291,6 +298,12 @@ module control_regs_tb;
     ev_survivor <= ($urandom_range(99) < event_rate);
     ev_candidate <= ($urandom_range(99) < event_rate);
     ev_dropped <= ($urandom_range(99) < event_rate);
+    ev_refused <= ($urandom_range(99) < event_rate) || refused_pulses > 0;
+    if (refused_pulses > 0) refused_pulses--;
+    if (refused_with_clear && cycle + 1 == effect_edge) begin
+      ev_refused <= 1'b1;
+      refused_clear_edge = effect_edge;
+    end
     err_tri_framing <= ($urandom_range(999) < error_rate) || error_pulse;
     err_group_overflow <= ($urandom_range(999) < error_rate) || error_pulse;
     if (pulse_with_clear && cycle + 1 == effect_edge) begin
@@ -398,12 +411,32 @@ module control_regs_tb;
     axi_read(addr, $urandom_range(2), 1'b0, data, done);
   endtask
 
+  function automatic logic [11:0] counter_address(input int i);
+    return (i < 6) ? REG_PRISMS + 12'(4 * i) : REG_REFUSED_CYCLES;
+  endfunction
+
   task automatic read_all();
     read_check(REG_CTRL);
     read_check(REG_STATUS);
     read_check(REG_ERROR);
-    for (int i = 0; i < COUNTERS; i++) read_check(REG_PRISMS + 12'(4 * i));
+    for (int i = 0; i < COUNTERS; i++) read_check(counter_address(i));
     read_check(REG_ID);
+  endtask
+
+  // counter 6 against a given value, the others unchanged
+  task automatic check_refused(input logic [31:0] expected, input logic [31:0] kept [COUNTERS], input string label);
+    logic [31:0] data;
+    bit done;
+    for (int i = 0; i < COUNTERS; i++) begin
+      axi_read(counter_address(i), 0, 1'b0, data, done);
+      if (i == 6 && data !== expected) fail($sformatf("%s: counter 6 reads %0d, expected %0d", label, data, expected));
+      if (i != 6 && data !== kept[i]) fail($sformatf("%s: counter %0d reads %0d, %0d before", label, i, data, kept[i]));
+    end
+  endtask
+
+  task automatic read_counters(output logic [31:0] value [COUNTERS]);
+    bit done;
+    for (int i = 0; i < COUNTERS; i++) axi_read(counter_address(i), 0, 1'b0, value[i], done);
   endtask
 
   // waits until the register interface is out of reset and the first handshake can happen
@@ -542,6 +575,7 @@ module control_regs_tb;
   initial begin
     bit done;
     logic [31:0] data;
+    logic [31:0] kept [COUNTERS];
     int release_edge;
 
     for (int i = 0; i < COUNTERS; i++) model_counter[i] = '0;
@@ -557,6 +591,7 @@ module control_regs_tb;
     phase_name = "register map";
     axi_read(REG_ID, 0, 1'b0, data, done);
     if (data !== ID_VALUE) fail("ID value");
+    if (data !== RELEASE_ID) fail($sformatf("ID reads 0x%08h, expected 0x%08h", data, RELEASE_ID));
     read_all();
     write_ok(REG_CTRL, 32'hffff_ffff, 4'he);
     read_check(REG_CTRL);
@@ -567,6 +602,8 @@ module control_regs_tb;
     write_ok(REG_ID, 32'h0, 4'hf);
     write_ok(12'h001, 32'h0, 4'hf);
     read_check(12'h02c);
+    write_ok(12'h030, 32'hffff_ffff, 4'hf);
+    read_check(12'h030);
     read_check(12'hffc);
     read_check(12'h001);
     read_all();
@@ -580,7 +617,7 @@ module control_regs_tb;
     error_rate = 30;
     for (int round = 0; round < 40; round++) begin
       read_all();
-      write_ok(REG_COUNTER_CLEAR, 32'($urandom_range(63)), 4'($urandom_range(15)));
+      write_ok(REG_COUNTER_CLEAR, 32'($urandom_range((1 << COUNTERS) - 1)), 4'($urandom_range(15)));
       read_all();
       write_ok(REG_ERROR, 32'($urandom_range(3)), 4'($urandom_range(15)));
       read_check(REG_ERROR);
@@ -602,9 +639,41 @@ module control_regs_tb;
     // every cycle an event, so every clear meets one in the same cycle
     event_rate = 100;
     for (int round = 0; round < 10; round++) begin
-      write_ok(REG_COUNTER_CLEAR, 32'h3f, 4'h1);
+      write_ok(REG_COUNTER_CLEAR, 32'h7f, 4'h1);
       read_all();
     end
+
+    // counter 6 counts ev_refused, and its own clear leaves the other counters
+    phase_name = "counter 6";
+    event_rate = 0;
+    repeat (4) master_tick();
+    read_counters(kept);
+    write_ok(REG_COUNTER_CLEAR, 32'h40, 4'h1);
+    check_refused(32'd0, kept, "after a clear of counter 6");
+    refused_pulses = 5;
+    repeat (8) master_tick();
+    check_refused(32'd5, kept, "after 5 refusals");
+
+    // a clear of counter 6 and a refusal in the same cycle, the clear winning
+    refused_with_clear = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      refused_pulses = 3 + round;
+      repeat (8) master_tick();
+      refused_clear_edge = -1;
+      write_ok(REG_COUNTER_CLEAR, 32'h40, 4'h1);
+      if (refused_clear_edge < 0) fail("no refusal driven in the cycle of the clear");
+      if (model_counter[6] != 0) fail("counter 6 not modelled as cleared by the clear");
+      check_refused(32'd0, kept, "after a clear with a refusal in its cycle");
+    end
+    refused_with_clear = 1'b0;
+
+    // a clear of counter 6 alone while nothing else happens, so only the clear enables the status clock
+    refused_pulses = 7;
+    repeat (40) master_tick();
+    check_refused(32'd7, kept, "before the clear while idle");
+    write_ok(REG_COUNTER_CLEAR, 32'h40, 4'h1);
+    check_refused(32'd0, kept, "after a clear of counter 6 alone while idle");
+
     // error flags raised on each axi_clk phase
     event_rate = 0;
     error_rate = 0;

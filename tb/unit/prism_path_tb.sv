@@ -22,6 +22,7 @@ module prism_path_tb;
   logic         ev_prism;
   logic         ev_offered;
   logic         ev_survivor;
+  logic         ev_refused;
   logic         err_tri_framing;
   logic         idle;
 
@@ -907,14 +908,25 @@ module prism_path_tb;
   int prisms = 0;
   int offered = 0;
   int survivors = 0;
+  int refused = 0;
   int framing = 0;
   always @(posedge clk) begin
     prisms <= prisms + int'(ev_prism);
     offered <= offered + int'(ev_offered);
     survivors <= survivors + int'(ev_survivor);
+    refused <= refused + int'(ev_refused);
     framing <= framing + int'(err_tri_framing);
     if (!core_rst && !dut.run_q && tri_ready) begin
       $error("tri_ready high while held");
+      errors++;
+    end
+  end
+
+  // a refused cycle: a prism, not a token, offered and not taken while the core runs
+  always @(posedge clk) begin
+    if (!core_rst && ev_refused !== (dut.run_q && dut.prism_valid && !dut.prism_token && !dut.prism_ready)) begin
+      $error("ev_refused %b with run %b, prism valid %b, token %b, ready %b", ev_refused, dut.run_q,
+             dut.prism_valid, dut.prism_token, dut.prism_ready);
       errors++;
     end
   end
@@ -1107,6 +1119,10 @@ module prism_path_tb;
       $error("offered %0d below prisms %0d", offered, prisms);
       errors++;
     end
+    if (offered - prisms - refused < 0) begin
+      $error("offered %0d below prisms %0d plus refused %0d", offered, prisms, refused);
+      errors++;
+    end
     if (!idle) begin
       $error("not idle at the end");
       errors++;
@@ -1121,8 +1137,8 @@ module prism_path_tb;
       $fdisplay(dump_file, "C %0d %0d", prisms, survivors);
       $fclose(dump_file);
     end
-    $display("prisms %0d offered %0d survivors %0d framing %0d cycles %0d emission-to-decision %0d",
-             prisms, offered, survivors, framing, cycle, first_decision - first_item);
+    $display("prisms %0d offered %0d survivors %0d refused %0d framing %0d cycles %0d emission-to-decision %0d",
+             prisms, offered, survivors, refused, framing, cycle, first_decision - first_item);
     if (prism_cycle.size() >= 10) begin
       int low;
       int high;
