@@ -1,4 +1,4 @@
-# Pin edges and layers of a level's LEF abstract, read into a fresh database; exits 1 on any miss
+# Pin edges, layers and, at the top, release 1.2's pin rectangles of a level's LEF abstract, read into a fresh database; exits 1 on any miss
 
 set level $::env(CHECK_LEVEL)
 set project [file normalize [file dirname [info script]]/..]
@@ -138,6 +138,79 @@ foreach box [$master getObstructions] {
 }
 set blocked [lsort -unique $blocked]
 check {$supply_layer in $blocked && $top_layer in $blocked} "obstructions by layer ([join $blocked { }])"
+
+# pins against release 1.2
+# The top keeps release 1.2's pins, so every pin's layer and rectangles must
+# equal that release's table to the database unit. Changed pins are listed
+# one a line, and the summary names the first ten.
+if {$level eq "dsc_top"} {
+  set table $project/flow/dsc_top/pins.release_1_2.txt
+  set dbu [$tech getDbUnitsPerMicron]
+  set reference {}
+  set declared ""
+  set problem ""
+  if {[catch {open $table} channel]} {
+    set problem "cannot open $table"
+  } else {
+    foreach row [split [read $channel] "\n"] {
+      if {[regexp {^# (\d+) pins} $row -> count]} {
+        set declared $count
+      }
+      if {[string trim $row] eq "" || [string index $row 0] eq "#"} {
+        continue
+      }
+      if {[catch {lassign $row name direction use layer x_min y_min x_max y_max} ] || [llength $row] != 8
+          || ![string is double -strict $x_min] || ![string is double -strict $y_min]
+          || ![string is double -strict $x_max] || ![string is double -strict $y_max]} {
+        set problem "unreadable line in $table: $row"
+        break
+      }
+      set box [list $layer]
+      foreach value [list $x_min $y_min $x_max $y_max] {
+        lappend box [expr {round($value * $dbu)}]
+      }
+      dict lappend reference $name $box
+    }
+    close $channel
+    if {$problem eq "" && $declared eq ""} {
+      set problem "no pin count in the header of $table"
+    } elseif {$problem eq "" && $declared != [dict size $reference]} {
+      set problem "$table declares $declared pins and holds [dict size $reference]"
+    }
+  }
+
+  if {$problem ne ""} {
+    check {0} "pins against release 1.2's table: $problem"
+  } else {
+    set changed {}
+    set seen {}
+    foreach term [$master getMTerms] {
+      set name [$term getName]
+      lappend seen $name
+      set shapes {}
+      foreach pin [$term getMPins] {
+        foreach box [$pin getGeometry] {
+          lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      if {![dict exists $reference $name]} {
+        puts "DIFF  extra $name: [join $shapes {, }]"
+        lappend changed $name
+      } elseif {[lsort $shapes] ne [lsort [dict get $reference $name]]} {
+        puts "DIFF  changed $name: [join [lsort $shapes] {, }], release 1.2 [join [lsort [dict get $reference $name]] {, }]"
+        lappend changed $name
+      }
+    }
+    foreach name [dict keys $reference] {
+      if {$name ni $seen} {
+        puts "DIFF  missing $name: release 1.2 [join [dict get $reference $name] {, }]"
+        lappend changed $name
+      }
+    }
+    check {[llength $changed] == 0} \
+      "pins as in release 1.2's table, [dict size $reference] pins ([llength $changed] differ) [lrange $changed 0 9]"
+  }
+}
 
 if {$failures > 0} {
   puts "FAIL check_abstract $level: $failures misses"
