@@ -1,6 +1,21 @@
 # Floorplan and scan rules of a placed level, or of the routed tile; exits 1 on any miss
 
 set level $::env(CHECK_LEVEL)
+
+proc env_number {name default} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    return $default
+  }
+  if {![string is double -strict $::env($name)] || $::env($name) <= 0} {
+    error "$name is a positive number, not $::env($name)"
+  }
+  return $::env($name)
+}
+
+# ceilings on the margins' cell density, from the specification
+set south_density_max [env_number FLOORPLAN_SOUTH_DENSITY_MAX 0.108]
+set north_density_max [env_number FLOORPLAN_NORTH_DENSITY_MAX 0.103]
+
 set stage placed
 if {[info exists ::env(CHECK_STAGE)]} {
   set stage $::env(CHECK_STAGE)
@@ -296,6 +311,171 @@ if {$level eq "dsc_top"} {
       }
     }
     check {$intruders == 0} "keep-out of [microns $halo] um round [$macro getName] ($intruders cells)"
+  }
+
+  # parts of the core
+  # Density is the standard-cell area in a part (taps counted, fill and decap
+  # not, each cell clipped to the part) over the part's area less the macros
+  # in it, without their halos. Soft blockages are not taken off. The margins
+  # span the tile array's width, the west strip and east margin the core's
+  # height.
+  set array_east [$die xMin]
+  set array_north [$die yMin]
+  foreach tile $tiles {
+    set array_east [expr {max($array_east, [[$tile getBBox] xMax])}]
+    set array_north [expr {max($array_north, [[$tile getBBox] yMax])}]
+  }
+  set cells {}
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$master isBlock]} {
+      lappend macro_boxes $outline
+    } elseif {[$inst isPlaced] && ![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+      lappend cells $inst $outline
+    }
+  }
+
+  proc overlap {first second} {
+    global dbu
+    lassign $first x0 y0 x1 y1
+    lassign $second u0 v0 u1 v1
+    set width [expr {min($x1, $u1) - max($x0, $u0)}]
+    set height [expr {min($y1, $v1) - max($y0, $v0)}]
+    if {$width <= 0 || $height <= 0} {
+      return 0.0
+    }
+    return [expr {double($width) * $height / $dbu / $dbu}]
+  }
+
+  proc cell_area_in {boxes} {
+    global cells
+    set area 0.0
+    foreach {inst outline} $cells {
+      foreach box $boxes {
+        set area [expr {$area + [overlap $outline $box]}]
+      }
+    }
+    return $area
+  }
+
+  if {[llength $row_bottoms] == 2} {
+    set array_south [lindex $row_bottoms 0]
+    set north_row [lindex $row_bottoms 1]
+    set west_strip [list [$core xMin] [$core yMin] $west_tiles [$core yMax]]
+    set parts [list \
+      "west strip" [list $west_strip] \
+      spine [list [list $west_tiles $south_top $array_east $north_row]] \
+      "south margin" [list [list $west_tiles [$core yMin] $array_east $array_south]] \
+      "north margin" [list [list $west_tiles $array_north $array_east [$core yMax]]] \
+      "tile rows" [list [list $west_tiles $array_south $array_east $south_top] \
+        [list $west_tiles $north_row $array_east $array_north]]]
+    if {$array_east < [$core xMax]} {
+      lappend parts "east margin" [list [list $array_east [$core yMin] [$core xMax] [$core yMax]]]
+    }
+
+    puts [format "%-14s %10s %10s %10s %8s" part "area um2" "free um2" "cells um2" density]
+    set density {}
+    foreach {part boxes} $parts {
+      set area 0.0
+      set taken 0.0
+      foreach box $boxes {
+        set area [expr {$area + [overlap $box $box]}]
+        foreach macro $macro_boxes {
+          set taken [expr {$taken + [overlap $box $macro]}]
+        }
+      }
+      set free [expr {$area - $taken}]
+      set used [cell_area_in $boxes]
+      dict set density $part [expr {$free > 0 ? $used / $free : 0.0}]
+      puts [format "%-14s %10.1f %10.1f %10.1f %7.1f%%" $part $area $free $used [expr {100 * [dict get $density $part]}]]
+    }
+    foreach {part limit} [list "south margin" $south_density_max "north margin" $north_density_max] {
+      set value [dict get $density $part]
+      check {$value <= $limit} [format "cell density of the %s %.1f%% at most %.1f%%" $part [expr {100 * $value}] [expr {100 * $limit}]]
+    }
+
+    # feeder registers
+    # Each register counts under the first prefix that its name starts with.
+    # Clock gates are left out, since synthesis names the inferred ones after
+    # no unit. The output buffer and the candidate bus are no feeders.
+    set feeders {
+      "group loader" u_group_loader.
+      "triangle loader" u_prism_path.u_loader.
+      "pyramid walker" u_prism_path.u_walker.
+      "frustum culler" u_prism_path.u_culler.
+      "prism path" u_prism_path.
+      "tile bus" u_tile_bus.
+      "mask merge" u_mask_merge.
+      "performance counter" u_regs.counter
+      "register interface" u_regs.
+    }
+    set registers {}
+    set outside {}
+    foreach {inst outline} $cells {
+      set master [$inst getMaster]
+      if {![$master isSequential] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      foreach {unit prefix} $feeders {
+        if {[string first $prefix [$inst getName]] == 0} {
+          dict incr registers $unit
+          lassign $outline x0 y0 x1 y1
+          if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > $west_tiles || $y1 > [$core yMax]} {
+            dict lappend outside $unit [$inst getName]
+          }
+          break
+        }
+      }
+    }
+    foreach {unit prefix} $feeders {
+      set count [expr {[dict exists $registers $unit] ? [dict get $registers $unit] : 0}]
+      set names [expr {[dict exists $outside $unit] ? [dict get $outside $unit] : {}}]
+      check {$count > 0 && [llength $names] == 0} [format "%s registers (%s*) in the west strip: %d of %d%s" \
+        $unit $prefix [expr {$count - [llength $names]}] $count \
+        [expr {[llength $names] ? ", [llength $names] outside: [join [lrange $names 0 2] {, }]" : ""}]]
+    }
+  } else {
+    check 0 "parts of the core, which need two tile rows"
+  }
+
+  # room beside the register interface
+  # A region's free area is its area less what its cells take at the regions'
+  # utilization. The reserve is given in the same terms, as a change's cell
+  # area over that utilization.
+  set region_utilization [setting $config FEEDER_UTILIZATION]
+  set reserve [expr {[setting $config FEEDER_RESERVE_UM2] / $region_utilization}]
+  set missing {}
+  set room 0.0
+  foreach name {register_interface counters} {
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} {
+      lappend missing $name
+      continue
+    }
+    set boxes {}
+    set area 0.0
+    foreach box [$region getBoundaries] {
+      set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend boxes $outline
+      set area [expr {$area + [overlap $outline $outline]}]
+    }
+    set used [cell_area_in $boxes]
+    set free [expr {$area - $used / $region_utilization}]
+    set room [expr {$room + $free}]
+    puts [format "region %s: area %.1f um2, cells %.1f um2, free %.1f um2 at %.0f%%" \
+      $name $area $used $free [expr {100 * $region_utilization}]]
+  }
+  if {[llength $missing] > 0 && $reserve ne ""} {
+    check 0 "free area of $reserve um2 beside the register interface (no region [join $missing { or }])"
+  } elseif {[llength $missing] > 0} {
+    puts "no region [join $missing { or }], so the free area beside the register interface is not judged"
+  } elseif {$reserve ne ""} {
+    check {$room >= $reserve} [format "free area %.1f um2 beside the register interface at least %.1f um2" $room $reserve]
+  } else {
+    puts [format "free area %.1f um2 beside the register interface, not judged: no reserve is set" $room]
   }
 }
 

@@ -11,7 +11,7 @@ TOP_NETLIST ?=
 
 require = @test -n "$($(1))" || { echo "FAIL: $(1) is not set"; exit 1; }
 
-.PHONY: check-four-state check-slvt check-clock-gates check-idle-power check-scan check-flat-timing \
+.PHONY: check-hold-buffers check-four-state check-slvt check-clock-gates check-idle-power check-scan check-flat-timing \
   check-stall-hold check-stall-hold-ungated check-dont-use check-dont-use-placed
 
 # four-state reset
@@ -154,6 +154,7 @@ check-stall-hold-ungated:
 FLAT_DIR ?= build/flat
 FLAT_TIMER ?= tools/timing_session.sh
 FLAT_SESSIONS ?= func.slow func.fast shift.slow shift.fast
+FLAT_CORNERS ?= slow fast
 FLAT_REPORTS = $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).rpt)
 
 check-flat-timing:
@@ -164,7 +165,20 @@ check-flat-timing:
 	  FLAT_MODE=$${session%.*} FLAT_CORNER=$${session#*.} FLAT_REPORT=$(FLAT_DIR)/$$session.rpt \
 	    $(FLAT_TIMER) scripts/flat_timing.tcl $(FLAT_DIR)/$$session.log || status=1; \
 	done; \
-	$(PYTHON) scripts/flat_timing_check.py $(addprefix --require ,$(FLAT_SESSIONS)) $(FLAT_REPORTS) && exit $$status
+	$(PYTHON) scripts/flat_timing_check.py $(addprefix --require ,$(FLAT_SESSIONS)) $(addprefix --corner ,$(FLAT_CORNERS)) \
+	  $(FLAT_REPORTS) && exit $$status
+
+# hold buffers of the routed top by launching and capturing clock, in each mode
+HOLD_BUFFER_DIR ?= build/hold_buffers
+
+check-hold-buffers: | $(TOP_FINAL_STAMP)
+	@mkdir -p $(HOLD_BUFFER_DIR)
+	$(foreach mode,func shift,HOLD_ODB=$(TOP_RESULTS)/6_final.odb \
+	  HOLD_SDC=$(PROJECT_DIR)/constraints/dsc_top.$(mode).sdc HOLD_PARASITICS=$(TOP_RESULTS)/6_final.spef \
+	  HOLD_SLOW_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS) $(TILE_BUILD)/views/dsc_tile_slow.lib" \
+	  HOLD_FAST_LIBS="$(FAST_CELL_LIBS) $(SRAM_LIBS) $(TILE_BUILD)/views/dsc_tile_fast.lib" \
+	  $(call layout_session,$(PROJECT_DIR)/scripts/hold_buffers.tcl,$(HOLD_BUFFER_DIR)/$(mode).log) && \
+	  sed -n '/^Hold buffers of/,$$p' $(HOLD_BUFFER_DIR)/$(mode).log &&) true
 
 # The same checks on the delivered top of release 1.2, the ECO's routed top,
 # with the unchanged tile. The simulations read the patched RTL and

@@ -213,10 +213,12 @@ if {$mode eq "shift"} {
 proc clock_arrivals {property} {
   set arrivals {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[llength [get_property $pin clocks]] == 0} {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0} {
       continue
     }
-    lappend arrivals [list [get_property $pin $property] [get_full_name $pin]]
+    set names [lmap clock $clocks {get_property $clock name}]
+    lappend arrivals [list [get_property $pin $property] [get_full_name $pin] $names]
   }
   return [lsort -real -index 0 $arrivals]
 }
@@ -276,6 +278,22 @@ if {[llength $nominal] > 0} {
   puts $report [format "SKEW spread_ps=%.1f earliest_ps=%.1f latest_ps=%.1f earliest=%s latest=%s" \
     [expr {[lindex $nominal end 0] - [lindex $nominal 0 0]}] [lindex $nominal 0 0] [lindex $nominal end 0] \
     [lindex $nominal 0 1] [lindex $nominal end 1]]
+
+  # skew of each clock, with the registers that set it
+  set arrivals_by_clock [dict create]
+  foreach arrival $nominal {
+    foreach clock [lindex $arrival 2] {
+      dict lappend arrivals_by_clock $clock $arrival
+    }
+  }
+  foreach clock [lsort [dict keys $arrivals_by_clock]] {
+    set arrivals [dict get $arrivals_by_clock $clock]
+    set earliest [lindex $arrivals 0]
+    set latest [lindex $arrivals end]
+    puts $report [format "CLOCK_SKEW clock=%s registers=%d spread_ps=%.1f earliest_ps=%.1f latest_ps=%.1f earliest=%s latest=%s" \
+      $clock [llength $arrivals] [expr {[lindex $latest 0] - [lindex $earliest 0]}] [lindex $earliest 0] [lindex $latest 0] \
+      [regsub {/[^/]+$} [lindex $earliest 1] {}] [regsub {/[^/]+$} [lindex $latest 1] {}]]
+  }
 } else {
   puts $report "SKEW spread_ps=none"
 }

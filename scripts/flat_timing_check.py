@@ -20,6 +20,8 @@ LINES = {
     "SKEW_OCV": re.compile(rf"^SKEW_OCV late_spread_ps={NUMBER} late_minus_early_ps={NUMBER}$"),
     "LEVEL": re.compile(rf"^LEVEL (\S+) registers=(\d+) earliest_ps={NUMBER} latest_ps={NUMBER} spread_ps={NUMBER}$"),
     "SKEW": re.compile(rf"^SKEW spread_ps={NUMBER} earliest_ps={NUMBER} latest_ps={NUMBER} earliest=\S+ latest=\S+$"),
+    "CLOCK_SKEW": re.compile(rf"^CLOCK_SKEW clock=(\w+) registers=(\d+) spread_ps={NUMBER} earliest_ps={NUMBER} "
+                             rf"latest_ps={NUMBER} earliest=(\S+) latest=(\S+)$"),
     "END": re.compile(r"^END$"),
 }
 BOUNDARIES = {(kind, direction) for kind in ("setup", "hold")
@@ -29,16 +31,18 @@ CLOCKS = ("clk", "axi_clk")
 
 
 def judge(path, skew_limit):
-    """Return (session, figures, faults) for one report."""
+    """Return (session, figures, faults, skew of clk) for one report."""
     faults = []
     seen = {}
     boundaries = {}
     levels = {}
     figures = {}
+    clock_counts = {}
+    clock_skews = {}
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
-        return None, figures, [f"{path}: {error}"]
+        return None, figures, [f"{path}: {error}"], None
     for number, line in enumerate(lines, 1):
         key = line.split(" ", 1)[0]
         match = LINES[key].match(line) if key in LINES else None
@@ -60,6 +64,7 @@ def judge(path, skew_limit):
             figures[f"scan_en {match.group(1)}"] = float(match.group(2))
         elif key == "REGISTERS":
             counts = dict(item.split("=") for item in match.group(4).split())
+            clock_counts = {clock: int(count) for clock, count in counts.items()}
             if int(match.group(3)):
                 faults.append(f"{path}: {match.group(3)} register clock pins without a clock")
             for clock in CLOCKS:
@@ -70,9 +75,14 @@ def judge(path, skew_limit):
             levels[match.group(1)] = int(match.group(2))
         elif key == "SKEW":
             figures["skew"] = float(match.group(1))
+        elif key == "CLOCK_SKEW":
+            clock, registers, spread, earliest, latest, first, last = match.groups()
+            clock_skews[clock] = {"registers": int(registers), "spread": float(spread), "earliest": first,
+                                  "earliest_ps": float(earliest), "latest": last, "latest_ps": float(latest)}
     shift = figures.get("session", "").startswith("shift.")
     for key in LINES:
-        expected = {"BOUNDARY": len(BOUNDARIES), "LEVEL": len(LEVELS), "SCAN_ENABLE": 2 if shift else 0}.get(key, 1)
+        expected = {"BOUNDARY": len(BOUNDARIES), "LEVEL": len(LEVELS), "SCAN_ENABLE": 2 if shift else 0,
+                    "CLOCK_SKEW": len(clock_counts)}.get(key, 1)
         if seen.get(key, 0) != expected:
             faults.append(f"{path}: {seen.get(key, 0)} {key} lines, expected {expected}")
     if lines and lines[-1] != "END":
@@ -83,6 +93,13 @@ def judge(path, skew_limit):
         faults.append(f"{path}: levels missing from the skew: {sorted(LEVELS - set(levels))}")
     if "registers" in figures and sum(levels.values()) != figures["registers"]:
         faults.append(f"{path}: the levels hold {sum(levels.values())} of {figures['registers']} registers")
+    for clock, count in sorted(clock_counts.items()):
+        if clock not in clock_skews:
+            faults.append(f"{path}: no skew of {clock}")
+        elif clock_skews[clock]["registers"] != count:
+            faults.append(f"{path}: the skew of {clock} covers {clock_skews[clock]['registers']} of {count} registers")
+    if "clk" in clock_skews:
+        figures["clk skew"] = clock_skews["clk"]["spread"]
 
     for name in ("setup", "hold", "scan_en setup", "scan_en hold"):
         if figures.get(name, 0.0) < 0:
@@ -93,28 +110,41 @@ def judge(path, skew_limit):
             faults.append(f"{path}: {kind} slack {slack} ps on a path {direction.replace('_', ' ')}")
     if figures.get("skew", 0.0) > skew_limit:
         faults.append(f"{path}: clock skew {figures['skew']} ps over {skew_limit} ps")
-    return figures.get("session"), figures, faults
+    return figures.get("session"), figures, faults, clock_skews.get("clk")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+")
     parser.add_argument("--require", action="append", default=[], help="MODE.CORNER that must be among the reports")
+    parser.add_argument("--corner", action="append", help="corner that must have the skew of clk (slow and fast)")
     parser.add_argument("--skew-limit", type=float, default=100.0, help="ps")
     arguments = parser.parse_args()
 
     faults = []
     sessions = set()
+    skews = {}
     for path in arguments.reports:
-        session, figures, found = judge(path, arguments.skew_limit)
+        session, figures, found, skew = judge(path, arguments.skew_limit)
         faults += found
         if session:
             sessions.add(session)
+            if skew:
+                skews[session] = skew
         shown = " ".join(f"{name}={value}" for name, value in figures.items() if name != "session")
         print(f"{session or path}: {shown}")
     for session in arguments.require:
         if session not in sessions:
             faults.append(f"no report of {session}")
+
+    print("skew of clk, latest minus earliest register clock arrival without derates")
+    print(f"{'session':<12} {'skew ps':>8}  earliest register (ps), latest register (ps)")
+    for session, skew in sorted(skews.items()):
+        print(f"{session:<12} {skew['spread']:>8.1f}  {skew['earliest']} ({skew['earliest_ps']:.1f}), "
+              f"{skew['latest']} ({skew['latest_ps']:.1f})")
+    for corner in arguments.corner or ["slow", "fast"]:
+        if not any(session.split(".")[-1] == corner for session in skews):
+            faults.append(f"no skew of clk at the {corner} corner")
 
     for fault in faults:
         print(f"FAIL: {fault}")
