@@ -328,3 +328,87 @@ the plan was changed as stated.
      - The interface states the relations modulo 2^32, and the testbench
        checks them so.
      - interface specification, counter relations in the patched testbench
+
+Review of the release 1.3 floorplan
+===================================
+
+Release 1.3 lays the top out again from the sources, which now hold release
+1.2's change, with the feeder units held in regions of the west strip in the
+order of the data flow. The plan was read against the requirements and the
+released layouts before the change was made, and each finding was checked
+against the design's files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - The pin script gave each pin group only its edge, and the pin placer
+       picked each spot from where the driven cells lay. Moving the loaders,
+       the walker and the register interface would move the ``ray_*``,
+       ``tri_*`` and ``s_axi_*`` pins that the integration notes record, while
+       the abstract check read only each pin's edge and layer, so a changed
+       LEF would still pass.
+     - high
+     - Release 1.2's pin placement is written once into a pin table by a
+       committed script, and every signal pin is placed from it as a fixed
+       pin before placement. The abstract check compares each pin's layer
+       and rectangle with the table. The views that change with the layout
+       (insertion delays, the hand-off SDC's reference register, the chains
+       stitched again by location) are listed with their new figures.
+     - ``make handoff`` with the abstract check finding every pin equal; the
+       check seen to fail on a LEF with one pin moved by one track; scan
+       shift check on the new chains
+   * - F2
+     - With release 1.2's change in the sources, the ECO patches no longer
+       apply, so CI would fail at the first landing. The hand-off took the
+       top from the ECO build, the planted fault patched the ECO's copy, and
+       the top's configuration listed ``s_axi_wdata[6]`` as unread with a
+       reason that was no longer true.
+     - high
+     - In the same landing the ECO patches, the ECO's configuration and its
+       CI steps leave, the hand-off takes the top from its own flow, the
+       planted fault becomes a fault of ``signoff/dsc_top.toml`` on ``rtl/``,
+       and the unread-input list follows the RTL. The ECO script and the
+       cone finder stay, uncalled.
+     - ``make ci``; ``signoff run signoff/dsc_top.toml`` with the fault
+       caught; ``make handoff`` manifest from the top's own build
+   * - F3
+     - Targets taken from layouts they do not fit. Release 1.0 read 40.3 ps
+       of skew at FF, so "at most 40 ps" fails release 1.0 itself, and skew
+       moved 24 ps between runs on one outline. A wire length of 427,694 um
+       predates the don't-use list on every step, and the margin figures
+       were densities, not shares of the top's cells.
+     - medium
+     - Skew is reported per corner with its registers and aims at 38.5 and
+       40.3 ps, explained where above. The wire-length bound is run 29's
+       451,128 um on today's flow and outline, and the margin targets are
+       densities.
+     - flat timing check per corner with its earliest and latest
+       registers; global route of the placed top
+   * - F4
+     - Release 1.2's worst path (+14.4 ps, flat +12.0 ps) was the status
+       gate's enable from the culler's handshake into the register block.
+       With the walker in the south-west and the register interface at the
+       north edge, that path would grow by 100 to 180 um across the SRAM
+       column, and a repair that stops at +20 ps signs off up to 12 ps lower.
+     - medium
+     - The counters and the status gate get a region beside the frustum
+       culler, so only their read path reaches the register interface. The
+       repair aims at 32 ps, the 20 ps target and the measured 12 ps gap.
+     - sign-off's SS setup item and the flow's final report on the status
+       gate's enable, both at +20 ps or more
+   * - F5
+     - The free area kept beside the register interface was sized for about
+       540 cells, while release 1.2 added 1,374 (762 of them repair and hold
+       buffers, because new cells landed up to 50 um from their cones).
+     - low
+     - The reserve is sized for 1,374 cells (144.4 um2) at the regions'
+       utilization, and the floorplan check reports the free area beside the
+       counters and the register interface against it.
+     - floorplan check on the placed and the routed top

@@ -818,9 +818,8 @@ candidates' column     group bounds, candidate masks and IDs   33.3 um   131 um
 
 The heights are 84 + 42 + 42 um and 46.8 + 42 + 42 um from the kit's abstracts.
 The west strip is about 90 um wide, 50 um of macros, about 5 um of halos and
-about 35 um of feeder rows. The top's 17,000 cells need about 4,400 um2 at
-58% after the same growth as a tile, and the strip has about 12,000 um2
-outside the macros.
+about 35 um of rows for the feeders, which are placed in regions (Feeder
+regions, below).
 
 =============================================  ========
 Outline                                        Size
@@ -913,6 +912,69 @@ height. Its columns still fit: the outer one stands from 18.90 to 191.46 um,
 and the inner one from 62.10 to 197.46 um, with its halo under the core's top
 at 199.8 um. The strip still has about 12,400 um2 outside the macros, and the
 top's own cells take 23.5% of the core outside the macros once placed.
+
+Feeder regions
+--------------
+
+Nothing but the outline and the SRAMs held the feeders in the west strip, so
+the placer spread the walker along the south margin and part of the culler
+along the north margin in release 1.1, and its margins reached 30.7% and
+19.0% of cell density. Each feeder unit now has a region in the strip, in the
+order of the data flow, and the margins must stay at or below release 1.0's
+densities, 10.8% in the south margin and 10.3% in the north margin. Density
+here is the standard-cell area, tap cells included, over a part's area less
+its macros.
+
+Each region is sized for its unit's placed cell area at 60% utilization. The
+area is taken from release 1.1's placed top, which is release 1.2's placement
+before its change, with each cell of logic counted in the unit of the
+register nearest to it in the netlist. The counters and the register
+interface each get 144.4 um2 more, the cell area of release 1.2's change
+(1,374 cells, 35 of them registers), so a change of that size finds free rows
+beside them. The regions cover most of the strip's 12,400 um2 outside the
+macros, and the rest is left to the clock tree, repair and hold buffers.
+
+====================  =========  ============  ==========================  ============
+Unit                  Registers  Placed area   Region (x, y in um)         Utilization
+====================  =========  ============  ==========================  ============
+triangle loader and   3,093      2,422 um2     2.16-63.88, 2.16-106.38     60.0%
+pyramid walker
+frustum culler        2,252      1,589 um2     63.88-91.16, 2.16-95.85     62.2%
+counters and status   238        181 um2       63.88-84.03, 95.85-122.85   59.8%
+clock gate                       (+144.4)
+tile-bus bank         136        49.6 um2      84.03-91.16, 95.85-115.85   35% (registers)
+tile-bus queues       797        512 um2       63.88-91.16, 122.85-154.98  60.0%
+mask merge and        101        99 um2        51.62-63.88, 106.38-119.88  59.8%
+compaction
+group loader          1,498      895 um2       2.16-91.16, 154.98-194.67   60.9%
+register interface    68         44 um2        2.16-91.16, 194.67-199.80   58.4%
+                                 (+144.4)
+====================  =========  ============  ==========================  ============
+
+The walker and the triangle loader stand beside both pyramid store halves and
+the triangle pins, from the south edge to the top of the upper half. The
+culler fills the strip east of them up to the tile-bus bank at the spine's
+west end, and the counters and the status clock gate stand on its north edge,
+since they take the culler's events every cycle and only their read path
+reaches the register interface. The tile-bus queues are north of the
+counters and west of the bank, mask merge and compaction east of the
+candidate mask and ID SRAMs, and the group loader across the strip beside
+the ray staging SRAM and east of the group bounds, whose pins face the tiles.
+The register interface takes the rows under the AXI pins. The culler's
+region is capped by the bank and holds its area at 62%, and the group
+loader's by the queues at 61%.
+
+After flat synthesis only the registers carry their unit's name, and the
+global placer keeps every cell outside a group out of the group's box. Each
+cell of logic therefore joins the group of its nearest register for global
+placement, and each inferred clock gate the group of the registers that it
+clocks. Once global placement has put every unit in its region, the groups
+are taken out, so that the clock tree, repair and hold buffers find room
+beside the feeders, except the tile-bus bank's, which repair would otherwise
+draw east, and those of the counters and the register interface, which keep
+their free area. The output buffer keeps its region at the east end of the
+south margin, sized for its registers at 35% and holding its logic for global
+placement too.
 
 
 Layers and power grid

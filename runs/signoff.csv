@@ -34,22 +34,3 @@ dsc_top,setup_slack_ns,0.032191
 dsc_top,synth_cells,29455
 dsc_top,timed_endpoints,42220
 dsc_top,wire_length_um,458537
-dsc_top_eco,bench_cycles,40041
-dsc_top_eco,bench_idle_window_end_ns,1933.5
-dsc_top_eco,bench_idle_window_start_ns,29.8
-dsc_top_eco,bench_prism_interval_cycles,1.015
-dsc_top_eco,bench_survivor_interval_cycles,4.041
-dsc_top_eco,bench_workload_window_end_ns,32311.3
-dsc_top_eco,bench_workload_window_start_ns,3844
-dsc_top_eco,cell_area_um2,7589.5
-dsc_top_eco,core_area_um2,87312.2
-dsc_top_eco,die_area_um2,90093.1
-dsc_top_eco,excepted_endpoints,0
-dsc_top_eco,exceptions,2
-dsc_top_eco,hold_slack_ns,0.010015
-dsc_top_eco,period_ns,0.941
-dsc_top_eco,power_mw,90.8084
-dsc_top_eco,setup_slack_ns,0.014381
-dsc_top_eco,synth_cells,29743
-dsc_top_eco,timed_endpoints,42360
-dsc_top_eco,wire_length_um,475890

@@ -1,4 +1,4 @@
-# Floorplan and scan rules of a placed level, or of the routed tile; exits 1 on any miss
+# Floorplan and scan rules of a placed or routed level; exits 1 on any miss
 
 set level $::env(CHECK_LEVEL)
 
@@ -22,9 +22,6 @@ if {[info exists ::env(CHECK_STAGE)]} {
 }
 if {$stage ni {placed routed}} {
   error "CHECK_STAGE is placed or routed, not $stage"
-}
-if {$stage eq "routed" && $level ne "dsc_tile"} {
-  error "the routed stage is checked on the tile alone, not on $level"
 }
 set project [file normalize [file dirname [info script]]/..]
 read_db $::env(CHECK_ODB)

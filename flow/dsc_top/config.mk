@@ -45,6 +45,14 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/dsc_top/regions.tcl
 export OUTPUT_BUFFER_UTILIZATION = 0.35
 export OUTPUT_PORT_ROOM_UM = 12
 export BUS_BANK_UTILIZATION = 0.35
+# The feeder regions hold their units' placed cell area at this utilization,
+# which leaves the rest of the strip to the clock tree and the repair.
+export FEEDER_UTILIZATION = 0.60
+# Free area for a later change of release 1.2's size (1,374 cells of
+# 144.4 um2, 35 of them registers) is kept beside both the counters and the
+# register interface.
+export FEEDER_RESERVE_UM2 = 144.4
+export AXI_PORT_ROOM_UM = 1.62
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
@@ -71,6 +79,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # into the margins and overflowed the candidate bus's tracks there, so the
 # top is placed denser, next to its SRAMs and feeders.
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/dsc_top/regions_release.tcl
 export TNS_END_PERCENT = 100
 
 # repair
@@ -91,10 +100,11 @@ export CTS_ARGS = -repair_clock_nets -max_skew 30 -max_slew 60 \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/clock_repair.tcl
 export CLOCKED_SDC = $(SDC_FILE)
-# Sign-off read the candidate port paths up to 12 ps under the flow's final
-# report (cand_ready into the output register at -6.4 ps, where the report
-# had every path at +6.0 ps or more), so repair aims at 20 ps of setup slack.
-export SETUP_SLACK_MARGIN = 20
+# Sign-off read the top's paths up to 12 ps under the flow's final report
+# (cand_ready into the output register at -6.4 ps, where the report had every
+# path at +6.0 ps or more), so repair aims at the 20 ps that sign-off must
+# read, and 12 ps more.
+export SETUP_SLACK_MARGIN = 32
 # Hold slack at sign-off came out up to 12.0 ps under the repair's own
 # reading of the same endpoints (AXI registers in the shift mode, runs 19
 # and 21), so the repair keeps 12 ps on top of the SDC's hold uncertainty.

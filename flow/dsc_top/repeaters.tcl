@@ -21,10 +21,16 @@ set_case_analysis 0 [get_ports scan_en]
 # 0 ps, and repair hangs the flops nearest the port on the port's own net,
 # up to 71 ps short of hold. Two delay cells at the port put 90 ps at the
 # fast corner ahead of every scan enable, where the shift leaves over 6 ns of
-# setup slack.
-foreach stage {1 2} {
+# setup slack. The delay cells can be neither sized nor buffered, and the
+# last one drove the tree's first buffers at over 0.35 ns of slew, so a plain
+# buffer goes in first and takes the tree, and later repair can size it.
+proc scan_en_stage {cell name} {
   set port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
-  set delay [insert_buffer -net [get_nets [$port_net getName]] -buffer_cell HB4xp67_ASAP7_75t_R \
-    -buffer_name scan_en_delay -net_name scan_en_delayed]
-  set_dont_touch $delay
+  return [insert_buffer -net [get_nets [$port_net getName]] -buffer_cell $cell \
+    -buffer_name $name -net_name ${name}_out]
+}
+
+scan_en_stage BUFx4_ASAP7_75t_R scan_en_drive
+foreach stage {1 2} {
+  set_dont_touch [scan_en_stage HB4xp67_ASAP7_75t_R scan_en_delay]
 }
