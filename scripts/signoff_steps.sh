@@ -80,6 +80,7 @@ step flat-timing make -s check-flat-timing
 step idle-power make -s check-idle-power
 step floorplan make -s check-floorplan
 step floorplan-routed make -s check-floorplan-routed
+step hold-buffers make -s check-hold-buffers
 step dont-use make -s check-dont-use
 
 if [ $open -ne 0 ]; then
