@@ -11,14 +11,16 @@ eight instances of the hardened ``dsc_tile`` and six kit SRAMs. It runs at
 the Codroipo-DSC interface document. These notes cover what the chip needs
 around the block.
 
-Every figure here comes from the release 1.2 run (commit 52a016a). That run
-rebuilt the tile and release 1.1's top from a clean checkout with ``make
-signoff``, applied release 1.2's ECO to the top, and then wrote the hand-off
-views with ``make handoff``, the top's from the ECO's database. Its checks of
-the written constraints and abstracts passed. Release 1.2 adds the register
-REFUSED_CYCLES (interface document, Registers) and lengthens one scan chain
-(Scan, below); the ports, pins, outline and port budgets are those of release
-1.1. What the run left open is listed at the end.
+Every figure here comes from the release 1.3 run (commit 574b471). That run
+rebuilt both levels from a clean checkout with ``make signoff`` and then
+wrote the hand-off views with ``make handoff``. Its checks of the written
+constraints and abstracts passed. Release 1.3 lays the top out again with
+its feeders held in the west strip. The ports, pins, outline, port budgets
+and the top's LEF are those of release 1.2, which added the register
+REFUSED_CYCLES (interface document, Registers). The insertion delays, the
+registers that the port budgets count from and the top's scan chains
+changed with the layout (below). What the run left open is listed at the
+end.
 
 
 Hand-off views
@@ -132,18 +134,18 @@ against the registers that talk to the block, using these values.
      - Shortest (ps)
      - Longest (ps)
    * - slow
-     - 356.5
-     - 432.4
+     - 354.3
+     - 410.0
    * - typical
-     - 268.3
-     - 329.6
+     - 267.1
+     - 317.0
    * - fast
-     - 217.5
-     - 271.7
+     - 216.3
+     - 263.4
 
 Inside the block the skew across both levels is at most 100 ps. The flat
-timing check over the 44,194 registers of both levels gave 62.4 ps at the
-slow corner and 43.4 ps at the fast corner.
+timing check over the 44,194 registers of both levels gave 36.8 ps at the
+slow corner and 36.1 ps at the fast corner (release 1.2: 62.4 and 43.4 ps).
 
 The AXI master must be on ``clk`` and use ``axi_phase`` as its enable. It
 launches its AXI outputs and samples the block's AXI outputs only at the
@@ -161,8 +163,11 @@ A budget is the part of the cycle taken outside the block, given as the
 chip must not change an input before the reference arrival below. Budgets
 count from the clock arrival at one register, which the hand-off SDC names
 with ``-reference_pin``. It is the register nearest the mean arrival over all
-registers of that clock, and it lies within 0.8 ps of that mean at every
-corner.
+registers of that clock, and it lies within 0.2 ps of that mean at every
+corner. In release 1.3 these are ``u_prism_path.u_culler.enter4[2][12]``
+for ``clk`` (389.1 ps at the slow corner, 239.7 ps at the fast corner) and
+``u_regs.s_axi_rdata[8]`` for ``axi_clk`` (387.7 and 238.5 ps). Release 1.2
+counted from other registers, whose arrivals lay within 8 ps of these.
 
 .. list-table::
    :header-rows: 1
@@ -300,23 +305,24 @@ through all 20 in the simulator.
      - chain 1 of tile t
      - 2,206
      - not inverted
-   * - 16 to 18
-     - the top's own chains
-     - 2,216
+   * - 16
+     - the top's own chain
+     - 2,224
      - not inverted
-   * - 19
-     - the top's own chain with the 35 registers that release 1.2 added
-     - 2,251
+   * - 17 to 19
+     - the top's own chains
+     - 2,225
      - inverted
 
-Release 1.2 changed chain 19 only. Its 35 new scan flops sit between two
-flops of the released chain, so the chain grew from 2,216 to 2,251 flops and,
-since every scan flop of the kit inverts, its output is now inverted. Test
-patterns made for release 1.1 do not fit chain 19 of release 1.2.
+Release 1.3 stitched the top's chains again by location on its new layout,
+so they hold other flops in another order than in release 1.2 (2,216, 2,216,
+2,216 and 2,251 flops), and since every scan flop of the kit inverts, the
+odd lengths invert. Test patterns made for release 1.2 do not fit chains 16
+to 19. The tiles' chains did not change.
 
 The 44,187 scan flops are all on chains. The divider register is the one flop
 without scan. A full load takes as many shift cycles as the longest chain,
-2,251 cycles or 22.5 us at 100 MHz (2,216 and 22.2 us in release 1.1). Each
+2,225 cycles or 22.25 us at 100 MHz (2,251 and 22.5 us in release 1.2). Each
 clock gate passes the clock in the shift mode and ``axi_clk`` runs with
 ``clk``, so the AXI registers shift on the same chains as the rest. The shift
 is the only timed test mode, and there is no separate capture mode in the
@@ -337,10 +343,10 @@ The static IR drop limit is 3% per rail, shared between the levels because
 their drops add. A tile may lose 1% from its M6 pins to its cells and the top
 2% from its M9 pins to the tile pins, the SRAMs and its own cells. Sign-off
 computes the drop at the typical corner (0.7 V) with the power of the
-testbench's workload run, 90.8 mW for the whole block. That is about
-144 mA, an estimate because it includes the SRAMs' assumed power.
+testbench's workload run, 90.3 mW for the whole block. That is about
+143 mA, an estimate because it includes the SRAMs' assumed power.
 
-.. list-table:: Static IR drop (sign-off reports of ``dsc_tile`` and ``dsc_top_eco``)
+.. list-table:: Static IR drop (sign-off reports of ``dsc_tile`` and ``dsc_top``)
    :header-rows: 1
    :widths: 14 12 22 22 30
 
@@ -356,8 +362,8 @@ testbench's workload run, 90.8 mW for the whole block. That is about
      - every M6 pin shape
    * - top (estimate)
      - 2%
-     - 8.03 mV (1.15%)
-     - 6.26 mV (0.90%)
+     - 8.19 mV (1.17%)
+     - 6.39 mV (0.91%)
      - every M9 pin shape
 
 The top's worst point is at the low half of the pyramid store, an SRAM on the
@@ -387,8 +393,8 @@ Open items
 ==========
 
 The block is not signed off. In the release run the tile gave SIGNOFF PASS
-and the delivered top (release 1.2's ECO) gave SIGNOFF OPEN, with every check
-passed except the prism interval goal, which the ECO did not change. The workload run took 1.015 cycles per prism into the culler
+and the top SIGNOFF OPEN, with every check passed except the prism interval
+goal, which neither release 1.2's counter nor release 1.3's layout changed. The workload run took 1.015 cycles per prism into the culler
 against at most 1.0. It concerns the block's throughput only and changes no
 port rule or figure in these notes. The cause is recorded with the item in
 ``signoff/pending``.
@@ -406,6 +412,6 @@ These were not run or rest on assumptions:
 * The equivalence checks compare the functional mode only (``scan_en`` at 0),
   and the scan paths are covered by the shift simulation above. The check of
   the netlists against the RTL is not a full proof at either level. At the
-  top 220 of 28,679 compare points, and in the tile 444 of 13,242, rest on
+  top 229 of 28,679 compare points, and in the tile 444 of 13,242, rest on
   20,000 random cycles.
 * No timing of the chip around the block was run with the hand-off views.

@@ -2,6 +2,123 @@
 Codroipo-DSC releases
 =====================
 
+Release 1.3
+===========
+
+Release 1.3 is commit 574b471ac3c2. It lays the top out again with the
+feeder units held in regions of the west strip in the order of the data
+flow, on release 1.2's outline and with every pin at release 1.2's place.
+Release 1.2's change is now in the sources: the top synthesized from
+``rtl/`` is release 1.2's patched synthesis byte for byte, and the tile's
+views equal release 1.2's. The run record is ``runs/top_floorplan.rst``,
+with the runs that decided the regions and release 1.2 beside release 1.3.
+
+One ``make signoff`` from a clean checkout with ``build/`` empty took 8,093 s
+on 8 threads with version 1.6d of the sign-off command, of which the first
+23 minutes shared the machine with a run of the CI steps. It rebuilt both
+levels, signed off both and ran the project's checks on the final netlists.
+The README's results, ``runs/signoff.csv`` and the excerpts in ``runs/`` come
+from that run. Later commits add only documents and pictures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Level
+     - Verdict
+     - Open items
+   * - ``dsc_tile``
+     - SIGNOFF PASS
+     - none
+   * - ``dsc_top``
+     - SIGNOFF OPEN
+     - the prism interval goal, 1.015 against at most 1.0, unchanged,
+       listed in ``signoff/pending`` with its causes. The planted wrong event
+       of the refused-cycle counter was caught.
+
+The other 14 steps passed, among them the floorplan check on the placed and
+the routed top (every feeder register in the west strip, south margin 7.8%
+placed and 9.1% routed, north margin 1.1%), flat timing with 36.8 ps of skew
+at SS and 36.1 ps at FF, and the hold-buffer report (1,982 buffers). The top
+signs off at +54.6 ps of setup (SS) and +11.1 ps of hold (FF), against
+release 1.2's +14.4 and +10.0 ps.
+
+Views that changed with the layout
+----------------------------------
+
+The pins, their layers and shapes, the outline and the port budgets are
+those of release 1.2, and so is the top's LEF, byte for byte. These change
+with the new layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - View
+     - Release 1.2
+     - Release 1.3
+   * - insertion delay at 20 ps transition, slow (``dsc_top_slow.lib``)
+     - 356.5 to 432.4 ps
+     - 354.3 to 410.0 ps
+   * - typical
+     - 268.3 to 329.6 ps
+     - 267.1 to 317.0 ps
+   * - fast
+     - 217.5 to 271.7 ps
+     - 216.3 to 263.4 ps
+   * - reference register of ``clk`` in the hand-off SDC
+     - ``u_prism_path.u_walker.u_box.hhi1[18]``, 390.7 ps at slow
+     - ``u_prism_path.u_culler.enter4[2][12]``, 389.1 ps at slow
+   * - reference register of ``axi_clk``
+     - ``u_regs.write_data[6]``, 380.4 ps at slow
+     - ``u_regs.s_axi_rdata[8]``, 387.7 ps at slow
+   * - top's chains 16 to 19, flops (``scan_out``)
+     - 2,216, 2,216, 2,216 (not inverted), 2,251 (inverted)
+     - 2,224 (not inverted), 2,225, 2,225, 2,225 (inverted)
+
+The top's chains are stitched again by location, so test patterns made for
+release 1.2 do not fit chains 16 to 19. The tiles' 16 chains are unchanged.
+The block's 20 chains hold 44,187 flops, and a full load takes 2,225 shift
+cycles, 22.25 us at 100 MHz.
+
+``make handoff`` on the same build wrote all 22 views and passed its
+read-back checks, the abstract check finding all 513 pins of the top equal
+to release 1.2's table. The tile's ten views other than its GDS have release
+1.2's checksums. ``dsc_tile.gds`` differs from release 1.2's in 1,192 bytes,
+all in the header dates, and KLayout's layout comparison found the two equal
+in content. The manifest lists ``runs/signoff.csv`` as uncommitted, because
+the run records its figures there and the file was committed afterwards. Its
+manifest::
+
+   commit 574b471ac3c288868101d48d745983a2f26a2730
+   work tree with 1 uncommitted changes:
+      M runs/signoff.csv
+   written 2026-12-24T07:26:36+00:00
+
+   sha256                                                                  bytes  file
+   02797b489750fa9f1c87f11e0c0e6537a9b54ed07d536ccdb3ab76eabe52a1e1        78190  dsc_tile.func.sdc
+   5a235dbf2604ae17dfbb7ce8abe29d92bec69c3a00956cadf215835350dba377     27109316  dsc_tile.gds
+   c743bb087b93bce2a6aba510994bfd49d081932a05949854d11bd30b090462e0        25892  dsc_tile.lef
+   476d4b3eb59e93c0899c1fbc11833096fa13fef5f296cc4107db9d374a8666c2        78348  dsc_tile.shift.sdc
+   f1ea8bf798da453fe866cade9db3041dc5ff73f3a87ca8f3adc1f70ace39726c      2739742  dsc_tile.v
+   33448cf8e2d6f375180b6fe418665e68b51a369454940737a6b25fc892f14166       415822  dsc_tile_fast.lib
+   12e65530b7f3df2825ffce3de17be68bc1235fefd3ee474a07c20e351259df06     19578953  dsc_tile_fast.spef
+   0c3fcfc24624780ad77e995297b09103a42969841e1454a61a1c67b033c83a2f       415692  dsc_tile_slow.lib
+   5cd0d466d4005b64222ee15e8107d584e99bb2344b0d85237e52b10f45203b97     19578913  dsc_tile_slow.spef
+   3928036a5aae8677066cab8ac3969e9147569cf480c3017451d73f055b87ed08       414820  dsc_tile_typical.lib
+   8d10764ba3cdd5b1c484895b4f74b682157a6a70f75fe1f52384c3f03433497c     19578909  dsc_tile_typical.spef
+   8204b90447eb3c9e44c747601477279988239b18c8078e46b19989c728eafcbd       232877  dsc_top.func.sdc
+   95f2bf506160165f327de461f0afc9528262e4608c6ef81164025887c2016f8e     94904880  dsc_top.gds  (the six SRAM cells are empty, since the kit has no SRAM layout)
+   4b8684cf059c110bd7a1c9444ab0003fb029e87774e8ad06de9995737c71c4dd        81206  dsc_top.lef
+   28b114ef4ce5f7740b16c6d1c150f995a47ecb25a9c8d1f88edfce81c8f3b9be       233716  dsc_top.shift.sdc
+   f209aa25af97b4ddaa8e8f199cf0fbdd2d38fe82b9b837f1befc44d4e6b9eb46      5585740  dsc_top.v
+   044a59a2d1c398721d8eab6d2ba4f0dfda390ef63ba46788304f9034c66751d4      1325110  dsc_top_fast.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
+   1f09bce0a6f2215c67b0e76ecd1b384d51bc76224a182d4ee6e2ae0634b4eb7a     61736440  dsc_top_fast.spef
+   2e6ac5d802ed1f2ddc9b85230dee9b340033b94550251b12cd81741e35a458ac      1351679  dsc_top_slow.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
+   405d0c8ae4c2a6b96ffdee3b05a53be9dd02c9cb668e14c37fca1dd5ddc12ea0     61736393  dsc_top_slow.spef
+   b84a14194fcf3e9168169ef4b3a678930620aa51e5867f023b41f559430b90d6      1330463  dsc_top_typical.lib
+   b04db54b0bfd353c5273599860e3817aa4db49c8d8fa2080fb025c9b558f23eb     61736393  dsc_top_typical.spef
+
 Release 1.2
 ===========
 

@@ -12,7 +12,9 @@ The RTL is frozen at commit 060442c, after the first whole sign-off of both
 levels. A later change to ``rtl/`` needs a reason from a sign-off report, a
 review or a failing test, given in its commit. The walker change of commit
 39c86f5 is the one such change, with the prism interval goal and its cycle
-accounting as the reason (record "Prism interval of the workload run").
+accounting as the reason (record "Prism interval of the workload run"). Release 1.3 took release 1.2's
+counter (record "ECO for release 1.2") into ``rtl/``, and its synthesis is
+release 1.2's netlist.
 
 .. list-table::
    :header-rows: 1
@@ -491,3 +493,179 @@ accounting as the reason (record "Prism interval of the workload run").
      - 0
      - 48,620 / 7,589.5
      - ECO for release 1.2 (every layout check passed)
+   * - 43
+     - top
+     - feeder regions holding registers only
+     - placement, global route
+     - -
+     - -404,534 (placement)
+     - -
+     - 1,275,595
+     - -
+     - -
+     - Top floorplan by data flow (logic kept out of the regions)
+   * - 44
+     - top
+     - logic joins its nearest register's group
+     - placement, global route
+     - -
+     - -45,483 (placement)
+     - -
+     - 30,994
+     - -
+     - -
+     - Top floorplan by data flow (inferred clock gates in the south margin)
+   * - 45
+     - top
+     - clock gates join their registers' groups
+     - placement, global route
+     - -195.7
+     - -206.7
+     - +8.4
+     - 44
+     - -
+     - 34,768 / 6,204.7
+     - Top floorplan by data flow (run control in the interface's region)
+   * - 46
+     - top
+     - run 45, placement not timing-driven
+     - placement, global route
+     - -
+     - -
+     - -
+     - 28,922
+     - -
+     - -
+     - Top floorplan by data flow (not taken)
+   * - 47
+     - top
+     - reset and run control in no region, whole flow
+     - clock tree
+     - -269.1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Top floorplan by data flow (no room for hold cells)
+   * - 48
+     - top
+     - groups released after global placement
+     - final report
+     - -113.1
+     - -3,083.3
+     - +28.8
+     - 58
+     - 0
+     - 48,528 / 7,464.8
+     - Top floorplan by data flow (gated clock routed round the corner)
+   * - 49
+     - top
+     - output buffer's gates in no group, repair at 32 ps
+     - sign-off slack
+     - +55.3
+     - 0
+     - +11.7
+     - 92
+     - 0
+     - 47,498 / 7,500.0
+     - Top floorplan by data flow (scan_en delay cell slew)
+   * - 50
+     - top
+     - placer density 0.70
+     - placement, global route
+     - -
+     - -
+     - -
+     - 29,150
+     - -
+     - -
+     - Top floorplan by data flow (not taken)
+   * - 51
+     - top
+     - plain buffer behind the scan_en delay cells
+     - sign-off slack
+     - +35.4
+     - 0
+     - +10.7
+     - 97
+     - 0
+     - 48,005 / 7,520.8
+     - Top floorplan by data flow
+   * - 52
+     - top
+     - group loader across the strip, output buffer's logic grouped, bank released
+     - sign-off slack
+     - +42.4
+     - 0
+     - +11.2
+     - 107
+     - 0
+     - 47,175 / 7,440.8
+     - Top floorplan by data flow (bank registers drawn out of the strip)
+   * - 53
+     - top
+     - partial blockages on SRAM pin edges
+     - detailed placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Top floorplan by data flow (DPL-0033)
+   * - 54
+     - top
+     - bus bank keeps its region
+     - final report
+     - 0
+     - 0
+     - +33.5
+     - 95
+     - 0
+     - 46,836 / 7,459.5
+     - Top floorplan by data flow
+   * - 55
+     - top
+     - rows on the north edge left to the port buffers
+     - final report
+     - -15.6
+     - -
+     - +29.3
+     - 56
+     - 0
+     - 46,787 / 7,412.4
+     - Top floorplan by data flow (ray_valid into the loader's root gate)
+   * - 56
+     - top
+     - clock gates join their groups after the registers
+     - sign-off slack
+     - +54.6
+     - 0
+     - +11.1
+     - 33
+     - 0
+     - 46,586 / 7,414.1
+     - Top floorplan by data flow (taken)
+   * - 57
+     - top
+     - bus bank's logic in its group
+     - sign-off slack
+     - +23.4
+     - 0
+     - +6.5
+     - 4
+     - 0
+     - 46,565 / 7,385.6
+     - Top floorplan by data flow (not taken)
+   * - 58
+     - both
+     - release 1.3 run (commit 574b471), make signoff from a clean checkout
+     - sign-off
+     - +6.2 tile, +54.6 top
+     - 0
+     - +10.7 tile, +11.1 top
+     - 33
+     - 0
+     - 21,426 / 3,707.4 (tile), 46,586 / 7,414.1 (top)
+     - Release 1.3 run (tile SIGNOFF PASS, top SIGNOFF OPEN on the prism interval goal)
