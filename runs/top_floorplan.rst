@@ -156,7 +156,9 @@ the spread of one floorplan between placements, not the effect of a change.
 Runs 43 to 57 ran in a scratch copy of the work tree on 6 to 8 threads; run
 56 gave the same layout on 6 and on 8 threads.
 
-The remaining overflow of run 56 is vertical, 1 to 4 tracks on each edge,
+The congestion map of the release run's placed top is
+``doc/images/dsc_top_congestion.png`` (``make pictures``). The remaining
+overflow of run 56 is vertical, 1 to 4 tracks on each edge,
 along the north edge of the bus bank's region and the spine's west end (23
 of the 32 edges). The bank's multiplexers stand outside its region and pile
 at its edge. Run 57 took them into the region and cleared that overflow, but
