@@ -472,47 +472,115 @@ Candidate output
 ----------------
 
 The candidate FIFO is read in the cycles without a write. Its entries travel
-along the margin south of the tile array, through one register bank midway,
-to a credit-controlled output buffer at the east edge, which drives the
-candidate port. The output buffer, its credit counter and the credit return
-run on the ungated clock. Credits travel as a running count, so none is lost
-while the gates are closed. The buffer holds four candidates behind its output
-register, so the sender has five credits, and a credit comes back 7 cycles
-after its read. A tile mask reaches ``cand_valid`` 6 cycles after
-``mask_valid`` (mask bank, FIFO write, FIFO read, west bank, midway bank,
-output register), so a prism on the tile bus appears at the port
-``TILE_MASK_LATENCY`` + 6 = 18 cycles later when nothing waits.
+along the margin south of the tile array, through one register bank midway, to
+the output buffer at the east edge. The output buffer is the output register,
+which drives the candidate port, and ``BUFFER_WORDS`` words behind it. The
+buffer, its credit counter and the credit return run on the ungated clock.
+Credits travel as a running count, so none is lost while the gates are closed.
+A tile mask reaches ``cand_valid`` 6 cycles after ``mask_valid`` (mask bank,
+FIFO write, FIFO read, west bank, midway bank, output register), so a prism on
+the tile bus appears at the port ``TILE_MASK_LATENCY`` + 6 = 18 cycles later
+when nothing waits.
 
-Although the sender has five credits, at most two candidates are ever in
-flight between a FIFO read and the return of its credit. A credit therefore
-never holds up a read, the FIFO holds at most one entry, and the buffer holds
-at most one word behind its output register. We count running edges, the edges
-that the root gates pass. Mask merge writes at most once every 8/T = 4 running
-edges. While credits are at hand each entry is read at the running edge after
-its write, so reads are also at least 4 running edges apart. A candidate read
-at running edge n reaches the output register or the buffer at running edge
-n+3. Outside a reset, every running edge comes 4 edges after a sample of
-``cand_ready`` high, at which the port hands over its oldest candidate if it
-offers one. The fifth running edge after n+3 is at least 5 edges later, so the
-sample of running edge n+8 comes after the candidate's arrival. Candidates
-arrive in order and at least 4 running edges apart, so the one before has left
-by an earlier sample, and each candidate leaves by the sample of running edge
-n+8. Its credit is back 3 edges after that sample, before running edge n+8. A
-read at running edge m thus finds at most one read, from edges m-7 to m-4,
-still outstanding, and with its own read at most two are in flight. While the
+The credits and the buffer words follow T. The unit supports only the two
+values of the table, and any other T stops its elaboration.
+
+======  =======  ============  ===========  ==============================
+T       Credits  Buffer words  Count width  Candidates held at the east
+======  =======  ============  ===========  ==============================
+1       1        0             1 bit        1, in the output register
+2       2        1             2 bits       2, output register and word
+======  =======  ============  ===========  ==============================
+
+The sizes come from a bound. At most T candidates are ever in flight between a
+FIFO read and the return of its credit, so T credits never hold up a read, the
+FIFO holds at most one entry, and the buffer holds at most T - 1 words behind
+its output register. We count running edges, the edges that the root gates
+pass. Mask merge writes at most once every 8/T = 4 running edges. While
+credits are at hand each entry is read at the running edge after its write, so
+reads are also at least 4 running edges apart. A candidate read at running
+edge n reaches the output register or the buffer at running edge n+3. Outside
+a reset, every running edge comes 4 edges after a sample of ``cand_ready``
+high, at which the port hands over its oldest candidate if it offers one. The
+fifth running edge after n+3 is at least 5 edges later, so the sample of
+running edge n+8 comes after the candidate's arrival. Candidates arrive in
+order and at least 4 running edges apart, so the one before has left by an
+earlier sample, and each candidate leaves by the sample of running edge n+8.
+Its credit is back 3 edges after that sample, before running edge n+8. A read
+at running edge m thus finds at most one read, from edges m-7 to m-4, still
+outstanding, and with its own read at most two are in flight. While the
 pipeline is held nothing is read and credits keep returning, so the count only
-falls. With T = 1 the bound is one.
+falls. With T = 1 reads are at least 8 running edges apart, so every read
+finds the one before it returned, and the bound is one.
 
-For example, with ``cand_ready`` high and a candidate read every 4 cycles, a
-receiver that lowers ``cand_ready`` just as candidate A appears at the port
-keeps A in the output register. The pipeline runs 4 more edges, in which the
-next candidate B, read 4 cycles after A, reaches the buffer. Once the pipeline
-is held, single-cycle releases of ``cand_ready`` 2 cycles apart take A and
-then B. A third release 2 cycles later finds the port empty, since the first
-release lets the pipeline run only on that same edge. The stall_phase run of
-the testbench stalls the port with B at each stage from the read to the
-buffer, and near the end of each group, and fails if such releases ever take
-more than two candidates.
+Neither size has a spare. In the example below, at T = 2, the one word fills
+and both credits are out until one edge before the next read needs one. A
+checker bound into the top-level runs therefore holds the design to two rules.
+A candidate never reaches the output buffer while the output register and
+every word are full and ``cand_ready`` is low, and a FIFO read never waits for
+a credit while the unit's run level (r3) is high.
+
+For example, let ``cand_ready`` be sampled high up to edge 10, low at edges 11
+to 14 and high again from edge 15, so edges 15 to 18 are held. Candidate A is
+written into the FIFO at edge 6 and read at 7, and it is in the output
+register from edge 10. The receiver does not take it at 11, and A waits.
+Candidate B, written at 10, is read at 11 with the second credit and reaches
+the output buffer at 14, the last running edge, where it goes into the word
+behind A. Candidate C is written at 14, but no read can follow until the
+pipeline runs again. At edge 15 A leaves and B moves into the output register,
+and B leaves at 16. A's credit is back for a read at 18, and C is read at 19,
+the first running edge after the stall, one edge after that. It reaches the
+output register at 22. Single-cycle releases of ``cand_ready`` 2 cycles apart
+in such a stall take A and then B. A third release 2 cycles later finds the
+port empty, since the first release lets the pipeline run only on that same
+edge. The stall_phase run of the testbench stalls the port with B at each
+stage from the read to the buffer, and near the end of each group, and fails
+if such releases ever take more than two candidates.
+
+The credits also set a rate. The returned count is registered at the port and
+passes two more registers on its way west, so a candidate that leaves at edge
+R frees a read at edge R+3. The write has the FIFO's port first, and while
+mask merge writes at its peak rate the reads of a backlog settle onto the
+edges after its writes. A freed read then goes at R+4, reaches the output
+register at R+7 and leaves at R+8. C credits therefore carry C candidates
+every 8 cycles, one loop a credit, and at T = 2 the two credits carry exactly
+mask merge's peak rate. A read that meets no write goes at R+3 and closes the
+loop in 7 cycles. At the top no backlog forms, because the stall also holds
+mask merge, so a credit never holds up a read there. Where the pipeline runs
+with ``cand_ready`` low, as in the credit phase of the top datapath's unit
+testbench, a backlog builds up in the FIFO and does not shrink until the
+writes come less often than at the peak. Any change that raises mask merge's
+write rate, such as more testers in a tile, must raise the credits and the
+buffer words with it.
+
+Release 1.3 had four buffer words and five credits, of which only one word and
+two credits could ever be used. The table gives the saving. The unit's figures
+come from synthesis of ``dsc_cand_output`` alone with the project's synthesis
+script and settings, the top's clock and the candidate port's budgets, once
+with release 1.3's file (commit 574b471) and once at the new size. The top's
+figures are release 1.3's synthesized top, and the expected top is that less
+the difference. In release 1.3's top the unit takes about what it takes alone.
+Its 702 registers carry its name, and with the clock gates and logic whose
+fan-out reaches only the unit or whose fan-in comes only from its registers,
+it comes to 1,479 cells and 290.3 um2. Another 94 cells (10.6 um2) have cones
+in the unit and in other units.
+
+=========================================  =======  =======  ===========
+Synthesized netlist                        Flops    Cells    Cell area
+=========================================  =======  =======  ===========
+unit, four words and five credits          702      1,489    289.6 um2
+unit, one word and two credits             400      989      165.4 um2
+difference                                 -302     -500     -124.2 um2
+top, release 1.3                           8,900    29,757   38,497.9 um2
+top, expected for this release             8,598    29,257   38,373.7 um2
+=========================================  =======  =======  ===========
+
+The 302 flops are the three words (288), the two 2-bit pointers, two bits of
+the fill count and two bits of each of the four credit counts. The cells
+include 48 fewer clock gates (113 against 65). The saving in cells is smaller
+than one hold multiplexer for each ungated register would suggest, because
+synthesis turns the enables of the buffer words and the output register into
+clock gates. The top's cell count includes its 14 macros.
 
 Register interface and control
 ------------------------------
@@ -549,7 +617,8 @@ The others are seen at the ports as timing only.
    * - walker emission to culler decision
      - 9 cycles
    * - ``mask_valid`` to ``cand_valid``
-     - 6 cycles when the candidate FIFO and the output buffer are empty
+     - 6 cycles when no candidate waits ahead of it in the candidate FIFO or
+       the output buffer
    * - ``cand_ready`` sampled low to gates closed
      - closed on edge 4 after the sampling edge (r0 to r3)
    * - ``cand_ready`` sampled high to gates open
