@@ -265,7 +265,7 @@ picture = python3 $(FLOW_DIR)/picture.py --def $(1) --png $(2) $(3) > $(2:.png=.
 pictures: | $(TILE_PLACE_STAMP) $(TOP_ROUTE_STAMP)
 	$(call picture,$(TILE_BUILD)/dsc_tile.place.def,$(TILE_BUILD)/dsc_tile.place.png,$(CELL_LEFS) --width 900)
 	$(call picture,$(TOP_BUILD)/dsc_top.place.def,$(TOP_BUILD)/dsc_top.place.png,$(TOP_LEFS) \
-	  --highlight 'u_cand_output\.(out_q|buffer|buf_)' --highlight 'u_tile_bus\.data_q')
+	  --highlight 'u_cand_output\.(out_q|gen_buffer|buf_)' --highlight 'u_tile_bus\.data_q')
 	$(call picture,$(TOP_BUILD)/route/dsc_top.grt.def,$(TOP_BUILD)/route/dsc_top.congestion.png,$(TOP_LEFS) \
 	  --congestion $(TOP_BUILD)/route/congestion.rpt)
 

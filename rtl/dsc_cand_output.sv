@@ -1,10 +1,12 @@
 // Candidate output. Candidates read from the candidate FIFO are registered at the west end, pass one
-// register bank midway along the south margin and enter the output buffer at the east edge, which drives
-// the candidate port from registers. The buffer and the credit return run on the ungated clock, and the
-// west side reads only while the running count of returned credits shows room for every candidate in flight.
+// register bank midway along the south margin and enter the output stage at the east edge, which drives
+// the candidate port from registers. The output stage and the credit return run on the ungated clock, and
+// the west side reads only while the count of returned credits shows room for every candidate in flight.
 module dsc_cand_output
   import dsc_pkg::*;
-(
+#(
+  parameter int TESTERS_PER_TILE = dsc_pkg::TESTERS_PER_TILE
+) (
   input  logic        clk,
   input  logic        core_rst,
   input  logic        run,
@@ -25,12 +27,13 @@ module dsc_cand_output
   output logic        idle
 );
 
-  // The buffer holds the output register and BUFFER_WORDS more. A credit comes back seven cycles after
-  // its read (read, west, midway, buffer, port, and two credit registers), so five credits keep the
-  // port busy in five cycles of seven.
-  localparam int BUFFER_WORDS = 4;
-  localparam int CREDITS = BUFFER_WORDS + 1;
-  localparam int COUNT_BITS = 4;
+  // The returned count passes two registers on its way west, so a candidate that leaves at edge R frees
+  // a read at R+3, and that read leaves the port at R+7, or at R+8 when it waits behind a FIFO write.
+  // Mask merge writes at most once every RAYS_PER_TILE / TESTERS_PER_TILE cycles, so one credit per
+  // tester keeps up, and the output register and one word fewer than the credits hold all in flight.
+  localparam int CREDITS = TESTERS_PER_TILE;
+  localparam int BUFFER_WORDS = CREDITS - 1;
+  localparam int COUNT_BITS = $clog2(CREDITS + 1);
 
   typedef struct packed {
     logic [31:0] id;
@@ -105,17 +108,14 @@ module dsc_cand_output
 
   assign work = pending | west_valid | mid_valid | (cand_pending & read_enable);
 
-  // Output buffer on the ungated clock. The midway bank holds its valid through a stall, so an arrival
-  // counts only while run3 is high; the bank then moves on at the same edge that the buffer takes it.
+  // Output stage on the ungated clock. The midway bank holds its valid through a stall, so an arrival
+  // counts only while run3 is high; the bank then moves on at the same edge that the stage takes it.
   logic       arrive;
   logic       pop;
   logic       out_free;
   candidate_t out_q;
   logic       out_valid;
-  candidate_t buffer [BUFFER_WORDS];
-  logic [1:0] buf_wptr;
-  logic [1:0] buf_rptr;
-  logic [2:0] buf_used;
+  logic       buf_used;
   logic       buf_push;
   logic       buf_pop;
 
@@ -126,26 +126,49 @@ module dsc_cand_output
   assign cand_valid = out_valid & ~port_reset;
   assign pop = cand_valid & cand_ready;
   assign out_free = ~out_valid | cand_ready;
-  assign buf_pop = out_free & (buf_used != 3'd0);
-  assign buf_push = arrive & ~(out_free & (buf_used == 3'd0));
 
-  always_ff @(posedge clk) begin
-    if (buf_push) begin
-      buffer[buf_wptr] <= mid;
+  if (BUFFER_WORDS == 1) begin : gen_buffer
+    candidate_t word;
+
+    assign buf_pop = out_free & buf_used;
+    assign buf_push = arrive & ~(out_free & ~buf_used);
+
+    always_ff @(posedge clk) begin
+      if (buf_push) begin
+        word <= mid;
+      end
+      if (buf_pop) begin
+        out_q <= word;
+      end else if (out_free && arrive) begin
+        out_q <= mid;
+      end
     end
-    if (buf_pop) begin
-      out_q <= buffer[buf_rptr];
-    end else if (out_free && arrive) begin
-      out_q <= mid;
+
+    always_ff @(posedge clk) begin
+      if (rst2) begin
+        buf_used <= 1'b0;
+      end else if (buf_push != buf_pop) begin
+        buf_used <= buf_push;
+      end
     end
+  end else if (BUFFER_WORDS == 0) begin : gen_no_buffer
+    // With a single credit nothing can arrive while the output register is full.
+    assign buf_pop = 1'b0;
+    assign buf_push = 1'b0;
+    assign buf_used = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (out_free && arrive) begin
+        out_q <= mid;
+      end
+    end
+  end else begin : gen_unsupported
+    $error("dsc_cand_output: one or two testers per tile are supported, not %0d", TESTERS_PER_TILE);
   end
 
   always_ff @(posedge clk) begin
     if (rst2) begin
       out_valid <= 1'b0;
-      buf_wptr <= '0;
-      buf_rptr <= '0;
-      buf_used <= '0;
       popped <= '0;
       credit_mid <= '0;
       credit_west <= '0;
@@ -153,13 +176,6 @@ module dsc_cand_output
       if (out_free) begin
         out_valid <= buf_pop | arrive;
       end
-      if (buf_push) begin
-        buf_wptr <= buf_wptr + 2'd1;
-      end
-      if (buf_pop) begin
-        buf_rptr <= buf_rptr + 2'd1;
-      end
-      buf_used <= buf_used + {2'd0, buf_push} - {2'd0, buf_pop};
       if (pop) begin
         popped <= popped + 1'b1;
       end
@@ -173,7 +189,7 @@ module dsc_cand_output
 
   // idle is registered here, since STATUS reads it across the die
   always_ff @(posedge clk) begin
-    idle <= ~pending & ~west_valid & ~mid_valid & ~out_valid & (buf_used == 3'd0);
+    idle <= ~pending & ~west_valid & ~mid_valid & ~out_valid & ~buf_used;
   end
 
 endmodule

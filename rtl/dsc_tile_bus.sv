@@ -1,10 +1,12 @@
 // Tile bus. Surviving leaves and end-of-group tokens wait in the broadcast queue, and the scheduler fills
 // the bus register bank every cycle with a prism, a swap, a ray for the shadow banks or idle. Prisms are
-// at least PRISM_INTERVAL cycles apart and leave their IDs in an in-order FIFO for the mask merge; rays
+// at least RAYS_PER_TILE / TESTERS_PER_TILE cycles apart and leave their IDs in an in-order FIFO for the mask merge; rays
 // take the cycles that neither a prism nor a swap uses. A token at the queue head retires the active group.
 module dsc_tile_bus
   import dsc_pkg::*;
-(
+#(
+  parameter int TESTERS_PER_TILE = dsc_pkg::TESTERS_PER_TILE
+) (
   input  logic         clk,
   input  logic         core_rst,
   input  logic         run,
@@ -36,7 +38,8 @@ module dsc_tile_bus
 
   localparam int QUEUE_DEPTH = 4;
   localparam int ID_DEPTH = 8;
-  localparam int COOL_BITS = $clog2(PRISM_INTERVAL);
+  localparam int PRISM_SPACING = RAYS_PER_TILE / TESTERS_PER_TILE;
+  localparam int COOL_BITS = $clog2(PRISM_SPACING);
 
   // reset and stall levels
   logic rst2;
@@ -199,7 +202,7 @@ module dsc_tile_bus
       end
 
       if (send_prism) begin
-        cool <= COOL_BITS'(PRISM_INTERVAL - 1);
+        cool <= COOL_BITS'(PRISM_SPACING - 1);
       end else if (!spaced) begin
         cool <= cool - 1'b1;
       end

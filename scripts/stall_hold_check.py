@@ -21,7 +21,7 @@ OUTSIDE_HELD_REGION = [
     ("u_regs.*", "register interface, counters and error flags"),
     ("u_control.*", "reset entry, stall tree r0 to r2, axi_clk divider"),
     ("u_cand_output.buf_*", "output buffer"),
-    ("u_cand_output.buffer", "output buffer"),
+    ("u_cand_output.gen_buffer.word", "output buffer"),
     ("u_cand_output.out_q", "output buffer"),
     ("u_cand_output.out_valid", "output buffer"),
     ("u_cand_output.idle", "status of the output buffer"),

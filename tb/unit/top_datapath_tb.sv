@@ -2,10 +2,15 @@
 // The prism path and the tiles are behavioural models in this file. The tile model tests a ray against
 // a prism box on the x axis only, which is enough to give every prism a known 64-bit mask.
 
-module top_datapath_tb;
+module top_datapath_tb #(
+  parameter int TESTERS_PER_TILE = dsc_pkg::TESTERS_PER_TILE
+);
   import dsc_pkg::*;
 
-  localparam int TILE_LATENCY = TILE_MASK_LATENCY;
+  // The output buffer holds one word fewer than the testers of a tile.
+  localparam int BUFFER_WORDS = TESTERS_PER_TILE - 1;
+  localparam int PRISM_SPACING = RAYS_PER_TILE / TESTERS_PER_TILE;
+  localparam int TILE_LATENCY = 8 + PRISM_SPACING;
   localparam int MAX_CYCLES = 400000;
   localparam int RESET_CYCLES = 6;
   localparam int MID_RESET_CYCLE = 2500;
@@ -105,7 +110,7 @@ module top_datapath_tb;
     .load_data(load_data), .err_group_overflow(err_group_overflow), .idle(loader_idle)
   );
 
-  dsc_tile_bus u_tile_bus (
+  dsc_tile_bus #(.TESTERS_PER_TILE(TESTERS_PER_TILE)) u_tile_bus (
     .clk(clk), .core_rst(core_rst), .run(run), .scan_en(1'b0),
     .bq_valid(bq_valid), .bq_ready(bq_ready), .bq_token(bq_token), .bq_box(bq_box), .bq_id(bq_id),
     .load_valid(load_valid), .load_ready(load_ready), .load_slot(load_slot), .load_last(load_last),
@@ -123,7 +128,7 @@ module top_datapath_tb;
     .ev_candidate(ev_candidate), .ev_dropped(ev_dropped), .idle(merge_idle)
   );
 
-  dsc_cand_output u_cand_output (
+  dsc_cand_output #(.TESTERS_PER_TILE(TESTERS_PER_TILE)) u_cand_output (
     .clk(clk), .core_rst(core_rst), .run(run), .scan_en(1'b0), .port_reset(port_reset),
     .cand_pending(cand_pending), .read_enable(read_enable), .read_fire(read_fire),
     .read_id(read_id), .read_mask(read_mask),
@@ -497,7 +502,7 @@ module top_datapath_tb;
           BUS_PRISM: begin
             logic [63:0] mask;
             int g;
-            if (since_prism < PRISM_INTERVAL) begin
+            if (since_prism < PRISM_SPACING) begin
               $error("prisms %0d cycles apart, cycle %0d", since_prism, cycle);
               errors++;
             end
@@ -527,7 +532,7 @@ module top_datapath_tb;
             bank_ray[!active_bank][entry_slot] <= ray_t'(entry_data);
           end
           BUS_SWAP: begin
-            if (since_prism < PRISM_INTERVAL) begin
+            if (since_prism < PRISM_SPACING) begin
               $error("swap %0d cycles after a prism, cycle %0d", since_prism, cycle);
               errors++;
             end
@@ -717,7 +722,7 @@ module top_datapath_tb;
       $error("the ray staging memory or the group queue was never full");
       errors++;
     end
-    if (least_free > 1 || most_buffered != 4) begin
+    if (least_free > 1 || most_buffered != BUFFER_WORDS) begin
       $error("the candidate FIFO or the output buffer was never full");
       errors++;
     end
