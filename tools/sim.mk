@@ -66,29 +66,33 @@ unit: $(RTL_FILES) $(MODEL_FILES) tb/unit/$(UNIT)_tb.sv
 
 # Every unit testbench, built once each, for the landing checks. The prism
 # path runs its random scenario, every directed case with and without core
-# stalls, and each committed case. A run passes on its own pass line and no
-# simulator error.
+# stalls, and each committed case. The top datapath is built a second time
+# with one tester per tile, which sizes the candidate output with no buffer
+# word and one credit. A run passes on its own pass line and no simulator
+# error.
 UNIT_BENCHES := $(patsubst tb/unit/%_tb.sv,%,$(sort $(wildcard tb/unit/*_tb.sv)))
+UNIT_BUILDS := $(foreach bench,$(UNIT_BENCHES),$(bench):$(bench):) top_datapath_t1:top_datapath:-GTESTERS_PER_TILE=1
 UNIT_CHECK_BUILD ?= build/unit_check
 PRISM_PATH_RUNS := random:+verilator+seed+1 directed:+directed,+verilator+seed+1 \
   directed_stall:+directed,+stall=20,+verilator+seed+2 \
   $(foreach case,$(notdir $(wildcard tests/cases/*)),case_$(case):+case=tests/cases/$(case))
 
 unit-check: $(RTL_FILES) $(MODEL_FILES) $(wildcard tb/unit/*_tb.sv)
-	@status=0; for bench in $(UNIT_BENCHES); do \
-	  mkdir -p $(UNIT_CHECK_BUILD)/$$bench; rm -rf $(UNIT_CHECK_BUILD)/$$bench/obj; \
-	  if ! verilator $(VERILATOR_FLAGS) --Mdir $(UNIT_CHECK_BUILD)/$$bench/obj --top-module $${bench}_tb -o $${bench}_tb \
-	       $(RTL_FILES) $(MODEL_FILES) tb/unit/$${bench}_tb.sv > $(UNIT_CHECK_BUILD)/$$bench/build.log 2>&1; then \
-	    tail -20 $(UNIT_CHECK_BUILD)/$$bench/build.log; printf '%-34s build failed\n' $$bench; status=1; continue; \
+	@status=0; for spec in $(UNIT_BUILDS); do \
+	  build=$${spec%%:*}; rest=$${spec#*:}; bench=$${rest%%:*}; flags=$${rest#*:}; \
+	  mkdir -p $(UNIT_CHECK_BUILD)/$$build; rm -rf $(UNIT_CHECK_BUILD)/$$build/obj; \
+	  if ! verilator $(VERILATOR_FLAGS) $$flags --Mdir $(UNIT_CHECK_BUILD)/$$build/obj --top-module $${bench}_tb -o $${bench}_tb \
+	       $(RTL_FILES) $(MODEL_FILES) tb/unit/$${bench}_tb.sv > $(UNIT_CHECK_BUILD)/$$build/build.log 2>&1; then \
+	    tail -20 $(UNIT_CHECK_BUILD)/$$build/build.log; printf '%-34s build failed\n' $$build; status=1; continue; \
 	  fi; \
 	  runs="default:+verilator+seed+1"; [ $$bench = prism_path ] && runs="$(PRISM_PATH_RUNS)"; \
 	  for run in $$runs; do \
-	    name=$${run%%:*}; log=$(UNIT_CHECK_BUILD)/$$bench/$$name.log; \
+	    name=$${run%%:*}; log=$(UNIT_CHECK_BUILD)/$$build/$$name.log; \
 	    start=$$(date +%s.%N); \
-	    $(UNIT_CHECK_BUILD)/$$bench/obj/$${bench}_tb $$(echo $${run#*:} | tr , " ") > $$log 2>&1; \
+	    $(UNIT_CHECK_BUILD)/$$build/obj/$${bench}_tb $$(echo $${run#*:} | tr , " ") > $$log 2>&1; \
 	    end=$$(date +%s.%N); \
 	    if grep -qE "^(PASS|$${bench}_tb PASSED)$$" $$log && ! grep -q '%Error' $$log; then result=PASS; else result=FAIL; status=1; fi; \
-	    printf '%-34s %6.2f s  %s\n' $$bench/$$name $$(echo "$$end - $$start" | bc) $$result; \
+	    printf '%-34s %6.2f s  %s\n' $$build/$$name $$(echo "$$end - $$start" | bc) $$result; \
 	    [ $$result = PASS ] || grep -m1 -E '%Error|ERROR|FAIL' $$log || true; \
 	  done; \
 	done; exit $$status
