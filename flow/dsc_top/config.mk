@@ -103,13 +103,17 @@ export CLOCKED_SDC = $(SDC_FILE)
 # Sign-off read the top's paths up to 12 ps under the flow's final report
 # (cand_ready into the output register at -6.4 ps, where the report had every
 # path at +6.0 ps or more), so repair aims at the 20 ps that sign-off must
-# read, and 12 ps more.
-export SETUP_SLACK_MARGIN = 32
+# read, and 12 ps more. With the output buffer at one word, the worst input
+# path lost 21 ps between that repair and the flow's final report (run 62,
+# +11.2 ps there and +18.1 ps at sign-off), so repair aims 13 ps higher.
+export SETUP_SLACK_MARGIN = 45
 # Hold slack at sign-off came out up to 12.0 ps under the repair's own
 # reading of the same endpoints (AXI registers in the shift mode, runs 19
 # and 21), so the repair keeps 12 ps on top of the SDC's hold uncertainty.
-# The SRAMs' own hold is in their Liberty arcs.
-export HOLD_SLACK_MARGIN = 12
+# The SRAMs' own hold is in their Liberty arcs. With repair aiming higher for
+# setup, two ray_data inputs read 3.4 ps under that margin at sign-off
+# (run 64), so repair keeps 16 ps.
+export HOLD_SLACK_MARGIN = 16
 
 # finish
 # The SRAMs have no layout in the kit, so they stay empty cells in the GDS.

@@ -149,7 +149,10 @@ set bus_north [expr {$bus_south + $bus_height}]
 
 # bus register bank
 # The bank that drives the tile bus stands at the west end of the spine, so
-# that the trunk starts at the spine and every wire to a tile runs east.
+# that the trunk starts at the spine and every wire to a tile runs east. Its
+# multiplexers join its group with the logic below. Left to the tile-bus
+# queues' group, they piled along the region's north edge, whose vertical
+# tracks then overflowed.
 set bus_bank_pattern {^u_tile_bus\.(data_q|kind_q|slot_q)}
 lassign [register_group $block $bus_bank_pattern] members area
 set bus_west [expr {$east - int(ceil($area / $::env(BUS_BANK_UTILIZATION) / $bus_height / $site)) * $site}]
@@ -204,10 +207,14 @@ add_region $block mask_merge $members [list $merge_west $store_north $walker_eas
 # The rows next to the edge are left to the buffers of the AXI and scan
 # ports, which the global placer would keep out of the region and crowd at
 # its east end. The reset and run control stays out of it, since its
-# registers drive every unit and the output port.
+# registers drive every unit and the output port. Only the reset entry
+# register joins, since it samples rst_n, whose pin stands beside the
+# region's east end.
 set interface_north [expr {$north - int([ord::microns_to_dbu $::env(AXI_PORT_ROOM_UM)] / $row) * $row}]
 set interface_south [grow_south $west $east $interface_north $placed_area(register_interface)]
 lassign [register_group $block {^u_regs\.} $counter_pattern] members
+lassign [register_group $block {^u_control\.reset_entry}] reset_register
+lappend members {*}$reset_register
 add_region $block register_interface $members [list $west $interface_south $east $interface_north] $placed_area(register_interface)
 
 # group loader, under the register interface across the strip
@@ -228,7 +235,11 @@ add_region $block group_loader $members [list $west $loader_south $east $interfa
 # The corner beside the pins is left to the port buffers and the output
 # multiplexers. With the region up to the core's edge they were pushed into
 # the narrow east margin, whose vertical tracks then overflowed.
-lassign [register_group $block {^u_cand_output\.(out_q|buffer|buf_wptr|buf_rptr|buf_used|cand_valid|popped)}] members area
+lassign [register_group $block {^u_cand_output\.(out_q|gen_buffer\.word|buf_used|out_valid|popped)}] members area
+# The first register of the stall tree (r0) samples cand_ready here too. Left
+# to the placer it went wherever its loads drew it, up to 380 um from the pin.
+lassign [register_group $block {^u_control\.run_east}] stall_register
+lappend members {*}$stall_register
 set buffer_north [expr {(($array_south - $halo - $south) / $row) * $row + $south}]
 set buffer_east [expr {[$core xMax] - int([ord::microns_to_dbu $::env(OUTPUT_PORT_ROOM_UM)] / $site) * $site}]
 set buffer_west [expr {$buffer_east - int(ceil($area / $::env(OUTPUT_BUFFER_UTILIZATION) / ($buffer_north - $south) / $site)) * $site}]
@@ -274,9 +285,6 @@ proc add_logic {block feeders} {
     }
     if {$group ne "NULL"} {
       set name [$group getName]
-      if {$name eq "bus_bank"} {
-        set name tile_bus
-      }
       if {[dict exists $feeders $name]} {
         set owner($inst) [dict get $feeders $name]
       }
@@ -320,7 +328,7 @@ proc add_logic {block feeders} {
 }
 
 set feeders {}
-foreach name {prism_walker frustum_culler counters tile_bus mask_merge register_interface group_loader output_buffer} {
+foreach name {bus_bank prism_walker frustum_culler counters tile_bus mask_merge register_interface group_loader output_buffer} {
   dict set feeders $name [$block findGroup $name]
 }
 puts "Logic cells joined to the feeder groups: [add_logic $block $feeders]"
