@@ -231,3 +231,131 @@ eco-check-floorplan: | $(ECO_LAYOUT_STAMP)
 
 eco-check-dont-use: | $(TILE_FINAL_STAMP) $(ECO_LAYOUT_STAMP)
 	$(DONT_USE_COUNT) --netlist dsc_tile=$(ECO_TILE_NETLIST) --netlist dsc_top=$(ECO_TOP_NETLIST)
+
+# Output bound of the candidate output in every top-level run, with the checker bound in by this
+# build, and each run's candidate port transfers. BOUND_RTL may name a copy of rtl/.
+BOUND_RTL ?= rtl
+BOUND_DIR ?= build/output_bound/current
+BOUND_THREADS ?= 4
+BOUND_PERIOD_NS ?= 0.941
+BOUND_SEED ?= 1
+BOUND_PLUSARGS ?=
+BOUND_RTL_FILES = $(BOUND_RTL)/dsc_pkg.sv $(filter-out %/dsc_pkg.sv,$(sort $(wildcard $(BOUND_RTL)/*.sv))) \
+  $(BOUND_RTL)/models/fakeram7_64x256.sv
+BOUND_MODEL_FILES := $(sort $(wildcard tb/models/*.sv))
+BOUND_BENCH_FILES := tb/dsc_tb_source.sv tb/dsc_tb_candidates.sv tb/dsc_tb_axi.sv tb/dsc_tb.sv
+BOUND_BENCH = $(BOUND_DIR)/obj/dsc_tb
+BOUND_VERILATOR = verilator --binary --timing -Wno-fatal -j $(BOUND_THREADS)
+BENCH_PLUSARGS = $(PYTHON) -c 'import json; [print(entry) for entry in json.load(open("design.json"))["bench"]["plusargs"]]'
+
+.PHONY: check-output-bound check-candidate-transfers release-1-3-transfers candidate-transfers-reference
+
+$(BOUND_BENCH): $(BOUND_RTL_FILES) $(BOUND_MODEL_FILES) $(BOUND_BENCH_FILES) scripts/output_bound_check.sv
+	mkdir -p $(BOUND_DIR)
+	rm -rf $(BOUND_DIR)/obj
+	$(BOUND_VERILATOR) --Mdir $(BOUND_DIR)/obj --top-module dsc_tb -o dsc_tb $(BOUND_RTL_FILES) $(BOUND_MODEL_FILES) \
+	  $(BOUND_BENCH_FILES) scripts/output_bound_check.sv > $(BOUND_DIR)/build.log 2>&1 || (tail -20 $(BOUND_DIR)/build.log; exit 1)
+
+# One line a run: name, seconds, result. A run passes on BENCH PASS, the checker's own pass line
+# and no simulator error.
+$(BOUND_DIR)/runs.txt: $(BOUND_BENCH) design.json
+	rm -rf $(BOUND_DIR)/logs $(BOUND_DIR)/transfers && mkdir -p $(BOUND_DIR)/logs $(BOUND_DIR)/transfers
+	@$(BENCH_PLUSARGS) > $(BOUND_DIR)/plusargs.txt && [ -s $(BOUND_DIR)/plusargs.txt ] \
+	  || { echo "FAIL: no bench plusargs in design.json"; exit 1; }
+	@while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed 's/^+test=//; s/[^A-Za-z0-9_]/_/g'); log=$(BOUND_DIR)/logs/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $(BOUND_BENCH) $$plusargs +period_ns=$(BOUND_PERIOD_NS) +seed=$(BOUND_SEED) \
+	    +transfers=$(BOUND_DIR)/transfers/$$name.txt $(BOUND_PLUSARGS) > $$log 2>&1 < /dev/null; \
+	  end=$$(date +%s.%N); \
+	  bench=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
+	  if [ "$$bench" = "BENCH PASS" ] && grep -qx 'OUTPUT BOUND PASS' $$log \
+	     && ! grep -q '%Error' $$log && ! grep -q 'OUTPUT BOUND FAIL' $$log; then result=PASS; else result=FAIL; fi; \
+	  printf '%-14s %6.2f s  %s  %s\n' $$name $$(echo "$$end - $$start" | bc) $$result "$${bench:-no bench result}"; \
+	done < $(BOUND_DIR)/plusargs.txt > $@.part
+	mv $@.part $@
+
+check-output-bound: $(BOUND_DIR)/runs.txt
+	@cat $<
+	@for log in $(BOUND_DIR)/logs/*.log; do grep -m3 -E 'OUTPUT BOUND FAIL:|%Error' $$log | sed "s|^|$$(basename $$log .log): |"; done; true
+	@[ $$(wc -l < $<) -eq $$(wc -l < $(BOUND_DIR)/plusargs.txt) ] && ! grep -qv '  PASS  ' $< \
+	  || { echo "FAIL: the output bound check failed in a top-level run"; exit 1; }
+	@echo "PASS: every top-level run passes with the output bound checker"
+
+# The port's transfers of every run against release 1.3, the commit before the buffer shrank. The
+# release's own transcripts are used for the first differing transfer where they are in build/.
+TRANSFERS_REFERENCE ?= tests/transfers/release_1_3.txt
+REFERENCE_COMMIT := 574b471
+REFERENCE_DIR := build/output_bound/release_1_3
+
+check-candidate-transfers: $(BOUND_DIR)/runs.txt
+	$(PYTHON) scripts/candidate_transfers.py compare --reference $(TRANSFERS_REFERENCE) \
+	  $(if $(wildcard $(REFERENCE_DIR)/transfers),--reference-transcripts $(REFERENCE_DIR)/transfers) $(BOUND_DIR)/transfers
+
+release-1-3-transfers:
+	rm -rf $(REFERENCE_DIR) && mkdir -p $(REFERENCE_DIR)/source
+	git archive $(REFERENCE_COMMIT) rtl | tar -x -C $(REFERENCE_DIR)/source
+	$(MAKE) --no-print-directory check-output-bound BOUND_RTL=$(REFERENCE_DIR)/source/rtl BOUND_DIR=$(REFERENCE_DIR)
+
+candidate-transfers-reference: release-1-3-transfers
+	$(PYTHON) scripts/candidate_transfers.py write --command "make candidate-transfers-reference" \
+	  --source "commit $(REFERENCE_COMMIT)" --output $(TRANSFERS_REFERENCE) $(REFERENCE_DIR)/transfers
+
+# The zero-spare stall pattern through the candidate output alone, at T = 2 and at T = 1
+ZERO_SPARE_TESTERS ?= 2 1
+ZERO_SPARE_DIR = $(BOUND_DIR)/zero_spare
+ZERO_SPARE_FILES = $(BOUND_RTL)/dsc_pkg.sv $(BOUND_RTL)/dsc_clock_gate.sv $(BOUND_RTL)/dsc_cand_output.sv \
+  tb/models/ICGx1_ASAP7_75t_R.sv scripts/cand_output_zero_spare_tb.sv
+
+.PHONY: check-cand-output-zero-spare
+
+check-cand-output-zero-spare: $(ZERO_SPARE_FILES)
+	@status=0; for testers in $(ZERO_SPARE_TESTERS); do \
+	  build=$(ZERO_SPARE_DIR)/t$$testers; rm -rf $$build; mkdir -p $$build; \
+	  if ! $(BOUND_VERILATOR) -GTESTERS_PER_TILE=$$testers --Mdir $$build/obj --top-module cand_output_zero_spare_tb \
+	       -o zero_spare $(ZERO_SPARE_FILES) > $$build/build.log 2>&1; then \
+	    tail -20 $$build/build.log; echo "T = $$testers: build failed"; status=1; continue; \
+	  fi; \
+	  $$build/obj/zero_spare > $$build/run.log 2>&1 < /dev/null; \
+	  grep -vE '^(- |%Warning|\s+\.\.\.)' $$build/run.log; \
+	  grep -qx 'ZERO SPARE PASS' $$build/run.log && ! grep -q '%Error' $$build/run.log || status=1; \
+	done; exit $$status
+
+# Copies of rtl/ whose candidate output is sized wrongly, on which each check above must fail:
+# one_credit has one credit at T = 2, zero_word two credits and no buffer word. The runs go on past
+# the checker's first error, so that the transcripts are whole and the comparison finds the first
+# transfer that moved.
+BOUND_FAULTS ?= one_credit zero_word
+BOUND_FAULT_SED_one_credit := s/localparam int CREDITS = TESTERS_PER_TILE;/localparam int CREDITS = 1;/
+BOUND_FAULT_SED_zero_word := s/localparam int BUFFER_WORDS = CREDITS - 1;/localparam int BUFFER_WORDS = CREDITS - 2;/
+BOUND_FAULT_EXPECT_one_credit := OUTPUT BOUND FAIL: .* waited for a credit|CANDIDATE TRANSFERS FAIL|ZERO SPARE FAIL
+BOUND_FAULT_EXPECT_zero_word := OUTPUT BOUND FAIL: .* arrived while|ZERO SPARE FAIL
+
+.PHONY: check-output-bound-faults
+
+check-output-bound-faults:
+	@status=0; for fault in $(BOUND_FAULTS); do \
+	  folder=build/output_bound/$$fault; rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/rtl; \
+	  case $$fault in \
+	    one_credit) sed -i '$(BOUND_FAULT_SED_one_credit)' $$folder/rtl/dsc_cand_output.sv; \
+	      expect='$(BOUND_FAULT_EXPECT_one_credit)' ;; \
+	    zero_word) sed -i '$(BOUND_FAULT_SED_zero_word)' $$folder/rtl/dsc_cand_output.sv; \
+	      expect='$(BOUND_FAULT_EXPECT_zero_word)' ;; \
+	    *) echo "FAIL: no fault named $$fault"; status=1; continue ;; \
+	  esac; \
+	  echo "=== $$fault"; \
+	  if cmp -s rtl/dsc_cand_output.sv $$folder/rtl/dsc_cand_output.sv; then \
+	    echo "FAIL: the $$fault edit left dsc_cand_output.sv unchanged"; status=1; continue; \
+	  fi; \
+	  diff rtl/dsc_cand_output.sv $$folder/rtl/dsc_cand_output.sv; \
+	  $(MAKE) --no-print-directory -k check-output-bound check-candidate-transfers check-cand-output-zero-spare \
+	    BOUND_RTL=$$folder/rtl BOUND_DIR=$$folder BOUND_PLUSARGS=+verilator+error+limit+1000000 ZERO_SPARE_TESTERS=2 \
+	    > $$folder/checks.log 2>&1; checks=$$?; \
+	  grep -E 'FAIL|^[a-z_]+ +[0-9.]+ s |differ|first difference|^edge|^expected|^ +[0-9]+  ' $$folder/checks.log; \
+	  missing=$$(echo "$$expect" | tr '|' '\n' | while read -r line; do grep -qE "$$line" $$folder/checks.log || echo "$$line"; done); \
+	  if [ $$checks -ne 0 ] && [ -z "$$missing" ]; then \
+	    echo "PASS: every check fails on the $$fault copy"; \
+	  else \
+	    echo "FAIL: on the $$fault copy the checks exited $$checks, without: $$missing"; status=1; \
+	  fi; \
+	done; exit $$status

@@ -27,6 +27,9 @@ step lock signoff lock
 step model-selftest make -s model-check
 step cases-current make -s cases-check
 step unit-benches make -s unit-check
+step output-bound make -s check-output-bound
+step candidate-transfers make -s check-candidate-transfers
+step zero-spare make -s check-cand-output-zero-spare
 step function-top make -s function
 step four-state-reset make -s check-four-state
 

@@ -70,6 +70,14 @@ signoff_step signoff-top signoff/dsc_top.toml
 # worst paths of each level and mode, for the run record
 step worst-paths bash -c 'for level in dsc_tile dsc_top; do python3 scripts/path_excerpt.py build/signoff/$level > build/signoff/$level.paths.txt || exit 1; cat build/signoff/$level.paths.txt; done'
 
+# the output buffer's bound in every top-level run, the port's transfers
+# against release 1.3, the zero-spare pattern, and each of them failing on a
+# copy with one credit
+step output-bound make -s check-output-bound
+step candidate-transfers make -s check-candidate-transfers
+step zero-spare make -s check-cand-output-zero-spare
+step output-bound-faults make -s check-output-bound-faults
+
 # project checks on the final netlists of both levels
 step four-state-reset make -s check-four-state
 step stall-hold make -s check-stall-hold TILE_NETLIST=$tile_netlist TOP_NETLIST=$top_netlist
