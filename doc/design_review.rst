@@ -412,3 +412,82 @@ against the design's files.
        utilization, and the floorplan check reports the free area beside the
        counters and the register interface against it.
      - floorplan check on the placed and the routed top
+
+Review of the release 1.4 output buffer
+=======================================
+
+Release 1.4 sizes the output buffer and its credits from the in-flight bound,
+with one buffer word and two credits at T = 2 and no word and one credit at
+T = 1. The plan was read against the requirements and the whole architecture
+before the change was made. The bound was worked edge by edge through the
+zero-spare case of the specification (Candidate output), and stalls at each
+edge of a candidate's trip, a core reset in mid-transfer, scan shift and the
+phase of ``axi_clk`` showed no fault. Each finding below was checked against
+the design's files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - Nothing can show the bound failing. With one word, a candidate beyond
+       the bound overwrites the word or is refused, and no port shows which.
+       The locked top-level testbench cannot see inside the design, and an
+       RTL assertion that a credit never holds up a read would fire in the
+       credit phase of the top datapath's unit testbench, where reads are
+       held by design.
+     - medium
+     - A checker that the top-level build binds into the design fails when
+       a candidate reaches the output buffer while the output register and
+       the word are full and ``cand_ready`` is low, and when a FIFO read
+       waits for a credit while the run level is high. A directed test
+       drives the zero-spare pattern through the unit and checks that B goes
+       into the word and that every candidate leaves in order.
+     - ``make check-output-bound`` in every top-level run; its failing run
+       on a copy with one credit (``make check-output-bound-faults``); the
+       directed test (``make check-cand-output-zero-spare``)
+   * - G2
+     - While mask merge writes at its peak rate the credit loop is 8 cycles,
+       so two credits carry two candidates every 8 cycles, no more than the
+       writes bring. In the credit phase of the top datapath's unit
+       testbench a backlog forms and drains only as the writes thin out, so
+       every later transfer of that file moves, beyond its fill check.
+       Release 1.3 sends such a backlog on five cycles in a row, and this
+       release sends it in pairs 7 or 8 cycles apart.
+     - medium
+     - The specification states the credit-limited rate and that a higher
+       write rate needs more credits and words. The top datapath's unit
+       testbench follows that rate where its transfers move, with each
+       change listed in the run record and no check removed or loosened.
+     - the top datapath's unit testbench at the new depth; the port
+       transfers of every top-level run compared with release 1.3's
+       (``make check-candidate-transfers``)
+   * - G3
+     - A saving estimated by hand does not match what synthesis builds. The
+       freed words suggest about 600 cells, and a hold multiplexer on every
+       ungated register about 800 to 850, but synthesis gates those enables
+       with inferred clock gates, and the unit alone falls by 500 cells. A
+       10% window around either estimate would fail a correct change.
+     - low
+     - The saving is derived before the change from synthesis of the
+       candidate output unit alone at both depths and from release 1.3's
+       netlist. It comes to 302 flops, 500 cells and 124.2 um2
+       (specification, Candidate output), and the top's change is judged
+       against it.
+     - synthesis of the unit at both depths; the top's synthesized cells and
+       area in the output buffer's run record
+   * - G4
+     - The tile's netlist fixes T = 2, so the T = 1 sizing (no word, a
+       one-bit count) would never be elaborated, and a zero-length array or
+       a zero-width pointer would go unseen.
+     - low
+     - The candidate output and the tile bus take T as a parameter, and the
+       T = 1 sizing has its own branch without a word. The top datapath's
+       unit testbench also runs at T = 1.
+     - CI's unit step, with the top datapath's unit testbench also at
+       T = 1 (``make unit-check``)
