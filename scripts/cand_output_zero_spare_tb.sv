@@ -178,7 +178,7 @@ module cand_output_zero_spare_tb #(
                    cand_id, cand_mask, candidate_id(left), candidate_mask(left));
           errors++;
         end
-        note({name(left), " leaves"}, edge_number);
+        note({name(index_of(cand_id)), " leaves"}, edge_number);
         left++;
       end
     end

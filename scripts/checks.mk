@@ -285,21 +285,21 @@ check-output-bound: $(BOUND_DIR)/runs.txt
 # The port's transfers of every run against release 1.3, the commit before the buffer shrank. The
 # release's own transcripts are used for the first differing transfer where they are in build/.
 TRANSFERS_REFERENCE ?= tests/transfers/release_1_3.txt
-REFERENCE_COMMIT := 574b471
-REFERENCE_DIR := build/output_bound/release_1_3
+TRANSFERS_REFERENCE_COMMIT := 574b471
+TRANSFERS_REFERENCE_DIR := build/output_bound/release_1_3
 
 check-candidate-transfers: $(BOUND_DIR)/runs.txt
 	$(PYTHON) scripts/candidate_transfers.py compare --reference $(TRANSFERS_REFERENCE) \
-	  $(if $(wildcard $(REFERENCE_DIR)/transfers),--reference-transcripts $(REFERENCE_DIR)/transfers) $(BOUND_DIR)/transfers
+	  $(if $(wildcard $(TRANSFERS_REFERENCE_DIR)/transfers),--reference-transcripts $(TRANSFERS_REFERENCE_DIR)/transfers) $(BOUND_DIR)/transfers
 
 release-1-3-transfers:
-	rm -rf $(REFERENCE_DIR) && mkdir -p $(REFERENCE_DIR)/source
-	git archive $(REFERENCE_COMMIT) rtl | tar -x -C $(REFERENCE_DIR)/source
-	$(MAKE) --no-print-directory check-output-bound BOUND_RTL=$(REFERENCE_DIR)/source/rtl BOUND_DIR=$(REFERENCE_DIR)
+	rm -rf $(TRANSFERS_REFERENCE_DIR) && mkdir -p $(TRANSFERS_REFERENCE_DIR)/source
+	git archive $(TRANSFERS_REFERENCE_COMMIT) rtl | tar -x -C $(TRANSFERS_REFERENCE_DIR)/source
+	$(MAKE) --no-print-directory check-output-bound BOUND_RTL=$(TRANSFERS_REFERENCE_DIR)/source/rtl BOUND_DIR=$(TRANSFERS_REFERENCE_DIR)
 
 candidate-transfers-reference: release-1-3-transfers
 	$(PYTHON) scripts/candidate_transfers.py write --command "make candidate-transfers-reference" \
-	  --source "commit $(REFERENCE_COMMIT)" --output $(TRANSFERS_REFERENCE) $(REFERENCE_DIR)/transfers
+	  --source "commit $(TRANSFERS_REFERENCE_COMMIT)" --output $(TRANSFERS_REFERENCE) $(TRANSFERS_REFERENCE_DIR)/transfers
 
 # The zero-spare stall pattern through the candidate output alone, at T = 2 and at T = 1
 ZERO_SPARE_TESTERS ?= 2 1
