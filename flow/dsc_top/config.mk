@@ -115,6 +115,9 @@ export SETUP_SLACK_MARGIN = 45
 # (run 64), so repair keeps 16 ps.
 export HOLD_SLACK_MARGIN = 16
 
+# global route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/dsc_top/route_repair.tcl
+
 # finish
 # The SRAMs have no layout in the kit, so they stay empty cells in the GDS.
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/dsc_tile/final/dsc_tile.gds
