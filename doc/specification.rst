@@ -1043,7 +1043,17 @@ beside the feeders, except the tile-bus bank's, which repair would otherwise
 draw east, and those of the counters and the register interface, which keep
 their free area. The output buffer keeps its region at the east end of the
 south margin, sized for its registers at 35% and holding its logic for global
-placement too.
+placement too. With one word its 197 registers take 13.5 x 15.1 um (release
+1.3: 491 registers in 33.9 x 15.1 um).
+
+The tile-bus bank's multiplexers join the bank's group, since outside it
+they piled along its north edge and overflowed the vertical tracks there.
+Two registers of the reset and run control join a region beside their pins,
+since each samples a port and the placer otherwise put them wherever their
+loads drew them. The stall tree's first register (r0), which samples
+``cand_ready``, stands in the output buffer's region, and the reset entry
+register, which samples ``rst_n``, in the register interface's region
+beside the pin at the strip's north-east corner.
 
 
 Layers and power grid
