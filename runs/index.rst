@@ -14,7 +14,9 @@ review or a failing test, given in its commit. The walker change of commit
 39c86f5 is the one such change, with the prism interval goal and its cycle
 accounting as the reason (record "Prism interval of the workload run"). Release 1.3 took release 1.2's
 counter (record "ECO for release 1.2") into ``rtl/``, and its synthesis is
-release 1.2's netlist.
+release 1.2's netlist. The output buffer's resizing changed the candidate output and the tile
+bus, with the in-flight bound of the specification as the reason (record
+"Output buffer sized to its use").
 
 .. list-table::
    :header-rows: 1
@@ -669,3 +671,124 @@ release 1.2's netlist.
      - 0
      - 21,426 / 3,707.4 (tile), 46,586 / 7,414.1 (top)
      - Release 1.3 run (tile SIGNOFF PASS, top SIGNOFF OPEN on the prism interval goal)
+   * - 59
+     - top
+     - release 1.3's floorplan with the one-word output buffer
+     - sign-off slack
+     - +50.2
+     - 0
+     - +10.8
+     - 38
+     - 0
+     - 46,634 / 7,290.6
+     - Output buffer sized to its use (not taken)
+   * - 60
+     - top
+     - bus bank's multiplexers in its group
+     - sign-off slack
+     - +12.9
+     - 0
+     - +10.2
+     - 1
+     - \-
+     - \-
+     - Output buffer sized to its use (not taken)
+   * - 61
+     - top
+     - stall tree's first register beside the cand_* pins
+     - sign-off slack
+     - +2.9
+     - 0
+     - +11.2
+     - 1
+     - \-
+     - \-
+     - Output buffer sized to its use (not taken)
+   * - 62
+     - top
+     - reset entry register beside rst_n
+     - sign-off slack
+     - +18.1
+     - 0
+     - +10.6
+     - 5
+     - \-
+     - \-
+     - Output buffer sized to its use (not taken)
+   * - 63
+     - top
+     - run 62 without the bus bank's multiplexers in its group
+     - sign-off slack
+     - +43.0
+     - 0
+     - +4.6
+     - 41
+     - \-
+     - \-
+     - Output buffer sized to its use (not taken)
+   * - 64
+     - top
+     - repair aims at 45 ps of setup
+     - sign-off slack
+     - +63.4
+     - 0
+     - +8.6
+     - 3
+     - \-
+     - \-
+     - Output buffer sized to its use (not taken)
+   * - 65
+     - top
+     - repair keeps 16 ps of hold
+     - sign-off slack
+     - +58.1
+     - 0
+     - +12.4
+     - 3
+     - \-
+     - 46,830 / 7,260.4
+     - Output buffer sized to its use (taken; its electrical miss was not seen)
+   * - 66
+     - top
+     - repair after global routing with scan_en's case lifted, 10% slew margin
+     - sign-off slack
+     - -71.4
+     - -72.0
+     - +12.6
+     - 3
+     - \-
+     - \-
+     - Output buffer sized to its use (not taken)
+   * - 67
+     - top
+     - run 66 without the slew margin
+     - global route
+     - \-
+     - \-
+     - \-
+     - 3
+     - \-
+     - \-
+     - Output buffer sized to its use (stopped)
+   * - 68
+     - top
+     - drivers of the tiles' scan_en pins sized up after global routing
+     - sign-off slack
+     - +58.7
+     - 0
+     - +12.2
+     - 3
+     - \-
+     - 46,830 / 7,260.7
+     - Output buffer sized to its use (commit aacfd7c)
+   * - 69
+     - both
+     - run of commit 11978ff, make signoff from a clean checkout
+     - sign-off
+     - +6.2 tile, +58.1 top
+     - 0
+     - +10.7 tile, +12.4 top
+     - 3
+     - 0
+     - 21,426 / 3,707.4 (tile), 46,830 / 7,260.4 (top)
+     - Output buffer sized to its use (tile SIGNOFF PASS, top SIGNOFF FAIL on two slew pins)
