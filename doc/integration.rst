@@ -11,16 +11,16 @@ eight instances of the hardened ``dsc_tile`` and six kit SRAMs. It runs at
 the Codroipo-DSC interface document. These notes cover what the chip needs
 around the block.
 
-Every figure here comes from the release 1.3 run (commit 574b471). That run
-rebuilt both levels from a clean checkout with ``make signoff`` and then
-wrote the hand-off views with ``make handoff``. Its checks of the written
-constraints and abstracts passed. Release 1.3 lays the top out again with
-its feeders held in the west strip. The ports, pins, outline, port budgets
-and the top's LEF are those of release 1.2, which added the register
-REFUSED_CYCLES (interface document, Registers). The insertion delays, the
-registers that the port budgets count from and the top's scan chains
-changed with the layout (below). What the run left open is listed at the
-end.
+Every figure here comes from the run of commit 11978ff, which rebuilt both
+levels from a clean checkout with ``make signoff`` and then wrote the
+hand-off views with ``make handoff``. Its checks of the written constraints
+and abstracts passed, but the top failed one sign-off check, the slew at two
+tiles' ``scan_en`` pins, so these views are not a release (see the end). The
+change sizes the candidate output buffer to one word and lays the top out
+again on release 1.3's floorplan. The ports, pins, outline and port budgets
+are those of release 1.3, which has release 1.2's LEF. The insertion delays,
+the registers that the port budgets count from and the top's scan chains
+changed with the layout (below).
 
 
 Hand-off views
@@ -134,18 +134,20 @@ against the registers that talk to the block, using these values.
      - Shortest (ps)
      - Longest (ps)
    * - slow
-     - 354.3
-     - 410.0
+     - 321.1
+     - 386.2
    * - typical
-     - 267.1
-     - 317.0
+     - 247.2
+     - 292.0
    * - fast
-     - 216.3
-     - 263.4
+     - 200.6
+     - 241.1
 
 Inside the block the skew across both levels is at most 100 ps. The flat
-timing check over the 44,194 registers of both levels gave 36.8 ps at the
-slow corner and 36.1 ps at the fast corner (release 1.2: 62.4 and 43.4 ps).
+timing check over the 43,892 registers of both levels gave 55.3 ps at the
+slow corner and 31.0 ps at the fast corner (release 1.3: 36.8 and 36.1 ps).
+At the slow corner the earliest register is the stall tree's
+``u_control.run`` (r2).
 
 The AXI master must be on ``clk`` and use ``axi_phase`` as its enable. It
 launches its AXI outputs and samples the block's AXI outputs only at the
@@ -164,10 +166,13 @@ chip must not change an input before the reference arrival below. Budgets
 count from the clock arrival at one register, which the hand-off SDC names
 with ``-reference_pin``. It is the register nearest the mean arrival over all
 registers of that clock, and it lies within 0.2 ps of that mean at every
-corner. In release 1.3 these are ``u_prism_path.u_culler.enter4[2][12]``
-for ``clk`` (389.1 ps at the slow corner, 239.7 ps at the fast corner) and
-``u_regs.s_axi_rdata[8]`` for ``axi_clk`` (387.7 and 238.5 ps). Release 1.2
-counted from other registers, whose arrivals lay within 8 ps of these.
+corner. In the run of 11978ff these are ``u_group_loader.in_ray[100]`` for
+``clk`` (360.5 ps at the slow corner, 224.1 ps at the fast corner) and
+``u_regs.write_data[3]`` for ``axi_clk`` (366.1 and 224.9 ps). Release 1.3
+counted from ``u_prism_path.u_culler.enter4[2][12]`` (389.1 and 239.7 ps)
+and ``u_regs.s_axi_rdata[8]`` (387.7 and 238.5 ps). The block's insertion
+delay is shorter by that much, and the chip's tree must balance the block
+with the new tables above.
 
 .. list-table::
    :header-rows: 1
@@ -305,24 +310,25 @@ through all 20 in the simulator.
      - chain 1 of tile t
      - 2,206
      - not inverted
-   * - 16
-     - the top's own chain
-     - 2,224
-     - not inverted
-   * - 17 to 19
+   * - 16 to 18
      - the top's own chains
-     - 2,225
+     - 2,149
      - inverted
+   * - 19
+     - the top's own chain
+     - 2,150
+     - not inverted
 
-Release 1.3 stitched the top's chains again by location on its new layout,
-so they hold other flops in another order than in release 1.2 (2,216, 2,216,
-2,216 and 2,251 flops), and since every scan flop of the kit inverts, the
-odd lengths invert. Test patterns made for release 1.2 do not fit chains 16
-to 19. The tiles' chains did not change.
+The top's chains were stitched again by location on the new layout, with
+302 flops fewer, so they hold other flops in another order than in release
+1.3 (2,224, 2,225, 2,225 and 2,225 flops), and since every scan flop of the
+kit inverts, the odd lengths invert. Test patterns made for release 1.3 do
+not fit chains 16 to 19. The tiles' chains did not change.
 
-The 44,187 scan flops are all on chains. The divider register is the one flop
+The 43,885 scan flops are all on chains. The divider register is the one flop
 without scan. A full load takes as many shift cycles as the longest chain,
-2,225 cycles or 22.25 us at 100 MHz (2,251 and 22.5 us in release 1.2). Each
+now a tile's, 2,206 cycles or 22.06 us at 100 MHz (2,225 and 22.25 us in
+release 1.3). Each
 clock gate passes the clock in the shift mode and ``axi_clk`` runs with
 ``clk``, so the AXI registers shift on the same chains as the rest. The shift
 is the only timed test mode, and there is no separate capture mode in the
@@ -392,10 +398,15 @@ views.
 Open items
 ==========
 
-The block is not signed off. In the release run the tile gave SIGNOFF PASS
-and the top SIGNOFF OPEN, with every check passed except the prism interval
-goal, which neither release 1.2's counter nor release 1.3's layout changed. The workload run took 1.015 cycles per prism into the culler
-against at most 1.0. It concerns the block's throughput only and changes no
+The block is not signed off. In the run of 11978ff the tile gave SIGNOFF
+PASS and the top SIGNOFF FAIL. Its electrical check found two pins over
+their slew limit, the ``scan_en`` pins of tiles 0 and 4 at 0.3125 ns against
+0.2943 ns, at the slow corner in both modes. Commit aacfd7c sizes their
+drivers after global routing, and on that layout in a scratch copy the slack
+and electrical checks passed, but its views were not written and no whole
+sign-off was run on it. The top's one open item is the prism interval goal,
+which the output buffer's change does not touch. The workload run took 1.015
+cycles per prism into the culler against at most 1.0. It concerns the block's throughput only and changes no
 port rule or figure in these notes. The cause is recorded with the item in
 ``signoff/pending``.
 
@@ -412,6 +423,6 @@ These were not run or rest on assumptions:
 * The equivalence checks compare the functional mode only (``scan_en`` at 0),
   and the scan paths are covered by the shift simulation above. The check of
   the netlists against the RTL is not a full proof at either level. At the
-  top 229 of 28,679 compare points, and in the tile 444 of 13,242, rest on
+  top 218 of 27,773 compare points, and in the tile 444 of 13,242, rest on
   20,000 random cycles.
 * No timing of the chip around the block was run with the hand-off views.

@@ -23,48 +23,57 @@ nets. The feeders stand in regions of the west strip in the order of the data
 flow (specification, Floorplan, Feeder regions). The routed metal of the top
 and of one tile is in `doc/images/dsc_top_routed.png` and
 `doc/images/dsc_tile_routed.png` (`flow/picture_layout.py`). All three come
-from the release 1.3 run.
+from the run of commit 11978ff.
 
-**Status.** Release 1.3 is commit 574b471 (`doc/release.rst`). It lays the
-top out again with the feeder units held in regions of the west strip, on
-release 1.2's outline and with every pin where release 1.2 has it
-(`runs/top_floorplan.rst`). Release 1.2's change, the REFUSED_CYCLES counter,
-is now in the sources, and the top synthesized from them is release 1.2's
-netlist. The tile did not change. One `make signoff` from a clean checkout
-with `build/` empty gave SIGNOFF PASS for `dsc_tile` and SIGNOFF OPEN for
-`dsc_top`, whose one open item is the prism interval goal (1.015 cycles
-against at most 1.0), listed in `signoff/pending` with its causes after three
-changes aimed at it. Every project check passed on the final netlists, among them the floorplan check on the placed and the routed top with every feeder register in the west strip, and `make handoff` built every view from the same run with every pin of the top's abstract equal to release 1.2's (its manifest is in `doc/release.rst`). CI's steps passed on clean clones of the same commit (22.8 minutes beside the release run) and of commit 515c3d0 (16.8 minutes alone). The design is therefore not signed off.
+**Status.** Release 1.3 is commit 574b471 (`doc/release.rst`), the last
+release whose run gave SIGNOFF OPEN for the top. The work after it sizes the
+candidate output buffer to its use, one word behind the output register and
+two credits, and lays the top out again on release 1.3's floorplan and pins
+(`runs/output_buffer.rst`). One `make signoff` on a clean checkout of commit
+11978ff with `build/` empty gave SIGNOFF PASS for `dsc_tile` and SIGNOFF
+FAIL for `dsc_top`. The top's one failed check is electrical, where two
+buffers of the scan enable tree drove the `scan_en` pins of tiles 0 and 4 at
+0.3125 ns against their 0.2943 ns limit. Its one open item is the prism
+interval goal (1.015 cycles against at most 1.0), listed in
+`signoff/pending`, and its other 28 checks passed. Commit aacfd7c sizes those
+drivers after global routing. On that layout in a scratch copy the
+sign-off command's slack and electrical checks passed (setup +58.7 ps, hold
++12.2 ps), but no `make signoff` was run on it, so the release of this
+change is still to be made. Every project check passed on the final
+netlists of the run of 11978ff, and CI's steps passed on a clean clone of
+the same commit (31.0 minutes beside the release run). The design is
+therefore not signed off.
 
 ## Targets and results
 
-Every figure below comes from the release 1.3 run, `make signoff` on a clean
-checkout of commit 574b471, which recorded the sign-off figures in
-`runs/signoff.csv`. Excerpts of its report are in `runs/signoff_dsc_tile.txt`
-and `runs/signoff_dsc_top.txt`, and `runs/top_floorplan.rst` sets the top
-beside release 1.2's.
+Every figure below comes from the run of `make signoff` on a clean checkout
+of commit 11978ff, which recorded the sign-off figures in `runs/signoff.csv`.
+Excerpts of its report are in `runs/signoff_dsc_tile.txt` and
+`runs/signoff_dsc_top.txt`, and `runs/output_buffer.rst` sets the top beside
+release 1.3's.
 
 | Target | Specification | Tile | Top | From |
 |---|---|---|---|---|
-| Setup slack, SS, extracted, 5% OCV | at least 0 at 941 ps | +6.2 ps | +54.6 ps (release 1.2: +14.4 ps) | sign-off |
-| Hold slack, worst corner and mode | at least 0 | +10.7 ps (FF) | +11.1 ps (FF, both modes) | sign-off |
-| Scan shift at 100 MHz | met | setup +7.04 ns | setup +6.79 ns | sign-off, shift mode |
-| Clock skew across the hierarchy | at most 100 ps | | 36.8 ps (SS) and 36.1 ps (FF) over every register of both levels | flat timing check |
-| Flat timing (both levels together) | no negative slack | | setup +27.4 ps (SS), hold +10.8 ps (FF) | flat timing check |
+| Setup slack, SS, extracted, 5% OCV | at least 0 at 941 ps | +6.2 ps | +58.1 ps (release 1.3: +54.6 ps) | sign-off |
+| Hold slack, worst corner and mode | at least 0 | +10.7 ps (FF) | +12.4 ps (FF, both modes) | sign-off |
+| Scan shift at 100 MHz | met | setup +7.04 ns | setup +6.74 ns | sign-off, shift mode |
+| Clock skew across the hierarchy | at most 100 ps | | 55.3 ps (SS) and 31.0 ps (FF) over every register of both levels | flat timing check |
+| Flat timing (both levels together) | no negative slack | | setup +27.4 ps (SS), hold +11.2 ps (FF) | flat timing check |
 | Static IR drop, fed over the M9 pins | 1% tile, 2% top | 0.18% | 1.17% | sign-off |
-| Cells (limit) | 21,000 (42,000) and 17,000 (34,000) | 19,410 synthesized, 21,426 placed | 29,743 synthesized, 46,586 placed (217,994 with the tiles) | sign-off |
+| Cells (limit) | 21,000 (42,000) and 17,000 (34,000) | 19,410 synthesized, 21,426 placed | 29,099 synthesized, 46,830 placed (218,238 with the tiles) | sign-off |
 | Die (limit of the frozen outline) | tile at most 6,810 um2, top at most 90,100 um2 | 6,808 um2 (82.40 x 82.62 um) | 90,093 um2 (446.09 x 201.96 um) | sign-off |
-| Utilization (cells with taps over the core) | tile 58%, held within 57 to 59% | 57.9%, met | 77.4% (tiles and SRAMs counted) | sign-off, routed floorplan check |
-| Feeders in the west strip, margins' cell density | every feeder register in the strip, south margin at most 10.8%, north at most 10.3% | | all in the strip; south margin 7.8% placed and 9.1% routed, north margin 1.1% (release 1.2: 30.7% and 19.0% placed) | floorplan check on the placed and the routed top |
+| Utilization (cells with taps over the core) | tile 58%, held within 57 to 59% | 57.9%, met | 77.2% (tiles and SRAMs counted) | sign-off, routed floorplan check |
+| Feeders in the west strip, margins' cell density | every feeder register in the strip, south margin at most 10.8%, north at most 10.3% | | all in the strip; south margin 5.1% placed and 6.4% routed, north margin 1.2% and 1.3% (release 1.3: 7.8% and 1.1% placed) | floorplan check on the placed and the routed top |
 | SLVT cells | at most 25% per level | 0% | 0% | SLVT check |
 | Cells of the don't-use list | none but the listed exceptions | 0 refused | 0 refused | don't-use count on the final netlists |
-| Flops behind clock gates | at least 90% | 99.95% (4,409 of 4,411) | 99.40% (8,847 of 8,900) | gated-flop check |
-| Idle power | at most 15% of full load | 4.44% in the eight tiles | 8.94% in the top's own cells, 5.62% for the whole | idle-power check over the whole windows, extracted parasitics, two start-state seeds (`runs/idle_power.rst`) |
-| Prism rate into the culler | one per cycle (figure at most 1.0) | | 1.015 (open), as in release 1.2 | testbench workload run (`runs/prism_interval.rst`) |
-| Survivor interval | at most 8 cycles | | 4.041, as in release 1.2 | testbench survivors run |
+| Flops behind clock gates | at least 90% | 99.95% (4,409 of 4,411) | 99.48% (8,553 of 8,598) | gated-flop check |
+| Idle power | at most 15% of full load | 4.43% in the eight tiles | 8.85% in the top's own cells, 5.53% for the whole | idle-power check over the whole windows, extracted parasitics, two start-state seeds (`runs/idle_power.rst`) |
+| Prism rate into the culler | one per cycle (figure at most 1.0) | | 1.015 (open), as in release 1.3 | testbench workload run (`runs/prism_interval.rst`) |
+| Survivor interval | at most 8 cycles | | 4.041, as in release 1.3 | testbench survivors run |
 | Stall hold | every pipeline register holds within 4 cycles | held from edge 4 (107 registers in each of the 8 tiles) | held from edge 4 in stall_toggle and stall_phase (239 registers of the top followed), nothing moved in the idle run with `cand_ready` falling | stall-hold check on the final netlists (`runs/stall_hold.rst`) |
 | Four-state reset | no control output unknown after reset | | passes | four-state reset check |
-| Scan chains | every chain shifts | 2 chains of 2,205 or 2,206 | 4 own chains of 2,224, 2,225, 2,225 and 2,225 (the last three inverting), and the 16 tile chains through the top | scan shift check |
+| Scan chains | every chain shifts | 2 chains of 2,205 or 2,206 | 4 own chains of 2,149, 2,149, 2,149 and 2,150 (the first three inverting), and the 16 tile chains through the top | scan shift check |
+| Slew, capacitance and fanout | within the Liberty and SDC limits | met | 2 pins over: `scan_en` of tiles 0 and 4 at 0.3125 ns against 0.2943 ns (fixed in commit aacfd7c, not yet in a whole run) | sign-off, electrical |
 | DRC, LVS | clean | 0, pass | 0, pass | sign-off |
 
 The static IR drop is fed over every M9 pin shape, as the GPU's grid feeds the
@@ -81,7 +90,11 @@ if a locked file changes. The test command, which CI runs on every landing:
 
 It runs the sign-off lock check, the model's self-check, a check that the
 committed cases are what the generator writes, the unit testbenches in
-`tb/unit/` (`make unit-check`), the testbench with coverage and mutants
+`tb/unit/` (`make unit-check`, with the top datapath also at one tester per
+tile), the output buffer's bound checker in every top-level run with the
+port's transfers compared against release 1.3's and the zero-spare test
+(`make check-output-bound check-candidate-transfers
+check-cand-output-zero-spare`), the testbench with coverage and mutants
 (`signoff run signoff/dsc_top.toml --only lock,design,bench,coverage,mutants`),
 the four-state reset check, the culler input's cycle accounting (`make
 prism-accounting`), then the tile through placement with its equivalence
@@ -95,16 +108,18 @@ shares. The last line counts the steps that passed and failed.
 route of the placed top for its congestion and the pictures, runs the
 sign-off command on the tile and on the top, each recording its figures in
 `runs/signoff.csv`, lists the three worst setup and hold paths of each level
-and mode, and runs the project's own checks on the final netlists (four-state
+and mode, runs the output buffer's checks and shows each of them failing on
+a copy of the RTL with one credit and on one with no buffer word (`make
+check-output-bound-faults`), and runs the project's own checks on the final netlists (four-state
 reset, stall hold, SLVT share, gated flops, scan shift, flat timing and skew
 per corner, idle power, floorplan rules on the placed and the routed levels,
 the top's hold buffers by clock pair, and the count of don't-use cells). A
 level whose verdict is SIGNOFF OPEN, with its misses in `signoff/pending`, is
-counted as open. It runs outside CI and took 8,093 s on 8 threads in the release 1.3 run, of which the first 23 minutes shared the machine with a run of the CI steps. `make handoff` writes the hand-off views
+counted as open. It runs outside CI and took 7,723 s on 8 threads in the run of 11978ff, beside scratch layout runs and a run of the CI steps. `make handoff` writes the hand-off views
 of both levels into `build/handoff/`: GDS, LEF, netlist, Liberty and SPEF at
 the slow, typical and fast corners, and an SDC for each mode with the port
 budgets as numbers. It reads each LEF back, checks its pin edges and supply
-layer and compares every pin of the top with release 1.2's pin table, and
+layer and compares every pin of the top with the pin table taken from release 1.2's abstract, which release 1.3 and this layout keep, and
 writes a manifest of every file with its size, checksum and commit. It fails
 when a view is missing or empty. Other targets: `make cases` (regenerate
 `tests/cases/`), `make place-tile`, `make final-tile`, `make place-top`,
@@ -161,46 +176,58 @@ busy in 96% of the window.
 
 Mutants that the top-level testbench does not catch, each with the reason
 that no test at the ports reaches it, as far as we could find. The sign-off
-run of the top in the release 1.3 run left the same seven survivors as
-release 1.2's runs:
+run of the top in the run of 11978ff drew the output buffer's logic again and
+left seven survivors. Six are release 1.3's, and the mutant on bit 1 of the
+returned credit count is gone with the narrower count:
 
 | Level | Mutant | Why the top-level testbench does not see it |
 |---|---|---|
 | top | tile 3, tester 0, `out_valid` stuck at 1; tile 3 `partial_valid` reset value and its constant; tile 2 `compare_valid` reset value; tile 5 `hit_valid[0]` in `mask_valid` | every tile is the same hardened block, and the top reads the mask valid of tile 0 only, so the valid logic of tiles 1 to 7 drives nothing outside its tile |
-| top | output, bit 1 of the returned credit count | it holds up a read only with three or more candidates in flight toward the output buffer, and the design keeps at most two in flight (specification, Candidate output). The stall_phase run holds two in flight, with a word in the buffer behind the output register, on both axi_clk phases and near each group swap |
+| top | walker, `loaded_padded[read_slot]` stuck at 1 in its clock gate's enable | new in this draw. The walker's gate then stays open whenever the pipeline runs. As far as we read the RTL, its registers hold by their own enables, so only power changes. The sign-off command's proof for power-saving enables did not settle it, and no better test was written in this run |
 | top | pyramid store, high half written on every access | a walker read still returns the old word and only overwrites that address, which the bench's runs never read again within the triangle's life, since each store word is read once when the sibling node follows at once. The prism-path unit testbench's `split_siblings` case expands two sibling nodes apart and catches it |
 | tile | the root gate's clock inverted; `compare_valid` in a tester's busy term and its reset value; `capture_valid`'s reset | clocking, and a valid in the first cycle after reset that the next prism pushes out of the mask; only timing or a four-state run could show them |
 
 Other weaknesses that we know of:
 
-- Two targets of the new floorplan are missed. Global route of the placed
-  top has 32 overflowing gcell edges (all with free tracks, at most 4 over
-  on an edge) against the target of 24, most of them along the north edge
-  of the bus bank's region, where the bank's multiplexers stand outside it.
-  A run that took them into the region had 4 edges but lower hold and setup
-  slack, so it was not taken. Its wire is 512,687 um against the bound of
-  451,128 um. Both are better than release 1.2's 208 edges and 528,543 um
-  (`runs/top_floorplan.rst`). Detailed routing and DRC are clean.
-- The top's static IR drop is 8.19 mV (1.17%) against release 1.2's
-  8.03 mV (1.15%), within the 2% share but 0.16 mV above the aim of no
-  worse than release 1.2. The worst point is still at the pyramid store's
-  low half, inside the walker's region, which now packs the walker's cells
-  around it.
+- The run of 11978ff failed the top's electrical check on two pins. A
+  BUFx2 of the scan enable tree drove the `scan_en` pins of tiles 0 and 4
+  at 0.3125 ns against their 0.2943 ns limit, because the flow repairs
+  `scan_en` only at placement and its later repairs leave it alone under the
+  functional case analysis. Commit aacfd7c sizes the drivers of the tiles'
+  `scan_en` pins after global routing. In a scratch run of that layout the
+  slack, electrical, placement, routing and LVS checks passed. Its DRC had
+  not finished when this was written, and the rest of sign-off was not run
+  on it (`runs/output_buffer.rst`, run 68).
+- The top's synthesized netlist fell by 644 cells and 140.2 um2 against the
+  derived 500 cells and 124.2 um2, so the target of the derived fall within
+  10% is missed. The candidate output itself fell by 501 cells and
+  124.2 um2. The rest came from the flat synthesis of the unchanged prism
+  path, which came out 120 cells smaller.
+- Flat skew at SS is 55.3 ps against the aim of 38.5 ps (release 1.3:
+  36.8 ps), within the 100 ps limit. The earliest register is
+  `u_control.run`, the stall tree's r2 register, at 340.6 ps, against
+  395.9 ps for the latest. The fast corner reads 31.0 ps. The cause was not
+  looked into further.
+- Placement moves the top's setup slack by up to 60 ps between runs of the
+  same floorplan, with the worst path in a different unit each time (runs 59
+  to 65), so the flow's repair aims at 45 ps of setup and keeps 16 ps of
+  hold. That took the hold buffers from 1,982 to 2,882.
 - The top's chains were stitched again by location: chains 16 to 19 now have
-  2,224, 2,225, 2,225 and 2,225 flops, and 17 to 19 invert, so test patterns
-  made for release 1.2 do not fit the top's own chains (integration notes,
-  Scan).
-- Release 1.3's placement differs between two placements of the same
-  floorplan by up to 40 ps of setup slack and 20 overflowing edges, as two
-  runs that changed only the order in which clock gates join their groups
-  showed. The release run is the better of them, and the flow's repair aims
-  at 32 ps so that sign-off reads at least 20 ps.
+  2,149, 2,149, 2,149 and 2,150 flops, and 16 to 18 invert, so test
+  patterns made for release 1.3 do not fit the top's own chains
+  (integration notes, Scan).
+- Only the stall_phase and counters runs of the top-level testbench ever
+  put a candidate into the output buffer's word (100 and 1 arrivals). The
+  bound checker runs on the RTL, at T = 2 only, since the tile fixes T. In
+  the zero-spare case A's credit is back one edge before it is needed, so a
+  credit return one edge slower would still work and only the directed
+  test, which checks the edges exactly, would fail.
 - The flow repairs hold with the slow and fast corners loaded in one
   session. On release 1.1's top the layout tool gave the divided clock the
   same fast-corner latency as a session of one corner, and the two sessions
   found the same endpoints to repair but one, so no over-repair was found
   and none was fixed (`runs/top_floorplan.rst`). It was not measured again
-  on release 1.3's top.
+  on release 1.3's or this top.
 - The sign-off draw of mutants put none in the logic of release 1.2's
   counter. Its planted wrong event (counting taken prisms) is a fault of the
   top's configuration and is caught by the bench. The port checks of the
@@ -215,9 +242,6 @@ Other weaknesses that we know of:
   (`runs/area_recovery.rst`). The top's margins cost 259 um2 of its cells.
 - The tile's M5 and M6 straps step from the core's corner, so about 4 um of
   its east and north edges lie beyond the last pair (design review R22).
-- Only one of the output buffer's four words can ever be used, because at
-  most two candidates are in flight toward it. The stall_phase run fills that
-  word on purpose.
 - The don't-use list lets in the HB hold buffers (hold repair only), the
   synthesized clock gates and the tile's LVT root gate, each with its reason
   in `scripts/dont_use_count.py`.
