@@ -40,8 +40,10 @@ drivers after global routing. On that layout in a scratch copy the
 sign-off command's slack and electrical checks passed (setup +58.7 ps, hold
 +12.2 ps), but no `make signoff` was run on it, so the release of this
 change is still to be made. Every project check passed on the final
-netlists of the run of 11978ff, and CI's steps passed on a clean clone of
-the same commit (31.0 minutes beside the release run). The design is
+netlists of the run of 11978ff, and CI's steps passed on clean clones of
+the same commit (31.0 minutes beside the release run) and of 76a24d5, the
+last commit before the records (27.3 minutes beside a scratch sign-off
+run). The design is
 therefore not signed off.
 
 ## Targets and results
