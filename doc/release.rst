@@ -37,9 +37,8 @@ scratch layout runs and a run of the CI steps. Steps: 18 passed, 0 open,
 
 Commit aacfd7c sizes up the drivers of the tiles' ``scan_en`` pins after
 global routing. In a scratch run its layout passed the slack, electrical,
-LVS, routing and placement checks, and its DRC had not finished when this
-was written. It has had no whole ``make signoff``, and no views were written
-from it.
+DRC, LVS, routing and placement checks. It has had no whole
+``make signoff``, and no views were written from it.
 
 The other 18 steps passed, among them the output bound checker in all 12
 top-level runs with every port transfer equal to release 1.3's, the floorplan

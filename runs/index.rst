@@ -778,7 +778,7 @@ bus, with the in-flight bound of the specification as the reason (record
      - 0
      - +12.2
      - 3
-     - \-
+     - 0
      - 46,830 / 7,260.7
      - Output buffer sized to its use (commit aacfd7c)
    * - 69

@@ -214,9 +214,8 @@ judged by ``signoff run --only slack,electrical`` on the routed top.
        to BUFx6f after global routing
      - 3 edges, 506,159 um. Six drivers were sized up. Setup +58.7 ps,
        hold +12.2 ps, and the electrical and floorplan checks passed.
-       ``--only drc,lvs,routing,placement`` on the same layout: placement,
-       routing and LVS passed, and DRC had not finished when this record
-       was committed. Commit aacfd7c.
+       ``--only drc,lvs,routing,placement`` on the same layout: all four
+       passed (DRC 3 of 3). Commit aacfd7c.
 
 In runs 59 to 65 global placement is the same up to the groups, and the
 setup slack moved by up to 60 ps between them with the worst path in
@@ -531,9 +530,8 @@ Not run or not met
 ------------------
 
 - The top failed sign-off on two slew pins in the run. The fix was checked
-  by the slack, electrical, LVS, routing and placement checks of run 68
-  only. Its DRC had not finished when this record was committed, and no
-  views were written from it.
+  by the slack, electrical, DRC, LVS, routing and placement checks of run 68
+  only, and no views were written from it.
 - The derived fall of the synthesized top and the flat skew at SS are
   missed (above).
 - Run 65's electrical failure was in its report when it was taken for the

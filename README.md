@@ -197,9 +197,8 @@ Other weaknesses that we know of:
   `scan_en` only at placement and its later repairs leave it alone under the
   functional case analysis. Commit aacfd7c sizes the drivers of the tiles'
   `scan_en` pins after global routing. In a scratch run of that layout the
-  slack, electrical, placement, routing and LVS checks passed. Its DRC had
-  not finished when this was written, and the rest of sign-off was not run
-  on it (`runs/output_buffer.rst`, run 68).
+  slack, electrical, placement, routing, LVS and DRC checks passed, and the
+  rest of sign-off was not run on it (`runs/output_buffer.rst`, run 68).
 - The top's synthesized netlist fell by 644 cells and 140.2 um2 against the
   derived 500 cells and 124.2 um2, so the target of the derived fall within
   10% is missed. The candidate output itself fell by 501 cells and
