@@ -232,7 +232,8 @@ eco-check-floorplan: | $(ECO_LAYOUT_STAMP)
 eco-check-dont-use: | $(TILE_FINAL_STAMP) $(ECO_LAYOUT_STAMP)
 	$(DONT_USE_COUNT) --netlist dsc_tile=$(ECO_TILE_NETLIST) --netlist dsc_top=$(ECO_TOP_NETLIST)
 
-# Output bound of the candidate output in every top-level run, with the checker bound in by this
+# Output bound of the candidate output in every top-level run, with the checker (and the idle gate
+# probe below) bound in by this
 # build, and each run's candidate port transfers. BOUND_RTL may name a copy of rtl/.
 BOUND_RTL ?= rtl
 BOUND_DIR ?= build/output_bound/current
@@ -250,11 +251,12 @@ BENCH_PLUSARGS = $(PYTHON) -c 'import json; [print(entry) for entry in json.load
 
 .PHONY: check-output-bound check-candidate-transfers release-1-3-transfers candidate-transfers-reference
 
-$(BOUND_BENCH): $(BOUND_RTL_FILES) $(BOUND_MODEL_FILES) $(BOUND_BENCH_FILES) scripts/output_bound_check.sv
+$(BOUND_BENCH): $(BOUND_RTL_FILES) $(BOUND_MODEL_FILES) $(BOUND_BENCH_FILES) scripts/output_bound_check.sv \
+  scripts/idle_gate_check.sv
 	mkdir -p $(BOUND_DIR)
 	rm -rf $(BOUND_DIR)/obj
 	$(BOUND_VERILATOR) --Mdir $(BOUND_DIR)/obj --top-module dsc_tb -o dsc_tb $(BOUND_RTL_FILES) $(BOUND_MODEL_FILES) \
-	  $(BOUND_BENCH_FILES) scripts/output_bound_check.sv > $(BOUND_DIR)/build.log 2>&1 || (tail -20 $(BOUND_DIR)/build.log; exit 1)
+	  $(BOUND_BENCH_FILES) scripts/output_bound_check.sv scripts/idle_gate_check.sv > $(BOUND_DIR)/build.log 2>&1 || (tail -20 $(BOUND_DIR)/build.log; exit 1)
 
 # One line a run: name, seconds, result. A run passes on BENCH PASS, the checker's own pass line
 # and no simulator error.
@@ -359,3 +361,48 @@ check-output-bound-faults:
 	    echo "FAIL: on the $$fault copy the checks exited $$checks, without: $$missing"; status=1; \
 	  fi; \
 	done; exit $$status
+
+# Idle clock gates in every top-level run, with a probe bound into each clock gate by the output
+# bound's build: while the bench watches the idle core, no gate but the AXI clock's divider passes an
+# edge. The idle and reset_core runs have such windows, and every checked gate must be watched there.
+IDLE_GATES_EXPECTED ?= 22
+
+.PHONY: check-idle-gates check-idle-gates-fault
+
+# One line a run: name, result, the bench's result, the gates checked and those enabled while
+# watched. A run passes on BENCH PASS, one line for each expected gate and no simulator error.
+check-idle-gates: $(BOUND_DIR)/runs.txt
+	@status=0; while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed 's/^+test=//; s/[^A-Za-z0-9_]/_/g'); log=$(BOUND_DIR)/logs/$$name.log; \
+	  bench=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
+	  gates=$$(grep -c '^IDLE GATE checked ' $$log); \
+	  enabled=$$(grep -c '^IDLE GATES FAIL: ' $$log); \
+	  if [ "$$bench" = "BENCH PASS" ] && [ $$gates -eq $(IDLE_GATES_EXPECTED) ] && [ $$enabled -eq 0 ] \
+	     && ! grep -q '%Error' $$log; then result=PASS; else result=FAIL; status=1; fi; \
+	  printf '%-14s %s  %s  gates %d, enabled while idle %d\n' $$name $$result "$${bench:-no bench result}" $$gates $$enabled; \
+	  grep -m3 -E '^IDLE GATES FAIL: ' $$log; \
+	done < $(BOUND_DIR)/plusargs.txt; \
+	unwatched=$$(cat $(BOUND_DIR)/logs/*.log | awk '/^IDLE GATE checked / { seen[$$4] += $$6 } \
+	  END { for (gate in seen) if (seen[gate] == 0) print gate }'); \
+	if [ -n "$$unwatched" ]; then echo "FAIL: gates never watched while idle: $$unwatched"; status=1; fi; \
+	[ $$status -eq 0 ] && echo "PASS: every clock gate but the AXI divider stays closed while the core is idle" \
+	  || { echo "FAIL: a clock gate passed an edge while the core was idle, or a run failed"; exit 1; }
+
+# A copy of rtl/ whose walker keeps its gate open whenever the pipeline runs (its enable's loaded-slot
+# term held at 1), on which the check above must fail at the walker's gate.
+IDLE_GATES_FAULT_SED := s/assign work = ~idle | loaded_padded\[read_slot\] | ret_valid;/assign work = ~idle | 1'b1 | ret_valid;/
+
+check-idle-gates-fault:
+	@folder=build/idle_gates/walker_open; rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/rtl; \
+	sed -i "$(IDLE_GATES_FAULT_SED)" $$folder/rtl/dsc_pyramid_walker.sv; \
+	if cmp -s rtl/dsc_pyramid_walker.sv $$folder/rtl/dsc_pyramid_walker.sv; then \
+	  echo "FAIL: the walker_open edit left dsc_pyramid_walker.sv unchanged"; exit 1; \
+	fi; \
+	diff rtl/dsc_pyramid_walker.sv $$folder/rtl/dsc_pyramid_walker.sv; \
+	$(MAKE) --no-print-directory check-idle-gates BOUND_RTL=$$folder/rtl BOUND_DIR=$$folder > $$folder/checks.log 2>&1; checks=$$?; \
+	grep -E 'FAIL|PASS' $$folder/checks.log; \
+	if [ $$checks -ne 0 ] && grep -q '^IDLE GATES FAIL: .*u_walker\.u_gate' $$folder/checks.log; then \
+	  echo "PASS: the idle gate check fails at the walker's gate on the walker_open copy"; \
+	else \
+	  echo "FAIL: on the walker_open copy the idle gate check exited $$checks without failing at the walker's gate"; exit 1; \
+	fi

@@ -30,6 +30,7 @@ step unit-benches make -s unit-check
 step output-bound make -s check-output-bound
 step candidate-transfers make -s check-candidate-transfers
 step zero-spare make -s check-cand-output-zero-spare
+step idle-gates make -s check-idle-gates
 step function-top make -s function
 step four-state-reset make -s check-four-state
 

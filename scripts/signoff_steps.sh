@@ -78,6 +78,11 @@ step candidate-transfers make -s check-candidate-transfers
 step zero-spare make -s check-cand-output-zero-spare
 step output-bound-faults make -s check-output-bound-faults
 
+# every unit's clock gate closed while the core is idle, and the check failing
+# on a copy whose walker keeps its gate open
+step idle-gates make -s check-idle-gates
+step idle-gates-fault make -s check-idle-gates-fault
+
 # project checks on the final netlists of both levels
 step four-state-reset make -s check-four-state
 step stall-hold make -s check-stall-hold TILE_NETLIST=$tile_netlist TOP_NETLIST=$top_netlist
