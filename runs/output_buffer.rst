@@ -119,6 +119,23 @@ register and all 0 buffer words were full and cand_ready was low``), which
 also ended in BENCH FAIL, and the directed test saw B arrive at a full
 output stage.
 
+``make check-idle-gates`` reads the same 12 runs, whose build also binds a
+probe into every clock gate of the RTL. While the bench watches the idle
+core (its ``idle_watch`` flag, in the idle run's window and for 64 cycles
+after a core reset without input), a gate may not pass an edge once the flag
+has been high for 8 edges. It was written after the release run of 11978ff
+for a mutant of that run's draw that the top-level testbench let through: the
+loaded-slot term of the walker's gate enable held at 1, which keeps the
+walker's gate open whenever the pipeline runs. All 22 gates other than the AXI clock's divider were
+watched (2,013 cycles in the idle run, 56 in reset_core) and passed no edge.
+``make check-idle-gates-fault`` runs it on a copy of ``rtl/`` with that
+mutant, and it failed at the walker's gate in both runs::
+
+    IDLE GATES FAIL: dsc_tb.dut.u_prism_path.u_walker.u_gate.u_idle_gate_probe was enabled in 2013 of 2013 idle cycles, first at cycle 40
+
+It also failed on a copy of the current logs with every watched count set
+to 0, where no gate was watched.
+
 Unit testbench of the top datapath
 ----------------------------------
 

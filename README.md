@@ -96,7 +96,9 @@ committed cases are what the generator writes, the unit testbenches in
 tile), the output buffer's bound checker in every top-level run with the
 port's transfers compared against release 1.3's and the zero-spare test
 (`make check-output-bound check-candidate-transfers
-check-cand-output-zero-spare`), the testbench with coverage and mutants
+check-cand-output-zero-spare`), the idle gate check in the same runs, which
+fails when a clock gate other than the AXI clock's divider passes an edge
+while the bench watches the idle core (`make check-idle-gates`), the testbench with coverage and mutants
 (`signoff run signoff/dsc_top.toml --only lock,design,bench,coverage,mutants`),
 the four-state reset check, the culler input's cycle accounting (`make
 prism-accounting`), then the tile through placement with its equivalence
@@ -112,7 +114,8 @@ sign-off command on the tile and on the top, each recording its figures in
 `runs/signoff.csv`, lists the three worst setup and hold paths of each level
 and mode, runs the output buffer's checks and shows each of them failing on
 a copy of the RTL with one credit and on one with no buffer word (`make
-check-output-bound-faults`), and runs the project's own checks on the final netlists (four-state
+check-output-bound-faults`), runs the idle gate check and shows it failing on
+a copy whose walker holds its gate open (`make check-idle-gates-fault`), and runs the project's own checks on the final netlists (four-state
 reset, stall hold, SLVT share, gated flops, scan shift, flat timing and skew
 per corner, idle power, floorplan rules on the placed and the routed levels,
 the top's hold buffers by clock pair, and the count of don't-use cells). A
@@ -185,7 +188,7 @@ returned credit count is gone with the narrower count:
 | Level | Mutant | Why the top-level testbench does not see it |
 |---|---|---|
 | top | tile 3, tester 0, `out_valid` stuck at 1; tile 3 `partial_valid` reset value and its constant; tile 2 `compare_valid` reset value; tile 5 `hit_valid[0]` in `mask_valid` | every tile is the same hardened block, and the top reads the mask valid of tile 0 only, so the valid logic of tiles 1 to 7 drives nothing outside its tile |
-| top | walker, `loaded_padded[read_slot]` stuck at 1 in its clock gate's enable | new in this draw. The walker's gate then stays open whenever the pipeline runs. As far as we read the RTL, its registers hold by their own enables, so only power changes. The sign-off command's proof for power-saving enables did not settle it, and no better test was written in this run |
+| top | walker, `loaded_padded[read_slot]` stuck at 1 in its clock gate's enable | the walker's gate then stays open whenever the pipeline runs, and its registers hold by their own enables, so the bench's outputs do not change. The idle gate check (`make check-idle-gates`), written for it, fails at the walker's gate on a copy of the RTL with this mutant, in the idle and reset_core runs; it is not part of the sign-off command's bench, which still lets the mutant through |
 | top | pyramid store, high half written on every access | a walker read still returns the old word and only overwrites that address, which the bench's runs never read again within the triangle's life, since each store word is read once when the sibling node follows at once. The prism-path unit testbench's `split_siblings` case expands two sibling nodes apart and catches it |
 | tile | the root gate's clock inverted; `compare_valid` in a tester's busy term and its reset value; `capture_valid`'s reset | clocking, and a valid in the first cycle after reset that the next prism pushes out of the mask; only timing or a four-state run could show them |
 
