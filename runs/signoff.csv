@@ -22,15 +22,15 @@ dsc_top,bench_prism_interval_cycles,1.015
 dsc_top,bench_survivor_interval_cycles,4.041
 dsc_top,bench_workload_window_end_ns,32311.3
 dsc_top,bench_workload_window_start_ns,3844
-dsc_top,cell_area_um2,7260.37
+dsc_top,cell_area_um2,7260.65
 dsc_top,core_area_um2,87312.2
 dsc_top,die_area_um2,90093.1
 dsc_top,excepted_endpoints,0
 dsc_top,exceptions,2
-dsc_top,hold_slack_ns,0.012376
+dsc_top,hold_slack_ns,0.012246
 dsc_top,period_ns,0.941
-dsc_top,power_mw,89.2882
-dsc_top,setup_slack_ns,0.058149
+dsc_top,power_mw,89.2898
+dsc_top,setup_slack_ns,0.058727
 dsc_top,synth_cells,29099
 dsc_top,timed_endpoints,41054
-dsc_top,wire_length_um,448132
+dsc_top,wire_length_um,448172
