@@ -792,3 +792,14 @@ bus, with the in-flight bound of the specification as the reason (record
      - 0
      - 21,426 / 3,707.4 (tile), 46,830 / 7,260.4 (top)
      - Output buffer sized to its use (tile SIGNOFF PASS, top SIGNOFF FAIL on two slew pins)
+   * - 70
+     - both
+     - run of commit 76b5f72, make signoff from a clean checkout (release 1.4)
+     - sign-off
+     - +6.2 tile, +58.7 top
+     - 0
+     - +10.7 tile, +12.2 top
+     - 3
+     - 0
+     - 21,426 / 3,707.4 (tile), 46,830 / 7,260.7 (top)
+     - Output buffer sized to its use (tile SIGNOFF PASS, top SIGNOFF OPEN on the prism interval only)

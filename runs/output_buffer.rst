@@ -250,8 +250,8 @@ routing the wire from a BUFx2 to tiles 0 and 4 was longer than placement had
 estimated, and the flow's later repairs leave ``scan_en`` alone, since the
 functional constraints hold it at 0.
 
-Release run
------------
+First release run
+-----------------
 
 The run was ``make signoff`` on a clean checkout of commit 11978ff with
 ``build/`` empty, on 8 threads, with version 1.6d of the sign-off command. It
@@ -495,8 +495,285 @@ The sign-off figures of the top, release 1.3 against this run:
      - 36.1
      - 31.0
 
+Release run
+-----------
+
+The release run was ``make signoff`` on a clean checkout of commit 76b5f72
+with ``build/`` empty, on 8 threads, with version 1.6d of the sign-off
+command, followed by ``make handoff`` on the same build. It took 4,446 s
+(layout 217 s, tile sign-off 541 s, top sign-off 2,161 s, stall hold 478 s,
+idle power 629 s) on a 15-core machine with nothing else running; the
+machine was another than the first release run's, so its times do not
+compare. Steps: 20 passed, 1 open, 0 failed. The commit holds the first
+release run's sources with the fix of run 68 (commit aacfd7c) and the idle
+gate check, which changes no design file.
+
+The layout is run 68's: 46,830 placed cells, 3 overflowing gcell edges and
+506,159 um of wire at global route, and six ``scan_en`` drivers sized up.
+The tile gave SIGNOFF PASS with release 1.3's figures, and its netlist and
+views other than the GDS have release 1.3's checksums. The top gave SIGNOFF
+OPEN, with 29 checks passed and only the prism interval goal open::
+
+    PASS  electrical   13 of 13 items passed, 211 s
+    PASS  slack        36 of 36 items passed, 214 s
+    OPEN  goals        2 of 3 items passed, 0 s
+    SIGNOFF OPEN dsc_top (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, record
+
+The mutant draw left the same seven survivors as in the first release run.
+Every other step passed: the output bound checker in all 12 runs with every
+port transfer equal to release 1.3's, the zero-spare test, the idle gate
+check (22 gates watched, none enabled while idle), the four checks failing on
+their bad copies, the four-state reset, the stall hold from edge 4, SLVT,
+gated flops, scan shift through 20 chains, flat timing, idle power, the
+floorplan check on the placed and the routed top, the hold-buffer report and
+the don't-use count. ``make handoff`` wrote all 22 views, the abstract check
+found all 513 pins of the top equal to the pin table, and the top's LEF is
+release 1.3's byte for byte.
+
+An earlier run of 76b5f72, started the same way on the first machine, was
+cut off by the machine's shutdown during the stall-hold step. Its sign-off
+of both levels had ended with the same verdicts and the same figures as the
+run above; nothing of it is used here.
+
+.. list-table:: The top against release 1.3, from the project's checks
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Release 1.3
+     - Release run
+   * - synthesized flops / cells / cell area
+     - 8,900 / 29,757 / 38,497.9 um2
+     - 8,598 / 29,113 / 38,357.7 um2
+   * - cell density, west strip, placed / routed
+     - 46.4% / 54.7%
+     - 46.2% / 54.7%
+   * - cell density, south margin, placed / routed (at most 10.8%)
+     - 7.8% / 9.1%
+     - 5.1% / 6.4%
+   * - cell density, north margin, placed / routed (at most 10.3%)
+     - 1.1% / 1.1%
+     - 1.2% / 1.3%
+   * - cell density, spine, placed / routed
+     - 2.9% / 5.9%
+     - 3.1% / 5.3%
+   * - free area beside the counters and the register interface, routed
+     - 634.4 um2
+     - 626.1 um2 (240.7 um2 needed)
+   * - global route of the placed top, edges / tracks over (at most 32, aim 24)
+     - 32 / 33
+     - 3 / 3
+   * - global route of the placed top, wire (at most 512,687 um)
+     - 512,687 um
+     - 506,159 um
+   * - flat skew, SS / FF (within 38.5 / 40.3 ps)
+     - 36.8 / 36.1 ps
+     - 55.0 / 31.1 ps
+   * - top's chains 16 to 19
+     - 2,224, 2,225, 2,225, 2,225
+     - 2,149, 2,149, 2,149, 2,150
+   * - flops behind clock gates, top
+     - 99.40%
+     - 99.48%
+   * - stall hold
+     - held from edge 4
+     - held from edge 4
+   * - prism interval, survivor interval, cycles
+     - 1.015, 4.041, 40,041
+     - 1.015, 4.041, 40,041
+
+Hold buffers by clock pair and by start and end (``make check-hold-buffers``,
+the same in both modes)::
+
+    clock pair                            buffers   area um2     slack ps
+    axi_clk -> axi_clk                          2       0.15         26.8
+    axi_clk -> clk                              4       0.41         81.4
+    clk -> clk                               2025     152.36         17.7
+    clk -> output (clk)                       304      23.15         59.1
+    input (axi_clk) -> axi_clk                 28       2.60         20.6
+    input (clk) -> axi_clk                      3       0.22         32.7
+    input (clk) -> clk                        516      41.77         14.9
+    total                                    2882     220.65
+
+    start and end                         buffers   area um2     slack ps
+    port -> register                          547      44.59         14.9
+    register -> SRAM                         1387     112.34         28.7
+    register -> port                          304      23.15         59.1
+    register -> register                      644      40.58         17.7
+    total                                    2882     220.65
+
+Release 1.3 had 1,982 (162.2 um2). The 900 more came with the hold margin of
+16 ps (run 65). The first release run's excerpt above has no ``axi_clk``
+rows; its total is the same.
+
+Flat skew with its registers (``make check-flat-timing``)::
+
+    session       skew ps  earliest register (ps), latest register (ps)
+    func.fast        31.1  u_cand_output.pending$_DFF_P_ (210.7), gen_tile[7].u_tile/rst2$_DFF_P_ (241.9)
+    func.slow        55.0  u_control.run$_SDFF_PP1_ (340.7), u_tile_bus.data_q[69]$_DFFE_PP_ (395.7)
+
+At SS the earliest registers are on the ungated clock of the stall and
+credit path. In the routed database ``u_control.run`` hangs on the leaf
+buffer ``clkbuf_leaf_28_clk`` (BUFx8) with four other loads, and
+``u_control.core_rst`` and ``u_cand_output.rst2`` on leaf buffers of one
+load each (``clkbuf_leaf_30_clk``, ``clkbuf_leaf_29_clk``). The latest
+register, ``u_tile_bus.data_q[69]``, is behind the tile bus's clock gate on
+``clkbuf_0__09513_``. The clock tree builder, bounded at 30 ps of skew per
+tree, balances these few ungated branches against the gated ones only
+coarsely. The arrivals of the other registers were not listed in this run.
+No layout change for it was tried in this job.
+
+The sign-off figures of the top, release 1.3 against the release run.
+Release 1.3's build folder was not kept, so its column is read back from the
+table above:
+
+.. Generated by scripts/release_figures.py from the build folders of two
+   make signoff runs on clean checkouts:
+   the earlier folder is no longer kept, and its column is read back from
+   the table that this script generated from it in runs/output_buffer.rst
+   before commit 574b471
+   after commit 76b5f72
+
+.. list-table:: dsc_top
+   :header-rows: 1
+
+   * - Figure
+     - before
+     - after
+   * - sign-off verdict
+     - OPEN
+     - OPEN
+   * - die size (um)
+     - 446.094 x 201.960
+     - 446.094 x 201.960
+   * - die area (um2)
+     - 90,093.1
+     - 90,093.1
+   * - core size (um)
+     - 441.774 x 197.640
+     - 441.774 x 197.640
+   * - core area (um2)
+     - 87,312.2
+     - 87,312.2
+   * - routed utilization (%)
+     - 77.37
+     - 77.19
+   * - synthesized cells
+     - 29,743
+     - 29,099
+   * - placed cells (final)
+     - 46,586
+     - 46,830
+   * - hold buffers (holdN instances)
+     - 1,982
+     - 2,882
+   * - HB cells (all)
+     - 1,168
+     - 1,636
+   * - standard-cell area (um2)
+     - 7,414.1
+     - 7,260.7
+   * - wire length (um)
+     - 448,768
+     - 448,172
+   * - worst setup slack, func SS (ps)
+     - +54.6
+     - +58.7
+   * - worst setup slack, func TT (ps)
+     - +178.0
+     - +177.8
+   * - worst setup slack, func FF (ps)
+     - +238.6
+     - +238.8
+   * - worst setup slack, shift SS (ps)
+     - +6786.4
+     - +6735.8
+   * - worst setup slack, shift TT (ps)
+     - +7007.9
+     - +6960.0
+   * - worst setup slack, shift FF (ps)
+     - +7129.5
+     - +7083.5
+   * - worst hold slack, func SS (ps)
+     - +35.9
+     - +40.3
+   * - worst hold slack, func TT (ps)
+     - +19.3
+     - +24.6
+   * - worst hold slack, func FF (ps)
+     - +11.1
+     - +12.2
+   * - worst hold slack, shift SS (ps)
+     - +35.9
+     - +40.3
+   * - worst hold slack, shift TT (ps)
+     - +19.3
+     - +24.6
+   * - worst hold slack, shift FF (ps)
+     - +11.1
+     - +12.2
+   * - sign-off power (mW)
+     - 90.331
+     - 89.290
+   * - total leakage (mW)
+     - 0.8002
+     - 0.7996
+   * - IR drop, worst rail (% / mV)
+     - 1.170 / 8.19
+     - 1.167 / 8.17
+   * - IR drop, VDD (% / mV)
+     - 1.170 / 8.19
+     - 1.167 / 8.17
+   * - IR drop, VSS (% / mV)
+     - 0.914 / 6.39
+     - 0.911 / 6.38
+   * - idle share, the top's own cells (%)
+     - 8.94 (worst of 2 seeds)
+     - 8.86 (worst of 2 seeds)
+   * - idle share, the whole die (%)
+     - 5.62 (worst of 2 seeds)
+     - 5.53 (worst of 2 seeds)
+   * - flat setup, func slow (ps)
+     - +27.4
+     - +27.4
+   * - flat setup, func fast (ps)
+     - +234.3
+     - +235.7
+   * - flat setup, shift slow (ps)
+     - +6733.5
+     - +6683.8
+   * - flat setup, shift fast (ps)
+     - +7097.7
+     - +7053.3
+   * - flat hold, func slow (ps)
+     - +36.1
+     - +36.2
+   * - flat hold, func fast (ps)
+     - +10.8
+     - +10.5
+   * - flat hold, shift slow (ps)
+     - +36.1
+     - +36.2
+   * - flat hold, shift fast (ps)
+     - +10.8
+     - +10.5
+   * - flat skew, func slow (ps)
+     - 36.8
+     - 55.0
+   * - flat skew, func fast (ps)
+     - 36.1
+     - 31.1
+   * - flat skew, shift slow (ps)
+     - 36.8
+     - 55.0
+   * - flat skew, shift fast (ps)
+     - 36.1
+     - 31.1
+
 Targets of the change
 ---------------------
+
+Measured on the release run of 76b5f72, against release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -521,17 +798,18 @@ Targets of the change
      - 1.015, 4.041, 40,041; edge 4
      - met
    * - gated share and idle share no worse
-     - 99.48%; 8.85% top, 5.53% whole
+     - 99.48% (99.40%); 8.86% top (8.94%), 5.53% whole (5.62%)
      - met
    * - setup at least +20 ps at SS, hold at least +10 ps at FF
-     - +58.1 ps, +12.4 ps
+     - +58.7 ps, +12.2 ps
      - met
    * - global route at most 32 edges (aim 24) and 512,687 um
      - 3 edges, 506,159 um
      - met
    * - flat skew within 38.5 ps (SS) and 40.3 ps (FF)
-     - 55.3 ps, 31.0 ps
-     - missed at SS; cause not looked into beyond the earliest register
+     - 55.0 ps, 31.1 ps
+     - missed at SS; the stall and credit path's ungated registers sit on
+       early leaf buffers (Release run, above), and no fix was tried
    * - IR drop no worse than 1.17%
      - 1.167%
      - met
@@ -540,20 +818,24 @@ Targets of the change
      - met
    * - ``dsc_tile`` SIGNOFF PASS, ``dsc_top`` PASS or OPEN on the prism
        interval only
-     - PASS; FAIL on two slew pins
-     - missed; fixed in commit aacfd7c, not in a whole run
+     - PASS; OPEN on the prism interval only
+     - met (the first release run, of 11978ff, failed on two slew pins)
 
 Not run or not met
 ------------------
 
-- The top failed sign-off on two slew pins in the run. The fix was checked
-  by the slack, electrical, DRC, LVS, routing and placement checks of run 68
-  only, and no views were written from it.
 - The derived fall of the synthesized top and the flat skew at SS are
   missed (above).
-- Run 65's electrical failure was in its report when it was taken for the
+- The first release run failed the top's sign-off on two slew pins. Run
+  65's electrical failure was in its report when it was taken for the
   release, and was not read.
 - Runs 59 to 68 were judged in scratch copies of the work tree, not from a
-  clean checkout. The run of 11978ff rebuilt run 65's layout exactly.
+  clean checkout. The run of 11978ff rebuilt run 65's layout exactly, and
+  the release run rebuilt run 68's.
 - Run 61's floorplan miss was not kept, and runs 62 and 63 ran on 6 threads.
 - The top-level bound checker runs on the RTL and at T = 2 only.
+- The unit testbench of the top datapath left the testbench lock for this
+  change and has not been locked again; the lock is held outside the
+  project.
+- Release 1.3's build folder was not kept, so the release run's generated
+  table reads release 1.3's figures back from the first release run's table.
