@@ -11,13 +11,13 @@ eight instances of the hardened ``dsc_tile`` and six kit SRAMs. It runs at
 the Codroipo-DSC interface document. These notes cover what the chip needs
 around the block.
 
-Every figure here comes from the run of commit 11978ff, which rebuilt both
-levels from a clean checkout with ``make signoff`` and then wrote the
-hand-off views with ``make handoff``. Its checks of the written constraints
-and abstracts passed, but the top failed one sign-off check, the slew at two
-tiles' ``scan_en`` pins, so these views are not a release (see the end). The
-change sizes the candidate output buffer to one word and lays the top out
-again on release 1.3's floorplan. The ports, pins, outline and port budgets
+Every figure here comes from the release run of release 1.4, commit
+76b5f72, which rebuilt both levels from a clean checkout with ``make
+signoff`` and then wrote the hand-off views with ``make handoff``. Its checks
+of the written constraints and abstracts passed, the tile signed off and the
+top signed off with one open goal (see the end). Release 1.4 sizes the
+candidate output buffer to one word and lays the top out again on release
+1.3's floorplan. The ports, pins, outline and port budgets
 are those of release 1.3, which has release 1.2's LEF. The insertion delays,
 the registers that the port budgets count from and the top's scan chains
 changed with the layout (below).
@@ -134,18 +134,18 @@ against the registers that talk to the block, using these values.
      - Shortest (ps)
      - Longest (ps)
    * - slow
-     - 321.1
-     - 386.2
+     - 321.2
+     - 386.0
    * - typical
-     - 247.2
-     - 292.0
+     - 247.0
+     - 291.8
    * - fast
-     - 200.6
+     - 200.2
      - 241.1
 
 Inside the block the skew across both levels is at most 100 ps. The flat
-timing check over the 43,892 registers of both levels gave 55.3 ps at the
-slow corner and 31.0 ps at the fast corner (release 1.3: 36.8 and 36.1 ps).
+timing check over the 43,892 registers of both levels gave 55.0 ps at the
+slow corner and 31.1 ps at the fast corner (release 1.3: 36.8 and 36.1 ps).
 At the slow corner the earliest register is the stall tree's
 ``u_control.run`` (r2).
 
@@ -166,9 +166,9 @@ chip must not change an input before the reference arrival below. Budgets
 count from the clock arrival at one register, which the hand-off SDC names
 with ``-reference_pin``. It is the register nearest the mean arrival over all
 registers of that clock, and it lies within 0.2 ps of that mean at every
-corner. In the run of 11978ff these are ``u_group_loader.in_ray[100]`` for
-``clk`` (360.5 ps at the slow corner, 224.1 ps at the fast corner) and
-``u_regs.write_data[3]`` for ``axi_clk`` (366.1 and 224.9 ps). Release 1.3
+corner. In release 1.4 these are ``u_group_loader.in_value[1][22]`` for
+``clk`` (360.5 ps at the slow corner, 224.2 ps at the fast corner) and
+``u_regs.write_data[3]`` for ``axi_clk`` (365.7 and 224.7 ps). Release 1.3
 counted from ``u_prism_path.u_culler.enter4[2][12]`` (389.1 and 239.7 ps)
 and ``u_regs.s_axi_rdata[8]`` (387.7 and 238.5 ps). The block's insertion
 delay is shorter by that much, and the chip's tree must balance the block
@@ -225,15 +225,15 @@ with the new tables above.
      - Typical (ps)
      - Fast (ps)
    * - ``clk``
-     - ``u_prism_path.u_walker.u_box.hhi1[18]$_DFFE_PP_/CLK``
-     - 390.7
-     - 292.6
-     - 237.5
+     - ``u_group_loader.in_value[1][22]$_DFFE_PP_/CLK``
+     - 360.5
+     - 273.1
+     - 224.2
    * - ``axi_clk``
-     - ``u_regs.write_data[6]$_DFFE_PP_/CLK``
-     - 380.4
-     - 286.1
-     - 232.8
+     - ``u_regs.write_data[3]$_DFFE_PP_/CLK``
+     - 365.7
+     - 275.5
+     - 224.7
 
 
 Resets
@@ -349,8 +349,8 @@ The static IR drop limit is 3% per rail, shared between the levels because
 their drops add. A tile may lose 1% from its M6 pins to its cells and the top
 2% from its M9 pins to the tile pins, the SRAMs and its own cells. Sign-off
 computes the drop at the typical corner (0.7 V) with the power of the
-testbench's workload run, 90.3 mW for the whole block. That is about
-143 mA, an estimate because it includes the SRAMs' assumed power.
+testbench's workload run, 89.3 mW for the whole block. That is about
+128 mA at 0.7 V, an estimate because it includes the SRAMs' assumed power.
 
 .. list-table:: Static IR drop (sign-off reports of ``dsc_tile`` and ``dsc_top``)
    :header-rows: 1
@@ -368,8 +368,8 @@ testbench's workload run, 90.3 mW for the whole block. That is about
      - every M6 pin shape
    * - top (estimate)
      - 2%
-     - 8.19 mV (1.17%)
-     - 6.39 mV (0.91%)
+     - 8.17 mV (1.17%)
+     - 6.38 mV (0.91%)
      - every M9 pin shape
 
 The top's worst point is at the low half of the pyramid store, an SRAM on the
@@ -398,17 +398,12 @@ views.
 Open items
 ==========
 
-The block is not signed off. In the run of 11978ff the tile gave SIGNOFF
-PASS and the top SIGNOFF FAIL. Its electrical check found two pins over
-their slew limit, the ``scan_en`` pins of tiles 0 and 4 at 0.3125 ns against
-0.2943 ns, at the slow corner in both modes. Commit aacfd7c sizes their
-drivers after global routing, and on that layout in a scratch copy the slack
-and electrical checks passed, but its views were not written and no whole
-sign-off was run on it. The top's one open item is the prism interval goal,
-which the output buffer's change does not touch. The workload run took 1.015
-cycles per prism into the culler against at most 1.0. It concerns the block's throughput only and changes no
-port rule or figure in these notes. The cause is recorded with the item in
-``signoff/pending``.
+The block is not signed off in full. In the release run of release 1.4 the
+tile gave SIGNOFF PASS and the top SIGNOFF OPEN, with every check passed
+but one open goal, the prism interval. The workload run took 1.015 cycles
+per prism into the culler against at most 1.0. It concerns the block's
+throughput only and changes no port rule or figure in these notes. The cause
+is recorded with the item in ``signoff/pending``.
 
 These were not run or rest on assumptions:
 

@@ -2,21 +2,22 @@
 Codroipo-DSC releases
 =====================
 
-Release 1.4, run of commit 11978ff (not released)
-=================================================
+Release 1.4
+===========
 
-Commit 11978ffad40d sizes the candidate output buffer to its use, one word
-behind the output register and two credits at two testers a tile, and lays
-the top out again on release 1.3's outline, pins and feeder regions. The
-tile does not change. The run record is ``runs/output_buffer.rst``. Its
-release run failed the top's sign-off, so release 1.3 stays the last
-release, and this section records the run.
+Release 1.4 is commit 76b5f7287f24. It sizes the candidate output buffer to
+its use, one word behind the output register and two credits at two testers
+a tile, and lays the top out again on release 1.3's outline, pins and feeder
+regions. The tile does not change. The run record is
+``runs/output_buffer.rst``, with the runs that decided the layout and
+release 1.3 beside release 1.4.
 
-One ``make signoff`` from a clean checkout with ``build/`` empty took
-7,723 s on 8 threads with version 1.6d of the sign-off command, alongside
-scratch layout runs and a run of the CI steps. Steps: 18 passed, 0 open,
-1 failed. The README's results, ``runs/signoff.csv`` and the excerpts in
-``runs/`` come from that run.
+One ``make signoff`` from a clean checkout with ``build/`` empty took 4,446 s
+on 8 threads with version 1.6d of the sign-off command, alone on the machine.
+It rebuilt both levels, signed off both and ran the project's checks on the
+final netlists. Steps: 20 passed, 1 open, 0 failed. The README's results,
+``runs/signoff.csv`` and the excerpts in ``runs/`` come from that run. Later
+commits add only documents, records, pictures and a reporting script.
 
 .. list-table::
    :header-rows: 1
@@ -24,29 +25,34 @@ scratch layout runs and a run of the CI steps. Steps: 18 passed, 0 open,
 
    * - Level
      - Verdict
-     - Failed or open items
+     - Open items
    * - ``dsc_tile``
      - SIGNOFF PASS
      - none
    * - ``dsc_top``
-     - SIGNOFF FAIL
-     - electrical: the ``scan_en`` pins of tiles 0 and 4 at 0.3125 ns of
-       slew against their 0.2943 ns limit, at SS in both modes. Open: the
-       prism interval goal, 1.015 against at most 1.0, unchanged. The other
-       28 checks passed, and the planted wrong event was caught.
+     - SIGNOFF OPEN
+     - the prism interval goal, 1.015 against at most 1.0, unchanged,
+       listed in ``signoff/pending`` with its causes. The other 29 checks
+       passed, among them the electrical check, and the planted wrong event
+       of the refused-cycle counter was caught.
 
-Commit aacfd7c sizes up the drivers of the tiles' ``scan_en`` pins after
-global routing. In a scratch run its layout passed the slack, electrical,
-DRC, LVS, routing and placement checks. It has had no whole
-``make signoff``, and no views were written from it.
+The other 20 steps passed, among them the output bound checker in all 12
+top-level runs with every port transfer equal to release 1.3's, the
+zero-spare test, the idle gate check, each of these failing on its bad
+copy of the RTL, the stall hold from edge 4, the floorplan check on the
+placed and the routed top, flat timing (55.0 ps of skew at SS, over the aim
+of 38.5 ps, and 31.1 ps at FF) and idle power (8.86% of the top's own cells,
+5.53% of the whole). The top signs off at +58.7 ps of setup (SS) and
++12.2 ps of hold (FF), against release 1.3's +54.6 and +11.1 ps.
 
-The other 18 steps passed, among them the output bound checker in all 12
-top-level runs with every port transfer equal to release 1.3's, the floorplan
-check on the placed and the routed top, flat timing (55.3 ps of skew at SS,
-over the aim of 38.5 ps, and 31.0 ps at FF) and idle power (8.85% of the
-top's own cells, 5.53% of the whole). The top signs off at +58.1 ps of
-setup (SS) and +12.4 ps of hold (FF), against release 1.3's +54.6 and
-+11.1 ps.
+The first release run of this change, on commit 11978ff, failed the top's
+electrical check: buffers of the scan enable tree drove the ``scan_en`` pins
+of tiles 0 and 4 at 0.3125 ns of slew against their 0.2943 ns limit. Commit
+aacfd7c sizes up the drivers of the tiles' ``scan_en`` pins after global
+routing, and the release run of 76b5f72 passed that check. A first run of
+76b5f72 was cut off by a shutdown of its machine during the project's
+checks, after the sign-off of both levels had given the same verdicts and
+figures; release 1.4 rests on the run described here alone.
 
 Views that changed with the layout
 ----------------------------------
@@ -62,22 +68,22 @@ the header dates. These change with the new layout.
 
    * - View
      - Release 1.3
-     - Run of 11978ff
+     - Release 1.4
    * - insertion delay at 20 ps transition, slow (``dsc_top_slow.lib``)
      - 354.3 to 410.0 ps
-     - 321.1 to 386.2 ps
+     - 321.2 to 386.0 ps
    * - typical
      - 267.1 to 317.0 ps
-     - 247.2 to 292.0 ps
+     - 247.0 to 291.8 ps
    * - fast
      - 216.3 to 263.4 ps
-     - 200.6 to 241.1 ps
+     - 200.2 to 241.1 ps
    * - reference register of ``clk`` in the hand-off SDC
      - ``u_prism_path.u_culler.enter4[2][12]``, 389.1 ps at slow
-     - ``u_group_loader.in_ray[100]``, 360.5 ps at slow
+     - ``u_group_loader.in_value[1][22]``, 360.5 ps at slow
    * - reference register of ``axi_clk``
      - ``u_regs.s_axi_rdata[8]``, 387.7 ps at slow
-     - ``u_regs.write_data[3]``, 366.1 ps at slow
+     - ``u_regs.write_data[3]``, 365.7 ps at slow
    * - top's chains 16 to 19, flops (``scan_out``)
      - 2,224 (not inverted), 2,225, 2,225, 2,225 (inverted)
      - 2,149, 2,149, 2,149 (inverted), 2,150 (not inverted)
@@ -85,6 +91,8 @@ the header dates. These change with the new layout.
      - 8,900
      - 8,598
 
+The top's chains are stitched again by location, so test patterns made for
+release 1.3 do not fit chains 16 to 19. The tiles' 16 chains are unchanged.
 The block's 20 chains hold 43,885 flops, and a full load takes 2,206 shift
 cycles, 22.06 us at 100 MHz.
 
@@ -92,16 +100,21 @@ cycles, 22.06 us at 100 MHz.
 read-back checks, the abstract check finding all 513 pins of the top equal
 to the pin table. The manifest lists ``runs/signoff.csv`` as uncommitted,
 because the run records its figures there and the file was committed
-afterwards. Its manifest::
+afterwards, and four untracked files, the logs and markers of the run
+itself, which were written into the checkout's top folder. Its manifest::
 
-   commit 11978ffad40dff2375b520e6357fb02f5c29896c
-   work tree with 1 uncommitted changes:
+   commit 76b5f7287f24fc74aa743b0fbaa043f2918d6b06
+   work tree with 5 uncommitted changes:
       M runs/signoff.csv
-   written 2026-12-24T15:31:34+00:00
+     ?? handoff.log
+     ?? signoff.done
+     ?? signoff.log
+     ?? signoff.start
+   written 2026-12-24T21:05:39+00:00
 
    sha256                                                                  bytes  file
    02797b489750fa9f1c87f11e0c0e6537a9b54ed07d536ccdb3ab76eabe52a1e1        78190  dsc_tile.func.sdc
-   6f794cff5737867531d08b2fe201ec59391cf25c86e6b43542ab995847d24051     27109316  dsc_tile.gds
+   1b1036cee676ded93baa5de1472ec231694bc8f206abb9b2bfc40d906a3315ce     27109316  dsc_tile.gds
    c743bb087b93bce2a6aba510994bfd49d081932a05949854d11bd30b090462e0        25892  dsc_tile.lef
    476d4b3eb59e93c0899c1fbc11833096fa13fef5f296cc4107db9d374a8666c2        78348  dsc_tile.shift.sdc
    f1ea8bf798da453fe866cade9db3041dc5ff73f3a87ca8f3adc1f70ace39726c      2739742  dsc_tile.v
@@ -111,17 +124,17 @@ afterwards. Its manifest::
    5cd0d466d4005b64222ee15e8107d584e99bb2344b0d85237e52b10f45203b97     19578913  dsc_tile_slow.spef
    3928036a5aae8677066cab8ac3969e9147569cf480c3017451d73f055b87ed08       414820  dsc_tile_typical.lib
    8d10764ba3cdd5b1c484895b4f74b682157a6a70f75fe1f52384c3f03433497c     19578909  dsc_tile_typical.spef
-   e42777993424b97f71738a582e172e3ac8679739ad7d4472370e7ba1e27996c0       224772  dsc_top.func.sdc
-   b7a7b79acbc47b8ff2a3ca0d2848abf8b514ca610b1352496f786f60505087d9     93865890  dsc_top.gds  (the six SRAM cells are empty, since the kit has no SRAM layout)
+   5987cf07d8ac72251a54deac17696a30162e9d250ed23ace8148a3a6e576236f       227992  dsc_top.func.sdc
+   c3ce3342d45815b65f3b5c44d4dab9c4fdc5e741dd84575e8f6a6eeed7360c83     93885472  dsc_top.gds  (the six SRAM cells are empty, since the kit has no SRAM layout)
    4b8684cf059c110bd7a1c9444ab0003fb029e87774e8ad06de9995737c71c4dd        81206  dsc_top.lef
-   d38a90cb28f69086909ab748e50bf421f96ec489db1b5553a84ec4770e211ea4       225593  dsc_top.shift.sdc
-   95d485863b864a148bb872484b500cc3f338822aadaed80d6aff4850669ae9f2      5548839  dsc_top.v
-   1d1623c863c46f897538d443162fd650cede5046493ade328fcc2f9b6c918103      1319049  dsc_top_fast.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
-   e63653b67813c126c31f09ff2d3951b4a3622ed4c874b54b6c86c8c2fd649283     61274911  dsc_top_fast.spef
-   0ef8a9b8e4976b10451dfba5cc570f60cab95bb398832d3a1feeff6f36c261f9      1332932  dsc_top_slow.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
-   daa64a57d6bbc3c91080e82082d5d88687e85e106706f5e42bfe71dd9310dc37     61274911  dsc_top_slow.spef
-   ea8fc47d7e98679c0883b619fcf8816a303d8dd1965dca468f2e391a641971eb      1317900  dsc_top_typical.lib
-   9d6cd5a47ecc3b5b02b908372b717a886f1108ef310c51c9a16ef9e5548244d9     61274914  dsc_top_typical.spef
+   b47cf3aa96d7d49f5dbf602f81002e3cd9a06323657e35faa50b3ee2b88bee74       228821  dsc_top.shift.sdc
+   263c4c07f5a83dbaac5f0e89f6ae43e615d1e70bada9e817ed5b41a07ebc9c69      5548845  dsc_top.v
+   a10642551aeb9f1f3f0212c710156791e5e1a23d2740b63367d5a7f6188b0ae7      1316113  dsc_top_fast.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
+   f4e68046ebd79d0d3ab6f532143cdd09e7a341a908acdab70b89a753f944a00a     61248877  dsc_top_fast.spef
+   304919dbebf1831b4ba10919fc289139aa30c4002094b14e1f4d22f0a178f489      1331708  dsc_top_slow.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
+   1312a07694ea8466f49bca8eec6e4e1170642537c8c25b693684cd49c0942622     61248879  dsc_top_slow.spef
+   ed814535a344490e98e2c6dc1f28f5eec5e7dc0700e8a9386a7eee6991e6f6f1      1316183  dsc_top_typical.lib
+   99347cf8d655fd4aa11276b7d65cfae1b2255c0d2bf66427c237fcb3d5dd19e6     61248881  dsc_top_typical.spef
 
 Release 1.3
 ===========
