@@ -23,44 +23,39 @@ nets. The feeders stand in regions of the west strip in the order of the data
 flow (specification, Floorplan, Feeder regions). The routed metal of the top
 and of one tile is in `doc/images/dsc_top_routed.png` and
 `doc/images/dsc_tile_routed.png` (`flow/picture_layout.py`). All three come
-from the run of commit 11978ff.
+from the run of commit 76b5f72.
 
-**Status.** Release 1.3 is commit 574b471 (`doc/release.rst`), the last
-release whose run gave SIGNOFF OPEN for the top. The work after it sizes the
-candidate output buffer to its use, one word behind the output register and
-two credits, and lays the top out again on release 1.3's floorplan and pins
-(`runs/output_buffer.rst`). One `make signoff` on a clean checkout of commit
-11978ff with `build/` empty gave SIGNOFF PASS for `dsc_tile` and SIGNOFF
-FAIL for `dsc_top`. The top's one failed check is electrical, where two
-buffers of the scan enable tree drove the `scan_en` pins of tiles 0 and 4 at
-0.3125 ns against their 0.2943 ns limit. Its one open item is the prism
-interval goal (1.015 cycles against at most 1.0), listed in
-`signoff/pending`, and its other 28 checks passed. Commit aacfd7c sizes those
-drivers after global routing. On that layout in a scratch copy the
-sign-off command's slack and electrical checks passed (setup +58.7 ps, hold
-+12.2 ps), but no `make signoff` was run on it, so the release of this
-change is still to be made. Every project check passed on the final
-netlists of the run of 11978ff, and CI's steps passed on clean clones of
-the same commit (31.0 minutes beside the release run) and of 76a24d5, the
-last commit before the records (27.3 minutes beside a scratch sign-off
-run). The design is
-therefore not signed off.
+**Status.** Release 1.4 is commit 76b5f72 (`doc/release.rst`). It sizes
+the candidate output buffer to its use, one word behind the output register
+and two credits, and lays the top out again on release 1.3's floorplan and
+pins (`runs/output_buffer.rst`). One `make signoff` on a clean checkout of
+commit 76b5f72 with `build/` empty gave SIGNOFF PASS for `dsc_tile` and
+SIGNOFF OPEN for `dsc_top`. The top's one open item is the prism interval
+goal (1.015 cycles against at most 1.0), listed in `signoff/pending`, and its
+other 29 checks passed. Every project check passed on the final netlists, and
+`make handoff` wrote every view from the same build. The first release run of
+this change, on commit 11978ff, had failed the top's electrical check on the
+`scan_en` pins of two tiles, which commit aacfd7c mends. CI's steps passed on
+clean clones of 76b5f72 (22 passed, 27.6 minutes beside another sign-off
+run) and of 9517481, the last commit before the release records (22 passed,
+15.6 minutes with nothing else running). The design is therefore not signed
+off while the prism interval goal stays open.
 
 ## Targets and results
 
 Every figure below comes from the run of `make signoff` on a clean checkout
-of commit 11978ff, which recorded the sign-off figures in `runs/signoff.csv`.
+of commit 76b5f72, which recorded the sign-off figures in `runs/signoff.csv`.
 Excerpts of its report are in `runs/signoff_dsc_tile.txt` and
 `runs/signoff_dsc_top.txt`, and `runs/output_buffer.rst` sets the top beside
 release 1.3's.
 
 | Target | Specification | Tile | Top | From |
 |---|---|---|---|---|
-| Setup slack, SS, extracted, 5% OCV | at least 0 at 941 ps | +6.2 ps | +58.1 ps (release 1.3: +54.6 ps) | sign-off |
-| Hold slack, worst corner and mode | at least 0 | +10.7 ps (FF) | +12.4 ps (FF, both modes) | sign-off |
+| Setup slack, SS, extracted, 5% OCV | at least 0 at 941 ps | +6.2 ps | +58.7 ps (release 1.3: +54.6 ps) | sign-off |
+| Hold slack, worst corner and mode | at least 0 | +10.7 ps (FF) | +12.2 ps (FF, both modes) | sign-off |
 | Scan shift at 100 MHz | met | setup +7.04 ns | setup +6.74 ns | sign-off, shift mode |
-| Clock skew across the hierarchy | at most 100 ps | | 55.3 ps (SS) and 31.0 ps (FF) over every register of both levels | flat timing check |
-| Flat timing (both levels together) | no negative slack | | setup +27.4 ps (SS), hold +11.2 ps (FF) | flat timing check |
+| Clock skew across the hierarchy | at most 100 ps | | 55.0 ps (SS) and 31.1 ps (FF) over every register of both levels | flat timing check |
+| Flat timing (both levels together) | no negative slack | | setup +27.4 ps (SS), hold +10.5 ps (FF) | flat timing check |
 | Static IR drop, fed over the M9 pins | 1% tile, 2% top | 0.18% | 1.17% | sign-off |
 | Cells (limit) | 21,000 (42,000) and 17,000 (34,000) | 19,410 synthesized, 21,426 placed | 29,099 synthesized, 46,830 placed (218,238 with the tiles) | sign-off |
 | Die (limit of the frozen outline) | tile at most 6,810 um2, top at most 90,100 um2 | 6,808 um2 (82.40 x 82.62 um) | 90,093 um2 (446.09 x 201.96 um) | sign-off |
@@ -69,13 +64,13 @@ release 1.3's.
 | SLVT cells | at most 25% per level | 0% | 0% | SLVT check |
 | Cells of the don't-use list | none but the listed exceptions | 0 refused | 0 refused | don't-use count on the final netlists |
 | Flops behind clock gates | at least 90% | 99.95% (4,409 of 4,411) | 99.48% (8,553 of 8,598) | gated-flop check |
-| Idle power | at most 15% of full load | 4.43% in the eight tiles | 8.85% in the top's own cells, 5.53% for the whole | idle-power check over the whole windows, extracted parasitics, two start-state seeds (`runs/idle_power.rst`) |
+| Idle power | at most 15% of full load | 4.43% in the eight tiles | 8.86% in the top's own cells, 5.53% for the whole | idle-power check over the whole windows, extracted parasitics, two start-state seeds (`runs/idle_power.rst`) |
 | Prism rate into the culler | one per cycle (figure at most 1.0) | | 1.015 (open), as in release 1.3 | testbench workload run (`runs/prism_interval.rst`) |
 | Survivor interval | at most 8 cycles | | 4.041, as in release 1.3 | testbench survivors run |
 | Stall hold | every pipeline register holds within 4 cycles | held from edge 4 (107 registers in each of the 8 tiles) | held from edge 4 in stall_toggle and stall_phase (239 registers of the top followed), nothing moved in the idle run with `cand_ready` falling | stall-hold check on the final netlists (`runs/stall_hold.rst`) |
 | Four-state reset | no control output unknown after reset | | passes | four-state reset check |
 | Scan chains | every chain shifts | 2 chains of 2,205 or 2,206 | 4 own chains of 2,149, 2,149, 2,149 and 2,150 (the first three inverting), and the 16 tile chains through the top | scan shift check |
-| Slew, capacitance and fanout | within the Liberty and SDC limits | met | 2 pins over: `scan_en` of tiles 0 and 4 at 0.3125 ns against 0.2943 ns (fixed in commit aacfd7c, not yet in a whole run) | sign-off, electrical |
+| Slew, capacitance and fanout | within the Liberty and SDC limits | met | met (the first release run, of 11978ff, had 2 pins over at the tiles' `scan_en`) | sign-off, electrical |
 | DRC, LVS | clean | 0, pass | 0, pass | sign-off |
 
 The static IR drop is fed over every M9 pin shape, as the GPU's grid feeds the
@@ -120,7 +115,7 @@ reset, stall hold, SLVT share, gated flops, scan shift, flat timing and skew
 per corner, idle power, floorplan rules on the placed and the routed levels,
 the top's hold buffers by clock pair, and the count of don't-use cells). A
 level whose verdict is SIGNOFF OPEN, with its misses in `signoff/pending`, is
-counted as open. It runs outside CI and took 7,723 s on 8 threads in the run of 11978ff, beside scratch layout runs and a run of the CI steps. `make handoff` writes the hand-off views
+counted as open. It runs outside CI and took 4,446 s on 8 threads in the release run of 76b5f72, alone on a 15-core machine. `make handoff` writes the hand-off views
 of both levels into `build/handoff/`: GDS, LEF, netlist, Liberty and SPEF at
 the slow, typical and fast corners, and an SDC for each mode with the port
 budgets as numbers. It reads each LEF back, checks its pin edges and supply
@@ -181,8 +176,9 @@ busy in 96% of the window.
 
 Mutants that the top-level testbench does not catch, each with the reason
 that no test at the ports reaches it, as far as we could find. The sign-off
-run of the top in the run of 11978ff drew the output buffer's logic again and
-left seven survivors. Six are release 1.3's, and the mutant on bit 1 of the
+run of the top in the release run of 76b5f72 drew the output buffer's logic
+again and left seven survivors, the same as in the first release run of
+11978ff. Six are release 1.3's, and the mutant on bit 1 of the
 returned credit count is gone with the narrower count:
 
 | Level | Mutant | Why the top-level testbench does not see it |
@@ -194,24 +190,22 @@ returned credit count is gone with the narrower count:
 
 Other weaknesses that we know of:
 
-- The run of 11978ff failed the top's electrical check on two pins. A
-  BUFx2 of the scan enable tree drove the `scan_en` pins of tiles 0 and 4
-  at 0.3125 ns against their 0.2943 ns limit, because the flow repairs
-  `scan_en` only at placement and its later repairs leave it alone under the
-  functional case analysis. Commit aacfd7c sizes the drivers of the tiles'
-  `scan_en` pins after global routing. In a scratch run of that layout the
-  slack, electrical, placement, routing, LVS and DRC checks passed, and the
-  rest of sign-off was not run on it (`runs/output_buffer.rst`, run 68).
 - The top's synthesized netlist fell by 644 cells and 140.2 um2 against the
   derived 500 cells and 124.2 um2, so the target of the derived fall within
   10% is missed. The candidate output itself fell by 501 cells and
   124.2 um2. The rest came from the flat synthesis of the unchanged prism
   path, which came out 120 cells smaller.
-- Flat skew at SS is 55.3 ps against the aim of 38.5 ps (release 1.3:
-  36.8 ps), within the 100 ps limit. The earliest register is
-  `u_control.run`, the stall tree's r2 register, at 340.6 ps, against
-  395.9 ps for the latest. The fast corner reads 31.0 ps. The cause was not
-  looked into further.
+- Flat skew at SS is 55.0 ps against the aim of 38.5 ps (release 1.3:
+  36.8 ps), within the 100 ps limit; the fast corner reads 31.1 ps. The
+  earliest registers of the top are on the ungated clock of the stall and
+  credit path: `u_control.run`, at 340.7 ps without derating, shares one
+  leaf buffer with four others, and `u_control.core_rst` and
+  `u_cand_output.rst2` have a leaf buffer each. The latest,
+  `u_tile_bus.data_q[69]` at 395.7 ps, is behind the tile bus's clock gate.
+  The clock tree builder, bounded at 30 ps of skew per tree, balances these
+  few ungated branches against the gated ones only coarsely. This was read
+  from the flat timing check and the routed database of the release run; no
+  layout change for it was tried.
 - Placement moves the top's setup slack by up to 60 ps between runs of the
   same floorplan, with the worst path in a different unit each time (runs 59
   to 65), so the flow's repair aims at 45 ps of setup and keeps 16 ps of
@@ -226,6 +220,9 @@ Other weaknesses that we know of:
   the zero-spare case A's credit is back one edge before it is needed, so a
   credit return one edge slower would still work and only the directed
   test, which checks the edges exactly, would fail.
+- The top datapath's unit testbench (`tb/unit/top_datapath_tb.sv`) left
+  the testbench lock for the output buffer's change and is not locked
+  again; the lock step covers the other files of `tb/` only.
 - The flow repairs hold with the slow and fast corners loaded in one
   session. On release 1.1's top the layout tool gave the divided clock the
   same fast-corner latency as a session of one corner, and the two sessions
