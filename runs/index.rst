@@ -803,3 +803,36 @@ bus, with the in-flight bound of the specification as the reason (record
      - 0
      - 21,426 / 3,707.4 (tile), 46,830 / 7,260.7 (top)
      - Output buffer sized to its use (tile SIGNOFF PASS, top SIGNOFF OPEN on the prism interval only)
+   * - 71
+     - top
+     - release run's build, the repairs without their last step
+     - sign-off slack
+     - +55.1
+     - 0
+     - +13.3
+     - 3
+     - \-
+     - \-
+     - Output buffer sized to its use (flat skew 39.7 ps at SS; scratch, not released)
+   * - 72
+     - top
+     - release run's build, the clock tree kept through the repair after global routing
+     - sign-off slack
+     - +57.3
+     - 0
+     - +11.8
+     - 3
+     - \-
+     - \-
+     - Output buffer sized to its use (flat skew 41.2 ps at SS; scratch, not released)
+   * - 73, 74
+     - top
+     - run 72 with the tree builder's skew limit at 24 and 20 ps
+     - sign-off slack
+     - +57.3
+     - 0
+     - +11.8
+     - 3
+     - \-
+     - \-
+     - Output buffer sized to its use (netlist equal to run 72's)

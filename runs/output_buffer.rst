@@ -618,10 +618,8 @@ buffer ``clkbuf_leaf_28_clk`` (BUFx8) with four other loads, and
 ``u_control.core_rst`` and ``u_cand_output.rst2`` on leaf buffers of one
 load each (``clkbuf_leaf_30_clk``, ``clkbuf_leaf_29_clk``). The latest
 register, ``u_tile_bus.data_q[69]``, is behind the tile bus's clock gate on
-``clkbuf_0__09513_``. The clock tree builder, bounded at 30 ps of skew per
-tree, balances these few ungated branches against the gated ones only
-coarsely. The arrivals of the other registers were not listed in this run.
-No layout change for it was tried in this job.
+``clkbuf_0__09513_``. The scratch runs below trace these early branches to
+the repair after global routing.
 
 The sign-off figures of the top, release 1.3 against the release run.
 Release 1.3's build folder was not kept, so its column is read back from the
@@ -770,6 +768,62 @@ table above:
      - 36.1
      - 31.1
 
+Flat skew after the release run
+-------------------------------
+
+The top's register clock arrivals at SS, nominal and without derates, were
+read in the layout tool from the release run's databases, with the wires
+estimated from placement on each (a scratch session, not a committed
+script). After the clock tree stage (``4_cts.odb``) they spread 29.2 ps,
+from 388.4 to 417.6 ps, with ``u_control.run`` at 395.5 ps. After global
+routing (``5_1_grt.odb``) ``u_control.run`` arrived at 373.8 ps and the
+spread was 51.0 ps, as in the final database. The routed extraction of the
+final database gives 340.7 ps for it and lists 15 registers of the top below
+357.2 ps, which a spread of 38.5 ps from the latest, 395.7 ps, would need:
+``u_control.run``, the four credit registers, ``run3``, ``core_rst``,
+``rst2``, ``pending``, ``buf_used``, ``run_mid``, ``run_east``,
+``out_valid`` and the two ``popped`` bits, on seven leaf nets. The repair
+after global routing reports the change in its last step::
+
+    [INFO RSZ-9941] For it, 0 registers changed their clock net, 5 clock cells their size, and 1 were added. The span of latencies grew by 0.0 ps.
+
+By the repair's own estimate the span did not grow, but over the routed
+wires the branch of the stall tree's register came 21.7 ps earlier. Four
+scratch runs from the release run's build, each judged by the flat timing
+check at SS and FF and by ``signoff run --only slack,electrical``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 55
+
+   * - Run
+     - Change
+     - Result
+   * - 71
+     - the repairs of the top without their last step (``SKIP_LAST_GASP``)
+     - 3 edges. Flat skew 39.7 ps at SS (``u_cand_output.buf_used`` at
+       353.9 ps to ``u_tile_bus.data_q[81]`` at 393.6 ps), 29.3 ps at FF.
+       Setup +55.1 ps, hold +13.3 ps, electrical passed. The repair after
+       the clock tree changed too, so the whole layout from there differs.
+   * - 72
+     - the standing tree kept through the repair after global routing
+       (``clock_tree_synthesis -keep_tree`` before it)
+     - 3 edges. The last step no longer touched the tree. Flat skew
+       41.2 ps at SS (``buf_used`` at 355.6 ps to ``data_q[69]`` at
+       396.8 ps), 29.6 ps at FF. Setup +57.3 ps, hold +11.8 ps, electrical
+       passed.
+   * - 73, 74
+     - run 72 with the tree builder's skew limit at 24 and at 20 ps
+     - the builder reported the same tree of 29.2 ps, which it said passes
+       either limit, and the netlist equals run 72's
+   
+Keeping the tree out of the last repair step takes the SS skew from 55.0 to
+41.2 ps. The rest comes from the output buffer's and the stall tree's leaf
+nets at the east end, about 3 ps earlier than the aim allows, which the tree
+builder leaves so at any of the limits tried. Neither change is in the
+release, whose layout stays run 68's; the next layout of the top should take
+run 72's change and balance those leaf nets.
+
 Targets of the change
 ---------------------
 
@@ -808,8 +862,10 @@ Measured on the release run of 76b5f72, against release 1.3.
      - met
    * - flat skew within 38.5 ps (SS) and 40.3 ps (FF)
      - 55.0 ps, 31.1 ps
-     - missed at SS; the stall and credit path's ungated registers sit on
-       early leaf buffers (Release run, above), and no fix was tried
+     - missed at SS; the repair after global routing resized the clock
+       tree and made the stall and credit path's leaf nets early. Keeping
+       the tree through it gave 41.2 ps in scratch run 72, not in the
+       release
    * - IR drop no worse than 1.17%
      - 1.167%
      - met

@@ -198,14 +198,17 @@ Other weaknesses that we know of:
 - Flat skew at SS is 55.0 ps against the aim of 38.5 ps (release 1.3:
   36.8 ps), within the 100 ps limit; the fast corner reads 31.1 ps. The
   earliest registers of the top are on the ungated clock of the stall and
-  credit path: `u_control.run`, at 340.7 ps without derating, shares one
-  leaf buffer with four others, and `u_control.core_rst` and
-  `u_cand_output.rst2` have a leaf buffer each. The latest,
-  `u_tile_bus.data_q[69]` at 395.7 ps, is behind the tile bus's clock gate.
-  The clock tree builder, bounded at 30 ps of skew per tree, balances these
-  few ungated branches against the gated ones only coarsely. This was read
-  from the flat timing check and the routed database of the release run; no
-  layout change for it was tried.
+  credit path: `u_control.run` at 340.7 ps without derating, against
+  395.7 ps for `u_tile_bus.data_q[69]` behind the tile bus's clock gate.
+  After the clock tree stage the top's registers spread 29.2 ps; the last
+  step of the repair after global routing resized five clock buffers and
+  added one, which by its own estimate kept the span, but made the branch
+  of `u_control.run` 21.7 ps earlier. In scratch runs from the release
+  build, keeping the tree through that repair gave 41.2 ps at SS (setup
+  +57.3 ps, hold +11.8 ps) and leaving out the last step gave 39.7 ps; the
+  rest lies in the leaf nets of the output buffer and the stall tree at the
+  east end. Neither change is in the release (`runs/output_buffer.rst`,
+  Flat skew after the release run).
 - Placement moves the top's setup slack by up to 60 ps between runs of the
   same floorplan, with the worst path in a different unit each time (runs 59
   to 65), so the flow's repair aims at 45 ps of setup and keeps 16 ps of
