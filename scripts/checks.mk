@@ -52,7 +52,9 @@ check-dont-use-placed: | $(TILE_PLACE_STAMP)
 
 # idle power of the top and its tiles, both activities simulated on the same final netlists
 # The netlists and parasitics default to the last layout run of each level.
+# POWER_ACTIVITY_DIR takes the activity files of another build, which is only read.
 POWER_DIR ?= build/power
+POWER_ACTIVITY_DIR ?= $(POWER_DIR)
 POWER_TOP_NETLIST ?= $(or $(TOP_NETLIST),build/flow/dsc_top/final/dsc_top.v)
 POWER_TILE_NETLIST ?= $(or $(TILE_NETLIST),build/flow/dsc_tile/final/dsc_tile.v)
 POWER_TOP_SPEF ?= build/flow/dsc_top/final/dsc_top.spef
@@ -74,7 +76,7 @@ POWER_REPORTS = $(foreach seed,$(POWER_SEEDS),$(foreach test,workload idle,$(POW
 # power of one test and seed, such as build/power/seed2/workload.rpt
 .PRECIOUS: $(POWER_DIR)/%.saif
 
-$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif $(POWER_TOP_SPEF) $(POWER_TILE_SPEF) $(POWER_SDC) scripts/power_report.tcl
+$(POWER_DIR)/%.rpt: $(POWER_ACTIVITY_DIR)/%.saif $(POWER_TOP_SPEF) $(POWER_TILE_SPEF) $(POWER_SDC) scripts/power_report.tcl
 	rm -f $@ $(@:.rpt=.groups)
 	POWER_LIBS="$(POWER_LIBS)" POWER_TOP_NETLIST=$(POWER_TOP_NETLIST) POWER_TILE_NETLIST=$(POWER_TILE_NETLIST) \
 	  POWER_TOP_SPEF=$(POWER_TOP_SPEF) POWER_TILE_SPEF=$(POWER_TILE_SPEF) POWER_TOP=$(POWER_TOP) POWER_SDC=$(POWER_SDC) \
