@@ -18,6 +18,17 @@ GATED = re.compile(r"^(\S+): (\d+) of (\d+) flip-flops behind a clock gate")
 STANDARD = {"Sequential", "Combinational", "Clock"}
 EXCLUDED = {"Macro", "Pad"}
 LEVELS = {"tile": "tiles", "top": "top"}
+PARTS = {
+    "synthesized_gate": "synthesized gates",
+    "unit_gate": "unit and root gates",
+    "tree_synthesized": "tree behind a synthesized gate",
+    "tree_unit": "tree behind a unit or root gate only",
+    "tree_free": "tree on the free clock",
+    "register": "registers",
+    "hold_buffer": "hold buffers",
+    "logic": "other logic",
+}
+KINDS = set(PARTS) | {"macro"}
 
 
 def fail(message):
@@ -93,19 +104,33 @@ def power_report(path):
     return {"inputs": inputs, "standard": standard, "pins": pins, "groups": groups}
 
 
-def level_power(path, standard):
-    """Standard-cell power of the top's own cells and of the tiles, from the per-cell groups."""
+def group_table(path):
+    """Cells and power (internal, switching, leakage, total) of each group and part of one group report."""
     lines = read_lines(path, "group report")
     if not lines or lines[0].split()[:3] != ["group", "kind", "cells"]:
         fail(f"{path}: no group header")
-    levels = {name: 0.0 for name in LEVELS}
+    table = {}
     for number, line in enumerate(lines[1:], 2):
         match = GROUP_ROW.match(line.strip())
         if not match:
             fail(f"{path}:{number}: unparsed line: {line}")
         group, kind = match.group(1), match.group(2)
-        if group in levels and kind != "macro":
-            levels[group] += float(match.group(7))
+        if kind not in KINDS:
+            fail(f"{path}:{number}: unknown part {kind}")
+        if kind in table.get(group, {}):
+            fail(f"{path}:{number}: a second row of {group} {kind}")
+        table.setdefault(group, {})[kind] = (int(match.group(3)), *(float(match.group(n)) for n in range(4, 8)))
+    for level in LEVELS:
+        missing = KINDS - set(table.get(level, {}))
+        if missing:
+            fail(f"{path}: {level} lacks the parts {', '.join(sorted(missing))}")
+    return table
+
+
+def level_power(path, standard):
+    """Standard-cell power of the top's own cells and of the tiles, from the per-cell groups."""
+    table = group_table(path)
+    levels = {level: sum(row[4] for kind, row in table[level].items() if kind != "macro") for level in LEVELS}
     if not all(levels.values()):
         fail(f"{path}: no standard cells counted for {[name for name, value in levels.items() if not value]}")
     whole = sum(levels.values())

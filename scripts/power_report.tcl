@@ -43,6 +43,177 @@ if {$core_period <= 0 || abs($axi_period - 2 * $core_period) > 0.001 * $core_per
   exit 1
 }
 
+# clock network
+# Every leaf cell is given a role from its Liberty cell, and the clock network
+# is traced forward from the clock ports through buffers, inverters and the
+# gates' CLK to GCLK arcs. Net names play no part.
+proc cell_role {cell} {
+  set master [get_property $cell ref_name]
+  if {![dict exists $::roles $master]} {
+    set library_cell [get_lib_cells -of_objects $cell]
+    set clock_pins {}
+    foreach library_pin [get_lib_pins -of_objects $library_cell] {
+      if {[get_property $library_pin is_clock]} {
+        lappend clock_pins [get_property $library_pin name]
+      }
+    }
+    if {[get_property $library_cell is_clock_gate]} {
+      set role gate
+    } elseif {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+      set role buffer
+    } elseif {[get_property $library_cell is_memory]} {
+      set role macro
+    } elseif {[get_property $library_cell is_sequential]} {
+      set role register
+    } else {
+      set role logic
+    }
+    dict set ::roles $master [list $role $clock_pins]
+  }
+  return [dict get $::roles $master]
+}
+
+proc output_net {cell} {
+  return [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+
+# Where an untraced clock pin gets its signal, back through buffers and inverters
+proc clock_source {pin} {
+  for {set step 0} {$step < 64} {incr step} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      return "[get_full_name $pin] is not connected"
+    }
+    set drivers [sta::net_driver_pins $net]
+    if {[llength $drivers] == 0} {
+      return "net [get_full_name $net] has no driver"
+    } elseif {[llength $drivers] > 1} {
+      return "net [get_full_name $net] has [llength $drivers] drivers"
+    }
+    set driver [lindex $drivers 0]
+    if {[get_property $driver is_port]} {
+      return "port [get_full_name $driver] has no clock"
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[lindex [cell_role $cell] 0] ne "buffer"} {
+      return "[get_full_name $pin] is driven by [get_full_name $cell] ([get_property $cell ref_name])"
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return "[get_full_name $pin] is behind more than 64 buffers"
+}
+
+set roles [dict create]
+set roots {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source is_port] && [lsearch -exact $roots [get_full_name $source]] < 0} {
+      lappend roots [get_full_name $source]
+    }
+  }
+}
+if {[llength $roots] == 0} {
+  puts "ERROR: no clock is defined on a port"
+  exit 1
+}
+
+# Each cell on the network is reached once, from the driver of its clock
+# input. The context is the strongest gate between the cell and its root:
+# free, unit (a unit or root gate of the RTL's wrapper) or synthesized.
+set clock_class [dict create]
+set clock_pins [dict create]
+set stray {}
+set queue {}
+foreach root $roots {
+  lappend queue [list [get_nets -of_objects [get_ports $root]] free]
+}
+for {set index 0} {$index < [llength $queue]} {incr index} {
+  lassign [lindex $queue $index] net context
+  foreach pin [sta::net_load_pins $net] {
+    if {[get_property $pin is_port]} {
+      lappend stray "output port [get_full_name $pin]"
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    lassign [cell_role $cell] role clock_pin_names
+    set on_clock_pin [expr {[get_property $pin lib_pin_name] in $clock_pin_names}]
+    if {$on_clock_pin} {
+      dict set clock_pins [get_full_name $pin] 1
+    }
+    if {$role eq "gate" && $on_clock_pin} {
+      # The RTL's wrapper holds its gate as u_icg. Every other gate was inferred by synthesis.
+      if {[regexp {(^|[./])u_icg$} $name]} {
+        dict set clock_class $name unit_gate
+        set behind [expr {$context eq "synthesized" ? "synthesized" : "unit"}]
+      } else {
+        dict set clock_class $name synthesized_gate
+        set behind synthesized
+      }
+    } elseif {$role eq "buffer"} {
+      dict set clock_class $name tree_$context
+      set behind $context
+    } else {
+      if {$role ni {register macro} || !$on_clock_pin} {
+        lappend stray "[get_full_name $pin] of [get_property $cell ref_name]"
+      }
+      continue
+    }
+    set net [output_net $cell]
+    if {$net ne ""} {
+      lappend queue [list $net $behind]
+    }
+  }
+}
+
+# Every gate, register and SRAM must hang on the traced network, and every
+# generated clock must start on it.
+set untraced {}
+set untraced_gates {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} {
+    continue
+  }
+  lassign [cell_role $cell] role clock_pin_names
+  if {$role ni {gate register macro}} {
+    continue
+  }
+  foreach pin_name $clock_pin_names {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == $pin_name"]
+    if {![dict exists $clock_pins [get_full_name $pin]]} {
+      set line "$role [get_full_name $cell] ([get_property $cell ref_name]): [clock_source $pin]"
+      if {$role eq "gate"} {
+        lappend untraced_gates $line
+      } else {
+        lappend untraced $line
+      }
+    }
+  }
+}
+set untraced [concat $untraced_gates $untraced]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {![get_property $source is_port] && ![dict exists $clock_class [get_full_name [get_cells -of_objects $source]]]} {
+      lappend untraced "clock [get_full_name $clock] starts at [get_full_name $source], off the traced network"
+    }
+  }
+}
+if {[llength $stray]} {
+  puts "ERROR: clock network: the clock reaches [llength $stray] pins off any clock path, such as"
+  foreach line [lrange $stray 0 9] {
+    puts "ERROR:   $line"
+  }
+}
+if {[llength $untraced]} {
+  puts "ERROR: clock network: [llength $untraced] clock pins are not reached from [join $roots {, }], such as"
+  foreach line [lrange $untraced 0 9] {
+    puts "ERROR:   $line"
+  }
+}
+if {[llength $stray] || [llength $untraced]} {
+  exit 1
+}
+
 # parasitics of the top and of each tile instance
 read_spef $::env(POWER_TOP_SPEF)
 foreach tile $tiles {
@@ -86,13 +257,96 @@ if {[dict size $counts] != 2} {
 # activity
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_ACTIVITY)
 
+# power by level and part
+set tile_names [lmap tile $tiles {get_full_name $tile}]
+set parts {synthesized_gate unit_gate tree_synthesized tree_unit tree_free register hold_buffer logic macro}
+set scene [sta::cmd_scene]
+array set power {}
+array set cells {}
+foreach level {tile top} {
+  foreach part $parts {
+    set power($level,$part) {0 0 0 0}
+    set cells($level,$part) 0
+  }
+}
+set hold_masters [dict create]
+set delay_cells [dict create]
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} {
+    continue
+  }
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  set path [split $name /]
+  if {[llength $path] == 1} {
+    set level top
+  } elseif {[llength $path] == 2 && [lindex $path 0] in $tile_names} {
+    set level tile
+  } else {
+    puts "ERROR: $name is neither a cell of $::env(POWER_TOP) nor of one of its tiles"
+    exit 1
+  }
+  set role [lindex [cell_role $cell] 0]
+  set leaf [lindex $path end]
+  if {[dict exists $clock_class $name]} {
+    set part [dict get $clock_class $name]
+  } elseif {$role in {register macro}} {
+    set part $role
+  } elseif {[regexp {^hold[0-9]+$} $leaf]} {
+    # The resizer names every buffer that it inserts for hold hold<N>, and
+    # keeps the name when a later repair resizes it, to BUFx2 for example.
+    if {$role ne "buffer"} {
+      puts "ERROR: $name is named as a hold buffer but is a $master"
+      exit 1
+    }
+    set part hold_buffer
+    dict incr hold_masters $master
+  } else {
+    set part logic
+    if {[string match HB* $master]} {
+      dict incr delay_cells [regsub {[0-9]+$} $leaf {}]
+    }
+  }
+  set unit $level
+  if {$level eq "top" && [regexp {^(u_[a-z_]+)\.} $name -> prefix]} {
+    set unit $prefix
+  }
+  set cell_power [sta::instance_power $cell $scene]
+  foreach key [lsort -unique [list $level,$part $unit,$part]] {
+    if {![info exists power($key)]} {
+      set power($key) {0 0 0 0}
+      set cells($key) 0
+    }
+    set power($key) [lmap sum $power($key) value $cell_power {expr {$sum + $value}}]
+    incr cells($key)
+  }
+}
+
 # report
+# The parts of each level are written in mW, those of the whole die as their sum.
 set report [open $::env(POWER_REPORT) w]
 puts $report "INPUT netlists=$::env(POWER_TOP_NETLIST),$::env(POWER_TILE_NETLIST) spef=$::env(POWER_TOP_SPEF),$::env(POWER_TILE_SPEF) activity=$::env(POWER_ACTIVITY)"
 puts $report [format "CLOCK clk_period=%.1f axi_clk_period=%.1f" $core_period $axi_period]
 puts $report [format "PARASITICS unannotated=%d partial=%d ties_or_unloaded=%d loaded_unannotated=%d%s" \
   [dict get $counts unannotated] [dict get $counts "partially unannotated"] $harmless [llength $loaded] \
   [expr {[llength $loaded] ? " first=[lindex $loaded 0]" : ""}]]
+puts $report "CLOCK_NETWORK roots=[join $roots ,] clock_pins=[dict size $clock_pins] traced_cells=[dict size $clock_class]"
+puts $report "HOLD_BUFFERS [join [lmap {master count} [lsort -stride 2 $hold_masters] {list $master=$count}]] other_HB_cells=[join [lmap {stem count} [lsort -stride 2 $delay_cells] {list ${stem}<N>=$count}] ,]"
+puts $report ""
+puts $report [format "%-6s %-16s %7s %10s %10s %10s %10s" Level Part Cells Internal Switching Leakage Total]
+foreach level {tile top whole} label {tiles top whole} {
+  foreach part [lrange $parts 0 end-1] {
+    if {$level eq "whole"} {
+      set count [expr {$cells(tile,$part) + $cells(top,$part)}]
+      set values [lmap tile_value $power(tile,$part) top_value $power(top,$part) {expr {$tile_value + $top_value}}]
+    } else {
+      set count $cells($level,$part)
+      set values $power($level,$part)
+    }
+    puts $report [format "%-6s %-16s %7d %10.3f %10.3f %10.3f %10.3f" $label $part $count {*}[lmap value $values {expr {1e3 * $value}}]]
+  }
+}
+puts $report ""
 close $report
 report_power >> $::env(POWER_REPORT)
 report_activity_annotation >> $::env(POWER_REPORT)
@@ -100,57 +354,10 @@ set stream [open $::env(POWER_REPORT)]
 puts -nonewline [read $stream]
 close $stream
 
-# power by level and cell kind
-set clock_tree {}
-foreach pin [get_pins -of_objects [get_nets -hierarchical *clknet_*] -filter "direction == output"] {
-  dict set clock_tree [get_full_name [get_cells -of_objects $pin]] 1
-}
-
-set scene [sta::cmd_scene]
-array set power {}
-array set cells {}
-foreach cell [get_cells -hierarchical *] {
-  set master [get_property $cell ref_name]
-  if {$master eq "dsc_tile"} {
-    continue
-  }
-  set name [get_full_name $cell]
-  if {[string match {gen_tile\[*} $name]} {
-    set level tile
-  } else {
-    set level top
-  }
-  if {[string match ICG* $master]} {
-    set kind clock_gate
-  } elseif {[dict exists $clock_tree $name]} {
-    set kind clock_tree
-  } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master]} {
-    set kind register
-  } elseif {[string match fakeram* $master]} {
-    set kind macro
-  } else {
-    set kind logic
-  }
-  set unit $level
-  if {$level eq "top" && [regexp {^(u_[a-z_]+)\.} $name -> prefix]} {
-    set unit $prefix
-  }
-  set cell_power [sta::instance_power $cell $scene]
-  foreach key [lsort -unique [list "$level $kind" "$unit $kind"]] {
-    if {![info exists power($key)]} {
-      set power($key) {0 0 0 0}
-      set cells($key) 0
-    }
-    set power($key) [lmap sum $power($key) part $cell_power {expr {$sum + $part}}]
-    incr cells($key)
-  }
-}
-
 set stream [open $::env(POWER_GROUPS) w]
-puts $stream [format "%-22s %-11s %7s %11s %11s %11s %11s" group kind cells internal switching leakage total]
+puts $stream [format "%-22s %-16s %7s %13s %13s %13s %13s" group kind cells internal switching leakage total]
 foreach key [lsort [array names power]] {
-  lassign $key group kind
-  puts $stream [format "%-22s %-11s %7d %11.3e %11.3e %11.3e %11.3e" $group $kind $cells($key) {*}$power($key)]
+  lassign [split $key ,] group part
+  puts $stream [format "%-22s %-16s %7d %13.6e %13.6e %13.6e %13.6e" $group $part $cells($key) {*}$power($key)]
 }
 close $stream
-exit 0
