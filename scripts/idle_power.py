@@ -140,6 +140,33 @@ def level_power(path, standard):
     return levels
 
 
+def breakdown(load_path, idle_path):
+    """Cells and power of each part by level, full load beside idle, in mW."""
+    runs = (group_table(load_path), group_table(idle_path))
+    heading = " ".join(f"{name:>9s}" for name in ("internal", "switching", "leakage", "total"))
+    lines = [f"{'':54s}{'full load':^39s}   {'idle':^39s}".rstrip(),
+             f"{'level':6s} {'part':36s} {'cells':>7s}   {heading}   {heading}"]
+
+    def line(level, label, cells, powers):
+        values = "   ".join(" ".join(f"{1e3 * value:9.3f}" for value in run) for run in powers)
+        return f"{LEVELS.get(level, level):6s} {label:36s} {cells:7d}   {values}"
+
+    for level in ("tile", "top", "whole"):
+        members = list(LEVELS) if level == "whole" else [level]
+        total_cells = 0
+        totals = [[0.0] * 4 for _ in runs]
+        for part, label in PARTS.items():
+            counts = [sum(run[member][part][0] for member in members) for run in runs]
+            if counts[0] != counts[1]:
+                fail(f"{level} {part}: {counts[0]} cells at full load, {counts[1]} idle")
+            powers = [[sum(run[member][part][column] for member in members) for column in range(1, 5)] for run in runs]
+            lines.append(line(level, label, counts[0], powers))
+            total_cells += counts[0]
+            totals = [[a + b for a, b in zip(total, power)] for total, power in zip(totals, powers)]
+        lines.append(line(level, "standard cells", total_cells, totals))
+    return lines
+
+
 def gated_share(level, path, limit):
     lines = read_lines(path, f"gated-flop log of {level}")
     match = next((match for line in lines if (match := GATED.match(line))), None)
@@ -171,6 +198,7 @@ def main():
 
     shares = {}
     inputs = set()
+    tables = {}
     print(f"{'seed':>4s} {'level':6s} {'full load (mW)':>15s} {'idle (mW)':>10s} {'idle share':>11s}")
     for text in arguments.seed:
         seed, folder = pair(text, "--seed")
@@ -186,6 +214,7 @@ def main():
             print(f"{seed:>4s} {LEVELS.get(level, level):6s} {1e3 * load_levels[level]:15.2f} "
                   f"{1e3 * idle_levels[level]:10.3f} {100 * share:10.2f}%")
         print(f"     seed {seed}: {load['pins']} pins annotated in both runs")
+        tables[seed] = breakdown(folder / "workload.groups", folder / "idle.groups")
     if len(inputs) != 1:
         fail(f"the reports were made from different netlists or parasitics: {sorted(inputs)}")
 
@@ -193,6 +222,11 @@ def main():
         for level, values in shares.items():
             print(f"spread of the {LEVELS.get(level, level)} idle share over {len(values)} seeds: "
                   f"{100 * min(values):.3f}% to {100 * max(values):.3f}% ({100 * (max(values) - min(values)):.3f} points)")
+
+    for seed, lines in tables.items():
+        print(f"seed {seed}: standard-cell power by part (mW)")
+        for line in lines:
+            print(f"  {line}")
 
     for text in arguments.gated:
         level, path = pair(text, "--gated")
