@@ -9,11 +9,12 @@ with the extracted parasitics of both levels. It runs with
 
 The netlists and parasitics default to ``build/flow/dsc_{tile,top}/final`` and
 can be given as ``POWER_TILE_NETLIST``, ``POWER_TOP_NETLIST``,
-``POWER_TILE_SPEF`` and ``POWER_TOP_SPEF``. The results table comes from the
-release run's final netlists. The sections on the method and the comparison
-with the old sample were made on the earlier netlists of the frozen walker
-(SHA-256 prefixes: tile netlist e89f468f5840, top netlist 3e9bfdeb1e50, tile
-SPEF 427f927bbe57, top SPEF 76a60170f3df).
+``POWER_TILE_SPEF`` and ``POWER_TOP_SPEF``, and ``POWER_ACTIVITY_DIR`` takes
+the activity files of another build, which is only read. The results table
+comes from the release run's final netlists. The sections on the method and
+the comparison with the old sample were made on the earlier netlists of the
+frozen walker (SHA-256 prefixes: tile netlist e89f468f5840, top netlist
+3e9bfdeb1e50, tile SPEF 427f927bbe57, top SPEF 76a60170f3df).
 
 Whole windows
 -------------
@@ -138,6 +139,162 @@ with the frozen walker and the first hold repair, were 6.01% for the whole
 (49.30 mW full load, 2.96 mW idle), and the comparisons below were made on
 those netlists.
 
+Parts of the power
+------------------
+
+The report also splits each level's standard-cell power into parts, which show
+where the clock network's power goes. The clock network is traced forward from
+the clock port (``clk``) through buffers, inverters and clock gates, from CLK
+to GCLK, using the Liberty cell of every instance and never the net names.
+
+* A gate is a unit or root gate when it is the ``u_icg`` of the RTL's clock-gate
+  wrapper (the tile's root gate, the 13 unit and SRAM gates of the top, its
+  status counter gate and the ``axi_clk`` gate), and a synthesized gate
+  otherwise.
+* A tree buffer is behind a synthesized gate when any synthesized gate lies
+  between it and the port, behind a unit or root gate when only those do, and
+  on the free clock when there is no gate on the way.
+* Registers are the flops and latches. Hold buffers are the instances named
+  ``hold<N>``, the name that the resizer gives every buffer it inserts for hold
+  and keeps when a later repair sizes one to BUFx2 or BUFx4. The rest is other
+  logic.
+
+The trace must reach the clock pin of every gate, register and SRAM, it must
+find nothing on the network but those pins, buffers and inverters, and
+``axi_clk`` must start on it. Otherwise the report stops and names the pins,
+with the place where each one's clock comes from. The check prints the parts
+of each level for both runs of every seed, with cell counts and internal,
+switching and leakage power, and fails when a part is missing from a group
+report or has different cell counts in the two runs.
+
+The table gives release 1.4 (commit 76b5f72), reported from the final
+netlists, parasitics and activity files of its release run, seed 1. It was
+made with the check of this change::
+
+   make check-idle-power POWER_DIR=build/power/release_1_4 POWER_ACTIVITY_DIR=RELEASE/power \
+     POWER_TOP_NETLIST=RELEASE/flow/dsc_top/final/dsc_top.v POWER_TILE_NETLIST=RELEASE/flow/dsc_tile/final/dsc_tile.v \
+     POWER_TOP_SPEF=RELEASE/flow/dsc_top/final/dsc_top.spef POWER_TILE_SPEF=RELEASE/flow/dsc_tile/final/dsc_tile.spef
+
+where ``RELEASE`` is the release run's build folder. The levels add up to
+the release figures (37.44, 12.43 and 49.87 mW at full load, 5.53% idle).
+
+.. list-table:: Standard-cell power by part, release 1.4, SS, extracted
+   parasitics, seed 1 (mW)
+   :header-rows: 1
+
+   * - Part
+     - Tiles (8) cells
+     - Tiles full load
+     - Tiles idle
+     - Top cells
+     - Top full load
+     - Top idle
+     - Whole full load
+     - Whole idle
+   * - synthesized gates
+     - 5,784
+     - 2.625
+     - 0.021
+     - 1,405
+     - 0.817
+     - 0.016
+     - 3.442
+     - 0.037
+   * - unit and root gates
+     - 8
+     - 0.011
+     - 0.003
+     - 15
+     - 0.018
+     - 0.007
+     - 0.030
+     - 0.010
+   * - tree behind a synthesized gate
+     - 5,728
+     - 6.136
+     - 0.309
+     - 1,326
+     - 1.528
+     - 0.072
+     - 7.664
+     - 0.381
+   * - tree behind a unit or root gate only
+     - 992
+     - 5.778
+     - 0.057
+     - 338
+     - 2.942
+     - 0.063
+     - 8.720
+     - 0.120
+   * - tree on the free clock
+     - 72
+     - 0.359
+     - 0.359
+     - 67
+     - 0.538
+     - 0.538
+     - 0.896
+     - 0.896
+   * - registers
+     - 35,288
+     - 11.626
+     - 0.214
+     - 8,598
+     - 3.293
+     - 0.151
+     - 14.919
+     - 0.364
+   * - hold buffers
+     - 2,160
+     - 0.031
+     - 0.002
+     - 2,882
+     - 0.187
+     - 0.004
+     - 0.218
+     - 0.006
+   * - other logic
+     - 121,376
+     - 10.873
+     - 0.695
+     - 32,199
+     - 3.111
+     - 0.249
+     - 13.984
+     - 0.944
+   * - standard cells
+     - 171,408
+     - 37.438
+     - 1.660
+     - 46,830
+     - 12.434
+     - 1.099
+     - 49.872
+     - 2.759
+
+The clock network (gates and tree) takes 20.75 mW, 42% of the whole at full
+load. After the registers and the other logic, the largest part is the tree
+behind the unit and root gates, 8.72 mW from 1,330 buffers, of which 5.50 mW
+is switching power on the nets that carry the clock to the synthesized gates.
+At idle, 0.892 of the 1.081 mW of internal and switching power is in the tree
+on the free clock, and the rest of the idle power is mostly leakage.
+
+An earlier split counted a buffer as behind a gate when any gate drove its
+input directly: 5,736 buffers in the tiles and 1,325 at the top. The trace
+moves the buffer right behind each tile's root gate (8 in all) and the 15
+behind the top's unit gates into the unit row, and adds 16 top buffers that
+sit one level below a synthesized gate. A change that only reshapes the tree
+behind a gate now stays in one row.
+
+The hold buffers are 3,152 HB1xp67 to HB4xp67 cells and 1,890 BUFx2 and BUFx4
+cells, all named ``hold<N>``. The netlists hold 76 more HB cells, which stay
+in other logic: 74 port buffers (``input<N>``, 9 a tile and 2 at the top)
+that were placed as BUFx3 in the tile and BUFx2 at the top and sized down
+later, when only the hold repair may use these cells, and the two scan_en
+delay cells of the top's repeater script. The report lists both kinds on its
+``HOLD_BUFFERS`` line.
+
 Before and after
 ----------------
 
@@ -177,6 +334,11 @@ onto the pins (10 s each) and reports each one (8 s each). In a trial of the
 previous session's set-up (LEF read, flat link), the power report alone took
 5.4 minutes, against 3.6 s now.
 
+On release 1.4's netlists one power report takes 12 to 14 s on 4 threads and
+1.2 GB, and the trace of the clock network adds no time that can be measured
+(14.2 s against 14.4 s for the report before the change). The whole check on
+reports alone, without simulation, took 58 s for two seeds.
+
 Failing inputs
 --------------
 
@@ -194,6 +356,14 @@ Each of these was given to the check once and failed it:
 * idle reports equal to the full-load ones (100%), a gated-flop log of 88%, a
   missing gated-flop log and a group report cut short
 * a top netlist that does not exist
+* a copy of the tile netlist in which the clock pin of one synthesized gate
+  (``clockgate$_100``) is tied to 0, and one in which it is left open; the
+  report stops on the 56 clock pins that the trace no longer reaches (the gate
+  and its six flops in each tile)
+* a copy of the tile netlist in which a clock net also drives an AND2 input;
+  the report stops on the 8 pins off any clock path
+* group reports in the old form (``clock_gate``, ``clock_tree``) and with the
+  top's free-clock row left out
 
 Not checked
 -----------
