@@ -1,4 +1,5 @@
-# Simulator commands for the testbench: Verilator for the runs and the stall dump, Poppy for four-state runs.
+# Simulator commands for the testbench: poppy for the runs and the bound checks, Verilator for the
+# sign-off command's build, the unit testbenches and the stall dump.
 # Use from the project root: make -f tools/sim.mk bench
 
 BENCH_BUILD ?= build/bench
@@ -6,6 +7,7 @@ PERIOD_NS ?= 0.941
 SEED ?= 1
 TEST ?= basic
 THREADS ?= 3
+SIM_THREADS ?= 4
 
 RTL_FILES := rtl/dsc_pkg.sv $(filter-out rtl/dsc_pkg.sv,$(sort $(wildcard rtl/*.sv))) rtl/models/fakeram7_64x256.sv
 MODEL_FILES := $(sort $(wildcard tb/models/*.sv))
@@ -14,27 +16,45 @@ BENCH_TESTS := workload survivors idle stall_toggle stall_phase reset_core reset
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -j $(THREADS)
 
-.PHONY: bench bench-run stall-dump bench-poppy prism-accounting unit unit-check
+.PHONY: bench bench-run bench-verilator stall-dump prism-accounting unit unit-check
 
+# One four-state run of a testbench, compiled from its sources each time:
+# $(call simulate,TOP,FILES,PLUSARGS,PARAMETERS) with PARAMETERS as NAME=VALUE.
+# poppy runs on past $error and exits 1 at the end, so a run with a failing check still writes its
+# whole transcript. One simulation thread keeps the order of events the same from run to run.
+simulate = poppy sim --top $(1) --timescale 1ns/1ps --seed $(SEED) --threads 1 --build-threads $(SIM_THREADS) \
+  $(addprefix -G,$(4)) $(2) $(3)
+
+# Every bench run with one simulator, $(call bench_runs,COMMAND,FOLDER). A run passes on BENCH PASS
+# and exit status 0, and the first error line of a failed run is shown.
+bench_runs = mkdir -p $(2); status=0; for test in $(BENCH_TESTS); do \
+  log=$(2)/$$test.log; \
+  start=$$(date +%s.%N); \
+  $(1) +test=$$test +seed=$(SEED) +period_ns=$(PERIOD_NS) > $$log 2>&1 < /dev/null; code=$$?; \
+  end=$$(date +%s.%N); \
+  result=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
+  [ $$code -eq 0 ] && [ "$$result" = "BENCH PASS" ] || status=1; \
+  printf '%-14s %6.2f s  %s  exit %d\n' $$test $$(echo "$$end - $$start" | bc) "$${result:-no result}" $$code; \
+  [ $$code -eq 0 ] || grep -m1 -E '^(ERROR|%Error)' $$log || true; \
+done; exit $$status
+
+BENCH_SOURCES = $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+
+bench:
+	@$(call bench_runs,$(call simulate,dsc_tb,$(BENCH_SOURCES)),$(BENCH_BUILD))
+
+bench-run:
+	$(call simulate,dsc_tb,$(BENCH_SOURCES),+test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) $(PLUSARGS))
+
+# The same runs in Verilator, which the sign-off command builds the testbench with
 $(BENCH_BUILD)/obj/dsc_tb: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+	mkdir -p $(BENCH_BUILD)
 	rm -rf $(BENCH_BUILD)/obj
 	verilator $(VERILATOR_FLAGS) --Mdir $(BENCH_BUILD)/obj --top-module dsc_tb -o dsc_tb \
 	  $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 || (tail -20 $(BENCH_BUILD)/build.log; exit 1)
 
-# every run; fails unless each ends with BENCH PASS
-bench: $(BENCH_BUILD)/obj/dsc_tb
-	@status=0; for test in $(BENCH_TESTS); do \
-	  start=$$(date +%s.%N); \
-	  $(BENCH_BUILD)/obj/dsc_tb +test=$$test +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(BENCH_BUILD)/$$test.log 2>&1; \
-	  end=$$(date +%s.%N); \
-	  result=$$(grep -E '^BENCH (PASS|FAIL)$$' $(BENCH_BUILD)/$$test.log | tail -1); \
-	  [ "$$result" = "BENCH PASS" ] && ! grep -q '%Error' $(BENCH_BUILD)/$$test.log || status=1; \
-	  printf '%-14s %6.2f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$${result:-no result}"; \
-	  grep -m1 '%Error' $(BENCH_BUILD)/$$test.log || true; \
-	done; exit $$status
-
-bench-run: $(BENCH_BUILD)/obj/dsc_tb
-	$(BENCH_BUILD)/obj/dsc_tb +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) $(PLUSARGS)
+bench-verilator: $(BENCH_BUILD)/obj/dsc_tb
+	@$(call bench_runs,$(BENCH_BUILD)/obj/dsc_tb,$(BENCH_BUILD)/verilator)
 
 # workload run with the culler input's cycle accounting over the steady window
 ACCOUNTING_BUILD ?= build/prism_accounting
@@ -109,10 +129,3 @@ stall-dump: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) scripts/stall_hold_check.
 	  || (tail -20 $(dir $(STALL_DUMP))build.log; exit 1)
 	$(STALL_BUILD)/dump +test=stall_toggle +seed=$(SEED) +period_ns=$(PERIOD_NS) +dump=$(STALL_DUMP) > $(dir $(STALL_DUMP))run.log 2>&1
 	grep -q '^BENCH PASS$$' $(dir $(STALL_DUMP))run.log
-
-# four-state run of one test, X at the start
-bench-poppy:
-	mkdir -p $(BENCH_BUILD)/poppy
-	poppy sim --top dsc_tb --timescale 1ns/1ps --seed $(SEED) --threads $(THREADS) --build-threads $(THREADS) \
-	  $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) $(PLUSARGS) \
-	  2>&1 | tee $(BENCH_BUILD)/poppy/$(TEST).log
