@@ -235,11 +235,10 @@ eco-check-dont-use: | $(TILE_FINAL_STAMP) $(ECO_LAYOUT_STAMP)
 	$(DONT_USE_COUNT) --netlist dsc_tile=$(ECO_TILE_NETLIST) --netlist dsc_top=$(ECO_TOP_NETLIST)
 
 # Output bound of the candidate output in every top-level run, with the checker (and the idle gate
-# probe below) bound in by this
-# build, and each run's candidate port transfers. BOUND_RTL may name a copy of rtl/.
+# probe below) bound in by these runs, and each run's candidate port transfers. BOUND_RTL may name
+# a copy of rtl/. The simulator's command (simulate) comes from tools/sim.mk.
 BOUND_RTL ?= rtl
 BOUND_DIR ?= build/output_bound/current
-BOUND_THREADS ?= 4
 BOUND_PERIOD_NS ?= 0.941
 BOUND_SEED ?= 1
 BOUND_PLUSARGS ?=
@@ -247,41 +246,35 @@ BOUND_RTL_FILES = $(BOUND_RTL)/dsc_pkg.sv $(filter-out %/dsc_pkg.sv,$(sort $(wil
   $(BOUND_RTL)/models/fakeram7_64x256.sv
 BOUND_MODEL_FILES := $(sort $(wildcard tb/models/*.sv))
 BOUND_BENCH_FILES := tb/dsc_tb_source.sv tb/dsc_tb_candidates.sv tb/dsc_tb_axi.sv tb/dsc_tb.sv
-BOUND_BENCH = $(BOUND_DIR)/obj/dsc_tb
-BOUND_VERILATOR = verilator --binary --timing -Wno-fatal -j $(BOUND_THREADS)
+BOUND_SOURCES = $(BOUND_RTL_FILES) $(BOUND_MODEL_FILES) $(BOUND_BENCH_FILES) scripts/output_bound_check.sv \
+  scripts/idle_gate_check.sv
 BENCH_PLUSARGS = $(PYTHON) -c 'import json; [print(entry) for entry in json.load(open("design.json"))["bench"]["plusargs"]]'
 
 .PHONY: check-output-bound check-candidate-transfers release-1-3-transfers candidate-transfers-reference
 
-$(BOUND_BENCH): $(BOUND_RTL_FILES) $(BOUND_MODEL_FILES) $(BOUND_BENCH_FILES) scripts/output_bound_check.sv \
-  scripts/idle_gate_check.sv
-	mkdir -p $(BOUND_DIR)
-	rm -rf $(BOUND_DIR)/obj
-	$(BOUND_VERILATOR) --Mdir $(BOUND_DIR)/obj --top-module dsc_tb -o dsc_tb $(BOUND_RTL_FILES) $(BOUND_MODEL_FILES) \
-	  $(BOUND_BENCH_FILES) scripts/output_bound_check.sv scripts/idle_gate_check.sv > $(BOUND_DIR)/build.log 2>&1 || (tail -20 $(BOUND_DIR)/build.log; exit 1)
-
 # One line a run: name, seconds, result. A run passes on BENCH PASS, the checker's own pass line
-# and no simulator error.
-$(BOUND_DIR)/runs.txt: $(BOUND_BENCH) design.json
+# and exit status 0, which each log ends with.
+$(BOUND_DIR)/runs.txt: $(BOUND_SOURCES) design.json tools/sim.mk
 	rm -rf $(BOUND_DIR)/logs $(BOUND_DIR)/transfers && mkdir -p $(BOUND_DIR)/logs $(BOUND_DIR)/transfers
 	@$(BENCH_PLUSARGS) > $(BOUND_DIR)/plusargs.txt && [ -s $(BOUND_DIR)/plusargs.txt ] \
 	  || { echo "FAIL: no bench plusargs in design.json"; exit 1; }
 	@while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | sed 's/^+test=//; s/[^A-Za-z0-9_]/_/g'); log=$(BOUND_DIR)/logs/$$name.log; \
 	  start=$$(date +%s.%N); \
-	  $(BOUND_BENCH) $$plusargs +period_ns=$(BOUND_PERIOD_NS) +seed=$(BOUND_SEED) \
-	    +transfers=$(BOUND_DIR)/transfers/$$name.txt $(BOUND_PLUSARGS) > $$log 2>&1 < /dev/null; \
+	  $(call simulate,dsc_tb,$(BOUND_SOURCES),$$plusargs +period_ns=$(BOUND_PERIOD_NS) +seed=$(BOUND_SEED) \
+	    +transfers=$(BOUND_DIR)/transfers/$$name.txt $(BOUND_PLUSARGS)) > $$log 2>&1 < /dev/null; \
+	  echo "exit status $$?" >> $$log; \
 	  end=$$(date +%s.%N); \
 	  bench=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
 	  if [ "$$bench" = "BENCH PASS" ] && grep -qx 'OUTPUT BOUND PASS' $$log \
-	     && ! grep -q '%Error' $$log && ! grep -q 'OUTPUT BOUND FAIL' $$log; then result=PASS; else result=FAIL; fi; \
+	     && grep -qx 'exit status 0' $$log && ! grep -q 'OUTPUT BOUND FAIL' $$log; then result=PASS; else result=FAIL; fi; \
 	  printf '%-14s %6.2f s  %s  %s\n' $$name $$(echo "$$end - $$start" | bc) $$result "$${bench:-no bench result}"; \
 	done < $(BOUND_DIR)/plusargs.txt > $@.part
 	mv $@.part $@
 
 check-output-bound: $(BOUND_DIR)/runs.txt
 	@cat $<
-	@for log in $(BOUND_DIR)/logs/*.log; do grep -m3 -E 'OUTPUT BOUND FAIL:|%Error' $$log | sed "s|^|$$(basename $$log .log): |"; done; true
+	@for log in $(BOUND_DIR)/logs/*.log; do grep -m3 -E 'OUTPUT BOUND FAIL:|^exit status [1-9]' $$log | sed "s|^|$$(basename $$log .log): |"; done; true
 	@[ $$(wc -l < $<) -eq $$(wc -l < $(BOUND_DIR)/plusargs.txt) ] && ! grep -qv '  PASS  ' $< \
 	  || { echo "FAIL: the output bound check failed in a top-level run"; exit 1; }
 	@echo "PASS: every top-level run passes with the output bound checker"
@@ -315,19 +308,16 @@ ZERO_SPARE_FILES = $(BOUND_RTL)/dsc_pkg.sv $(BOUND_RTL)/dsc_clock_gate.sv $(BOUN
 
 check-cand-output-zero-spare: $(ZERO_SPARE_FILES)
 	@status=0; for testers in $(ZERO_SPARE_TESTERS); do \
-	  build=$(ZERO_SPARE_DIR)/t$$testers; rm -rf $$build; mkdir -p $$build; \
-	  if ! $(BOUND_VERILATOR) -GTESTERS_PER_TILE=$$testers --Mdir $$build/obj --top-module cand_output_zero_spare_tb \
-	       -o zero_spare $(ZERO_SPARE_FILES) > $$build/build.log 2>&1; then \
-	    tail -20 $$build/build.log; echo "T = $$testers: build failed"; status=1; continue; \
-	  fi; \
-	  $$build/obj/zero_spare > $$build/run.log 2>&1 < /dev/null; \
-	  grep -vE '^(- |%Warning|\s+\.\.\.)' $$build/run.log; \
-	  grep -qx 'ZERO SPARE PASS' $$build/run.log && ! grep -q '%Error' $$build/run.log || status=1; \
+	  folder=$(ZERO_SPARE_DIR)/t$$testers; rm -rf $$folder; mkdir -p $$folder; \
+	  $(call simulate,cand_output_zero_spare_tb,$(ZERO_SPARE_FILES),,TESTERS_PER_TILE=$$testers) \
+	    > $$folder/run.log 2>&1 < /dev/null; code=$$?; \
+	  cat $$folder/run.log; \
+	  [ $$code -eq 0 ] && grep -qx 'ZERO SPARE PASS' $$folder/run.log || { echo "T = $$testers: exit status $$code"; status=1; }; \
 	done; exit $$status
 
 # Copies of rtl/ whose candidate output is sized wrongly, on which each check above must fail:
-# one_credit has one credit at T = 2, zero_word two credits and no buffer word. The runs go on past
-# the checker's first error, so that the transcripts are whole and the comparison finds the first
+# one_credit has one credit at T = 2, zero_word two credits and no buffer word. The simulator runs
+# on past the checker's errors, so that the transcripts are whole and the comparison finds the first
 # transfer that moved.
 BOUND_FAULTS ?= one_credit zero_word
 BOUND_FAULT_SED_one_credit := s/localparam int CREDITS = TESTERS_PER_TILE;/localparam int CREDITS = 1;/
@@ -353,7 +343,7 @@ check-output-bound-faults:
 	  fi; \
 	  diff rtl/dsc_cand_output.sv $$folder/rtl/dsc_cand_output.sv; \
 	  $(MAKE) --no-print-directory -k check-output-bound check-candidate-transfers check-cand-output-zero-spare \
-	    BOUND_RTL=$$folder/rtl BOUND_DIR=$$folder BOUND_PLUSARGS=+verilator+error+limit+1000000 ZERO_SPARE_TESTERS=2 \
+	    BOUND_RTL=$$folder/rtl BOUND_DIR=$$folder ZERO_SPARE_TESTERS=2 \
 	    > $$folder/checks.log 2>&1; checks=$$?; \
 	  grep -E 'FAIL|^[a-z_]+ +[0-9.]+ s |differ|first difference|^edge|^expected|^ +[0-9]+  ' $$folder/checks.log; \
 	  missing=$$(echo "$$expect" | tr '|' '\n' | while read -r line; do grep -qE "$$line" $$folder/checks.log || echo "$$line"; done); \
@@ -372,7 +362,7 @@ IDLE_GATES_EXPECTED ?= 22
 .PHONY: check-idle-gates check-idle-gates-fault
 
 # One line a run: name, result, the bench's result, the gates checked and those enabled while
-# watched. A run passes on BENCH PASS, one line for each expected gate and no simulator error.
+# watched. A run passes on BENCH PASS, one line for each expected gate and exit status 0.
 check-idle-gates: $(BOUND_DIR)/runs.txt
 	@status=0; while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | sed 's/^+test=//; s/[^A-Za-z0-9_]/_/g'); log=$(BOUND_DIR)/logs/$$name.log; \
@@ -380,7 +370,7 @@ check-idle-gates: $(BOUND_DIR)/runs.txt
 	  gates=$$(grep -c '^IDLE GATE checked ' $$log); \
 	  enabled=$$(grep -c '^IDLE GATES FAIL: ' $$log); \
 	  if [ "$$bench" = "BENCH PASS" ] && [ $$gates -eq $(IDLE_GATES_EXPECTED) ] && [ $$enabled -eq 0 ] \
-	     && ! grep -q '%Error' $$log; then result=PASS; else result=FAIL; status=1; fi; \
+	     && grep -qx 'exit status 0' $$log; then result=PASS; else result=FAIL; status=1; fi; \
 	  printf '%-14s %s  %s  gates %d, enabled while idle %d\n' $$name $$result "$${bench:-no bench result}" $$gates $$enabled; \
 	  grep -m3 -E '^IDLE GATES FAIL: ' $$log; \
 	done < $(BOUND_DIR)/plusargs.txt; \

@@ -125,7 +125,9 @@ when a view is missing or empty. Other targets: `make cases` (regenerate
 `tests/cases/`), `make place-tile`, `make final-tile`, `make place-top`,
 `make route-top` (global route of the placed top), `make final-top`, `make
 pictures`, `make final-pictures`, `make check-hold-buffers`, `make -f
-tools/sim.mk bench` (all testbench runs in the simulator), `make
+tools/sim.mk bench` (all testbench runs in the simulator), `make -f
+tools/sim.mk bench-verilator` (the same runs built with Verilator, as the
+sign-off command builds the testbench), `make
 check-stall-hold-ungated` (the stall-hold check on a copy of the top with one
 register off its clock gate, which must fail), `make docs`.
 
