@@ -30,11 +30,21 @@ SYNTH_CELL_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
   $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef
 CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
 
+# Clock gates after placement: the largest load that each gate drives at 48 ps
+# of slew at the typical corner, from its clock pin's slew of 48 ps, as
+# scripts/clock_gate_loads.py gives it, and the clock wire's capacitance (M5).
+export CLOCK_GATE_LOADS := ICGx1_ASAP7_75t_R 5.1 ICGx2_ASAP7_75t_R 10.1 ICGx3_ASAP7_75t_R 14.9 \
+  ICGx4_ASAP7_75t_R 19.6 ICGx5_ASAP7_75t_R 23.7
+export CLOCK_GATE_WIRE_CAP := 0.17
+
 # Flops without a scan twin stay out: DFFHQx4 (the only one with Q), the
 # falling-edge and asynchronous-reset flops and the latches. Scan flops come
 # in by the swap after the floorplan.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQNx1* DHLx* DLLx*
-LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQNx1* DHLx* DLLx*
+# The layout takes the RVT clock gates up to ICGx5, which share ICGx1's
+# clock pin load, to drive merged groups of registers. The DC gates load the
+# tree with 2.7 times that pin, and the LVT gate is the tile's root gate only.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG*DC_ASAP7* ICG*_ASAP7_75t_L DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQNx1* DHLx* DLLx*
 
 # The tile's subtractions came out as ripple chains of full adder cells,
 # about 53 ps a bit at the slow corner, and missed the period by 92 ps once

@@ -19,9 +19,6 @@ EXCEPTIONS = [
     ("HB*xp67_ASAP7_75t_*", None, "hold buffer",
      "hold buffers, let in for hold repair alone, where one gives more delay than BUFx2 at a third "
      "of its leakage or less, and as the top's two delay cells at the scan_en port"),
-    ("ICGx1_ASAP7_75t_R", None, "synthesis clock gate",
-     "clock gates that synthesis puts in, through the clock-gate wrapper and by clock-gate inference. "
-     "The list only keeps repair from adding or resizing them"),
     ("ICGx1_ASAP7_75t_L", r"u_root_gate\.u_icg", "tile root gate",
      "the tile's root clock gate, put in LVT by the tile's clock-tree script for its enable's setup time"),
     ("FILLER*", None, "fill",

@@ -51,6 +51,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.10
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/clock_gates.tcl
 
 # repair
 export PRE_RESIZE_TCL = $(FLOW_DIR)/dsc_tile/scan_enable.tcl
@@ -61,12 +62,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 # below them. Repair waits for the tree, since the port budgets count from the
 # registers' mean clock arrival.
 export PRE_CTS_TCL = $(FLOW_DIR)/dsc_tile/clock_tree.tcl
-# Leaves aim at a 60 ps slew, the kit's limit at a register clock pin, and
-# the tree is built from the large LVT buffers. The tile's clock gates leave
-# groups of about six registers, so the library's own slew aim gave nine
-# levels and 360 ps of insertion delay.
-export CTS_ARGS = -repair_clock_nets -max_skew 25 -max_slew 60 \
-  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The merged clock gates drive their registers, and the tree ends at the
+# gates and at the registers behind the root gate alone. It aims at 75 ps
+# of slew at the slow corner, which is 48 ps at the typical one, and is built
+# from LVT buffers up to BUFx12f.
+export CTS_ARGS = -repair_clock_nets -max_skew 25 -max_slew 75 \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/clock_repair.tcl
 export CLOCKED_SDC = $(SDC_FILE)

@@ -22,3 +22,6 @@ foreach name {prism_walker frustum_culler tile_bus mask_merge group_loader outpu
   odb::dbRegion_destroy $region
 }
 puts "Feeder regions released: [llength [$block getRegions]] regions kept"
+
+# clock gates
+source [file dirname [info script]]/../common/clock_gates.tcl
