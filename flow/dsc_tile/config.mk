@@ -21,11 +21,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # floorplan
-# The core is sized so that the routed tile is 58% full, 1,486 sites by 298
-# rows. The band of the routed utilization covers one row pair of the core and
+# The core is sized so that the routed tile is 58% full, 1,431 sites by 288
+# rows, from the routed cell area with merged clock gates. The band of the routed utilization covers one row pair of the core and
 # the change of routed cell area between runs.
 export TILE_UTILIZATION_BAND = 0.57 0.59
-export TILE_CORE_UM = 80.244 80.46
+export TILE_CORE_UM = 77.274 77.76
 export TILE_LATE_GROWTH = 1.16
 export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dsc_tile/floorplan.tcl

@@ -23,7 +23,10 @@ export ADDITIONAL_LEFS = $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef) $(TILE_VIEWS)/dsc_
 
 # floorplan
 export TOP_MARGIN_UM = 2.16
-export TILE_CHANNEL_UM = 5.4
+# The tile array keeps release 1.1's box, four tiles of 82.404 um and three
+# channels of 5.4 um by two tiles of 82.62 um and the spine, so that the die,
+# its pins and the feeder regions stay when the tile shrinks.
+export TILE_ARRAY_UM = 345.816 175.24
 export SPINE_UM = 10
 # The south margin holds the candidate bus and, at its east end, the output
 # buffer, whose words and output wires need more horizontal tracks than a

@@ -18,16 +18,23 @@ proc height {inst} { return [ord::dbu_to_microns [[$inst getMaster] getHeight]] 
 
 # tiles
 # Tiles are placed by their index, west to east, south row first. The north
-# row is mirrored about the x axis, so its pins face the spine too.
+# row is mirrored about the x axis, so its pins face the spine too. The
+# array's box is fixed: its width left over by the tiles goes to the three
+# channels, on whole sites, and its height to the margins of the two rows, so
+# that the spine stays where the feeder regions expect it.
 set tile_width [width [lindex $tiles 0]]
 set tile_height [height [lindex $tiles 0]]
-set array_west [expr {$die_width - $::env(EAST_MARGIN_UM) - 4 * $tile_width - 3 * $::env(TILE_CHANNEL_UM)}]
-set south_row $::env(SOUTH_MARGIN_UM)
+lassign $::env(TILE_ARRAY_UM) array_width array_height
+set channel [expr {floor(($array_width - 4 * $tile_width) / 3 / 0.054) * 0.054}]
+set array_west [expr {$die_width - $::env(EAST_MARGIN_UM) - $array_width}]
+set south_row [expr {$::env(SOUTH_MARGIN_UM) + ($array_height - 2 * $tile_height - $::env(SPINE_UM)) / 2}]
 set north_row [expr {$south_row + $tile_height + $::env(SPINE_UM)}]
+puts [format "Tile array: channels %.3f um, spine %.2f um, rows at %.2f and %.2f um" \
+  $channel $::env(SPINE_UM) $south_row $north_row]
 foreach tile $tiles {
   regexp {gen_tile\\?\[(\d+)\\?\]} [$tile getName] -> index
   set column [expr {$index % 4}]
-  set x [expr {$array_west + $column * ($tile_width + $::env(TILE_CHANNEL_UM))}]
+  set x [expr {$array_west + $column * ($tile_width + $channel)}]
   if {$index < 4} {
     place_macro -macro_name [$tile getName] -location [list $x $south_row] -orientation R0
   } else {
@@ -70,11 +77,11 @@ stack $inner_column $inner_x [expr {$spine_middle - $fifo_height / 2.0}]
 # tracks the tile bus and the masks need. The blockages are soft, so repair
 # can still put repeaters there.
 set spine_south [expr {$south_row + $tile_height}]
-set array_east [expr {$array_west + 4 * $tile_width + 3 * $::env(TILE_CHANNEL_UM)}]
+set array_east [expr {$array_west + 4 * $tile_width + 3 * $channel}]
 set keep_outs [list [list $array_west $spine_south $array_east $north_row]]
 for {set column 1} {$column < 4} {incr column} {
-  set x [expr {$array_west + $column * $tile_width + ($column - 1) * $::env(TILE_CHANNEL_UM)}]
-  lappend keep_outs [list $x $south_row [expr {$x + $::env(TILE_CHANNEL_UM)}] [expr {$north_row + $tile_height}]]
+  set x [expr {$array_west + $column * $tile_width + ($column - 1) * $channel}]
+  lappend keep_outs [list $x $south_row [expr {$x + $channel}] [expr {$north_row + $tile_height}]]
 }
 foreach area $keep_outs {
   set blockage [odb::dbBlockage_create $block {*}[lmap value $area {ord::microns_to_dbu $value}]]
