@@ -225,9 +225,6 @@ Other weaknesses that we know of:
   the zero-spare case A's credit is back one edge before it is needed, so a
   credit return one edge slower would still work and only the directed
   test, which checks the edges exactly, would fail.
-- The top datapath's unit testbench (`tb/unit/top_datapath_tb.sv`) left
-  the testbench lock for the output buffer's change and is not locked
-  again; the lock step covers the other files of `tb/` only.
 - The flow repairs hold with the slow and fast corners loaded in one
   session. On release 1.1's top the layout tool gave the divided clock the
   same fast-corner latency as a session of one corner, and the two sessions
