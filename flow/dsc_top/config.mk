@@ -98,10 +98,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 # on the register tree like any other sink. Repair waits for the tree, since
 # the port budgets count from the registers' mean clock arrival.
 export PRE_CTS_TCL = $(FLOW_DIR)/common/clock_wires.tcl
-# The merged clock gates drive their registers, as in the tile, and the tree
-# aims at the tile's slew with the same buffers.
-export CTS_ARGS = -repair_clock_nets -max_skew 30 -max_slew 75 \
-  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The merged clock gates drive their registers, as in the tile. The top's tree
+# spans the die, and with the tile's buffers and slew aim it reached the
+# output stage at the east end through a chain of twelve small buffers, whose
+# wires the estimate overprices: extracted, those registers came 15 to 20 ps
+# ahead of the rest. The large buffers reach them in fewer levels.
+export CTS_ARGS = -repair_clock_nets -max_skew 30 -max_slew 60 \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/clock_repair.tcl
 export CLOCKED_SDC = $(SDC_FILE)
