@@ -958,22 +958,43 @@ each way holds both.
 The top's outline is derived from the tile as before (floorplan script), and
 only the tile's size changes in it.
 
-=============================================  ==============  ==============
-Part of the top's outline                      Release 1.0     Release 1.1
-=============================================  ==============  ==============
-tile die                                       84.67 x 85.32   82.40 x 82.62
-west margin                                    2.16            2.16
-west strip (SRAM columns, channel, feeders)    89.97           89.97
-tile array (four tiles, three channels)        354.89          345.82
-east margin                                    8.10            8.10
-width (whole sites)                            455.17          446.09
-south margin (candidate bus, output buffer)    18.36           18.36
-tile array (two tiles, spine)                  180.64          175.24
-north margin                                   8.10            8.10
-height (whole row pairs)                       207.36          201.96
-die area                                       94,383 um2      90,092 um2
-ratio                                          2.20 to 1       2.21 to 1
-=============================================  ==============  ==============
+Release 1.5 merges the tile's clock gates and drops the buffers behind them
+(Clock gates and tree), which took 290 um2 of cells out of the routed tile.
+On release 1.4's core the tile routed at 54%, below the band, so the outline
+was derived again from that layout's routed cells, 3,477 um2 with taps. At
+58% they need 5,995 um2, and the near-square core on the site grid and whole
+row pairs is 1,431 sites by 144 row pairs, 77.274 by 77.76 um (6,008.8 um2).
+The tile's die is 79.43 by 79.92 um, 6,348 um2. The tile's pins are placed
+again by the same script along the new north edge, at a pitch of about
+0.49 um.
+
+The block keeps its footprint, so the top's die, its pins and the feeder
+regions stay. The top now takes the tile array's box as fixed, 345.82 by
+175.24 um from release 1.1's tile, and the tiles free 10.7 um of its width and
+5.4 um of its height. The width goes to the three channels, which grow from
+5.4 to 9.34 um on whole sites, still within the 10 um limit. The spine stays
+at 10 um, since it is a channel too, and the height goes to the rows'
+margins, 2.7 um to the south margin and 2.7 um to the north one. The spine's
+middle, which places the SRAM columns and the tile-bus bank, does not move,
+so neither do the feeder regions. The output buffer's region ends under the
+south row and grows 2.7 um taller, so it is narrower for the same area.
+
+=============================================  ==============  ==============  ==============
+Part of the top's outline                      Release 1.0     Release 1.1     Release 1.5
+=============================================  ==============  ==============  ==============
+tile die                                       84.67 x 85.32   82.40 x 82.62   79.43 x 79.92
+west margin                                    2.16            2.16            2.16
+west strip (SRAM columns, channel, feeders)    89.97           89.97           89.97
+tile array (four tiles, three channels)        354.89          345.82          345.82
+east margin                                    8.10            8.10            8.10
+width (whole sites)                            455.17          446.09          446.09
+south margin (candidate bus, output buffer)    18.36           18.36           18.36
+tile array (two tiles, spine)                  180.64          175.24          175.24
+north margin                                   8.10            8.10            8.10
+height (whole row pairs)                       207.36          201.96          201.96
+die area                                       94,383 um2      90,092 um2      90,092 um2
+ratio                                          2.20 to 1       2.21 to 1       2.21 to 1
+=============================================  ==============  ==============  ==============
 
 The spine keeps its 10 um and its wires, so its tracks are as full as before
 and it is 9 um shorter. The west strip keeps its width and loses 5.4 um of
@@ -1090,6 +1111,124 @@ timing over both levels, with ``clk`` and ``axi_clk`` registers in one figure.
 The top's tree is built with an explicit skew bound, so that it does not trade
 skew for slack on the top-to-tile paths.
 
+
+Clock gates and tree
+====================
+
+Synthesis infers one ICGx1 for about six registers of an enable, since that
+is what an ICGx1 drives, and the tree builder then put a BUFx8 behind almost
+every gate. The builder clusters the registers of every clock net that it
+builds and drives each cluster from a buffer of its own, however few
+registers the net has, so the slew aim did not decide it. Release 1.4's tile
+had 723 synthesized gates for 4,411 flops and 716 buffers behind them, and
+the top 1,405 gates for 8,598 flops. Each gate's clock pin (2.06 fF) loads
+the tree like four or five registers.
+
+Release 1.5 merges the gates after global placement. The registers of one
+enable, traced through the enable's repair buffers, are split by location
+into clusters, halving the larger side of a cluster's box until the largest
+allowed gate drives it within the slew aim. Each cluster keeps the enable's
+gate nearest to its centre, moved there and sized for the cluster's load,
+and the enable's other gates are removed. A cluster's load is its clock pins
+plus 0.17 fF per um of wire, taken as 0.7 sqrt(N A) plus half the box's
+perimeter for N pins over a box of area A. The merged gates' nets are kept
+from the tree builder, so the gates drive their registers directly. An enable
+whose gates also drive anything but registers, or that would need more gates
+than synthesis gave it, keeps its synthesized gates and gets a tree behind
+them. In release 1.5 no enable is kept so.
+
+The gates are the RVT ICGx1 to ICGx5, which share ICGx1's clock pin. The DC
+gates drive more but load the tree with 5.56 fF each. The slew aim at the
+registers is 48 ps at the typical corner, four fifths of sign-off's 60 ps
+limit, which leaves room for the routed wire beyond the estimate. At the slow
+corner the same gates and buffers give about 1.55 times the typical slew,
+so the aim there is 75 ps.
+
+=========  ======================  ==================================
+Gate       Load within 48 ps (TT)  Registers of a placed cluster
+=========  ======================  ==================================
+ICGx1      5.1 fF                  up to 8
+ICGx2      10.1 fF                 up to 16
+ICGx3      14.9 fF                 up to 24
+ICGx4      19.6 fF                 up to 29
+ICGx5      23.7 fF                 up to 39
+=========  ======================  ==================================
+
+The loads come from the gates' Liberty tables at 48 ps of slew on the clock
+pin (``scripts/clock_gate_loads.py``). The register counts are the largest
+clusters of each size in the tile's first placement with the rule. The
+repair after the tree may size a gate up further for its enable's setup.
+
+The tile's tree ends at the gates and at the registers behind the root gate
+alone. It is built from LVT buffers from BUFx4f to BUFx12f at the 75 ps aim.
+The top's tree spans the die and keeps the large LVT buffers (BUFx8 to
+BUFx16f) at 60 ps, because with the tile's buffers the output stage's
+registers at the east end sat ten levels deep and came out 15 to 20 ps
+early once extracted. The top's tree is also held as built through the
+repair after global routing, whose last step had resized clock buffers
+there.
+
+Root gate delay
+---------------
+
+The tile's worst path in release 1.4 ran from the port budget into the root
+gate's enable, at +6.2 ps at SS. The enable is captured at the root gate's
+clock pin, about 218 ps ahead of the registers' mean clock arrival, and the
+port budget counts from that mean, so each ps added to that delay costs a ps
+of slack. That delay is held at 218 ps or less. In the tile's placement trial
+it fell from 222.9 to 206.0 ps by the placement estimate, since the removed
+buffers took about 7 ps out of every branch and the tree ahead of 223 gates
+is shorter than ahead of 723. The merged gates' enables are captured at
+their own clock pins, which arrive as early against their registers as the
+synthesized gates' did.
+
+Power of the clock network
+--------------------------
+
+Release 1.4's full-load run gives 49.87 mW of standard-cell power for the
+whole die (idle-power check, SS, extracted parasitics, seed 1), 20.75 mW of
+it in the gates and the tree. The limit for release 1.5 is 42.4 mW, 15% less,
+and the aim is 40 mW.
+
+Removing the buffers behind the gates alone saves their internal power and
+leakage and the switching of their input pins, but not the switching of the
+leaf nets, which the gates then drive. In the eight tiles that is 4.04 mW of
+internal power, 0.26 mW of leakage and 0.47 mW of gate output switching
+(the gates drove only the buffers' inputs), against 1.84 mW of leaf switching
+that stays. At the top it is 1.01, 0.06 and 0.12 mW. The whole saving is
+about 6.0 mW, which leaves about 43.9 mW.
+
+The merge adds the rest. The tree ahead of the gates switches their clock
+pins every cycle that the root gate is open. With 1,784 gates in the tiles
+instead of 5,784, their pin load falls from 11.9 to 3.7 pF, and the tree
+that drives it needs fewer and smaller buffers. Each merged gate spends
+more internal power per edge than an ICGx1 (about 0.44 against 0.34 uW
+at full load), but there are a third as many. The figures below come from
+the tile's placement trial, with release 1.4's activity on the cells and
+nets that keep their names and wires estimated from placement, beside
+release 1.4's tile in the same estimate.
+
+==================================  =====================  =====================
+Part of one tile                    Release 1.4            Trial with merged gates
+==================================  =====================  =====================
+synthesized gates                   723, 0.306 mW          223, 0.338 mW
+tree behind a synthesized gate      716, 0.770 mW          none
+tree behind the root gate only      124, 0.743 mW          115, 0.431 mW
+tree on the free clock              9, 0.047 mW            8, 0.026 mW
+registers                           1.430 mW               1.417 mW
+hold buffers and other logic        1.352 mW               1.391 mW
+total                               4.651 mW               3.604 mW
+==================================  =====================  =====================
+
+The gates' row grows by 0.03 mW because it now carries the leaf nets'
+switching (0.238 against 0.060 mW), while its internal power falls from
+0.244 to 0.098 mW. The tree ahead of the gates loses 0.31 mW, mostly
+switching. The tile saves 1.05 mW, 8.4 mW over the eight tiles. The top's
+trial, with the same method, takes its gates and tree from 5.85 to 2.65 mW
+with the tile's buffers and to 3.07 mW with the large ones that it keeps, a
+saving of 2.8 mW. The whole die should then come to about 39 mW, below the
+42.4 mW limit and near the 40 mW aim. The release run measures it with the
+idle-power check on the final netlists and their own activity.
 
 Threshold voltages
 ==================

@@ -100,7 +100,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/common/clock_wires.tcl
 # The merged clock gates drive their registers, as in the tile. The top's tree
 # spans the die, and with the tile's buffers and slew aim it reached the
-# output stage at the east end through a chain of twelve small buffers, whose
+# output stage at the east end through ten levels of mostly small buffers, whose
 # wires the estimate overprices: extracted, those registers came 15 to 20 ps
 # ahead of the rest. The large buffers reach them in fewer levels.
 export CTS_ARGS = -repair_clock_nets -max_skew 30 -max_slew 60 \
