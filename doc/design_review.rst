@@ -491,3 +491,89 @@ the design's files.
        unit testbench also runs at T = 1.
      - CI's unit step, with the top datapath's unit testbench also at
        T = 1 (``make unit-check``)
+
+Review of the release 1.5 clock network
+=======================================
+
+Release 1.5 lowers the power at full load by designing the clock network for
+its load: merged clock gates sized for their registers, no buffer behind a
+gate that can drive its group, a tree set from sign-off's slew limit, and the
+tile's outline derived again. The RTL and the testbench do not change. The
+plan was read against the requirements, release 1.4's full-load breakdown
+and the tile's timing before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - The routed tile holds 3,737.9 um2 of cells at 57.9% of a 6,456.4 um2
+       core, and the band is 57 to 59%, so only 58 um2 may go. Removing the
+       716 BUFx8 behind the gates (125 um2) gives 56.0%, and merging gates
+       takes it lower on the fixed outline.
+     - high
+     - The near-square outline is derived again at 58% from the routed
+       cells after the change, the tile's pins are placed again by its
+       script, and the array is spaced again with channels of at most
+       10 um. The top's die, pins and feeder regions stay, and the freed
+       width goes to the channels and the rows' margins (specification,
+       Outlines from the routed tile).
+     - floorplan check on the placed and routed tile (utilization band,
+       near-square core) and on the top (channels, spine); sign-off's die
+       area goal of the tile
+   * - H2
+     - The tile's worst path, +6.2 ps at SS, runs from the port budget into
+       the root gate's enable, which is captured about 218 ps ahead of the
+       registers' mean clock arrival. A tree of smaller buffers at a higher
+       slew aim adds to that delay and costs the path a ps for each ps.
+     - high
+     - The delay from the root gate's clock pin to the registers' mean
+       arrival is held at 218 ps or less, and the removed buffers' gain is
+       spent there first. The tile's tree uses LVT buffers up to BUFx12f
+       at a 75 ps aim only because the trial showed the delay falling to
+       206 ps with them.
+     - the tile's sign-off setup at SS (at least +5 ps) and the root gate's
+       delay from the routed tile in the run record
+       (``runs/clock_power.rst``)
+   * - H3
+     - The buffers behind the gates carry 7.8 mW, but the leaf nets'
+       switching stays when they go, so removing them saves about 6 mW and
+       leaves about 43.9 mW against the 42.4 mW target.
+     - medium
+     - The saving is derived per part before the layout is judged, from the
+       breakdown and a placement trial of the tile and the top: the removed
+       buffers' internal power and pins, the gates' fewer clock pins on the
+       tree, and the merged gates' own internal power (specification, Power
+       of the clock network).
+     - the idle-power check's breakdown on the final netlists against the
+       derivation, in the run record
+   * - H4
+     - No step makes larger gates: synthesis infers ICGx1 only, the layout's
+       don't-use list holds every ICG, and the don't-use count refuses any
+       ICG but ICGx1 and the tile's LVT root gate. The tree builder buffers
+       gates whose six registers an ICGx1 drives at 49 ps.
+     - medium
+     - A script after global placement merges and sizes the gates by placed
+       spread (``flow/common/clock_gates.tcl``) and keeps their nets from
+       the tree builder, which buffers every gated net that it builds. The
+       don't-use list frees the RVT gates up to ICGx5, with its reason in
+       the flow's settings, and the count's exception for ICGx1 goes.
+     - gate counts and sizes in the placed and final netlists; the don't-use
+       count; the equivalence proof of the placed tile, which holds the
+       merged gates
+   * - H5
+     - The breakdown counted a tree buffer as behind a gate only when a
+       synthesized gate drove it directly, so the buffers behind the root
+       gate and every second level behind a merged gate fell into the other
+       row, and rows moved when only the tree's shape changed.
+     - low
+     - Each tree buffer is classed by tracing its input up to the clock
+       root: behind a synthesized gate, behind a unit or root gate only, or
+       on the free clock.
+     - the idle-power check's breakdown (``make check-idle-power``), which
+       fails on a netlist whose gate it cannot trace
