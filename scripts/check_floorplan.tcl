@@ -213,12 +213,13 @@ if {$level eq "dsc_tile"} {
       [format "routed utilization %.1f%% within %.1f to %.1f%% (%.1f of %.1f um2)" \
         [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}] $cell_area $core_area]
   } else {
-    # The clock tree and hold repair added 5 to 9% to the tile's placed cell
-    # area (5.1% in release 1.0), so the placed tile lies between the band's
-    # low end over 1.10 and its high end over 1.04.
-    check {$utilization >= $low / 1.10 && $utilization <= $high / 1.04} \
+    # With the merged clock gates driving their registers, the clock tree and
+    # hold repair add 1.8% to the tile's placed cell area (release 1.5,
+    # against 5 to 9% with a buffer behind every gate), so the placed tile
+    # lies between the band's low end over 1.06 and its high end.
+    check {$utilization >= $low / 1.06 && $utilization <= $high} \
       [format "placed utilization %.1f%% within %.1f to %.1f%% (%.1f of %.1f um2)" \
-        [expr {100 * $utilization}] [expr {100 * $low / 1.10}] [expr {100 * $high / 1.04}] $cell_area $core_area]
+        [expr {100 * $utilization}] [expr {100 * $low / 1.06}] [expr {100 * $high}] $cell_area $core_area]
   }
   set aspect [expr {double([$core dx]) / [$core dy]}]
   check {$aspect > 0.9 && $aspect < 1.1} [format "near-square core (%.2f x %.2f um)" \
