@@ -1175,8 +1175,9 @@ The tile's worst path in release 1.4 ran from the port budget into the root
 gate's enable, at +6.2 ps at SS. The enable is captured at the root gate's
 clock pin, about 218 ps ahead of the registers' mean clock arrival, and the
 port budget counts from that mean, so each ps added to that delay costs a ps
-of slack. That delay is held at 218 ps or less. In the tile's placement trial
-it fell from 222.9 to 206.0 ps by the placement estimate, since the removed
+of slack. That delay is held at 218 ps or less. In the tile's first layout
+with merged gates it fell from 222.9 to 206.0 ps by the placement estimate
+(194.0 ps extracted in the release run, against 214.1 ps), since the removed
 buffers took about 7 ps out of every branch and the tree ahead of 223 gates
 is shorter than ahead of 723. The merged gates' enables are captured at
 their own clock pins, which arrive as early against their registers as the
@@ -1204,12 +1205,13 @@ instead of 5,784, their pin load falls from 11.9 to 3.7 pF, and the tree
 that drives it needs fewer and smaller buffers. Each merged gate spends
 more internal power per edge than an ICGx1 (about 0.44 against 0.34 uW
 at full load), but there are a third as many. The figures below come from
-the tile's placement trial, with release 1.4's activity on the cells and
-nets that keep their names and wires estimated from placement, beside
-release 1.4's tile in the same estimate.
+the tile's first layout with merged gates, routed on release 1.4's outline
+(run 76), with release 1.4's activity on the cells and nets that keep their
+names and wires estimated from placement, beside release 1.4's tile in the
+same estimate.
 
 ==================================  =====================  =====================
-Part of one tile                    Release 1.4            Trial with merged gates
+Part of one tile                    Release 1.4            Merged gates (run 76)
 ==================================  =====================  =====================
 synthesized gates                   723, 0.306 mW          223, 0.338 mW
 tree behind a synthesized gate      716, 0.770 mW          none

@@ -836,3 +836,80 @@ bus, with the in-flight bound of the specification as the reason (record
      - \-
      - \-
      - Output buffer sized to its use (netlist equal to run 72's)
+   * - 75
+     - tile
+     - release 1.4's placement: gates merged by placed spread, the tree built as before, on root nets only, with the gates' nets held, and from BUFx4f to BUFx12f at 75 ps
+     - clock tree (placement estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 235 gates, 69 to 317 tree buffers
+     - Clock network for its load (scratch; root gate to mean 202.1 ps, tile 3.440 mW against 4.651)
+   * - 76
+     - tile
+     - merged gates in the flow, release 1.4's outline
+     - routed
+     - 0
+     - 0
+     - +33.3
+     - \-
+     - \-
+     - 223 gates / 3,447.0
+     - Clock network for its load (53.9% routed, below the band)
+   * - 77
+     - tile
+     - outline from the routed cells without taps, 76.95 x 77.22 um core
+     - routed
+     - 0
+     - 0
+     - +31.5
+     - \-
+     - \-
+     - \- / 3,455.4
+     - Clock network for its load (58.6% with taps, at the band's top)
+   * - 78
+     - both
+     - tile outline 77.27 x 77.76 um with taps; top with the tile's tree settings
+     - sign-off slack
+     - +36.0 tile, +56.6 top
+     - 0
+     - +11.3 tile, +14.3 top
+     - \-
+     - \-
+     - 3,447.4 (tile)
+     - Clock network for its load (tile 57.9%; flat skew 47.7 ps at SS)
+   * - 79
+     - top
+     - run 78 without the trunks' non-default rule
+     - flat timing
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Clock network for its load (flat skew 51.1 ps at SS, not taken)
+   * - 80
+     - top
+     - run 78 with release 1.4's tree buffers (BUFx8 to BUFx16f) at 60 ps
+     - flat timing
+     - +27.6 (flat)
+     - \-
+     - +11.9 (flat)
+     - \-
+     - \-
+     - 2,491 hold buffers
+     - Clock network for its load (flat skew 40.1 ps at SS, 25.3 ps at FF)
+   * - 81
+     - both
+     - run of commit 9dc3175, make signoff from a clean checkout (release 1.5)
+     - sign-off
+     - +36.0 tile, +66.5 top
+     - 0
+     - +11.3 tile, +14.7 top
+     - 12
+     - 0
+     - 20,138 / 3,447.4 (tile), 44,304 / 6,778.5 (top)
+     - Clock network for its load (tile SIGNOFF PASS, top SIGNOFF OPEN on the prism interval only; 37.43 mW at full load)
