@@ -23,54 +23,56 @@ nets. The feeders stand in regions of the west strip in the order of the data
 flow (specification, Floorplan, Feeder regions). The routed metal of the top
 and of one tile is in `doc/images/dsc_top_routed.png` and
 `doc/images/dsc_tile_routed.png` (`flow/picture_layout.py`). All three come
-from the run of commit 76b5f72.
+from the run of commit 9dc3175.
 
-**Status.** Release 1.4 is commit 76b5f72 (`doc/release.rst`). It sizes
-the candidate output buffer to its use, one word behind the output register
-and two credits, and lays the top out again on release 1.3's floorplan and
-pins (`runs/output_buffer.rst`). One `make signoff` on a clean checkout of
-commit 76b5f72 with `build/` empty gave SIGNOFF PASS for `dsc_tile` and
-SIGNOFF OPEN for `dsc_top`. The top's one open item is the prism interval
-goal (1.015 cycles against at most 1.0), listed in `signoff/pending`, and its
-other 29 checks passed. Every project check passed on the final netlists, and
-`make handoff` wrote every view from the same build. The first release run of
-this change, on commit 11978ff, had failed the top's electrical check on the
-`scan_en` pins of two tiles, which commit aacfd7c mends. CI's steps passed on
-clean clones of 76b5f72 (22 passed, 27.6 minutes beside another sign-off
-run) and of 9517481, the last commit before the release records (22 passed,
-15.6 minutes with nothing else running). The design is therefore not signed
-off while the prism interval goal stays open.
+**Status.** Release 1.5 is commit 9dc3175 (`doc/release.rst`). It designs
+the clock network for its load on release 1.4's RTL and top footprint:
+clock gates merged by placed spread and sized for their registers, no
+buffer behind a gate, a tile tree of smaller buffers, and the tile's outline
+derived again at 58% (`runs/clock_power.rst`). The whole die's standard-cell
+power at full load fell from 49.87 to 37.43 mW. One `make signoff` on a
+clean checkout of commit 9dc3175 with `build/` empty gave SIGNOFF PASS for
+`dsc_tile` and SIGNOFF OPEN for `dsc_top`. The top's one open item is the
+prism interval goal (1.015 cycles against at most 1.0), listed in
+`signoff/pending`, and its other 29 checks passed. Every project check
+passed on the final netlists, and `make handoff` wrote every view from the
+same build. CI's steps passed on a clean clone of 9dc3175 (22 passed, 15.2
+minutes beside the release run). The design is therefore not signed off
+while the prism interval goal stays open.
 
 ## Targets and results
 
 Every figure below comes from the run of `make signoff` on a clean checkout
-of commit 76b5f72, which recorded the sign-off figures in `runs/signoff.csv`.
+of commit 9dc3175, which recorded the sign-off figures in `runs/signoff.csv`.
 Excerpts of its report are in `runs/signoff_dsc_tile.txt` and
-`runs/signoff_dsc_top.txt`, and `runs/output_buffer.rst` sets the top beside
-release 1.3's.
+`runs/signoff_dsc_top.txt`, and `runs/clock_power.rst` sets both levels
+beside release 1.4's.
 
 | Target | Specification | Tile | Top | From |
 |---|---|---|---|---|
-| Setup slack, SS, extracted, 5% OCV | at least 0 at 941 ps | +6.2 ps | +58.7 ps (release 1.3: +54.6 ps) | sign-off |
-| Hold slack, worst corner and mode | at least 0 | +10.7 ps (FF) | +12.2 ps (FF, both modes) | sign-off |
-| Scan shift at 100 MHz | met | setup +7.04 ns | setup +6.74 ns | sign-off, shift mode |
-| Clock skew across the hierarchy | at most 100 ps | | 55.0 ps (SS) and 31.1 ps (FF) over every register of both levels | flat timing check |
-| Flat timing (both levels together) | no negative slack | | setup +27.4 ps (SS), hold +10.5 ps (FF) | flat timing check |
-| Static IR drop, fed over the M9 pins | 1% tile, 2% top | 0.18% | 1.17% | sign-off |
-| Cells (limit) | 21,000 (42,000) and 17,000 (34,000) | 19,410 synthesized, 21,426 placed | 29,099 synthesized, 46,830 placed (218,238 with the tiles) | sign-off |
-| Die (limit of the frozen outline) | tile at most 6,810 um2, top at most 90,100 um2 | 6,808 um2 (82.40 x 82.62 um) | 90,093 um2 (446.09 x 201.96 um) | sign-off |
-| Utilization (cells with taps over the core) | tile 58%, held within 57 to 59% | 57.9%, met | 77.2% (tiles and SRAMs counted) | sign-off, routed floorplan check |
-| Feeders in the west strip, margins' cell density | every feeder register in the strip, south margin at most 10.8%, north at most 10.3% | | all in the strip; south margin 5.1% placed and 6.4% routed, north margin 1.2% and 1.3% (release 1.3: 7.8% and 1.1% placed) | floorplan check on the placed and the routed top |
+| Setup slack, SS, extracted, 5% OCV | at least 0 at 941 ps | +36.0 ps (release 1.4: +6.2 ps) | +66.5 ps (release 1.4: +58.7 ps) | sign-off |
+| Hold slack, worst corner and mode | at least 0 | +11.3 ps (FF) | +14.7 ps (FF, both modes) | sign-off |
+| Scan shift at 100 MHz | met | setup +7.07 ns | setup +6.82 ns | sign-off, shift mode |
+| Clock skew across the hierarchy | at most 100 ps | | 40.1 ps (SS) and 25.3 ps (FF) over every register of both levels | flat timing check |
+| Flat timing (both levels together) | no negative slack | | setup +27.6 ps (SS), hold +11.9 ps (FF) | flat timing check |
+| Static IR drop, fed over the M9 pins | 1% tile, 2% top | 0.14% | 1.16% | sign-off |
+| Cells (limit) | 21,000 (42,000) and 17,000 (34,000) | 19,410 synthesized, 20,138 placed | 29,188 synthesized, 44,304 placed (205,408 with the tiles) | sign-off |
+| Die (limit of the frozen outline) | tile at most 6,810 um2, top at most 90,100 um2 | 6,348 um2 (79.43 x 79.92 um) | 90,093 um2 (446.09 x 201.96 um) | sign-off |
+| Utilization (cells with taps over the core) | tile 58%, held within 57 to 59% | 57.9%, met | 72.4% (tiles and SRAMs counted) | sign-off, routed floorplan check |
+| Channels between tiles | at most 10 um | | 9.27 to 9.41 um, spine 10 um | floorplan check on the routed top |
+| Feeders in the west strip, margins' cell density | every feeder register in the strip, south margin at most 10.8%, north at most 10.3% | | all in the strip; south margin 4.1% placed and 5.0% routed, north margin 0.9% and 0.9% | floorplan check on the placed and the routed top |
 | SLVT cells | at most 25% per level | 0% | 0% | SLVT check |
 | Cells of the don't-use list | none but the listed exceptions | 0 refused | 0 refused | don't-use count on the final netlists |
 | Flops behind clock gates | at least 90% | 99.95% (4,409 of 4,411) | 99.48% (8,553 of 8,598) | gated-flop check |
-| Idle power | at most 15% of full load | 4.43% in the eight tiles | 8.86% in the top's own cells, 5.53% for the whole | idle-power check over the whole windows, extracted parasitics, two start-state seeds (`runs/idle_power.rst`) |
+| Idle power | at most 15% of full load | 4.02% in the eight tiles | 9.71% in the top's own cells, 5.50% for the whole | idle-power check over the whole windows, extracted parasitics, two start-state seeds (`runs/idle_power.rst`) |
+| Standard-cell power at full load (release 1.5's target) | at most 42.4 mW for the whole die, 15% below release 1.4's 49.87 mW | 27.75 mW in the eight tiles | 9.68 mW in the top's own cells, 37.43 mW for the whole | idle-power check, seed 1 (`runs/clock_power.rst`) |
+| Clock slew at the registers | at most 60 ps (TT) | 50.9 ps | 52.0 ps | sign-off, clocks |
 | Prism rate into the culler | one per cycle (figure at most 1.0) | | 1.015 (open), as in release 1.3 | testbench workload run (`runs/prism_interval.rst`) |
 | Survivor interval | at most 8 cycles | | 4.041, as in release 1.3 | testbench survivors run |
 | Stall hold | every pipeline register holds within 4 cycles | held from edge 4 (107 registers in each of the 8 tiles) | held from edge 4 in stall_toggle and stall_phase (239 registers of the top followed), nothing moved in the idle run with `cand_ready` falling | stall-hold check on the final netlists (`runs/stall_hold.rst`) |
 | Four-state reset | no control output unknown after reset | | passes | four-state reset check |
 | Scan chains | every chain shifts | 2 chains of 2,205 or 2,206 | 4 own chains of 2,149, 2,149, 2,149 and 2,150 (the first three inverting), and the 16 tile chains through the top | scan shift check |
-| Slew, capacitance and fanout | within the Liberty and SDC limits | met | met (the first release run, of 11978ff, had 2 pins over at the tiles' `scan_en`) | sign-off, electrical |
+| Slew, capacitance and fanout | within the Liberty and SDC limits | met | met | sign-off, electrical |
 | DRC, LVS | clean | 0, pass | 0, pass | sign-off |
 
 The static IR drop is fed over every M9 pin shape, as the GPU's grid feeds the
@@ -115,7 +117,7 @@ reset, stall hold, SLVT share, gated flops, scan shift, flat timing and skew
 per corner, idle power, floorplan rules on the placed and the routed levels,
 the top's hold buffers by clock pair, and the count of don't-use cells). A
 level whose verdict is SIGNOFF OPEN, with its misses in `signoff/pending`, is
-counted as open. It runs outside CI and took 4,446 s on 8 threads in the release run of 76b5f72, alone on a 15-core machine. `make handoff` writes the hand-off views
+counted as open. It runs outside CI and took 3,984 s on 8 threads in the release run of 9dc3175 on a 15-core machine, beside a CI run for its first 15 minutes. `make handoff` writes the hand-off views
 of both levels into `build/handoff/`: GDS, LEF, netlist, Liberty and SPEF at
 the slow, typical and fast corners, and an SDC for each mode with the port
 budgets as numbers. It reads each LEF back, checks its pin edges and supply
@@ -178,10 +180,10 @@ busy in 96% of the window.
 
 Mutants that the top-level testbench does not catch, each with the reason
 that no test at the ports reaches it, as far as we could find. The sign-off
-run of the top in the release run of 76b5f72 drew the output buffer's logic
-again and left seven survivors, the same as in the first release run of
-11978ff. Six are release 1.3's, and the mutant on bit 1 of the
-returned credit count is gone with the narrower count:
+run of the top in the release run of 9dc3175 left the same seven survivors
+as release 1.4's. Six are release 1.3's, and
+the mutant on bit 1 of the returned credit count went with release 1.4's
+narrower count:
 
 | Level | Mutant | Why the top-level testbench does not see it |
 |---|---|---|
@@ -196,25 +198,22 @@ Other weaknesses that we know of:
   derived 500 cells and 124.2 um2, so the target of the derived fall within
   10% is missed. The candidate output itself fell by 501 cells and
   124.2 um2. The rest came from the flat synthesis of the unchanged prism
-  path, which came out 120 cells smaller.
-- Flat skew at SS is 55.0 ps against the aim of 38.5 ps (release 1.3:
-  36.8 ps), within the 100 ps limit; the fast corner reads 31.1 ps. The
-  earliest registers of the top are on the ungated clock of the stall and
-  credit path: `u_control.run` at 340.7 ps without derating, against
-  395.7 ps for `u_tile_bus.data_q[69]` behind the tile bus's clock gate.
-  After the clock tree stage the top's registers spread 29.2 ps; the last
-  step of the repair after global routing resized five clock buffers and
-  added one, which by its own estimate kept the span, but made the branch
-  of `u_control.run` 21.7 ps earlier. In scratch runs from the release
-  build, keeping the tree through that repair gave 41.2 ps at SS (setup
-  +57.3 ps, hold +11.8 ps) and leaving out the last step gave 39.7 ps; the
-  rest lies in the leaf nets of the output buffer and the stall tree at the
-  east end. Neither change is in the release (`runs/output_buffer.rst`,
-  Flat skew after the release run).
+  path, which came out 120 cells smaller. Release 1.5's top synthesizes to
+  29,188 cells from the same RTL, 89 more than release 1.4's, since
+  synthesis reads the new tile's timing view.
+- Flat skew at SS is 40.1 ps, within release 1.5's target of 41.2 ps but
+  above its aim of 38.5 ps; the fast corner reads 25.3 ps. The earliest
+  register is still on the output stage's free clock at the east end
+  (`u_cand_output.credit_west[1]`, 357.4 ps), and the latest is behind the
+  walker's gates (397.4 ps). The top keeps its large tree buffers for this:
+  with the tile's smaller ones the east end sat ten levels deep and came
+  15 to 20 ps early once extracted (47.7 ps), and the large buffers cost
+  about 0.4 mW by the placement estimate (`runs/clock_power.rst`).
 - Placement moves the top's setup slack by up to 60 ps between runs of the
   same floorplan, with the worst path in a different unit each time (runs 59
   to 65), so the flow's repair aims at 45 ps of setup and keeps 16 ps of
-  hold. That took the hold buffers from 1,982 to 2,882.
+  hold. The top has 2,491 hold buffers (release 1.4: 2,882; release 1.3:
+  1,982), 1,608 of them between registers on `clk` and 851 behind inputs.
 - The top's chains were stitched again by location: chains 16 to 19 now have
   2,149, 2,149, 2,149 and 2,150 flops, and 16 to 18 invert, so test
   patterns made for release 1.3 do not fit the top's own chains
@@ -236,18 +235,25 @@ Other weaknesses that we know of:
   top's configuration and is caught by the bench. The port checks of the
   testbench bound REFUSED_CYCLES, and its exact count is checked by the prism
   accounting and the register unit testbench.
-- The tile's setup margin is +6.2 ps at SS, on the root clock gate's enable
-  from the port budget. The slab testers' paths, the worst in release 1.0
-  at +9.8 ps, now read +30 ps or more. The enable's slack moved between +6
-  and +16 ps from layout to layout, with the edge that ends the path (the
-  gate's setup is 54 ps for a rising enable and 39 ps for a falling one), and
-  read +15.6 ps with the same settings on release 1.0's outline
-  (`runs/area_recovery.rst`). The top's margins cost 259 um2 of its cells.
+- The merged clock gates drive their registers at up to 50.9 ps of slew at
+  the typical corner in the tile and 52.0 ps at the top, against sign-off's
+  60 ps limit (release 1.4: 28 ps), so a later change that lengthens a
+  gate's leaf nets has 8 to 9 ps before that limit. The tile's root gate now
+  reaches the registers' mean arrival in 194.0 ps at SS (release 1.4:
+  214.1 ps), read in a scratch session from the routed tile, and its setup
+  margin is +36.0 ps.
 - The tile's M5 and M6 straps step from the core's corner, so about 4 um of
   its east and north edges lie beyond the last pair (design review R22).
-- The don't-use list lets in the HB hold buffers (hold repair only), the
-  synthesized clock gates and the tile's LVT root gate, each with its reason
-  in `scripts/dont_use_count.py`.
+- The don't-use list lets in the HB hold buffers (hold repair only) and the
+  tile's LVT root gate, each with its reason in `scripts/dont_use_count.py`,
+  and no longer lists the RVT clock gates up to ICGx5, which the merged
+  gates and repair use (flow settings, `flow/flow.mk`).
+- The bound checks now run in the four-state simulator that
+  `tools/README.rst` names for them. It orders two processes that the locked
+  bench starts at one instant differently from Verilator in the reset_core
+  run, so the port-transfer reference was
+  written again from release 1.3's commit in that simulator; the same 197
+  candidates leave, at other cycles (`tools/README.rst`).
 - The stall-hold check could not time the hold edge of a few registers that
   never changed within three edges of a stall in either run
   (`runs/stall_hold.rst`).
