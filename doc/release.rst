@@ -2,6 +2,140 @@
 Codroipo-DSC releases
 =====================
 
+Release 1.5
+===========
+
+Release 1.5 is commit 9dc317581d6c. It designs the clock network for its
+load on release 1.4's RTL and top footprint. The clock gates that synthesis
+infers are merged after global placement into one gate for each placed
+cluster of an enable's registers, sized from ICGx1 to ICGx5, and drive their
+registers with no buffer behind them. The tile's tree is built from LVT
+buffers up to BUFx12f at a slow-corner slew aim of 75 ps, and the tile's
+outline is derived again at 58%. The top keeps its die, pins and feeder
+regions, and its tree is held through the repair after global routing. The
+RTL and the testbench do not change. The run record is
+``runs/clock_power.rst``, with the runs that decided the change and release
+1.4 beside release 1.5.
+
+One ``make signoff`` from a clean checkout with ``build/`` empty took 3,984 s
+on 8 threads with version 1.6d of the sign-off command, beside a CI run for
+its first 15 minutes. It rebuilt both levels, signed off both and ran the
+project's checks on the final netlists. Steps: 20 passed, 1 open, 0 failed.
+The README's results, ``runs/signoff.csv`` and the excerpts in ``runs/`` come
+from that run. Later commits add only documents, records and pictures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Level
+     - Verdict
+     - Open items
+   * - ``dsc_tile``
+     - SIGNOFF PASS
+     - none
+   * - ``dsc_top``
+     - SIGNOFF OPEN
+     - the prism interval goal, 1.015 against at most 1.0, unchanged,
+       listed in ``signoff/pending`` with its causes. The other 29 checks
+       passed, and the planted wrong event of the refused-cycle counter was
+       caught.
+
+The other 20 steps passed, among them the output bound checks with every
+port transfer equal to the reference, the idle gate check, each failing on
+its bad copy, the stall hold from edge 4 on the final netlists, scan shift
+through all 20 chains, flat timing (40.1 ps of skew at SS and 25.3 ps at
+FF), the floorplan checks on the placed and routed levels, and idle power
+(5.50% of the whole). The whole die's standard-cell power at full load is
+37.43 mW, against release 1.4's 49.87 mW. The tile signs off at +36.0 ps of
+setup and +11.3 ps of hold, the top at +66.5 and +14.7 ps.
+
+Two earlier release runs of this change were stopped by hand in their first
+ten minutes: the run of 867c756 when the top's tree went back to the large
+buffers for skew (commit db7756d), and the run of db7756d when CI's run of
+867c756 failed the placed tile's band in the floorplan check, which commit
+9dc3175 follows to the smaller growth after placement. Nothing from either
+is used.
+
+Views that changed with the layout
+----------------------------------
+
+The top's pins, their layers and shapes, its outline and port budgets are
+those of release 1.4, and so is its LEF, byte for byte. Every other view
+changed. The tile's LEF is 79.434 by 79.92 um (release 1.4: 82.404 by
+82.62 um), with its pins placed again by the same script on the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - View
+     - Release 1.4
+     - Release 1.5
+   * - tile outline (``dsc_tile.lef``)
+     - 82.404 x 82.62 um
+     - 79.434 x 79.92 um
+   * - insertion delay at 20 ps transition, slow (``dsc_top_slow.lib``)
+     - 321.2 to 386.0 ps
+     - 343.9 to 394.0 ps
+   * - typical
+     - 247.0 to 291.8 ps
+     - 261.3 to 298.5 ps
+   * - fast
+     - 200.2 to 241.1 ps
+     - 210.2 to 245.3 ps
+   * - reference register of ``clk`` in the hand-off SDC
+     - ``u_group_loader.in_value[1][22]``, 360.5 ps at slow
+     - ``u_prism_path.u_walker.u_box.term2[2][1][1]``, 372.9 ps at slow
+   * - reference register of ``axi_clk``
+     - ``u_regs.write_data[3]``, 365.7 ps at slow
+     - ``u_regs.write_address[0]``, 372.1 ps at slow
+   * - scan chains
+     - tiles 2,205 and 2,206, top 2,149 (x3) and 2,150
+     - unchanged
+   * - top's netlist, flops
+     - 8,598
+     - 8,598
+
+``make handoff`` on the same build wrote all 22 views and passed its
+read-back checks, the abstract check finding all 513 pins of the top equal
+to the pin table. The manifest lists ``runs/signoff.csv`` as uncommitted,
+because the run records its figures there and the file was committed
+afterwards, and three untracked files, the logs and marker of the run
+itself. Its manifest::
+
+   commit 9dc317581d6cd58f1f4d1c78fc40cb34c1eb45ba
+   work tree with 4 uncommitted changes:
+      M runs/signoff.csv
+     ?? handoff.log
+     ?? signoff.done
+     ?? signoff.log
+   written 2026-12-25T01:51:56+00:00
+
+   sha256                                                                  bytes  file
+   77964fd3f6e150d92352b41008c51ffdbb6755c87ef91d66863491f7269a6011        78190  dsc_tile.func.sdc
+   4922cb5b50bf0ec71c49bfd2d26ff43339a794bef8f6322ff07412fe1c4a4c3c     26205308  dsc_tile.gds
+   8ec596bca77eae3339c7570d275fb2a2e290b5accb03913911eb3efedbf44fe5        25942  dsc_tile.lef
+   75e56aa014f604f898956094b9e5b170b986cebe9875be473faa996dba167b55        78348  dsc_tile.shift.sdc
+   23b8c787e5175de0be92fdf764755b3b29a60c44795eed9b3634d078735f4af5      2550462  dsc_tile.v
+   0478be5488a88bf2eb4a4a0eec4a72bbc446cfada76e13a8a2fff07b5d6a815e       411862  dsc_tile_fast.lib
+   7466aaca237b3cf9ac77f6c28c8cfcb2224a8074906d7df2fb977e4a953df7d0     19037509  dsc_tile_fast.spef
+   00bf03a8db2ed1248ffc64c575c9da9bcaa2d248d926fda941033a67b41102eb       411759  dsc_tile_slow.lib
+   c020eaaac2541ffb975f82f349e4a38dd632ecb071aef9b89d80016b4f5feb58     19037509  dsc_tile_slow.spef
+   15842668acef325b40ee9b98f5f547e8a39b776997bda3cad9e86f9b08effc6b       410691  dsc_tile_typical.lib
+   fef9169fc2eb6920be8de827190ec46a8380d01265e977dbe907ac6e49bcaf1d     19037508  dsc_tile_typical.spef
+   e1c3d6563297917f5a5040aad25c7c502d69e83e5ff92e4c631525f9a012ecc1       238297  dsc_top.func.sdc
+   47171fffef8d4c81bc4e7dd55f9cdefc6e076fc965a5a37435931374263f3b6d     92487870  dsc_top.gds  (the six SRAM cells are empty, since the kit has no SRAM layout)
+   4b8684cf059c110bd7a1c9444ab0003fb029e87774e8ad06de9995737c71c4dd        81206  dsc_top.lef
+   1c1bd0deb15cce7f5c997b04b7bd819286b00217d229a5c1c2a6c7d1405fa0bd       239150  dsc_top.shift.sdc
+   d1a122ea345f36c130da8a117cc1610752ec5a127fceec33f4ee3dfb78e3879d      5185772  dsc_top.v
+   b4fa8bfde294d361552daca8684adecde9666af1ee522516efb41fd0ded8f777      1360412  dsc_top_fast.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
+   2cc072bce2694fc83903a6d238fc088b418129474f002052ce6a06d119efb590     57707407  dsc_top_fast.spef
+   abd8ded2bce2a9c5f04a3ae1495c20f515869a5deaf01e19594bd55c5fb7d488      1333100  dsc_top_slow.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
+   f3f9d32501c7ceeab2e4a70eaf4bee1a012ffb11ebd7a9e153d39be3d3c50ee0     57707406  dsc_top_slow.spef
+   40e7515cea4d246e3099e1c8f67ce79877234aa3e2daa4d169e5ad10530b117b      1330378  dsc_top_typical.lib
+   45def547056228ec3f816ac7204f861907febbc55d9f515ef492984dd2107e27     57707407  dsc_top_typical.spef
+
 Release 1.4
 ===========
 
