@@ -11,16 +11,17 @@ eight instances of the hardened ``dsc_tile`` and six kit SRAMs. It runs at
 the Codroipo-DSC interface document. These notes cover what the chip needs
 around the block.
 
-Every figure here comes from the release run of release 1.4, commit
-76b5f72, which rebuilt both levels from a clean checkout with ``make
+Every figure here comes from the release run of release 1.5, commit
+9dc3175, which rebuilt both levels from a clean checkout with ``make
 signoff`` and then wrote the hand-off views with ``make handoff``. Its checks
 of the written constraints and abstracts passed, the tile signed off and the
-top signed off with one open goal (see the end). Release 1.4 sizes the
-candidate output buffer to one word and lays the top out again on release
-1.3's floorplan. The ports, pins, outline and port budgets
-are those of release 1.3, which has release 1.2's LEF. The insertion delays,
-the registers that the port budgets count from and the top's scan chains
-changed with the layout (below).
+top signed off with one open goal (see the end). Release 1.5 designs the
+clock network for its load, which took the block's standard-cell power at
+full load from 49.87 to 37.43 mW, and shrinks the tile's outline. The top's
+ports, pins, outline and port budgets are those of release 1.4, whose LEF is
+release 1.2's. The insertion delays and the registers that the port budgets
+count from changed with the layout (below), and the top's scan chains did
+not.
 
 
 Hand-off views
@@ -110,8 +111,11 @@ M1 to M9 over the whole outline, so the chip cannot route over the block.
      - M9
      - vertical straps, described under Power
 
-The tile's LEF (82.404 by 82.62 um) has every signal pin on its north edge on
-M3 and M5, and its supply on 15 M6 straps for each net. The chip needs the
+The tile's LEF (79.434 by 79.92 um, release 1.4: 82.404 by 82.62 um) has
+every signal pin on its north edge on M3 and M5, placed again for the new
+edge at a pitch of about 0.49 um, and its supply on 15 M6 straps for each
+net. The top places the tiles in the same array box as before, with 9.34 um
+channels between them and the 10 um spine between the rows. The chip needs the
 tile's views only for the netlist and for flat timing, since the tiles lie
 inside the top's outline.
 
@@ -134,20 +138,25 @@ against the registers that talk to the block, using these values.
      - Shortest (ps)
      - Longest (ps)
    * - slow
-     - 321.2
-     - 386.0
+     - 343.9
+     - 394.0
    * - typical
-     - 247.0
-     - 291.8
+     - 261.3
+     - 298.5
    * - fast
-     - 200.2
-     - 241.1
+     - 210.2
+     - 245.3
 
 Inside the block the skew across both levels is at most 100 ps. The flat
-timing check over the 43,892 registers of both levels gave 55.0 ps at the
-slow corner and 31.1 ps at the fast corner (release 1.3: 36.8 and 36.1 ps).
-At the slow corner the earliest register is the stall tree's
-``u_control.run`` (r2).
+timing check over the 43,892 registers of both levels gave 40.1 ps at the
+slow corner and 25.3 ps at the fast corner (release 1.4: 55.0 and 31.1 ps).
+At the slow corner the earliest register is the output stage's
+``u_cand_output.credit_west[1]`` on the free clock at the east end.
+
+Inside the block most registers are clocked by merged clock gates of ICGx2
+to ICGx5 with no buffer behind them, so the slew at the registers is up to
+50.9 ps in the tile and 52.0 ps at the top at the typical corner, against
+sign-off's limit of 60 ps. The chip sees only the insertion delay above.
 
 The AXI master must be on ``clk`` and use ``axi_phase`` as its enable. It
 launches its AXI outputs and samples the block's AXI outputs only at the
@@ -166,13 +175,14 @@ chip must not change an input before the reference arrival below. Budgets
 count from the clock arrival at one register, which the hand-off SDC names
 with ``-reference_pin``. It is the register nearest the mean arrival over all
 registers of that clock, and it lies within 0.2 ps of that mean at every
-corner. In release 1.4 these are ``u_group_loader.in_value[1][22]`` for
-``clk`` (360.5 ps at the slow corner, 224.2 ps at the fast corner) and
-``u_regs.write_data[3]`` for ``axi_clk`` (365.7 and 224.7 ps). Release 1.3
-counted from ``u_prism_path.u_culler.enter4[2][12]`` (389.1 and 239.7 ps)
-and ``u_regs.s_axi_rdata[8]`` (387.7 and 238.5 ps). The block's insertion
-delay is shorter by that much, and the chip's tree must balance the block
-with the new tables above.
+corner. In release 1.5 these are
+``u_prism_path.u_walker.u_box.term2[2][1][1]`` for ``clk`` (372.9 ps at the
+slow corner, 228.9 ps at the fast corner) and ``u_regs.write_address[0]``
+for ``axi_clk`` (372.1 and 230.4 ps). Release 1.4 counted from
+``u_group_loader.in_value[1][22]`` (360.5 and 224.2 ps) and
+``u_regs.write_data[3]`` (365.7 and 224.7 ps). The block's insertion delay
+is longer by that much, and the chip's tree must balance the block with the
+new tables above.
 
 .. list-table::
    :header-rows: 1
@@ -225,15 +235,15 @@ with the new tables above.
      - Typical (ps)
      - Fast (ps)
    * - ``clk``
-     - ``u_group_loader.in_value[1][22]$_DFFE_PP_/CLK``
-     - 360.5
-     - 273.1
-     - 224.2
+     - ``u_prism_path.u_walker.u_box.term2[2][1][1]$_DFFE_PP_/CLK``
+     - 372.9
+     - 280.5
+     - 228.9
    * - ``axi_clk``
-     - ``u_regs.write_data[3]$_DFFE_PP_/CLK``
-     - 365.7
-     - 275.5
-     - 224.7
+     - ``u_regs.write_address[0]$_DFFE_PP_/CLK``
+     - 372.1
+     - 281.6
+     - 230.4
 
 
 Resets
@@ -319,11 +329,13 @@ through all 20 in the simulator.
      - 2,150
      - not inverted
 
-The top's chains were stitched again by location on the new layout, with
-302 flops fewer, so they hold other flops in another order than in release
-1.3 (2,224, 2,225, 2,225 and 2,225 flops), and since every scan flop of the
-kit inverts, the odd lengths invert. Test patterns made for release 1.3 do
-not fit chains 16 to 19. The tiles' chains did not change.
+The chains are stitched by location on each layout, and release 1.5's have
+the lengths and inversions of release 1.4's. Release 1.4 stitched the top's
+chains again with 302 flops fewer than release 1.3 (2,224, 2,225, 2,225 and
+2,225 flops), and since every scan flop of the kit inverts, the odd lengths
+invert. Test patterns made for release 1.3 do not fit chains 16 to 19, and
+patterns for release 1.4 must be checked against the order of flops on each
+chain, which the final netlists give.
 
 The 43,885 scan flops are all on chains. The divider register is the one flop
 without scan. A full load takes as many shift cycles as the longest chain,
@@ -349,8 +361,9 @@ The static IR drop limit is 3% per rail, shared between the levels because
 their drops add. A tile may lose 1% from its M6 pins to its cells and the top
 2% from its M9 pins to the tile pins, the SRAMs and its own cells. Sign-off
 computes the drop at the typical corner (0.7 V) with the power of the
-testbench's workload run, 89.3 mW for the whole block. That is about
-128 mA at 0.7 V, an estimate because it includes the SRAMs' assumed power.
+testbench's workload run, 74.7 mW for the whole block (release 1.4:
+89.3 mW). That is about 107 mA at 0.7 V, an estimate because it includes the
+SRAMs' assumed power of 24 mW.
 
 .. list-table:: Static IR drop (sign-off reports of ``dsc_tile`` and ``dsc_top``)
    :header-rows: 1
@@ -363,13 +376,13 @@ testbench's workload run, 89.3 mW for the whole block. That is about
      - Fed over
    * - tile
      - 1%
-     - 1.06 mV (0.15%)
-     - 1.26 mV (0.18%)
+     - 0.98 mV (0.14%)
+     - 1.00 mV (0.14%)
      - every M6 pin shape
    * - top (estimate)
      - 2%
-     - 8.17 mV (1.17%)
-     - 6.38 mV (0.91%)
+     - 8.14 mV (1.16%)
+     - 6.37 mV (0.91%)
      - every M9 pin shape
 
 The top's worst point is at the low half of the pyramid store, an SRAM on the
@@ -398,7 +411,7 @@ views.
 Open items
 ==========
 
-The block is not signed off in full. In the release run of release 1.4 the
+The block is not signed off in full. In the release run of release 1.5 the
 tile gave SIGNOFF PASS and the top SIGNOFF OPEN, with every check passed
 but one open goal, the prism interval. The workload run took 1.015 cycles
 per prism into the culler against at most 1.0. It concerns the block's
@@ -414,10 +427,10 @@ These were not run or rest on assumptions:
   the cells' pins and extracted no device, and at the top it checked the
   tiles only as far as their pins.
 * DRC ran on a sample of windows (189 of the top's 945 and 36 of the
-  tile's 81).
+  tile's 64).
 * The equivalence checks compare the functional mode only (``scan_en`` at 0),
   and the scan paths are covered by the shift simulation above. The check of
   the netlists against the RTL is not a full proof at either level. At the
-  top 218 of 27,773 compare points, and in the tile 444 of 13,242, rest on
+  top 217 of 27,773 compare points, and in the tile 444 of 13,242, rest on
   20,000 random cycles.
 * No timing of the chip around the block was run with the hand-off views.
