@@ -959,8 +959,8 @@ The top's outline is derived from the tile as before (floorplan script), and
 only the tile's size changes in it.
 
 Release 1.5 merges the tile's clock gates and drops the buffers behind them
-(Clock gates and tree), which took 290 um2 of cells out of the routed tile.
-On release 1.4's core the tile routed at 54%, below the band, so the outline
+(Clock gates and tree), which took about 260 um2 of cells out of the routed
+tile. On release 1.4's core the tile routed at 54%, below the band, so the outline
 was derived again from that layout's routed cells, 3,477 um2 with taps. At
 58% they need 5,995 um2, and the near-square core on the site grid and whole
 row pairs is 1,431 sites by 144 row pairs, 77.274 by 77.76 um (6,008.8 um2).
