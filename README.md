@@ -36,8 +36,10 @@ clean checkout of commit 9dc3175 with `build/` empty gave SIGNOFF PASS for
 prism interval goal (1.015 cycles against at most 1.0), listed in
 `signoff/pending`, and its other 29 checks passed. Every project check
 passed on the final netlists, and `make handoff` wrote every view from the
-same build. CI's steps passed on a clean clone of 9dc3175 (22 passed, 15.2
-minutes beside the release run). The design is therefore not signed off
+same build. CI's steps passed on clean clones of 9dc3175 (22 passed, 15.2
+minutes beside the release run) and of 2c58949, the last commit before this
+line but one specification fix (22 passed, 14.6 minutes with nothing else
+running). The design is therefore not signed off
 while the prism interval goal stays open.
 
 ## Targets and results
