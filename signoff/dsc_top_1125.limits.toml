@@ -1,0 +1,81 @@
+# Codroipo-DSC top, 1.125 GHz grade: the specification's limits for the top level
+kind = "block"
+kit = "asap7"
+cells = 34000                     # twice the top estimate of 17,000, tiles excluded
+
+[limits]
+ir_drop_pct = 2.0                 # the top's share of the 3% static drop per rail
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power.macro_mw]                  # 4 mW for each SRAM at 1.0625 GHz, scaled with the clock
+fakeram_256x64 = 4.25
+fakeram_256x128 = 4.25
+fakeram7_64x256 = 4.25
+fakeram7_256x32 = 4.25
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["func"]
+period_ns = 1.776                 # clk divided by 2
+uncertainty_ns = [0.010, 0.028]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.888                 # 1.125 GHz
+uncertainty_ns = [0.010, 0.028]
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["shift"]
+optional = true                   # its gate passes clk in shift mode
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.028]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0                  # scan shift at 100 MHz
+uncertainty_ns = [0.010, 0.028]
+
+# port budgets in ps as the specification gives them for the base grade
+[[timing.port]]
+name = ["ray_*"]
+modes = ["func"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = ["tri_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["cand_*"]
+modes = ["func"]
+input_ns = [0.0, 0.423]
+output_ns = [0.0, 0.423]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.941]
+output_ns = [0.0, 0.941]
+
+[[goal]]
+figure = "bench_prism_interval_cycles"    # one prism per cycle into the culler
+max = 1.0
+
+[[goal]]
+figure = "bench_survivor_interval_cycles" # one surviving prism against the group every 8 cycles
+max = 8.0
+
+# the base top's outline: the grade is a drop-in
+# (446.09 x 201.96 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 90100.0
