@@ -1,7 +1,9 @@
 # dsc_tile, functional mode (times in ps, loads in fF)
+#
+# Read after the speed grade's file, which sets core_period.
 
 # core clock
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -26,10 +28,12 @@ set_timing_derate -late 1.05 -net_delay
 # port budgets
 # Every input comes from the register bank at the west end of the spine and
 # every output goes back to it, across up to 330 um of the top's wiring. The
-# top's side of each path gets half the period.
+# top's side of each path gets half the period, rounded down to a whole ps
+# (470 ps at the base, 444 ps at 1.125 GHz).
+set partition_budget [expr {$core_period / 2}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 470 [all_inputs -no_clocks]
+set_input_delay {*}$outside -max $partition_budget [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 470 [all_outputs]
+set_output_delay {*}$outside -max $partition_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,12 +1,14 @@
 # dsc_top, functional mode (times in ps, loads in fF)
+#
+# Read after the speed grade's file, which sets core_period.
 
 # core clock
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 
 # register-interface clock
 # axi_clk is clk through the gate that the divider opens on alternate
 # cycles, so it rises on every second rising edge of clk and falls on the
-# falling edge after it.
+# falling edge after it. Its period follows from clk's.
 create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} \
   [get_pins {u_control.u_axi_clock_gate.u_icg/GCLK}]
 
@@ -54,6 +56,8 @@ proc budget {outside delay pattern} {
   }
 }
 
+# The port budgets are the specification's, in ps, and stay so at every
+# speed grade; the neighbours' own grade is the chip's to plan.
 # rays, triangles, candidates
 budget $core 376 ray_*
 budget $core 470 tri_*
@@ -68,6 +72,8 @@ budget $core 423 axi_phase
 
 # scan ports
 # The tiles' chains pass through the top with half a period inside each
-# tile, so the top's chain ports keep a fifth of the period outside.
-budget $core 188 scan_in*
-budget $core 188 scan_out*
+# tile, so the top's chain ports keep a fifth of the period outside,
+# rounded down to a whole ps (188 ps at the base, 177 ps at 1.125 GHz).
+set scan_budget [expr {$core_period / 5}]
+budget $core $scan_budget scan_in*
+budget $core $scan_budget scan_out*

@@ -9,6 +9,18 @@ include $(PROJECT_DIR)/tools/tools.mk
 
 FLOW_DIR := $(PROJECT_DIR)/flow
 FLOW_BUILD := $(PROJECT_DIR)/build/flow
+
+# speed grade
+# GRADE is empty for the 1.0625 GHz base and 1125 for the 1.125 GHz grade.
+# Each grade's levels are named after the modules with the grade appended,
+# and each has its own build folder. A grade's period is set in its
+# constraints/grade_*.sdc alone.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+GRADE_SDC := $(PROJECT_DIR)/constraints/grade_$(or $(GRADE),base).sdc
+CORE_PERIOD_PS := $(shell sed -n 's/^set core_period \([0-9]*\)$$/\1/p' $(GRADE_SDC))
+TILE_LEVEL := dsc_tile$(GRADE_SUFFIX)
+TOP_LEVEL := dsc_top$(GRADE_SUFFIX)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB := $(PLATFORM_DIR)/lib/NLDM
 ASAP7_LEF := $(PLATFORM_DIR)/lef
@@ -16,7 +28,8 @@ export PLATFORM_DIR
 
 # cells
 # Synthesis maps to RVT and LVT at the slow corner. SLVT is never loaded.
-cell_libs = $(foreach vt,R L,\
+cell_libs = $(call cell_libs_vt,$(1),R L)
+cell_libs_vt = $(foreach vt,$(2),\
   $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -28,6 +41,18 @@ TYPICAL_CELL_LIBS := $(call cell_libs,TT)
 SYNTH_CELL_LIBS := $(SLOW_CELL_LIBS)
 SYNTH_CELL_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
   $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef
+CELL_LEFS_OF_GRADE := $(SYNTH_CELL_LEFS)
+
+# A speed grade lays out the base's netlists, and its layout may put SLVT
+# cells on the paths that miss by the Vt step alone (flow/common/vt_step.tcl),
+# so its timing, checks and views read SLVT too.
+ifneq ($(GRADE),)
+SLVT_CELLS := *_ASAP7_75t_SL
+SLOW_CELL_LIBS += $(call cell_libs_vt,SS,SL)
+FAST_CELL_LIBS += $(call cell_libs_vt,FF,SL)
+TYPICAL_CELL_LIBS += $(call cell_libs_vt,TT,SL)
+CELL_LEFS_OF_GRADE += $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+endif
 CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
 
 # Clock gates after placement: the largest load that each gate drives at 48 ps
@@ -44,7 +69,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DFFASR
 # The layout takes the RVT clock gates up to ICGx5, which share ICGx1's
 # clock pin load, to drive merged groups of registers. The DC gates load the
 # tree with 2.7 times that pin, and the LVT gate is the tile's root gate only.
-LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG*DC_ASAP7* ICG*_ASAP7_75t_L DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQNx1* DHLx* DLLx*
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG*DC_ASAP7* ICG*_ASAP7_75t_L DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQNx1* DHLx* DLLx* $(SLVT_CELLS)
 
 # The tile's subtractions came out as ripple chains of full adder cells,
 # about 53 ps a bit at the slow corner, and missed the period by 92 ps once
@@ -69,38 +94,59 @@ TOP_RTL := $(SHARED_RTL) $(sort $(filter-out $(SHARED_RTL),$(wildcard $(PROJECT_
 content_hash = $(firstword $(shell { printf '%s\n' '$(2)'; cat $(sort $(1)); } | sha256sum))
 FLOW_SCRIPTS := $(PROJECT_DIR)/tools/tools.mk $(FLOW_DIR)/flow.mk
 
-TILE_BUILD := $(FLOW_BUILD)/dsc_tile
-TOP_BUILD := $(FLOW_BUILD)/dsc_top
+TILE_BUILD := $(FLOW_BUILD)/$(TILE_LEVEL)
+TOP_BUILD := $(FLOW_BUILD)/$(TOP_LEVEL)
 TILE_RESULTS := $(TILE_BUILD)/orfs/results/asap7/dsc_tile/base
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/dsc_top/base
+TILE_CONFIG := $(FLOW_DIR)/$(TILE_LEVEL)/config.mk
+TOP_CONFIG := $(FLOW_DIR)/$(TOP_LEVEL)/config.mk
 
-TILE_SYNTH_HASH := $(call content_hash,$(TILE_RTL) $(PROJECT_DIR)/constraints/dsc_tile.func.sdc $(PROJECT_DIR)/tools/synth.tcl $(FLOW_SCRIPTS),synth $(TILE_SYNTH_DONT_USE))
-TILE_PLACE_HASH := $(call content_hash,$(wildcard $(FLOW_DIR)/dsc_tile/* $(FLOW_DIR)/common/*),$(TILE_SYNTH_HASH) $(LAYOUT_DONT_USE))
+# The flow reads one SDC for the functional mode: the grade's period, then
+# the level's constraints. $(call flow_sdc,MODULE,SDC) writes it.
+TILE_FUNC_SDC := $(TILE_BUILD)/constraints/dsc_tile.func.sdc
+TOP_FUNC_SDC := $(TOP_BUILD)/constraints/dsc_top.func.sdc
+TILE_SDC_SOURCES := $(GRADE_SDC) $(PROJECT_DIR)/constraints/dsc_tile.func.sdc
+TOP_SDC_SOURCES := $(GRADE_SDC) $(PROJECT_DIR)/constraints/dsc_top.func.sdc
+flow_sdc = mkdir -p $(dir $(2)) && cat $(GRADE_SDC) $(PROJECT_DIR)/constraints/$(1).func.sdc > $(2)
+
+# Synthesis is the base's at every grade, in the base's folders.
+TILE_SYNTH_DIR := $(FLOW_BUILD)/dsc_tile/synth
+TOP_SYNTH_DIR := $(FLOW_BUILD)/dsc_top/synth
+ifeq ($(GRADE),)
+TILE_SYNTH_HASH := $(call content_hash,$(TILE_RTL) $(TILE_SDC_SOURCES) $(PROJECT_DIR)/tools/synth.tcl $(FLOW_SCRIPTS),synth $(TILE_SYNTH_DONT_USE))
+else
+BASE_SYNTH_STAMPS := $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -C $(PROJECT_DIR) GRADE= print-synth-stamps)
+TILE_SYNTH_HASH := $(patsubst synth.%,%,$(notdir $(word 1,$(BASE_SYNTH_STAMPS))))
+TOP_SYNTH_HASH := $(patsubst synth.%,%,$(notdir $(word 2,$(BASE_SYNTH_STAMPS))))
+endif
+TILE_PLACE_HASH := $(call content_hash,$(wildcard $(FLOW_DIR)/dsc_tile/* $(FLOW_DIR)/$(TILE_LEVEL)/* $(FLOW_DIR)/common/*) $(TILE_SDC_SOURCES),$(TILE_SYNTH_HASH) $(LAYOUT_DONT_USE))
 TILE_PLACE_VIEWS_HASH := $(call content_hash,$(FLOW_DIR)/common/abstract.tcl,$(TILE_PLACE_HASH))
 TILE_ROUTE_HASH := $(call content_hash,,$(TILE_PLACE_HASH) route)
 TILE_FINAL_HASH := $(call content_hash,$(FLOW_DIR)/common/report.tcl,$(TILE_ROUTE_HASH) final)
 TILE_ABSTRACT_HASH := $(call content_hash,$(FLOW_DIR)/common/abstract.tcl,$(TILE_FINAL_HASH))
-TOP_SYNTH_HASH := $(call content_hash,$(TOP_RTL) $(PROJECT_DIR)/constraints/dsc_top.func.sdc $(PROJECT_DIR)/tools/synth.tcl,$(TILE_PLACE_VIEWS_HASH) $(SYNTH_DONT_USE))
-TOP_PLACE_HASH := $(call content_hash,$(wildcard $(FLOW_DIR)/dsc_top/* $(FLOW_DIR)/common/*),$(TOP_SYNTH_HASH) $(TILE_ABSTRACT_HASH))
+ifeq ($(GRADE),)
+TOP_SYNTH_HASH := $(call content_hash,$(TOP_RTL) $(TOP_SDC_SOURCES) $(PROJECT_DIR)/tools/synth.tcl,$(TILE_PLACE_VIEWS_HASH) $(SYNTH_DONT_USE))
+endif
+TOP_PLACE_HASH := $(call content_hash,$(wildcard $(FLOW_DIR)/dsc_top/* $(FLOW_DIR)/$(TOP_LEVEL)/* $(FLOW_DIR)/common/*) $(TOP_SDC_SOURCES),$(TOP_SYNTH_HASH) $(TILE_ABSTRACT_HASH))
 TOP_FINAL_HASH := $(call content_hash,$(FLOW_DIR)/common/report.tcl,$(TOP_PLACE_HASH) final)
 
 TILE_EQUIVALENCE_HASH := $(call content_hash,$(PROJECT_DIR)/tools/equivalence_job.yaml.in,$(TILE_PLACE_HASH))
-TILE_EARLY_HASH := $(call content_hash,$(wildcard $(PROJECT_DIR)/signoff/dsc_tile*.toml $(PROJECT_DIR)/designs/dsc_tile.json) $(PROJECT_DIR)/constraints/dsc_tile.shift.sdc,$(TILE_PLACE_HASH))
-TOP_EARLY_HASH := $(call content_hash,$(wildcard $(PROJECT_DIR)/signoff/dsc_top*.toml $(PROJECT_DIR)/design.json) $(PROJECT_DIR)/constraints/dsc_top.shift.sdc,$(TOP_PLACE_HASH))
+TILE_EARLY_HASH := $(call content_hash,$(wildcard $(PROJECT_DIR)/signoff/dsc_tile*.toml $(PROJECT_DIR)/designs/*.json) $(PROJECT_DIR)/constraints/dsc_tile.shift.sdc,$(TILE_PLACE_HASH))
+TOP_EARLY_HASH := $(call content_hash,$(wildcard $(PROJECT_DIR)/signoff/dsc_top*.toml $(PROJECT_DIR)/design.json $(PROJECT_DIR)/designs/*.json) $(PROJECT_DIR)/constraints/dsc_top.shift.sdc,$(TOP_PLACE_HASH))
 TOP_ROUTE_HASH := $(call content_hash,$(FLOW_DIR)/common/congestion.tcl,$(TOP_PLACE_HASH))
 TILE_CHECK_HASH := $(call content_hash,$(PROJECT_DIR)/scripts/check_floorplan.tcl $(PROJECT_DIR)/signoff/dsc_tile.limits.toml,$(TILE_PLACE_HASH))
 TOP_CHECK_HASH := $(call content_hash,$(PROJECT_DIR)/scripts/check_floorplan.tcl $(PROJECT_DIR)/signoff/dsc_top.limits.toml,$(TOP_PLACE_HASH))
 TILE_ROUTED_CHECK_HASH := $(call content_hash,$(PROJECT_DIR)/scripts/check_floorplan.tcl $(PROJECT_DIR)/signoff/dsc_tile.limits.toml,$(TILE_FINAL_HASH) routed)
 TOP_ROUTED_CHECK_HASH := $(call content_hash,$(PROJECT_DIR)/scripts/check_floorplan.tcl $(PROJECT_DIR)/signoff/dsc_top.limits.toml,$(TOP_FINAL_HASH) routed)
 
-TILE_SYNTH_STAMP := $(TILE_BUILD)/stamps/synth.$(TILE_SYNTH_HASH)
+TILE_SYNTH_STAMP := $(FLOW_BUILD)/dsc_tile/stamps/synth.$(TILE_SYNTH_HASH)
 TILE_PLACE_STAMP := $(TILE_BUILD)/stamps/place.$(TILE_PLACE_HASH)
 TILE_PLACE_VIEWS_STAMP := $(TILE_BUILD)/stamps/place_views.$(TILE_PLACE_VIEWS_HASH)
 TILE_ROUTE_STAMP := $(TILE_BUILD)/stamps/route.$(TILE_ROUTE_HASH)
 TILE_FINAL_STAMP := $(TILE_BUILD)/stamps/final.$(TILE_FINAL_HASH)
 TILE_ABSTRACT_STAMP := $(TILE_BUILD)/stamps/abstract.$(TILE_ABSTRACT_HASH)
 TOP_FINAL_STAMP := $(TOP_BUILD)/stamps/final.$(TOP_FINAL_HASH)
-TOP_SYNTH_STAMP := $(TOP_BUILD)/stamps/synth.$(TOP_SYNTH_HASH)
+TOP_SYNTH_STAMP := $(FLOW_BUILD)/dsc_top/stamps/synth.$(TOP_SYNTH_HASH)
 TOP_PLACE_STAMP := $(TOP_BUILD)/stamps/place.$(TOP_PLACE_HASH)
 TOP_ROUTE_STAMP := $(TOP_BUILD)/stamps/route.$(TOP_ROUTE_HASH)
 TILE_EQUIVALENCE_STAMP := $(TILE_BUILD)/stamps/equivalence.$(TILE_EQUIVALENCE_HASH)
@@ -113,7 +159,10 @@ TOP_ROUTED_CHECK_STAMP := $(TOP_BUILD)/stamps/check_routed.$(TOP_ROUTED_CHECK_HA
 
 .PHONY: synth-tile place-tile place-views-tile route-tile final-tile abstract-tile synth-top place-top route-top final-top \
   pictures final-pictures equivalence-tile early-tile early-top check-floorplan check-floorplan-tile check-floorplan-top \
-  check-floorplan-routed
+  check-floorplan-routed print-synth-stamps
+
+print-synth-stamps:
+	@echo $(TILE_SYNTH_STAMP) $(TOP_SYNTH_STAMP)
 
 synth-tile: $(TILE_SYNTH_STAMP)
 place-tile: $(TILE_PLACE_STAMP)
@@ -134,16 +183,23 @@ check-floorplan: check-floorplan-tile check-floorplan-top
 check-floorplan-routed: $(TILE_ROUTED_CHECK_STAMP) $(TOP_ROUTED_CHECK_STAMP)
 
 # tile
+ifeq ($(GRADE),)
 $(TILE_SYNTH_STAMP): SYNTH_DONT_USE := $(TILE_SYNTH_DONT_USE)
 $(TILE_SYNTH_STAMP):
-	$(call synthesize,dsc_tile,$(TILE_BUILD)/synth,$(PROJECT_DIR)/constraints/dsc_tile.func.sdc,$(TILE_RTL))
+	$(call flow_sdc,dsc_tile,$(TILE_FUNC_SDC))
+	$(call synthesize,dsc_tile,$(TILE_SYNTH_DIR),$(TILE_FUNC_SDC),$(TILE_RTL))
 	mkdir -p $(@D) && rm -f $(@D)/synth.* && touch $@
+else
+$(TILE_SYNTH_STAMP):
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) GRADE= synth-tile
+endif
 
 $(TILE_PLACE_STAMP): | $(TILE_SYNTH_STAMP)
 	rm -rf $(TILE_BUILD)/orfs
-	$(call layout_flow,$(FLOW_DIR)/dsc_tile/config.mk,$(TILE_BUILD)/orfs,place) > $(TILE_BUILD)/place.log 2>&1 \
+	$(call flow_sdc,dsc_tile,$(TILE_FUNC_SDC))
+	$(call layout_flow,$(TILE_CONFIG),$(TILE_BUILD)/orfs,place) > $(TILE_BUILD)/place.log 2>&1 \
 	  || { tail -20 $(TILE_BUILD)/place.log; exit 1; }
-	$(call place_outputs,dsc_tile,$(TILE_BUILD),$(TILE_RESULTS),constraints/dsc_tile.func.sdc)
+	$(call place_outputs,dsc_tile,$(TILE_BUILD),$(TILE_RESULTS),$(TILE_FUNC_SDC))
 	rm -f $(@D)/place.* && touch $@
 
 # Timing views of one level at each corner, one session a corner:
@@ -159,7 +215,7 @@ corner_libs = $(if $(filter slow,$(1)),SLOW_CELL_LIBS,$(if $(filter fast,$(1)),F
 # The top's synthesis reads the placed tile's view, so the landing checks
 # need no routed tile. The top's layout reads the routed tile's views.
 $(TILE_PLACE_VIEWS_STAMP): | $(TILE_PLACE_STAMP)
-	$(call write_views,dsc_tile,$(TILE_RESULTS)/3_place.odb,$(PROJECT_DIR)/constraints/dsc_tile.func.sdc,$(TILE_BUILD)/place_views,placement)
+	$(call write_views,dsc_tile,$(TILE_RESULTS)/3_place.odb,$(TILE_FUNC_SDC),$(TILE_BUILD)/place_views,placement)
 	rm -f $(@D)/place_views.* && touch $@
 
 # Clock tree, repair, global and detailed route. The stock flow is told that
@@ -167,26 +223,26 @@ $(TILE_PLACE_VIEWS_STAMP): | $(TILE_PLACE_STAMP)
 keep_synthesis = -o $(1)/1_2_yosys.v -o $(1)/1_2_yosys.sdc
 
 $(TILE_ROUTE_STAMP): | $(TILE_PLACE_STAMP)
-	$(call layout_flow,$(FLOW_DIR)/dsc_tile/config.mk,$(TILE_BUILD)/orfs,route $(call keep_synthesis,$(TILE_RESULTS))) \
+	$(call layout_flow,$(TILE_CONFIG),$(TILE_BUILD)/orfs,route $(call keep_synthesis,$(TILE_RESULTS))) \
 	  > $(TILE_BUILD)/route.log 2>&1 || { tail -20 $(TILE_BUILD)/route.log; exit 1; }
 	rm -f $(@D)/route.* && touch $@
 
 # Fill, final report and GDS, then the files that sign-off reads.
 $(TILE_FINAL_STAMP): | $(TILE_ROUTE_STAMP)
-	$(call layout_flow,$(FLOW_DIR)/dsc_tile/config.mk,$(TILE_BUILD)/orfs,finish $(call keep_synthesis,$(TILE_RESULTS))) \
+	$(call layout_flow,$(TILE_CONFIG),$(TILE_BUILD)/orfs,finish $(call keep_synthesis,$(TILE_RESULTS))) \
 	  > $(TILE_BUILD)/final.log 2>&1 || { tail -20 $(TILE_BUILD)/final.log; exit 1; }
-	$(call final_outputs,dsc_tile,$(TILE_BUILD),$(TILE_RESULTS),constraints/dsc_tile.func.sdc)
+	$(call final_outputs,dsc_tile,$(TILE_BUILD),$(TILE_RESULTS),$(TILE_FUNC_SDC))
 	rm -f $(@D)/final.* && touch $@
 
 $(TILE_ABSTRACT_STAMP): | $(TILE_FINAL_STAMP)
-	$(call write_views,dsc_tile,$(TILE_BUILD)/final/dsc_tile.odb,$(PROJECT_DIR)/constraints/dsc_tile.func.sdc,$(TILE_BUILD)/views,extraction)
+	$(call write_views,dsc_tile,$(TILE_BUILD)/final/dsc_tile.odb,$(TILE_FUNC_SDC),$(TILE_BUILD)/views,extraction)
 	rm -f $(@D)/abstract.* && touch $@
 
 # $(call final_outputs,NAME,BUILD,RESULTS,SDC,MACRO_LIBS)
 final_outputs = rm -rf $(2)/final && mkdir -p $(2)/final && \
 	cp $(3)/6_final.odb $(2)/final/$(1).odb && cp $(3)/6_final.def $(2)/final/$(1).def && \
 	cp $(3)/6_final.gds $(2)/final/$(1).gds && cp $(3)/6_final.v $(2)/final/$(1).v && \
-	REPORT_LIBS="$(SLOW_CELL_LIBS) $(5)" REPORT_ODB=$(3)/6_final.odb REPORT_SDC=$(PROJECT_DIR)/$(4) \
+	REPORT_LIBS="$(SLOW_CELL_LIBS) $(5)" REPORT_ODB=$(3)/6_final.odb REPORT_SDC=$(4) \
 	  REPORT_PARASITICS=extraction REPORT_SPEF=$(2)/final/$(1).spef \
 	  $(call layout_session,$(FLOW_DIR)/common/report.tcl,$(2)/final.report)
 
@@ -197,16 +253,16 @@ place_outputs = EXPORT_ODB=$(3)/3_place.odb EXPORT_DEF=$(2)/$(1).place.def \
 	  EXPORT_NETLIST=$(2)/$(1).place.v EXPORT_EQUIVALENCE_NETLIST=$(2)/$(1).place.equivalence.v \
 	  EXPORT_REMOVE_CELLS="TAPCELL* FILLER*" \
 	  $(call layout_session,$(FLOW_DIR)/common/export.tcl,$(2)/export.log) && \
-	REPORT_LIBS="$(SLOW_CELL_LIBS) $(5)" REPORT_ODB=$(3)/3_place.odb REPORT_SDC=$(PROJECT_DIR)/$(4) \
+	REPORT_LIBS="$(SLOW_CELL_LIBS) $(5)" REPORT_ODB=$(3)/3_place.odb REPORT_SDC=$(4) \
 	  $(call layout_session,$(FLOW_DIR)/common/report.tcl,$(2)/place.report)
 
 # A check's stamp is laid only when it passes, so a failed check runs again.
 $(TILE_EQUIVALENCE_STAMP): | $(TILE_PLACE_STAMP)
-	$(call equivalence,dsc_tile,$(realpath $(TILE_BUILD))/equivalence,$(TILE_RTL),$(TILE_BUILD)/dsc_tile.place.equivalence.v,$(TILE_BUILD)/synth/stages,$(SLOW_CELL_LIBS))
+	$(call equivalence,dsc_tile,$(realpath $(TILE_BUILD))/equivalence,$(TILE_RTL),$(TILE_BUILD)/dsc_tile.place.equivalence.v,$(TILE_SYNTH_DIR)/stages,$(SLOW_CELL_LIBS))
 	rm -f $(@D)/equivalence.* && touch $@
 
 $(TILE_EARLY_STAMP): | $(TILE_PLACE_STAMP)
-	cd $(PROJECT_DIR) && signoff run signoff/dsc_tile.toml --early $(TILE_BUILD)/dsc_tile.place.def
+	cd $(PROJECT_DIR) && signoff run signoff/$(TILE_LEVEL).toml --early $(TILE_BUILD)/dsc_tile.place.def
 	rm -f $(@D)/early.* && touch $@
 
 $(TILE_CHECK_STAMP): | $(TILE_PLACE_STAMP)
@@ -219,15 +275,22 @@ $(TILE_ROUTED_CHECK_STAMP): | $(TILE_FINAL_STAMP)
 	rm -f $(@D)/check_routed.* && touch $@
 
 # top
+ifeq ($(GRADE),)
 $(TOP_SYNTH_STAMP): | $(TILE_PLACE_VIEWS_STAMP)
-	$(call synthesize,dsc_top,$(TOP_BUILD)/synth,$(PROJECT_DIR)/constraints/dsc_top.func.sdc,$(TOP_RTL),$(SRAM_LIBS) $(TILE_BUILD)/place_views/dsc_tile_slow.lib,dsc_tile)
+	$(call flow_sdc,dsc_top,$(TOP_FUNC_SDC))
+	$(call synthesize,dsc_top,$(TOP_SYNTH_DIR),$(TOP_FUNC_SDC),$(TOP_RTL),$(SRAM_LIBS) $(TILE_BUILD)/place_views/dsc_tile_slow.lib,dsc_tile)
 	mkdir -p $(@D) && rm -f $(@D)/synth.* && touch $@
+else
+$(TOP_SYNTH_STAMP):
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) GRADE= synth-top
+endif
 
 $(TOP_PLACE_STAMP): | $(TOP_SYNTH_STAMP) $(TILE_ABSTRACT_STAMP)
 	rm -rf $(TOP_BUILD)/orfs
-	$(call layout_flow,$(FLOW_DIR)/dsc_top/config.mk,$(TOP_BUILD)/orfs,place) > $(TOP_BUILD)/place.log 2>&1 \
+	$(call flow_sdc,dsc_top,$(TOP_FUNC_SDC))
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_BUILD)/orfs,place) > $(TOP_BUILD)/place.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/place.log; exit 1; }
-	$(call place_outputs,dsc_top,$(TOP_BUILD),$(TOP_RESULTS),constraints/dsc_top.func.sdc,$(SRAM_LIBS) $(TILE_BUILD)/views/dsc_tile_slow.lib)
+	$(call place_outputs,dsc_top,$(TOP_BUILD),$(TOP_RESULTS),$(TOP_FUNC_SDC),$(SRAM_LIBS) $(TILE_BUILD)/views/dsc_tile_slow.lib)
 	rm -f $(@D)/place.* && touch $@
 
 # global route of the placed top, for its congestion
@@ -242,13 +305,13 @@ $(TOP_ROUTE_STAMP): | $(TOP_PLACE_STAMP)
 
 # Clock tree to GDS on the placement, with the routed tile's views.
 $(TOP_FINAL_STAMP): | $(TOP_PLACE_STAMP)
-	$(call layout_flow,$(FLOW_DIR)/dsc_top/config.mk,$(TOP_BUILD)/orfs,finish $(call keep_synthesis,$(TOP_RESULTS))) \
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_BUILD)/orfs,finish $(call keep_synthesis,$(TOP_RESULTS))) \
 	  > $(TOP_BUILD)/final.log 2>&1 || { tail -20 $(TOP_BUILD)/final.log; exit 1; }
-	$(call final_outputs,dsc_top,$(TOP_BUILD),$(TOP_RESULTS),constraints/dsc_top.func.sdc,$(SRAM_LIBS) $(TILE_BUILD)/views/dsc_tile_slow.lib)
+	$(call final_outputs,dsc_top,$(TOP_BUILD),$(TOP_RESULTS),$(TOP_FUNC_SDC),$(SRAM_LIBS) $(TILE_BUILD)/views/dsc_tile_slow.lib)
 	rm -f $(@D)/final.* && touch $@
 
 $(TOP_EARLY_STAMP): | $(TOP_PLACE_STAMP)
-	cd $(PROJECT_DIR) && signoff run signoff/dsc_top.toml --early $(TOP_BUILD)/dsc_top.place.def
+	cd $(PROJECT_DIR) && signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_BUILD)/dsc_top.place.def
 	rm -f $(@D)/early.* && touch $@
 
 $(TOP_CHECK_STAMP): | $(TOP_PLACE_STAMP)
@@ -267,7 +330,7 @@ layout_check = CHECK_ODB=$(2) CHECK_LEVEL=$(1) CHECK_STAGE=$(3) CHECK_CONFIG=$(F
 	[ $$status -eq 0 ] || echo "FAIL check_floorplan $(1) $(3): exit $$status ($(4))"; exit $$status
 
 # pictures of the placed levels and of the top's congestion
-CELL_LEFS := $(SYNTH_CELL_LEFS:%=--lef %)
+CELL_LEFS := $(CELL_LEFS_OF_GRADE:%=--lef %)
 TOP_LEFS := $(CELL_LEFS) $(SRAM_MACROS:%=--lef $(ASAP7_LEF)/%.lef) --lef $(TILE_BUILD)/views/dsc_tile.lef
 picture = python3 $(FLOW_DIR)/picture.py --def $(1) --png $(2) $(3) > $(2:.png=.log) 2>&1 \
 	|| { tail -5 $(2:.png=.log); exit 1; }

@@ -16,6 +16,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_clock_skew -digits 1
 
+if {[info exists ::env(VT_STEP_TCL)]} {
+  source $::env(VT_STEP_TCL)
+  vt_step clocked
+}
 repair_timing_helper -setup
 
 # hold repair

@@ -9,7 +9,8 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
 # inputs
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/dsc_tile/synth/dsc_tile.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/dsc_tile.func.sdc
+# the grade's period and the level's constraints, as the build writes them
+export SDC_FILE = $(PROJECT_DIR)/build/flow/dsc_tile/constraints/dsc_tile.func.sdc
 
 # libraries
 # RVT is the primary flavour (flops, ties, taps, fill); LVT serves repair.

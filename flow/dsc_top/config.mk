@@ -11,7 +11,8 @@ SRAMS := fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_256x32
 
 # inputs
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/dsc_top/synth/dsc_top.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/dsc_top.func.sdc
+# the grade's period and the level's constraints, as the build writes them
+export SDC_FILE = $(PROJECT_DIR)/build/flow/dsc_top/constraints/dsc_top.func.sdc
 
 # libraries and views
 export ASAP7_USE_VT = RVT LVT

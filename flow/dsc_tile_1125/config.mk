@@ -1,0 +1,26 @@
+# dsc_tile at the 1.125 GHz grade: the base's netlist, outline, pins and
+# settings, timed at the grade's period, with the Vt step
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../dsc_tile/config.mk
+
+export SDC_FILE = $(PROJECT_DIR)/build/flow/dsc_tile_1125/constraints/dsc_tile.func.sdc
+
+# SLVT cells
+# They are loaded beside RVT and LVT, so that fill and taps stay as in the
+# base, and kept from every step but the Vt step by the don't-use list.
+SLVT_LIBS = $(foreach group,AO_SLVT_%_nldm_211120.lib.gz INVBUF_SLVT_%_nldm_220122.lib.gz \
+  OA_SLVT_%_nldm_211120.lib.gz SIMPLE_SLVT_%_nldm_211120.lib.gz SEQ_SLVT_%_nldm_220123.lib,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(1),$(group)))
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call SLVT_LIBS,SS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call SLVT_LIBS,FF)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# Vt step
+# It runs ahead of setup repair on the placement and behind the tree, and
+# aims at the repair's own margin, so that the repair finds little left to
+# size up on the fixed outline. The cap is the specification's aim for the
+# grade's SLVT share.
+export VT_STEP_TCL = $(FLOW_DIR)/common/vt_step.tcl
+export VT_STEP_MARGIN = $(SETUP_SLACK_MARGIN)
+export VT_STEP_CAP = 5
