@@ -8,7 +8,7 @@ gds = "build/flow/dsc_tile/final/dsc_tile.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dsc_tile.func.sdc"]
+sdc = ["constraints/grade_base.sdc", "constraints/dsc_tile.func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -9,7 +9,7 @@ gds = "build/flow/dsc_top/final/dsc_top.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dsc_top.func.sdc"]
+sdc = ["constraints/grade_base.sdc", "constraints/dsc_top.func.sdc"]
 
 [[mode]]
 name = "shift"
