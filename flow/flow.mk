@@ -200,7 +200,7 @@ $(TILE_PLACE_STAMP): | $(TILE_SYNTH_STAMP)
 	$(call layout_flow,$(TILE_CONFIG),$(TILE_BUILD)/orfs,place) > $(TILE_BUILD)/place.log 2>&1 \
 	  || { tail -20 $(TILE_BUILD)/place.log; exit 1; }
 	$(call place_outputs,dsc_tile,$(TILE_BUILD),$(TILE_RESULTS),$(TILE_FUNC_SDC))
-	rm -f $(@D)/place.* && touch $@
+	mkdir -p $(@D) && rm -f $(@D)/place.* && touch $@
 
 # Timing views of one level at each corner, one session a corner:
 # $(call write_views,NAME,ODB,SDC,OUT,PARASITICS)
@@ -291,7 +291,7 @@ $(TOP_PLACE_STAMP): | $(TOP_SYNTH_STAMP) $(TILE_ABSTRACT_STAMP)
 	$(call layout_flow,$(TOP_CONFIG),$(TOP_BUILD)/orfs,place) > $(TOP_BUILD)/place.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/place.log; exit 1; }
 	$(call place_outputs,dsc_top,$(TOP_BUILD),$(TOP_RESULTS),$(TOP_FUNC_SDC),$(SRAM_LIBS) $(TILE_BUILD)/views/dsc_tile_slow.lib)
-	rm -f $(@D)/place.* && touch $@
+	mkdir -p $(@D) && rm -f $(@D)/place.* && touch $@
 
 # global route of the placed top, for its congestion
 $(TOP_ROUTE_STAMP): | $(TOP_PLACE_STAMP)

@@ -16,11 +16,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_clock_skew -digits 1
 
+repair_timing_helper -setup
 if {[info exists ::env(VT_STEP_TCL)]} {
   source $::env(VT_STEP_TCL)
   vt_step clocked
 }
-repair_timing_helper -setup
 
 # hold repair
 # The kit's hold buffers fall under the platform's don't-use pattern of the

@@ -9,11 +9,11 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 write_db $::env(RESULTS_DIR)/3_5_place_dp_unrepaired.odb
 
+repair_timing_helper -setup
 if {[info exists ::env(VT_STEP_TCL)]} {
   source $::env(VT_STEP_TCL)
   vt_step placed
 }
-repair_timing_helper -setup
 detailed_placement
 check_placement
 

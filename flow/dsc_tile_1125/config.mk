@@ -17,9 +17,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # Vt step
-# It runs ahead of setup repair on the placement and behind the tree, and
-# aims at the repair's own margin, so that the repair finds little left to
-# size up on the fixed outline. The cap is the specification's aim for the
+# It follows setup repair on the placement and behind the tree, and aims
+# at the repair's own margin. The cap is the specification's aim for the
 # grade's SLVT share.
 export VT_STEP_TCL = $(FLOW_DIR)/common/vt_step.tcl
 export VT_STEP_MARGIN = $(SETUP_SLACK_MARGIN)
