@@ -49,9 +49,11 @@ proc vt_step {name} {
 
   # Later repairs resized SLVT cells to the thresholds that they may use,
   # which took 157 SLVT cells of the placed tile down to 68 and its slack
-  # from +34.5 ps to -2.1 ps.
+  # from +34.5 ps to -2.1 ps. Flops and clock gates stay free, because the
+  # scan chains are stitched again behind the tree.
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match "*_ASAP7_75t_SL" [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match "*_ASAP7_75t_SL" $master] && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
       $inst setDoNotTouch 1
     }
   }
