@@ -51,9 +51,17 @@ step early-top signoff run signoff/dsc_top.toml --early build/flow/dsc_top/synth
 step place-top make -s place-top
 step floorplan-top make -s check-floorplan-top
 
+# the 1.125 GHz grade's tile through placement, with its Vt step
+step place-tile-1125 make -s GRADE=1125 place-tile
+step equivalence-tile-1125 make -s GRADE=1125 equivalence-tile
+step early-tile-1125 make -s GRADE=1125 early-tile
+step floorplan-tile-1125 make -s GRADE=1125 check-floorplan-tile
+step dont-use-placed-1125 make -s GRADE=1125 check-dont-use-placed
+
 # cell mix of both levels
 step slvt-share make -s check-slvt TILE_NETLIST=build/flow/dsc_tile/dsc_tile.place.v TOP_NETLIST=build/flow/dsc_top/synth/dsc_top.v
 step gated-flops make -s check-clock-gates TILE_NETLIST=build/flow/dsc_tile/dsc_tile.place.v TOP_NETLIST=build/flow/dsc_top/synth/dsc_top.v
+step slvt-share-1125 make -s GRADE=1125 check-slvt TILE_NETLIST=build/flow/dsc_tile_1125/dsc_tile.place.v TOP_NETLIST=build/flow/dsc_top/synth/dsc_top.v
 
 if [ $failed -ne 0 ]; then
   echo "failed steps: ${failures[*]}"

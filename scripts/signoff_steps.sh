@@ -1,15 +1,20 @@
 #!/usr/bin/env bash
-# Sign-off of every level from the sources: layout to GDS, the sign-off
-# command on the tile and the top, and the project's own checks. Every step runs
-# and is counted, and the last line gives the totals. A sign-off run whose
-# verdict is SIGNOFF OPEN, with every miss listed in signoff/pending, is
-# counted as open rather than passed or failed.
+# Sign-off of every level of both speed grades from the sources: layout to
+# GDS, the sign-off command on each tile and top, and the project's own
+# checks. Every step runs and is counted, and the last line gives the totals.
+# A sign-off run whose verdict is SIGNOFF OPEN, with every miss listed in
+# signoff/pending, is counted as open rather than passed or failed.
+#
+# Both grades lay out the base's synthesized netlists, so synthesis runs
+# first. Each grade then runs its layout, sign-off and checks in a pipeline
+# of its own, side by side with the other, and the RTL checks, which are the
+# same for both grades, run once.
 set -u
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
-tile_netlist=build/flow/dsc_tile/final/dsc_tile.v
-top_netlist=build/flow/dsc_top/final/dsc_top.v
+grades=${SIGNOFF_GRADES:-"base 1125"}
+mkdir -p build/signoff
 
 passed=0
 open=0
@@ -17,18 +22,25 @@ failed=0
 failures=()
 open_steps=()
 
+count() {
+  local name=$1 verdict=$2 seconds=$3
+  case "$verdict" in
+    PASS) passed=$((passed + 1)) ;;
+    OPEN) open=$((open + 1)); open_steps+=("$name") ;;
+    *) failed=$((failed + 1)); failures+=("$name"); verdict=FAIL ;;
+  esac
+  echo "--- $name: $verdict ($seconds s)"
+}
+
 step() {
   local name=$1
   shift
   echo "=== $name"
   local start=$SECONDS
   if "$@"; then
-    passed=$((passed + 1))
-    echo "--- $name: PASS ($((SECONDS - start)) s)"
+    count "$name" PASS $((SECONDS - start))
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "--- $name: FAIL ($((SECONDS - start)) s)"
+    count "$name" FAIL $((SECONDS - start))
   fi
 }
 
@@ -39,40 +51,84 @@ signoff_step() {
   local log=build/signoff/$name.log
   echo "=== $name"
   local start=$SECONDS
-  mkdir -p build/signoff
-  signoff run "$config" --record -j "$jobs" 2>&1 | tee "$log"
+  # Each run renews its level's rows of runs/signoff.csv, so the runs of
+  # the two pipelines take turns.
+  flock build/signoff/record.lock signoff run "$config" --record -j "$jobs" > "$log" 2>&1
+  tail -40 "$log"
   local verdict
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)' "$log" | tail -1 | cut -d' ' -f2)
-  case "$verdict" in
-    PASS)
-      passed=$((passed + 1))
-      echo "--- $name: PASS ($((SECONDS - start)) s)" ;;
-    OPEN)
-      open=$((open + 1))
-      open_steps+=("$name")
-      echo "--- $name: OPEN ($((SECONDS - start)) s)" ;;
-    *)
-      failed=$((failed + 1))
-      failures+=("$name")
-      echo "--- $name: FAIL ($((SECONDS - start)) s)" ;;
-  esac
+  count "$name" "${verdict:-FAIL}" $((SECONDS - start))
 }
 
-# layout of both levels, with the congestion of the placed top and the pictures
-step layout make -s final-tile abstract-tile final-top route-top pictures final-pictures
+# every step of one grade: layout, sign-off of the tile and then the top,
+# whose levels check reads the tile's report, and the checks on the final
+# netlists
+grade_steps() {
+  local grade=$1
+  local suffix= make_grade=
+  if [ "$grade" != base ]; then
+    suffix=_$grade
+    make_grade=$grade
+  fi
+  local tile=dsc_tile$suffix top=dsc_top$suffix
+  local tile_netlist=build/flow/$tile/final/dsc_tile.v
+  local top_netlist=build/flow/$top/final/dsc_top.v
+  local make="make -s GRADE=$make_grade"
 
-# sign-off, the tile first since the top's levels check reads its report; each
-# run writes its figures into runs/signoff.csv, which is committed with the
-# results.
-signoff_step signoff-tile signoff/dsc_tile.toml
-signoff_step signoff-top signoff/dsc_top.toml
+  step layout$suffix $make final-tile abstract-tile final-top route-top pictures final-pictures
+  signoff_step signoff-$tile signoff/$tile.toml
+  signoff_step signoff-$top signoff/$top.toml
+  step worst-paths$suffix bash -c "for level in $tile $top; do python3 scripts/path_excerpt.py build/signoff/\$level > build/signoff/\$level.paths.txt || exit 1; cat build/signoff/\$level.paths.txt; done"
+  step stall-hold$suffix $make check-stall-hold TILE_NETLIST=$tile_netlist TOP_NETLIST=$top_netlist
+  step slvt-share$suffix $make check-slvt TILE_NETLIST=$tile_netlist TOP_NETLIST=$top_netlist
+  step gated-flops$suffix $make check-clock-gates TILE_NETLIST=$tile_netlist TOP_NETLIST=$top_netlist
+  step scan-shift$suffix $make check-scan SCAN_NETLISTS="$top_netlist $tile_netlist"
+  step flat-timing$suffix $make check-flat-timing
+  step idle-power$suffix $make check-idle-power
+  step floorplan$suffix $make check-floorplan
+  step floorplan-routed$suffix $make check-floorplan-routed
+  step hold-buffers$suffix $make check-hold-buffers
+  step dont-use$suffix $make check-dont-use
+}
 
-# worst paths of each level and mode, for the run record
-step worst-paths bash -c 'for level in dsc_tile dsc_top; do python3 scripts/path_excerpt.py build/signoff/$level > build/signoff/$level.paths.txt || exit 1; cat build/signoff/$level.paths.txt; done'
+# A pipeline prints into its own log and leaves its counts in a file, which
+# this shell adds up once every pipeline has ended.
+run_grade() {
+  local grade=$1
+  passed=0 open=0 failed=0 failures=() open_steps=()
+  grade_steps "$grade" > build/signoff/steps.$grade.log 2>&1
+  printf '%s\n' "passed=$passed" "open=$open" "failed=$failed" \
+    "failures=(${failures[*]:-})" "open_steps=(${open_steps[*]:-})" > build/signoff/steps.$grade.counts
+}
+
+# synthesis, which both grades lay out
+step synthesis make -s synth-tile synth-top
+
+if [ $failed -eq 0 ]; then
+  for grade in $grades; do
+    rm -f build/signoff/steps.$grade.counts
+    run_grade "$grade" &
+  done
+  wait
+  for grade in $grades; do
+    echo "=== steps of grade $grade"
+    cat build/signoff/steps.$grade.log
+    if [ -f build/signoff/steps.$grade.counts ]; then
+      total_passed=$passed total_open=$open total_failed=$failed
+      total_failures=("${failures[@]}") total_open_steps=("${open_steps[@]}")
+      # shellcheck disable=SC1090
+      source build/signoff/steps.$grade.counts
+      passed=$((total_passed + passed)) open=$((total_open + open)) failed=$((total_failed + failed))
+      failures=("${total_failures[@]}" "${failures[@]}") open_steps=("${total_open_steps[@]}" "${open_steps[@]}")
+    else
+      count "grade-$grade" FAIL 0
+    fi
+  done
+fi
 
 # the output buffer's bound in every top-level run, the port's transfers
 # against release 1.3, the zero-spare pattern, and each of them failing on a
-# copy with one credit
+# copy with one credit; the RTL is the same at every grade
 step output-bound make -s check-output-bound
 step candidate-transfers make -s check-candidate-transfers
 step zero-spare make -s check-cand-output-zero-spare
@@ -82,19 +138,7 @@ step output-bound-faults make -s check-output-bound-faults
 # on a copy whose walker keeps its gate open
 step idle-gates make -s check-idle-gates
 step idle-gates-fault make -s check-idle-gates-fault
-
-# project checks on the final netlists of both levels
 step four-state-reset make -s check-four-state
-step stall-hold make -s check-stall-hold TILE_NETLIST=$tile_netlist TOP_NETLIST=$top_netlist
-step slvt-share make -s check-slvt TILE_NETLIST=$tile_netlist TOP_NETLIST=$top_netlist
-step gated-flops make -s check-clock-gates TILE_NETLIST=$tile_netlist TOP_NETLIST=$top_netlist
-step scan-shift make -s check-scan SCAN_NETLISTS="$top_netlist $tile_netlist"
-step flat-timing make -s check-flat-timing
-step idle-power make -s check-idle-power
-step floorplan make -s check-floorplan
-step floorplan-routed make -s check-floorplan-routed
-step hold-buffers make -s check-hold-buffers
-step dont-use make -s check-dont-use
 
 if [ $open -ne 0 ]; then
   echo "open steps: ${open_steps[*]}"
