@@ -12,7 +12,7 @@ TOP_NETLIST ?=
 require = @test -n "$($(1))" || { echo "FAIL: $(1) is not set"; exit 1; }
 
 .PHONY: check-hold-buffers check-four-state check-slvt check-clock-gates check-idle-power check-scan check-flat-timing \
-  check-stall-hold check-stall-hold-ungated check-dont-use check-dont-use-placed
+  check-stall-hold check-stall-hold-ungated check-dont-use check-dont-use-placed grade-derivation
 
 # four-state reset
 RESET_CYCLES ?= 8
@@ -169,6 +169,32 @@ check-flat-timing:
 	done; \
 	$(PYTHON) scripts/flat_timing_check.py $(addprefix --require ,$(FLAT_SESSIONS)) $(addprefix --corner ,$(FLAT_CORNERS)) \
 	  $(FLAT_REPORTS) && exit $$status
+
+# speed grade derivation from the base's final layouts
+# Each grade's period times the base's top with its tiles and the tile on its
+# own, and the tile at the grade also gets trials of the Vt step. The layouts
+# and the power reports are only read, so another build's can be given.
+DERIVATION_DIR ?= build/derivation
+DERIVATION_LAYOUTS ?= build/flow
+DERIVATION_POWER ?= $(POWER_DIR)
+DERIVATION_GRADE ?= 1125
+DERIVATION_MARGINS ?= 20 5
+DERIVATION_OUTPUT ?= runs/grade_derivation.txt
+
+grade-derivation:
+	@mkdir -p $(DERIVATION_DIR)
+	rm -f $(DERIVATION_DIR)/*.rpt
+	@for grade in base $(DERIVATION_GRADE); do for stage in flat tile; do \
+	  echo "derivation $$stage $$grade"; \
+	  margins="$(DERIVATION_MARGINS)"; [ $$grade = base ] && margins=; \
+	  DERIVATION_STAGE=$$stage DERIVATION_GRADE=$$grade DERIVATION_REPORT=$(DERIVATION_DIR)/$$stage.$$grade.rpt \
+	    DERIVATION_TOP_FINAL=$(DERIVATION_LAYOUTS)/dsc_top/final DERIVATION_TILE_FINAL=$(DERIVATION_LAYOUTS)/dsc_tile/final \
+	    DERIVATION_VT_MARGINS="$$margins" DERIVATION_DONT_USE="$(LAYOUT_DONT_USE)" \
+	    $(FLAT_TIMER) scripts/grade_derivation.tcl $(DERIVATION_DIR)/$$stage.$$grade.log || exit 1; \
+	done; done
+	$(PYTHON) scripts/grade_derivation.py --folder $(DERIVATION_DIR) --grade $(DERIVATION_GRADE) \
+	  --libraries $(call cell_libs_vt,SS,R L SL) --power $(foreach seed,$(POWER_SEEDS),$(DERIVATION_POWER)/seed$(seed)) \
+	  --output $(DERIVATION_OUTPUT)
 
 # hold buffers of the routed top by launching and capturing clock, in each mode
 HOLD_BUFFER_DIR ?= build/hold_buffers
