@@ -19,6 +19,7 @@ LINES = {
     "ENDPOINT": re.compile(rf"^ENDPOINT slack_ps={NUMBER} from=(\S+) to=(\S+)$"),
     "PORT": re.compile(rf"^PORT name=(\w+) direction=(input|output) ports=(\d+) slack_ps=(?:none|{NUMBER} from=(\S+) to=(\S+))$"),
     "CONE": re.compile(r"^CONE endpoints=(\d+) cells=(\d+) area_um2=([0-9.]+) rvt=(\d+) lvt=(\d+) slvt=(\d+) other=(\d+)$"),
+    "BOUNDARY": re.compile(rf"^BOUNDARY direction=(into_tiles|out_of_tiles) slack_ps=(?:none|{NUMBER} from=(\S+) to=(\S+))$"),
     "STRAPS": re.compile(r"^STRAPS pins=(\d+) drivers=(\S+) timed_paths=(\d+)$"),
     "VT": re.compile(rf"^VT margin_ps={NUMBER} outcome=(\S+) swaps=(\d+) cells=(\d+) slvt=(\d+) "
                      rf"worst_after_ps={NUMBER} failing_after=(\d+)$"),
@@ -42,7 +43,7 @@ def fail(message):
 
 def read_report(path):
     """Parse one session report; any line that does not parse fails."""
-    report = {"endpoints": [], "ports": {}, "vt": {}, "swaps": {}, "undone": {}}
+    report = {"endpoints": [], "ports": {}, "boundary": {}, "vt": {}, "swaps": {}, "undone": {}}
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
@@ -66,6 +67,8 @@ def read_report(path):
         elif key == "PORT":
             name, direction, count, slack, start, end = values
             report["ports"][(name, direction)] = (int(count), None if slack is None else float(slack), start, end)
+        elif key == "BOUNDARY":
+            report["boundary"][values[0]] = (None if values[1] is None else float(values[1]), values[2], values[3])
         elif key == "CONE":
             report["cone"] = tuple(int(value) if "." not in value else float(value) for value in values)
         elif key == "STRAPS":
@@ -240,6 +243,18 @@ def main():
             rows.append([key[0], key[1], slack_text(base_slack), f"{slack:+.1f}", change, path])
         out += table(["Port", "Direction", f"At {base['period']:.0f}", f"At {grade['period']:.0f}", "Change", "Worst path"],
                      rows) + [""]
+
+    out += ["Top-to-tile boundary in flat timing", "-----------------------------------", ""]
+    rows = []
+    for direction in ("into_tiles", "out_of_tiles"):
+        if direction not in grade_flat["boundary"] or direction not in base_flat["boundary"]:
+            fail(f"no {direction} boundary line")
+        slack, start, end = grade_flat["boundary"][direction]
+        base_slack = base_flat["boundary"][direction][0]
+        path = "" if slack is None else f"{register_class(start)} to {register_class(end)}"
+        rows.append([direction.replace("_", " "), slack_text(base_slack), slack_text(slack), path])
+    out += table(["Paths", f"At {base_flat['period']:.0f}", f"At {grade_flat['period']:.0f}", "Worst path (scan ports left out)"],
+                 rows) + [""]
 
     pins, drivers, timed = grade_flat["straps"]
     out += ["Tile index straps", "-----------------", "",

@@ -165,6 +165,29 @@ foreach {name ref} $cone {
 puts $report [format "CONE endpoints=%d cells=%d area_um2=%.1f rvt=%d lvt=%d slvt=%d other=%d" [llength $failing] \
   [dict size $cone] $cone_area {*}[dict values $by_vt]]
 
+# paths across the tile boundary, scan ports left out
+if {$stage eq "flat"} {
+  set into_tiles {}
+  set out_of_tiles {}
+  foreach pin [get_pins -of_objects $tiles] {
+    if {[string match scan_* [get_property $pin lib_pin_name]]} {
+      continue
+    }
+    switch [get_property $pin direction] {
+      input { lappend into_tiles $pin }
+      output { lappend out_of_tiles $pin }
+    }
+  }
+  foreach {direction pins} [list into_tiles $into_tiles out_of_tiles $out_of_tiles] {
+    set paths [find_timing_paths -through $pins -path_delay max -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      puts $report "BOUNDARY direction=$direction slack_ps=none"
+    } else {
+      puts $report [path_line "BOUNDARY direction=$direction" [lindex $paths 0]]
+    }
+  }
+}
+
 # the tile_id straps seen from the top
 # The top ties each tile's index, so no path through these pins should be timed.
 if {$stage eq "flat"} {
