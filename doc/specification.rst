@@ -18,7 +18,8 @@ ASAP7 at 1.0625 GHz (941 ps) at the slow corner (SS, 0.63 V, 100 C) as two
 levels. ``dsc_tile`` holds eight rays and their slab testers and is placed
 eight times. ``dsc_top`` contains the feeder units, the six SRAMs and the eight
 tiles. The estimates are 21,000 cells for a tile and 17,000 for the top, about
-185,000 placed cells in all.
+185,000 placed cells in all. A faster grade of the same block runs at
+1.125 GHz (Speed grade of 1.125 GHz).
 
 What is seen at the ports and registers is specified in the Codroipo-DSC
 interface document. This document describes how the block works inside.
@@ -1256,6 +1257,171 @@ flags (about 200), the AXI channel state and the control logic, a few hundred
 in all. The ray banks alone hold 8 x 16 x 128 = 16,384 flops, so the share of
 gated flops is well above 90%. The share is measured on the netlist and the
 idle power on the testbench's idle run.
+
+
+Speed grade of 1.125 GHz
+========================
+
+The block has a faster speed grade at 1.125 GHz (888 ps, 18 x 62.5 MHz where
+the base is 17 x 62.5 MHz) at the same slow corner, as a drop-in for the base
+in the chip. It keeps the base's RTL, the synthesized netlists of both levels,
+the floorplan, the outlines and the pins. Only the layout differs, by cells
+exchanged for faster ones where a path needs it. Its levels are
+``dsc_tile_1125`` and ``dsc_top_1125``, and the modules, clocks, modes and
+ports keep their names. The period is set once for each grade, and the
+functional constraints of both levels derive ``axi_clk`` (1,776 ps) and the
+partition budgets from it. The uncertainties, the 5% OCV and the shift mode
+are the base's.
+
+Deficit at 888 ps
+-----------------
+
+We timed release 1.5's final netlists and extracted parasitics at 888 ps with
+nothing else changed, flat and with the tile on its own constraints (speed
+grade derivation, on the layouts of the release run of 9dc3175). A path inside
+one clock loses 53 ps. A path from or to a top port loses the same, because
+the top's port budgets stay in ps, and the AXI ports lose 106 ps, because
+their 941 ps budget now sits in an ``axi_clk`` cycle of 1,776 ps instead of
+1,882 ps. The tile's ports lose 27 ps, since their budget is half the period.
+
+Only the slab testers fail, in two of their stages. The product stage (the two
+halves of each 17x12 product) misses at 29 endpoints of each tile, and the
+compare stage (the enter and exit compares into ``compare_ok``) at 6 more.
+Flat timing and the tile on its own read the same slack inside a tile.
+
+=========  =====================  ==============  ============  ===============  ===============
+Stage      Endpoint register      Failing a tile  Failing flat  Worst at 941 ps  Worst at 888 ps
+=========  =====================  ==============  ============  ===============  ===============
+products   ``partial_far_low``    6               48            +27.6 ps         -25.4 ps
+products   ``partial_near_high``  9               72            +35.8 ps         -17.2 ps
+products   ``partial_near_low``   5               40            +39.6 ps         -13.4 ps
+products   ``partial_far_high``   9               72            +43.5 ps         -9.5 ps
+compares   ``compare_ok``         6               48            +37.9 ps         -15.1 ps
+all                               35              280
+=========  =====================  ==============  ============  ===============  ===============
+
+The products start at the ray's mantissa (``delta_mant``) and at the far
+differences, and the compares at the scaled enter, exit and t terms. The
+worst paths of the 35 failing endpoints of a tile pass through 581 cells
+(85.9 um2), 479 of them LVT and none SLVT.
+
+The deficit is taken from this reading. Sign-off extracts the wires itself
+and reads the worst product path 8.4 ps better (+36.0 against +27.6 ps at
+941 ps). Its slack check of ``dsc_tile_1125`` run on release 1.5's routed
+tile reads -17.0 ps at 888 ps, with 19 endpoints failing and the compare path
+at -11.1 ps. Flat timing has no such margin, so a tile closed to +5 ps at
+its own sign-off would still fail flat by about 3 ps.
+
+No endpoint of the top fails. Its worst flat paths at 888 ps come from its
+ports and the prism path, and the top-to-tile paths keep over 70 ps.
+
+===================================================  =========  =========
+Path                                                 At 941 ps  At 888 ps
+===================================================  =========  =========
+``cand_ready`` to the output buffer's ``buf_used``   +58.4 ps   +5.4 ps
+``ray_data`` to the group loader's ``in_value``      +60.9 ps   +7.9 ps
+culler entry distance (``enter_low3``)               +64.4 ps   +11.4 ps
+walker's box sweep (``sweep_low2``)                  +65.5 ps   +12.5 ps
+tile masks into mask merge                           +123.5 ps  +70.5 ps
+tile bus into a tile's root gate                     +155.1 ps  +102.1 ps
+AXI ports (``s_axi_araddr`` to read data)            +209.8 ps  +103.8 ps
+===================================================  =========  =========
+
+Hold does not depend on the period here. Sign-off's check of release 1.5's
+tile at 888 ps reads +11.3 ps at FF, as at the base.
+
+Vt rule
+-------
+
+The grade loads the SLVT cells beside RVT and LVT, so that taps and fill stay
+as in the base, and keeps them out of every step of the layout by the
+don't-use list but one, the Vt step. The step is a setup repair on the
+endpoints under the repair's margin that may only exchange a cell for one of
+the same footprint and pins, mostly the same cell at another threshold
+voltage. It changes a few cells at a time and times each change.
+It runs ahead of setup repair on the placement and again behind the clock
+tree, so that the repair finds little left to size up on the fixed outline.
+The step fails when SLVT cells pass 5% of the level's cells (taps, fill and
+decap left out), which is the grade's aim, while the limit stays at 25%.
+Synthesis never maps to SLVT, and the top does not run the step.
+
+On release 1.5's routed tile with its extracted parasitics at 888 ps the step
+at the repair's 20 ps margin exchanges 201 cells: 138 go to SLVT (124 from
+LVT, 14 from RVT), 61 go from RVT to LVT and 2 back from LVT to RVT. The tile
+ends at +19.9 ps with no failing endpoint, and 0.69% of its 20,137 cells are
+SLVT. A swap gains a median of 5.5 ps on the worst path
+through its cell or the nets that it loads. At a 5 ps margin the step
+exchanges 142 cells, 104 of them to SLVT (0.52%), and ends at +5.1 ps. The
+speed grade derivation lists every swap with its gain and leakage.
+
+Leakage and power
+-----------------
+
+A swapped cell's leakage is its state-averaged Liberty figure at SS, the mean
+over the input states of its leakage groups. A NAND2x1 reads 1.02, 7.24 and
+46.3 nW in RVT, LVT and SLVT, so SLVT leaks 6.4 times as much as LVT. The
+swaps at 20 ps add 8.73 uW to a tile, 0.070 mW over the eight tiles, and
+those at 5 ps add 0.066 mW. The idle-power check on the grade's final
+netlists weights each cell's states by the simulated activity instead, so
+its leakage of the same cells can differ from this figure.
+
+Internal and switching power scale with the clock, by 18/17, and leakage
+does not. Release 1.5's whole-die standard-cell power at full load, 37.43 mW
+(idle-power check, seed 1), holds 0.843 mW of leakage, so the grade comes to
+39.58 mW before the swaps and 39.65 mW with the swaps at 20 ps, below its
+limit of 41.6 mW. The idle share stays at 5.49% at worst over both seeds,
+against 5.50% at the base.
+
+Partition budgets
+-----------------
+
+The tile's ports keep half the period outside the tile, and the top's scan
+ports a fifth, both rounded down to a whole ps. The top's other port budgets
+stay in ps, which is stricter than scaling them with the period. The shift
+mode keeps 2,500 ps on every port.
+
+========================================  ===========  ======  =========
+Ports in the functional mode              Clock        Base    1.125 GHz
+========================================  ===========  ======  =========
+every port of ``dsc_tile``                ``clk``      470 ps  444 ps
+``scan_in``, ``scan_out`` of ``dsc_top``  ``clk``      188 ps  177 ps
+``ray_*``                                 ``clk``      376 ps  376 ps
+``tri_*``, ``rst_n``                      ``clk``      470 ps  470 ps
+``cand_*``, ``axi_phase``                 ``clk``      423 ps  423 ps
+``s_axi_*``                               ``axi_clk``  941 ps  941 ps
+========================================  ===========  ======  =========
+
+At 444 ps the tile's worst input paths end at the root gate's enable, which
+is captured about 218 ps ahead of the registers' mean clock arrival (Root gate
+delay). On release 1.5's tile ``bus_slot`` keeps +9.8 ps and ``tile_id``
++9.2 ps there, and ``bus_kind`` +33.5 ps. Through the top the same slot path
+starts at the tile bus's bank and keeps +102.1 ps, so the tile's figure is
+its budget's.
+
+The top ties each tile's ``tile_id`` to constants, 12 TIEHI and 12 TIELO
+cells for the 24 pins, so flat timing times no path through them. The tile
+is signed off on its own, where the straps are ports, and its constraints
+budget them from the half period like every other input rather than declare
+them static, which would need a proof from the top's netlist. Sign-off read
+this path at +36.8 ps at the base, which gives about +9.8 ps at 444 ps, close
+to the flow's reading above. The slot path into the same gate keeps as much,
+so declaring the straps static would gain the root gate at most 0.6 ps.
+
+Timing aims
+-----------
+
+The grade is closed against flat timing, which reads the testers worst.
+
+=========================================  ================================
+Figure                                     Aim
+=========================================  ================================
+flat setup at SS                           at least +5 ps
+setup at the tile's sign-off               about +13 ps, which gives +5 ps
+                                           flat with sign-off's 8.4 ps
+setup at the top's sign-off                at least +10 ps
+hold at FF, both levels and flat           at least +10 ps
+SLVT cells at each level                   at most 5%
+=========================================  ================================
 
 
 Risks
