@@ -8,6 +8,9 @@ THREADS ?= 8
 
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
+# the layout's threshold repair, which the Vt step calls
+export VT_REPAIR_TCL := $(TOOLS_DIR)/vt_repair.tcl
+
 # synthesis of one level: $(call synthesize,TOP,OUT,SDC,RTL,MACRO_LIBS,BLACKBOXES)
 synthesize = rm -rf $(2) && mkdir -p $(2) && \
   SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_RTL="$(4)" \
