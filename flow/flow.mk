@@ -119,7 +119,7 @@ BASE_SYNTH_STAMPS := $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -C $(PRO
 TILE_SYNTH_HASH := $(patsubst synth.%,%,$(notdir $(word 1,$(BASE_SYNTH_STAMPS))))
 TOP_SYNTH_HASH := $(patsubst synth.%,%,$(notdir $(word 2,$(BASE_SYNTH_STAMPS))))
 endif
-TILE_PLACE_HASH := $(call content_hash,$(wildcard $(FLOW_DIR)/dsc_tile/* $(FLOW_DIR)/$(TILE_LEVEL)/* $(FLOW_DIR)/common/*) $(TILE_SDC_SOURCES),$(TILE_SYNTH_HASH) $(LAYOUT_DONT_USE))
+TILE_PLACE_HASH := $(call content_hash,$(wildcard $(FLOW_DIR)/dsc_tile/* $(FLOW_DIR)/$(TILE_LEVEL)/* $(FLOW_DIR)/common/*) $(TILE_SDC_SOURCES) $(VT_REPAIR_TCL),$(TILE_SYNTH_HASH) $(LAYOUT_DONT_USE))
 TILE_PLACE_VIEWS_HASH := $(call content_hash,$(FLOW_DIR)/common/abstract.tcl,$(TILE_PLACE_HASH))
 TILE_ROUTE_HASH := $(call content_hash,,$(TILE_PLACE_HASH) route)
 TILE_FINAL_HASH := $(call content_hash,$(FLOW_DIR)/common/report.tcl,$(TILE_ROUTE_HASH) final)
@@ -127,7 +127,7 @@ TILE_ABSTRACT_HASH := $(call content_hash,$(FLOW_DIR)/common/abstract.tcl,$(TILE
 ifeq ($(GRADE),)
 TOP_SYNTH_HASH := $(call content_hash,$(TOP_RTL) $(TOP_SDC_SOURCES) $(PROJECT_DIR)/tools/synth.tcl,$(TILE_PLACE_VIEWS_HASH) $(SYNTH_DONT_USE))
 endif
-TOP_PLACE_HASH := $(call content_hash,$(wildcard $(FLOW_DIR)/dsc_top/* $(FLOW_DIR)/$(TOP_LEVEL)/* $(FLOW_DIR)/common/*) $(TOP_SDC_SOURCES),$(TOP_SYNTH_HASH) $(TILE_ABSTRACT_HASH))
+TOP_PLACE_HASH := $(call content_hash,$(wildcard $(FLOW_DIR)/dsc_top/* $(FLOW_DIR)/$(TOP_LEVEL)/* $(FLOW_DIR)/common/*) $(TOP_SDC_SOURCES) $(VT_REPAIR_TCL),$(TOP_SYNTH_HASH) $(TILE_ABSTRACT_HASH))
 TOP_FINAL_HASH := $(call content_hash,$(FLOW_DIR)/common/report.tcl,$(TOP_PLACE_HASH) final)
 
 TILE_EQUIVALENCE_HASH := $(call content_hash,$(PROJECT_DIR)/tools/equivalence_job.yaml.in,$(TILE_PLACE_HASH))

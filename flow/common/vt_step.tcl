@@ -1,10 +1,10 @@
 # Vt step: SLVT on the paths that miss, and nowhere else
 #
 # A level that loads the SLVT cells keeps them from every other step of the
-# layout (DONT_USE_CELLS). This step follows setup repair and lets them in
-# for a repair that may only change a cell's threshold voltage, which keeps
-# its footprint and its pins, on the endpoints still under VT_STEP_MARGIN ps
-# of setup slack. It then shuts them out again, keeps its SLVT cells from
+# layout (VT_STEP_CELLS in DONT_USE_CELLS). This step follows setup repair
+# and lets them in for a repair that only swaps cells for others of the
+# same footprint and pins at another threshold, on the endpoints still under
+# VT_STEP_MARGIN ps of setup slack. It then shuts them out again, keeps its SLVT cells from
 # later repairs, and fails if the level's SLVT cells pass VT_STEP_CAP, a
 # share of its cells without fill and taps.
 #
@@ -34,17 +34,34 @@ proc vt_step_slack {} {
   return [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
 
+# SLVT cells that no other entry of the don't-use list names: the step
+# lifts the SLVT entry alone.
+proc vt_step_allowed {} {
+  set refused {}
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {$pattern ne $::env(VT_STEP_CELLS)} {
+      foreach cell [get_lib_cells -quiet */$pattern] {
+        dict set refused [get_name $cell] 1
+      }
+    }
+  }
+  set allowed {}
+  foreach cell [get_lib_cells */$::env(VT_STEP_CELLS)] {
+    if {![dict exists $refused [get_name $cell]]} {
+      lappend allowed $cell
+    }
+  }
+  return $allowed
+}
+
 proc vt_step {name} {
-  set margin $::env(VT_STEP_MARGIN)
+  source $::env(VT_REPAIR_TCL)
   set cap $::env(VT_STEP_CAP)
-  set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+  set slvt_cells [vt_step_allowed]
   lassign [vt_step_cells] cells before
   puts "Vt step $name: setup slack [vt_step_slack] ps before, $before of $cells cells in SLVT"
   unset_dont_use $slvt_cells
-  # One pass of swaps over every failing path turned 5,455 cells of the
-  # placed tile to other thresholds, 2,479 of them to SLVT. A few cells at a
-  # time, each timed, took 326 swaps and 151 SLVT cells to the same margin.
-  repair_timing -setup -setup_margin $margin -sequence vt_swap -few_cells
+  vt_repair $::env(VT_STEP_MARGIN)
   set_dont_use $slvt_cells
 
   # Later repairs resized SLVT cells to the thresholds that they may use,

@@ -24,5 +24,6 @@ export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_7
 # at the repair's own margin. The cap is the specification's aim for the
 # grade's SLVT share.
 export VT_STEP_TCL = $(FLOW_DIR)/common/vt_step.tcl
+export VT_STEP_CELLS = *_ASAP7_75t_SL
 export VT_STEP_MARGIN = $(SETUP_SLACK_MARGIN)
 export VT_STEP_CAP = 5
