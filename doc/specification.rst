@@ -1339,19 +1339,22 @@ don't-use list but one, the Vt step. The step is a setup repair on the
 endpoints under the repair's margin that may only exchange a cell for one of
 the same footprint and pins, mostly the same cell at another threshold
 voltage. It changes a few cells at a time and times each change.
-It runs ahead of setup repair on the placement and again behind the clock
-tree, so that the repair finds little left to size up on the fixed outline.
+It follows setup repair on the placement and again behind the clock tree,
+and keeps its SLVT cells other than flops and clock gates from the repairs
+after it, which would otherwise size them back to the thresholds that they
+may use. It lifts only the SLVT entry of the don't-use list, so the SLVT
+versions of cells that the list refuses for other reasons stay out.
 The step fails when SLVT cells pass 5% of the level's cells (taps, fill and
 decap left out), which is the grade's aim, while the limit stays at 25%.
 Synthesis never maps to SLVT, and the top does not run the step.
 
 On release 1.5's routed tile with its extracted parasitics at 888 ps the step
-at the repair's 20 ps margin exchanges 201 cells: 138 go to SLVT (124 from
-LVT, 14 from RVT), 61 go from RVT to LVT and 2 back from LVT to RVT. The tile
-ends at +19.9 ps with no failing endpoint, and 0.69% of its 20,137 cells are
-SLVT. A swap gains a median of 5.5 ps on the worst path
+at the repair's 20 ps margin exchanges 201 cells: 137 go to SLVT (134 from
+LVT, 3 from RVT), 61 go from RVT to LVT and 3 back from LVT to RVT. The tile
+ends at +19.9 ps with no failing endpoint, and 0.68% of its 20,137 cells are
+SLVT. A swap gains a median of 5.1 ps on the worst path
 through its cell or the nets that it loads. At a 5 ps margin the step
-exchanges 142 cells, 104 of them to SLVT (0.52%), and ends at +5.1 ps. The
+exchanges 142 cells, 104 of them to SLVT (0.52%), and ends at +5.6 ps. The
 speed grade derivation lists every swap with its gain and leakage.
 
 Leakage and power
@@ -1360,8 +1363,8 @@ Leakage and power
 A swapped cell's leakage is its state-averaged Liberty figure at SS, the mean
 over the input states of its leakage groups. A NAND2x1 reads 1.02, 7.24 and
 46.3 nW in RVT, LVT and SLVT, so SLVT leaks 6.4 times as much as LVT. The
-swaps at 20 ps add 8.73 uW to a tile, 0.070 mW over the eight tiles, and
-those at 5 ps add 0.066 mW. The idle-power check on the grade's final
+swaps at 20 ps add 8.98 uW to a tile, 0.072 mW over the eight tiles, and
+those at 5 ps add 0.077 mW. The idle-power check on the grade's final
 netlists weights each cell's states by the simulated activity instead, so
 its leakage of the same cells can differ from this figure.
 

@@ -213,8 +213,9 @@ if {$stage eq "flat"} {
 # late path only speeds up the net that it loads.
 set margins [setting DERIVATION_VT_MARGINS {}]
 if {$stage eq "tile" && [llength $margins] > 0} {
-  set_dont_use [setting DERIVATION_DONT_USE]
-  set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  set ::env(VT_STEP_CELLS) *_ASAP7_75t_SL
+  set ::env(DONT_USE_CELLS) [concat [setting DERIVATION_DONT_USE] $::env(VT_STEP_CELLS)]
+  set_dont_use $::env(DONT_USE_CELLS)
   source flow/common/vt_step.tcl
   set block [ord::get_db_block]
   set masters [dict create]
@@ -264,6 +265,11 @@ if {$stage eq "tile" && [llength $margins] > 0} {
     lassign [vt_step_cells] cells slvt
     puts $report [format "VT margin_ps=%s outcome=%s swaps=%d cells=%d slvt=%d worst_after_ps=%.1f failing_after=%d" \
       $margin $outcome [llength $swaps] $cells $slvt [get_property [lindex $after 0] slack] $still_failing]
+    # The step keeps its SLVT cells from later repairs; the trial is taken
+    # back, so they are let go.
+    foreach swap $swaps {
+      [lindex $swap 0] setDoNotTouch 0
+    }
     foreach swap $swaps {
       lassign $swap inst before now
       set cell [get_cells [$inst getName]]
