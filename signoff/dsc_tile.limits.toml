@@ -23,7 +23,7 @@ period_ns = 10.0                  # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.028]
 
 # outline of the near-square tile at 58% routed utilization
-# (82.40 x 82.62 um die)
+# (79.43 x 79.92 um die)
 [[goal]]
 figure = "die_area_um2"
-max = 6810.0
+max = 6350.0
