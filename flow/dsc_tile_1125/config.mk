@@ -5,6 +5,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../dsc_tile/config.mk
 
 export SDC_FILE = $(PROJECT_DIR)/build/flow/dsc_tile_1125/constraints/dsc_tile.func.sdc
 
+# pins at release 1.5's places
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/dsc_tile_1125/pins.tcl
+
 # SLVT cells
 # They are loaded beside RVT and LVT, so that fill and taps stay as in the
 # base, and kept from every step but the Vt step by the don't-use list.
