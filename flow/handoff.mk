@@ -38,18 +38,24 @@ $(TOP_VIEWS_STAMP): | $(TOP_FINAL_STAMP) $(TILE_ABSTRACT_STAMP)
 	rm -rf $(TOP_BUILD)/views && mkdir -p $(TOP_BUILD)/views
 	$(foreach corner,$(HANDOFF_CORNERS),\
 	  ABSTRACT_NAME=dsc_top ABSTRACT_CORNER=$(corner) ABSTRACT_ODB=$(TOP_BUILD)/final/dsc_top.odb \
-	  ABSTRACT_SDC=$(PROJECT_DIR)/constraints/dsc_top.func.sdc ABSTRACT_PARASITICS=extraction \
+	  ABSTRACT_SDC=$(TOP_FUNC_SDC) ABSTRACT_PARASITICS=extraction \
 	  ABSTRACT_LIBS="$(call level_libs,dsc_top,$(corner))" ABSTRACT_LIB=$(TOP_BUILD)/views/dsc_top_$(corner).lib \
 	  $(if $(filter slow,$(corner)),ABSTRACT_LEF=$(TOP_BUILD)/views/dsc_top.lef) \
 	  $(call layout_session,$(HANDOFF_SCRIPTS)/views.tcl,$(TOP_BUILD)/views/$(corner).log) &&) true
 	mkdir -p $(@D) && rm -f $(@D)/views.* && touch $@
+
+# Constraints of one level and mode as the layout read them: the grade's
+# period and the level's functional constraints in one file, or the shift
+# mode's, which has no period. $(call level_sdc,LEVEL,MODE)
+level_sdc = $(strip $(if $(filter func,$(2)),$(if $(filter dsc_top,$(1)),$(TOP_FUNC_SDC),$(TILE_FUNC_SDC)),\
+  $(PROJECT_DIR)/constraints/$(1).$(2).sdc))
 
 # constraints
 # Each mode's SDC is read on the routed database and written again, with the
 # port budgets as numbers: $(call write_constraints,LEVEL,MODE)
 write_constraints = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) \
   HANDOFF_ODB=$(call level_dir,$(1))/final/$(1).odb HANDOFF_PARASITICS=$(call level_dir,$(1))/views/$(1) \
-  HANDOFF_SDC=$(PROJECT_DIR)/constraints/$(1).$(2).sdc HANDOFF_OUT=$(HANDOFF)/$(1).$(2).sdc \
+  HANDOFF_SDC=$(call level_sdc,$(1),$(2)) HANDOFF_OUT=$(HANDOFF)/$(1).$(2).sdc \
   $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_$(corner)_LIBS="$(call level_libs,$(1),$(corner))") \
   $(call layout_session,$(HANDOFF_SCRIPTS)/constraints.tcl,$(HANDOFF_LOGS)/$(1).$(2).sdc.log)
 
