@@ -1,13 +1,14 @@
 # Pin edges, layers and, at the top, release 1.2's pin rectangles of a level's LEF abstract, read into a fresh database; exits 1 on any miss
 
 set level $::env(CHECK_LEVEL)
+set macro $::env(CHECK_MACRO)
 set project [file normalize [file dirname [info script]]/..]
 read_lef -tech $::env(CHECK_TECH_LEF)
 read_lef -library $::env(CHECK_LEF)
 
-set master [[ord::get_db] findMaster $level]
+set master [[ord::get_db] findMaster $macro]
 if {$master eq "NULL"} {
-  puts "FAIL check_abstract $level: no macro $level in $::env(CHECK_LEF)"
+  puts "FAIL check_abstract $level: no macro $macro in $::env(CHECK_LEF)"
   exit 1
 }
 set width [$master getWidth]
@@ -41,7 +42,7 @@ set tech [[ord::get_db] getTech]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 
 # edges by pin pattern, as the floorplan places them
-if {$level eq "dsc_top"} {
+if {$macro eq "dsc_top"} {
   set edges {
     ray_* west
     tri_* west
@@ -143,7 +144,7 @@ check {$supply_layer in $blocked && $top_layer in $blocked} "obstructions by lay
 # The top keeps release 1.2's pins, so every pin's layer and rectangles must
 # equal that release's table to the database unit. Changed pins are listed
 # one a line, and the summary names the first ten.
-if {$level eq "dsc_top"} {
+if {$macro eq "dsc_top"} {
   set table $project/flow/dsc_top/pins.release_1_2.txt
   set dbu [$tech getDbUnitsPerMicron]
   set reference {}

@@ -37,7 +37,15 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--clock-period", metavar="CLOCK=PS",
+                        help="a clock whose period the file must give, such as the grade's core clock")
     args = parser.parse_args()
+    expected = None
+    if args.clock_period:
+        clock, separator, period = args.clock_period.partition("=")
+        if not separator or not NUMBER.match(period):
+            sys.exit(f"FAIL check_handoff_sdc: --clock-period wants CLOCK=PS, not {args.clock_period}")
+        expected = (clock, float(period))
 
     ports = netlist_ports(args.netlist, args.top)
     with open(args.sdc) as sdc:
@@ -46,6 +54,7 @@ def main():
     problems = []
     delays = {"set_input_delay": {}, "set_output_delay": {}}
     clock_ports = set()
+    periods = {}
     held_ports = set()
     for number, line in enumerate(lines, 1):
         words = line.split()
@@ -70,6 +79,13 @@ def main():
 
         if command == "create_clock":
             clock_ports.update(PORTS.findall(line))
+            if "-name" in words and "-period" in words:
+                name = words[words.index("-name") + 1]
+                period = words[words.index("-period") + 1]
+                if NUMBER.match(period):
+                    periods[name] = float(period)
+                else:
+                    problems.append(f"line {number}: create_clock {name} without a numeric period")
         elif command == "set_case_analysis":
             held_ports.update(PORTS.findall(line))
         elif command in delays:
@@ -93,14 +109,22 @@ def main():
         for port in sorted(set(delays[command]) - ports[direction]):
             problems.append(f"{port}: {command} on a port that is no {direction} of {args.top}")
 
+    if expected:
+        clock, period = expected
+        if clock not in periods:
+            problems.append(f"no create_clock of {clock} with -name and -period")
+        elif abs(periods[clock] - period) > 0.005:
+            problems.append(f"{clock} has a period of {periods[clock]:g} ps, not {period:g} ps")
+
     if problems:
         for problem in problems[:20]:
             print(f"MISS  {problem}")
         print(f"FAIL check_handoff_sdc {args.sdc}: {len(problems)} misses")
         return 1
     counted = sum(len(found) for found in delays.values())
+    period = f", {expected[0]} at {expected[1]:g} ps" if expected else ""
     print(f"PASS check_handoff_sdc {args.sdc}: {counted} ports with numeric -min and -max delays, "
-          f"{len(clock_ports)} clock and {len(held_ports)} held ports left out")
+          f"{len(clock_ports)} clock and {len(held_ports)} held ports left out{period}")
     return 0
 
 
