@@ -22,6 +22,7 @@ HANDOFF_TITLE_base := 1.0625 GHz base
 HANDOFF_TITLE_1125 := 1.125 GHz grade
 grade_levels = $(foreach module,dsc_top dsc_tile,$(module)$(if $(filter-out base,$(1)),_$(1)))
 ALL_LEVELS := $(foreach grade,$(HANDOFF_GRADES),$(call grade_levels,$(grade)))
+GRADE_LEVELS := $(filter-out dsc_top dsc_tile,$(ALL_LEVELS))
 grade_period = $(or $(shell sed -n 's/^set core_period \([0-9]*\)$$/\1/p' $(PROJECT_DIR)/constraints/grade_$(1).sdc),\
   $(error no core_period in constraints/grade_$(1).sdc))
 level_module = $(if $(filter dsc_top%,$(1)),dsc_top,dsc_tile)
@@ -58,7 +59,8 @@ level_sdc = $(strip $(if $(filter func,$(2)),$(if $(filter dsc_top,$(call level_
 TOP_VIEWS_HASH := $(call content_hash,$(FLOW_DIR)/common/abstract.tcl $(HANDOFF_SCRIPTS)/views.tcl,$(TOP_FINAL_HASH))
 TOP_VIEWS_STAMP := $(TOP_BUILD)/stamps/views.$(TOP_VIEWS_HASH)
 
-.PHONY: views-top handoff handoff-grade handoff-check handoff-check-grade handoff-manifest
+.PHONY: views-top handoff handoff-grade handoff-check handoff-check-grade handoff-compare handoff-compare-faults \
+  handoff-manifest
 
 views-top: $(TOP_VIEWS_STAMP)
 
@@ -120,6 +122,59 @@ handoff-grade: | $(TILE_FINAL_STAMP) $(TILE_ABSTRACT_STAMP) $(TOP_FINAL_STAMP) $
 handoff-check-grade:
 	$(handoff_checks)
 
+# each grade's LEFs against the base's
+# The grade's abstracts must equal the base's in outline, pins, supply pins
+# and every obstruction but those on implant layers, which follow the cells'
+# threshold voltages. $(call compare_abstracts,LEVEL,REFERENCE_LEVEL,FOLDER,LOG)
+compare_abstracts = COMPARE_MACRO=$(call level_module,$(1)) COMPARE_TECH_LEF=$(TECH_LEF) \
+  COMPARE_LEF=$(3)/$(1).lef COMPARE_REFERENCE_LEF=$(HANDOFF)/$(2).lef \
+  $(call layout_session,$(PROJECT_DIR)/scripts/compare_abstracts.tcl,$(4)) && \
+  grep -E '^(DIFF|LIST|PASS|FAIL)' $(4)
+
+define handoff_comparison
+mkdir -p $(HANDOFF_LOGS)
+$(foreach level,$(GRADE_LEVELS),\
+  $(call compare_abstracts,$(level),$(call level_module,$(level)),$(HANDOFF),$(HANDOFF_LOGS)/$(level).compare.log) && ) true
+endef
+
+handoff-compare:
+	$(handoff_comparison)
+
+# The comparison must fail on a grade's LEF with its first signal pin moved
+# by 48 nm or with its M2 obstruction left out, and pass on the base's LEF
+# with an SLVTN obstruction added. Each comparison runs in a subshell, since
+# a failed session ends the shell that runs it.
+FAULTS := $(HANDOFF_LOGS)/faults
+move_first_pin = awk '!done && pin && $$1 == "RECT" { $$2 += 0.048; $$4 += 0.048; done = 1 } \
+  /^  PIN / && !/ (VDD|VSS)$$/ { pin = 1 } { print }'
+drop_m2_obstruction = awk '/^  OBS/ { obs = 1 } obs && /LAYER M2 ;/ { skip = 2 } skip { skip--; next } { print }'
+add_slvt_obstruction = awk '{ print } /^  OBS/ { print "    LAYER SLVTN ;"; print "     RECT  0 0 1 1 ;" }'
+
+# $(call expect_difference,FAULTY_LEVEL,REFERENCE_LEVEL,TEXT)
+expect_difference = { if ( $(call compare_abstracts,$(1),$(2),$(FAULTS),$(FAULTS)/$(1).log) ) > /dev/null 2>&1; \
+  then false; else grep -q '^FAIL compare_abstracts' $(FAULTS)/$(1).log && \
+  echo "ok    $(3) found: $$(grep -m 1 '^DIFF' $(FAULTS)/$(1).log | cut -c 7-130)"; fi \
+  || { echo "FAIL handoff-compare-faults: $(3) was not found ($(FAULTS)/$(1).log)"; exit 1; }; }
+
+# $(call make_fault,LEVEL,FILTER,SUFFIX): a changed copy of the level's LEF
+make_fault = $(2) $(HANDOFF)/$(1).lef > $(FAULTS)/$(1)_$(3).lef && ! cmp -s $(HANDOFF)/$(1).lef $(FAULTS)/$(1)_$(3).lef
+
+define handoff_faults
+rm -rf $(FAULTS) && mkdir -p $(FAULTS)
+$(foreach level,$(GRADE_LEVELS),\
+  $(call make_fault,$(level),$(move_first_pin),moved_pin) && \
+  $(call expect_difference,$(level)_moved_pin,$(call level_module,$(level)),a moved pin of $(level)) && \
+  $(call make_fault,$(level),$(drop_m2_obstruction),no_m2) && \
+  $(call expect_difference,$(level)_no_m2,$(call level_module,$(level)),a missing M2 obstruction of $(level)) && ) true
+$(foreach module,dsc_top dsc_tile,\
+  $(call make_fault,$(module),$(add_slvt_obstruction),slvt) && \
+  $(call compare_abstracts,$(module)_slvt,$(module),$(FAULTS),$(FAULTS)/$(module)_slvt.log) && ) true
+@echo "PASS handoff-compare-faults: the moved pins and missing obstructions failed, the added implant passed"
+endef
+
+handoff-compare-faults:
+	$(handoff_faults)
+
 # manifest of both grades
 define handoff_manifest
 $(PYTHON) $(PROJECT_DIR)/scripts/handoff_manifest.py --folder $(HANDOFF) --repository $(PROJECT_DIR) \
@@ -129,17 +184,22 @@ $(PYTHON) $(PROJECT_DIR)/scripts/handoff_manifest.py --folder $(HANDOFF) --repos
 endef
 
 # Every grade is written by a make run of its own, since the flow's names
-# and libraries follow GRADE. The manifest needs both.
+# and libraries follow GRADE. The comparison and the manifest need both.
 grade_make = $(MAKE) --no-print-directory -C $(PROJECT_DIR) GRADE=$(filter-out base,$(1))
 
 handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	$(foreach grade,$(HANDOFF_GRADES),$(call grade_make,$(grade)) handoff-grade && ) true
+	$(handoff_comparison)
+	$(handoff_faults)
 	$(handoff_manifest)
 
-# the checks or the manifest alone, on a hand-off folder given as HANDOFF
+# the checks and the comparison, or the manifest, alone on a hand-off folder
+# given as HANDOFF
 handoff-check:
 	$(foreach grade,$(HANDOFF_GRADES),$(call grade_make,$(grade)) handoff-check-grade && ) true
+	$(handoff_comparison)
+	$(handoff_faults)
 
 handoff-manifest:
 	$(handoff_manifest)
