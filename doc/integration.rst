@@ -33,6 +33,25 @@ file's size and SHA-256 checksum, the commit and any uncommitted change in the
 work tree. In the release run that change was ``runs/signoff.csv``, which
 ``make signoff`` rewrites with the run's figures.
 
+Both speed grades are delivered in the same folder, and the manifest lists
+each grade's files in a table of its own. The table below names the files of
+the 1.0625 GHz base. The 1.125 GHz grade has the same 22 files with the
+grade's level name in place of the module's, for example ``dsc_tile_1125.lef``,
+``dsc_top_1125_slow.lib`` and ``dsc_top_1125.func.sdc``. We name the files
+after the level rather than giving each grade a folder, because the two
+grades' files can then be copied into one library without overwriting each
+other, and a file taken out of the folder still tells its grade. The level
+name is also the name of the sign-off configuration that covers the file.
+Inside the files the macros, library cells and modules keep their names
+(``dsc_top``, ``dsc_tile``), so either grade drops into the chip unchanged.
+The chip must read one grade's files only, because both define the same
+macros and cells.
+
+The grade's LEFs must equal the base's in outline, pins and supply pins and
+in their obstructions on the routing and cut layers. Only the implant
+obstructions may differ, since the grade's SLVT cells add ``SLVTN`` and
+``SLVTP`` obstructions, and ``make handoff`` fails on any other difference.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 66

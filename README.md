@@ -120,12 +120,12 @@ per corner, idle power, floorplan rules on the placed and the routed levels,
 the top's hold buffers by clock pair, and the count of don't-use cells). A
 level whose verdict is SIGNOFF OPEN, with its misses in `signoff/pending`, is
 counted as open. It runs outside CI and took 3,984 s on 8 threads in the release run of 9dc3175 on a 15-core machine, beside a CI run for its first 15 minutes. `make handoff` writes the hand-off views
-of both levels into `build/handoff/`: GDS, LEF, netlist, Liberty and SPEF at
+of both levels at both speed grades into `build/handoff/`: GDS, LEF, netlist, Liberty and SPEF at
 the slow, typical and fast corners, and an SDC for each mode with the port
-budgets as numbers. It reads each LEF back, checks its pin edges and supply
-layer and compares every pin of the top with the pin table taken from release 1.2's abstract, which release 1.3 and this layout keep, and
-writes a manifest of every file with its size, checksum and commit. It fails
-when a view is missing or empty. Other targets: `make cases` (regenerate
+budgets as numbers. The base's files are named after the modules (`dsc_tile.lef`) and the 1.125 GHz grade's after its levels (`dsc_tile_1125.lef`). It reads each LEF back, checks its pin edges and supply
+layer and compares every pin of the top with the pin table taken from release 1.2's abstract, which release 1.3 and this layout keep. It compares each LEF of the grade with the base's, which may differ only in their implant obstructions, and shows that comparison failing on a moved pin and a missing obstruction. It
+writes a manifest of every file of each grade with its size, checksum and commit. It fails
+when a view is missing or empty, when a functional SDC lacks its grade's period, or when a grade's file other than its LEF equals the other grade's. Other targets: `make cases` (regenerate
 `tests/cases/`), `make place-tile`, `make final-tile`, `make place-top`,
 `make route-top` (global route of the placed top), `make final-top`, `make
 pictures`, `make final-pictures`, `make check-hold-buffers`, `make -f
