@@ -131,10 +131,13 @@ compare_abstracts = COMPARE_MACRO=$(call level_module,$(1)) COMPARE_TECH_LEF=$(T
   $(call layout_session,$(PROJECT_DIR)/scripts/compare_abstracts.tcl,$(4)) && \
   grep -E '^(DIFF|LIST|PASS|FAIL)' $(4)
 
+# Every level is compared before the step fails, so that one run lists the
+# differences of both.
 define handoff_comparison
 mkdir -p $(HANDOFF_LOGS)
-$(foreach level,$(GRADE_LEVELS),\
-  $(call compare_abstracts,$(level),$(call level_module,$(level)),$(HANDOFF),$(HANDOFF_LOGS)/$(level).compare.log) && ) true
+status=0; $(foreach level,$(GRADE_LEVELS),\
+  ( $(call compare_abstracts,$(level),$(call level_module,$(level)),$(HANDOFF),$(HANDOFF_LOGS)/$(level).compare.log) ) \
+  || status=1; ) exit $$status
 endef
 
 handoff-compare:
