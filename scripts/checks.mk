@@ -152,23 +152,46 @@ check-stall-hold-ungated:
 	fi
 
 # flat timing of the top with its eight tiles, one session for each mode and corner
-# The sessions run one after another because each holds the whole die.
-FLAT_DIR ?= build/flat
+# The sessions run one after another because each holds the whole die. Each
+# grade's layouts are timed at its own period, into a folder of its own.
+FLAT_DIR ?= build/flat$(GRADE_SUFFIX)
 FLAT_TIMER ?= tools/timing_session.sh
 FLAT_SESSIONS ?= func.slow func.fast shift.slow shift.fast
 FLAT_CORNERS ?= slow fast
 FLAT_REPORTS = $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).rpt)
+FLAT_TOP_FINAL ?= $(TOP_BUILD)/final
+FLAT_TILE_FINAL ?= $(TILE_BUILD)/final
+FLAT_SDC_func = $(GRADE_SDC) constraints/dsc_top.func.sdc
+FLAT_SDC_shift = constraints/dsc_top.shift.sdc
+
+# Endpoint classes whose setup slack is reported apart, as name and pin
+# pattern, the first match counting. The slab testers' four partial products
+# (worst into partial_far_low) and their comparison results are the paths
+# that miss 888 ps in release 1.5's layouts.
+FLAT_CLASSES ?= tester_product *u_tester.partial_*/D tester_compare *u_tester.compare_ok*/D tester_other *u_tester.*
+
+# Bounds of each grade beyond no negative slack. The base keeps release 1.5's
+# skew aim. The 1.125 GHz grade needs setup of at least 5 ps at SS and hold
+# of at least 10 ps at FF, and aims at 41.2 ps of skew at SS. Aims are
+# printed, not judged.
+FLAT_BOUNDS_base := --skew-aim slow=38.5
+FLAT_BOUNDS_1125 := --setup-min slow=5 --hold-min fast=10 --skew-aim slow=41.2
+FLAT_BOUNDS ?= $(FLAT_BOUNDS_$(or $(GRADE),base))
 
 check-flat-timing:
+	@test -n "$(FLAT_BOUNDS)" || { echo "FAIL: no flat timing bounds for the grade $(GRADE)"; exit 1; }
 	@mkdir -p $(FLAT_DIR)
 	rm -f $(FLAT_REPORTS)
 	@status=0; for session in $(FLAT_SESSIONS); do \
 	  echo "flat timing $$session"; \
-	  FLAT_MODE=$${session%.*} FLAT_CORNER=$${session#*.} FLAT_REPORT=$(FLAT_DIR)/$$session.rpt \
+	  mode=$${session%.*}; \
+	  case $$mode in func) sdc="$(FLAT_SDC_func)" ;; shift) sdc="$(FLAT_SDC_shift)" ;; *) sdc= ;; esac; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$${session#*.} FLAT_REPORT=$(FLAT_DIR)/$$session.rpt FLAT_SDC="$$sdc" \
+	    FLAT_TOP_FINAL=$(FLAT_TOP_FINAL) FLAT_TILE_FINAL=$(FLAT_TILE_FINAL) FLAT_CLASSES="$(FLAT_CLASSES)" \
 	    $(FLAT_TIMER) scripts/flat_timing.tcl $(FLAT_DIR)/$$session.log || status=1; \
 	done; \
 	$(PYTHON) scripts/flat_timing_check.py $(addprefix --require ,$(FLAT_SESSIONS)) $(addprefix --corner ,$(FLAT_CORNERS)) \
-	  $(FLAT_REPORTS) && exit $$status
+	  --period-ps $(CORE_PERIOD_PS) --class $(firstword $(FLAT_CLASSES)) $(FLAT_BOUNDS) $(FLAT_REPORTS) && exit $$status
 
 # speed grade derivation from the base's final layouts
 # Each grade's period times the base's top with its tiles and the tile on its

@@ -1,18 +1,24 @@
 # Flat timing of dsc_top with its eight tiles, one mode and one corner a session
 
-proc setting {name default} {
+proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
+  }
+  if {$default eq ""} {
+    puts "ERROR: $name is not set"
+    exit 1
   }
   return $default
 }
 
-set mode [setting FLAT_MODE func]
-set corner [setting FLAT_CORNER slow]
-set report_file [setting FLAT_REPORT build/flat/$mode.$corner.rpt]
+# The layouts and constraints are those of one speed grade, so none of
+# them has a default.
+set mode [setting FLAT_MODE]
+set corner [setting FLAT_CORNER]
+set report_file [setting FLAT_REPORT]
 set paths_file [file rootname $report_file].paths
-set top_final [setting FLAT_TOP_FINAL build/flow/dsc_top/final]
-set tile_final [setting FLAT_TILE_FINAL build/flow/dsc_tile/final]
+set top_final [setting FLAT_TOP_FINAL]
+set tile_final [setting FLAT_TILE_FINAL]
 set lib_dir [setting FLAT_LIB_DIR $::env(FLOW_HOME)/platforms/asap7/lib/NLDM]
 file mkdir [file dirname $report_file]
 file delete -force $report_file $paths_file
@@ -62,9 +68,12 @@ foreach tile $tiles {
 }
 
 # constraints behind the built tree
+# The functional mode reads the grade's period first, then the mode's file.
 set ::clock_tree_built 1
-set sdc [setting FLAT_SDC constraints/dsc_top.$mode.sdc]
-read_sdc $sdc
+set sdc [setting FLAT_SDC]
+foreach file $sdc {
+  read_sdc $file
+}
 set_propagated_clock [all_clocks]
 
 # The SDC sets port loads after the top's parasitics are in, and a load set
@@ -73,8 +82,11 @@ read_spef $top_final/dsc_top.spef
 
 set_cmd_units -time ps
 set report [open $report_file w]
-puts $report "FLAT mode=$mode corner=$corner sdc=$sdc"
+puts $report "FLAT mode=$mode corner=$corner sdc=[join $sdc ,]"
 puts $report "INPUT top=$top_final/dsc_top.v tile=$tile_final/dsc_tile.v tiles=[llength $tiles]"
+foreach clock [lsort [lmap clock [all_clocks] {get_property $clock name}]] {
+  puts $report [format "CLOCK_PERIOD clock=%s period_ps=%.1f" $clock [get_property [get_clocks $clock] period]]
+}
 
 # annotation
 # Tie cells and pins that drive nothing have no net in the SPEF, so only
@@ -173,6 +185,49 @@ foreach {direction selection} $crossings {
     puts $report [format "BOUNDARY %s %s slack_ps=%.1f from=%s to=%s" $kind $direction \
       [get_property $path slack] $start $end]
   }
+}
+
+# setup slack by endpoint class
+# FLAT_CLASSES holds pairs of a name and a pattern of endpoint pins. Each
+# register input and output port counts in the first class that it matches,
+# and the rest in the class "other".
+set classes [concat [setting FLAT_CLASSES none] other *]
+if {[lindex $classes 0] eq "none"} {
+  set classes [lrange $classes 1 end]
+}
+foreach {name pattern} $classes {
+  set class_count($name) 0
+  set class_negative($name) 0
+  set class_worst($name) ""
+  set class_end($name) -
+}
+foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || abs($slack) > 1e29} {
+    continue
+  }
+  set pin_name [get_full_name $pin]
+  foreach {name pattern} $classes {
+    if {[string match $pattern $pin_name]} {
+      break
+    }
+  }
+  incr class_count($name)
+  if {$slack < 0} {
+    incr class_negative($name)
+  }
+  if {$class_worst($name) eq "" || $slack < $class_worst($name)} {
+    set class_worst($name) $slack
+    set class_end($name) $pin_name
+  }
+}
+foreach {name pattern} $classes {
+  if {$class_count($name) == 0} {
+    puts $report "CLASS name=$name endpoints=0"
+    continue
+  }
+  puts $report [format "CLASS name=%s endpoints=%d negative=%d slack_ps=%.1f to=%s" $name \
+    $class_count($name) $class_negative($name) $class_worst($name) $class_end($name)]
 }
 
 # paths in full, for reading
