@@ -25,12 +25,15 @@ read_db [setting HOLD_ODB]
 
 # The port budgets count from the register nearest the mean clock arrival,
 # picked when the constraints are read, so they are read once the wires are
-# known, and read again after an estimate, as the flow does.
+# known, and read again after an estimate, as the flow does. HOLD_SDC lists
+# the grade's period ahead of the functional mode's file.
 set ::clock_tree_built 1
 set sdc [setting HOLD_SDC]
 set parasitics [setting HOLD_PARASITICS placement]
 if {$parasitics in {placement global_routing}} {
-  read_sdc $sdc
+  foreach file $sdc {
+    read_sdc $file
+  }
   set_propagated_clock [all_clocks]
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -$parasitics
@@ -39,7 +42,9 @@ if {$parasitics in {placement global_routing}} {
     read_spef -corner $corner $parasitics
   }
 }
-read_sdc $sdc
+foreach file $sdc {
+  read_sdc $file
+}
 set_propagated_clock [all_clocks]
 
 # The resizer names every buffer that it inserts for hold hold<N>, and keeps
@@ -138,7 +143,7 @@ if {$list_file ne "none"} {
 
 # tables
 puts "Hold buffers of [setting HOLD_ODB]"
-puts "constraints [file tail $sdc], corners $corners, parasitics [file tail $parasitics]"
+puts "constraints [join [lmap file $sdc {file tail $file}] { and }], corners $corners, parasitics [file tail $parasitics]"
 puts "[llength $buffers] hold buffers, $mixed of them on paths of more than one clock pair (counted by the worst)"
 puts "slack is the least hold slack of the paths through the buffers of a row"
 foreach {table title} {pair "clock pair" kinds "start and end"} {
@@ -153,4 +158,19 @@ foreach {table title} {pair "clock pair" kinds "start and end"} {
     set total_area [expr {$total_area + [dict get $area_sum($table) $key]}]
   }
   puts [format "%-36s %8d %10.2f" total $total_count $total_area]
+}
+
+# bound on the count
+set limit [setting HOLD_LIMIT none]
+if {$limit ne "none"} {
+  if {![string is integer -strict $limit]} {
+    puts "FAIL: HOLD_LIMIT is a count, not $limit"
+    exit 1
+  }
+  puts ""
+  if {[llength $buffers] > $limit} {
+    puts "FAIL: [llength $buffers] hold buffers, over the bound of $limit"
+    exit 1
+  }
+  puts "PASS: [llength $buffers] hold buffers, within the bound of $limit"
 }
