@@ -1,6 +1,15 @@
 # Floorplan and scan rules of a placed or routed level; exits 1 on any miss
 
-set level $::env(CHECK_LEVEL)
+# The flow names the module (CHECK_LEVEL) and its settings. A speed grade's
+# level has a name, settings and limits of its own (CHECK_LEVEL_NAME and
+# CHECK_LEVEL_CONFIG), and the module's rules.
+set module $::env(CHECK_LEVEL)
+set level $module
+set config $::env(CHECK_CONFIG)
+if {[info exists ::env(CHECK_LEVEL_NAME)] && $::env(CHECK_LEVEL_NAME) ne ""} {
+  set level $::env(CHECK_LEVEL_NAME)
+  set config $::env(CHECK_LEVEL_CONFIG)
+}
 
 proc env_number {name default} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -46,19 +55,39 @@ proc microns {value} {
 }
 
 # Settings of the flow and of the specification's limits, read as text so
-# that a missing key fails here.
-proc setting {file name} {
+# that a missing key fails here. A grade's settings include the base's
+# file, and its own lines come later and win, as in make.
+proc settings_text {file} {
   set channel [open $file]
   set text [read $channel]
   close $channel
-  if {![regexp -line "^\\s*(?:export\\s+)?$name\\s*=\\s*\"?(\[^\"#\]*?)\"?\\s*(?:#.*)?$" $text -> value]} {
-    error "no $name in $file"
+  set lines {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$} $line -> relative]} {
+      lappend lines [settings_text [file normalize [file join [file dirname $file] $relative]]]
+    } elseif {[regexp {^\s*-?include\s} $line]} {
+      error "$file: an include that this check does not follow: $line"
+    } else {
+      lappend lines $line
+    }
   }
-  return [string trim $value]
+  return [join $lines "\n"]
 }
 
-set config $::env(CHECK_CONFIG)
+proc setting {file name} {
+  set text [settings_text $file]
+  if {[regexp -line "^\[ \t\]*(?:export\[ \t\]+)?$name\[ \t\]*(?::|\\+|\\?)=.*$" $text line]} {
+    error "$name is set with an operator that this check does not follow in $file: $line"
+  }
+  set found [regexp -all -inline -line "^\[ \t\]*(?:export\[ \t\]+)?$name\[ \t\]*=\[ \t\]*\"?(\[^\"#\]*?)\"?\[ \t\]*(?:#.*)?$" $text]
+  if {[llength $found] == 0} {
+    error "no $name in $file"
+  }
+  return [string trim [lindex $found end]]
+}
+
 set limits $project/signoff/$level.limits.toml
+puts "level $level, module $module, settings $config, limits $limits"
 
 # placement
 set unplaced 0
@@ -86,7 +115,7 @@ foreach port [$block getBTerms] {
   }
   set layers [lsort -unique $layers]
   if {[[$port getNet] getSigType] in {POWER GROUND}} {
-    if {$level eq "dsc_tile"} {
+    if {$module eq "dsc_tile"} {
       check {$layers eq [list $supply_layer]} "supply pin [$port getName] on $supply_layer ($layers)"
     }
     continue
@@ -154,7 +183,7 @@ proc pin_layers {port} {
 }
 
 # pattern, side and layers of every signal port
-if {$level eq "dsc_tile"} {
+if {$module eq "dsc_tile"} {
   set pin_rules {{* north {M3 M5}}}
 } else {
   set pin_rules {
@@ -200,7 +229,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-if {$level eq "dsc_tile"} {
+if {$module eq "dsc_tile"} {
   set band [setting $config TILE_UTILIZATION_BAND]
   if {[llength $band] != 2 || ![string is double -strict [lindex $band 0]]
       || ![string is double -strict [lindex $band 1]] || [lindex $band 0] >= [lindex $band 1]} {
@@ -235,7 +264,7 @@ if {$level eq "dsc_tile"} {
 }
 
 # macros
-if {$level eq "dsc_top"} {
+if {$module eq "dsc_top"} {
   set tiles {}
   set srams {}
   foreach inst [$block getInsts] {

@@ -50,6 +50,14 @@ check-dont-use-placed: | $(TILE_PLACE_STAMP)
 	$(DONT_USE_COUNT) --netlist dsc_tile=build/flow/dsc_tile/dsc_tile.place.v \
 	  $(if $(wildcard $(TOP_PLACE_STAMP)),--netlist dsc_top=build/flow/dsc_top/dsc_top.place.v)
 
+# floorplan rules of a speed grade
+# The flow's floorplan checks name the module. The grade's level, with its
+# own settings and limits, is given to the check here.
+$(TILE_CHECK_STAMP) $(TILE_ROUTED_CHECK_STAMP): export CHECK_LEVEL_NAME := $(TILE_LEVEL)
+$(TILE_CHECK_STAMP) $(TILE_ROUTED_CHECK_STAMP): export CHECK_LEVEL_CONFIG := $(TILE_CONFIG)
+$(TOP_CHECK_STAMP) $(TOP_ROUTED_CHECK_STAMP): export CHECK_LEVEL_NAME := $(TOP_LEVEL)
+$(TOP_CHECK_STAMP) $(TOP_ROUTED_CHECK_STAMP): export CHECK_LEVEL_CONFIG := $(TOP_CONFIG)
+
 # idle power of the top and its tiles, both activities simulated on the same final netlists
 # The netlists and parasitics default to the last layout run of each level.
 # POWER_ACTIVITY_DIR takes the activity files of another build, which is only read.
