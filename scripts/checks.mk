@@ -248,6 +248,43 @@ check-hold-buffers: | $(TOP_FINAL_STAMP)
 	  $(call layout_session,$(PROJECT_DIR)/scripts/hold_buffers.tcl,$(HOLD_BUFFER_DIR)/$(mode).log) && \
 	  sed -n '/^Hold buffers of/,$$p' $(HOLD_BUFFER_DIR)/$(mode).log &&) true
 
+# clock arrival and slew at the registers of each routed level
+# The tile's root gate takes its enable at its own clock pin, and the port
+# budgets count from the registers' mean arrival, so the delay between the two
+# is held at the specification's 218 ps at SS. The slew at the registers is
+# held at sign-off's 60 ps at TT. CLOCK_PARASITICS=signoff reads sign-off's
+# own extraction of each corner in place of the flow's, once sign-off has run.
+CLOCK_PARASITICS ?= flow
+CLOCK_DIR ?= build/clock_network/$(CLOCK_PARASITICS)
+CLOCK_TIMER ?= tools/timing_session.sh
+CLOCK_CORNERS ?= slow typical
+CLOCK_ROOT_GATE ?= u_root_gate.u_icg
+CLOCK_LIMITS ?= --root-delay-max slow=218 --slew-max typical=60
+CLOCK_CORNER_CODE_slow := SS
+CLOCK_CORNER_CODE_typical := TT
+CLOCK_CORNER_CODE_fast := FF
+clock_spef = $(if $(filter signoff,$(CLOCK_PARASITICS)),build/signoff/$(1)/parasitics/$(CLOCK_CORNER_CODE_$(2)).spef,$(3))
+CLOCK_REPORTS = $(foreach level,$(TILE_LEVEL) $(TOP_LEVEL),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(level).$(corner).rpt))
+
+# one session: $(call clock_session,LEVEL,CORNER,ODB,SDC,LIBS,FLOW_SPEF,ROOT_GATE)
+clock_session = CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_ODB=$(3) CLOCK_SDC="$(4)" CLOCK_LIBS="$(5)" \
+  CLOCK_SPEF=$(call clock_spef,$(1),$(2),$(6)) CLOCK_ROOT_GATE=$(7) CLOCK_REPORT=$(CLOCK_DIR)/$(1).$(2).rpt \
+  $(CLOCK_TIMER) scripts/clock_network.tcl $(CLOCK_DIR)/$(1).$(2).log || status=1;
+
+.PHONY: check-clock-network
+
+check-clock-network: | $(TILE_FINAL_STAMP) $(TOP_FINAL_STAMP)
+	@mkdir -p $(CLOCK_DIR)
+	rm -f $(CLOCK_REPORTS)
+	@status=0; \
+	$(foreach corner,$(CLOCK_CORNERS),\
+	$(call clock_session,$(TILE_LEVEL),$(corner),$(TILE_BUILD)/final/dsc_tile.odb,$(TILE_SDC_SOURCES),\
+	  $($(call corner_libs,$(corner))),$(TILE_BUILD)/final/dsc_tile.spef,$(CLOCK_ROOT_GATE)) \
+	$(call clock_session,$(TOP_LEVEL),$(corner),$(TOP_BUILD)/final/dsc_top.odb,$(TOP_SDC_SOURCES),\
+	  $($(call corner_libs,$(corner))) $(SRAM_LIBS) $(TILE_BUILD)/views/dsc_tile_$(corner).lib,$(TOP_BUILD)/final/dsc_top.spef,none)) \
+	$(PYTHON) scripts/clock_network_check.py $(foreach report,$(CLOCK_REPORTS),--require $(basename $(notdir $(report)))) \
+	  --root $(TILE_LEVEL) $(CLOCK_LIMITS) $(CLOCK_REPORTS) && exit $$status
+
 # The same checks on the delivered top of release 1.2, the ECO's routed top,
 # with the unchanged tile. The simulations read the patched RTL and
 # testbench from the ECO's copy.
