@@ -285,6 +285,20 @@ check-clock-network: | $(TILE_FINAL_STAMP) $(TOP_FINAL_STAMP)
 	$(PYTHON) scripts/clock_network_check.py $(foreach report,$(CLOCK_REPORTS),--require $(basename $(notdir $(report)))) \
 	  --root $(TILE_LEVEL) $(CLOCK_LIMITS) $(CLOCK_REPORTS) && exit $$status
 
+# setup slack of the slab testers' products beside the worst of the rest, as
+# sign-off, the flow's final reports and flat timing read them, once all three
+# have run on the grade
+TESTER_TILE_SIGNOFF ?= build/signoff/$(TILE_LEVEL)
+TESTER_TOP_SIGNOFF ?= build/signoff/$(TOP_LEVEL)
+
+.PHONY: tester-paths
+
+tester-paths:
+	$(PYTHON) scripts/tester_paths.py --levels "$(TILE_LEVEL) and $(TOP_LEVEL)" \
+	  --tile-signoff $(TESTER_TILE_SIGNOFF) --top-signoff $(TESTER_TOP_SIGNOFF) \
+	  --tile-report $(TILE_BUILD)/final.report --top-report $(TOP_BUILD)/final.report --flat $(FLAT_DIR)/func.slow.rpt \
+	  --classes "$(FLAT_CLASSES)"
+
 # The same checks on the delivered top of release 1.2, the ECO's routed top,
 # with the unchanged tile. The simulations read the patched RTL and
 # testbench from the ECO's copy.
