@@ -577,3 +577,72 @@ and the tile's timing before the change was made.
        on the free clock.
      - the idle-power check's breakdown (``make check-idle-power``), which
        fails on a netlist whose gate it cannot trace
+
+Review of the release 1.6 speed grade
+=====================================
+
+Release 1.6 adds a 1.125 GHz grade (888 ps) beside the 1.0625 GHz base: the
+same RTL, netlists, floorplan, outlines and pins, laid out at the grade's
+period with SLVT only where a path needs it. The plan was read against the
+requirements and release 1.5's final netlists timed at 888 ps before the
+grade's layout was judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - J1
+     - The plan counted the tile's -17 ps at sign-off and flat timing's
+       -25.4 ps as two deficits. They are one class, the slab testers'
+       products, which sign-off's extraction reads about 8 ps better than
+       the flow's parasitics and flat timing. A tile closed to +5 ps at its
+       own sign-off would still fail flat. The tile's path from the
+       ``tile_id`` straps into its root gate does not exist flat, since the
+       top ties the straps.
+     - high
+     - The deficit is taken from flat timing, and the grade aims at flat
+       setup of at least +5 ps at SS (about +13 ps at the tile's sign-off).
+       The ``tile_id`` path is budgeted from the half period like every
+       other tile input (specification, Speed grade of 1.125 GHz).
+     - the speed grade derivation (``make grade-derivation``), which lists
+       the failing endpoints of release 1.5's layouts at 888 ps by class;
+       the tester paths as sign-off, the flow's report and flat timing read
+       them side by side (``make tester-paths``) in the release run
+   * - J2
+     - A new synthesis of the tile at 888 ps grows its cells on a fixed
+       outline, and a routed utilization that is only reported would let
+       60.5% pass against the band of 57 to 59%.
+     - medium
+     - The grade lays out the base's synthesized netlists, and a named Vt
+       step after setup repair swaps cells on the failing cones for others
+       of the same footprint, which keeps the cell area. Synthesis at
+       888 ps is a second attempt only, with the band held.
+     - the floorplan checks on the grade's placed and routed tile with the
+       band unchanged
+   * - J3
+     - The abstract writer keeps the implant layers as obstructions, so the
+       first SLVT cell adds SLVTN and SLVTP obstructions and a LEF that
+       must equal the base's byte for byte fails.
+     - medium
+     - The grade's LEFs equal the base's in size, pins (name, direction,
+       layer and shape), supply pins and routing-layer obstructions. The
+       implant obstructions are the listed difference.
+     - ``make handoff`` with the abstract checks of both grades and the
+       comparison of the grade's LEFs with the base's
+       (``scripts/compare_abstracts.tcl``), which also runs on faulty copies
+   * - J4
+     - The plan's leakage figures for a NAND2x1 (1.9, 12.3 and 77.6 nW) are
+       its worst input state. The state-averaged values are 1.02, 7.24 and
+       46.3 nW, so a quarter of the die in SLVT adds about 2.3 mW, not about
+       4 mW.
+     - low
+     - The derivation uses each swapped cell's state-averaged leakage from
+       its Liberty.
+     - the derived leakage of the swapped cells against the idle-power
+       check's leakage of the SLVT cells on the grade's final netlists, in
+       the run record (``runs/speed_grade.rst``)

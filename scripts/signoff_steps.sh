@@ -51,8 +51,8 @@ signoff_step() {
   local log=build/signoff/$name.log
   echo "=== $name"
   local start=$SECONDS
-  # Each run renews its level's rows of runs/signoff.csv, so the runs of
-  # the two pipelines take turns.
+  # Each run rewrites runs/signoff.csv with its level's figures, so the
+  # runs of the two pipelines take turns.
   flock build/signoff/record.lock signoff run "$config" --record -j "$jobs" > "$log" 2>&1
   tail -40 "$log"
   local verdict
@@ -84,6 +84,9 @@ grade_steps() {
   step gated-flops$suffix $make check-clock-gates TILE_NETLIST=$tile_netlist TOP_NETLIST=$top_netlist
   step scan-shift$suffix $make check-scan SCAN_NETLISTS="$top_netlist $tile_netlist"
   step flat-timing$suffix $make check-flat-timing
+  step tester-paths$suffix $make tester-paths
+  step clock-network$suffix $make check-clock-network
+  step clock-network-signoff$suffix $make check-clock-network CLOCK_PARASITICS=signoff
   step idle-power$suffix $make check-idle-power
   step floorplan$suffix $make check-floorplan
   step floorplan-routed$suffix $make check-floorplan-routed
