@@ -1,13 +1,34 @@
-# Project checks beyond sign-off, included by the Makefile
-# Netlists are named per level, for example TILE_NETLIST=build/flow/dsc_tile/results/asap7/dsc_tile/base/6_final.v
+# Project checks beyond sign-off, included by the Makefile after flow/flow.mk
+# The gate-level checks read the final netlists of the levels that GRADE selects, and a grade's
+# results go to folders of its own (build/power_1125, for example), so that both grades' results
+# stand side by side. Other netlists can be named per level, for example
+# TILE_NETLIST=build/flow/dsc_tile/dsc_tile.place.v.
 
 PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECKS_DIR ?= build/checks
 SIMULATE ?= tools/sim_four_state.sh
 
-TILE_NETLIST ?=
-TOP_NETLIST ?=
+project_path = $(patsubst $(PROJECT_DIR)/%,%,$(1))
+TILE_FOLDER := $(call project_path,$(TILE_BUILD))
+TOP_FOLDER := $(call project_path,$(TOP_BUILD))
+TILE_NETLIST ?= $(TILE_FOLDER)/final/dsc_tile.v
+TOP_NETLIST ?= $(TOP_FOLDER)/final/dsc_top.v
+
+# grade
+# The gate-level simulations run at the grade's period, so that the activity has its time base.
+ifeq ($(CORE_PERIOD_PS),)
+$(error no core_period in $(GRADE_SDC))
+endif
+CORE_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CORE_PERIOD_PS) / 1000 }')
+
+# The specification's limit of the whole die's standard-cell power at full load, and the aim of
+# the SLVT share at each level, for each grade. The base has no SLVT aim, since it loads no SLVT.
+POWER_LOAD_LIMIT_MW_base := 42.4
+POWER_LOAD_LIMIT_MW_1125 := 41.6
+SLVT_AIM_1125 := 0.05
+POWER_LOAD_LIMIT_MW ?= $(POWER_LOAD_LIMIT_MW_$(or $(GRADE),base))
+SLVT_AIM ?= $(SLVT_AIM_$(or $(GRADE),base))
 
 require = @test -n "$($(1))" || { echo "FAIL: $(1) is not set"; exit 1; }
 
@@ -27,8 +48,9 @@ check-four-state:
 check-slvt:
 	$(call require,TILE_NETLIST)
 	$(call require,TOP_NETLIST)
-	$(PYTHON) scripts/slvt_share.py $(TILE_NETLIST)
-	$(PYTHON) scripts/slvt_share.py --top dsc_top --partition dsc_tile $(TOP_NETLIST)
+	$(PYTHON) scripts/slvt_share.py --level $(TILE_LEVEL) $(if $(SLVT_AIM),--aim $(SLVT_AIM)) $(TILE_NETLIST)
+	$(PYTHON) scripts/slvt_share.py --level $(TOP_LEVEL) $(if $(SLVT_AIM),--aim $(SLVT_AIM)) --top dsc_top \
+	  --partition dsc_tile $(TOP_NETLIST)
 
 check-clock-gates:
 	$(call require,TILE_NETLIST)
@@ -37,18 +59,23 @@ check-clock-gates:
 	$(PYTHON) scripts/clock_gate_share.py --top dsc_top --partition dsc_tile $(TOP_NETLIST)
 
 # cells of the layout's don't-use list in the final netlists, and in the placed ones
+# The Vt step reports the SLVT cells of its level in the layout's logs, and a
+# level may hold no more of them than its last Vt step left.
 DONT_USE_COUNT = $(PYTHON) scripts/dont_use_count.py --patterns "$(LAYOUT_DONT_USE)"
+vt_step_logs = $(if $(SLVT_CELLS),--vt-step-logs $(1)=$(2)/orfs/logs)
 
 check-dont-use: | $(TILE_FINAL_STAMP) $(TOP_FINAL_STAMP)
-	$(DONT_USE_COUNT) --netlist dsc_tile=build/flow/dsc_tile/final/dsc_tile.v \
-	  --netlist dsc_top=build/flow/dsc_top/final/dsc_top.v
+	$(DONT_USE_COUNT) --netlist $(TILE_LEVEL)=$(TILE_FOLDER)/final/dsc_tile.v \
+	  --netlist $(TOP_LEVEL)=$(TOP_FOLDER)/final/dsc_top.v \
+	  $(call vt_step_logs,$(TILE_LEVEL),$(TILE_FOLDER)) $(call vt_step_logs,$(TOP_LEVEL),$(TOP_FOLDER))
 
 # The landing checks place the tile alone, so the top's placed netlist is
 # counted only where its placement is current.
 check-dont-use-placed: | $(TILE_PLACE_STAMP)
-	$(if $(wildcard $(TOP_PLACE_STAMP)),,@echo "dsc_top: no current placement, its placed netlist is not counted")
-	$(DONT_USE_COUNT) --netlist dsc_tile=build/flow/dsc_tile/dsc_tile.place.v \
-	  $(if $(wildcard $(TOP_PLACE_STAMP)),--netlist dsc_top=build/flow/dsc_top/dsc_top.place.v)
+	$(if $(wildcard $(TOP_PLACE_STAMP)),,@echo "$(TOP_LEVEL): no current placement, its placed netlist is not counted")
+	$(DONT_USE_COUNT) --netlist $(TILE_LEVEL)=$(TILE_FOLDER)/dsc_tile.place.v $(call vt_step_logs,$(TILE_LEVEL),$(TILE_FOLDER)) \
+	  $(if $(wildcard $(TOP_PLACE_STAMP)),--netlist $(TOP_LEVEL)=$(TOP_FOLDER)/dsc_top.place.v \
+	  $(call vt_step_logs,$(TOP_LEVEL),$(TOP_FOLDER)))
 
 # floorplan rules of a speed grade
 # The flow's floorplan checks name the module. The grade's level, with its
@@ -59,17 +86,18 @@ $(TOP_CHECK_STAMP) $(TOP_ROUTED_CHECK_STAMP): export CHECK_LEVEL_NAME := $(TOP_L
 $(TOP_CHECK_STAMP) $(TOP_ROUTED_CHECK_STAMP): export CHECK_LEVEL_CONFIG := $(TOP_CONFIG)
 
 # idle power of the top and its tiles, both activities simulated on the same final netlists
-# The netlists and parasitics default to the last layout run of each level.
+# The netlists and parasitics default to the last layout run of each level of the grade, and the
+# constraints to the functional SDC that its top was laid out with.
 # POWER_ACTIVITY_DIR takes the activity files of another build, which is only read.
-POWER_DIR ?= build/power
+POWER_DIR ?= build/power$(GRADE_SUFFIX)
 POWER_ACTIVITY_DIR ?= $(POWER_DIR)
-POWER_TOP_NETLIST ?= $(or $(TOP_NETLIST),build/flow/dsc_top/final/dsc_top.v)
-POWER_TILE_NETLIST ?= $(or $(TILE_NETLIST),build/flow/dsc_tile/final/dsc_tile.v)
-POWER_TOP_SPEF ?= build/flow/dsc_top/final/dsc_top.spef
-POWER_TILE_SPEF ?= build/flow/dsc_tile/final/dsc_tile.spef
+POWER_TOP_NETLIST ?= $(TOP_NETLIST)
+POWER_TILE_NETLIST ?= $(TILE_NETLIST)
+POWER_TOP_SPEF ?= $(TOP_FOLDER)/final/dsc_top.spef
+POWER_TILE_SPEF ?= $(TILE_FOLDER)/final/dsc_tile.spef
 POWER_NETLISTS ?= $(POWER_TOP_NETLIST) $(POWER_TILE_NETLIST)
 POWER_TOP ?= dsc_top
-POWER_SDC ?= constraints/dsc_top.func.sdc
+POWER_SDC ?= $(call project_path,$(TOP_FUNC_SDC))
 POWER_SCOPE ?= power_dump/bench/dut
 POWER_SEEDS ?= 1 2
 POWER_SESSION ?= tools/timing_session.sh
@@ -92,6 +120,7 @@ $(POWER_DIR)/%.rpt: $(POWER_ACTIVITY_DIR)/%.saif $(POWER_TOP_SPEF) $(POWER_TILE_
 	  THREADS=$(POWER_SESSION_THREADS) $(POWER_SESSION) scripts/power_report.tcl $(@:.rpt=.report.log)
 
 check-idle-power:
+	$(call require,POWER_LOAD_LIMIT_MW)
 	@mkdir -p $(POWER_DIR)
 	rm -f $(POWER_REPORTS) $(POWER_DIR)/gated.*.log
 	$(MAKE) --no-print-directory $(POWER_REPORTS)
@@ -102,7 +131,8 @@ check-idle-power:
 	$(PYTHON) scripts/clock_gate_share.py --top dsc_top $(POWER_NETLISTS) > $(POWER_DIR)/gated.whole.log \
 	  || { cat $(POWER_DIR)/gated.whole.log; exit 1; }
 	$(PYTHON) scripts/idle_power.py $(foreach seed,$(POWER_SEEDS),--seed $(seed)=$(POWER_DIR)/seed$(seed)) \
-	  $(foreach level,tile top whole,--gated $(level)=$(POWER_DIR)/gated.$(level).log)
+	  $(foreach level,tile top whole,--gated $(level)=$(POWER_DIR)/gated.$(level).log) \
+	  --load-limit-mw $(POWER_LOAD_LIMIT_MW) --period-ps $(CORE_PERIOD_PS) --scope $(POWER_SCOPE)
 
 # scan shift through every chain of the stitched netlists
 SCAN_NETLISTS ?= $(TOP_NETLIST) $(TILE_NETLIST)
@@ -116,12 +146,12 @@ $(CELL_MODELS):
 check-scan: $(CELL_MODELS)
 	$(call require,SCAN_NETLISTS)
 	$(PYTHON) scripts/scan_shift_check.py --top $(SCAN_TOP) --simulate $(SIMULATE) --cells $(CELL_MODELS) \
-	  $(addprefix --model ,$(SCAN_MODELS)) --folder $(CHECKS_DIR)/scan/$(SCAN_TOP) $(SCAN_NETLISTS)
+	  $(addprefix --model ,$(SCAN_MODELS)) --folder $(CHECKS_DIR)/scan/$(TOP_LEVEL) $(SCAN_NETLISTS)
 
 # stall hold of the final netlists, in the stall runs and in the idle run with cand_ready falling
-HOLD_DIR ?= build/stall_hold/final
-HOLD_TOP_NETLIST ?= $(or $(TOP_NETLIST),build/flow/dsc_top/final/dsc_top.v)
-HOLD_TILE_NETLIST ?= $(or $(TILE_NETLIST),build/flow/dsc_tile/final/dsc_tile.v)
+HOLD_DIR ?= build/stall_hold$(GRADE_SUFFIX)/final
+HOLD_TOP_NETLIST ?= $(TOP_NETLIST)
+HOLD_TILE_NETLIST ?= $(TILE_NETLIST)
 HOLD_NETLISTS = $(HOLD_TOP_NETLIST) $(HOLD_TILE_NETLIST)
 HOLD_RUNS ?= stall_toggle stall_phase idle_stall
 HOLD_MODULE ?= stall_hold_gates
@@ -141,7 +171,7 @@ check-stall-hold: $(HOLD_MAP) $(HOLD_DUMPS)
 # The check on a copy of the top in which one register takes the ungated clock. This target passes
 # only when the check fails and names that register.
 HOLD_UNGATED ?= u_cand_output.west
-HOLD_UNGATED_DIR ?= build/stall_hold/ungated
+HOLD_UNGATED_DIR ?= build/stall_hold$(GRADE_SUFFIX)/ungated
 
 check-stall-hold-ungated:
 	mkdir -p $(HOLD_UNGATED_DIR)

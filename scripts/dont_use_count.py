@@ -7,6 +7,7 @@ import fnmatch
 import re
 import sys
 from collections import Counter
+from pathlib import Path
 
 sys.path.insert(0, os.path.dirname(__file__))
 from gate_netlist import NetlistError, fail, load_design
@@ -14,8 +15,14 @@ from gate_netlist import NetlistError, fail, load_design
 # Listed cells that are still let in: cell pattern, instance name (None for
 # any), label and reason. The flow sets the list before every step but hold
 # repair, so a hold buffer can only come from there, new or resized from a
-# buffer, or from the top's scan-enable delay.
+# buffer, or from the top's scan-enable delay. Likewise the Vt step alone
+# takes SLVT off the list, so a level's SLVT cells are that step's, hold
+# buffers among them, and it may hold no more of them than its last Vt step
+# left. The first exception that matches a cell is taken.
 EXCEPTIONS = [
+    ("*_ASAP7_75t_SL", None, "Vt step",
+     "SLVT cells of a speed grade's layout, which only its Vt step places, by changing the threshold of "
+     "cells on the paths that miss; no more of them than the step's last report of its level"),
     ("HB*xp67_ASAP7_75t_*", None, "hold buffer",
      "hold buffers, let in for hold repair alone, where one gives more delay than BUFx2 at a third "
      "of its leakage or less, and as the top's two delay cells at the scan_en port"),
@@ -24,6 +31,21 @@ EXCEPTIONS = [
     ("FILLER*", None, "fill",
      "fill cells, physical only and never in a Verilog netlist"),
 ]
+VT_STEP_LABEL = "Vt step"
+VT_STEP_LINE = re.compile(r"^Vt step .*: setup slack \S+ ps after, (\d+) of (\d+) cells in SLVT")
+
+
+def vt_step_cells(folder):
+    """SLVT cells of a level after its last Vt step, from the layout's logs in stage order, or 0 without one."""
+    logs = sorted(Path(folder).rglob("*.log"), key=lambda log: log.name)
+    if not logs:
+        raise NetlistError(f"no layout logs in {folder}")
+    last = 0
+    for log in logs:
+        for line in log.read_text(errors="replace").splitlines():
+            if match := VT_STEP_LINE.match(line):
+                last = int(match.group(1))
+    return last
 
 
 def exception_of(cell, instance):
@@ -34,7 +56,7 @@ def exception_of(cell, instance):
     return None
 
 
-def count_level(level, path, patterns):
+def count_level(level, path, patterns, vt_step_limit):
     """Print one netlist's don't-use cells by pattern and return the instances refused, by cell."""
     design = load_design([path])
     if not design.cells:
@@ -55,6 +77,11 @@ def count_level(level, path, patterns):
               if any(fnmatch.fnmatchcase(key[0], pattern) for pattern in patterns)}
     refused = Counter({cell: count for (cell, label), count in listed.items() if label is None})
     let_in = sum(count for (_, label), count in listed.items() if label)
+    vt_step = sum(count for (_, label), count in listed.items() if label == VT_STEP_LABEL)
+    if vt_step:
+        print(f"  {level}: {vt_step} SLVT cells, {vt_step_limit} after the last Vt step")
+        if vt_step > vt_step_limit:
+            refused[f"SLVT cells beyond the Vt step's {vt_step_limit}"] = vt_step - vt_step_limit
     print(f"  {level}: {sum(refused.values())} instances of {len(refused)} refused cells, {let_in} let in")
     return refused
 
@@ -63,6 +90,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patterns", required=True, help="the don't-use list, patterns separated by spaces")
     parser.add_argument("--netlist", action="append", required=True, metavar="LEVEL=FILE")
+    parser.add_argument("--vt-step-logs", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="layout logs of a level whose Vt step may place SLVT cells")
     arguments = parser.parse_args()
 
     patterns = arguments.patterns.split()
@@ -76,6 +105,13 @@ def main():
             fail(f"--netlist {entry} is not LEVEL=FILE")
         levels.append((level, path))
 
+    vt_step_logs = {}
+    for entry in arguments.vt_step_logs:
+        level, separator, folder = entry.partition("=")
+        if not separator or not level or not folder:
+            fail(f"--vt-step-logs {entry} is not LEVEL=FOLDER")
+        vt_step_logs[level] = folder
+
     print("Let in although listed:")
     for pattern, instance_pattern, label, reason in EXCEPTIONS:
         instances = f", instances {instance_pattern}" if instance_pattern else ""
@@ -84,7 +120,8 @@ def main():
     misses = []
     for level, path in levels:
         try:
-            refused = count_level(level, path, patterns)
+            vt_step_limit = vt_step_cells(vt_step_logs[level]) if level in vt_step_logs else 0
+            refused = count_level(level, path, patterns, vt_step_limit)
         except (NetlistError, OSError, UnicodeDecodeError) as error:
             fail(f"{level}: {error}")
         if refused:

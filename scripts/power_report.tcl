@@ -271,6 +271,11 @@ foreach level {tile top} {
 }
 set hold_masters [dict create]
 set delay_cells [dict create]
+set slvt_cells {}
+foreach level {tile top} {
+  set slvt_count($level) 0
+  set slvt_leakage($level) 0
+}
 foreach cell [get_cells -hierarchical *] {
   if {[get_property $cell is_hierarchical]} {
     continue
@@ -312,6 +317,11 @@ foreach cell [get_cells -hierarchical *] {
     set unit $prefix
   }
   set cell_power [sta::instance_power $cell $scene]
+  if {[string match *_ASAP7_75t_SL $master]} {
+    lappend slvt_cells [list $cell $level $master]
+    incr slvt_count($level)
+    set slvt_leakage($level) [expr {$slvt_leakage($level) + [lindex $cell_power 2]}]
+  }
   foreach key [lsort -unique [list $level,$part $unit,$part]] {
     if {![info exists power($key)]} {
       set power($key) {0 0 0 0}
@@ -350,6 +360,55 @@ puts $report ""
 close $report
 report_power >> $::env(POWER_REPORT)
 report_activity_annotation >> $::env(POWER_REPORT)
+
+# SLVT cells against their LVT and RVT twins
+# Each SLVT cell is swapped to its LVT and then its RVT twin, which has the
+# same footprint and pins, for its leakage under the same activity. The cells
+# then go back to SLVT, and their leakage must come out as before the swaps.
+foreach flavour {L R} {
+  foreach level {tile top} {
+    set twin($level,$flavour) 0
+  }
+  foreach entry $slvt_cells {
+    lassign $entry cell level master
+    set twin_cell [get_lib_cells -quiet */[regsub {_SL$} $master "_$flavour"]]
+    if {[llength $twin_cell] != 1 || ![replace_cell $cell $twin_cell]} {
+      puts "ERROR: [get_full_name $cell] ($master) has no single twin at threshold $flavour"
+      exit 1
+    }
+  }
+  foreach entry $slvt_cells {
+    lassign $entry cell level
+    set twin($level,$flavour) [expr {$twin($level,$flavour) + [lindex [sta::instance_power $cell $scene] 2]}]
+  }
+  foreach entry $slvt_cells {
+    lassign $entry cell level master
+    if {![replace_cell $cell [get_lib_cells */$master]]} {
+      puts "ERROR: [get_full_name $cell] could not be returned to $master"
+      exit 1
+    }
+  }
+}
+foreach level {tile top} {
+  set restored($level) 0
+}
+foreach entry $slvt_cells {
+  lassign $entry cell level
+  set restored($level) [expr {$restored($level) + [lindex [sta::instance_power $cell $scene] 2]}]
+}
+foreach level {tile top} {
+  if {abs($restored($level) - $slvt_leakage($level)) > 1e-6 * $slvt_leakage($level)} {
+    puts "ERROR: the $level's SLVT cells leak $restored($level) W after the swaps, $slvt_leakage($level) W before"
+    exit 1
+  }
+}
+set report [open $::env(POWER_REPORT) a]
+foreach level {tile top} {
+  puts $report [format "SLVT level=%s cells=%d leakage=%.6e as_lvt=%.6e as_rvt=%.6e" \
+    $level $slvt_count($level) $slvt_leakage($level) $twin($level,L) $twin($level,R)]
+}
+close $report
+
 set stream [open $::env(POWER_REPORT)]
 puts -nonewline [read $stream]
 close $stream

@@ -19,6 +19,8 @@ def main():
     parser.add_argument("--partition", action="append", default=[],
                         help="module hardened on its own and left out of this level's count")
     parser.add_argument("--limit", type=float, default=LIMIT)
+    parser.add_argument("--aim", type=float, help="share that the level aims at, reported but not enforced")
+    parser.add_argument("--level", help="name of the level in the lines printed (default the top module)")
     arguments = parser.parse_args()
 
     try:
@@ -40,18 +42,22 @@ def main():
             flavours[flavour] += 1
 
     total = sum(flavours.values())
+    level = arguments.level or design.top
     if total == 0:
-        fail(f"no standard cells found in {design.top}")
-    print(f"{design.top}: {total} standard cells")
+        fail(f"no standard cells found in {level}")
+    print(f"{level}: {total} standard cells")
     for flavour in ("R", "L", "SL", "SRAM"):
         print(f"  {NAMES[flavour]:5s} {flavours[flavour]:8d}  {100.0 * flavours[flavour] / total:6.2f}%")
     for cell, count in sorted(skipped.items()):
         print(f"  not counted: {count} x {cell}")
 
     share = flavours["SL"] / total
+    if arguments.aim is not None:
+        verdict = "within" if share <= arguments.aim else "above"
+        print(f"  SLVT share {100 * share:.2f}%, {verdict} the aim of {100 * arguments.aim:g}%")
     if share > arguments.limit:
-        fail(f"SLVT share {100 * share:.2f}% exceeds {100 * arguments.limit:.0f}%")
-    print(f"PASS: SLVT share {100 * share:.2f}% (limit {100 * arguments.limit:.0f}%)")
+        fail(f"{level}: SLVT share {100 * share:.2f}% exceeds {100 * arguments.limit:.0f}%")
+    print(f"PASS: {level}: SLVT share {100 * share:.2f}% (limit {100 * arguments.limit:.0f}%)")
 
 
 if __name__ == "__main__":
