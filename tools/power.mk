@@ -1,7 +1,7 @@
 # Simulator commands for the activity files of the idle-power check, included by scripts/checks.mk
 
 POWER_SIM_THREADS ?= 4
-POWER_PERIOD_NS ?= 0.941
+POWER_PERIOD_NS ?= $(CORE_PERIOD_NS)
 POWER_BENCH_SEED ?= 1
 POWER_CELLS := $(POWER_DIR)/cells/asap7_other_vt.f
 POWER_SOURCES := $(POWER_DIR)/sources.f

@@ -2,7 +2,7 @@
 
 HOLD_SIM_THREADS ?= 3
 HOLD_SEED ?= 1
-HOLD_PERIOD_NS ?= 0.941
+HOLD_PERIOD_NS ?= $(CORE_PERIOD_NS)
 HOLD_ARGS_stall_toggle ?= +test=stall_toggle
 HOLD_ARGS_stall_phase ?= +test=stall_phase
 HOLD_ARGS_idle_stall ?= +test=idle +idle_stall
