@@ -28,13 +28,19 @@ def main():
         modules.extend(MODULE.findall(source.read_text()))
     output = Path(arguments.output)
     output.parent.mkdir(parents=True, exist_ok=True)
-    with output.open("w") as stream:
+
+    # Both grades' checks may write the models at once, so each file is written aside and renamed.
+    partial = output.with_name(f"{output.name}.{os.getpid()}")
+    with partial.open("w") as stream:
         stream.write("`timescale 1ns/10ps\n")
         for flavour in ("L", "SL", "SRAM"):
             for text in modules:
                 stream.write(text.replace("_ASAP7_75t_R", f"_ASAP7_75t_{flavour}") + "\n")
+    partial.replace(output)
     listing = output.with_suffix(".f")
-    listing.write_text("".join(f"{source}\n" for source in sources) + f"{output}\n")
+    partial = listing.with_name(f"{listing.name}.{os.getpid()}")
+    partial.write_text("".join(f"{source}\n" for source in sources) + f"{output}\n")
+    partial.replace(listing)
     print(f"{output}: {3 * len(modules)} renamed models, listed with the RVT models in {listing}")
 
 
