@@ -55,8 +55,8 @@ check-slvt:
 check-clock-gates:
 	$(call require,TILE_NETLIST)
 	$(call require,TOP_NETLIST)
-	$(PYTHON) scripts/clock_gate_share.py $(TILE_NETLIST)
-	$(PYTHON) scripts/clock_gate_share.py --top dsc_top --partition dsc_tile $(TOP_NETLIST)
+	$(PYTHON) scripts/clock_gate_share.py --level $(TILE_LEVEL) $(TILE_NETLIST)
+	$(PYTHON) scripts/clock_gate_share.py --level $(TOP_LEVEL) --top dsc_top --partition dsc_tile $(TOP_NETLIST)
 
 # cells of the layout's don't-use list in the final netlists, and in the placed ones
 # The Vt step reports the SLVT cells of its level in the layout's logs, and a

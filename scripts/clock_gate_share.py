@@ -50,6 +50,7 @@ def main():
     parser.add_argument("--gate", action="append", default=[],
                         help="clock-gate cell name pattern (default ICG*)")
     parser.add_argument("--limit", type=float, default=LIMIT)
+    parser.add_argument("--level", help="name of the level in the lines printed (default the top module)")
     arguments = parser.parse_args()
     gates = arguments.gate or ["ICG*"]
 
@@ -79,12 +80,13 @@ def main():
             ungated[f"{kind} {where}"] += 1
 
     total = flops[True] + flops[False]
+    level = arguments.level or design.top
     if total == 0:
-        fail(f"no flip-flops found in {design.top}")
+        fail(f"no flip-flops found in {level}")
     share = flops[True] / total
-    print(f"{design.top}: {flops[True]} of {total} flip-flops behind a clock gate ({100 * share:.2f}%)")
+    print(f"{level}: {flops[True]} of {total} flip-flops behind a clock gate ({100 * share:.2f}%)")
     if latches:
-        print(f"{design.top}: {sum(latches.values())} latches, {latches[True]} behind a clock gate (not in the share)")
+        print(f"{level}: {sum(latches.values())} latches, {latches[True]} behind a clock gate (not in the share)")
     for source, count in ungated.most_common(10):
         print(f"  ungated: {count} clocked from {source}")
     if share < arguments.limit:
