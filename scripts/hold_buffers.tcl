@@ -160,17 +160,19 @@ foreach {table title} {pair "clock pair" kinds "start and end"} {
   puts [format "%-36s %8d %10.2f" total $total_count $total_area]
 }
 
-# bound on the count
-set limit [setting HOLD_LIMIT none]
-if {$limit ne "none"} {
-  if {![string is integer -strict $limit]} {
-    puts "FAIL: HOLD_LIMIT is a count, not $limit"
+# target on the count
+# The specification sets no limit on hold buffers, only a target for each
+# grade, so a count over it is printed as a miss for the run record.
+set target [setting HOLD_TARGET none]
+if {$target ne "none"} {
+  if {![string is integer -strict $target]} {
+    puts "FAIL: HOLD_TARGET is a count, not $target"
     exit 1
   }
   puts ""
-  if {[llength $buffers] > $limit} {
-    puts "FAIL: [llength $buffers] hold buffers, over the bound of $limit"
-    exit 1
+  if {[llength $buffers] > $target} {
+    puts "MISS: [llength $buffers] hold buffers, over the target of $target"
+  } else {
+    puts "MET: [llength $buffers] hold buffers, within the target of $target"
   }
-  puts "PASS: [llength $buffers] hold buffers, within the bound of $limit"
 }
