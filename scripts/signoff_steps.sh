@@ -76,6 +76,7 @@ grade_steps() {
   local make="make -s GRADE=$make_grade"
 
   step layout$suffix $make final-tile abstract-tile final-top route-top pictures final-pictures
+  step equivalence$suffix $make equivalence-tile
   signoff_step signoff-$tile signoff/$tile.toml
   signoff_step signoff-$top signoff/$top.toml
   step worst-paths$suffix bash -c "for level in $tile $top; do python3 scripts/path_excerpt.py build/signoff/\$level > build/signoff/\$level.paths.txt || exit 1; cat build/signoff/\$level.paths.txt; done"
