@@ -16,7 +16,7 @@ ECO_SOURCES := $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/rtl/mode
 ECO_TOP_RTL := $(subst $(PROJECT_DIR)/rtl/,$(ECO_SRC)/rtl/,$(TOP_RTL))
 
 ECO_SRC_HASH := $(call content_hash,$(ECO_PATCHES) $(ECO_SOURCES) $(PROJECT_DIR)/scripts/eco_design.py $(FLOW_DIR)/eco.mk,eco sources)
-ECO_SYNTH_HASH := $(call content_hash,$(PROJECT_DIR)/constraints/dsc_top.func.sdc $(PROJECT_DIR)/tools/synth.tcl,$(ECO_SRC_HASH) $(TILE_PLACE_VIEWS_HASH) $(SYNTH_DONT_USE))
+ECO_SYNTH_HASH := $(call content_hash,$(TOP_SDC_SOURCES) $(PROJECT_DIR)/tools/synth.tcl,$(ECO_SRC_HASH) $(TILE_PLACE_VIEWS_HASH) $(SYNTH_DONT_USE))
 
 ECO_SRC_STAMP := $(ECO_BUILD)/stamps/src.$(ECO_SRC_HASH)
 ECO_SYNTH_STAMP := $(ECO_BUILD)/stamps/synth.$(ECO_SYNTH_HASH)
@@ -38,7 +38,8 @@ $(ECO_SRC_STAMP):
 
 # the patched top, synthesized as release 1.1's top was
 $(ECO_SYNTH_STAMP): | $(ECO_SRC_STAMP) $(TILE_PLACE_VIEWS_STAMP)
-	$(call synthesize,dsc_top,$(ECO_BUILD)/synth,$(PROJECT_DIR)/constraints/dsc_top.func.sdc,$(ECO_TOP_RTL),$(SRAM_LIBS) $(TILE_BUILD)/place_views/dsc_tile_slow.lib,dsc_tile)
+	$(call flow_sdc,dsc_top,$(TOP_FUNC_SDC))
+	$(call synthesize,dsc_top,$(ECO_BUILD)/synth,$(TOP_FUNC_SDC),$(ECO_TOP_RTL),$(SRAM_LIBS) $(TILE_BUILD)/place_views/dsc_tile_slow.lib,dsc_tile)
 	mkdir -p $(@D) && rm -f $(@D)/synth.* && touch $@
 
 # Checks of the patched copy that run outside the sign-off testbench: the
@@ -88,7 +89,7 @@ $(ECO_LAYOUT_STAMP): | $(ECO_CONES_STAMP) $(TOP_FINAL_STAMP)
 	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	ECO_ODB=$(TOP_BUILD)/final/dsc_top.odb ECO_PATCH=$(ECO_BUILD)/patch/patch.tcl ECO_OUT=$(ECO_BUILD)/steps \
-	  ECO_RESULT=$(ECO_RESULTS)/6_1_fill.odb ECO_SDC=$(PROJECT_DIR)/constraints/dsc_top.func.sdc \
+	  ECO_RESULT=$(ECO_RESULTS)/6_1_fill.odb ECO_SDC=$(TOP_FUNC_SDC) \
 	  ECO_SLOW_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS) $(TILE_BUILD)/views/dsc_tile_slow.lib" \
 	  ECO_FAST_LIBS="$(FAST_CELL_LIBS) $(SRAM_LIBS) $(TILE_BUILD)/views/dsc_tile_fast.lib" \
 	  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FILL_CELLS="$(ECO_FILL_CELLS)" \
@@ -97,7 +98,7 @@ $(ECO_LAYOUT_STAMP): | $(ECO_CONES_STAMP) $(TOP_FINAL_STAMP)
 	  $(call layout_session,$(FLOW_DIR)/eco/eco.tcl,$(ECO_BUILD)/eco.log)
 	$(call layout_flow,$(FLOW_DIR)/dsc_top/config.mk,$(ECO_ORFS),do-6_final.sdc do-6_report do-gds) \
 	  > $(ECO_BUILD)/final.log 2>&1 || { tail -20 $(ECO_BUILD)/final.log; exit 1; }
-	$(call final_outputs,dsc_top,$(ECO_BUILD),$(ECO_RESULTS),constraints/dsc_top.func.sdc,$(SRAM_LIBS) $(TILE_BUILD)/views/dsc_tile_slow.lib)
+	$(call final_outputs,dsc_top,$(ECO_BUILD),$(ECO_RESULTS),$(TOP_FUNC_SDC),$(SRAM_LIBS) $(TILE_BUILD)/views/dsc_tile_slow.lib)
 	mkdir -p $(@D) && rm -f $(@D)/layout.* && touch $@
 
 # pictures of the delivered layouts: the ECO's top and the tile
