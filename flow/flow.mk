@@ -301,6 +301,10 @@ $(TOP_ROUTE_STAMP): | $(TOP_PLACE_STAMP)
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M2 \
 	  $(call layout_session,$(FLOW_DIR)/common/congestion.tcl,$(TOP_BUILD)/route/grt.log)
 	grep -E 'GRT-9010|GRT-9011|^Total' $(TOP_BUILD)/route/grt.log
+	@# The router writes no report where no gcell edge overflows, so an empty
+	@# one stands for that, once the router's total says so.
+	test -f $(TOP_BUILD)/route/congestion.rpt || { grep -qE '^Total .* 0 / +0 / +0$$' $(TOP_BUILD)/route/grt.log \
+	  && : > $(TOP_BUILD)/route/congestion.rpt; }
 	rm -f $(@D)/route.* && touch $@
 
 # Clock tree to GDS on the placement, with the routed tile's views.
