@@ -22,6 +22,13 @@ export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
   DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
+# hold repair
+# The base's repair keeps 12 ps because sign-off read hold up to 4.8 ps under
+# the repair's own reading. The grade aims at 10 ps of hold at the tile's
+# sign-off, where a base margin gave bus_data[3] into its entry register
+# +9.5 ps at FF, so the grade's repair keeps 15 ps.
+export HOLD_SLACK_MARGIN = 15
+
 # Vt step
 # It follows setup repair on the placement and behind the tree, and aims
 # at the repair's own margin. The cap is the specification's aim for the
