@@ -15,6 +15,22 @@ dsc_tile,setup_slack_ns,0.03599
 dsc_tile,synth_cells,19410
 dsc_tile,timed_endpoints,18112
 dsc_tile,wire_length_um,92524.2
+dsc_tile_1125,bench_cycles,40041
+dsc_tile_1125,bench_prism_interval_cycles,1.015
+dsc_tile_1125,bench_workload_window_end_ns,30459
+dsc_tile_1125,bench_workload_window_start_ns,3623.7
+dsc_tile_1125,cell_area_um2,3469.12
+dsc_tile_1125,core_area_um2,6008.83
+dsc_tile_1125,die_area_um2,6348.37
+dsc_tile_1125,excepted_endpoints,0
+dsc_tile_1125,exceptions,2
+dsc_tile_1125,hold_slack_ns,0.012338
+dsc_tile_1125,period_ns,0.888
+dsc_tile_1125,power_mw,4.47615
+dsc_tile_1125,setup_slack_ns,0.022834
+dsc_tile_1125,synth_cells,19410
+dsc_tile_1125,timed_endpoints,18108
+dsc_tile_1125,wire_length_um,95597.4
 dsc_top,bench_cycles,40041
 dsc_top,bench_idle_window_end_ns,1933.5
 dsc_top,bench_idle_window_start_ns,29.8
@@ -34,3 +50,22 @@ dsc_top,setup_slack_ns,0.066534
 dsc_top,synth_cells,29188
 dsc_top,timed_endpoints,39118
 dsc_top,wire_length_um,436698
+dsc_top_1125,bench_cycles,40041
+dsc_top_1125,bench_idle_window_end_ns,1822.7
+dsc_top_1125,bench_idle_window_start_ns,28.1
+dsc_top_1125,bench_prism_interval_cycles,1.015
+dsc_top_1125,bench_survivor_interval_cycles,4.041
+dsc_top_1125,bench_workload_window_end_ns,30459
+dsc_top_1125,bench_workload_window_start_ns,3623.7
+dsc_top_1125,cell_area_um2,6821.08
+dsc_top_1125,core_area_um2,87312.2
+dsc_top_1125,die_area_um2,90093.1
+dsc_top_1125,excepted_endpoints,0
+dsc_top_1125,exceptions,2
+dsc_top_1125,hold_slack_ns,0.013694
+dsc_top_1125,period_ns,0.888
+dsc_top_1125,power_mw,79.9303
+dsc_top_1125,setup_slack_ns,0.036782
+dsc_top_1125,synth_cells,29188
+dsc_top_1125,timed_endpoints,39138
+dsc_top_1125,wire_length_um,432109
