@@ -913,3 +913,157 @@ bus, with the in-flight bound of the specification as the reason (record
      - 0
      - 20,138 / 3,447.4 (tile), 44,304 / 6,778.5 (top)
      - Clock network for its load (tile SIGNOFF PASS, top SIGNOFF OPEN on the prism interval only; 37.43 mW at full load)
+   * - 82
+     - tile
+     - 1.125 GHz grade from release 1.5's netlist, Vt step ahead of the placement's setup repair
+     - placement
+     - -2.1
+     - -2.1
+     - \-
+     - \-
+     - \-
+     - 157 SLVT cells, 68 left after repair
+     - The 1.125 GHz speed grade
+   * - 83
+     - tile
+     - run 82 with the Vt step behind setup repair, its SLVT cells held from later repairs
+     - placement
+     - +34.3
+     - 0
+     - \-
+     - \-
+     - \-
+     - 108 SLVT cells, 3,391.0
+     - The 1.125 GHz speed grade
+   * - 84
+     - tile
+     - run 83 to GDS, flops left free of the hold, SLVT fill
+     - final report
+     - +27.9
+     - 0
+     - +32.3
+     - \-
+     - \-
+     - 125 SLVT cells, 3,457.7; pins moved
+     - The 1.125 GHz speed grade
+   * - 85
+     - top
+     - on run 84's tile, base settings
+     - final report
+     - +46.5
+     - 0
+     - +38.8
+     - 1
+     - \-
+     - 44,733; 3,090 hold buffers
+     - The 1.125 GHz speed grade
+   * - 86
+     - tile
+     - run 84 with release 1.5's pins from its hand-off table
+     - final report
+     - +22.6
+     - 0
+     - +28.5
+     - \-
+     - \-
+     - 89 SLVT cells, 3,475.5
+     - The 1.125 GHz speed grade
+   * - 87
+     - top
+     - on run 86's tile, base settings (repair at 45 ps)
+     - final report
+     - +10.2
+     - 0
+     - +34.3
+     - 2
+     - \-
+     - 44,610; 3,407 hold buffers
+     - The 1.125 GHz speed grade
+   * - 88
+     - top
+     - run 87 with repair at 35 ps
+     - final report
+     - +35.2
+     - 0
+     - +31.7
+     - 0
+     - \-
+     - 44,576; 3,103 hold buffers; flat +23.7 / +11.5
+     - The 1.125 GHz speed grade
+   * - 89
+     - top
+     - run 88 with no buffer removal in any repair
+     - final report
+     - -117.6
+     - \-
+     - +30.4
+     - 54
+     - \-
+     - 50,118; 2,626 hold buffers
+     - The 1.125 GHz speed grade
+   * - 90
+     - top
+     - run 88 with no buffer removal after global routing
+     - final report
+     - -4.5
+     - \-
+     - +31.7
+     - 0
+     - \-
+     - 45,653; 3,103 hold buffers
+     - The 1.125 GHz speed grade
+   * - 91
+     - top
+     - run 88 with the kit's hold buffers in the repair after global routing
+     - final report
+     - +36.0
+     - 0
+     - +32.2
+     - 0
+     - \-
+     - 3,343 hold buffers
+     - The 1.125 GHz speed grade
+   * - 92
+     - top
+     - run 88 timed at 941 ps, with run 86's tile
+     - hold buffers
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,800 hold buffers
+     - The 1.125 GHz speed grade
+   * - 93
+     - tile
+     - run 86 with hold repair at 15 ps
+     - final report
+     - +20.1
+     - 0
+     - +37.2
+     - \-
+     - \-
+     - 89 SLVT cells, 3,469.1; sign-off slack +22.8 / +12.3 at FF
+     - The 1.125 GHz speed grade
+   * - 94
+     - top
+     - run 88's settings on run 93's tile
+     - final report
+     - +40.0
+     - 0
+     - +38.4
+     - 1
+     - \-
+     - 44,388; 2,949 hold buffers; flat +23.9 / +12.6, skew 40.4 ps
+     - The 1.125 GHz speed grade
+   * - 95
+     - both
+     - run of commit 6521984, make signoff from a clean checkout (release 1.6, both grades)
+     - sign-off
+     - +22.8 tile, +36.8 top (grade)
+     - 0
+     - +12.3 tile, +13.7 top (grade)
+     - 1 (grade top)
+     - 0
+     - 20,395 / 3,469.1 (grade tile), 44,388 / 6,821.1 (grade top)
+     - The 1.125 GHz speed grade (grade tiles SIGNOFF PASS, grade top SIGNOFF OPEN on the prism interval only; 40.39 mW at full load; base equal to release 1.5)
