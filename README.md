@@ -10,7 +10,10 @@ outward, so the result is conservative and bit-exact against the reference model
 
 It is hardened on ASAP7 at 1.0625 GHz (941 ps, SS, 0.63 V, 100 C) as two levels:
 `dsc_tile`, placed eight times, and `dsc_top`, which holds the feeders, the six
-SRAMs and the tiles.
+SRAMs and the tiles. A faster speed grade at 1.125 GHz (888 ps, same corner)
+lays out the same synthesized netlists on the same outlines and pins as
+`dsc_tile_1125` and `dsc_top_1125`, with SLVT cells only on the paths that
+need them, and drops into the chip in place of the base.
 
 ![Routed top: SRAM columns and feeder units on the west, eight tiles in two rows of four with the spine between them, and the pin groups on the die edge](doc/images/dsc_top_floorplan.png)
 
@@ -22,58 +25,66 @@ unit's name. Other logic is given the unit of the nearest named cell on its
 nets. The feeders stand in regions of the west strip in the order of the data
 flow (specification, Floorplan, Feeder regions). The routed metal of the top
 and of one tile is in `doc/images/dsc_top_routed.png` and
-`doc/images/dsc_tile_routed.png` (`flow/picture_layout.py`). All three come
-from the run of commit 9dc3175.
+`doc/images/dsc_tile_routed.png` (`flow/picture_layout.py`), and the
+1.125 GHz grade's tile in `doc/images/dsc_tile_1125_routed.png`. All four
+come from the release run of commit 6521984, whose base pictures equal
+release 1.5's.
 
-**Status.** Release 1.5 is commit 9dc3175 (`doc/release.rst`). It designs
-the clock network for its load on release 1.4's RTL and top footprint:
-clock gates merged by placed spread and sized for their registers, no
-buffer behind a gate, a tile tree of smaller buffers, and the tile's outline
-derived again at 58% (`runs/clock_power.rst`). The whole die's standard-cell
-power at full load fell from 49.87 to 37.43 mW. One `make signoff` on a
-clean checkout of commit 9dc3175 with `build/` empty gave SIGNOFF PASS for
-`dsc_tile` and SIGNOFF OPEN for `dsc_top`. The top's one open item is the
+**Status.** Release 1.6 is commit 6521984 (`doc/release.rst`). It adds the
+1.125 GHz speed grade beside the 1.0625 GHz base of release 1.5: the same
+RTL, synthesized netlists, outlines, floorplans and pins, laid out at 888 ps
+with a Vt step that puts SLVT cells on the testers' failing cones
+(`runs/speed_grade.rst`, specification, Speed grade of 1.125 GHz). One `make
+signoff` on a clean checkout of commit 6521984 with `build/` empty built and
+signed off both grades: SIGNOFF PASS for `dsc_tile` and `dsc_tile_1125`, and
+SIGNOFF OPEN for `dsc_top` and `dsc_top_1125`, whose one open item is the
 prism interval goal (1.015 cycles against at most 1.0), listed in
-`signoff/pending`, and its other 29 checks passed. Every project check
-passed on the final netlists, and `make handoff` wrote every view from the
-same build. CI's steps passed on clean clones of 9dc3175 (22 passed, 15.2
-minutes beside the release run) and of 2c58949, the last commit before this
-line but one specification fix (22 passed, 14.6 minutes with nothing else
-running). The design is therefore not signed off
-while the prism interval goal stays open.
+`signoff/pending`. Their other 29 checks passed, and 42 steps passed, 2
+open and none failed. The base came out equal to release 1.5 in its
+netlists, layouts, sign-off figures and pictures. The grade misses one
+target, the top's hold buffers (2,949 against 2,740). CI's steps passed on a
+clean clone of 578d023 (28 passed, 15.4 minutes beside a release run). The
+design is therefore not signed off while the prism interval goal stays open.
 
 ## Targets and results
 
 Every figure below comes from the run of `make signoff` on a clean checkout
-of commit 9dc3175, which recorded the sign-off figures in `runs/signoff.csv`.
-Excerpts of its report are in `runs/signoff_dsc_tile.txt` and
-`runs/signoff_dsc_top.txt`, and `runs/clock_power.rst` sets both levels
-beside release 1.4's.
+of commit 6521984, which built and signed off both speed grades and recorded
+the sign-off figures in `runs/signoff.csv`. The base came out of it equal to
+release 1.5 (commit 9dc3175): the same synthesized, placed and routed
+netlists and DEFs byte for byte, and the same sign-off figures. Excerpts of
+the reports are in `runs/signoff_dsc_tile.txt`, `runs/signoff_dsc_top.txt`,
+`runs/signoff_dsc_tile_1125.txt` and `runs/signoff_dsc_top_1125.txt`, and
+`runs/speed_grade.rst` sets the grade beside the base. A cell gives the tile
+first and the top second where both apply.
 
-| Target | Specification | Tile | Top | From |
+| Target | Specification | 1.0625 GHz base (941 ps) | 1.125 GHz grade (888 ps) | From |
 |---|---|---|---|---|
-| Setup slack, SS, extracted, 5% OCV | at least 0 at 941 ps | +36.0 ps (release 1.4: +6.2 ps) | +66.5 ps (release 1.4: +58.7 ps) | sign-off |
-| Hold slack, worst corner and mode | at least 0 | +11.3 ps (FF) | +14.7 ps (FF, both modes) | sign-off |
-| Scan shift at 100 MHz | met | setup +7.07 ns | setup +6.82 ns | sign-off, shift mode |
-| Clock skew across the hierarchy | at most 100 ps | | 40.1 ps (SS) and 25.3 ps (FF) over every register of both levels | flat timing check |
-| Flat timing (both levels together) | no negative slack | | setup +27.6 ps (SS), hold +11.9 ps (FF) | flat timing check |
-| Static IR drop, fed over the M9 pins | 1% tile, 2% top | 0.14% | 1.16% | sign-off |
-| Cells (limit) | 21,000 (42,000) and 17,000 (34,000) | 19,410 synthesized, 20,138 placed | 29,188 synthesized, 44,304 placed (205,408 with the tiles) | sign-off |
-| Die (limit of the frozen outline) | tile at most 6,810 um2, top at most 90,100 um2 | 6,348 um2 (79.43 x 79.92 um) | 90,093 um2 (446.09 x 201.96 um) | sign-off |
-| Utilization (cells with taps over the core) | tile 58%, held within 57 to 59% | 57.9%, met | 72.4% (tiles and SRAMs counted) | sign-off, routed floorplan check |
-| Channels between tiles | at most 10 um | | 9.27 to 9.41 um, spine 10 um | floorplan check on the routed top |
-| Feeders in the west strip, margins' cell density | every feeder register in the strip, south margin at most 10.8%, north at most 10.3% | | all in the strip; south margin 4.1% placed and 5.0% routed, north margin 0.9% and 0.9% | floorplan check on the placed and the routed top |
-| SLVT cells | at most 25% per level | 0% | 0% | SLVT check |
-| Cells of the don't-use list | none but the listed exceptions | 0 refused | 0 refused | don't-use count on the final netlists |
-| Flops behind clock gates | at least 90% | 99.95% (4,409 of 4,411) | 99.48% (8,553 of 8,598) | gated-flop check |
-| Idle power | at most 15% of full load | 4.02% in the eight tiles | 9.71% in the top's own cells, 5.50% for the whole | idle-power check over the whole windows, extracted parasitics, two start-state seeds (`runs/idle_power.rst`) |
-| Standard-cell power at full load (release 1.5's target) | at most 42.4 mW for the whole die, 15% below release 1.4's 49.87 mW | 27.75 mW in the eight tiles | 9.68 mW in the top's own cells, 37.43 mW for the whole | idle-power check, seed 1 (`runs/clock_power.rst`) |
-| Clock slew at the registers | at most 60 ps (TT) | 50.9 ps | 52.0 ps | sign-off, clocks |
-| Prism rate into the culler | one per cycle (figure at most 1.0) | | 1.015 (open), as in release 1.3 | testbench workload run (`runs/prism_interval.rst`) |
-| Survivor interval | at most 8 cycles | | 4.041, as in release 1.3 | testbench survivors run |
-| Stall hold | every pipeline register holds within 4 cycles | held from edge 4 (107 registers in each of the 8 tiles) | held from edge 4 in stall_toggle and stall_phase (239 registers of the top followed), nothing moved in the idle run with `cand_ready` falling | stall-hold check on the final netlists (`runs/stall_hold.rst`) |
-| Four-state reset | no control output unknown after reset | | passes | four-state reset check |
-| Scan chains | every chain shifts | 2 chains of 2,205 or 2,206 | 4 own chains of 2,149, 2,149, 2,149 and 2,150 (the first three inverting), and the 16 tile chains through the top | scan shift check |
+| Setup slack, SS, extracted, 5% OCV | at least 0 at the grade's period; the grade aims at +13 ps in the tile and +10 ps at the top | tile +36.0 ps, top +66.5 ps | tile +22.8 ps, top +36.8 ps | sign-off |
+| Hold slack, worst corner and mode | at least 0; the grade aims at +10 ps | tile +11.3 ps, top +14.7 ps (FF) | tile +12.3 ps, top +13.7 ps (FF) | sign-off |
+| The testers' products (`partial_*`), SS | the grade's aim: flat at least +5 ps | sign-off +36.0, flow +27.6, flat +27.6 ps | sign-off +28.0, flow +23.9, flat +23.9 ps | tester path table (`make tester-paths`) |
+| Flat timing (both levels together) | no negative slack; the grade: setup at least +5 ps (SS), hold at least +10 ps (FF) | setup +27.6 ps, hold +11.9 ps | setup +23.9 ps, hold +12.6 ps | flat timing check |
+| Clock skew across the hierarchy | at most 100 ps; aims 38.5 ps (base) and 41.2 ps (grade) at SS | 40.1 ps (SS), 25.3 ps (FF) | 40.4 ps (SS), 32.1 ps (FF) | flat timing check |
+| Scan shift at 100 MHz | met | setup +7.07 ns, +6.82 ns | setup +7.08 ns, +6.86 ns | sign-off, shift mode |
+| Root gate to the registers' mean arrival, SS | at most 218 ps | 194.0 ps | 192.6 ps | clock network check |
+| Clock slew at the registers, TT | at most 60 ps | 50.9 ps, 52.0 ps | 48.5 ps, 52.4 ps | sign-off, clocks; clock network check |
+| Static IR drop, fed over the M9 pins | 1% tile, 2% top (SRAMs 4 mW at the base, 4.25 mW at the grade) | 0.14%, 1.16% | 0.15%, 1.23% | sign-off |
+| Cells (limit) | 21,000 (42,000) and 17,000 (34,000) | 19,410 and 29,188 synthesized; 20,138 and 44,304 placed | the base's synthesis; 20,395 and 44,388 placed | sign-off |
+| Die (limit of the frozen outline) | tile at most 6,350 um2, top at most 90,100 um2 | 6,348 um2 (79.43 x 79.92 um), 90,093 um2 (446.09 x 201.96 um) | the base's outlines and pins | sign-off, hand-off LEF comparison |
+| Utilization of the routed tile | within 57 to 59% | 57.9% | 58.2% | routed floorplan check |
+| SLVT cells | at most 25% per level; the grade aims at 5% | 0% | tile 0.42% (86 cells), top 0% | SLVT check |
+| LVT cells | | tile 21.8%, top 27.2% | tile 27.7%, top 35.0% | SLVT check |
+| Cells of the don't-use list | none but the listed exceptions | 0 refused | 0 refused; the tile's 86 SLVT cells are the Vt step's | don't-use count on the final netlists |
+| Flops behind clock gates | at least 90% | 99.95%, 99.48% | 99.95%, 99.48% | gated-flop check |
+| Standard-cell power at full load | whole die at most 42.4 mW (base) and 41.6 mW (grade) | tiles 27.75 mW, top 9.68 mW, whole 37.43 mW | tiles 30.07 mW, top 10.32 mW, whole 40.39 mW | idle-power check, seed 1 |
+| Idle power | at most 15% of full load | tiles 4.02%, top 9.71%, whole 5.50% | tiles 4.32%, top 9.98%, whole 5.76% | idle-power check, worst of two seeds |
+| Global route of the placed top | the grade: at most 24 overflowing edges and 512,687 um | 12 edges, 493,148 um | 1 edge, 489,005 um | congestion of the placed top |
+| Hold buffers of the top | the grade: at most 2,740 | 2,491 | 2,949, missed | hold-buffer check |
+| Prism rate into the culler | one per cycle (figure at most 1.0) | 1.015 (open) | 1.015 (open) | testbench workload run (`runs/prism_interval.rst`) |
+| Survivor interval | at most 8 cycles | 4.041 | 4.041 | testbench survivors run |
+| Stall hold | every pipeline register holds within 4 cycles | held from edge 4 | held from edge 4 | stall-hold check on the final netlists (`runs/stall_hold.rst`) |
+| Four-state reset | no control output unknown after reset | passes | passes (same RTL) | four-state reset check |
+| Scan chains | every chain shifts | tiles 2,205 and 2,206, top 2,149 (x3) and 2,150, with the 16 tile chains through the top | the same 20 chains and lengths | scan shift check |
 | Slew, capacitance and fanout | within the Liberty and SDC limits | met | met | sign-off, electrical |
 | DRC, LVS | clean | 0, pass | 0, pass | sign-off |
 
@@ -104,31 +115,56 @@ prism-accounting`), then the tile through placement with its equivalence
 proof, the early sign-off of both levels, the floorplan rules, the count of
 don't-use cells in the placed tile, the top's synthesis, the top placed on
 the routed tile's views with its floorplan check (every feeder register in
-the west strip and the margins' cell density), and the SLVT and clock-gate
-shares. The last line counts the steps that passed and failed.
+the west strip and the margins' cell density), the 1.125 GHz grade's tile
+through placement with its Vt step, its equivalence proof, early sign-off,
+floorplan rules and don't-use count, and the SLVT and clock-gate shares. CI
+does not route the grade or place its top. The last line counts the steps
+that passed and failed. On a clean clone of commit 578d023 it passed 28
+steps in 15.4 minutes beside a release run.
 
-`make signoff` rebuilds both levels from the sources to GDS, with the global
-route of the placed top for its congestion and the pictures, runs the
-sign-off command on the tile and on the top, each recording its figures in
-`runs/signoff.csv`, lists the three worst setup and hold paths of each level
-and mode, runs the output buffer's checks and shows each of them failing on
-a copy of the RTL with one credit and on one with no buffer word (`make
-check-output-bound-faults`), runs the idle gate check and shows it failing on
-a copy whose walker holds its gate open (`make check-idle-gates-fault`), and runs the project's own checks on the final netlists (four-state
-reset, stall hold, SLVT share, gated flops, scan shift, flat timing and skew
-per corner, idle power, floorplan rules on the placed and the routed levels,
-the top's hold buffers by clock pair, and the count of don't-use cells). A
-level whose verdict is SIGNOFF OPEN, with its misses in `signoff/pending`, is
-counted as open. It runs outside CI and took 3,984 s on 8 threads in the release run of 9dc3175 on a 15-core machine, beside a CI run for its first 15 minutes. `make handoff` writes the hand-off views
-of both levels at both speed grades into `build/handoff/`: GDS, LEF, netlist, Liberty and SPEF at
-the slow, typical and fast corners, and an SDC for each mode with the port
-budgets as numbers. The base's files are named after the modules (`dsc_tile.lef`) and the 1.125 GHz grade's after its levels (`dsc_tile_1125.lef`). It reads each LEF back, checks its pin edges and supply
-layer and compares every pin of the top with the pin table taken from release 1.2's abstract, which release 1.3 and this layout keep. It compares each LEF of the grade with the base's, which may differ only in their implant obstructions, and shows that comparison failing on a moved pin and a missing obstruction. It
-writes a manifest of every file of each grade with its size, checksum and commit. It fails
-when a view is missing or empty, when a functional SDC lacks its grade's period, or when a grade's file other than its LEF equals the other grade's. Other targets: `make cases` (regenerate
+`make signoff` synthesizes both levels once, since both grades lay out the
+base's netlists, and then runs a pipeline for each grade side by side. Each
+pipeline builds the grade's levels to GDS, with the global route of the
+placed top for its congestion and the pictures, proves the placed tile equal
+to the RTL, runs the sign-off command on the tile and on the top, each
+recording its figures in `runs/signoff.csv` (the two pipelines' sign-off
+runs take turns), lists the three worst setup and hold paths of each level
+and mode, and runs the project's own checks on the grade's final netlists:
+stall hold, SLVT share, gated flops, scan shift, flat timing and skew per
+corner, the testers' paths as sign-off, the flow's report and flat timing
+read them (`make tester-paths`), the clock network (the tile's root gate to
+the registers' mean arrival and the clock slew at the registers, from the
+flow's and from sign-off's extraction), idle power with the gate-level runs
+at the grade's period, floorplan rules on the placed and the routed levels,
+the top's hold buffers by clock pair against the grade's target, and the
+count of don't-use cells. Then it runs the checks that read only the RTL,
+which is the same at both grades: the output buffer's checks, each failing
+on a copy of the RTL with one credit and on one with no buffer word (`make
+check-output-bound-faults`), the idle gate check and its failing copy
+(`make check-idle-gates-fault`), and the four-state reset. A level whose
+verdict is SIGNOFF OPEN, with its misses in `signoff/pending`, is counted as
+open. It runs outside CI and took 5,637 s on 8 threads in the release run of
+6521984 on a 15-core machine. Any target takes `GRADE=1125` for the grade
+(`make GRADE=1125 final-top`), and without it builds or checks the base.
+
+`make handoff` writes the hand-off views of both levels of both grades into
+`build/handoff/`: GDS, LEF, netlist, Liberty and SPEF at the slow, typical
+and fast corners, and an SDC for each mode with the port budgets as numbers.
+The grade's files carry the level's name (`dsc_tile_1125.lef`,
+`dsc_top_1125_slow.lib`), and their macros and modules keep the base's. It
+reads each LEF back, checks its pin edges and supply layer, compares every
+pin of the top with the pin table taken from release 1.2's abstract, which
+release 1.3 and this layout keep, compares the grade's LEFs with the base's
+(equal but for the SLVT implant obstructions, and failing on copies with a
+moved pin or a lost obstruction), and writes a manifest of every file with
+its size, checksum and commit. It fails when a view is missing or empty,
+when a functional SDC lacks its grade's period, or when a grade's file other
+than its LEF equals the other grade's. Other targets: `make cases` (regenerate
 `tests/cases/`), `make place-tile`, `make final-tile`, `make place-top`,
 `make route-top` (global route of the placed top), `make final-top`, `make
-pictures`, `make final-pictures`, `make check-hold-buffers`, `make -f
+pictures`, `make final-pictures`, `make check-hold-buffers`, `make
+grade-derivation` (the grade's derivation from release 1.5's layouts, whose
+output is `runs/grade_derivation.txt`), `make -f
 tools/sim.mk bench` (all testbench runs in the simulator), `make -f
 tools/sim.mk bench-verilator` (the same runs built with Verilator, as the
 sign-off command builds the testbench), `make
@@ -156,17 +192,19 @@ ASAP7 platform. `build/` holds every result and may be a link to another disk.
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | cases written by `model/gen_cases.py` |
 | `tb/` | self-checking top-level testbench, cell and SRAM models for simulation, unit testbenches in `tb/unit/` |
-| `constraints/` | SDC by level and mode |
-| `flow/` | layout flow settings and hooks by level; `flow/eco/` holds the ECO script on the routed top, uncalled |
+| `constraints/` | SDC by level and mode, and the period of each speed grade (`grade_base.sdc`, `grade_1125.sdc`) |
+| `flow/` | layout flow settings and hooks by level and grade (`flow/dsc_tile_1125/` and `flow/dsc_top_1125/` take the base's settings and change what the grade needs); `flow/eco/` holds the ECO script on the routed top, uncalled |
 | `scripts/` | the project's own checks and the CI steps |
-| `signoff/` | sign-off configurations, the locked limits, the pending list and the planted fault in `signoff/faults/` |
+| `signoff/` | sign-off configurations of both grades, the locked limits, the pending list and the planted fault in `signoff/faults/` |
 | `doc/` | specification, interface specification, integration notes, design review |
 | `runs/` | run table and run records |
 | `tools/` | everything that names a tool |
 
 ## Open items
 
-The prism interval goal is open at the top (`signoff/pending`). The figure
+The prism interval goal is open at the top of both grades
+(`signoff/pending`), since the grade runs the base's RTL and the goal counts
+cycles. The figure
 counts every cycle in which the walker offers the culler a prism or holds work
 back by its own rules, per prism that the culler takes (specification,
 Throughput). The walker was changed after the RTL freeze for it (three
@@ -182,8 +220,8 @@ busy in 96% of the window.
 
 Mutants that the top-level testbench does not catch, each with the reason
 that no test at the ports reaches it, as far as we could find. The sign-off
-run of the top in the release run of 9dc3175 left the same seven survivors
-as release 1.4's. Six are release 1.3's, and
+runs of both grades' tops in the release run of 6521984 left the same seven
+survivors as release 1.4's and 1.5's, and both grades' tiles the same four. Six are release 1.3's, and
 the mutant on bit 1 of the returned credit count went with release 1.4's
 narrower count:
 
@@ -195,6 +233,33 @@ narrower count:
 | tile | the root gate's clock inverted; `compare_valid` in a tester's busy term and its reset value; `capture_valid`'s reset | clocking, and a valid in the first cycle after reset that the next prism pushes out of the mask; only timing or a four-state run could show them |
 
 Other weaknesses that we know of:
+
+- The 1.125 GHz grade's top has 2,949 hold buffers against its target of
+  2,740 (release 1.5's 2,491 plus 10%). At 888 ps the repair after global
+  routing meets setup over the routed wires by sizing cells on about 800
+  endpoints, and hold repair then adds over a thousand buffers where the
+  base adds 761. Five layouts of the top tried the cause, and the same top
+  timed at 941 ps came out with 2,800 (`runs/speed_grade.rst`). The check
+  prints the target as met or missed, since the specification sets no limit
+  on the count.
+- The grade's whole-die power at full load is 40.39 mW, within its limit of
+  41.6 mW but 0.74 mW over the derivation's 39.65 mW. The derivation scaled
+  release 1.5's switching by the clock, but the grade's layouts have more
+  LVT cells (tile 27.7% against 21.8%, top 35.0% against 27.2%) and a
+  larger clock network (9.17 mW against 8.24 mW scaled to 8.72 mW). The
+  tiles' 688 SLVT cells leak 38.0 uW at full load, 32.0 uW more than as
+  LVT (`runs/speed_grade.rst`).
+- The Vt step behind the tree ends at +1.2 ps in the repair's own view,
+  short of its 20 ps margin, because the worst path runs from the
+  `tile_id` straps into the root gate, where no threshold swap helps. The
+  tile's sign-off reads that path at +22.8 ps.
+- The grade's Liberty views keep the base's library names (`dsc_tile_slow`,
+  `dsc_top_slow`), so only their file names tell the grades apart, and a
+  chip must read one grade's files only (integration notes, Hand-off
+  views).
+- The release script's two pipelines take turns in the sign-off runs,
+  since each run rewrites `runs/signoff.csv`, so the release run took
+  5,637 s against release 1.5's 3,984 s for one grade.
 
 - The top's synthesized netlist fell by 644 cells and 140.2 um2 against the
   derived 500 cells and 124.2 um2, so the target of the derived fall within
@@ -242,8 +307,8 @@ Other weaknesses that we know of:
   60 ps limit (release 1.4: 28 ps), so a later change that lengthens a
   gate's leaf nets has 8 to 9 ps before that limit. The tile's root gate now
   reaches the registers' mean arrival in 194.0 ps at SS (release 1.4:
-  214.1 ps), read in a scratch session from the routed tile, and its setup
-  margin is +36.0 ps.
+  214.1 ps; the grade 192.6 ps), now printed by the clock network check
+  (`make check-clock-network`), and its setup margin is +36.0 ps.
 - The tile's M5 and M6 straps step from the core's corner, so about 4 um of
   its east and north edges lie beyond the last pair (design review R22).
 - The don't-use list lets in the HB hold buffers (hold repair only) and the
