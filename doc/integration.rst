@@ -11,17 +11,20 @@ eight instances of the hardened ``dsc_tile`` and six kit SRAMs. It runs at
 the Codroipo-DSC interface document. These notes cover what the chip needs
 around the block.
 
-Every figure here comes from the release run of release 1.5, commit
-9dc3175, which rebuilt both levels from a clean checkout with ``make
-signoff`` and then wrote the hand-off views with ``make handoff``. Its checks
-of the written constraints and abstracts passed, the tile signed off and the
-top signed off with one open goal (see the end). Release 1.5 designs the
-clock network for its load, which took the block's standard-cell power at
-full load from 49.87 to 37.43 mW, and shrinks the tile's outline. The top's
-ports, pins, outline and port budgets are those of release 1.4, whose LEF is
-release 1.2's. The insertion delays and the registers that the port budgets
-count from changed with the layout (below), and the top's scan chains did
-not.
+The figures of the 1.0625 GHz base come from the release run of release
+1.5, commit 9dc3175, which rebuilt both levels from a clean checkout with
+``make signoff`` and then wrote the hand-off views with ``make handoff``.
+Release 1.6's run (commit 6521984) built the base again to the same
+netlists and views, byte for byte but for the GDS files' dates, and built
+the 1.125 GHz grade, whose figures are in a section of their own. The base's
+checks of the written constraints and abstracts passed, the tile signed off
+and the top signed off with one open goal (see the end). Release 1.5 designs
+the clock network for its load, which took the block's standard-cell power
+at full load from 49.87 to 37.43 mW, and shrinks the tile's outline. The
+top's ports, pins, outline and port budgets are those of release 1.4, whose
+LEF is release 1.2's. The insertion delays and the registers that the port
+budgets count from changed with the layout (below), and the top's scan
+chains did not.
 
 
 Hand-off views
@@ -411,6 +414,75 @@ assumes 4 mW for each of the six SRAMs. If the memories that the chip finally
 uses draw more, the top's drop must be checked again.
 
 
+The 1.125 GHz grade
+===================
+
+The grade is a drop-in for the base. Its ports, pins, outline, supply pins,
+port budgets and scan chains are the base's, and so are the top's LEF and the
+tile's but for one ``SLVTN`` and one ``SLVTP`` obstruction in each. Its
+files are ``dsc_top_1125.*`` and ``dsc_tile_1125.*`` in the hand-off folder
+(Hand-off views). Every figure below comes from the release run of release
+1.6, commit 6521984.
+
+``clk`` runs at 888 ps and ``axi_clk`` at 1,776 ps. The port budgets stay in
+ps as the table under Port budgets gives them, so the AXI master keeps 941 ps
+outside the block. The top's scan ports keep a fifth of the period in the
+functional mode, 177 ps. The hand-off SDC counts the budgets from
+``u_prism_path.u_culler.tmin[14]`` for ``clk`` (389.6 ps at the slow corner,
+239.3 ps at the fast corner) and ``u_regs.s_axi_rdata[2]`` for ``axi_clk``
+(396.2 and 248.6 ps).
+
+.. list-table:: Insertion delay of a rising ``clk`` with a 20 ps transition at the pin (``dsc_top_1125_*.lib``)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Corner
+     - Shortest (ps)
+     - Longest (ps)
+   * - slow
+     - 353.3
+     - 410.2
+   * - typical
+     - 266.1
+     - 312.6
+   * - fast
+     - 217.2
+     - 258.3
+
+The skew over the 43,892 registers of both levels is 40.4 ps at the slow
+corner and 32.1 ps at the fast corner, and the clock slew at the registers is
+up to 48.5 ps in the tile and 52.4 ps at the top at the typical corner.
+
+Sign-off's workload run draws 79.9 mW at the typical corner, about 114 mA at
+0.7 V, with the SRAMs counted at 4.25 mW each, the base's 4 mW scaled with
+the clock. The static IR drop stays within the levels' shares:
+
+.. list-table:: Static IR drop at the grade (sign-off reports of ``dsc_tile_1125`` and ``dsc_top_1125``)
+   :header-rows: 1
+   :widths: 14 12 22 22 30
+
+   * - Level
+     - Limit
+     - ``VDD``
+     - ``VSS``
+     - Fed over
+   * - tile
+     - 1%
+     - 1.04 mV (0.15%)
+     - 1.02 mV (0.15%)
+     - every M6 pin shape
+   * - top (estimate)
+     - 2%
+     - 8.62 mV (1.23%)
+     - 6.74 mV (0.96%)
+     - every M9 pin shape
+
+The grade's standard cells take 40.39 mW at full load at the slow corner
+(base 37.43 mW), of which 5.76% stays when the core is idle. Each tile holds
+86 SLVT cells on its slab testers' paths, and no other cell of either level
+is SLVT.
+
+
 Typical-only SRAM views
 =======================
 
@@ -430,9 +502,10 @@ views.
 Open items
 ==========
 
-The block is not signed off in full. In the release run of release 1.5 the
-tile gave SIGNOFF PASS and the top SIGNOFF OPEN, with every check passed
-but one open goal, the prism interval. The workload run took 1.015 cycles
+The block is not signed off in full at either grade. In the release run of
+release 1.6 both grades' tiles gave SIGNOFF PASS and both tops SIGNOFF OPEN,
+with every check passed but one open goal, the prism interval, as in release
+1.5's run of the base. The workload run took 1.015 cycles
 per prism into the culler against at most 1.0. It concerns the block's
 throughput only and changes no port rule or figure in these notes. The cause
 is recorded with the item in ``signoff/pending``.
@@ -451,5 +524,5 @@ These were not run or rest on assumptions:
   and the scan paths are covered by the shift simulation above. The check of
   the netlists against the RTL is not a full proof at either level. At the
   top 217 of 27,773 compare points, and in the tile 444 of 13,242, rest on
-  20,000 random cycles.
+  20,000 random cycles (at the grade 224 and 444).
 * No timing of the chip around the block was run with the hand-off views.

@@ -2,6 +2,171 @@
 Codroipo-DSC releases
 =====================
 
+Release 1.6
+===========
+
+Release 1.6 is commit 652198471958. It adds a speed grade at 1.125 GHz
+(888 ps) beside the 1.0625 GHz base, as the levels ``dsc_tile_1125`` and
+``dsc_top_1125``. The grade lays out release 1.5's synthesized netlists on
+release 1.5's outlines, floorplans and pins at its own period, and a Vt step
+after setup repair puts SLVT cells on the slab testers' cones that still
+miss. The RTL, the testbench and the base do not change. The run record is
+``runs/speed_grade.rst``, with the runs that decided the grade and the grade
+beside the base, and the derivation is in the specification (Speed grade of
+1.125 GHz).
+
+One ``make signoff`` from a clean checkout with ``build/`` empty took 5,637 s
+on 8 threads with version 1.6d of the sign-off command. It synthesized both
+levels once, built and signed off both grades in two pipelines side by side,
+and ran the project's checks on each grade's final netlists. Steps: 42
+passed, 2 open, 0 failed. The README's results, ``runs/signoff.csv`` and the
+excerpts in ``runs/`` come from that run. Later commits add only documents,
+records and pictures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Level
+     - Verdict
+     - Open items
+   * - ``dsc_tile``
+     - SIGNOFF PASS
+     - none
+   * - ``dsc_top``
+     - SIGNOFF OPEN
+     - the prism interval goal, 1.015 against at most 1.0, as in release
+       1.5. The other 29 checks passed, and the planted wrong event was
+       caught.
+   * - ``dsc_tile_1125``
+     - SIGNOFF PASS
+     - none
+   * - ``dsc_top_1125``
+     - SIGNOFF OPEN
+     - the prism interval goal, 1.015, as at the base. The other 29 checks
+       passed, and the planted wrong event was caught.
+
+The base came out equal to release 1.5: the same netlists, DEFs, views,
+pictures and sign-off figures, and GDS files that differ only in their
+records' dates. The grade's tile signs off at +22.8 ps of setup and +12.3 ps
+of hold, its top at +36.8 and +13.7 ps, and flat timing of the grade reads
++23.9 ps of setup at SS and +12.6 ps of hold at FF with 40.4 ps of skew. The
+grade's tiles hold 86 SLVT cells each (0.42%), and the whole die takes
+40.39 mW at full load (limit 41.6 mW) with an idle share of 5.76%. Every
+project check passed on both grades. The grade misses one target, the top's
+hold buffers (2,949 against 2,740), listed in the README.
+
+Three earlier release runs of this change were stopped: the run of 3a21aa1
+when the build disk filled up, the run of 81331dd at the grade's pictures,
+since the router writes no congestion report for a top with no overflowing
+edge (commit 578d023), and the run of 578d023 by hand when the grade's tile
+signed off at +9.5 ps of hold, under the grade's 10 ps aim (commit 6521984).
+Nothing from them is used.
+
+Views of each grade
+-------------------
+
+``make handoff`` on the same build wrote the base's 22 views under release
+1.5's names and the grade's 22 under its levels' names (``dsc_tile_1125.lef``,
+``dsc_top_1125_slow.lib``), with the macros, cells and modules named as in
+the base inside. Every view of the base equals release 1.5's but the GDS
+files, whose records' dates differ. The grade's LEFs equal the base's in
+outline, pins, supply pins and routing-layer obstructions, and differ only by
+one ``SLVTN`` and one ``SLVTP`` obstruction each. The grade's netlists,
+Liberty, SPEF and SDC are its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - View
+     - 1.0625 GHz base
+     - 1.125 GHz grade
+   * - ``clk`` period in the functional SDC
+     - 941 ps
+     - 888 ps
+   * - insertion delay at 20 ps transition, slow
+     - 343.9 to 394.0 ps
+     - 353.3 to 410.2 ps
+   * - typical
+     - 261.3 to 298.5 ps
+     - 266.1 to 312.6 ps
+   * - fast
+     - 210.2 to 245.3 ps
+     - 217.2 to 258.3 ps
+   * - reference register of ``clk`` in the hand-off SDC
+     - ``u_prism_path.u_walker.u_box.term2[2][1][1]``, 372.9 ps at slow
+     - ``u_prism_path.u_culler.tmin[14]``, 389.6 ps at slow
+   * - reference register of ``axi_clk``
+     - ``u_regs.write_address[0]``, 372.1 ps at slow
+     - ``u_regs.s_axi_rdata[2]``, 396.2 ps at slow
+   * - scan chains
+     - tiles 2,205 and 2,206, top 2,149 (x3) and 2,150
+     - the same lengths
+   * - SLVT cells
+     - none
+     - 86 in each tile
+
+The hand-off checks passed at both grades, among them the comparison of the
+grade's LEFs, which also failed on copies with a moved pin and a missing M2
+obstruction. The manifest lists ``runs/signoff.csv`` as uncommitted, because
+the run records its figures there and the file was committed afterwards::
+
+   commit 652198471958c55f8d6b7096252a37876781fd55
+   work tree with 1 uncommitted changes:
+      M runs/signoff.csv
+   written 2026-12-25T07:56:58+00:00
+
+   1.0625 GHz base (clk 941 ps), 22 files
+   sha256                                                                  bytes  file
+   77964fd3f6e150d92352b41008c51ffdbb6755c87ef91d66863491f7269a6011        78190  dsc_tile.func.sdc
+   2236bc960e0f938a7cb795ad4d09c09ff4868634c58113eb94859e8b9015c63f     26205308  dsc_tile.gds
+   8ec596bca77eae3339c7570d275fb2a2e290b5accb03913911eb3efedbf44fe5        25942  dsc_tile.lef
+   75e56aa014f604f898956094b9e5b170b986cebe9875be473faa996dba167b55        78348  dsc_tile.shift.sdc
+   23b8c787e5175de0be92fdf764755b3b29a60c44795eed9b3634d078735f4af5      2550462  dsc_tile.v
+   0478be5488a88bf2eb4a4a0eec4a72bbc446cfada76e13a8a2fff07b5d6a815e       411862  dsc_tile_fast.lib
+   7466aaca237b3cf9ac77f6c28c8cfcb2224a8074906d7df2fb977e4a953df7d0     19037509  dsc_tile_fast.spef
+   00bf03a8db2ed1248ffc64c575c9da9bcaa2d248d926fda941033a67b41102eb       411759  dsc_tile_slow.lib
+   c020eaaac2541ffb975f82f349e4a38dd632ecb071aef9b89d80016b4f5feb58     19037509  dsc_tile_slow.spef
+   15842668acef325b40ee9b98f5f547e8a39b776997bda3cad9e86f9b08effc6b       410691  dsc_tile_typical.lib
+   fef9169fc2eb6920be8de827190ec46a8380d01265e977dbe907ac6e49bcaf1d     19037508  dsc_tile_typical.spef
+   e1c3d6563297917f5a5040aad25c7c502d69e83e5ff92e4c631525f9a012ecc1       238297  dsc_top.func.sdc
+   5aecfc2c92e9f81afcc765d166f5ef0506eba8339eb5876f502ef64cae553c49     92487870  dsc_top.gds  (the six SRAM cells are empty, since the kit has no SRAM layout)
+   4b8684cf059c110bd7a1c9444ab0003fb029e87774e8ad06de9995737c71c4dd        81206  dsc_top.lef
+   1c1bd0deb15cce7f5c997b04b7bd819286b00217d229a5c1c2a6c7d1405fa0bd       239150  dsc_top.shift.sdc
+   d1a122ea345f36c130da8a117cc1610752ec5a127fceec33f4ee3dfb78e3879d      5185772  dsc_top.v
+   b4fa8bfde294d361552daca8684adecde9666af1ee522516efb41fd0ded8f777      1360412  dsc_top_fast.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
+   2cc072bce2694fc83903a6d238fc088b418129474f002052ce6a06d119efb590     57707407  dsc_top_fast.spef
+   abd8ded2bce2a9c5f04a3ae1495c20f515869a5deaf01e19594bd55c5fb7d488      1333100  dsc_top_slow.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
+   f3f9d32501c7ceeab2e4a70eaf4bee1a012ffb11ebd7a9e153d39be3d3c50ee0     57707406  dsc_top_slow.spef
+   40e7515cea4d246e3099e1c8f67ce79877234aa3e2daa4d169e5ad10530b117b      1330378  dsc_top_typical.lib
+   45def547056228ec3f816ac7204f861907febbc55d9f515ef492984dd2107e27     57707407  dsc_top_typical.spef
+
+   1.125 GHz grade (clk 888 ps), 22 files
+   sha256                                                                  bytes  file
+   d8e850118e5459945995bc242616e5fbcd4e96b3b825a4160d24c326fb1194df        79068  dsc_tile_1125.func.sdc
+   3f4a945c7c864a9101d345a9dc131de87e8368a42048221b841f1800978f4206     26694798  dsc_tile_1125.gds
+   eeced984a514e067dd539311a6fac4b731e0c672ff3ebb07728c12ed4b21545f        26038  dsc_tile_1125.lef
+   bdf79b5dcc969861327d1639efdfd6d6eb2067c16c802be9a1c515a204eddd98        79226  dsc_tile_1125.shift.sdc
+   d72f833508ed66608eef8bf9d447ac3689c5913add391c523fb141caf54c58a1      2575610  dsc_tile_1125.v
+   bc8ecaffacaa91b670f76cd8273488dae0704eedac23c151c4c19ffb1ca0335d       413213  dsc_tile_1125_fast.lib
+   84d2f9215e3b1bdc6531d45f4a6da8466e0c2a4e655f011d59d20f3ebaca5a41     19276946  dsc_tile_1125_fast.spef
+   a879ac01f2aec5033d3314fc1ca891d2fb6479b443d0ae061fc6d65b9c717f29       413731  dsc_tile_1125_slow.lib
+   84d2f9215e3b1bdc6531d45f4a6da8466e0c2a4e655f011d59d20f3ebaca5a41     19276946  dsc_tile_1125_slow.spef
+   dd4a21779a54cabe807adbc44cb498077900777cca2ed021cfdf510d23b5fe2e       412290  dsc_tile_1125_typical.lib
+   84d2f9215e3b1bdc6531d45f4a6da8466e0c2a4e655f011d59d20f3ebaca5a41     19276946  dsc_tile_1125_typical.spef
+   f4152e1c0028c8d146605112cf0ceb56fcfc92a2f5ca4c016b2cc565bee80a8f       229730  dsc_top_1125.func.sdc
+   bd8fd137cfac192bfc9382d11c56b393229906195e5bc50b5658153a7bde44f8     93021222  dsc_top_1125.gds  (the six SRAM cells are empty, since the kit has no SRAM layout)
+   af3fea6f7dd582b19291023aed6662fa156d64d475fb9c72936fb2c2964f2cf5        81306  dsc_top_1125.lef
+   db39de1721f5889a74a5e5b3fbedc8a77308d328a630d2103d80ee20cfb3aa38       230559  dsc_top_1125.shift.sdc
+   cb113ef552e7597816f0606c6d5c034fe6566cb52ad0e2c11b5153413f23d017      5193831  dsc_top_1125.v
+   f6e1624857fefa39242f4e21e6a1d8bd678984d4de98b4c615e11fd56cbfc81c      1317859  dsc_top_1125_fast.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
+   23d29fcbd08ff957c7573cc22da4b69a6d9eade8e5a4cf5ed9f72e90161cc4e1     58052800  dsc_top_1125_fast.spef
+   a32e77aa9163d308e16b1a369d60261ed8846d56871a08fd0e03b61ad1d7f0b6      1324140  dsc_top_1125_slow.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
+   2def21d7929cf47b8fa4a42145337b40fd66b9dfb08967fe2a821f248a818052     58052798  dsc_top_1125_slow.spef
+   9d4323898cfb278eb778aa1ed22da5c79122e5f9cc0ecb91a7dc5e0ea5e7ace3      1337160  dsc_top_1125_typical.lib
+   5b4b7191a62dd81f3b5f53f0cfd24e797d5a3331eefe549489839a9d88655b42     58052796  dsc_top_1125_typical.spef
+
 Release 1.5
 ===========
 

@@ -1426,6 +1426,13 @@ hold at FF, both levels and flat           at least +10 ps
 SLVT cells at each level                   at most 5%
 =========================================  ================================
 
+The grade's layout keeps the base's settings but three, each derived from
+these aims. The tile's pins are placed from release 1.5's hand-off LEF, so
+that both grades' tiles are the same macro to the top. The tile's hold repair
+keeps 15 ps, because sign-off reads hold up to 4.8 ps under the repair and the
+grade aims at 10 ps. The top's setup repair aims at 35 ps, the base's 45 ps
+less the 10 ps by which the grade's sign-off aim at the top is lower.
+
 
 Risks
 =====
