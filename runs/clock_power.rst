@@ -244,7 +244,9 @@ Clock network figures
 
 The root gate's delay and the registers' arrivals were read in a scratch
 session (not a committed script) from each release's routed tile with its
-extracted parasitics, nominal and without derates.
+extracted parasitics and the constraints' 5% late derate. The clock network
+check that release 1.6 added reads the same 194.0 ps from release 1.5's
+tile; without the derate it is 184.7 ps.
 
 =========================================  =====================  ==================
 Figure                                     Release 1.4            Release 1.5
