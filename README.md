@@ -42,8 +42,10 @@ prism interval goal (1.015 cycles against at most 1.0), listed in
 `signoff/pending`. Their other 29 checks passed, and 42 steps passed, 2
 open and none failed. The base came out equal to release 1.5 in its
 netlists, layouts, sign-off figures and pictures. The grade misses one
-target, the top's hold buffers (2,949 against 2,740). CI's steps passed on a
-clean clone of 578d023 (28 passed, 15.4 minutes beside a release run). The
+target, the top's hold buffers (2,949 against 2,740). CI's steps passed on clean
+clones of 578d023 (28 passed, 15.4 minutes beside a release run) and of
+d182ce2, the release's records but one record fix (28 passed, 13.6 minutes
+with nothing else running). The
 design is therefore not signed off while the prism interval goal stays open.
 
 ## Targets and results
@@ -119,8 +121,8 @@ the west strip and the margins' cell density), the 1.125 GHz grade's tile
 through placement with its Vt step, its equivalence proof, early sign-off,
 floorplan rules and don't-use count, and the SLVT and clock-gate shares. CI
 does not route the grade or place its top. The last line counts the steps
-that passed and failed. On a clean clone of commit 578d023 it passed 28
-steps in 15.4 minutes beside a release run.
+that passed and failed. On a clean clone of commit d182ce2 it passed 28
+steps in 13.6 minutes.
 
 `make signoff` synthesizes both levels once, since both grades lay out the
 base's netlists, and then runs a pipeline for each grade side by side. Each
