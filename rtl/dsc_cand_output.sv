@@ -187,9 +187,10 @@ module dsc_cand_output
   assign cand_id = out_q.id;
   assign cand_mask = out_q.mask;
 
-  // idle is registered here, since STATUS reads it across the die
+  // idle is registered here, since STATUS reads it across the die. The FIFO read counts, because mask
+  // merge's idle rises at the edge of that read, before the candidate reaches the west bank.
   always_ff @(posedge clk) begin
-    idle <= ~pending & ~west_valid & ~mid_valid & ~out_valid & ~buf_used;
+    idle <= ~read_fire & ~pending & ~west_valid & ~mid_valid & ~out_valid & ~buf_used;
   end
 
 endmodule

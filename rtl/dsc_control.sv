@@ -2,9 +2,9 @@
 // rst_n enters through one register and is stretched in a short shift chain, so that the core reset
 // and the register-interface reset stay asserted until axi_clk has restarted and given two more edges.
 // axi_clk is clk through a clock gate enabled on alternate cycles by the divider, which the chain
-// holds low in the middle of a reset. The input ports close from the cycle after rst_n is sampled low,
-// ahead of the tree. cand_ready passes three registers (east, midway, run) on its way to the units, which
-// add the last one themselves.
+// holds low in the middle of a reset, once axi_clk has registered the register-interface reset. The
+// input ports close from the cycle after rst_n is sampled low, ahead of the tree. cand_ready passes
+// three registers (east, midway, run) on its way to the units, which add the last one themselves.
 module dsc_control (
   input  logic clk,
   input  logic rst_n,
@@ -22,6 +22,7 @@ module dsc_control (
   logic       reset_entry;
   logic [6:0] reset_delay;
   logic       divider_hold;
+  logic       axi_rst_seen;
   logic       divider;
   logic       run_east;
   logic       run_mid;
@@ -37,9 +38,15 @@ module dsc_control (
   // by the entry register itself. Otherwise a port takes a transfer that the reset then drops.
   assign port_reset = reset_entry | core_rst;
 
-  // The divider is held only from the sixth cycle of a reset on. By then axi_rst has reached the
-  // register interface and been sampled on two axi_clk edges.
-  assign divider_hold = reset_delay[5];
+  // The divider is held from the sixth cycle of a reset on, and only once axi_rst is seen on clk. The
+  // stretcher has no reset, so from a power-up or scan state it can ask for the hold at once. Until
+  // axi_rst is seen, axi_clk keeps running, so the register interface registers its reset on one
+  // axi_clk edge and is cleared on the next before axi_clk stops.
+  always_ff @(posedge clk) begin
+    axi_rst_seen <= axi_rst;
+  end
+
+  assign divider_hold = reset_delay[5] & axi_rst_seen;
 
   // axi_clk divider and gate
   always_ff @(posedge clk) begin

@@ -163,8 +163,12 @@ module dsc_regs
     end
   end
 
+  // CTRL's holding register is cleared with the toggles, so that a write pulse that a reset leaves
+  // behind can only load CTRL's reset value.
   always_ff @(posedge axi_clk) begin
-    if (write_commit && write_low_byte && write_address == REG_CTRL) begin
+    if (axi_rst) begin
+      ctrl_value <= 1'b0;
+    end else if (write_commit && write_low_byte && write_address == REG_CTRL) begin
       ctrl_value <= write_data[0];
     end
   end
