@@ -1,7 +1,7 @@
 # Codroipo-DSC tile, 1.125 GHz grade: the specification's limits for the hardened tile
 kind = "block"
 kit = "asap7"
-cells = 42000                     # twice the tile estimate of 21,000
+cells = 21000                     # the tile estimate of the requirements
 
 [limits]
 ir_drop_pct = 1.0                 # the tile's share of the 3% static drop per rail

@@ -1,7 +1,7 @@
 # Codroipo-DSC top: the specification's limits for the top level
 kind = "block"
 kit = "asap7"
-cells = 34000                     # twice the top estimate of 17,000, tiles excluded
+cells = 17000                     # the top estimate of the requirements, tiles excluded
 
 [limits]
 ir_drop_pct = 2.0                 # the top's share of the 3% static drop per rail
@@ -70,8 +70,8 @@ figure = "bench_prism_interval_cycles"    # one prism per cycle into the culler
 max = 1.0
 
 [[goal]]
-figure = "bench_survivor_interval_cycles" # one surviving prism against the group every 8 cycles
-max = 8.0
+figure = "bench_survivor_interval_cycles" # one surviving prism against the group every 8/T cycles, T = 2
+max = 4.0
 
 # outline from the 58% tile: two rows of four tiles with the SRAM columns
 # and feeders on the west (446.09 x 201.96 um die)
