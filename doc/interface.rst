@@ -418,7 +418,10 @@ Inside the block ``rst_n`` passes an entry register and is stretched, so the
 core stays in reset for 7 cycles more than ``rst_n`` is low. The unit
 registers are reset from edge 3 on. The divider is held from edge 7 for as
 many edges as ``rst_n`` was low, which stops ``axi_clk``, and ``axi_phase`` is
-0 meanwhile.
+0 meanwhile. From a power-up or scan state the stretcher can ask for the hold
+before edge 7. The hold then begins once the register interface has
+registered the reset on an ``axi_clk`` edge, so the interface is in reset
+before ``axi_clk`` stops from any start state.
 After the release ``axi_clk`` restarts with an edge at edge 8, and the
 register interface stays in reset through that edge and the next one.
 ``s_axi_aresetn`` is not sampled while ``axi_clk`` is stopped, which does no
@@ -449,7 +452,7 @@ ray starts group 0 and the first triangle belongs to it.
 
 The minimum of 8 cycles comes from the divider. From an unknown start state
 (power-up) the divider only becomes known when the reset holds it, which
-begins at edge 7, so ``axi_phase`` is known after the release only if
+begins at edge 7 at the latest, so ``axi_phase`` is known after the release only if
 ``rst_n`` stays low for at least 8 cycles. The testbench runs reset_core and
 reset_both at 8 cycles, the four-state reset check uses 8 cycles, and the
 AXI and port rules above were also seen to hold down to 2 cycles in

@@ -770,11 +770,18 @@ more. While a unit is in reset its root clock gate is open. No flop has an
 asynchronous reset, because the kit's scan flops have none.
 
 ``rst_n`` resets all core state, the divider and the control registers. The
-register interface takes its reset from the tree while the divider still runs,
-so at least two ``axi_clk`` edges clear the AXI registers before ``axi_clk``
-stops. After ``rst_n`` rises the divider restarts, and the interface stays in
-reset for two more ``axi_clk`` edges. ``s_axi_aresetn`` resets only the AXI
-channel state. The divider register is not on a scan chain.
+entry register and the stretch chain behind it have no reset, so they can
+hold any value at power-up or after a scan test. The register interface's
+reset (``axi_rst``) is a register on ``axi_clk`` that samples ``rst_n`` low or
+the core reset. The stretch chain asks for the divider to be held from the
+sixth cycle of a reset, and the hold takes effect only once ``axi_rst`` has
+been seen high on ``clk``. Until then ``axi_clk`` keeps running, so from any
+start state one ``axi_clk`` edge registers ``axi_rst`` and the next clears
+the AXI registers and the write toggles before ``axi_clk`` stops. CTRL's
+holding register is cleared with the toggles. After ``rst_n`` rises the
+divider restarts, and the interface stays in reset for two more ``axi_clk``
+edges. ``s_axi_aresetn`` resets only the AXI channel state. The divider
+register is not on a scan chain.
 
 The modes are ``func`` and ``shift``. In shift mode ``scan_en`` is 1, ``clk``
 runs at 100 MHz, and each clock gate passes the clock through its test enable,
