@@ -182,17 +182,26 @@ sign-off's limit of 60 ps. The chip sees only the insertion delay above.
 
 The AXI master must be on ``clk`` and use ``axi_phase`` as its enable. It
 launches its AXI outputs and samples the block's AXI outputs only at the
-``clk`` edges that end a cycle in which ``axi_phase`` is 1. With the AXI
-budgets below, the master's paths are ordinary single-cycle paths on ``clk``.
-``axi_phase`` is 0 while ``rst_n`` holds the divider, and the master must not
-advance its AXI state then.
+``clk`` edges that end a cycle in which ``axi_phase`` is 1. The chip's
+timing sees those registers as ordinary ``clk`` registers, so every path
+between them and the ``s_axi_*`` pins, in both directions, needs a setup
+multicycle of 2 and a hold multicycle of 1, counted in ``clk`` cycles. The
+941 ps budgets of the block and of the master are each side's share of those
+two cycles. Without the multicycles the chip gives such a path one ``clk``
+period. The block's worst AXI path (``s_axi_araddr`` to the read data) takes
+about 730 ps of its 941 ps (specification, Speed grade of 1.125 GHz, Deficit
+at 888 ps), so a master that uses its whole budget would fail by up to that
+much. ``axi_phase`` is 0 while ``rst_n`` holds the divider, and the master
+must not advance its AXI state then.
 
 
 Port budgets
 ============
 
 A budget is the part of the cycle taken outside the block, given as the
-``-max`` input or output delay. The ``-min`` delay is 0 for every port, so the
+``-max`` input or output delay. The ``s_axi_*`` budget is the master's share
+of the ``axi_clk`` period of two ``clk`` cycles, so the chip's timing of it
+needs the multicycles under Clocks. The ``-min`` delay is 0 for every port, so the
 chip must not change an input before the reference arrival below. Budgets
 count from the clock arrival at one register, which the hand-off SDC names
 with ``-reference_pin``. It is the register nearest the mean arrival over all
@@ -426,7 +435,10 @@ files are ``dsc_top_1125.*`` and ``dsc_tile_1125.*`` in the hand-off folder
 
 ``clk`` runs at 888 ps and ``axi_clk`` at 1,776 ps. The port budgets stay in
 ps as the table under Port budgets gives them, so the AXI master keeps 941 ps
-outside the block. The top's scan ports keep a fifth of the period in the
+outside the block and the block 835 ps inside. The two shares take two
+``clk`` cycles, as at the base, and the chip needs the same multicycles on
+the master's AXI paths (Clocks). The master's 941 ps is more than one 888 ps
+``clk`` period. The top's scan ports keep a fifth of the period in the
 functional mode, 177 ps. The hand-off SDC counts the budgets from
 ``u_prism_path.u_culler.tmin[14]`` for ``clk`` (389.6 ps at the slow corner,
 239.3 ps at the fast corner) and ``u_regs.s_axi_rdata[2]`` for ``axi_clk``

@@ -175,23 +175,28 @@ phase of every second ``clk`` cycle. It is not a port. ``axi_phase`` tells
 the AXI master which ``clk`` edges are ``axi_clk`` edges, and is low while
 ``rst_n`` holds the divider. A master on ``clk`` drives its AXI outputs from
 registers enabled by ``axi_phase`` and samples the slave's outputs on the same
-edges. With the 941 ps budgets this is an ordinary single-cycle design on
-``clk`` for the master, and no multicycle exception is needed on either side.
+edges. The block keeps 941 ps of the 1,882 ps ``axi_clk`` period and leaves
+the master the other 941 ps, so the two budgets together take two ``clk``
+cycles. A chip's timing sees the master's ``axi_phase``-enabled registers as
+ordinary ``clk`` registers, so it needs a setup multicycle of 2 and a hold
+multicycle of 1, counted in ``clk`` cycles, on every path between the
+master's AXI registers and the ``s_axi_*`` pins, in both directions.
 
 
 Rays and groups
 ===============
 
 A ray transfers on a ``clk`` edge at which ``ray_valid`` and ``ray_ready`` are
-both 1. Rays form groups of 1 to 64 in arrival order. The ray with ``ray_last``
+both 1. A sender may change or withdraw an offer until it is taken. Rays form groups of 1 to 64 in arrival order. The ray with ``ray_last``
 set ends its group, and the next ray starts a new one. Ray i of a group (from
 0) owns bit i of the candidate masks of that group. The rays of a group must
 have matching direction signs per axis for the culler to be effective, though
 a group with mixed signs is still processed correctly.
 
 ``ray_ready`` can be low for these reasons: the block is in reset, the stall
-holds the pipeline, the ray staging memory is full, or the group loader reads
-the staging memory in that cycle. The last can take single cycles in the middle
+holds the pipeline, the ray staging memory is full, the group loader holds as
+many closed groups as it can queue for the tiles (the number is free), or the
+group loader reads the staging memory in that cycle. The last can take single cycles in the middle
 of a group.
 
 
@@ -200,7 +205,8 @@ Triangles
 
 A triangle record is 45 beats, beat 0 to beat 44, with ``tri_last`` on beat 44
 and on no other. A beat transfers on a ``clk`` edge at which ``tri_valid`` and
-``tri_ready`` are both 1. Triangles belong to groups in order. The first
+``tri_ready`` are both 1. A sender may change or withdraw an offer until it is
+taken. Triangles belong to groups in order. The first
 triangle after reset belongs to group 0, and the triangle whose header has
 last_of_group set closes its group's list. The next triangle belongs to the
 next group.
@@ -209,9 +215,11 @@ A record with skip set is not walked. A skip record with last_of_group set is
 how a group with no triangles is closed. Its other fields are ignored, but it
 must still be 45 beats long.
 
-``tri_ready`` can be low when the block is in reset, the stall holds the
-pipeline, no pyramid slot is free, or the walker reads the pyramid store in
-that cycle.
+``tri_ready`` can be low when the block is in reset or the stall holds the
+pipeline. Beats enter a two-beat queue, and ``tri_ready`` is also low when the
+queue is full, which happens when no pyramid slot is free or while the
+walker's reads hold the writes. With all five slots full the block takes two
+beats of the next record and keeps them.
 
 The two inputs are independent. Triangles of group g wait in the pyramid
 store until the last ray of group g has arrived, and rays wait for staging
@@ -243,7 +251,11 @@ register in the block holds within four cycles, and no candidate is lost. The
 block keeps offering the candidates in its output buffer while held. From the
 cycle before the pipeline holds until the cycle before it runs again,
 ``ray_ready`` and ``tri_ready`` are 0. The pipeline runs again four cycles
-after ``cand_ready`` is sampled high.
+after ``cand_ready`` is sampled high. After a release the stall samples
+``cand_ready`` from edge 9 on (edges as counted under Resets), so edge 13 is
+the first edge that it can hold. The ports still take the first beat at edge
+10 and the first ray at edge 11, and STALL_CYCLES counts the held edges from
+13 on.
 
 The receiver must drive ``cand_ready`` independently of ``cand_valid``. It
 may lower ``cand_ready`` to stall the block, but it must not wait for a
@@ -255,8 +267,9 @@ output buffer is empty.
 Register map
 ============
 
-Offsets are byte addresses on the 12-bit AXI address. Reads of unmapped
-offsets return 0, and writes to them or to read-only registers are ignored.
+Offsets are byte addresses on the 12-bit AXI address. Only the listed offsets
+are mapped. Any other address, an unaligned one included, reads 0 and ignores
+writes, and writes to read-only registers are ignored.
 All fields lie in byte 0 of their register, and a write changes them only if
 ``s_axi_wstrb[0]`` is 1. Unused bits read 0.
 
@@ -478,7 +491,8 @@ resource, and the outcome.
        in a later cycle. A record is read only after it has been written.
    * - Pyramid store
      - triangle beat write and walker read in one cycle
-     - The walker's read wins and ``tri_ready`` is 0 in that cycle. The walker
+     - The walker's read wins, and the beat waits in the two-beat input
+       queue, so ``tri_ready`` falls only when that queue is full. The walker
        reads a slot only after all 45 beats of its record are written, and a
        slot is written again only after its triangle has retired.
    * - Group bounds memory

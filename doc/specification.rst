@@ -11,7 +11,8 @@ against the group's interval frustum, and tests each leaf prism that survives
 exactly against every ray of the group. The output is a stream of candidates.
 Each candidate is a 32-bit prism ID with a 64-bit mask of the rays that may hit
 that prism. Every test rounds outward, so a ray that hits the displaced surface
-is never dropped, and the block is bit-exact against the reference model.
+is never dropped while the surface lies inside the 16-bit frame (Prism
+bounds), and the block is bit-exact against the reference model.
 
 The GPU has 48 cullers, one per ray-tracing unit. The block is hardened on
 ASAP7 at 1.0625 GHz (941 ps) at the slow corner (SS, 0.63 V, 100 C) as two
@@ -256,6 +257,9 @@ hmax and the displacement component d = disp.a::
 
 lo256 and hi256 are coordinates times 256, because a displaced point is the
 surface point plus h*disp/256. lo and hi are saturated to -32768 and 32767.
+Every displaced corner (P/16 + h*d/256 on each axis, for h from 0 to 255)
+must lie inside the 16-bit frame. Saturation narrows the box of a surface
+outside it, which may then lose hits.
 
 Example. Take v0 = (100, 200, -50), v1 = (300, 220, -40),
 v2 = (180, 400, -60), disp = (30, -20, 200), and level-1 node 1, whose corners
@@ -383,8 +387,9 @@ The triangle loader writes each beat as one word into both pyramid memories,
 bits 63:0 into the low half and bits 127:64 into the high half, at the same
 address. The store holds five triangle slots of 45 words. A slot is handed to
 the walker only after its beat 44 has been written. The loader yields to the
-walker's reads, and ``tri_ready`` is low in a cycle in which the walker reads
-or no slot is free.
+walker's reads. Beats enter a two-beat queue. ``tri_ready`` is low when the
+queue is full, which happens when no slot is free or while the walker's reads
+hold the writes.
 
 Pyramid walker
 --------------
@@ -433,8 +438,8 @@ Tile bus
 --------
 
 The tile bus is one 128-bit bus from a register bank at the west end of the
-spine, tapped by all eight tiles. Each bus word has a kind (idle, prism, ray,
-swap), a 6-bit ray slot and 128 data bits. A prism word carries the 96-bit
+spine, tapped by all eight tiles. Each bus word has a kind on ``bus_kind``
+(0 idle, 1 prism, 2 ray, 3 swap), a 6-bit ray slot and 128 data bits. A prism word carries the 96-bit
 exact box. Consecutive prisms are at least 8/T cycles apart, and a swap comes
 at least 8/T cycles after the last prism of the group. Ray words use the other
 cycles. A swap is sent once the shadow banks hold the whole next group and the
@@ -453,12 +458,15 @@ is 0 never hits.
 
 The tile registers all bus inputs on entry. Each of its T slab testers
 finishes one ray per cycle, so the tile tests its eight rays in 8/T cycles and
-returns an 8-bit mask with a one-cycle ``mask_valid``. The latency from the bus
+returns an 8-bit mask with ``mask_valid``, which is 1 for one running edge
+and stays 1 while the tile is held. The latency from the bus
 cycle at the tile's inputs to ``mask_valid`` is fixed for a given T and is
 given by ``TILE_MASK_LATENCY`` in the design package, 8 + 8/T cycles (12 at
 T = 2). The tester has six stages: ray capture, subtract, partial products,
 sum and shift, the sixteen compares, and their join into the hit.
 The tiles have no ready signal, because they run in lockstep with the bus.
+The tile registers its ``run`` input once, so the edge after the one at which
+it samples ``run`` low is its first held edge.
 
 Mask merge and compaction
 -------------------------
