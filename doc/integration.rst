@@ -514,13 +514,16 @@ views.
 Open items
 ==========
 
-The block is not signed off in full at either grade. In the release run of
-release 1.6 both grades' tiles gave SIGNOFF PASS and both tops SIGNOFF OPEN,
-with every check passed but one open goal, the prism interval, as in release
-1.5's run of the base. The workload run took 1.015 cycles
-per prism into the culler against at most 1.0. It concerns the block's
-throughput only and changes no port rule or figure in these notes. The cause
-is recorded with the item in ``signoff/pending``.
+The block is not signed off in full at either grade. Three items are open
+at both tops and are listed with their causes in ``signoff/pending``. The
+prism interval depends on the workload and the input timing, and the
+workload run (seed 1, with 5% input gaps) took 1.015 cycles per prism into
+the culler against at most 1.0. No other workload was measured. The
+survivors run took 4.041 cycles per surviving leaf against 8/T = 4.0, because
+each change of group costs 27 cycles while the tiles drain. The top's
+synthesized netlist has 29,161 cells against the size check's bar of 25,500.
+These concern the block's throughput and size only and change no port rule or
+figure in these notes.
 
 These were not run or rest on assumptions:
 

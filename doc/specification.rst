@@ -439,8 +439,8 @@ Tile bus
 
 The tile bus is one 128-bit bus from a register bank at the west end of the
 spine, tapped by all eight tiles. Each bus word has a kind on ``bus_kind``
-(0 idle, 1 prism, 2 ray, 3 swap), a 6-bit ray slot and 128 data bits. A prism word carries the 96-bit
-exact box. Consecutive prisms are at least 8/T cycles apart, and a swap comes
+(0 idle, 1 prism, 2 ray, 3 swap), a 6-bit ray slot and 128 data bits. A
+prism word carries the 96-bit exact box. Consecutive prisms are at least 8/T cycles apart, and a swap comes
 at least 8/T cycles after the last prism of the group. Ray words use the other
 cycles. A swap is sent once the shadow banks hold the whole next group and the
 active group has drained. Prism IDs do not travel to the tiles. They wait in
@@ -652,10 +652,12 @@ Throughput
 ==========
 
 The culler accepts one prism per cycle while the walker has work, and one
-surviving leaf is tested against the whole group every 8/T cycles. Both are
-measured by the workload run of the testbench, the prism interval from the
-register counters over a steady window and the survivor interval at the
-candidate port.
+surviving leaf is tested against the whole group every 8/T cycles. The
+testbench's workload run measures the prism interval from the register
+counters over a steady window, and the figure depends on the workload and the
+input timing. The survivors run measures the survivor interval at the
+candidate port, over the middle 80% of its candidates, triangle and group
+boundaries included.
 
 The walker has work in a cycle in which it offers the culler a prism other than
 a token, whether the culler takes it or not. It also has work in a withheld
