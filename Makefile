@@ -29,9 +29,8 @@ model-check:
 function:
 	signoff run signoff/dsc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
 
-# constraints against the limits on the placed tile and the synthesized top
-early: early-tile
-	signoff run signoff/dsc_top.toml --early $(TOP_BUILD)/synth/dsc_top.v --out build/signoff/dsc_top.early
+# constraints against the limits on the placed tile and the placed top
+early: early-tile early-top
 
 # the landing checks; each step is run and counted, and any failure fails the whole
 ci:

@@ -158,7 +158,7 @@ TILE_ROUTED_CHECK_STAMP := $(TILE_BUILD)/stamps/check_routed.$(TILE_ROUTED_CHECK
 TOP_ROUTED_CHECK_STAMP := $(TOP_BUILD)/stamps/check_routed.$(TOP_ROUTED_CHECK_HASH)
 
 .PHONY: synth-tile place-tile place-views-tile route-tile final-tile abstract-tile synth-top place-top route-top final-top \
-  pictures final-pictures equivalence-tile early-tile early-top check-floorplan check-floorplan-tile check-floorplan-top \
+  pictures final-pictures equivalence-tile early-tile early-top early-top-synth check-floorplan check-floorplan-tile check-floorplan-top \
   check-floorplan-routed print-synth-stamps
 
 print-synth-stamps:
@@ -317,6 +317,11 @@ $(TOP_FINAL_STAMP): | $(TOP_PLACE_STAMP)
 $(TOP_EARLY_STAMP): | $(TOP_PLACE_STAMP)
 	cd $(PROJECT_DIR) && signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_BUILD)/dsc_top.place.def
 	rm -f $(@D)/early.* && touch $@
+
+# the top's constraints on its synthesized netlist, before any placement
+early-top-synth: | $(TOP_SYNTH_STAMP) $(TILE_ABSTRACT_STAMP)
+	cd $(PROJECT_DIR) && signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_SYNTH_DIR)/dsc_top.v \
+	  --out build/signoff/$(TOP_LEVEL).early_synth
 
 $(TOP_CHECK_STAMP): | $(TOP_PLACE_STAMP)
 	$(call layout_check,dsc_top,$(TOP_RESULTS)/3_place.odb,placed,$(TOP_BUILD)/check_floorplan.log)

@@ -43,12 +43,11 @@ step early-tile make -s early-tile
 step floorplan-tile make -s check-floorplan-tile
 step dont-use-placed make -s check-dont-use-placed
 
-# top constraints on its synthesized netlist
+# the top placed on the routed tile's views, with its constraints and
+# floorplan by data flow
 step synth-top make -s synth-top
-step early-top signoff run signoff/dsc_top.toml --early build/flow/dsc_top/synth/dsc_top.v --out build/signoff/dsc_top.early
-
-# the top placed on the routed tile's views, with its floorplan by data flow
 step place-top make -s place-top
+step early-top make -s early-top
 step floorplan-top make -s check-floorplan-top
 
 # the 1.125 GHz grade's tile through placement, with its Vt step
@@ -57,6 +56,11 @@ step equivalence-tile-1125 make -s GRADE=1125 equivalence-tile
 step early-tile-1125 make -s GRADE=1125 early-tile
 step floorplan-tile-1125 make -s GRADE=1125 check-floorplan-tile
 step dont-use-placed-1125 make -s GRADE=1125 check-dont-use-placed
+
+# the 1.125 GHz grade's top constraints on the synthesized netlist, which the
+# grade lays out, with the views of the grade's routed tile
+step route-tile-1125 make -s GRADE=1125 abstract-tile
+step early-top-1125 make -s GRADE=1125 early-top-synth
 
 # cell mix of both levels
 step slvt-share make -s check-slvt TILE_NETLIST=build/flow/dsc_tile/dsc_tile.place.v TOP_NETLIST=build/flow/dsc_top/synth/dsc_top.v
