@@ -1,5 +1,168 @@
 // Unit testbench of the reset and stall control and the register interface
 
+// The control and register units for the power-up runs, with a task that sets their start state.
+module control_regs_copy
+  import dsc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        cand_ready,
+  input  logic        s_axi_aresetn,
+  input  logic        s_axi_awvalid,
+  input  logic [11:0] s_axi_awaddr,
+  input  logic        s_axi_wvalid,
+  input  logic [31:0] s_axi_wdata,
+  input  logic [3:0]  s_axi_wstrb,
+  input  logic        s_axi_bready,
+  input  logic        s_axi_arvalid,
+  input  logic [11:0] s_axi_araddr,
+  input  logic        s_axi_rready,
+  output logic        axi_clk,
+  output logic        axi_phase,
+  output logic        s_axi_awready,
+  output logic        s_axi_wready,
+  output logic        s_axi_bvalid,
+  output logic [1:0]  s_axi_bresp,
+  output logic        s_axi_arready,
+  output logic        s_axi_rvalid,
+  output logic [31:0] s_axi_rdata,
+  output logic [1:0]  s_axi_rresp,
+  output logic        cull_bypass,
+  output logic [47:0] outputs
+);
+
+  logic core_rst;
+  logic port_reset;
+  logic run;
+  logic stalled;
+  logic axi_rst;
+
+  dsc_control u_control (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .cand_ready(cand_ready),
+    .core_rst(core_rst),
+    .port_reset(port_reset),
+    .run(run),
+    .stalled(stalled),
+    .axi_clk(axi_clk),
+    .axi_phase(axi_phase),
+    .axi_rst(axi_rst)
+  );
+
+  dsc_regs u_regs (
+    .clk(clk),
+    .axi_clk(axi_clk),
+    .core_rst(core_rst),
+    .axi_rst(axi_rst),
+    .scan_en(scan_en),
+    .s_axi_aresetn(s_axi_aresetn),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .ev_prism(1'b0),
+    .ev_offered(1'b0),
+    .ev_survivor(1'b0),
+    .ev_refused(1'b0),
+    .ev_candidate(1'b0),
+    .ev_dropped(1'b0),
+    .stalled(stalled),
+    .err_tri_framing(1'b0),
+    .err_group_overflow(1'b0),
+    .idle(1'b1),
+    .cull_bypass(cull_bypass)
+  );
+
+  assign outputs = {core_rst, port_reset, run, stalled, axi_phase, axi_rst, s_axi_awready, s_axi_wready, s_axi_bvalid,
+                    s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata, s_axi_rresp, cull_bypass};
+
+  // A generator of its own (xorshift), because $random with a seed argument reseeds the simulator's
+  // shared generator, which would change the draws of every other test in the run.
+  function automatic logic [31:0] next_random(inout logic [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  // all zeros, all ones or random bits, a third of the time each
+  function automatic logic [31:0] draw(inout logic [31:0] state);
+    case (next_random(state) % 3)
+      0: return '0;
+      1: return '1;
+      default: return next_random(state);
+    endcase
+  endfunction
+
+  // Every register and clock-gate latch of the two units, which are the targets of their always
+  // blocks. The latches are set first and the registers one time unit later, because a latch set while
+  // clk is high can give a gated clock edge, and that edge would load registers already set.
+  task automatic deposit(input logic [31:0] seed);
+    logic [31:0] draw_seed;
+    draw_seed = (seed == '0) ? 32'd1 : seed;
+    u_control.u_axi_clock_gate.u_icg.enable_latched = draw(draw_seed) != '0;
+    u_regs.u_status_clock_gate.u_icg.enable_latched = draw(draw_seed) != '0;
+    #1;
+
+    // reset, stall and clock control
+    u_control.reset_entry = 1'(draw(draw_seed));
+    u_control.reset_delay = 7'(draw(draw_seed));
+    u_control.core_rst = 1'(draw(draw_seed));
+    u_control.axi_rst_seen = 1'(draw(draw_seed));
+    u_control.divider = 1'(draw(draw_seed));
+    u_control.axi_rst = 1'(draw(draw_seed));
+    u_control.run_east = 1'(draw(draw_seed));
+    u_control.run_mid = 1'(draw(draw_seed));
+    u_control.run = 1'(draw(draw_seed));
+    u_control.stalled = 1'(draw(draw_seed));
+
+    // AXI channels and write holding registers
+    u_regs.aresetn_entry = 1'(draw(draw_seed));
+    u_regs.address_full = 1'(draw(draw_seed));
+    u_regs.data_full = 1'(draw(draw_seed));
+    u_regs.write_response = 1'(draw(draw_seed));
+    u_regs.read_response = 1'(draw(draw_seed));
+    u_regs.s_axi_rdata = draw(draw_seed);
+    u_regs.write_address = 12'(draw(draw_seed));
+    u_regs.write_data = COUNTERS'(draw(draw_seed));
+    u_regs.write_low_byte = 1'(draw(draw_seed));
+
+    // toggles, their clk copies and CTRL's holding register
+    u_regs.ctrl_toggle = 1'(draw(draw_seed));
+    u_regs.error_toggle = 2'(draw(draw_seed));
+    u_regs.counter_toggle = COUNTERS'(draw(draw_seed));
+    u_regs.ctrl_value = 1'(draw(draw_seed));
+    u_regs.ctrl_seen = 1'(draw(draw_seed));
+    u_regs.error_seen = 2'(draw(draw_seed));
+    u_regs.counter_seen = COUNTERS'(draw(draw_seed));
+
+    // status bank
+    u_regs.status_reset = 1'(draw(draw_seed));
+    u_regs.cull_bypass = 1'(draw(draw_seed));
+    u_regs.error_flags = 2'(draw(draw_seed));
+    for (int i = 0; i < COUNTERS; i++) begin
+      u_regs.counter[i] = draw(draw_seed);
+    end
+  endtask
+
+endmodule
+
 module control_regs_tb;
   import dsc_pkg::*;
 
@@ -572,6 +735,382 @@ module control_regs_tb;
     read_all();
   endtask
 
+  // Power-ups from random start states, at the minimum rst_n of 8 cycles, with s_axi_aresetn high or
+  // low together with rst_n, and a master offering on AW, W and AR with BREADY and RREADY high from the
+  // first cycle. Two copies get the same start state after different histories, so a register that
+  // is missing from the start state and can change an output shows as a difference between them. The
+  // power-ups run on the same clk beside the other tests.
+  localparam int POWER_UPS = 4000;
+
+  typedef struct packed {
+    logic        rst_n;
+    logic        scan_en;
+    logic        cand_ready;
+    logic        s_axi_aresetn;
+    logic        s_axi_awvalid;
+    logic [11:0] s_axi_awaddr;
+    logic        s_axi_wvalid;
+    logic [31:0] s_axi_wdata;
+    logic [3:0]  s_axi_wstrb;
+    logic        s_axi_bready;
+    logic        s_axi_arvalid;
+    logic [11:0] s_axi_araddr;
+    logic        s_axi_rready;
+  } copy_inputs_t;
+
+  // The master drives both copies in a power-up, and each copy has random inputs of its own in its
+  // history.
+  copy_inputs_t power_in = '{rst_n: 1'b1, cand_ready: 1'b1, s_axi_aresetn: 1'b1, default: '0};
+  copy_inputs_t history_in [2];
+  copy_inputs_t copy_in [2];
+  bit           history = 1'b0;
+
+  assign copy_in[0] = history ? history_in[0] : power_in;
+  assign copy_in[1] = history ? history_in[1] : power_in;
+
+  logic        copy_axi_clk [2];
+  logic        copy_axi_phase [2];
+  logic        copy_awready [2];
+  logic        copy_wready [2];
+  logic        copy_bvalid [2];
+  logic [1:0]  copy_bresp [2];
+  logic        copy_arready [2];
+  logic        copy_rvalid [2];
+  logic [31:0] copy_rdata [2];
+  logic [1:0]  copy_rresp [2];
+  logic        copy_cull_bypass [2];
+  logic [47:0] copy_outputs [2];
+
+  control_regs_copy u_first (
+    .clk(clk),
+    .rst_n(copy_in[0].rst_n),
+    .scan_en(copy_in[0].scan_en),
+    .cand_ready(copy_in[0].cand_ready),
+    .s_axi_aresetn(copy_in[0].s_axi_aresetn),
+    .s_axi_awvalid(copy_in[0].s_axi_awvalid),
+    .s_axi_awaddr(copy_in[0].s_axi_awaddr),
+    .s_axi_wvalid(copy_in[0].s_axi_wvalid),
+    .s_axi_wdata(copy_in[0].s_axi_wdata),
+    .s_axi_wstrb(copy_in[0].s_axi_wstrb),
+    .s_axi_bready(copy_in[0].s_axi_bready),
+    .s_axi_arvalid(copy_in[0].s_axi_arvalid),
+    .s_axi_araddr(copy_in[0].s_axi_araddr),
+    .s_axi_rready(copy_in[0].s_axi_rready),
+    .axi_clk(copy_axi_clk[0]),
+    .axi_phase(copy_axi_phase[0]),
+    .s_axi_awready(copy_awready[0]),
+    .s_axi_wready(copy_wready[0]),
+    .s_axi_bvalid(copy_bvalid[0]),
+    .s_axi_bresp(copy_bresp[0]),
+    .s_axi_arready(copy_arready[0]),
+    .s_axi_rvalid(copy_rvalid[0]),
+    .s_axi_rdata(copy_rdata[0]),
+    .s_axi_rresp(copy_rresp[0]),
+    .cull_bypass(copy_cull_bypass[0]),
+    .outputs(copy_outputs[0])
+  );
+
+  control_regs_copy u_second (
+    .clk(clk),
+    .rst_n(copy_in[1].rst_n),
+    .scan_en(copy_in[1].scan_en),
+    .cand_ready(copy_in[1].cand_ready),
+    .s_axi_aresetn(copy_in[1].s_axi_aresetn),
+    .s_axi_awvalid(copy_in[1].s_axi_awvalid),
+    .s_axi_awaddr(copy_in[1].s_axi_awaddr),
+    .s_axi_wvalid(copy_in[1].s_axi_wvalid),
+    .s_axi_wdata(copy_in[1].s_axi_wdata),
+    .s_axi_wstrb(copy_in[1].s_axi_wstrb),
+    .s_axi_bready(copy_in[1].s_axi_bready),
+    .s_axi_arvalid(copy_in[1].s_axi_arvalid),
+    .s_axi_araddr(copy_in[1].s_axi_araddr),
+    .s_axi_rready(copy_in[1].s_axi_rready),
+    .axi_clk(copy_axi_clk[1]),
+    .axi_phase(copy_axi_phase[1]),
+    .s_axi_awready(copy_awready[1]),
+    .s_axi_wready(copy_wready[1]),
+    .s_axi_bvalid(copy_bvalid[1]),
+    .s_axi_bresp(copy_bresp[1]),
+    .s_axi_arready(copy_arready[1]),
+    .s_axi_rvalid(copy_rvalid[1]),
+    .s_axi_rdata(copy_rdata[1]),
+    .s_axi_rresp(copy_rresp[1]),
+    .cull_bypass(copy_cull_bypass[1]),
+    .outputs(copy_outputs[1])
+  );
+
+  int copy_axi_edges [2] = '{0, 0};
+
+  always @(posedge copy_axi_clk[0]) copy_axi_edges[0]++;
+  always @(posedge copy_axi_clk[1]) copy_axi_edges[1]++;
+
+  // failures by kind, the first few printed
+  typedef enum int {
+    POWER_EDGE_PATTERN,
+    POWER_READY_IN_RESET,
+    POWER_FIRST_TRANSFER,
+    POWER_RESPONSE,
+    POWER_UNANSWERED,
+    POWER_CTRL,
+    POWER_ERROR,
+    POWER_COPIES_DIFFER,
+    POWER_KINDS
+  } power_check_t;
+
+  int          power_failures [POWER_KINDS];
+  int          power_failed_runs = 0;
+  int          power_runs_done = 0;
+  int          power_first_edge_count [0:8];
+  int          power_exempt_requests = 0;
+  int          power_exempt_responses = 0;
+  logic [31:0] power_state = 32'd1;
+  bit          power_done = 1'b0;
+  string       power_case;
+
+  // The power-ups draw from a generator of their own, seeded by +power_seed=N, so that the tests above
+  // keep their draws.
+  function automatic logic [31:0] power_bits();
+    power_state ^= power_state << 13;
+    power_state ^= power_state >> 17;
+    power_state ^= power_state << 5;
+    return power_state;
+  endfunction
+
+  function automatic int power_random(input int range);
+    return int'(power_bits() % 32'(range));
+  endfunction
+
+  task automatic power_fail(input power_check_t kind, input int entry_edge, input string message);
+    errors++;
+    power_failures[kind]++;
+    if (power_failures[kind] <= 3 && entry_edge < 0) begin
+      $display("ERROR %0t [%s] after the reads: %s", $time, power_case, message);
+    end else if (power_failures[kind] <= 3) begin
+      $display("ERROR %0t [%s] entry edge %0d, release edge %0d: %s", $time, power_case, entry_edge,
+               entry_edge - 8, message);
+    end
+  endtask
+
+  function automatic bit any_ready_or_valid();
+    return copy_awready[0] | copy_wready[0] | copy_bvalid[0] | copy_arready[0] | copy_rvalid[0];
+  endfunction
+
+  // random inputs of each copy in its history
+  task automatic power_history();
+    logic [95:0] bits;
+    for (int k = 0; k < 2; k++) begin
+      bits = {power_bits(), power_bits(), power_bits()};
+      history_in[k] = bits[$bits(copy_inputs_t)-1:0];
+    end
+  endtask
+
+  task automatic power_up(input int index, input bit aresetn_low);
+    logic [31:0] seed;
+    int first_axi_edge = -1;
+    int edges_before [2];
+    int reads_sent = 0;
+    int reads_answered = 0;
+    int read_open = 0;
+    bit write_address_sent = 1'b0;
+    bit write_data_sent = 1'b0;
+    bit write_answered = 1'b0;
+    bit axi_edge = 1'b0;
+    bit finished = 1'b0;
+    int failures_before = 0;
+    logic [11:0] read_order [3] = '{REG_CTRL, REG_ERROR, REG_CTRL};
+
+    power_case = $sformatf("power-up %0d, s_axi_aresetn high", index);
+    if (aresetn_low) power_case = $sformatf("power-up %0d, s_axi_aresetn low with rst_n", index);
+    for (int k = 0; k < POWER_KINDS; k++) failures_before += power_failures[k];
+
+    // different histories
+    @(posedge clk);
+    #2;
+    history = 1'b1;
+    power_history();
+    fork
+      u_first.deposit(power_bits());
+      u_second.deposit(power_bits());
+    join
+    repeat (3) begin
+      @(negedge clk);
+      #1;
+      power_history();
+    end
+
+    // power-up in the high phase of clk, the master offering everything
+    @(posedge clk);
+    #2;
+    seed = power_bits();
+    history = 1'b0;
+    power_in.rst_n = 1'b0;
+    power_in.scan_en = 1'b0;
+    power_in.cand_ready = 1'b1;
+    power_in.s_axi_aresetn = ~aresetn_low;
+    power_in.s_axi_awvalid = 1'b1;
+    power_in.s_axi_awaddr = (power_random(2) == 0) ? REG_ID : REG_STATUS;
+    power_in.s_axi_wvalid = 1'b1;
+    power_in.s_axi_wdata = power_bits();
+    power_in.s_axi_wstrb = 4'(power_random(16));
+    power_in.s_axi_bready = 1'b1;
+    power_in.s_axi_arvalid = 1'b1;
+    power_in.s_axi_araddr = read_order[0];
+    power_in.s_axi_rready = 1'b1;
+    fork
+      u_first.deposit(seed);
+      u_second.deposit(seed);
+    join
+    edges_before = copy_axi_edges;
+
+    for (int entry = 0; !finished; entry++) begin
+      int release_edge;
+      release_edge = entry - 8;
+      @(negedge clk);
+      #1;
+      if (entry == 8) begin
+        power_in.rst_n = 1'b1;
+        power_in.s_axi_aresetn = 1'b1;
+      end
+      #1;
+
+      // the edge before this one as axi_phase showed it, and the two copies
+      if (copy_axi_edges[0] - edges_before[0] != int'(axi_edge)) begin
+        power_fail(POWER_EDGE_PATTERN, entry - 1, $sformatf("%0d axi_clk edges where axi_phase was %0b",
+                                                            copy_axi_edges[0] - edges_before[0], axi_edge));
+      end
+      if (copy_axi_edges[1] - edges_before[1] != copy_axi_edges[0] - edges_before[0]) begin
+        power_fail(POWER_COPIES_DIFFER, entry - 1, "the copies differ in axi_clk edges");
+      end
+      edges_before = copy_axi_edges;
+      if (copy_outputs[0] !== copy_outputs[1]) begin
+        power_fail(POWER_COPIES_DIFFER, entry, $sformatf("the copies differ, outputs %h and %h", copy_outputs[0],
+                                                         copy_outputs[1]));
+      end
+
+      // this edge
+      axi_edge = copy_axi_phase[0];
+      if (release_edge >= 0 && release_edge <= 12 && axi_edge != (release_edge >= 8 && release_edge[0] == 1'b0)) begin
+        power_fail(POWER_EDGE_PATTERN, entry, axi_edge ? "axi_clk edge" : "no axi_clk edge");
+      end
+      if (release_edge == 12 && !(axi_edge && power_in.s_axi_awvalid && copy_awready[0] &&
+                                  power_in.s_axi_wvalid && copy_wready[0] &&
+                                  power_in.s_axi_arvalid && copy_arready[0])) begin
+        power_fail(POWER_FIRST_TRANSFER, entry, $sformatf("axi_clk edge %0b, awready %b wready %b arready %b",
+                                                          axi_edge, copy_awready[0], copy_wready[0], copy_arready[0]));
+      end
+      if (axi_edge) begin
+        bit exempt;
+        bit aw_fire;
+        bit w_fire;
+        bit ar_fire;
+        bit b_fire;
+        bit r_fire;
+        if (first_axi_edge < 0) first_axi_edge = entry;
+        // A transfer on the first axi_clk edge of the reset completes and is discarded. From a power-up
+        // state that edge can come after edge 1, because the stretcher may hold the divider at once.
+        exempt = (entry == first_axi_edge && entry < 8);
+        aw_fire = power_in.s_axi_awvalid & copy_awready[0];
+        w_fire = power_in.s_axi_wvalid & copy_wready[0];
+        ar_fire = power_in.s_axi_arvalid & copy_arready[0];
+        b_fire = copy_bvalid[0] & power_in.s_axi_bready;
+        r_fire = copy_rvalid[0] & power_in.s_axi_rready;
+        if (exempt && (aw_fire | w_fire | ar_fire)) power_exempt_requests++;
+        if (exempt && (b_fire | r_fire)) power_exempt_responses++;
+        if (!exempt && release_edge < 12 && any_ready_or_valid()) begin
+          power_fail(POWER_READY_IN_RESET, entry, $sformatf("awready %b wready %b bvalid %b arready %b rvalid %b",
+                                                            copy_awready[0], copy_wready[0], copy_bvalid[0],
+                                                            copy_arready[0], copy_rvalid[0]));
+        end
+        if (!exempt && b_fire) begin
+          if (!(write_address_sent && write_data_sent) || write_answered) begin
+            power_fail(POWER_RESPONSE, entry, "write response without a write");
+          end else if (copy_bresp[0] !== 2'b00) begin
+            power_fail(POWER_RESPONSE, entry, "write response other than OKAY");
+          end
+          write_answered = 1'b1;
+        end
+        if (!exempt && r_fire) begin
+          if (read_open == 0) begin
+            power_fail(POWER_RESPONSE, entry, $sformatf("read response 0x%08h without a read", copy_rdata[0]));
+          end else begin
+            if (copy_rresp[0] !== 2'b00) begin
+              power_fail(POWER_RESPONSE, entry, "read response other than OKAY");
+            end
+            if (copy_rdata[0] !== 32'd0) begin
+              power_fail(read_order[reads_answered] == REG_CTRL ? POWER_CTRL : POWER_ERROR, entry,
+                         $sformatf("read 0x%03h gave 0x%08h, expected 0x00000000", read_order[reads_answered],
+                                   copy_rdata[0]));
+            end
+            read_open--;
+            reads_answered++;
+          end
+        end
+        // the master moves on after the edge
+        if (release_edge >= 12) begin
+          if (aw_fire) write_address_sent = 1'b1;
+          if (w_fire) write_data_sent = 1'b1;
+          if (ar_fire) begin
+            read_open++;
+            reads_sent++;
+          end
+        end
+      end
+      @(posedge clk);
+      #1;
+      if (write_address_sent) power_in.s_axi_awvalid = 1'b0;
+      if (write_data_sent) power_in.s_axi_wvalid = 1'b0;
+      if (reads_sent == 3) begin
+        power_in.s_axi_arvalid = 1'b0;
+      end else begin
+        power_in.s_axi_araddr = read_order[reads_sent];
+      end
+
+      if (reads_answered == 3 && write_answered) finished = 1'b1;
+      if (release_edge >= 40) begin
+        power_fail(POWER_UNANSWERED, entry, $sformatf("%0d of 3 reads and %0d of 1 write answered", reads_answered,
+                                                      int'(write_answered)));
+        finished = 1'b1;
+      end
+    end
+    if (copy_cull_bypass[0] !== 1'b0) power_fail(POWER_CTRL, -1, "cull_bypass is 1 after the reads");
+    if (first_axi_edge >= 0 && first_axi_edge < 8) begin
+      power_first_edge_count[first_axi_edge]++;
+    end else begin
+      power_first_edge_count[8]++;
+    end
+    begin
+      int failures_after = 0;
+      for (int k = 0; k < POWER_KINDS; k++) failures_after += power_failures[k];
+      if (failures_after != failures_before) power_failed_runs++;
+    end
+    power_runs_done++;
+  endtask
+
+  initial begin
+    for (int k = 0; k < POWER_KINDS; k++) power_failures[k] = 0;
+    for (int k = 0; k <= 8; k++) power_first_edge_count[k] = 0;
+    if ($value$plusargs("power_seed=%d", power_state) && power_state == '0) power_state = 32'd1;
+    for (int index = 0; index < POWER_UPS; index++) begin
+      power_up(index, index[0]);
+    end
+    $display("power-ups %0d, %0d failed: axi_clk edges %0d, ready or valid in reset %0d, first transfer %0d,",
+             power_runs_done, power_failed_runs, power_failures[POWER_EDGE_PATTERN],
+             power_failures[POWER_READY_IN_RESET], power_failures[POWER_FIRST_TRANSFER]);
+    $display("  unasked or bad responses %0d, unanswered %0d, CTRL %0d, ERROR %0d, copies differ %0d",
+             power_failures[POWER_RESPONSE], power_failures[POWER_UNANSWERED], power_failures[POWER_CTRL],
+             power_failures[POWER_ERROR], power_failures[POWER_COPIES_DIFFER]);
+    begin
+      string counts;
+      counts = "";
+      for (int k = 0; k < 8; k++) counts = {counts, $sformatf(" %0d", power_first_edge_count[k])};
+      $display("  first axi_clk edge at entry edges 0 to 7:%s, none in reset %0d", counts,
+               power_first_edge_count[8]);
+      $display("  on that edge, requests taken and dropped in %0d, responses taken in %0d", power_exempt_requests,
+               power_exempt_responses);
+    end
+    power_done = 1'b1;
+  end
+
   initial begin
     bit done;
     logic [31:0] data;
@@ -784,6 +1323,7 @@ module control_regs_tb;
     wait_interface();
     read_all();
 
+    wait (power_done);
     $display("control_regs_tb: %0d reads checked, %0d axi_clk edges in reset, %0d errors", reads_checked, axi_reset_edges, errors);
     if (errors != 0) $fatal(1, "control_regs_tb FAILED");
     $display("control_regs_tb PASSED");
@@ -791,7 +1331,7 @@ module control_regs_tb;
   end
 
   initial begin
-    #2000000;
+    #4000000;
     $fatal(1, "control_regs_tb timed out in %s at edge %0d", phase_name, cycle);
   end
 
