@@ -151,7 +151,7 @@ module top_datapath_tb #(
   int           prism_count [$];
   logic [95:0]  expect_cand [$];
   int           expect_dropped = 0;
-  int           tail_candidates = 0;
+  int           candidates_before [$];
   int           swaps = 0;
   int           swap_cycle = 0;
   int           most_staged = 0;
@@ -233,6 +233,28 @@ module top_datapath_tb #(
                           64, 64, 1, 1, 64, 12, 64, 7, 64, 64, 3, 64, 28, 64, 1, 64, 64, 45, 64, 2, 64, 64,
                           1, 2};
   localparam int TAIL_GROUPS = 2;
+  int tail_group;
+
+  // Single cases at the end: one group of 1 to 8 rays and 1 to 4 leaves, the last leaf hitting every
+  // ray, each offered once the block has drained and with cand_ready held at 1.
+  localparam int SINGLE_CASES = 16;
+  int single_group;
+  int single_limit;
+
+  // The single cases draw from a generator of their own (xorshift), so that the stimulus before them is
+  // unchanged. $random with a seed argument would reseed the simulator's shared generator.
+  logic [31:0] single_state = 32'd1;
+
+  function automatic logic [31:0] single_bits();
+    single_state ^= single_state << 13;
+    single_state ^= single_state >> 17;
+    single_state ^= single_state << 5;
+    return single_state;
+  endfunction
+
+  function automatic int single_range(input int low, input int high);
+    return low + int'(single_bits() % 32'(high - low + 1));
+  endfunction
 
   // The leaves of the group at this stream entry wait until the ray staging memory has filled behind it.
   localparam int FILL_ENTRY = 23;
@@ -277,6 +299,7 @@ module top_datapath_tb #(
     for (int g = 0; g < group_first.size(); g++) begin
       int count;
       group_desc.push_back(make_desc(group_first[g], group_size[g]));
+      candidates_before.push_back(expect_cand.size());
       count = (g % 7 == 4) ? 0 : $urandom_range(1, 70);
       prism_first.push_back(prism_box.size());
       prism_count.push_back(count);
@@ -305,13 +328,71 @@ module top_datapath_tb #(
         prism_group.push_back(g);
         if (mask != '0) begin
           expect_cand.push_back({prism_id[prism_id.size() - 1], mask});
-          if (g >= group_first.size() - TAIL_GROUPS) tail_candidates++;
         end else begin
           expect_dropped++;
         end
       end
     end
+    tail_group = group_first.size() - TAIL_GROUPS;
+
+    // single cases
+    single_group = group_first.size();
+    single_limit = single_group;
+    for (int c = 0; c < SINGLE_CASES; c++) begin
+      int size;
+      int first;
+      int count;
+      size = single_range(1, 8);
+      first = ray_stream.size();
+      for (int i = 0; i < size; i++) begin
+        r = ray_t'({single_bits(), single_bits(), single_bits(), single_bits()});
+        r.origin_x = 16'(single_range(-200, 200));
+        ray_stream.push_back({i == size - 1, r});
+        group_rays.push_back(r);
+      end
+      group_first.push_back(first);
+      group_size.push_back(size);
+      group_overflow.push_back(1'b0);
+      group_desc.push_back(make_desc(first, size));
+      candidates_before.push_back(expect_cand.size());
+      count = single_range(1, 4);
+      prism_first.push_back(prism_box.size());
+      prism_count.push_back(count);
+      for (int p = 0; p < count; p++) begin
+        box_t b;
+        logic [63:0] mask;
+        int lo;
+        int width;
+        b = box_t'({single_bits(), single_bits(), single_bits()});
+        lo = single_range(-230, 230);
+        width = single_range(0, 60);
+        if (p == count - 1) begin
+          lo = -230;
+          width = 460;
+        end
+        b.lo_x = 16'(lo);
+        b.hi_x = 16'(lo + width);
+        mask = '0;
+        for (int i = 0; i < size; i++) begin
+          mask[i] = box_hit(b, group_rays[first + i]);
+        end
+        prism_box.push_back(b);
+        prism_id.push_back({8'(single_group + c), 16'(single_bits()), 8'(p)});
+        prism_mask.push_back(mask);
+        prism_group.push_back(single_group + c);
+        if (mask != '0) begin
+          expect_cand.push_back({prism_id[prism_id.size() - 1], mask});
+        end else begin
+          expect_dropped++;
+        end
+      end
+    end
+    candidates_before.push_back(expect_cand.size());
   endtask
+
+  function automatic int first_ray(input int g);
+    return (g < group_first.size()) ? group_first[g] : ray_stream.size();
+  endfunction
 
   // Ray input, transfers on valid and ready. The first ray is offered all through the mid-traffic reset,
   // so it is taken in the first cycle that allows it; after power-on the input stays quiet for a while,
@@ -334,7 +415,7 @@ module top_datapath_tb #(
         int next;
         next = (ray_valid && ray_ready) ? ray_sent + 1 : ray_sent;
         if (next < ray_stream.size() && $urandom_range(0, 9) != 0 && run_cycle > 20 &&
-            (next < group_first[group_first.size() - TAIL_GROUPS] || quiet_cycles > 100)) begin
+            (next < group_first[tail_group] || quiet_cycles > 100) && next < first_ray(single_limit)) begin
           ray_valid <= 1'b1;
           {ray_last, ray_data} <= ray_stream[next];
         end else begin
@@ -417,7 +498,7 @@ module top_datapath_tb #(
       desc_waited <= (desc_valid && !desc_ready) ? desc_waited + 1 : 0;
       hold_wait <= (have_desc && desc_taken - 1 == hold_group) ? hold_wait + 1 : 0;
       desc_ready <= !have_desc && !(desc_valid && desc_ready) && $urandom_range(0, 3) != 0 &&
-                    (desc_waited > 12 || !(desc_taken % 4 == 3 || desc_taken == group_first.size() - 1));
+                    (desc_waited > 12 || !(desc_taken % 4 == 3 || desc_taken == single_group - 1));
 
       if (bq_valid && bq_ready) begin
         if (bq_token) begin
@@ -437,7 +518,7 @@ module top_datapath_tb #(
         p = (moved && !bq_token) ? group_leaf + 1 : group_leaf;
         // Every fifth group's leaves come only well after its swap, when the tile bus may be idle.
         if (have_desc && !(moved && bq_token) && $urandom_range(0, 2) != 0 &&
-            !((g % 5 == 2 || g == group_first.size() - 1) && (swaps <= g || cycle - swap_cycle < 40)) &&
+            !((g % 5 == 2 || g == single_group - 1) && (swaps <= g || cycle - swap_cycle < 40)) &&
             !(g == hold_group && most_staged < 254 && hold_wait < 3000)) begin
           bq_valid <= 1'b1;
           if (p < prism_count[g]) begin
@@ -599,6 +680,8 @@ module top_datapath_tb #(
     // The mid-traffic reset comes during a stall, when every unit gate is closed.
     if (!offer_in_reset && run_cycle >= MID_RESET_CYCLE - 8) begin
       cand_ready <= 1'b0;
+    end else if (singles_on) begin
+      cand_ready <= 1'b1;
     end else if (run_cycle < 1500) begin
       cand_ready <= 1'b1;
     end else if (run_cycle < 3000) begin
@@ -620,10 +703,71 @@ module top_datapath_tb #(
 
   // quiet time before the last groups
   always @(posedge clk) begin
-    if (token_sent + TAIL_GROUPS >= group_first.size() && cand_seen == expect_cand.size() - tail_candidates) begin
+    if (token_sent >= tail_group && cand_seen >= candidates_before[tail_group]) begin
       quiet_cycles <= quiet_cycles + 1;
     end else begin
       quiet_cycles <= 0;
+    end
+  end
+
+  // STATUS.idle as the top forms it, with the prism path model counted as idle. A leaf taken from the
+  // prism path is in flight until its mask is dropped or its candidate leaves the port.
+  logic datapath_idle;
+  int   leaves_open = 0;
+  int   candidates_open = 0;
+  int   idle_in_flight = 0;
+  int   lone_candidate_cycles = 0;
+  int   lone_single_cases = 0;
+  int   lone_single_last = -1;
+
+  assign datapath_idle = loader_idle & bus_idle & merge_idle & output_idle;
+
+  always @(posedge clk) begin
+    if (port_reset || u_cand_output.rst2) begin
+      leaves_open <= 0;
+      candidates_open <= 0;
+    end else begin
+      if (datapath_idle && (leaves_open > 0 || candidates_open > 0)) begin
+        if (idle_in_flight < 10) begin
+          $error("idle with %0d leaves in flight, %0d of them candidates, cycle %0d", leaves_open, candidates_open,
+                 cycle);
+        end
+        idle_in_flight++;
+        errors++;
+      end
+      if (candidates_open > 0 && leaves_open == candidates_open && loader_idle && bus_idle) begin
+        lone_candidate_cycles++;
+        if (single_limit > single_group && lone_single_last != single_limit) begin
+          lone_single_cases++;
+          lone_single_last = single_limit;
+        end
+      end
+      leaves_open <= leaves_open + int'(bq_valid && bq_ready && !bq_token && bench_run3) - int'(ev_dropped)
+                     - int'(cand_valid && cand_ready);
+      candidates_open <= candidates_open + int'(ev_candidate) - int'(cand_valid && cand_ready);
+    end
+  end
+
+  // single cases one at a time, each after 30 cycles with everything before it gone
+  logic singles_on = 1'b0;
+  int   drained_cycles = 0;
+
+  always @(posedge clk) begin
+    if (token_sent >= single_group && cand_seen == candidates_before[single_group]) begin
+      singles_on <= 1'b1;
+    end
+    if (single_limit > single_group && !bench_run3) begin
+      $error("stall in a single case, cycle %0d", cycle);
+      errors++;
+    end
+    if (singles_on && drained_cycles > 30) begin
+      single_limit <= single_limit + 1;
+      drained_cycles <= 0;
+    end else if (single_limit < group_first.size() && token_sent == single_limit &&
+                 cand_seen == candidates_before[single_limit]) begin
+      drained_cycles <= drained_cycles + 1;
+    end else begin
+      drained_cycles <= 0;
     end
   end
 
@@ -715,6 +859,14 @@ module top_datapath_tb #(
     end
     $display("cycles %0d, stall cycles %0d, ray_ready dips for reads %0d, swaps %0d, prisms %0d", cycle,
              stall_cycles, ready_dips, swaps, bus_prisms);
+    $display("single cases %0d, %0d of them with only candidates in flight at the end", single_limit - single_group,
+             lone_single_cases);
+    $display("cycles with only candidates in flight %0d, of them idle %0d", lone_candidate_cycles, idle_in_flight);
+    if (single_limit - single_group != SINGLE_CASES || lone_single_cases != SINGLE_CASES) begin
+      $error("%0d single cases ran, %0d of them ending with a candidate alone in flight, of %0d",
+             single_limit - single_group, lone_single_cases, SINGLE_CASES);
+      errors++;
+    end
     $display("least candidate FIFO room %0d, most words in the output buffer %0d", least_free, most_buffered);
     // The tile bus keeps one candidate FIFO word in reserve, so a full FIFO shows one word of room.
     $display("most rays staged %0d, most closed groups waiting %0d", most_staged, most_groups);
