@@ -449,7 +449,10 @@ The ports close on entry as follows:
   on that ``axi_clk`` edge is discarded without a response. A 1-cycle pulse
   can fall between two ``axi_clk`` edges, so this rule alone needs 2 cycles,
   because a ``clk`` register cannot drive the AXI outputs in the half
-  ``axi_clk`` period that is left.
+  ``axi_clk`` period that is left. After a power-up or a scan test the first
+  ``axi_clk`` edge of the reset can come as late as edge 7, and a transfer on
+  it is discarded in the same way. An interface that powers up in reset gives
+  no edge while ``rst_n`` is low, and its outputs are 0 from the start.
 * ``cand_valid`` is 0 in every cycle after edge 0, like the input readies.
   A candidate taken at edge 0 is complete and leaves the block. One that was
   offered and not taken is withdrawn and lost with the rest of the
@@ -467,7 +470,9 @@ The minimum of 8 cycles comes from the divider. From an unknown start state
 (power-up) the divider only becomes known when the reset holds it, which
 begins at edge 7 at the latest, so ``axi_phase`` is known after the release only if
 ``rst_n`` stays low for at least 8 cycles. The testbench runs reset_core and
-reset_both at 8 cycles, the four-state reset check uses 8 cycles, and the
+reset_both at 8 cycles, the four-state reset check uses 8 cycles, the unit
+testbench of the control and register units powers up 4,000 times from random
+start states at 8 cycles, and the
 AXI and port rules above were also seen to hold down to 2 cycles in
 reset_core.
 

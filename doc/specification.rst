@@ -786,9 +786,14 @@ reset (``axi_rst``) is a register on ``axi_clk`` that samples ``rst_n`` low or
 the core reset. The stretch chain asks for the divider to be held from the
 sixth cycle of a reset, and the hold takes effect only once ``axi_rst`` has
 been seen high on ``clk``. Until then ``axi_clk`` keeps running, so from any
-start state one ``axi_clk`` edge registers ``axi_rst`` and the next clears
-the AXI registers and the write toggles before ``axi_clk`` stops. CTRL's
-holding register is cleared with the toggles. After ``rst_n`` rises the
+start state the interface is in reset before ``axi_clk`` stops. From a
+running state one ``axi_clk`` edge registers ``axi_rst`` and the next clears
+the AXI registers and the write toggles. Where ``axi_rst`` is already 1 at
+power-up, ``axi_clk`` may have no edge while ``rst_n`` is low. The AXI
+outputs are then 0 from the start, and the registers and toggles are cleared
+at release edges 8 and 10, while the core is still in reset. CTRL's holding
+register is cleared with the toggles, so a write pulse left by the reset can
+only load 0. After ``rst_n`` rises the
 divider restarts, and the interface stays in reset for two more ``axi_clk``
 edges. ``s_axi_aresetn`` resets only the AXI channel state. The divider
 register is not on a scan chain.
