@@ -28,7 +28,8 @@ proc pin_capacitance {master pin} {
 
 # Load of a cluster: its clock pins and a wire estimate from its spread, the
 # Steiner length of N pins over a box taken as 0.7 sqrt(N A) plus half its
-# half-perimeter.
+# half-perimeter. No Steiner tree is shorter than the half-perimeter, which
+# the first term misses for a cluster strung out in a line.
 proc cluster_load {sinks} {
   set xs {}
   set ys {}
@@ -42,7 +43,7 @@ proc cluster_load {sinks} {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set count [llength $sinks]
-  set length [expr {0.7 * sqrt($count * $width * $height) + 0.5 * ($width + $height)}]
+  set length [expr {max(0.7 * sqrt($count * $width * $height) + 0.5 * ($width + $height), $width + $height)}]
   return [expr {$pins + $::clock_gate_wire_cap * $length}]
 }
 
