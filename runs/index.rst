@@ -16,7 +16,10 @@ accounting as the reason (record "Prism interval of the workload run"). Release 
 counter (record "ECO for release 1.2") into ``rtl/``, and its synthesis is
 release 1.2's netlist. The output buffer's resizing changed the candidate output and the tile
 bus, with the in-flight bound of the specification as the reason (record
-"Output buffer sized to its use").
+"Output buffer sized to its use"). Commit 21cf0e9 changed the control unit,
+the register interface and the candidate output, with two unit tests that
+fail before it as the reason (record "Power-up reset and STATUS.idle
+mends").
 
 .. list-table::
    :header-rows: 1
@@ -1067,3 +1070,25 @@ bus, with the in-flight bound of the specification as the reason (record
      - 0
      - 20,395 / 3,469.1 (grade tile), 44,388 / 6,821.1 (grade top)
      - The 1.125 GHz speed grade (grade tiles SIGNOFF PASS, grade top SIGNOFF OPEN on the prism interval only; 40.39 mW at full load; base equal to release 1.5)
+   * - 96
+     - both
+     - run of commit 2cee5d7, make signoff from a clean checkout, with the reset and idle mends
+     - sign-off
+     - +61.0 top (base), +47.6 top (grade)
+     - 0
+     - +14.2 top (base), +11.9 top (grade)
+     - 1 (base top)
+     - 0
+     - 43,734 / 6,729.3 (base top), 44,523 / 6,804.7 (grade top)
+     - Power-up reset and STATUS.idle mends (tiles equal to release 1.5; base top SIGNOFF OPEN; grade top SIGNOFF FAIL on 64.7 ps of clock slew at TT on the candidate output's west bank; stopped in the grade's checks). A run of 49ddbc0 before it gave the same DEFs and was stopped during the top's sign-off
+   * - 97
+     - both
+     - run of commit 45b5112, make signoff from a clean checkout (release 1.7, both grades), with the clock gates' wire estimate bounded by the half-perimeter
+     - sign-off
+     - +61.0 top (base), +44.9 top (grade)
+     - 0
+     - +14.2 top (base), +13.5 top (grade)
+     - 1 (base top), 0 (grade top)
+     - 0
+     - 43,734 / 6,729.3 (base top), 44,099 / 6,769.4 (grade top)
+     - Power-up reset and STATUS.idle mends (tiles equal to release 1.5; both tops SIGNOFF OPEN on the prism and survivor intervals and the size; grade top floorplan check failed on one culler register 0.6 um outside the west strip; 4,924 s)

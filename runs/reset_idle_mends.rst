@@ -82,3 +82,48 @@ before the mend. The figures before the mend come from the same file with
 that one register left out of its list. The idle test does not cover rays on
 their way from the ray port, nor a prism inside a real tile, since the tiles
 are a model in that bench.
+
+Layouts of both tops
+--------------------
+
+The mends add one register (``u_control.axi_rst_seen``) and change a few
+gates, and the top synthesized to 29,171 cells (release 1.6: 29,188). The
+tiles were built again byte for byte. The release run of commit 2cee5d7
+signed off the base's top (SIGNOFF OPEN on the three listed items), but the
+grade's top failed sign-off's clock slew at the typical corner::
+
+   fail slew/func/TT: 64.673 ps (at most 60), u_cand_output.west[22]$_DFFE_PP_/CLK; 24 of 8599 pins over
+
+At 888 ps the placer had strung 24 of the candidate output's west-bank
+registers, those of one clock enable, along the south margin, 95 um by 0.2 um at global placement (the
+base keeps them within 8 by 8 um). The clock gate merge estimates a
+cluster's wire as 0.7 sqrt(N A) plus half the half-perimeter, about 62 um for
+that line, so one ICGx5 took all 24 registers from 51 um away. No Steiner
+tree is shorter than the half-perimeter, so the estimate is now bounded by
+it (commit 45b5112). With that bound the base's tile and top and the grade's
+tile came out byte for byte as before, and the grade's strung-out cluster
+was split between two ICGx5 of 12 registers each. Sign-off's clocks, slack
+and electrical checks of the new grade top passed (setup +44.9 ps, hold
++13.5 ps) before the release run.
+
+The release run of 45b5112 against release 1.6's:
+
+=====================================  ==================  ==================
+Figure                                 release 1.6         release 1.7
+=====================================  ==================  ==================
+base top, sign-off setup / hold        +66.5 / +14.7 ps    +61.0 / +14.2 ps
+grade top, sign-off setup / hold       +36.8 / +13.7 ps    +44.9 / +13.5 ps
+base top, cells / hold buffers         44,304 / 2,491      43,734 / 2,629
+grade top, cells / hold buffers        44,388 / 2,949      44,099 / 2,713
+flat skew at SS, base / grade          40.1 / 40.4 ps      48.6 / 28.4 ps
+clock slew at TT, base / grade top     52.0 / 52.4 ps      53.7 / 53.6 ps
+whole die at full load, base / grade   37.43 / 40.39 mW    37.14 / 40.25 mW
+global route overflow, base / grade    12 / 1 edges        1 / 0 edges
+=====================================  ==================  ==================
+
+The grade top's hold buffers now meet their target of 2,740. The base's flat
+skew misses its aim of 38.5 ps. The earliest register is the same as before
+(``u_cand_output.credit_west[1]``) and now comes at 328.9 ps, 28.5 ps sooner
+than in release 1.6, and nothing was changed for it. The grade top's
+floorplan check fails on one frustum culler register that detailed
+placement put 0.6 um past the west strip's edge (``signoff/pending``).
