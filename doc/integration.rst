@@ -11,20 +11,18 @@ eight instances of the hardened ``dsc_tile`` and six kit SRAMs. It runs at
 the Codroipo-DSC interface document. These notes cover what the chip needs
 around the block.
 
-The figures of the 1.0625 GHz base come from the release run of release
-1.5, commit 9dc3175, which rebuilt both levels from a clean checkout with
-``make signoff`` and then wrote the hand-off views with ``make handoff``.
-Release 1.6's run (commit 6521984) built the base again to the same
-netlists and views, byte for byte but for the GDS files' dates, and built
-the 1.125 GHz grade, whose figures are in a section of their own. The base's
-checks of the written constraints and abstracts passed, the tile signed off
-and the top signed off with one open goal (see the end). Release 1.5 designs
-the clock network for its load, which took the block's standard-cell power
-at full load from 49.87 to 37.43 mW, and shrinks the tile's outline. The
-top's ports, pins, outline and port budgets are those of release 1.4, whose
-LEF is release 1.2's. The insertion delays and the registers that the port
-budgets count from changed with the layout (below), and the top's scan
-chains did not.
+The figures come from the release run of release 1.7, commit 45b5112,
+which rebuilt both levels of both grades from a clean checkout with ``make
+signoff`` and then wrote the hand-off views with ``make handoff``. Release
+1.7 mends the power-up reset of the register interface and STATUS.idle in
+the top's RTL. Its tiles are release 1.5's byte for byte, and both grades'
+tops were laid out again on the same outlines, floorplans and pins. The
+checks of the written constraints and abstracts passed, the tiles signed off
+and the tops signed off with three open items (see the end). The top's
+ports, pins, outline and port budgets are those of release 1.4, whose LEF is
+release 1.2's. The insertion delays, the registers that the port budgets
+count from and the lengths of the top's own scan chains changed with the
+layout (below).
 
 
 Hand-off views
@@ -160,24 +158,24 @@ against the registers that talk to the block, using these values.
      - Shortest (ps)
      - Longest (ps)
    * - slow
-     - 343.9
-     - 394.0
+     - 310.2
+     - 366.5
    * - typical
-     - 261.3
-     - 298.5
+     - 237.4
+     - 275.5
    * - fast
-     - 210.2
-     - 245.3
+     - 190.4
+     - 224.8
 
 Inside the block the skew across both levels is at most 100 ps. The flat
-timing check over the 43,892 registers of both levels gave 40.1 ps at the
-slow corner and 25.3 ps at the fast corner (release 1.4: 55.0 and 31.1 ps).
+timing check over the 43,893 registers of both levels gave 48.6 ps at the
+slow corner and 22.7 ps at the fast corner (release 1.6: 40.1 and 25.3 ps).
 At the slow corner the earliest register is the output stage's
 ``u_cand_output.credit_west[1]`` on the free clock at the east end.
 
 Inside the block most registers are clocked by merged clock gates of ICGx2
 to ICGx5 with no buffer behind them, so the slew at the registers is up to
-50.9 ps in the tile and 52.0 ps at the top at the typical corner, against
+50.9 ps in the tile and 53.7 ps at the top at the typical corner, against
 sign-off's limit of 60 ps. The chip sees only the insertion delay above.
 
 The AXI master must be on ``clk`` and use ``axi_phase`` as its enable. It
@@ -206,14 +204,14 @@ chip must not change an input before the reference arrival below. Budgets
 count from the clock arrival at one register, which the hand-off SDC names
 with ``-reference_pin``. It is the register nearest the mean arrival over all
 registers of that clock, and it lies within 0.2 ps of that mean at every
-corner. In release 1.5 these are
-``u_prism_path.u_walker.u_box.term2[2][1][1]`` for ``clk`` (372.9 ps at the
-slow corner, 228.9 ps at the fast corner) and ``u_regs.write_address[0]``
-for ``axi_clk`` (372.1 and 230.4 ps). Release 1.4 counted from
-``u_group_loader.in_value[1][22]`` (360.5 and 224.2 ps) and
-``u_regs.write_data[3]`` (365.7 and 224.7 ps). The block's insertion delay
-is longer by that much, and the chip's tree must balance the block with the
-new tables above.
+corner. In release 1.7 these are
+``u_prism_path.u_walker.u_box.term2[2][2][19]`` for ``clk`` (351.7 ps at the
+slow corner, 214.0 ps at the fast corner) and ``u_regs.write_data[4]`` for
+``axi_clk`` (358.2 and 216.7 ps). Releases 1.5 and 1.6 counted from
+``u_prism_path.u_walker.u_box.term2[2][1][1]`` (372.9 and 228.9 ps) and
+``u_regs.write_address[0]`` (372.1 and 230.4 ps). The block's insertion
+delay is shorter by that much, and the chip's tree must balance the block
+with the new tables above.
 
 .. list-table::
    :header-rows: 1
@@ -266,15 +264,15 @@ new tables above.
      - Typical (ps)
      - Fast (ps)
    * - ``clk``
-     - ``u_prism_path.u_walker.u_box.term2[2][1][1]$_DFFE_PP_/CLK``
-     - 372.9
-     - 280.5
-     - 228.9
+     - ``u_prism_path.u_walker.u_box.term2[2][2][19]$_DFFE_PP_/CLK``
+     - 351.7
+     - 263.5
+     - 214.0
    * - ``axi_clk``
-     - ``u_regs.write_address[0]$_DFFE_PP_/CLK``
-     - 372.1
-     - 281.6
-     - 230.4
+     - ``u_regs.write_data[4]$_DFFE_PP_/CLK``
+     - 358.2
+     - 268.2
+     - 216.7
 
 
 Resets
@@ -351,24 +349,25 @@ through all 20 in the simulator.
      - chain 1 of tile t
      - 2,206
      - not inverted
-   * - 16 to 18
+   * - 16 and 18
      - the top's own chains
      - 2,149
      - inverted
-   * - 19
-     - the top's own chain
+   * - 17 and 19
+     - the top's own chains
      - 2,150
      - not inverted
 
-The chains are stitched by location on each layout, and release 1.5's have
-the lengths and inversions of release 1.4's. Release 1.4 stitched the top's
-chains again with 302 flops fewer than release 1.3 (2,224, 2,225, 2,225 and
-2,225 flops), and since every scan flop of the kit inverts, the odd lengths
-invert. Test patterns made for release 1.3 do not fit chains 16 to 19, and
-patterns for release 1.4 must be checked against the order of flops on each
-chain, which the final netlists give.
+The chains are stitched by location on each layout. Release 1.7's top has
+one flop more than release 1.6's (``u_control.axi_rst_seen``), and its own
+chains now hold 2,149, 2,150, 2,149 and 2,150 flops, where release 1.6's
+held 2,149 three times and 2,150 once. Since every scan flop of the kit
+inverts, the odd lengths invert. Test patterns made for an earlier release
+do not fit chains 16 to 19 and must be made again from the order of flops on
+each chain, which the final netlists give. The tiles' chains are release
+1.5's.
 
-The 43,885 scan flops are all on chains. The divider register is the one flop
+The 43,886 scan flops are all on chains. The divider register is the one flop
 without scan. A full load takes as many shift cycles as the longest chain,
 now a tile's, 2,206 cycles or 22.06 us at 100 MHz (2,225 and 22.25 us in
 release 1.3). Each
@@ -392,8 +391,8 @@ The static IR drop limit is 3% per rail, shared between the levels because
 their drops add. A tile may lose 1% from its M6 pins to its cells and the top
 2% from its M9 pins to the tile pins, the SRAMs and its own cells. Sign-off
 computes the drop at the typical corner (0.7 V) with the power of the
-testbench's workload run, 74.7 mW for the whole block (release 1.4:
-89.3 mW). That is about 107 mA at 0.7 V, an estimate because it includes the
+testbench's workload run, 74.4 mW for the whole block (release 1.4:
+89.3 mW). That is about 106 mA at 0.7 V, an estimate because it includes the
 SRAMs' assumed power of 24 mW.
 
 .. list-table:: Static IR drop (sign-off reports of ``dsc_tile`` and ``dsc_top``)
@@ -412,8 +411,8 @@ SRAMs' assumed power of 24 mW.
      - every M6 pin shape
    * - top (estimate)
      - 2%
-     - 8.14 mV (1.16%)
-     - 6.37 mV (0.91%)
+     - 8.12 mV (1.16%)
+     - 6.35 mV (0.91%)
      - every M9 pin shape
 
 The top's worst point is at the low half of the pyramid store, an SRAM on the
@@ -431,7 +430,7 @@ port budgets and scan chains are the base's, and so are the top's LEF and the
 tile's but for one ``SLVTN`` and one ``SLVTP`` obstruction in each. Its
 files are ``dsc_top_1125.*`` and ``dsc_tile_1125.*`` in the hand-off folder
 (Hand-off views). Every figure below comes from the release run of release
-1.6, commit 6521984.
+1.7, commit 45b5112.
 
 ``clk`` runs at 888 ps and ``axi_clk`` at 1,776 ps. The port budgets stay in
 ps as the table under Port budgets gives them, so the AXI master keeps 941 ps
@@ -440,9 +439,9 @@ outside the block and the block 835 ps inside. The two shares take two
 the master's AXI paths (Clocks). The master's 941 ps is more than one 888 ps
 ``clk`` period. The top's scan ports keep a fifth of the period in the
 functional mode, 177 ps. The hand-off SDC counts the budgets from
-``u_prism_path.u_culler.tmin[14]`` for ``clk`` (389.6 ps at the slow corner,
-239.3 ps at the fast corner) and ``u_regs.s_axi_rdata[2]`` for ``axi_clk``
-(396.2 and 248.6 ps).
+``u_regs.counter[198]`` for ``clk`` (347.5 ps at the slow corner, 217.7 ps at
+the fast corner) and ``u_regs.write_data[6]`` for ``axi_clk`` (351.4 and
+222.0 ps).
 
 .. list-table:: Insertion delay of a rising ``clk`` with a 20 ps transition at the pin (``dsc_top_1125_*.lib``)
    :header-rows: 1
@@ -452,20 +451,20 @@ functional mode, 177 ps. The hand-off SDC counts the budgets from
      - Shortest (ps)
      - Longest (ps)
    * - slow
-     - 353.3
-     - 410.2
+     - 318.9
+     - 368.8
    * - typical
-     - 266.1
-     - 312.6
+     - 238.4
+     - 283.1
    * - fast
-     - 217.2
-     - 258.3
+     - 192.4
+     - 234.5
 
-The skew over the 43,892 registers of both levels is 40.4 ps at the slow
-corner and 32.1 ps at the fast corner, and the clock slew at the registers is
-up to 48.5 ps in the tile and 52.4 ps at the top at the typical corner.
+The skew over the 43,893 registers of both levels is 28.4 ps at the slow
+corner and 30.0 ps at the fast corner, and the clock slew at the registers is
+up to 48.5 ps in the tile and 53.6 ps at the top at the typical corner.
 
-Sign-off's workload run draws 79.9 mW at the typical corner, about 114 mA at
+Sign-off's workload run draws 79.8 mW at the typical corner, about 114 mA at
 0.7 V, with the SRAMs counted at 4.25 mW each, the base's 4 mW scaled with
 the clock. The static IR drop stays within the levels' shares:
 
@@ -485,12 +484,12 @@ the clock. The static IR drop stays within the levels' shares:
      - every M6 pin shape
    * - top (estimate)
      - 2%
-     - 8.62 mV (1.23%)
-     - 6.74 mV (0.96%)
+     - 8.61 mV (1.23%)
+     - 6.73 mV (0.96%)
      - every M9 pin shape
 
-The grade's standard cells take 40.39 mW at full load at the slow corner
-(base 37.43 mW), of which 5.76% stays when the core is idle. Each tile holds
+The grade's standard cells take 40.25 mW at full load at the slow corner
+(base 37.14 mW), of which 5.77% stays when the core is idle. Each tile holds
 86 SLVT cells on its slab testers' paths, and no other cell of either level
 is SLVT.
 
@@ -522,8 +521,9 @@ the culler against at most 1.0. No other workload was measured. The
 survivors run took 4.041 cycles per surviving leaf against 8/T = 4.0, because
 each change of group costs 27 cycles while the tiles drain. The top's
 synthesized netlist has 29,161 cells against the size check's bar of 25,500.
-These concern the block's throughput and size only and change no port rule or
-figure in these notes.
+At the grade the floorplan check also fails, on one frustum culler register
+0.6 um east of the west strip. These concern the block's throughput, size and
+floorplan only and change no port rule or figure in these notes.
 
 These were not run or rest on assumptions:
 

@@ -2,6 +2,175 @@
 Codroipo-DSC releases
 =====================
 
+Release 1.7
+===========
+
+Release 1.7 is commit 45b5112. It mends two faults of the top's RTL, in the
+control unit, the register interface and the candidate output
+(``runs/reset_idle_mends.rst``):
+
+* The divider is held in a reset only once ``axi_clk`` has registered the
+  register interface's reset, so from any power-up or scan state the AXI
+  channels and the write toggles are reset before ``axi_clk`` stops, and
+  CTRL's holding register is cleared with the toggles. Before, 87 to 124 of
+  4,000 random power-ups failed in the control and register unit
+  testbench, which now passes all of them.
+* The candidate output's registered idle counts the FIFO read, so
+  STATUS.idle stays 0 until the last candidate has left the port.
+
+The tiles do not change. Both grades' tops were laid out again on the same
+outlines, floorplans and pins. The clock gate merge now never takes a
+cluster's wire below its half-perimeter, which gave a second gate to the
+candidate output's west bank at the grade and left every other layout as it
+was. The limits now hold the specification's planned cells and survivor
+interval, and CI runs the early sign-off of the placed top and of the
+grade's top.
+
+One ``make signoff`` from a clean checkout with ``build/`` empty took
+4,924 s with version 1.6d of the sign-off command, 8 threads for each
+layout step and 14 jobs for each sign-off run. Steps: 40 passed, 2 open and 2 failed. The README's
+results, ``runs/signoff.csv`` and the excerpts in ``runs/`` come from that
+run. Later commits add only documents, records and pictures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Level
+     - Verdict
+     - Open items
+   * - ``dsc_tile``
+     - SIGNOFF PASS
+     - none
+   * - ``dsc_top``
+     - SIGNOFF OPEN
+     - the prism interval goal (1.015 against at most 1.0), the survivor
+       interval goal (4.041 against at most 4.0) and the size check (29,161
+       cells against 25,500). The other 28 checks passed, and the planted
+       wrong event was caught.
+   * - ``dsc_tile_1125``
+     - SIGNOFF PASS
+     - none
+   * - ``dsc_top_1125``
+     - SIGNOFF OPEN
+     - the same three items as at the base. The other 28 checks passed, and the
+       planted wrong event was caught.
+
+The two failed steps are the grade top's floorplan check on the placed and
+on the routed top. One of the 2,252 frustum culler registers,
+``u_prism_path.u_culler.exit_high3[2][1]``, lies 0.6 um past the west
+strip's east edge. It is listed in ``signoff/pending`` and the README.
+
+The tiles came out equal to release 1.5's and 1.6's. The base's top signs
+off at +61.0 ps of setup and +14.2 ps of hold (release 1.6: +66.5 and
++14.7), and the grade's at +44.9 and +13.5 ps (release 1.6: +36.8 and
++13.7). Flat timing reads +27.6 ps of setup and +11.9 ps of hold with 48.6 ps
+of skew at the base, over its aim of 38.5 ps, and +23.9, +12.6 and 28.4 ps at
+the grade. The grade's top now has 2,713 hold buffers, within its target of
+2,740 (release 1.6: 2,949). The whole die takes 37.14 mW at full load at the
+base and 40.25 mW at the grade. The same seven mutants survive at both tops
+and the same four at both tiles. The top's own scan chains are now 2,149,
+2,150, 2,149 and 2,150 flops long.
+
+The release run of 2cee5d7 before it gave the same base and SIGNOFF FAIL for
+``dsc_top_1125`` on the clock slew at a strung-out clock gate's registers
+(64.7 ps against 60 ps at TT), and was stopped in the grade's checks. A run
+of 49ddbc0 was stopped during the base top's sign-off. Nothing from them is
+used.
+
+Views of each grade
+-------------------
+
+``make handoff`` on the same build wrote 22 views of each grade and passed
+its checks, among them the comparison of the grade's LEFs with the base's,
+which differ only by one ``SLVTN`` and one ``SLVTP`` obstruction each. The
+tiles' views equal release 1.6's but for the GDS files' record dates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - View
+     - 1.0625 GHz base
+     - 1.125 GHz grade
+   * - insertion delay at 20 ps transition, slow
+     - 310.2 to 366.5 ps
+     - 318.9 to 368.8 ps
+   * - typical
+     - 237.4 to 275.5 ps
+     - 238.4 to 283.1 ps
+   * - fast
+     - 190.4 to 224.8 ps
+     - 192.4 to 234.5 ps
+   * - reference register of ``clk`` in the hand-off SDC
+     - ``u_prism_path.u_walker.u_box.term2[2][2][19]``, 351.7 ps at slow
+     - ``u_regs.counter[198]``, 347.5 ps at slow
+   * - reference register of ``axi_clk``
+     - ``u_regs.write_data[4]``, 358.2 ps at slow
+     - ``u_regs.write_data[6]``, 351.4 ps at slow
+   * - scan chains
+     - tiles 2,205 and 2,206, top 2,149, 2,150, 2,149 and 2,150
+     - the same lengths
+
+The manifest lists ``runs/signoff.csv`` as uncommitted, because the run
+records its figures there and the file was committed afterwards::
+
+   commit 45b511286d9067560f6ffdcc1870c7b9c7aec70c
+   work tree with 1 uncommitted changes:
+      M runs/signoff.csv
+   written 2026-12-25T20:15:38+00:00
+
+   1.0625 GHz base (clk 941 ps), 22 files
+   sha256                                                                  bytes  file
+   77964fd3f6e150d92352b41008c51ffdbb6755c87ef91d66863491f7269a6011        78190  dsc_tile.func.sdc
+   f67eec2b2d81f8f14073a4afe565db185d61f8da4bc698872827839cc8fc9e0e     26205308  dsc_tile.gds
+   8ec596bca77eae3339c7570d275fb2a2e290b5accb03913911eb3efedbf44fe5        25942  dsc_tile.lef
+   75e56aa014f604f898956094b9e5b170b986cebe9875be473faa996dba167b55        78348  dsc_tile.shift.sdc
+   23b8c787e5175de0be92fdf764755b3b29a60c44795eed9b3634d078735f4af5      2550462  dsc_tile.v
+   0478be5488a88bf2eb4a4a0eec4a72bbc446cfada76e13a8a2fff07b5d6a815e       411862  dsc_tile_fast.lib
+   7466aaca237b3cf9ac77f6c28c8cfcb2224a8074906d7df2fb977e4a953df7d0     19037509  dsc_tile_fast.spef
+   00bf03a8db2ed1248ffc64c575c9da9bcaa2d248d926fda941033a67b41102eb       411759  dsc_tile_slow.lib
+   c020eaaac2541ffb975f82f349e4a38dd632ecb071aef9b89d80016b4f5feb58     19037509  dsc_tile_slow.spef
+   15842668acef325b40ee9b98f5f547e8a39b776997bda3cad9e86f9b08effc6b       410691  dsc_tile_typical.lib
+   fef9169fc2eb6920be8de827190ec46a8380d01265e977dbe907ac6e49bcaf1d     19037508  dsc_tile_typical.spef
+   b1aa3907ad3f7b8690821a988b197ecf5049af720e42a64d0fe7efc9a50169f7       238457  dsc_top.func.sdc
+   f05eaa58b71ebb7bfe109d540d6bded2ec93c20c7e13e14737d8acc583da6f33     92248238  dsc_top.gds  (the six SRAM cells are empty, since the kit has no SRAM layout)
+   4b8684cf059c110bd7a1c9444ab0003fb029e87774e8ad06de9995737c71c4dd        81206  dsc_top.lef
+   e8e3de0967e6cc81b9e092318e428873aea8445179aded4f8d056a185ddd4966       239312  dsc_top.shift.sdc
+   4522f30e2e60f091c64f9456a9dc969b708fe84b9d603f538b78a939f228c4ee      5126483  dsc_top.v
+   1bef27bad701be31e7a16c1bfbd1c93e0795b76a9182d9ee4b6e8467b03fd659      1345815  dsc_top_fast.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
+   6ef6c7c587849c876f5559df8c56e30254d8ba0ab6d7ce54d339c90dc70c39f4     57637734  dsc_top_fast.spef
+   c5a5b5d2e4565d5f55c20f2f169663dfaf64b2ddef720b8410226f9d095b36e9      1346459  dsc_top_slow.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
+   11fabfea23d39c7d94724f2b12d0b05f284ca8ad4ad8832408a4395f0e0e9196     57637726  dsc_top_slow.spef
+   0a911d7b346a0c2506a45f150ff4748052099fed4a6fd8a34de11c854bfc5183      1372612  dsc_top_typical.lib
+   ed237f1da695dccfd930e5cf88b1808c5b95ff2d5e0dae9c0c50c625dfae283b     57637730  dsc_top_typical.spef
+
+   1.125 GHz grade (clk 888 ps), 22 files
+   sha256                                                                  bytes  file
+   d8e850118e5459945995bc242616e5fbcd4e96b3b825a4160d24c326fb1194df        79068  dsc_tile_1125.func.sdc
+   861bdaa1212b69a00345c872bf495f52a75c011447b31044057f4686e21a094a     26694798  dsc_tile_1125.gds
+   eeced984a514e067dd539311a6fac4b731e0c672ff3ebb07728c12ed4b21545f        26038  dsc_tile_1125.lef
+   bdf79b5dcc969861327d1639efdfd6d6eb2067c16c802be9a1c515a204eddd98        79226  dsc_tile_1125.shift.sdc
+   d72f833508ed66608eef8bf9d447ac3689c5913add391c523fb141caf54c58a1      2575610  dsc_tile_1125.v
+   bc8ecaffacaa91b670f76cd8273488dae0704eedac23c151c4c19ffb1ca0335d       413213  dsc_tile_1125_fast.lib
+   84d2f9215e3b1bdc6531d45f4a6da8466e0c2a4e655f011d59d20f3ebaca5a41     19276946  dsc_tile_1125_fast.spef
+   a879ac01f2aec5033d3314fc1ca891d2fb6479b443d0ae061fc6d65b9c717f29       413731  dsc_tile_1125_slow.lib
+   84d2f9215e3b1bdc6531d45f4a6da8466e0c2a4e655f011d59d20f3ebaca5a41     19276946  dsc_tile_1125_slow.spef
+   dd4a21779a54cabe807adbc44cb498077900777cca2ed021cfdf510d23b5fe2e       412290  dsc_tile_1125_typical.lib
+   84d2f9215e3b1bdc6531d45f4a6da8466e0c2a4e655f011d59d20f3ebaca5a41     19276946  dsc_tile_1125_typical.spef
+   3553506a2dd019634c1dd8e5c44255d2ee7a9b8009a0e3fd296e91fea96d7ea8       220015  dsc_top_1125.func.sdc
+   446da7739921cb51e73cc3bf40061e4dbf9c7317a22fc65dc6a4c1498a53aef9     93257444  dsc_top_1125.gds  (the six SRAM cells are empty, since the kit has no SRAM layout)
+   af3fea6f7dd582b19291023aed6662fa156d64d475fb9c72936fb2c2964f2cf5        81306  dsc_top_1125.lef
+   270d6953adc72ebf37abc41899898d9bdb49bde5a93e03258cc40d31729cb749       220822  dsc_top_1125.shift.sdc
+   68745e32b2b475a994d58f38d422019d6b4744b95ce15bb14d139e92bbd3230a      5166246  dsc_top_1125.v
+   7bff1bd0aa67668fd9b77dfe3699a168ef4602396a405efa8cd4491c618437c9      1337577  dsc_top_1125_fast.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
+   74c059255a5e5c0e9dd166f0ad317adb941fc5079803135a2ce3e984c68fee0a     57811956  dsc_top_1125_fast.spef
+   a789eb22cc5153b52433705bdef990de32dd549a4fe47701b9d407905f937190      1344666  dsc_top_1125_slow.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
+   93d797df0dc738f5bf0c69be8cc67ca7e9419ba9ad7d8e19978de72f550f508a     57811955  dsc_top_1125_slow.spef
+   e1ad79458b6caff1e01080aaf1e1fc159c7efff12a676f5d33328c466b594dca      1332312  dsc_top_1125_typical.lib
+   58048e08fdd4b695b710e3c1e68caf558525fc0d79c0b7534c4c82148a4179a0     57811957  dsc_top_1125_typical.spef
+
+
 Release 1.6
 ===========
 

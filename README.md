@@ -27,34 +27,33 @@ flow (specification, Floorplan, Feeder regions). The routed metal of the top
 and of one tile is in `doc/images/dsc_top_routed.png` and
 `doc/images/dsc_tile_routed.png` (`flow/picture_layout.py`), and the
 1.125 GHz grade's tile in `doc/images/dsc_tile_1125_routed.png`. All four
-come from the release run of commit 6521984, whose base pictures equal
+come from the release run of commit 45b5112, whose tile pictures equal
 release 1.5's.
 
-**Status.** Release 1.6 is commit 6521984 (`doc/release.rst`). It adds the
-1.125 GHz speed grade beside the 1.0625 GHz base of release 1.5: the same
-RTL, synthesized netlists, outlines, floorplans and pins, laid out at 888 ps
-with a Vt step that puts SLVT cells on the testers' failing cones
-(`runs/speed_grade.rst`, specification, Speed grade of 1.125 GHz). One `make
-signoff` on a clean checkout of commit 6521984 with `build/` empty built and
-signed off both grades: SIGNOFF PASS for `dsc_tile` and `dsc_tile_1125`, and
-SIGNOFF OPEN for `dsc_top` and `dsc_top_1125`, whose one open item is the
-prism interval goal (1.015 cycles against at most 1.0), listed in
-`signoff/pending`. Their other 29 checks passed, and 42 steps passed, 2
-open and none failed. The base came out equal to release 1.5 in its
-netlists, layouts, sign-off figures and pictures. The grade misses one
-target, the top's hold buffers (2,949 against 2,740). CI's steps passed on clean
-clones of 578d023 (28 passed, 15.4 minutes beside a release run) and of
-d182ce2, the release's records but one record fix (28 passed, 13.6 minutes
-with nothing else running). The
-design is therefore not signed off while the prism interval goal stays open.
+**Status.** Release 1.7 is commit 45b5112 (`doc/release.rst`). It mends two
+faults of the top's RTL: the register interface could miss the power-up
+reset, which left the AXI outputs and CTRL unreset, and STATUS.idle read 1
+for a cycle while the last candidate was still on its way to the port
+(`runs/reset_idle_mends.rst`). Both grades' tops were laid out again on
+release 1.5's tiles, outlines, floorplans and pins. One `make signoff` on a
+clean checkout of commit 45b5112 with `build/` empty built and signed off
+both grades: SIGNOFF PASS for `dsc_tile` and `dsc_tile_1125`, and SIGNOFF
+OPEN for `dsc_top` and `dsc_top_1125`, whose open items are listed in
+`signoff/pending`: the prism interval goal (1.015 against at most 1.0), the
+survivor interval goal (4.041 against at most 8/T = 4.0) and the top's size
+(29,161 synthesized cells against the size check's bar of 25,500). Of the
+run's steps 40 passed, the two tops' sign-off runs were open, and 2 failed:
+the grade top's floorplan check, on the placed and on the routed top, finds
+one frustum culler register 0.6 um east of the west strip's edge. CI's 30
+steps passed on a clean clone of 45b5112. The design is therefore not signed
+off.
 
 ## Targets and results
 
 Every figure below comes from the run of `make signoff` on a clean checkout
-of commit 6521984, which built and signed off both speed grades and recorded
-the sign-off figures in `runs/signoff.csv`. The base came out of it equal to
-release 1.5 (commit 9dc3175): the same synthesized, placed and routed
-netlists and DEFs byte for byte, and the same sign-off figures. Excerpts of
+of commit 45b5112, which built and signed off both speed grades and recorded
+the sign-off figures in `runs/signoff.csv`. The tiles came out of it equal to
+release 1.5's, byte for byte. Excerpts of
 the reports are in `runs/signoff_dsc_tile.txt`, `runs/signoff_dsc_top.txt`,
 `runs/signoff_dsc_tile_1125.txt` and `runs/signoff_dsc_top_1125.txt`, and
 `runs/speed_grade.rst` sets the grade beside the base. A cell gives the tile
@@ -62,31 +61,33 @@ first and the top second where both apply.
 
 | Target | Specification | 1.0625 GHz base (941 ps) | 1.125 GHz grade (888 ps) | From |
 |---|---|---|---|---|
-| Setup slack, SS, extracted, 5% OCV | at least 0 at the grade's period; the grade aims at +13 ps in the tile and +10 ps at the top | tile +36.0 ps, top +66.5 ps | tile +22.8 ps, top +36.8 ps | sign-off |
-| Hold slack, worst corner and mode | at least 0; the grade aims at +10 ps | tile +11.3 ps, top +14.7 ps (FF) | tile +12.3 ps, top +13.7 ps (FF) | sign-off |
+| Setup slack, SS, extracted, 5% OCV | at least 0 at the grade's period; the grade aims at +13 ps in the tile and +10 ps at the top | tile +36.0 ps, top +61.0 ps | tile +22.8 ps, top +44.9 ps | sign-off |
+| Hold slack, worst corner and mode | at least 0; the grade aims at +10 ps | tile +11.3 ps, top +14.2 ps (FF) | tile +12.3 ps, top +13.5 ps (FF) | sign-off |
 | The testers' products (`partial_*`), SS | the grade's aim: flat at least +5 ps | sign-off +36.0, flow +27.6, flat +27.6 ps | sign-off +28.0, flow +23.9, flat +23.9 ps | tester path table (`make tester-paths`) |
 | Flat timing (both levels together) | no negative slack; the grade: setup at least +5 ps (SS), hold at least +10 ps (FF) | setup +27.6 ps, hold +11.9 ps | setup +23.9 ps, hold +12.6 ps | flat timing check |
-| Clock skew across the hierarchy | at most 100 ps; aims 38.5 ps (base) and 41.2 ps (grade) at SS | 40.1 ps (SS), 25.3 ps (FF) | 40.4 ps (SS), 32.1 ps (FF) | flat timing check |
-| Scan shift at 100 MHz | met | setup +7.07 ns, +6.82 ns | setup +7.08 ns, +6.86 ns | sign-off, shift mode |
+| Clock skew across the hierarchy | at most 100 ps; aims 38.5 ps (base) and 41.2 ps (grade) at SS | 48.6 ps (SS), aim missed; 22.7 ps (FF) | 28.4 ps (SS), 30.0 ps (FF) | flat timing check |
+| Scan shift at 100 MHz | met | setup +7.07 ns, +6.81 ns | setup +7.08 ns, +6.88 ns | sign-off, shift mode |
 | Root gate to the registers' mean arrival, SS | at most 218 ps | 194.0 ps | 192.6 ps | clock network check |
-| Clock slew at the registers, TT | at most 60 ps | 50.9 ps, 52.0 ps | 48.5 ps, 52.4 ps | sign-off, clocks; clock network check |
+| Clock slew at the registers, TT | at most 60 ps | 50.9 ps, 53.7 ps | 48.5 ps, 53.6 ps | sign-off, clocks; clock network check |
 | Static IR drop, fed over the M9 pins | 1% tile, 2% top (SRAMs 4 mW at the base, 4.25 mW at the grade) | 0.14%, 1.16% | 0.15%, 1.23% | sign-off |
-| Cells (limit) | 21,000 (42,000) and 17,000 (34,000) | 19,410 and 29,188 synthesized; 20,138 and 44,304 placed | the base's synthesis; 20,395 and 44,388 placed | sign-off |
+| Cells (the size check's bar, 1.5 times the planned cells) | 21,000 and 17,000 planned, so at most 31,500 and 25,500 synthesized | 19,407 and 29,161 synthesized, the top over its bar, missed (open); 20,138 and 43,734 placed | the base's synthesis; 20,395 and 44,099 placed | sign-off |
 | Die (limit of the frozen outline) | tile at most 6,350 um2, top at most 90,100 um2 | 6,348 um2 (79.43 x 79.92 um), 90,093 um2 (446.09 x 201.96 um) | the base's outlines and pins | sign-off, hand-off LEF comparison |
 | Utilization of the routed tile | within 57 to 59% | 57.9% | 58.2% | routed floorplan check |
 | SLVT cells | at most 25% per level; the grade aims at 5% | 0% | tile 0.42% (86 cells), top 0% | SLVT check |
-| LVT cells | | tile 21.8%, top 27.2% | tile 27.7%, top 35.0% | SLVT check |
+| LVT cells | | tile 21.8%, top 29.1% | tile 27.7%, top 34.5% | SLVT check |
 | Cells of the don't-use list | none but the listed exceptions | 0 refused | 0 refused; the tile's 86 SLVT cells are the Vt step's | don't-use count on the final netlists |
-| Flops behind clock gates | at least 90% | 99.95%, 99.48% | 99.95%, 99.48% | gated-flop check |
-| Standard-cell power at full load | whole die at most 42.4 mW (base) and 41.6 mW (grade) | tiles 27.75 mW, top 9.68 mW, whole 37.43 mW | tiles 30.07 mW, top 10.32 mW, whole 40.39 mW | idle-power check, seed 1 |
-| Idle power | at most 15% of full load | tiles 4.02%, top 9.71%, whole 5.50% | tiles 4.32%, top 9.98%, whole 5.76% | idle-power check, worst of two seeds |
-| Global route of the placed top | the grade: at most 24 overflowing edges and 512,687 um | 12 edges, 493,148 um | 1 edge, 489,005 um | congestion of the placed top |
-| Hold buffers of the top | the grade: at most 2,740 | 2,491 | 2,949, missed | hold-buffer check |
-| Prism rate into the culler | one per cycle (figure at most 1.0) | 1.015 (open) | 1.015 (open) | testbench workload run (`runs/prism_interval.rst`) |
-| Survivor interval | at most 8 cycles | 4.041 | 4.041 | testbench survivors run |
+| Flops behind clock gates | at least 90% | 99.95%, 99.47% | 99.95%, 99.47% | gated-flop check |
+| Standard-cell power at full load | whole die at most 42.4 mW (base) and 41.6 mW (grade) | tiles 27.75 mW, top 9.40 mW, whole 37.14 mW | tiles 30.07 mW, top 10.18 mW, whole 40.25 mW | idle-power check, seed 1 |
+| Idle power | at most 15% of full load | tiles 4.02%, top 9.49%, whole 5.40% | tiles 4.31%, top 10.07%, whole 5.77% | idle-power check, worst of two seeds |
+| Global route of the placed top | the grade: at most 24 overflowing edges and 512,687 um | 1 edge, 490,774 um | 0 edges, 490,896 um | congestion of the placed top |
+| Hold buffers of the top | the grade: at most 2,740 | 2,629 | 2,713 | hold-buffer check |
+| Feeder registers in the west strip | every feeder unit's registers west of the tile array | all | frustum culler 2,251 of 2,252, missed: `u_prism_path.u_culler.exit_high3[2][1]` straddles the strip's east edge by 0.6 um | floorplan check, placed and routed |
+| Prism rate into the culler | one per cycle (figure at most 1.0) | 1.015 in the workload run, missed (open); the figure depends on the workload and the input timing | 1.015, missed (open) | testbench workload run, seed 1 (`runs/prism_interval.rst`) |
+| Survivor interval | at most 8/T = 4 cycles (T = 2), over the middle 80% of the survivors run's candidates | 4.041, missed (open) | 4.041, missed (open) | testbench survivors run (`runs/survivor_interval.rst`) |
 | Stall hold | every pipeline register holds within 4 cycles | held from edge 4 | held from edge 4 | stall-hold check on the final netlists (`runs/stall_hold.rst`) |
 | Four-state reset | no control output unknown after reset | passes | passes (same RTL) | four-state reset check |
-| Scan chains | every chain shifts | tiles 2,205 and 2,206, top 2,149 (x3) and 2,150, with the 16 tile chains through the top | the same 20 chains and lengths | scan shift check |
+| Power-up reset from random start states | every AXI ready and valid 0 through release edge 11, first transfer at edge 12, CTRL and ERROR 0 | 0 of 4,000 power-ups failed | same RTL | control and register unit testbench (`runs/reset_idle_mends.rst`) |
+| Scan chains | every chain shifts | tiles 2,205 and 2,206, top 2,149, 2,150, 2,149 and 2,150, with the 16 tile chains through the top | the same 20 chains and lengths | scan shift check |
 | Slew, capacitance and fanout | within the Liberty and SDC limits | met | met | sign-off, electrical |
 | DRC, LVS | clean | 0, pass | 0, pass | sign-off |
 
@@ -114,15 +115,20 @@ while the bench watches the idle core (`make check-idle-gates`), the testbench w
 (`signoff run signoff/dsc_top.toml --only lock,design,bench,coverage,mutants`),
 the four-state reset check, the culler input's cycle accounting (`make
 prism-accounting`), then the tile through placement with its equivalence
-proof, the early sign-off of both levels, the floorplan rules, the count of
-don't-use cells in the placed tile, the top's synthesis, the top placed on
-the routed tile's views with its floorplan check (every feeder register in
+proof, early sign-off, floorplan rules and count of don't-use cells, the
+top's synthesis, the top placed on the routed tile's views with its early
+sign-off on the placed DEF and its floorplan check (every feeder register in
 the west strip and the margins' cell density), the 1.125 GHz grade's tile
 through placement with its Vt step, its equivalence proof, early sign-off,
-floorplan rules and don't-use count, and the SLVT and clock-gate shares. CI
-does not route the grade or place its top. The last line counts the steps
-that passed and failed. On a clean clone of commit d182ce2 it passed 28
-steps in 13.6 minutes.
+floorplan rules and don't-use count, the grade's tile routed for its views
+and the grade top's early sign-off on the synthesized netlist that the grade
+lays out (`make GRADE=1125 early-top-synth`), and the SLVT and clock-gate
+shares. CI does not place the grade's top. The last line counts the steps
+that passed and failed. On a clean clone of commit 45b5112 it passed 30
+steps in 33.0 minutes, run at the lowest priority beside the release run,
+and on commit 2cee5d7, with the same steps, in 24.1 minutes beside another
+release run. It was not timed with nothing else running, against its aim of
+20 minutes.
 
 `make signoff` synthesizes both levels once, since both grades lay out the
 base's netlists, and then runs a pipeline for each grade side by side. Each
@@ -145,8 +151,9 @@ on a copy of the RTL with one credit and on one with no buffer word (`make
 check-output-bound-faults`), the idle gate check and its failing copy
 (`make check-idle-gates-fault`), and the four-state reset. A level whose
 verdict is SIGNOFF OPEN, with its misses in `signoff/pending`, is counted as
-open. It runs outside CI and took 5,637 s on 8 threads in the release run of
-6521984 on a 15-core machine. Any target takes `GRADE=1125` for the grade
+open. It runs outside CI and took 4,924 s in the release run of 45b5112
+on a 15-core machine, with 8 threads for each layout step and 14 jobs for
+each sign-off run (`SIGNOFF_JOBS=14`). Any target takes `GRADE=1125` for the grade
 (`make GRADE=1125 final-top`), and without it builds or checks the base.
 
 `make handoff` writes the hand-off views of both levels of both grades into
@@ -204,10 +211,12 @@ ASAP7 platform. `build/` holds every result and may be a link to another disk.
 
 ## Open items
 
-The prism interval goal is open at the top of both grades
-(`signoff/pending`), since the grade runs the base's RTL and the goal counts
-cycles. The figure
-counts every cycle in which the walker offers the culler a prism or holds work
+Three items are open at the top of both grades (`signoff/pending`). The
+grade runs the base's RTL and bench, so its goals read as the base's.
+
+The prism interval depends on the workload and the input timing. It is
+1.015 in the workload run (seed 1, with 5% input gaps), and no other
+workload was measured. The figure counts every cycle in which the walker offers the culler a prism or holds work
 back by its own rules, per prism that the culler takes (specification,
 Throughput). The walker was changed after the RTL freeze for it (three
 contexts, reuse of each store word for the sibling node, an early end-of-group
@@ -220,10 +229,22 @@ cycles of 40,041, so it was not built (`runs/prism_interval.rst`). The rate
 at which triangles arrive is set by the pyramid store's single port, which was
 busy in 96% of the window.
 
+The survivor interval is 4.041 cycles against 8/T = 4.0. Inside the survivors
+run's window 1,226 of the 1,229 gaps between candidates are 4 cycles, one
+change of triangle takes 8, and the two changes of group take 27 each,
+because the tiles drain the active group before the bank swap
+(`runs/survivor_interval.rst`). Meeting the target with group changes in the
+window would need the tiles to start a group before the last one drains.
+
+The top synthesizes to 29,161 cells against the size check's bar of 25,500,
+1.5 times the 17,000 planned. It holds 8,599 registers (walker 2,795,
+culler 2,252, group loader 1,498, tile bus 933), and synthesis keeps every
+register of the RTL. The top was not made smaller.
+
 Mutants that the top-level testbench does not catch, each with the reason
 that no test at the ports reaches it, as far as we could find. The sign-off
-runs of both grades' tops in the release run of 6521984 left the same seven
-survivors as release 1.4's and 1.5's, and both grades' tiles the same four. Six are release 1.3's, and
+runs of both grades' tops in the release run of 45b5112 left the same seven
+survivors as releases 1.4 to 1.6, and both grades' tiles the same four. Six are release 1.3's, and
 the mutant on bit 1 of the returned credit count went with release 1.4's
 narrower count:
 
@@ -236,21 +257,32 @@ narrower count:
 
 Other weaknesses that we know of:
 
-- The 1.125 GHz grade's top has 2,949 hold buffers against its target of
-  2,740 (release 1.5's 2,491 plus 10%). At 888 ps the repair after global
-  routing meets setup over the routed wires by sizing cells on about 800
-  endpoints, and hold repair then adds over a thousand buffers where the
-  base adds 761. Five layouts of the top tried the cause, and the same top
-  timed at 941 ps came out with 2,800 (`runs/speed_grade.rst`). The check
-  prints the target as met or missed, since the specification sets no limit
-  on the count.
-- The grade's whole-die power at full load is 40.39 mW, within its limit of
-  41.6 mW but 0.74 mW over the derivation's 39.65 mW. The derivation scaled
+- The base's flat skew at SS is 48.6 ps, within the 100 ps limit but over
+  its aim of 38.5 ps (release 1.6: 40.1 ps). The new top layout put the
+  earliest register, `u_cand_output.credit_west[1]` on the free clock at the
+  east end, at 328.9 ps and the latest, `u_group_loader.acc_count[6]`, at
+  377.5 ps. The grade's top reads 28.4 ps. No change was made for it.
+- One of the grade top's 2,252 frustum culler registers,
+  `u_prism_path.u_culler.exit_high3[2][1]`, lies 0.6 um past the west
+  strip's east edge (x = 91.5 to 92.8 um against 92.2 um), south-west of
+  tile 0, so the floorplan check fails on the placed and the routed grade
+  top. The floorplan's regions are released after global placement, and
+  the detailed placement put the register across the line. It is listed in
+  `signoff/pending` and was not mended.
+- From a power-up or scan state the first `axi_clk` edge of a reset can
+  come as late as entry edge 7, and a transfer on it is discarded. An
+  interface that powers up with `axi_rst` at 1 has no `axi_clk` edge while
+  `rst_n` is low, and its channels and toggles are cleared at release edges
+  8 and 10 (`runs/reset_idle_mends.rst`). The power-up test passes both.
+  The STATUS.idle test covers the top's units with the tiles and the prism
+  path as models, so idle while a prism is inside a real tile or a ray is on
+  its way from the ray port is not tested by it.
+- The grade's whole-die power at full load is 40.25 mW, within its limit of
+  41.6 mW but 0.60 mW over the derivation's 39.65 mW. The derivation scaled
   release 1.5's switching by the clock, but the grade's layouts have more
-  LVT cells (tile 27.7% against 21.8%, top 35.0% against 27.2%) and a
-  larger clock network (9.17 mW against 8.24 mW scaled to 8.72 mW). The
-  tiles' 688 SLVT cells leak 38.0 uW at full load, 32.0 uW more than as
-  LVT (`runs/speed_grade.rst`).
+  LVT cells (tile 27.7% against 21.8%, top 34.5% against 29.1%). The tiles'
+  688 SLVT cells leak 38.0 uW at full load, 32.0 uW more than as LVT
+  (`runs/speed_grade.rst`).
 - The Vt step behind the tree ends at +1.2 ps in the repair's own view,
   short of its 20 ps margin, because the worst path runs from the
   `tile_id` straps into the root gate, where no threshold swap helps. The
@@ -260,32 +292,22 @@ Other weaknesses that we know of:
   chip must read one grade's files only (integration notes, Hand-off
   views).
 - The release script's two pipelines take turns in the sign-off runs,
-  since each run rewrites `runs/signoff.csv`, so the release run took
-  5,637 s against release 1.5's 3,984 s for one grade.
+  since each run rewrites `runs/signoff.csv`. The release run of 45b5112
+  took 4,924 s with 14 jobs for each sign-off run.
 
-- The top's synthesized netlist fell by 644 cells and 140.2 um2 against the
-  derived 500 cells and 124.2 um2, so the target of the derived fall within
-  10% is missed. The candidate output itself fell by 501 cells and
-  124.2 um2. The rest came from the flat synthesis of the unchanged prism
-  path, which came out 120 cells smaller. Release 1.5's top synthesizes to
-  29,188 cells from the same RTL, 89 more than release 1.4's, since
-  synthesis reads the new tile's timing view.
-- Flat skew at SS is 40.1 ps, within release 1.5's target of 41.2 ps but
-  above its aim of 38.5 ps; the fast corner reads 25.3 ps. The earliest
-  register is still on the output stage's free clock at the east end
-  (`u_cand_output.credit_west[1]`, 357.4 ps), and the latest is behind the
-  walker's gates (397.4 ps). The top keeps its large tree buffers for this:
-  with the tile's smaller ones the east end sat ten levels deep and came
-  15 to 20 ps early once extracted (47.7 ps), and the large buffers cost
-  about 0.4 mW by the placement estimate (`runs/clock_power.rst`).
+- Release 1.5's candidate output change took the top's synthesized netlist
+  down by 644 cells and 140.2 um2 against the derived 500 cells and
+  124.2 um2, so the target of the derived fall within 10% was missed.
+  Release 1.7's top synthesizes to 29,171 cells.
 - Placement moves the top's setup slack by up to 60 ps between runs of the
   same floorplan, with the worst path in a different unit each time (runs 59
   to 65), so the flow's repair aims at 45 ps of setup and keeps 16 ps of
-  hold. The top has 2,491 hold buffers (release 1.4: 2,882; release 1.3:
-  1,982), 1,608 of them between registers on `clk` and 851 behind inputs.
-- The top's chains were stitched again by location: chains 16 to 19 now have
-  2,149, 2,149, 2,149 and 2,150 flops, and 16 to 18 invert, so test
-  patterns made for release 1.3 do not fit the top's own chains
+  hold. The top has 2,629 hold buffers (release 1.6: 2,491; release 1.4:
+  2,882), 1,851 of them between registers on `clk` and 695 behind inputs on
+  `clk`.
+- The top's chains are stitched by location on each layout: chains 16 to 19
+  now have 2,149, 2,150, 2,149 and 2,150 flops, and 16 and 18 invert, so
+  test patterns made for an earlier release do not fit the top's own chains
   (integration notes, Scan).
 - Only the stall_phase and counters runs of the top-level testbench ever
   put a candidate into the output buffer's word (100 and 1 arrivals). The
@@ -305,9 +327,12 @@ Other weaknesses that we know of:
   testbench bound REFUSED_CYCLES, and its exact count is checked by the prism
   accounting and the register unit testbench.
 - The merged clock gates drive their registers at up to 50.9 ps of slew at
-  the typical corner in the tile and 52.0 ps at the top, against sign-off's
+  the typical corner in the tile and 53.7 ps at the top, against sign-off's
   60 ps limit (release 1.4: 28 ps), so a later change that lengthens a
-  gate's leaf nets has 8 to 9 ps before that limit. The tile's root gate now
+  gate's leaf nets has 6 to 9 ps before that limit. At the grade a gate
+  whose registers the placer strung out in a line read 64.7 ps before the
+  merge bounded its wire estimate by the half-perimeter
+  (`runs/reset_idle_mends.rst`). The tile's root gate now
   reaches the registers' mean arrival in 194.0 ps at SS (release 1.4:
   214.1 ps; the grade 192.6 ps), now printed by the clock network check
   (`make check-clock-network`), and its setup margin is +36.0 ps.
