@@ -45,8 +45,8 @@ survivor interval goal (4.041 against at most 8/T = 4.0) and the top's size
 run's steps 40 passed, the two tops' sign-off runs were open, and 2 failed:
 the grade top's floorplan check, on the placed and on the routed top, finds
 one frustum culler register 0.6 um east of the west strip's edge. CI's 30
-steps passed on a clean clone of c97efeb in 16.9 minutes. The design is therefore not signed
-off.
+steps passed on a clean clone of c97efeb in 16.9 minutes. The design is
+therefore not signed off.
 
 ## Targets and results
 
