@@ -57,6 +57,11 @@ export FEEDER_UTILIZATION = 0.60
 # register interface.
 export FEEDER_RESERVE_UM2 = 144.4
 export AXI_PORT_ROOM_UM = 1.62
+# A hard blockage this wide along the tile array's west edge keeps the
+# feeder registers west of it once their regions are taken out, from the
+# tap cells up to filler placement.
+export FEEDER_EDGE_KEEPOUT_UM = 10.8
+export POST_TAPCELL_TCL = $(FLOW_DIR)/dsc_top/strip_edge.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
@@ -129,6 +134,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/dsc_top/clock_keep.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/dsc_top/route_repair.tcl
 
 # finish
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/dsc_top/strip_edge_release.tcl
 # The SRAMs have no layout in the kit, so they stay empty cells in the GDS.
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/dsc_tile/final/dsc_tile.gds
 export GDS_ALLOW_EMPTY = fakeram.*

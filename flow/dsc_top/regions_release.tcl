@@ -7,7 +7,8 @@
 # output buffer's too. The counters and the register interface keep theirs,
 # so the free area beside them stays free for a later change, and the bus
 # register bank keeps its own, whose registers repair otherwise drew east out
-# of the strip.
+# of the strip. From here on the hard blockage along the strip's east edge
+# (strip_edge.tcl) keeps the feeder registers west of the tile array.
 set block [ord::get_db_block]
 foreach name {prism_walker frustum_culler tile_bus mask_merge group_loader output_buffer} {
   set group [$block findGroup $name]
