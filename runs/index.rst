@@ -1092,3 +1092,25 @@ mends").
      - 0
      - 43,734 / 6,729.3 (base top), 44,099 / 6,769.4 (grade top)
      - Power-up reset and STATUS.idle mends (tiles equal to release 1.5; both tops SIGNOFF OPEN on the prism and survivor intervals and the size; grade top floorplan check failed on one culler register 0.6 um outside the west strip; 4,924 s)
+   * - 98
+     - both
+     - run of commit d5e39b2, make signoff from a clean checkout (release 1.8, both grades), with a hard placement blockage 10.8 um wide along the tile array's west edge from the tap cells up to filler placement
+     - sign-off
+     - +74.6 top (base), +38.1 top (grade)
+     - 0
+     - +14.0 top (base), +14.2 top (grade)
+     - 1 (base top), 7 (grade top)
+     - 0
+     - 44,433 / 6,795.0 (base top), 44,658 / 6,806.2 (grade top)
+     - West strip's edge kept by a placement blockage (tiles equal to release 1.5; both tops SIGNOFF OPEN on the prism and survivor intervals and the size; floorplan checks pass at both grades; grade top 2,995 hold buffers, over its target of 2,740; 4,623 s)
+   * - 99
+     - top (grade)
+     - the blockage left out of the spine's rows, and, in a second run, 2.7 um wide; layouts of d5e39b2 with that one edit on a copy of the build
+     - routed (flow's final report)
+     - +40.3 and +37.4
+     - 0
+     - +38.4 and +40.2
+     - not read
+     - not run
+     - 2,804 and 2,869 hold buffers
+     - West strip's edge kept by a placement blockage (the tree later than release 1.7's in both; 10.8 um kept)

@@ -38,18 +38,18 @@ dsc_top,bench_prism_interval_cycles,1.015
 dsc_top,bench_survivor_interval_cycles,4.041
 dsc_top,bench_workload_window_end_ns,32311.3
 dsc_top,bench_workload_window_start_ns,3844
-dsc_top,cell_area_um2,6729.33
+dsc_top,cell_area_um2,6794.98
 dsc_top,core_area_um2,87312.2
 dsc_top,die_area_um2,90093.1
 dsc_top,excepted_endpoints,0
 dsc_top,exceptions,2
-dsc_top,hold_slack_ns,0.014226
+dsc_top,hold_slack_ns,0.014004
 dsc_top,period_ns,0.941
-dsc_top,power_mw,74.379
-dsc_top,setup_slack_ns,0.061021
+dsc_top,power_mw,74.7136
+dsc_top,setup_slack_ns,0.074627
 dsc_top,synth_cells,29171
-dsc_top,timed_endpoints,39142
-dsc_top,wire_length_um,432734
+dsc_top,timed_endpoints,39102
+dsc_top,wire_length_um,442710
 dsc_top_1125,bench_cycles,40041
 dsc_top_1125,bench_idle_window_end_ns,1822.7
 dsc_top_1125,bench_idle_window_start_ns,28.1
@@ -57,15 +57,15 @@ dsc_top_1125,bench_prism_interval_cycles,1.015
 dsc_top_1125,bench_survivor_interval_cycles,4.041
 dsc_top_1125,bench_workload_window_end_ns,30459
 dsc_top_1125,bench_workload_window_start_ns,3623.7
-dsc_top_1125,cell_area_um2,6769.39
+dsc_top_1125,cell_area_um2,6806.16
 dsc_top_1125,core_area_um2,87312.2
 dsc_top_1125,die_area_um2,90093.1
 dsc_top_1125,excepted_endpoints,0
 dsc_top_1125,exceptions,2
-dsc_top_1125,hold_slack_ns,0.013491
+dsc_top_1125,hold_slack_ns,0.014204
 dsc_top_1125,period_ns,0.888
-dsc_top_1125,power_mw,79.7602
-dsc_top_1125,setup_slack_ns,0.044865
+dsc_top_1125,power_mw,79.6995
+dsc_top_1125,setup_slack_ns,0.038074
 dsc_top_1125,synth_cells,29171
-dsc_top_1125,timed_endpoints,39138
-dsc_top_1125,wire_length_um,433924
+dsc_top_1125,timed_endpoints,39128
+dsc_top_1125,wire_length_um,438257
