@@ -11,18 +11,20 @@ eight instances of the hardened ``dsc_tile`` and six kit SRAMs. It runs at
 the Codroipo-DSC interface document. These notes cover what the chip needs
 around the block.
 
-The figures come from the release run of release 1.7, commit 45b5112,
+The figures come from the release run of release 1.8, commit d5e39b2,
 which rebuilt both levels of both grades from a clean checkout with ``make
 signoff`` and then wrote the hand-off views with ``make handoff``. Release
-1.7 mends the power-up reset of the register interface and STATUS.idle in
-the top's RTL. Its tiles are release 1.5's byte for byte, and both grades'
-tops were laid out again on the same outlines, floorplans and pins. The
-checks of the written constraints and abstracts passed, the tiles signed off
-and the tops signed off with three open items (see the end). The top's
-ports, pins, outline and port budgets are those of release 1.4, whose LEF is
-release 1.2's. The insertion delays, the registers that the port budgets
-count from and the lengths of the top's own scan chains changed with the
-layout (below).
+1.8 keeps release 1.7's RTL and lays out both grades' tops again with every
+feeder register inside the west strip. Its tiles are release 1.5's byte for
+byte, and the tops keep the same outlines, floorplans and pins. The checks
+of the written constraints and abstracts passed, the tiles signed off and
+the tops signed off with three open items (see the end). The top's ports,
+pins, outline and port budgets are those of release 1.4, whose LEF is
+release 1.2's. The insertion delays and the registers that the port budgets
+count from changed with the layout (below): at the slow corner the
+insertion delay is now 37 to 45 ps longer at the base and 71 to 77 ps longer
+at the grade than in release 1.7, and the chip's tree must balance the block
+with the new tables.
 
 
 Hand-off views
@@ -158,24 +160,25 @@ against the registers that talk to the block, using these values.
      - Shortest (ps)
      - Longest (ps)
    * - slow
-     - 310.2
-     - 366.5
+     - 355.0
+     - 403.8
    * - typical
-     - 237.4
-     - 275.5
+     - 264.7
+     - 306.4
    * - fast
-     - 190.4
-     - 224.8
+     - 212.8
+     - 252.7
 
 Inside the block the skew across both levels is at most 100 ps. The flat
-timing check over the 43,893 registers of both levels gave 48.6 ps at the
-slow corner and 22.7 ps at the fast corner (release 1.6: 40.1 and 25.3 ps).
-At the slow corner the earliest register is the output stage's
-``u_cand_output.credit_west[1]`` on the free clock at the east end.
+timing check over the 43,893 registers of both levels gave 33.7 ps at the
+slow corner and 28.5 ps at the fast corner (release 1.7: 48.6 and 22.7 ps).
+At the slow corner the earliest register is the reset control's
+``u_control.reset_delay[6]`` and the latest the group loader's
+``u_group_loader.out_data[1][21]``.
 
 Inside the block most registers are clocked by merged clock gates of ICGx2
 to ICGx5 with no buffer behind them, so the slew at the registers is up to
-50.9 ps in the tile and 53.7 ps at the top at the typical corner, against
+50.9 ps in the tile and 50.4 ps at the top at the typical corner, against
 sign-off's limit of 60 ps. The chip sees only the insertion delay above.
 
 The AXI master must be on ``clk`` and use ``axi_phase`` as its enable. It
@@ -204,14 +207,14 @@ chip must not change an input before the reference arrival below. Budgets
 count from the clock arrival at one register, which the hand-off SDC names
 with ``-reference_pin``. It is the register nearest the mean arrival over all
 registers of that clock, and it lies within 0.2 ps of that mean at every
-corner. In release 1.7 these are
-``u_prism_path.u_walker.u_box.term2[2][2][19]`` for ``clk`` (351.7 ps at the
-slow corner, 214.0 ps at the fast corner) and ``u_regs.write_data[4]`` for
-``axi_clk`` (358.2 and 216.7 ps). Releases 1.5 and 1.6 counted from
-``u_prism_path.u_walker.u_box.term2[2][1][1]`` (372.9 and 228.9 ps) and
-``u_regs.write_address[0]`` (372.1 and 230.4 ps). The block's insertion
-delay is shorter by that much, and the chip's tree must balance the block
-with the new tables above.
+corner. In release 1.8 these are
+``u_prism_path.u_walker.u_box.out_box[42]`` for ``clk`` (386.5 ps at the
+slow corner, 234.8 ps at the fast corner) and ``u_regs.s_axi_rdata[3]`` for
+``axi_clk`` (385.9 and 234.5 ps). Release 1.7 counted from
+``u_prism_path.u_walker.u_box.term2[2][2][19]`` (351.7 and 214.0 ps) and
+``u_regs.write_data[4]`` (358.2 and 216.7 ps). The block's insertion delay
+is longer by that much, and the chip's tree must balance the block with the
+new tables above.
 
 .. list-table::
    :header-rows: 1
@@ -264,15 +267,15 @@ with the new tables above.
      - Typical (ps)
      - Fast (ps)
    * - ``clk``
-     - ``u_prism_path.u_walker.u_box.term2[2][2][19]$_DFFE_PP_/CLK``
-     - 351.7
-     - 263.5
-     - 214.0
+     - ``u_prism_path.u_walker.u_box.out_box[42]$_DFFE_PP_/CLK``
+     - 386.5
+     - 288.8
+     - 234.8
    * - ``axi_clk``
-     - ``u_regs.write_data[4]$_DFFE_PP_/CLK``
-     - 358.2
-     - 268.2
-     - 216.7
+     - ``u_regs.s_axi_rdata[3]$_SDFFE_PP0P_/CLK``
+     - 385.9
+     - 288.3
+     - 234.5
 
 
 Resets
@@ -358,10 +361,10 @@ through all 20 in the simulator.
      - 2,150
      - not inverted
 
-The chains are stitched by location on each layout. Release 1.7's top has
-one flop more than release 1.6's (``u_control.axi_rst_seen``), and its own
-chains now hold 2,149, 2,150, 2,149 and 2,150 flops, where release 1.6's
-held 2,149 three times and 2,150 once. Since every scan flop of the kit
+The chains are stitched by location on each layout. Releases 1.7 and 1.8
+have one flop more at the top than release 1.6 (``u_control.axi_rst_seen``),
+and the top's own chains hold 2,149, 2,150, 2,149 and 2,150 flops, where
+release 1.6's held 2,149 three times and 2,150 once. Since every scan flop of the kit
 inverts, the odd lengths invert. Test patterns made for an earlier release
 do not fit chains 16 to 19 and must be made again from the order of flops on
 each chain, which the final netlists give. The tiles' chains are release
@@ -391,8 +394,8 @@ The static IR drop limit is 3% per rail, shared between the levels because
 their drops add. A tile may lose 1% from its M6 pins to its cells and the top
 2% from its M9 pins to the tile pins, the SRAMs and its own cells. Sign-off
 computes the drop at the typical corner (0.7 V) with the power of the
-testbench's workload run, 74.4 mW for the whole block (release 1.4:
-89.3 mW). That is about 106 mA at 0.7 V, an estimate because it includes the
+testbench's workload run, 74.7 mW for the whole block (release 1.4:
+89.3 mW). That is about 107 mA at 0.7 V, an estimate because it includes the
 SRAMs' assumed power of 24 mW.
 
 .. list-table:: Static IR drop (sign-off reports of ``dsc_tile`` and ``dsc_top``)
@@ -430,7 +433,7 @@ port budgets and scan chains are the base's, and so are the top's LEF and the
 tile's but for one ``SLVTN`` and one ``SLVTP`` obstruction in each. Its
 files are ``dsc_top_1125.*`` and ``dsc_tile_1125.*`` in the hand-off folder
 (Hand-off views). Every figure below comes from the release run of release
-1.7, commit 45b5112.
+1.8, commit d5e39b2.
 
 ``clk`` runs at 888 ps and ``axi_clk`` at 1,776 ps. The port budgets stay in
 ps as the table under Port budgets gives them, so the AXI master keeps 941 ps
@@ -439,9 +442,9 @@ outside the block and the block 835 ps inside. The two shares take two
 the master's AXI paths (Clocks). The master's 941 ps is more than one 888 ps
 ``clk`` period. The top's scan ports keep a fifth of the period in the
 functional mode, 177 ps. The hand-off SDC counts the budgets from
-``u_regs.counter[198]`` for ``clk`` (347.5 ps at the slow corner, 217.7 ps at
-the fast corner) and ``u_regs.write_data[6]`` for ``axi_clk`` (351.4 and
-222.0 ps).
+``u_prism_path.u_culler.omax10[6]`` for ``clk`` (431.1 ps at the slow
+corner, 270.7 ps at the fast corner) and ``u_regs.write_address[0]`` for
+``axi_clk`` (431.1 and 276.9 ps).
 
 .. list-table:: Insertion delay of a rising ``clk`` with a 20 ps transition at the pin (``dsc_top_1125_*.lib``)
    :header-rows: 1
@@ -451,20 +454,20 @@ the fast corner) and ``u_regs.write_data[6]`` for ``axi_clk`` (351.4 and
      - Shortest (ps)
      - Longest (ps)
    * - slow
-     - 318.9
-     - 368.8
+     - 389.7
+     - 445.9
    * - typical
-     - 238.4
-     - 283.1
+     - 300.0
+     - 343.4
    * - fast
-     - 192.4
-     - 234.5
+     - 249.5
+     - 286.0
 
-The skew over the 43,893 registers of both levels is 28.4 ps at the slow
-corner and 30.0 ps at the fast corner, and the clock slew at the registers is
-up to 48.5 ps in the tile and 53.6 ps at the top at the typical corner.
+The skew over the 43,893 registers of both levels is 39.9 ps at the slow
+corner and 26.0 ps at the fast corner, and the clock slew at the registers is
+up to 48.5 ps in the tile and 53.5 ps at the top at the typical corner.
 
-Sign-off's workload run draws 79.8 mW at the typical corner, about 114 mA at
+Sign-off's workload run draws 79.7 mW at the typical corner, about 114 mA at
 0.7 V, with the SRAMs counted at 4.25 mW each, the base's 4 mW scaled with
 the clock. The static IR drop stays within the levels' shares:
 
@@ -484,12 +487,12 @@ the clock. The static IR drop stays within the levels' shares:
      - every M6 pin shape
    * - top (estimate)
      - 2%
-     - 8.61 mV (1.23%)
-     - 6.73 mV (0.96%)
+     - 8.62 mV (1.23%)
+     - 6.74 mV (0.96%)
      - every M9 pin shape
 
-The grade's standard cells take 40.25 mW at full load at the slow corner
-(base 37.14 mW), of which 5.77% stays when the core is idle. Each tile holds
+The grade's standard cells take 40.15 mW at full load at the slow corner
+(base 37.42 mW), of which 5.79% stays when the core is idle. Each tile holds
 86 SLVT cells on its slab testers' paths, and no other cell of either level
 is SLVT.
 
@@ -521,9 +524,8 @@ the culler against at most 1.0. No other workload was measured. The
 survivors run took 4.041 cycles per surviving leaf against 8/T = 4.0, because
 each change of group costs 27 cycles while the tiles drain. The top's
 synthesized netlist has 29,161 cells against the size check's bar of 25,500.
-At the grade the floorplan check also fails, on one frustum culler register
-0.6 um east of the west strip. These concern the block's throughput, size and
-floorplan only and change no port rule or figure in these notes.
+These concern the block's throughput and size only and change no port rule
+or figure in these notes.
 
 These were not run or rest on assumptions:
 

@@ -2,6 +2,159 @@
 Codroipo-DSC releases
 =====================
 
+Release 1.8
+===========
+
+Release 1.8 is commit d5e39b2. It keeps every feeder register of both
+grades' tops inside the west strip, which release 1.7's grade top broke with
+one frustum culler register 0.6 um past the tile array's west edge
+(``runs/strip_edge.rst``). A hard placement blockage 10.8 um wide now lies
+along that edge from the tap cells up to filler placement, so that no
+legalization after the feeder regions are released can move a register
+across it. The RTL is release 1.7's, and the tiles do not change. Both
+grades' tops were laid out again on the same outlines, floorplans and pins.
+
+One ``make signoff`` from a clean checkout with ``build/`` empty took
+4,623 s with version 1.6d of the sign-off command, 8 threads for each
+layout step and 14 jobs for each sign-off run. Steps: 42 passed, 2 open and
+none failed. The README's results, ``runs/signoff.csv`` and the excerpts in
+``runs/`` come from that run. Later commits add only documents, records and
+pictures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Level
+     - Verdict
+     - Open items
+   * - ``dsc_tile``
+     - SIGNOFF PASS
+     - none
+   * - ``dsc_top``
+     - SIGNOFF OPEN
+     - the prism interval goal (1.015 against at most 1.0), the survivor
+       interval goal (4.041 against at most 4.0) and the size check (29,161
+       cells against 25,500). The other 28 checks passed, and the planted
+       wrong event was caught.
+   * - ``dsc_tile_1125``
+     - SIGNOFF PASS
+     - none
+   * - ``dsc_top_1125``
+     - SIGNOFF OPEN
+     - the same three items as at the base. The other 28 checks passed, and the
+       planted wrong event was caught.
+
+The floorplan check passes on the placed and the routed tops of both grades,
+with all 2,252 frustum culler registers in the strip at the grade.
+
+The tiles came out equal to release 1.5's, 1.6's and 1.7's. The base's top
+signs off at +74.6 ps of setup and +14.0 ps of hold (release 1.7: +61.0 and
++14.2), and the grade's at +38.1 and +14.2 ps (release 1.7: +44.9 and
++13.5). Flat timing reads +27.6 ps of setup and +11.9 ps of hold with 33.7 ps
+of skew at the base, now within its aim of 38.5 ps, and +22.3, +12.6 and
+39.9 ps at the grade. The clock trees came out deeper, so the insertion
+delays are longer (below), and the grade's top has 2,995 hold buffers, over
+its target of 2,740 (release 1.7: 2,713), which the hold-buffer check
+reports and passes. The whole die takes 37.42 mW at full load at the base
+and 40.15 mW at the grade; the top's own idle share rose from 9.49% to
+11.60% at the base, with 90 cells in the free clock's tree against 54, and
+the whole die's is 5.98%. The same seven mutants survive at both tops and
+the same four at both tiles, and the scan chains keep their lengths.
+
+Views of each grade
+-------------------
+
+``make handoff`` on the same build wrote 22 views of each grade and passed
+its checks, among them the comparison of the grade's LEFs with the base's,
+which differ only by one ``SLVTN`` and one ``SLVTP`` obstruction each. The
+tiles' views equal release 1.7's but for the GDS files' record dates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - View
+     - 1.0625 GHz base
+     - 1.125 GHz grade
+   * - insertion delay at 20 ps transition, slow
+     - 355.0 to 403.8 ps
+     - 389.7 to 445.9 ps
+   * - typical
+     - 264.7 to 306.4 ps
+     - 300.0 to 343.4 ps
+   * - fast
+     - 212.8 to 252.7 ps
+     - 249.5 to 286.0 ps
+   * - reference register of ``clk`` in the hand-off SDC
+     - ``u_prism_path.u_walker.u_box.out_box[42]``, 386.5 ps at slow
+     - ``u_prism_path.u_culler.omax10[6]``, 431.1 ps at slow
+   * - reference register of ``axi_clk``
+     - ``u_regs.s_axi_rdata[3]``, 385.9 ps at slow
+     - ``u_regs.write_address[0]``, 431.1 ps at slow
+   * - scan chains
+     - tiles 2,205 and 2,206, top 2,149, 2,150, 2,149 and 2,150
+     - the same lengths
+
+The manifest lists ``runs/signoff.csv`` as uncommitted, because the run
+records its figures there and the file was committed afterwards::
+
+   commit d5e39b2b46091b8d7d7abc401bc95ed2a54d9fea
+   work tree with 1 uncommitted changes:
+      M runs/signoff.csv
+   written 2026-12-25T23:06:21+00:00
+
+   1.0625 GHz base (clk 941 ps), 22 files
+   sha256                                                                  bytes  file
+   77964fd3f6e150d92352b41008c51ffdbb6755c87ef91d66863491f7269a6011        78190  dsc_tile.func.sdc
+   d3c05856f214c5910b2ec2030b14af5c77f76a5f0cf6869b76ded24d96cbe5cb     26205308  dsc_tile.gds
+   8ec596bca77eae3339c7570d275fb2a2e290b5accb03913911eb3efedbf44fe5        25942  dsc_tile.lef
+   75e56aa014f604f898956094b9e5b170b986cebe9875be473faa996dba167b55        78348  dsc_tile.shift.sdc
+   23b8c787e5175de0be92fdf764755b3b29a60c44795eed9b3634d078735f4af5      2550462  dsc_tile.v
+   0478be5488a88bf2eb4a4a0eec4a72bbc446cfada76e13a8a2fff07b5d6a815e       411862  dsc_tile_fast.lib
+   7466aaca237b3cf9ac77f6c28c8cfcb2224a8074906d7df2fb977e4a953df7d0     19037509  dsc_tile_fast.spef
+   00bf03a8db2ed1248ffc64c575c9da9bcaa2d248d926fda941033a67b41102eb       411759  dsc_tile_slow.lib
+   c020eaaac2541ffb975f82f349e4a38dd632ecb071aef9b89d80016b4f5feb58     19037509  dsc_tile_slow.spef
+   15842668acef325b40ee9b98f5f547e8a39b776997bda3cad9e86f9b08effc6b       410691  dsc_tile_typical.lib
+   fef9169fc2eb6920be8de827190ec46a8380d01265e977dbe907ac6e49bcaf1d     19037508  dsc_tile_typical.spef
+   06cecdbf5cc56e9b1a25a9591f9de5395aa78e854bf8d1cc11dc318494ed2a63       236097  dsc_top.func.sdc
+   28b7fa8fcc9d87281c064fe78e5743e5a97879b729df82c6f9687b8de23e25bb     92795634  dsc_top.gds  (the six SRAM cells are empty, since the kit has no SRAM layout)
+   4b8684cf059c110bd7a1c9444ab0003fb029e87774e8ad06de9995737c71c4dd        81206  dsc_top.lef
+   a0c5b1c58c2dddfd5695e0194a378e3fbe54d2150e049dcbb46c68009b7e0690       236944  dsc_top.shift.sdc
+   b05c13909fc0de4321f170e17931c4cc4851c485b31f085c5744bac26428937b      5191427  dsc_top.v
+   6f9651fbbc0ae57e1b96f4fa68edbd2118e829617f73385df022f36c9bbec302      1310984  dsc_top_fast.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
+   09919f796c27fd388ded4ea7ac8e37892ba7a9062b29fcadcacd791750edea92     58999285  dsc_top_fast.spef
+   8704ff6a354fa756c2da865d7618f83b4327bb53580e9c2f3620dc3ecdea5cf0      1328917  dsc_top_slow.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
+   46aa313be355f36619da78073f301f40a28e3d262e7e0c5971789f5399ac64ae     58999285  dsc_top_slow.spef
+   d4b91e6465287faf465d54e82bdf962412ae91af496b5429c8e42fb6cd0205f3      1321077  dsc_top_typical.lib
+   43d0412d953c29b933b725aa9bb233007be04cf2206fa04409ad1018eed0417d     58999283  dsc_top_typical.spef
+
+   1.125 GHz grade (clk 888 ps), 22 files
+   sha256                                                                  bytes  file
+   d8e850118e5459945995bc242616e5fbcd4e96b3b825a4160d24c326fb1194df        79068  dsc_tile_1125.func.sdc
+   82bab46d6666465bf88bb0770b2eb9711ce4e62148b05fa8a41f7867db826fc7     26694798  dsc_tile_1125.gds
+   eeced984a514e067dd539311a6fac4b731e0c672ff3ebb07728c12ed4b21545f        26038  dsc_tile_1125.lef
+   bdf79b5dcc969861327d1639efdfd6d6eb2067c16c802be9a1c515a204eddd98        79226  dsc_tile_1125.shift.sdc
+   d72f833508ed66608eef8bf9d447ac3689c5913add391c523fb141caf54c58a1      2575610  dsc_tile_1125.v
+   bc8ecaffacaa91b670f76cd8273488dae0704eedac23c151c4c19ffb1ca0335d       413213  dsc_tile_1125_fast.lib
+   84d2f9215e3b1bdc6531d45f4a6da8466e0c2a4e655f011d59d20f3ebaca5a41     19276946  dsc_tile_1125_fast.spef
+   a879ac01f2aec5033d3314fc1ca891d2fb6479b443d0ae061fc6d65b9c717f29       413731  dsc_tile_1125_slow.lib
+   84d2f9215e3b1bdc6531d45f4a6da8466e0c2a4e655f011d59d20f3ebaca5a41     19276946  dsc_tile_1125_slow.spef
+   dd4a21779a54cabe807adbc44cb498077900777cca2ed021cfdf510d23b5fe2e       412290  dsc_tile_1125_typical.lib
+   84d2f9215e3b1bdc6531d45f4a6da8466e0c2a4e655f011d59d20f3ebaca5a41     19276946  dsc_tile_1125_typical.spef
+   c87b9b534ebd2f4cc1ea5da1f0edc5a83df607604fde7cffb05bef94479bdb8c       230320  dsc_top_1125.func.sdc
+   6e799c1727db89cdc6818b1889150e26e2a18d04664abac4393750fb82e8e5a5     93120266  dsc_top_1125.gds  (the six SRAM cells are empty, since the kit has no SRAM layout)
+   af3fea6f7dd582b19291023aed6662fa156d64d475fb9c72936fb2c2964f2cf5        81306  dsc_top_1125.lef
+   f4b49aa23f7e09fe3ab17111eda90abe4a5671dbafad1cf2798462f2d4aa1d42       231151  dsc_top_1125.shift.sdc
+   c6aaf262489183b660a75a79d137d59dd59d1915967609dd064bd5e3a2896ba9      5208742  dsc_top_1125.v
+   0d1ccf78d6a3abab62ef365c04dc92d84bddfe4c71fced188d3791ea9a54be5d      1333271  dsc_top_1125_fast.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
+   f3c2410da5c6b51814d0c992eeaee5a46b8b055dfc484bf98f6698cf904835ca     58224756  dsc_top_1125_fast.spef
+   f18fde0bc2f2e74f3f543722ee8fdc4994acf23f177fc7e527a586a38eb21f60      1335997  dsc_top_1125_slow.lib  (estimate where an arc passes through an SRAM, whose views are typical only; the header lists such ports)
+   f885ff5f541388c186c5c09052e378669ea87f179082afd5a8925ed7ee54e69b     58224659  dsc_top_1125_slow.spef
+   399455b725bbbda8858e0ccd44163ab75cdab58885c4e1a1280551251c83ad98      1332517  dsc_top_1125_typical.lib
+   c75a21f5e065d95da985041e2c0dadd3a9c8286ebb247922570b502321316115     58224659  dsc_top_1125_typical.spef
+
+
 Release 1.7
 ===========
 

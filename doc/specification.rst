@@ -1090,6 +1090,15 @@ south margin, sized for its registers at 35% and holding its logic for global
 placement too. With one word its 197 registers take 13.5 x 15.1 um (release
 1.3: 491 registers in 33.9 x 15.1 um).
 
+Once the groups are out, only a hard placement blockage keeps the feeder
+registers west of the tile array. It is 10.8 um wide and lies along the
+array's west edge in the rows of the margins and the spine, from the tap
+cells up to filler placement, leaving the tap cells out. No cell can then
+straddle the edge, and a register could only cross it by a legalization
+move of more than 10.8 um east, twice the largest move of a register near
+the edge in release 1.7's placements. It is taken out before filler
+placement, which moves no cell, so the band's rows are filled like the rest.
+
 The tile-bus bank's multiplexers join the bank's group, since outside it
 they piled along its north edge and overflowed the vertical tracks there.
 Two registers of the reset and run control join a region beside their pins,

@@ -27,31 +27,34 @@ flow (specification, Floorplan, Feeder regions). The routed metal of the top
 and of one tile is in `doc/images/dsc_top_routed.png` and
 `doc/images/dsc_tile_routed.png` (`flow/picture_layout.py`), and the
 1.125 GHz grade's tile in `doc/images/dsc_tile_1125_routed.png`. All four
-come from the release run of commit 45b5112, whose tile pictures equal
+come from the release run of commit d5e39b2, whose tile pictures equal
 release 1.5's.
 
-**Status.** Release 1.7 is commit 45b5112 (`doc/release.rst`). It mends two
-faults of the top's RTL: the register interface could miss the power-up
-reset, which left the AXI outputs and CTRL unreset, and STATUS.idle read 1
-for a cycle while the last candidate was still on its way to the port
-(`runs/reset_idle_mends.rst`). Both grades' tops were laid out again on
-release 1.5's tiles, outlines, floorplans and pins. One `make signoff` on a
-clean checkout of commit 45b5112 with `build/` empty built and signed off
-both grades: SIGNOFF PASS for `dsc_tile` and `dsc_tile_1125`, and SIGNOFF
-OPEN for `dsc_top` and `dsc_top_1125`, whose open items are listed in
-`signoff/pending`: the prism interval goal (1.015 against at most 1.0), the
-survivor interval goal (4.041 against at most 8/T = 4.0) and the top's size
-(29,161 synthesized cells against the size check's bar of 25,500). Of the
-run's steps 40 passed, the two tops' sign-off runs were open, and 2 failed:
-the grade top's floorplan check, on the placed and on the routed top, finds
-one frustum culler register 0.6 um east of the west strip's edge. CI's 30
-steps passed on a clean clone of c97efeb in 16.9 minutes. The design is
-therefore not signed off.
+**Status.** Release 1.8 is commit d5e39b2 (`doc/release.rst`). It keeps
+every feeder register of both grades' tops inside the west strip: a hard
+placement blockage 10.8 um wide along the tile array's west edge stays from
+the tap cells up to filler placement, so no legalization after the feeder
+regions are released can move a register across the edge
+(`runs/strip_edge.rst`). Release 1.7's grade top had one frustum culler
+register 0.6 um past it. Both grades' tops were laid out again on release
+1.5's tiles, outlines, floorplans and pins, with release 1.7's RTL. One
+`make signoff` on a clean checkout of commit d5e39b2 with `build/` empty
+built and signed off both grades: SIGNOFF PASS for `dsc_tile` and
+`dsc_tile_1125`, and SIGNOFF OPEN for `dsc_top` and `dsc_top_1125`, whose
+open items are listed in `signoff/pending`: the prism interval goal (1.015
+against at most 1.0), the survivor interval goal (4.041 against at most 8/T
+= 4.0) and the top's size (29,161 synthesized cells against the size check's
+bar of 25,500). Of the run's steps 42 passed, the two tops' sign-off runs
+were open, and none failed; the floorplan checks pass on the placed and the
+routed tops of both grades. The grade top's hold buffers (2,995) are over
+the grade's target of 2,740, which the hold-buffer check reports without
+failing. CI's 30 steps passed on a clean clone of c97efeb in 16.9 minutes.
+The design is therefore not signed off.
 
 ## Targets and results
 
 Every figure below comes from the run of `make signoff` on a clean checkout
-of commit 45b5112, which built and signed off both speed grades and recorded
+of commit d5e39b2, which built and signed off both speed grades and recorded
 the sign-off figures in `runs/signoff.csv`. The tiles came out of it equal to
 release 1.5's, byte for byte. Excerpts of
 the reports are in `runs/signoff_dsc_tile.txt`, `runs/signoff_dsc_top.txt`,
@@ -61,27 +64,27 @@ first and the top second where both apply.
 
 | Target | Specification | 1.0625 GHz base (941 ps) | 1.125 GHz grade (888 ps) | From |
 |---|---|---|---|---|
-| Setup slack, SS, extracted, 5% OCV | at least 0 at the grade's period; the grade aims at +13 ps in the tile and +10 ps at the top | tile +36.0 ps, top +61.0 ps | tile +22.8 ps, top +44.9 ps | sign-off |
-| Hold slack, worst corner and mode | at least 0; the grade aims at +10 ps | tile +11.3 ps, top +14.2 ps (FF) | tile +12.3 ps, top +13.5 ps (FF) | sign-off |
+| Setup slack, SS, extracted, 5% OCV | at least 0 at the grade's period; the grade aims at +13 ps in the tile and +10 ps at the top | tile +36.0 ps, top +74.6 ps | tile +22.8 ps, top +38.1 ps | sign-off |
+| Hold slack, worst corner and mode | at least 0; the grade aims at +10 ps | tile +11.3 ps, top +14.0 ps (FF) | tile +12.3 ps, top +14.2 ps (FF) | sign-off |
 | The testers' products (`partial_*`), SS | the grade's aim: flat at least +5 ps | sign-off +36.0, flow +27.6, flat +27.6 ps | sign-off +28.0, flow +23.9, flat +23.9 ps | tester path table (`make tester-paths`) |
-| Flat timing (both levels together) | no negative slack; the grade: setup at least +5 ps (SS), hold at least +10 ps (FF) | setup +27.6 ps, hold +11.9 ps | setup +23.9 ps, hold +12.6 ps | flat timing check |
-| Clock skew across the hierarchy | at most 100 ps; aims 38.5 ps (base) and 41.2 ps (grade) at SS | 48.6 ps (SS), aim missed; 22.7 ps (FF) | 28.4 ps (SS), 30.0 ps (FF) | flat timing check |
-| Scan shift at 100 MHz | met | setup +7.07 ns, +6.81 ns | setup +7.08 ns, +6.88 ns | sign-off, shift mode |
+| Flat timing (both levels together) | no negative slack; the grade: setup at least +5 ps (SS), hold at least +10 ps (FF) | setup +27.6 ps, hold +11.9 ps | setup +22.3 ps, hold +12.6 ps | flat timing check |
+| Clock skew across the hierarchy | at most 100 ps; aims 38.5 ps (base) and 41.2 ps (grade) at SS | 33.7 ps (SS), 28.5 ps (FF) | 39.9 ps (SS), 26.0 ps (FF) | flat timing check |
+| Scan shift at 100 MHz | met | setup +7.07 ns, +6.80 ns | setup +7.08 ns, +6.88 ns | sign-off, shift mode |
 | Root gate to the registers' mean arrival, SS | at most 218 ps | 194.0 ps | 192.6 ps | clock network check |
-| Clock slew at the registers, TT | at most 60 ps | 50.9 ps, 53.7 ps | 48.5 ps, 53.6 ps | sign-off, clocks; clock network check |
+| Clock slew at the registers, TT | at most 60 ps | 50.9 ps, 50.4 ps | 48.5 ps, 53.5 ps | sign-off, clocks; clock network check |
 | Static IR drop, fed over the M9 pins | 1% tile, 2% top (SRAMs 4 mW at the base, 4.25 mW at the grade) | 0.14%, 1.16% | 0.15%, 1.23% | sign-off |
-| Cells (the size check's bar, 1.5 times the planned cells) | 21,000 and 17,000 planned, so at most 31,500 and 25,500 synthesized | 19,407 and 29,161 synthesized, the top over its bar, missed (open); 20,138 and 43,734 placed | the base's synthesis; 20,395 and 44,099 placed | sign-off |
+| Cells (the size check's bar, 1.5 times the planned cells) | 21,000 and 17,000 planned, so at most 31,500 and 25,500 synthesized | 19,407 and 29,161 synthesized, the top over its bar, missed (open); 20,138 and 44,433 placed | the base's synthesis; 20,395 and 44,658 placed | sign-off |
 | Die (limit of the frozen outline) | tile at most 6,350 um2, top at most 90,100 um2 | 6,348 um2 (79.43 x 79.92 um), 90,093 um2 (446.09 x 201.96 um) | the base's outlines and pins | sign-off, hand-off LEF comparison |
 | Utilization of the routed tile | within 57 to 59% | 57.9% | 58.2% | routed floorplan check |
 | SLVT cells | at most 25% per level; the grade aims at 5% | 0% | tile 0.42% (86 cells), top 0% | SLVT check |
-| LVT cells | | tile 21.8%, top 29.1% | tile 27.7%, top 34.5% | SLVT check |
+| LVT cells | | tile 21.8%, top 28.5% | tile 27.7%, top 31.5% | SLVT check |
 | Cells of the don't-use list | none but the listed exceptions | 0 refused | 0 refused; the tile's 86 SLVT cells are the Vt step's | don't-use count on the final netlists |
 | Flops behind clock gates | at least 90% | 99.95%, 99.47% | 99.95%, 99.47% | gated-flop check |
-| Standard-cell power at full load | whole die at most 42.4 mW (base) and 41.6 mW (grade) | tiles 27.75 mW, top 9.40 mW, whole 37.14 mW | tiles 30.07 mW, top 10.18 mW, whole 40.25 mW | idle-power check, seed 1 |
-| Idle power | at most 15% of full load | tiles 4.02%, top 9.49%, whole 5.40% | tiles 4.31%, top 10.07%, whole 5.77% | idle-power check, worst of two seeds |
-| Global route of the placed top | the grade: at most 24 overflowing edges and 512,687 um | 1 edge, 490,774 um | 0 edges, 490,896 um | congestion of the placed top |
-| Hold buffers of the top | the grade: at most 2,740 | 2,629 | 2,713 | hold-buffer check |
-| Feeder registers in the west strip | every feeder unit's registers west of the tile array | all | frustum culler 2,251 of 2,252, missed: `u_prism_path.u_culler.exit_high3[2][1]` straddles the strip's east edge by 0.6 um | floorplan check, placed and routed |
+| Standard-cell power at full load | whole die at most 42.4 mW (base) and 41.6 mW (grade) | tiles 27.75 mW, top 9.68 mW, whole 37.42 mW | tiles 30.07 mW, top 10.08 mW, whole 40.15 mW | idle-power check, seed 1 |
+| Idle power | at most 15% of full load | tiles 4.02%, top 11.60%, whole 5.98% | tiles 4.32%, top 10.17%, whole 5.79% | idle-power check, worst of two seeds |
+| Global route of the placed top | the grade: at most 24 overflowing edges and 512,687 um | 1 edge, 504,919 um | 7 edges, 494,059 um | congestion of the placed top |
+| Hold buffers of the top | the grade: at most 2,740 | 2,538 | 2,995, missed (the check reports it and passes) | hold-buffer check |
+| Feeder registers in the west strip | every feeder unit's registers west of the tile array | all | all | floorplan check, placed and routed |
 | Prism rate into the culler | one per cycle (figure at most 1.0) | 1.015 in the workload run, missed (open); the figure depends on the workload and the input timing | 1.015, missed (open) | testbench workload run, seed 1 (`runs/prism_interval.rst`) |
 | Survivor interval | at most 8/T = 4 cycles (T = 2), over the middle 80% of the survivors run's candidates | 4.041, missed (open) | 4.041, missed (open) | testbench survivors run (`runs/survivor_interval.rst`) |
 | Stall hold | every pipeline register holds within 4 cycles | held from edge 4 | held from edge 4 | stall-hold check on the final netlists (`runs/stall_hold.rst`) |
@@ -148,7 +151,7 @@ on a copy of the RTL with one credit and on one with no buffer word (`make
 check-output-bound-faults`), the idle gate check and its failing copy
 (`make check-idle-gates-fault`), and the four-state reset. A level whose
 verdict is SIGNOFF OPEN, with its misses in `signoff/pending`, is counted as
-open. It runs outside CI and took 4,924 s in the release run of 45b5112
+open. It runs outside CI and took 4,623 s in the release run of d5e39b2
 on a 15-core machine, with 8 threads for each layout step and 14 jobs for
 each sign-off run (`SIGNOFF_JOBS=14`). Any target takes `GRADE=1125` for the grade
 (`make GRADE=1125 final-top`), and without it builds or checks the base.
@@ -240,8 +243,8 @@ register of the RTL. The top was not made smaller.
 
 Mutants that the top-level testbench does not catch, each with the reason
 that no test at the ports reaches it, as far as we could find. The sign-off
-runs of both grades' tops in the release run of 45b5112 left the same seven
-survivors as releases 1.4 to 1.6, and both grades' tiles the same four. Six are release 1.3's, and
+runs of both grades' tops in the release run of d5e39b2 left the same seven
+survivors as releases 1.4 to 1.7, and both grades' tiles the same four. Six are release 1.3's, and
 the mutant on bit 1 of the returned credit count went with release 1.4's
 narrower count:
 
@@ -254,18 +257,19 @@ narrower count:
 
 Other weaknesses that we know of:
 
-- The base's flat skew at SS is 48.6 ps, within the 100 ps limit but over
-  its aim of 38.5 ps (release 1.6: 40.1 ps). The new top layout put the
-  earliest register, `u_cand_output.credit_west[1]` on the free clock at the
-  east end, at 328.9 ps and the latest, `u_group_loader.acc_count[6]`, at
-  377.5 ps. The grade's top reads 28.4 ps. No change was made for it.
-- One of the grade top's 2,252 frustum culler registers,
-  `u_prism_path.u_culler.exit_high3[2][1]`, lies 0.6 um past the west
-  strip's east edge (x = 91.5 to 92.8 um against 92.2 um), south-west of
-  tile 0, so the floorplan check fails on the placed and the routed grade
-  top. The floorplan's regions are released after global placement, and
-  the detailed placement put the register across the line. It is listed in
-  `signoff/pending` and was not mended.
+- The grade's top has 2,995 hold buffers, over the grade's target of 2,740
+  (release 1.7: 2,713; release 1.6: 2,949), 1,106 of them behind inputs on
+  `clk` (release 1.7: 720). Its clock tree came out one level deeper with
+  the layout of release 1.8, and the registers' insertion delay at the slow
+  corner rose from 318.9 to 368.8 ps to 389.7 to 445.9 ps (the base's from
+  310.2 to 366.5 ps to 355.0 to 403.8 ps), which leaves the inputs less hold
+  slack. Two narrower forms of the edge's blockage gave 2,804 and 2,869
+  (`runs/strip_edge.rst`). The hold-buffer check reports the target and
+  passes, and no change was made for it.
+- The feeder registers stay west of the tile array because the edge's
+  blockage is wider (10.8 um) than any legalization move of a register near
+  it seen so far (up to 8.8 um). A longer move could still carry one across,
+  and only the floorplan check on the placed and routed top would show it.
 - From a power-up or scan state the first `axi_clk` edge of a reset can
   come as late as entry edge 7, and a transfer on it is discarded. An
   interface that powers up with `axi_rst` at 1 has no `axi_clk` edge while
@@ -274,10 +278,10 @@ Other weaknesses that we know of:
   The STATUS.idle test covers the top's units with the tiles and the prism
   path as models, so idle while a prism is inside a real tile or a ray is on
   its way from the ray port is not tested by it.
-- The grade's whole-die power at full load is 40.25 mW, within its limit of
-  41.6 mW but 0.60 mW over the derivation's 39.65 mW. The derivation scaled
+- The grade's whole-die power at full load is 40.15 mW, within its limit of
+  41.6 mW but 0.50 mW over the derivation's 39.65 mW. The derivation scaled
   release 1.5's switching by the clock, but the grade's layouts have more
-  LVT cells (tile 27.7% against 21.8%, top 34.5% against 29.1%). The tiles'
+  LVT cells (tile 27.7% against 21.8%, top 31.5% against 28.5%). The tiles'
   688 SLVT cells leak 38.0 uW at full load, 32.0 uW more than as LVT
   (`runs/speed_grade.rst`).
 - The Vt step behind the tree ends at +1.2 ps in the repair's own view,
@@ -289,19 +293,19 @@ Other weaknesses that we know of:
   chip must read one grade's files only (integration notes, Hand-off
   views).
 - The release script's two pipelines take turns in the sign-off runs,
-  since each run rewrites `runs/signoff.csv`. The release run of 45b5112
-  took 4,924 s with 14 jobs for each sign-off run.
+  since each run rewrites `runs/signoff.csv`. The release run of d5e39b2
+  took 4,623 s with 14 jobs for each sign-off run.
 
 - Release 1.5's candidate output change took the top's synthesized netlist
   down by 644 cells and 140.2 um2 against the derived 500 cells and
   124.2 um2, so the target of the derived fall within 10% was missed.
-  Release 1.7's top synthesizes to 29,171 cells.
+  Releases 1.7 and 1.8 synthesize the top to 29,171 cells.
 - Placement moves the top's setup slack by up to 60 ps between runs of the
   same floorplan, with the worst path in a different unit each time (runs 59
   to 65), so the flow's repair aims at 45 ps of setup and keeps 16 ps of
-  hold. The top has 2,629 hold buffers (release 1.6: 2,491; release 1.4:
-  2,882), 1,851 of them between registers on `clk` and 695 behind inputs on
-  `clk`.
+  hold. The base's top has 2,538 hold buffers (release 1.7: 2,629; release
+  1.6: 2,491), 1,539 of them between registers on `clk` and 784 behind inputs
+  on `clk`.
 - The top's chains are stitched by location on each layout: chains 16 to 19
   now have 2,149, 2,150, 2,149 and 2,150 flops, and 16 and 18 invert, so
   test patterns made for an earlier release do not fit the top's own chains
@@ -324,9 +328,10 @@ Other weaknesses that we know of:
   testbench bound REFUSED_CYCLES, and its exact count is checked by the prism
   accounting and the register unit testbench.
 - The merged clock gates drive their registers at up to 50.9 ps of slew at
-  the typical corner in the tile and 53.7 ps at the top, against sign-off's
-  60 ps limit (release 1.4: 28 ps), so a later change that lengthens a
-  gate's leaf nets has 6 to 9 ps before that limit. At the grade a gate
+  the typical corner in the tile and 50.4 ps at the top (the grade's top
+  53.5 ps), against sign-off's 60 ps limit (release 1.4: 28 ps), so a later
+  change that lengthens a gate's leaf nets has 6.5 to 9.6 ps before that
+  limit. At the grade a gate
   whose registers the placer strung out in a line read 64.7 ps before the
   merge bounded its wire estimate by the half-perimeter
   (`runs/reset_idle_mends.rst`). The tile's root gate now
