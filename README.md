@@ -48,7 +48,7 @@ bar of 25,500). Of the run's steps 42 passed, the two tops' sign-off runs
 were open, and none failed; the floorplan checks pass on the placed and the
 routed tops of both grades. The grade top's hold buffers (2,995) are over
 the grade's target of 2,740, which the hold-buffer check reports without
-failing. CI's 30 steps passed on a clean clone of c97efeb in 16.9 minutes.
+failing. CI's 30 steps passed on a clean clone of 799f611 in 17.1 minutes.
 The design is therefore not signed off.
 
 ## Targets and results
@@ -127,8 +127,8 @@ floorplan rules and don't-use count, the grade's tile routed for its views
 and the grade top's early sign-off on the synthesized netlist that the grade
 lays out (`make GRADE=1125 early-top-synth`), and the SLVT and clock-gate
 shares. CI does not place the grade's top. The last line counts the steps
-that passed and failed. On a clean clone of commit c97efeb, with nothing
-else running, it passed 30 steps in 16.9 minutes.
+that passed and failed. On a clean clone of commit 799f611, with nothing
+else running, it passed 30 steps in 17.1 minutes.
 
 `make signoff` synthesizes both levels once, since both grades lay out the
 base's netlists, and then runs a pipeline for each grade side by side. Each
